@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements with concrete cases. A second
+reading of the plan added the cases C1 to C4, and the cases F1 to F3 came up while writing the specification.
+Every fix is in the specification (``doc/spec.rst``) and the interface description. The last column names the
+bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Fixed bins ``pixel[7:4]``: a clean web at grey 129 puts all samples in bin 8, and every clean pixel scores
+       -1 while the same web at 136 is clean. The score follows the grey level modulo 16.
+     - serious
+     - Bin = ``min(15, max(0, x - BASE) >> SHIFT)`` with ``BASE`` and ``SHIFT`` per tap on the ring; a write of
+       either restarts the window when committed.
+     - ``config``: a narrow web at several grey levels with ``BASE`` set for each gives the same map.
+   * - R2
+     - The score-line macros are not written before the first map lines, so power-up contents reach the map and
+       ``ev_valid`` goes unknown.
+     - serious
+     - Each stored row has a length, set to 0 by the core reset; words at or beyond it read as zero.
+     - Every run checks that no control output is unknown after reset (four-state simulator); gate-level runs from
+       random and all-ones memories.
+   * - R3
+     - Reset stages towards the partitions are scan flops after the test bypass, so shifting pulses the
+       partitions' resets.
+     - serious
+     - The bypass sits at each partition's reset pin, after the last stage.
+     - Scan shift simulation through every chain (after scan insertion).
+   * - R4
+     - Each side of a ring-to-core crossing had its own reset, so a reset of one domain left ring reads and the
+       core's settings apart.
+     - serious
+     - The ring side of every node is reset by either reset; the core side sees ``ring_rst_n`` through a
+       synchroniser and applies the defaults, with a window restart, at the next line start.
+     - ``core_reset``, ``ring_reset``, ``both_resets``, ``reset_sweep``: read back after each reset and compare
+       the map with what the ring returns.
+   * - R5
+     - A short first sampled line leaves columns with power-up counts; 15 samples later the window counts as
+       full and a removal wraps a bin.
+     - serious
+     - A short sampled line during the fill restarts the window; after the fill a part-written history group
+       keeps the old indices of the columns not reached. Malformed lines are counted.
+     - ``malformed``: short, long and early lines during and after the fill from undefined memories.
+   * - R6
+     - A 40 um central channel needs about 148 nets at its foot against about 111 usable tracks.
+     - serious
+     - A top spine of about 100 um between the partition columns holds the far copies' registers, repeaters and
+       clock trunk.
+     - Top global route with no overflow in the spine; the floorplan check measures channel widths.
+   * - R7
+     - Read as signoff's ``utilisation_pct`` (macros counted), the 62% target cannot hold the planned cells.
+     - serious
+     - 62% is standard-cell area over core area less macro area; the outline follows the measured cell area.
+     - The floorplan check's utilisation figure.
+   * - R8
+     - SRAM input hold (1.03 ns data, 0.85 ns address at slow) is not met by an early macro clock alone.
+     - moderate
+     - Hold repair on every macro address and data input, with a hold margin in the flow; no early macro clock.
+     - Hold at both corners in the partition's sign-off.
+   * - R9
+     - The top's grid did not cross the score-line macros' Metal4 supply pins.
+     - moderate
+     - Metal5 straps over both score-line macros, joined to TopMetal1.
+     - Sign-off ``macros`` and ``grid`` checks at the top.
+   * - R10
+     - Settings written node by node take effect on different lines.
+     - moderate
+     - Shadow registers in every node, one commit applied at a line start and sent to the partitions in
+       ``tap_ctrl``.
+     - ``config``: commits at several offsets within a line; all taps switch on the same line.
+   * - R11
+     - Status sent as held data with a toggle can lose toggles and mix counter bytes.
+     - moderate
+     - Request and acknowledge; the core loads a snapshot only on request.
+     - ``events``: lost-event count read during a flood and checked against the model.
+   * - R12
+     - The last map word of a line waits for a word 256 that never comes.
+     - moderate
+     - The kernel runs slot 256 on its own.
+     - ``workload``: latency taken over every word, the last included.
+   * - C1
+     - A commit taken at the front node can overtake the last write to ``u_tap1``, and writes made while a commit
+       waits for a line start apply half a set.
+     - serious
+     - The commit register is in the return node, after ``u_tap1``; the front node voids writes while a commit is
+       pending and flags them.
+     - ``config``: a write just before the commit and one while it is pending.
+   * - C2
+     - A ring reset alone changes the running core's settings asynchronously in mid-line.
+     - serious
+     - The core sees the ring reset only through a synchroniser and applies the defaults as a commit with a
+       window restart at the next line start.
+     - ``ring_reset``, ``reset_sweep``.
+   * - C3
+     - After a short line the rest of the previous map line never leaves, and old scores behind the short row
+       are reported again.
+     - serious
+     - The slot sequence runs on to slot 256 with zero scores, which are stored; a line start cuts it, and the
+       row keeps the length it reached.
+     - ``malformed``: a short line with a run-on, and a line that cuts a run-on.
+   * - C4
+     - A window restart cleared the stored rows, so the map line formed across the restart lost its defects.
+     - serious
+     - Only the core reset clears the row lengths.
+     - ``restart``.
+   * - F1
+     - A sampled line of fewer than 4 words followed at once by the next line start makes a count read meet its
+       own pending write-back.
+     - moderate
+     - Such a line restarts the window, so the data read is not used until rewritten.
+     - ``malformed``: lines of 1 to 3 words followed at once by a line start.
+   * - F2
+     - A line that follows a well-formed line with no idle cycle cuts slot 256, and the last map word of the
+       previous map line is lost.
+     - minor
+     - None: the hub leaves at least 64 idle cycles; the specification states the loss.
+     - ``malformed``: back-to-back lines.
+   * - F3
+     - A ring reset that falls in the cycle a partition copies its shadows can leave one line binned with mixed
+       settings.
+     - minor
+     - None in the logic: the default commit that the reset makes pending restarts the window at the next line,
+       so at most one line of scores is affected.
+     - Not covered by a test; the clock phase cannot be placed exactly in the bench.

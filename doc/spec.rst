@@ -1,0 +1,415 @@
+OSTIA-DDP specification
+=======================
+
+OSTIA-DDP is the adaptive background and defect detection subsystem of the web inspection processor. It takes
+the pixels of one 2,048-pixel line-scan camera from the stream hub, keeps a running 16-bin histogram of the last
+16 sampled lines for every column, scores each pixel against its column's median and interquartile range, and
+turns the scores into a 4-bit defect map per pixel and merged defect events. It runs at 125 MHz in IHP SG13G2 as
+the top level ``ostia_ddp`` with four copies of the hardened partition ``ddp_tap``.
+
+The ports, registers and the ring frame are in the interface description (``doc/interface.rst``). The floorplan
+and the partition port budgets are in ``doc/floorplan.rst`` and ``doc/budgets.rst``. The reference model
+(``model/ddp_model.py``) implements this document bit-exactly at the map and event ports.
+
+Data flow
+---------
+
+A line is 2,048 pixels, sent as 256 words of 64 bits on ``pix_data``. Pixel ``p`` (0 to 7) of word ``k`` is
+column ``8k+p`` in bits ``8p+7:8p``. The camera has four taps, and tap ``t`` is pixels ``2t`` and ``2t+1`` of every
+word. Partition ``u_tapt`` serves tap ``t``, and its sub-lane ``s`` (0 or 1) serves column ``8k+2t+s``, so each
+partition holds 512 columns interleaved with the other three. Within a partition, column ``8k+2t+s`` is local
+column ``c = 2k+s``.
+
+.. code-block:: text
+
+   pins -> input station -> distribution -> u_tap0..3: bin, count update, rank search, score
+        -> score return -> kernel (two stored score lines + arriving line) -> classify -> map_*
+                                                                              -> events -> ev_*
+
+The nominal line is 256 words on consecutive cycles followed by at least 64 idle cycles, so one line every 320
+cycles (390 kHz at 125 MHz). The map of line ``L`` needs line ``L+1`` for its 3-row kernels, so it leaves while
+line ``L+1`` arrives.
+
+Sub-lanes
+~~~~~~~~~
+
+``SUBLANES`` in ``ddp_pkg`` is 2: each partition takes two pixels per cycle. The design is built and signed off
+at 2 only. At 1 the hub would send one word every second cycle; that variant is not built.
+
+Line framing
+------------
+
+The input station registers ``pix_*`` at every clock edge and frames lines as follows.
+
+* A word with ``pix_valid`` and ``pix_sol`` high starts a new line, word 0. Lines are numbered from 0 after a core
+  reset.
+* While a line is open at word ``k < 255``, a valid word without ``pix_sol`` in the next cycle is word ``k+1``.
+* A cycle with ``pix_valid`` low before word 255 ends the line short. Valid words without ``pix_sol`` are then
+  ignored until the next line start.
+* After word 255, valid words without ``pix_sol`` are ignored, and the line is marked long.
+* A line start before word 255 ends the previous line short.
+* ``pix_sol`` with ``pix_valid`` low is ignored.
+
+A line is well-formed when exactly 256 words arrive on consecutive cycles. A short or long line is malformed: the
+malformed-line counter counts it once. The partitions receive exactly the accepted words of each line, word 0
+with ``tap_sol``, on consecutive cycles, and nothing else.
+
+Sampling and the window
+-----------------------
+
+The histogram window holds the last 16 sampled lines. The top decides at each line start, once for all
+partitions, and sends the decision with ``tap_sol`` as ``tap_ctrl = {apply, full, first, sample}``. The top keeps:
+
+* ``fill``, the number of sampled lines in the window, 0 to 16;
+* ``phase``, the number of lines since the last sampled line, compared with ``PERIOD`` (a line is sampled every
+  ``PERIOD+1`` lines, 1 to 256).
+
+At the start of line ``n``, in this order:
+
+1. ``apply`` is set if a commit is waiting (see `Configuration`_).
+2. The window restarts (``fill = 0``) if the commit asks for it, or if line ``n-1`` was sampled and short and
+   either had ``full`` clear or had fewer than 4 words.
+3. If ``apply`` is set, ``phase`` returns to 0.
+4. ``sample = (phase == 0)``; ``first = sample and fill == 0``; ``full = (fill == 16)``.
+5. ``phase`` advances (to 0 after ``PERIOD``), and a sampled line increments ``fill`` up to 16.
+
+A core reset sets ``fill`` and ``phase`` to 0. A short sampled line during the fill would leave the columns it
+did not reach with a sample missing, so the window restarts. After the fill a short line is harmless: the
+history keeps the old indices of the columns not reached, so their counts and history stay consistent. The rule
+for lines of fewer than 4 words covers the count read-after-write hazard (see `Conflicts`_).
+
+Partition processing
+--------------------
+
+Bins
+~~~~
+
+A pixel ``x`` (0 to 255) falls in bin
+
+.. code-block:: text
+
+   bin(x) = min(15, max(0, x - BASE) >> SHIFT)
+
+with the partition's own ``BASE`` (0 to 255) and ``SHIFT`` (0 to 4). Each tap has its own pair because the
+camera's taps have their own offset and gain. A bin is ``w = 2^SHIFT`` grey levels wide. A write of either one
+restarts the window when it is applied.
+
+Counts
+~~~~~~
+
+Each column has a count word of 16 bins of 5 bits (80 bits, bin ``b`` in bits ``5b+4:5b``), stored at address
+``k`` (the word index) of its sub-lane's count memory. Every line, for every accepted word, the partition reads the
+column's count word. On a sampled line it writes back:
+
+* ``first``: a single count at the new bin, all other bins zero (the old contents are ignored, since the macros
+  power up undefined);
+* ``full``: the word read, plus one at the new bin, minus one at the bin index leaving the window;
+* otherwise: the word read plus one at the new bin.
+
+An unsampled line writes nothing. A count never exceeds 16.
+
+History
+~~~~~~~
+
+The single-port history memory keeps the bin index of each column for each of the 16 samples in the window. A
+64-bit word holds 16 columns' 4-bit indices, local column ``c`` at bits ``4(c mod 16)+3 : 4(c mod 16)``, at address
+``slot*32 + c/16``. Column group ``g = c/16`` covers words ``8g`` to ``8g+7``. The partition keeps ``slot``, the
+slot the next sampled line writes; a ``first`` line uses slot 0, and each sampled line moves ``slot`` to the one
+after the slot it used. On a sampled line, for each group that the line reaches, the partition reads the group's
+word of the slot (the indices of the sample 16 sampled lines ago, which ``full`` removes), replaces the indices of
+the columns the line delivers, and writes the word back once. A group that the line leaves part-way is written
+with the old indices of the columns not reached.
+
+Rank search and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scores use the count word as read, that is, the window of the previous 16 sampled lines without the current
+pixel. With bin counts ``n[b]`` and cumulative counts ``C[b] = n[0] + ... + n[b]``, the value at rank ``r``
+(4, 8 or 12 of 16) is found in bin ``q``, the lowest bin with ``C[q] >= r``. With ``F = C[q] - n[q]``:
+
+.. code-block:: text
+
+   frac(r) = floor(16 * (r - F) / n[q])                 1 to 16
+   Q(r)    = 16*BASE + ((16*q + frac(r)) << SHIFT)       in 1/16 grey level, 13 bits
+
+``Q(4)``, ``Q(8)`` and ``Q(12)`` are the quartiles and the median. For example, 16 samples all in bin 8 with
+``BASE = 0`` and ``SHIFT = 4`` give frac 4, 8 and 12, so the quartiles are grey 132 and 140 and the median 136.
+
+Score
+~~~~~
+
+.. code-block:: text
+
+   d   = 16*x - Q(8)                                  signed
+   iqr = Q(12) - Q(4)                                 at least 1 when the window is full
+   m   = number of k in 1..7 with 4*|d| >= (2k-1)*iqr
+   score = sign(d) * m                                4-bit two's complement, -7 to 7
+
+That is ``2|d|/iqr`` rounded half up and clamped to 7: the deviation in steps of half the interquartile range.
+The score is 0 on every line whose ``full`` is clear. For the example above, a pixel of 129 has
+``d = -112`` and ``iqr = 128``, so ``m = 2`` (``448 >= 384`` but not ``>= 640``) and the score is -2.
+
+The partition presents the scores of a word on ``score_data`` exactly 8 cycles after the word was at its
+``tap_*`` ports, with ``score_valid`` and ``score_sol`` delayed alike.
+
+Kernel
+------
+
+The kernel keeps two stored score lines in two score-line memories (one word = the 8 scores of one input word)
+and forms, for each map pixel, the point score, the 3x3 sum and the 3x9 sum. Columns outside 0 to 2047 and rows
+that do not exist count as zero scores.
+
+Slots
+~~~~~
+
+For each line ``n`` the kernel runs a slot sequence ``m = 0, 1, ..., 256`` at one slot per cycle, starting with
+the line's word 0. Slot ``m < 256`` carries the scores of word ``m`` if the line delivered it, else zero scores
+(a short line runs on to the end with zeros). Slot ``m`` writes word ``m`` of row ``n`` to the score-line memory
+that held row ``n-2``, and, for ``m >= 1``, produces map word ``m-1`` of line ``n-1`` from rows ``n-2``, ``n-1``
+and ``n``. Slot 256 reads and writes nothing. The first line after a core reset produces no map line.
+
+If a line starts while the previous sequence still runs, that sequence is cut at once: the map words it had not
+produced are not sent, and the stored row keeps the words it wrote. Each stored row has a length (0 to 256), and
+any word at or beyond it reads as zero scores. A core reset sets both lengths to 0; a window restart does not
+change them, because the scores of lines before a restart are valid. A line that follows a well-formed line
+with no idle cycle between them cuts slot 256, so the last map word of the previous map line is lost. One idle
+cycle between lines avoids it.
+
+Sums
+~~~~
+
+With ``s(r, c)`` the score of row ``r`` and column ``c``, the map of line ``L`` at column ``c`` uses:
+
+.. code-block:: text
+
+   P   = s(L, c)                                              -7 to 7
+   S3  = sum of s(r, j) for r in L-1..L+1, j in c-1..c+1      -63 to 63
+   S27 = sum of s(r, j) for r in L-1..L+1, j in c-4..c+4      -189 to 189
+
+Classification
+--------------
+
+Each class has three thresholds, one per severity. A threshold of 0 disables its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - code bits 3:2
+     - severity counts thresholds ``i`` with
+   * - hole (bright point)
+     - 01
+     - ``P >= HOLE_TH[i]``
+   * - spot (dark cluster)
+     - 10
+     - ``-S3 >= SPOT_TH[i]``
+   * - faint area
+     - 11
+     - ``|S27| >= FAINT_TH[i]``
+
+The severity of a class is the number of its enabled thresholds that are met, 0 to 3. The map code of a pixel is
+``{class, severity}`` of the first class with a severity above 0, in the order hole, spot, faint area, and 0 when
+none has one. Map word ``k`` of line ``L`` carries column ``8k+p`` in ``map_data[4p+3:4p]``, with ``map_valid``,
+and ``map_sol`` on word 0.
+
+Latency
+~~~~~~~
+
+Map word ``k`` of line ``L`` leaves exactly 16 cycles after pixel word ``k`` of line ``L+1`` is sampled at the
+pins. At the nominal 320-cycle line the pixel-to-map latency is therefore 336 cycles, within the required bound
+of one line period plus 20 cycles (340).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - pin register
+     - 1
+   * - distribution register
+     - 1
+   * - partition, ``tap_*`` to ``score_*``
+     - 8
+   * - score return register
+     - 1
+   * - wait for word ``k+1``
+     - 1
+   * - sums and thresholds
+     - 3
+   * - map output register
+     - 1
+   * - total
+     - 16
+
+Events
+------
+
+The event unit merges the defect pixels of each map line into events. Scanning a map line in column order, a
+pixel with a non-zero code opens an event or joins the open one. An open event closes when 8 columns in a row
+after its last defect pixel have code 0, or at the end of the map line (its last word, or the point where it is
+cut). Gaps of up to 7 clean columns are merged, so at most one event closes per map word, and the end-of-line
+close comes in the cycle after the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ev_data`` bits
+     - field
+   * - 63:48
+     - map line number, counted from 0 after a core reset, modulo 65,536
+   * - 47:37
+     - first column
+   * - 36:26
+     - last column
+   * - 25:23
+     - classes present: bit 23 hole, bit 24 spot, bit 25 faint area
+   * - 22:21
+     - highest severity, 1 to 3
+   * - 20:9
+     - number of defect pixels
+   * - 8:0
+     - peak: the ``S27`` of largest magnitude among the event's defect pixels (the first on a tie), signed
+
+A closed event enters a 16-entry FIFO, which drives ``ev_data`` and ``ev_valid``. An entry leaves on a cycle with
+``ev_valid`` and ``ev_ready`` high. When an event closes with the FIFO full, it is dropped, and the lost-event
+counter (16 bits, saturating) counts it. The map stream never waits for the events.
+
+Configuration
+-------------
+
+Settings arrive on the byte-wide register ring on ``ring_clk``. A frame passes the top's front node (hop 0), then
+``u_tap0`` (hop 1), ``u_tap2`` (2), ``u_tap3`` (3), ``u_tap1`` (4), and the top's return node (hop 5) before
+``ring_out_*``, one register per node. The frame format and the registers are in the interface description.
+
+Every node writes shadow registers. A commit, written to the return node, makes the whole set take effect
+together. Because the return node is the last on the ring, every frame sent before the commit has reached its node
+when the commit arrives. From the moment the commit passes the front node until the set has been applied, the
+commit is pending: the front node voids every write frame that enters, except writes to its own ``STATUS``
+register, and sets the ``WRITE_DROPPED`` flag. This keeps the shadows stable while the core copies them.
+
+The core applies a pending commit at the next line start: that line is binned with the new ``BASE`` and
+``SHIFT`` in every partition, its sampling uses the new ``PERIOD``, and the map line formed while it arrives
+(map line ``n-1``) is classified with the new thresholds. The commit restarts the window if it asks for it, or if
+any ``BASE`` or ``SHIFT`` was written since the previous commit. The pending flag clears once the core has
+acknowledged the commit, a few ring cycles after that line start. With no line starts, a commit stays pending.
+
+Status reaches the ring by request and acknowledge. A write of 1 to ``STATUS`` bit 0 asks the core for a
+snapshot of its counters and window state. The core loads the snapshot registers only on that request and holds
+them until the next one, while its counters go on. ``SNAP_READY`` is set once the snapshot is loaded, and the
+snapshot registers read as 0 until then.
+
+Resets
+------
+
+Each clock domain has one reset synchroniser in the top, with asynchronous assertion and synchronous release.
+The ring side of every node is reset when either ``rst_n`` or ``ring_rst_n`` is low. The core side (every
+``clk`` register of the top and the partitions) is reset by ``rst_n`` alone, and sees ``ring_rst_n`` only through
+a two-stage synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - The core empties its pipelines, the event FIFO (its events are not counted as lost) and its counters; ``fill``,
+       ``phase``, the slot, the line number and both stored-row lengths go to 0; the active settings return to their
+       defaults; ``map_valid`` and ``ev_valid`` are low. The ring side is reset as below.
+   * - ``ring_rst_n`` low, or ``rst_n`` low
+     - Every node's ring side drops the frames in flight and accepts none; shadows return to their defaults;
+       ``ring_out_valid`` is low; a commit of the defaults, with a window restart, is made pending.
+   * - ``ring_rst_n`` low alone
+     - The core goes on with its active settings until the next line start, where the default commit applies.
+       Map and events go on.
+   * - release
+     - The core leaves reset on the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser stages
+       and two stages towards the partitions, so all four partitions and the top leave reset on the same edge).
+       The ring side leaves reset on the 2nd rising edge of ``ring_clk`` after both resets are high.
+
+A word at the pins is accepted only on an edge where the core is out of reset; a line whose start was not
+accepted is ignored. No ring byte is accepted while the ring side is in reset.
+
+Each reset must be held low for at least 200 ns (5 ``ring_clk`` periods) with both clocks running. That covers
+the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of ``ring_rst_n`` (3 ``clk`` periods), so
+that both sides of every crossing handshake are in their reset state before either is released.
+
+In scan shift (``test_mode`` high) every reset synchroniser and each partition's reset pin passes the raw reset,
+so shifting never pulses a reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``clk``
+     - ``clk``
+     - 8.0 ns
+     - func
+   * - ``scan_clk``
+     - ``clk``
+     - 40 ns
+     - shift
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - func, shift
+
+``clk`` and ``ring_clk`` are asynchronous. The crossings are two-flop synchronisers (``ddp_sync``) on the commit
+request and acknowledge, the status request and acknowledge and the ring reset, and held data qualified by them:
+the shadow registers, copied by the core only while a commit is pending, and the status snapshot, read by the
+ring only while ``SNAP_READY`` is set. Clock gates (``ddp_clock_gate``) are forced on by ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per
+     - contents
+   * - counts, bits 31:0 and 63:32
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - sub-lane
+     - count word of column ``2k+s`` at address ``k``
+   * - counts, bits 79:64
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - sub-lane
+     - as above
+   * - history
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - partition
+     - bin indices, address ``slot*32 + group``
+   * - score lines
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - top
+     - one stored row each, word ``k`` at address ``k``
+
+The macros power up undefined and are never cleared: ``first``, ``full`` and the row lengths decide which
+contents are used. Every macro output is registered next to the macro. Port A of a two-port macro reads and port
+B writes, whole words only (bit masks tied high).
+
+Conflicts
+---------
+
+* Count word: a column is read in cycle 0 of its word (the cycle after the word is at the ``tap_*`` ports) and
+  written back in cycle 3. A read can meet a pending write of the same address only when a sampled line of fewer
+  than 4 words is followed at once by the next line start. That restarts the window, so the data read is not used
+  until rewritten.
+* History word: a group is read in cycle 0 of its first word and written in cycle 3 of the last word the line
+  delivers in it, so a read and a write never fall in the same cycle, also when a line starts early.
+* Score lines: word ``m`` of a row is read before slot ``m`` and written at slot ``m``, so the read address leads
+  the write address, and a read and a write of one address never meet.
+* Ring and commit: see the interface description.
+
+Floorplan and port budgets
+--------------------------
+
+The floorplan, the power grid and the clock plan are described in ``doc/floorplan.rst``, and the partition port
+budgets, one set for all four copies, in ``doc/budgets.rst``.
