@@ -378,8 +378,8 @@ Where requests meet
    * - a count read while its write-back is pending
      - only after a sampled line of fewer than 4 words followed at once by a line start; the window restarts
        and the data is not used
-   * - history read and write
-     - never in the same cycle
+   * - history read and write in one cycle
+     - only at a line start two idle cycles after a sampled line: the read goes first, the write one cycle later
    * - score-line read and write of one address
      - never meet: the read address leads
    * - ``rst_n`` during a ring frame

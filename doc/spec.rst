@@ -98,8 +98,8 @@ Counts
 ~~~~~~
 
 Each column has a count word of 16 bins of 5 bits (80 bits, bin ``b`` in bits ``5b+4:5b``), stored at address
-``k`` (the word index) of its sub-lane's count memory. Every line, for every accepted word, the partition reads the
-column's count word. On a sampled line it writes back:
+``k`` (the word index) of its sub-lane's count memory. On a line that is sampled or has ``full`` set, the partition
+reads the count word of every column the line delivers. On a sampled line it writes back:
 
 * ``first``: a single count at the new bin, all other bins zero (the old contents are ignored, since the macros
   power up undefined);
@@ -115,10 +115,11 @@ The single-port history memory keeps the bin index of each column for each of th
 64-bit word holds 16 columns' 4-bit indices, local column ``c`` at bits ``4(c mod 16)+3 : 4(c mod 16)``, at address
 ``slot*32 + c/16``. Column group ``g = c/16`` covers words ``8g`` to ``8g+7``. The partition keeps ``slot``, the
 slot the next sampled line writes; a ``first`` line uses slot 0, and each sampled line moves ``slot`` to the one
-after the slot it used. On a sampled line, for each group that the line reaches, the partition reads the group's
-word of the slot (the indices of the sample 16 sampled lines ago, which ``full`` removes), replaces the indices of
-the columns the line delivers, and writes the word back once. A group that the line leaves part-way is written
-with the old indices of the columns not reached.
+after the slot it used. On a sampled line, for each group that the line reaches, the partition replaces the
+indices of the columns the line delivers and writes the group's word of the slot back once. With ``full`` set it
+first reads that word (the indices of the sample 16 sampled lines ago, which are removed), and a group that the
+line leaves part-way is written with the old indices of the columns not reached. Without ``full`` the columns not
+reached are written with undefined indices; such a line restarts the window if it is short, so they are never used.
 
 Rank search and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +404,9 @@ Conflicts
   than 4 words is followed at once by the next line start. That restarts the window, so the data read is not used
   until rewritten.
 * History word: a group is read in cycle 0 of its first word and written in cycle 3 of the last word the line
-  delivers in it, so a read and a write never fall in the same cycle, also when a line starts early.
+  delivers in it. Within a line the two never fall in the same cycle. When a sampled line is followed by a line
+  start after exactly two idle cycles, the new line's first read falls in the cycle of the old line's last write:
+  the read goes first and the write follows in the next cycle, which is always free.
 * Score lines: word ``m`` of a row is read before slot ``m`` and written at slot ``m``, so the read address leads
   the write address, and a read and a write of one address never meet.
 * Ring and commit: see the interface description.
