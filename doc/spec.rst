@@ -323,9 +323,11 @@ a two-stage synchroniser.
      - The core goes on with its active settings until the next line start, where the default commit applies.
        Map and events go on.
    * - release
-     - The core leaves reset on the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser stages
-       and two stages towards the partitions, so all four partitions and the top leave reset on the same edge).
-       The ring side leaves reset on the 2nd rising edge of ``ring_clk`` after both resets are high.
+     - The core's reset is released by the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser
+       stages and two stages towards the partitions, so all four partitions and the top leave reset on the same
+       edge), and the first word the core can take is the one sampled at the 5th. The ring side's reset is released
+       by the 2nd rising edge of ``ring_clk`` after both resets are high, and the first byte it takes is the one
+       sampled at the 3rd.
 
 A word at the pins is accepted only on an edge where the core is out of reset; a line whose start was not
 accepted is ignored. No ring byte is accepted while the ring side is in reset.
