@@ -1,0 +1,107 @@
+# ddp_tap, modes func and shift (SIGNOFF_MODE, func when unset); budgets from doc/budgets.rst
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set signoff_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set signoff_mode $::env(SIGNOFF_MODE)
+} else {
+    set signoff_mode func
+}
+if {$signoff_mode ni {func shift}} {
+    error "ddp_tap.sdc: no mode $signoff_mode"
+}
+
+# Clocks
+if {$signoff_mode eq "func"} {
+    set core_clock clk
+    set core_period 8.0
+} else {
+    set core_clock scan_clk
+    set core_period 40.0
+}
+create_clock -name $core_clock -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Timing views are written with TIMING_VIEW set. They keep the chain inputs' arcs, which the top times in shift
+# mode, and carry no port driver, which would be counted into every arc and then again by the top's wiring.
+set timing_view [info exists ::env(TIMING_VIEW)]
+
+# Test controls
+if {$signoff_mode eq "func"} {
+    # Functional operation: scan shift off
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {!$timing_view} {
+        # The chain inputs are held low outside test, so the first scan stage of each chain sees a constant
+        set_case_analysis 0 [get_ports {scan_in[*]}]
+    }
+} else {
+    # Scan shift: clock gates forced on
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# Drivers and loads
+if {!$timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
+set_load 0.015 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival $core_clock]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Pixels from the distribution registers
+set_input_delay {*}$core_outside -max 5.0 [get_ports {tap_data[*] tap_valid tap_sol tap_ctrl[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {tap_data[*] tap_valid tap_sol tap_ctrl[*]}]
+
+# Scores to the return registers
+set_output_delay {*}$core_outside -max 5.0 [get_ports {score_data[*] score_valid score_sol}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {score_data[*] score_valid score_sol}]
+
+# Resets from the top's reset stages, timed as synchronous (recovery and removal)
+set_input_delay {*}$core_outside -max 3.5 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_outside -max 24.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_rst_n]
+
+# Register ring
+set_input_delay {*}$ring_outside -max 24.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 24.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# Scan chains
+set_output_delay {*}$core_outside -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$ring_outside -max 16.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[2]}]
+if {$signoff_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 16.0 [get_ports {scan_in[0] scan_in[1]}]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
+    set_input_delay {*}$ring_outside -max 16.0 [get_ports {scan_in[2]}]
+    set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[2]}]
+} else {
+    # The tester strobes scan_out only in shift mode, so in func mode the last register of each chain has no
+    # setup requirement towards it. The hold check stays.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
+# Crossing from ring_clk
+# clk and ring_clk are asynchronous. The only paths between them carry the shadow BASE and SHIFT, which are held
+# on ring_clk while a commit is pending and copied into the core only on the apply flag of tap_ctrl, which the
+# top raises from its synchronised commit request. Bounding them to one core period keeps the copy settled
+# within the cycle it is taken.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks $core_clock]
+# No hold requirement between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_clock]

@@ -1,0 +1,78 @@
+include = "signoff/ddp_tap.limits.toml"
+design = "designs/ddp_tap.json"
+
+[files]
+synth = "build/ddp_tap/synth/ddp_tap.synth.v"
+def = "build/ddp_tap/final/ddp_tap.def"
+gds = "build/ddp_tap/final/ddp_tap.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddp_tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddp_tap.sdc"]
+
+# Port budgets, one set for all four copies and both modes (doc/budgets.rst)
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "score_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the chain outputs low"
+
+# Ring and core
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.shadow_base", "u_cfg.shadow_shift"]
+to = ["u_cfg.base", "u_cfg.shift"]
+reason = "BASE and SHIFT are held on ring_clk while a commit is pending, and the core copies them only on the apply flag of tap_ctrl, which the top raises from its synchronised commit request"
