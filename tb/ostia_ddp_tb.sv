@@ -41,8 +41,8 @@ module ostia_ddp_tb;
   end
 
   // Design ports
-  logic        rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   logic [63:0] pix_data = '0;
   logic        pix_valid = 1'b0;
   logic        pix_sol = 1'b0;
@@ -411,6 +411,8 @@ module ostia_ddp_tb;
     join_none
 
     // Only the resets and ev_ready of the first line before the first edge
+    // The resets start high and fall 1 ns in, so that every asynchronous reset sees a falling edge.
+    #(1ns);
     rst_n = stim[0][64];
     ring_rst_n = stim[0][65];
     ev_ready = stim[0][66];

@@ -1,0 +1,77 @@
+# OSTIA-DDP build, test and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+BUILD_DIR := build
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# Kit views for own scripts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+PLATFORM_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+ROW_MACRO_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Model and cases
+.PHONY: model-test cases cases-check
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# The committed cases must be what the generator writes from the committed model.
+cases-check:
+	rm -rf $(BUILD_DIR)/cases
+	$(PYTHON) tests/cases/generate.py --out $(BUILD_DIR)/cases
+	diff -r -q tests/cases $(BUILD_DIR)/cases --exclude=README.rst --exclude=generate.py --exclude=__pycache__
+
+# Bench under sign-off: the checks that need only the sources
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: signoff-function
+signoff-function:
+	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
+	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
+
+# Partition layout
+TAP_FLOW_CONFIG := flow/ddp_tap/config.mk
+TAP_WORK := $(BUILD_DIR)/ddp_tap/flow
+TAP_RESULTS := $(TAP_WORK)/results/ihp-sg13g2/ddp_tap/base
+TAP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TAP_FLOW_CONFIG)) WORK_HOME=$(abspath $(TAP_WORK)) \
+	$(FLOW_TOOL_VARS) $(call flow_synth_vars,ddp_tap) $(call flow_keep_synth,$(abspath $(TAP_RESULTS)))
+
+.PHONY: place-ddp_tap route-ddp_tap views-ddp_tap
+place-ddp_tap: $(call synth_netlist,ddp_tap)
+	$(TAP_FLOW) place
+
+route-ddp_tap: $(call synth_netlist,ddp_tap)
+	$(TAP_FLOW) route
+
+# Top layout
+TOP_FLOW_CONFIG := flow/ostia_ddp/config.mk
+TOP_WORK := $(BUILD_DIR)/ostia_ddp
+TOP_FLOORPLAN := $(TOP_WORK)/floorplan
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ostia_ddp/base
+TAP_VIEWS := $(BUILD_DIR)/ddp_tap/views
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_FLOW_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
+	TAP_VIEWS=$(abspath $(TAP_VIEWS)) $(FLOW_TOOL_VARS) $(call flow_synth_vars,ostia_ddp) \
+	$(call flow_keep_synth,$(abspath $(TOP_RESULTS)))
+
+.PHONY: floorplan-ostia_ddp place-ostia_ddp pin-order-check
+floorplan-ostia_ddp:
+	$(PYTHON) flow/ostia_ddp/floorplan.py --tap-lef $(TAP_VIEWS)/ddp_tap.lef --row-lef $(ROW_MACRO_LEF) --out $(TOP_FLOORPLAN)
+	$(PYTHON) flow/ostia_ddp/pin_order.py --tcl $(TOP_FLOORPLAN)/pins.tcl
+
+place-ostia_ddp: floorplan-ostia_ddp $(call synth_netlist,ostia_ddp)
+	$(TOP_FLOW) place
+
+pin-order-check:
+	$(PYTHON) flow/ostia_ddp/pin_order.py --check-rst doc/pin_order.rst
+
+# Everything CI runs
+.PHONY: test
+test: model-test cases-check pin-order-check signoff-function
