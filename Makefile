@@ -26,9 +26,7 @@ cases:
 
 # The committed cases must be what the generator writes from the committed model.
 cases-check:
-	rm -rf $(BUILD_DIR)/cases
-	$(PYTHON) tests/cases/generate.py --out $(BUILD_DIR)/cases
-	diff -r -q tests/cases $(BUILD_DIR)/cases --exclude=README.rst --exclude=generate.py --exclude=__pycache__
+	$(PYTHON) tests/cases/generate.py --check
 
 # Bench under sign-off: the checks that need only the sources
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench

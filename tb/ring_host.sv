@@ -24,6 +24,7 @@ module ring_host (
   int          reset_edges = 0;
   int          next_frame = 0;
   int          position = 0;
+  logic        current_lost = 1'b0;
   int          group_count = 0;
   int          checked = 0;
   int          lost = 0;
@@ -90,22 +91,30 @@ module ring_host (
     if (!(rst_n && ring_rst_n))
       reset_edges++;
 
+    // Frames are sent when due, reset or not: the ring side must ignore what it is given in reset.
+    // Every frame in the ring and the one being sent are lost while the ring side is in reset.
     if (!release_stages[1]) begin
+      while (in_flight.size() != 0)
+        drop(in_flight.pop_front());
       if (position != 0)
-        drop(current);
-      position = 0;
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 8'h00;
-    end else if (position != 0) begin
+        current_lost = 1'b1;
+    end
+
+    if (position != 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= frame_byte(current, position);
       position++;
       if (position == 3) begin
-        in_flight.push_back(current);
+        if (current_lost)
+          drop(current);
+        else
+          in_flight.push_back(current);
         position = 0;
+        current_lost = 1'b0;
       end
     end else if (next_frame < frames.size() && cycle >= int'(frames[next_frame][63:40])) begin
       current = frames[next_frame];
+      current_lost = !release_stages[1];
       next_frame++;
       ring_in_valid <= 1'b1;
       ring_in_data <= frame_byte(current, 0);

@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+"""Writes the bench cases in tests/cases/ from the reference model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import ddp_model as model  # noqa: E402
+
+LINE_CYCLES = 320
+RESET_CYCLES = 25
+FIRST_LINE = 64
+
+FRONT = 0
+RETURN = 5
+HOP_OF_TAP = {tap: hop for hop, tap in model.TAP_OF_HOP.items()}
+HOLE = (0x02, 0x03, 0x04)
+SPOT = (0x05, 0x06, 0x07)
+FAINT = (0x08, 0x09, 0x0A)
+LINES_LOW = 0x15
+WINDOW = 0x17
+SNAPSHOT = range(0x11, 0x18)
+
+# Timing left free by the specification. Every case must give the same expected files under each of these.
+VARIANTS = [
+    {},
+    dict(ring_phase_ns=0.5, core_sync=3, ring_sync=3, event_delay=3, core_accept=4, ring_accept=2,
+         snapshot_delay=1, stim_delay_ns=4.0, default_commit="release"),
+    dict(ring_phase_ns=10.0, frame_lag=1, event_delay=0),
+    dict(ring_phase_ns=20.0, event_delay=5, core_sync=3, snapshot_delay=2),
+    dict(ring_phase_ns=30.0, stim_delay_ns=6.0, ring_sync=3, core_accept=4, default_commit="release"),
+    dict(ring_phase_ns=39.9, event_delay=2, ring_accept=2, frame_lag=1),
+    dict(ring_phase_ns=25.0, ring_sync=3, event_delay=4, default_commit="release", snapshot_delay=1),
+    dict(ring_phase_ns=5.0, ring_ns=39.9, core_sync=3, event_delay=1, stim_delay_ns=7.0),
+]
+
+
+def write_frame(hop, address, value):
+    return (0x80 | hop, address, value)
+
+
+def read_frame(hop, address):
+    return (hop, address, None)
+
+
+class Web:
+    """Pixels of a web with per-tap levels, per-column offsets, noise and defects."""
+
+    def __init__(self, rng, levels, column_spread=1.5, noise=1.5):
+        self.rng = rng
+        taps = model.column_tap(np.arange(model.COLUMNS))
+        self.profile = np.asarray(levels, dtype=float)[taps] + rng.normal(0.0, column_spread, model.COLUMNS)
+        self.noise = noise
+        self.defects = []
+
+    def add(self, lines, columns, delta):
+        self.defects.append((lines, columns, delta))
+
+    def pixels(self, index):
+        values = self.profile + self.rng.normal(0.0, self.noise, model.COLUMNS)
+        for lines, columns, delta in self.defects:
+            if index in lines:
+                values[columns] += delta
+        return np.clip(np.rint(values), 0, 255).astype(np.uint8)
+
+
+def pack_words(pixels):
+    return [int(word) for word in np.ascontiguousarray(pixels, dtype=np.uint8).view("<u8")]
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.pix = []
+        self.rst_n = []
+        self.ring_rst_n = []
+        self.ev_ready = []
+        self.valid = []
+        self.sol = []
+        self.frames = []
+        self.junk = False
+
+    def grow(self, end):
+        while len(self.valid) < end:
+            self.pix.append(self.random_word() if self.junk else 0)
+            self.rst_n.append(1)
+            self.ring_rst_n.append(1)
+            self.ev_ready.append(1)
+            self.valid.append(0)
+            self.sol.append(0)
+
+    def random_word(self):
+        return int(self.rng.integers(0, 1 << 64, dtype=np.uint64))
+
+    @property
+    def end(self):
+        return len(self.valid)
+
+    def word(self, cycle, data, sol=False):
+        self.grow(cycle + 1)
+        self.pix[cycle] = data
+        self.valid[cycle] = 1
+        self.sol[cycle] = int(sol)
+
+    def line(self, cycle, pixels, words=model.WORDS, extra=0):
+        data = pack_words(pixels)
+        for k in range(words):
+            self.word(cycle + k, data[k], sol=k == 0)
+        for k in range(extra):
+            self.word(cycle + words + k, self.random_word())
+        self.grow(cycle + words + extra + 1)
+        return cycle + words + extra
+
+    def low(self, signal, start, length=RESET_CYCLES):
+        self.grow(start + length + 1)
+        values = getattr(self, signal)
+        for cycle in range(start, start + length):
+            values[cycle] = 0
+
+    def ready(self, start, end, values=0):
+        self.grow(end + 1)
+        for cycle in range(start, end):
+            self.ev_ready[cycle] = values(cycle) if callable(values) else values
+
+    def send(self, cycle, frames):
+        """Queue frames from `cycle` on; returns a cycle by which they have surely been sent."""
+        for header, address, data in frames:
+            if data is None:
+                data = int(self.rng.integers(0, 256))
+            self.frames.append(model.Frame(cycle, header, address, data))
+        return cycle + 16 * len(frames) + 8
+
+    def stimulus(self):
+        self.frames.sort(key=lambda frame: frame.cycle)
+        return model.Stimulus(self.pix, self.rst_n, self.ring_rst_n, self.ev_ready, self.valid, self.sol,
+                              list(self.frames))
+
+
+def configure(case, cycle, bases=None, shifts=None, front=None, commit=1):
+    frames = []
+    for tap in range(model.TAPS):
+        if bases is not None:
+            frames.append(write_frame(HOP_OF_TAP[tap], model.BASE, bases[tap]))
+        if shifts is not None:
+            frames.append(write_frame(HOP_OF_TAP[tap], model.SHIFT, shifts[tap]))
+    for address, value in (front or {}).items():
+        frames.append(write_frame(FRONT, address, value))
+    if commit is not None:
+        frames.append(write_frame(RETURN, model.COMMIT, commit))
+    return case.send(cycle, frames)
+
+
+def thresholds(hole=None, spot=None, faint=None, period=None):
+    values = {}
+    for addresses, levels in ((HOLE, hole), (SPOT, spot), (FAINT, faint)):
+        if levels is not None:
+            values.update(zip(addresses, levels))
+    if period is not None:
+        values[model.PERIOD] = period
+    return values
+
+
+def status_request(case, cycle):
+    return case.send(cycle, [write_frame(FRONT, model.STATUS, 0x01)])
+
+
+def status_reads(case, cycle):
+    return case.send(cycle, [read_frame(FRONT, model.STATUS)] + [read_frame(FRONT, a) for a in SNAPSHOT])
+
+
+def power_up(case):
+    case.low("rst_n", 0, 30)
+    case.low("ring_rst_n", 0, 30)
+
+
+def bases_for(levels, below=16):
+    return [int(level) - below for level in levels]
+
+
+# Expected outputs
+
+
+def frame_line(frame, result):
+    if result.lost:
+        expected, flags = 0, 0x04
+    else:
+        expected, flags = result.data, 0x01 | (0x02 if result.void else 0)
+    return (frame.cycle << 40 | frame.header << 32 | frame.address << 24 | frame.data << 16
+            | expected << 8 | flags)
+
+
+def expected_files(case, outcome):
+    stim = []
+    for cycle in range(case.end):
+        value = (case.pix[cycle] | case.rst_n[cycle] << 64 | case.ring_rst_n[cycle] << 65
+                 | case.ev_ready[cycle] << 66 | case.valid[cycle] << 67 | case.sol[cycle] << 68)
+        stim.append(f"{value:018x}")
+    maps = [f"{cycle << 40 | int(sol) << 32 | data:016x}" for cycle, sol, data in outcome.map_words]
+    events = [f"{data:016x}" for data in outcome.events]
+    ring = [f"{frame_line(frame, result):016x}" for frame, result in zip(case.frames, outcome.frames)]
+    return {"stim.hex": stim, "map.hex": maps, "events.hex": events, "ring.hex": ring}
+
+
+def evaluate(case, variants=VARIANTS):
+    stimulus = case.stimulus()
+    reference = None
+    outcome = None
+    for index, overrides in enumerate(variants):
+        timing = model.Timing(**overrides)
+        try:
+            result = model.run(stimulus, timing)
+        except model.ModelError as error:
+            raise SystemExit(f"{case.name}: variant {index}: {error}")
+        files = expected_files(case, result)
+        if reference is None:
+            reference, outcome = files, result
+            continue
+        for name in ("map.hex", "events.hex", "ring.hex"):
+            if files[name] != reference[name]:
+                difference = next((i for i, (a, b) in enumerate(zip(files[name], reference[name])) if a != b),
+                                  min(len(files[name]), len(reference[name])))
+                raise SystemExit(f"{case.name}: {name} depends on free timing (variant {index}, "
+                                 f"entry {difference}: {reference[name][difference:difference + 1]} "
+                                 f"against {files[name][difference:difference + 1]})")
+    check_reset_margins(case, outcome)
+    return reference, outcome
+
+
+def check_reset_margins(case, outcome):
+    """No map word within 4 cycles of a core reset, since the cycle that map_valid drops in is not fixed."""
+    falls = [i for i in range(1, case.end) if case.rst_n[i - 1] and not case.rst_n[i]]
+    cycles = np.array([cycle for cycle, sol, data in outcome.map_words])
+    for fall in falls:
+        if np.any(np.abs(cycles - fall) <= 4):
+            raise SystemExit(f"{case.name}: a map word is due within 4 cycles of the core reset at {fall}")
+
+
+# Cases
+
+
+def case_workload():
+    case = Case("workload", 101)
+    levels = (118, 124, 131, 113)
+    web = Web(case.rng, levels, column_spread=2.0, noise=2.5)
+    lines = 41
+    for index, (first, size, delta) in enumerate([
+            (20, 1, 60), (22, 1, 12), (24, 1, 9), (26, 1, 7), (29, 1, 40), (33, 1, 10), (37, 1, 80)]):
+        for copy in range(6):
+            column = 37 + 331 * copy + 53 * index
+            web.add(range(first, first + size), [column], delta)
+    for index, (first, rows, width, delta) in enumerate([
+            (21, 3, 3, -14), (25, 3, 3, -9), (30, 2, 4, -20), (35, 3, 3, -7)]):
+        for copy in range(5):
+            column = 190 + 397 * copy + 29 * index
+            web.add(range(first, first + rows), list(range(column, column + width)), delta)
+    for index, (first, rows, width, delta) in enumerate([
+            (23, 4, 30, -3), (28, 3, 60, -5), (32, 4, 40, 7), (36, 3, 25, -8)]):
+        column = 60 + 230 * index
+        web.add(range(first, first + rows), list(range(column, column + width)), delta)
+        web.add(range(first, first + rows), list(range(column + 1200, column + 1200 + width)), -delta)
+
+    power_up(case)
+    start = FIRST_LINE
+    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
+    for index in range(lines):
+        case.line(start, web.pixels(index))
+        start += LINE_CYCLES
+    pattern = case.rng.random(case.end) < 0.85
+    case.ready(FIRST_LINE, case.end, lambda cycle: int(pattern[cycle]))
+    case.ready(start - 20, start, 1)
+    status_request(case, start - 6 * LINE_CYCLES + 150)
+    status_reads(case, start - 5 * LINE_CYCLES + 100)
+    return case
+
+
+def defect_web(case, levels, first, lines, noise=1.5, column_spread=1.5, hole=60, spot=-14, faint=-4):
+    """A web with holes, spots and faint areas on `lines` lines from line index `first`."""
+    web = Web(case.rng, levels, column_spread=column_spread, noise=noise)
+    for index in range(lines):
+        line = first + index
+        for copy in range(4):
+            column = int(case.rng.integers(8 + 500 * copy, 480 + 500 * copy))
+            web.add([line], [column], hole if index % 3 else hole // 4)
+        column = int(case.rng.integers(20, 1900))
+        web.add([line, line + 1, line + 2], list(range(column, column + 3)), spot)
+        column = int(case.rng.integers(20, 1900))
+        web.add([line, line + 1, line + 2], list(range(column, column + 40)), faint if index % 2 else -faint)
+    return web
+
+
+def case_config(levels=(129, 136, 90, 200)):
+    case = Case("config", 202)
+    web = Web(case.rng, levels, column_spread=0.5, noise=0.8)
+    for index in range(17, 25):
+        for copy in range(5):
+            web.add([index], [61 + 397 * copy + 11 * index], 30)
+        web.add([index, index + 1, index + 2], list(range(300 + 50 * index, 303 + 50 * index)), -8)
+        web.add([index, index + 1], list(range(1000 + 40 * index, 1030 + 40 * index)), -3 if index % 2 else 3)
+    bases = bases_for(levels, 32)
+    power_up(case)
+    start = FIRST_LINE
+    case.line(start, web.pixels(0))
+
+    # partition registers, then the first commit
+    cycle = start + 80
+    for tap in range(model.TAPS):
+        hop = HOP_OF_TAP[tap]
+        cycle = case.send(cycle, [
+            write_frame(hop, model.BASE, 0xA5 ^ tap), read_frame(hop, model.BASE),
+            write_frame(hop, model.SHIFT, 7), read_frame(hop, model.SHIFT),
+            write_frame(hop, 0x02, 0x55), read_frame(hop, 0x02),
+            write_frame(hop, model.BASE, bases[tap]), write_frame(hop, model.SHIFT, 2)])
+    cycle = case.send(cycle, [read_frame(HOP_OF_TAP[t], a) for t in range(model.TAPS) for a in (0, 1)])
+    cycle = case.send(cycle, [read_frame(RETURN, model.COMMIT), read_frame(RETURN, 0x01),
+                              write_frame(RETURN, 0x01, 0x33), write_frame(RETURN, model.COMMIT, 0x00)])
+    cycle = case.send(cycle, [read_frame(FRONT, model.STATUS), write_frame(RETURN, model.COMMIT, 0x01)])
+    start = cycle + 120
+
+    # fill, with the front registers exercised
+    tests = []
+    for address, (mask, _) in model.FRONT_SETTINGS.items():
+        tests += [write_frame(FRONT, address, 0xFF), read_frame(FRONT, address),
+                  write_frame(FRONT, address, 0x5A & mask | 0x80), read_frame(FRONT, address)]
+    tests += [read_frame(FRONT, a) for a in (0x00, 0x0B, 0x0F, 0x18, 0x7F, 0xFF)]
+    tests += [write_frame(FRONT, 0x0B, 0x12), read_frame(FRONT, 0x0B), write_frame(FRONT, 0x15, 0x77)]
+    tests += [(0xC1, model.BASE, 0x3C), read_frame(1, model.BASE), (0x87, model.BASE, 0x44),
+              (0x06, 0x01, 0x99), (0x38 | 3, model.SHIFT, None), (0x80 | 0x28 | 4, 0x09, 0x01)]
+    restore = thresholds(hole=(5, 6, 7), spot=(20, 30, 40), faint=(60, 90, 120), period=0)
+    tests += [write_frame(FRONT, a, v) for a, v in restore.items()]
+    tests += [read_frame(FRONT, a) for a in restore]
+    chunks = [tests[i:i + 12] for i in range(0, len(tests), 12)]
+    for index in range(1, 17):
+        case.line(start, web.pixels(index))
+        if index - 1 < len(chunks):
+            case.send(start + 40, chunks[index - 1])
+        if index == 9:
+            status_request(case, start + 40)
+            status_reads(case, start + 150)
+        start += LINE_CYCLES
+
+    # threshold commits at several offsets in the line
+    commits = {
+        17: (250, thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80))),
+        19: (75, thresholds(hole=(0, 6, 7), spot=(0, 0, 30), faint=(0, 0, 0))),
+        21: (150, thresholds(hole=(4, 0, 0), spot=(20, 40, 63), faint=(50, 100, 150))),
+        22: (280, thresholds(hole=(5, 6, 7), spot=(20, 30, 40), faint=(60, 90, 120))),
+    }
+    for index in range(17, 26):
+        case.line(start, web.pixels(index))
+        if index in commits:
+            offset, values = commits[index]
+            configure(case, start + offset - 200, front=values)
+        if index == 18:
+            case.send(start + LINE_CYCLES + 75 - 200 + 16 * 10, [write_frame(HOP_OF_TAP[2], model.BASE, 0x11)])
+            case.send(start + LINE_CYCLES + 170, [read_frame(FRONT, model.STATUS), read_frame(RETURN, model.COMMIT)])
+        if index == 20:
+            case.send(start + 100, [read_frame(FRONT, model.STATUS), read_frame(HOP_OF_TAP[2], model.BASE),
+                                    write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
+        if index == 22:
+            status_request(case, start + 60)
+            status_reads(case, start + 100)
+        if index == 23:
+            case.send(start + 100, [write_frame(RETURN, model.COMMIT, 0x03)])
+        if index == 24:
+            status_request(case, start + 100)
+            status_reads(case, start + 180)
+        start += LINE_CYCLES
+    return case
+
+
+def check_one_level():
+    """R1: the config web at four grey levels, each with its own BASE, maps like one at a single level."""
+    spread = model.run(case_config().stimulus())
+    single = model.run(case_config((136, 136, 136, 136)).stimulus())
+    if spread.map_words != single.map_words or spread.events != single.events:
+        raise SystemExit("config: the map depends on the grey level")
+
+
+def case_malformed():
+    case = Case("malformed", 303)
+    case.junk = True
+    web = defect_web(case, (135, 137, 136, 134), 20, 22, noise=1.2, column_spread=1.0, hole=45, spot=-12, faint=-5)
+    power_up(case)
+    start = FIRST_LINE
+    index = 0
+
+    def put(words=model.WORDS, extra=0, gap=LINE_CYCLES):
+        nonlocal start, index
+        case.line(start, web.pixels(index), words=words, extra=extra)
+        index += 1
+        start += gap
+
+    put(words=100, gap=100)
+    put(words=3, gap=3)
+    put(extra=8)
+    put()
+    put(words=180, gap=180)
+    for fill in range(16):
+        put(extra=3 if fill == 4 else 0)
+    put()
+    put(words=100)
+    for cycle in (start - 200, start - 199, start - 150):
+        case.word(cycle, 0x0123456789ABCDEF)
+    put()
+    put(words=60, gap=150)
+    put(words=200, gap=200)
+    put(extra=5)
+    for _ in range(13):
+        put()
+    put(words=2, gap=2)
+    put()
+    put()
+    status_request(case, start - 250)
+    status_reads(case, start - 150)
+    return case
+
+
+def case_events():
+    case = Case("events", 404)
+    levels = (121, 127, 116, 124)
+    web = defect_web(case, levels, 21, 6, noise=1.2, hole=50, spot=-12, faint=-4)
+    for index, offset in ((18, 2), (19, 5), (20, 8)):
+        web.add([index], list(range(offset, model.COLUMNS, 9)), 70)
+    power_up(case)
+    start = FIRST_LINE
+    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
+    starts = []
+    for index in range(27):
+        starts.append(start)
+        case.line(start, web.pixels(index))
+        start += LINE_CYCLES
+    case.ready(starts[18], starts[22] + 300, 0)
+    status_request(case, starts[21] + 277)
+    status_reads(case, starts[21] + 330)
+    pattern = case.rng.random(case.end) < 0.5
+    case.ready(starts[22] + 300, starts[26] + 100, lambda cycle: int(pattern[cycle]))
+    status_request(case, starts[25] + 150)
+    status_reads(case, starts[25] + 240)
+    return case
+
+
+def full_window_prefix(case, levels, web, lines, front):
+    """Power-up, per-tap settings on line 0, thresholds on line 3; returns the line starts."""
+    power_up(case)
+    start = FIRST_LINE
+    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
+    starts = []
+    for index in range(lines):
+        starts.append(start)
+        case.line(start, web.pixels(index))
+        if index == 3:
+            configure(case, start + 80, front=front)
+        start += LINE_CYCLES
+    return starts
+
+
+def settings_reads():
+    frames = [read_frame(FRONT, a) for a in model.FRONT_SETTINGS]
+    frames += [read_frame(HOP_OF_TAP[t], a) for t in range(model.TAPS) for a in (model.BASE, model.SHIFT)]
+    return frames + [read_frame(FRONT, model.STATUS), read_frame(RETURN, model.COMMIT)]
+
+
+def case_core_reset():
+    case = Case("core_reset", 505)
+    levels = (118, 124, 131, 113)
+    web = defect_web(case, levels, 17, 60)
+    first = thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80))
+    starts = full_window_prefix(case, levels, web, 21, first)
+    configure(case, starts[18] + 60, front=thresholds(hole=(4, 6, 7), period=0))
+    configure(case, starts[19] + 60, front=thresholds(hole=(3, 5, 7)))
+    case.send(starts[19] + 170, [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
+                                 read_frame(HOP_OF_TAP[0], model.BASE)])
+    case.ready(starts[19], starts[20] + 40, 0)
+
+    # reset in the first cycles of a line, with a frame in flight
+    reset = starts[20] + 5
+    case.send(reset - 12, [read_frame(HOP_OF_TAP[3], model.BASE)])
+    case.low("rst_n", reset)
+    start = reset + RESET_CYCLES
+    case.line(start, web.pixels(21))
+    start += LINE_CYCLES
+    index = 22
+    for line in range(19):
+        case.line(start, web.pixels(index))
+        if line == 0:
+            case.send(start + 100, settings_reads())
+        if line == 2:
+            status_request(case, start + 60)
+            status_reads(case, start + 140)
+        index += 1
+        start += LINE_CYCLES
+
+    # reset with a line start on the first accepted edge
+    reset = start - LINE_CYCLES + 280
+    case.send(reset - 20, [read_frame(FRONT, model.PERIOD)])
+    case.low("rst_n", reset)
+    start = reset + RESET_CYCLES + 4
+    case.line(start, web.pixels(index), words=200)
+    for line in range(3):
+        start += LINE_CYCLES
+        index += 1
+        case.line(start, web.pixels(index))
+        if line == 0:
+            case.send(start + 100, settings_reads())
+    return case
+
+
+def case_ring_reset():
+    case = Case("ring_reset", 606)
+    levels = (126, 119, 122, 130)
+    web = defect_web(case, levels, 17, 60)
+    first = thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80), period=0)
+    starts = full_window_prefix(case, levels, web, 21, first)
+    configure(case, starts[17] + 60, front=thresholds(hole=(4, 6, 7)))
+    configure(case, starts[18] + 60, front=thresholds(hole=(3, 5, 7)))
+    case.send(starts[19] + 60, settings_reads())
+
+    # ring reset alone in mid-line, with a frame in flight
+    reset = starts[20] + 100
+    case.send(reset - 12, [read_frame(HOP_OF_TAP[1], model.SHIFT)])
+    case.low("ring_rst_n", reset)
+    release = reset + RESET_CYCLES
+    case.send(release + 6, [read_frame(HOP_OF_TAP[0], model.BASE), write_frame(HOP_OF_TAP[0], model.BASE, 0x42),
+                            read_frame(FRONT, model.STATUS)])
+    case.send(release + 60, settings_reads())
+    start = starts[20] + LINE_CYCLES
+    index = 21
+    for line in range(20):
+        case.line(start, web.pixels(index))
+        if line == 0:
+            case.send(start + 100, settings_reads() + [write_frame(FRONT, model.STATUS, 0x04),
+                                                       read_frame(FRONT, model.STATUS)])
+        if line == 3:
+            status_request(case, start + 60)
+            status_reads(case, start + 140)
+        index += 1
+        start += LINE_CYCLES
+    return case
+
+
+def case_both_resets():
+    case = Case("both_resets", 707)
+    levels = (123, 128, 117, 121)
+    web = defect_web(case, levels, 17, 60)
+    starts = full_window_prefix(case, levels, web, 22, thresholds(hole=(3, 5, 7), period=0))
+    case.ready(starts[20], starts[21] + 40, 0)
+    reset = starts[21] + 6
+    case.send(reset - 10, [read_frame(FRONT, 0x02)])
+    case.low("rst_n", reset)
+    case.low("ring_rst_n", reset)
+    start = reset + RESET_CYCLES + 40
+    for line in range(4):
+        case.line(start, web.pixels(22 + line))
+        if line == 0:
+            case.send(start + 100, settings_reads())
+        if line == 2:
+            status_request(case, start + 60)
+            status_reads(case, start + 140)
+        start += LINE_CYCLES
+    return case
+
+
+def case_restart():
+    case = Case("restart", 808)
+    levels = (120, 125, 119, 127)
+    web = defect_web(case, levels, 16, 8, hole=70, spot=-16)
+    for copy in range(8):
+        web.add([19], [90 + 250 * copy], 80)
+        web.add([20], [170 + 250 * copy], 80)
+    starts = full_window_prefix(case, levels, web, 24, thresholds(hole=(3, 5, 7)))
+    case.send(starts[19] + 120, [write_frame(RETURN, model.COMMIT, 0x03)])
+    for index in (20, 21, 23):
+        status_request(case, starts[index] + 60)
+        status_reads(case, starts[index] + 140)
+    return case
+
+
+def case_sampling():
+    case = Case("sampling", 909)
+    levels = (117, 122, 128, 125)
+    web = defect_web(case, levels, 47, 4)
+    web.add([2, 3, 5, 6], list(range(300, 420)), 25)
+    web.add([8, 9], list(range(1200, 1300)), -20)
+    power_up(case)
+    start = FIRST_LINE
+    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4, front=thresholds(period=2))
+    for index in range(51):
+        words = 120 if index == 5 else model.WORDS
+        case.line(start, web.pixels(index), words=words)
+        if index == 11:
+            status_request(case, start + 60)
+            status_reads(case, start + 140)
+            case.send(start + 250, [read_frame(FRONT, model.PERIOD)])
+        start += LINE_CYCLES
+    return case
+
+
+
+SWEEP_KINDS = {
+    "commit": range(-40, 100, 4),
+    "ack": range(0, 26, 2),
+    "status": range(-20, 64, 3),
+}
+DENSE_VARIANTS = [dict(base, ring_phase_ns=phase) for phase in np.arange(0.0, 40.2, 5.0)
+                  for base in (VARIANTS[0], VARIANTS[1], VARIANTS[4], VARIANTS[5])]
+
+
+def sweep_trial(case, kind, signal, offset, start):
+    """One reset pulse against a handshake of the line at `start`, checked on the line after it.
+
+    A core reset is placed just before the line start, away from map words, since the cycle in which an
+    asynchronous reset removes map_valid is not fixed. A ring reset is placed in mid-line, away from line starts.
+    """
+    if kind == "ack":
+        case.send(start - 115, [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)])
+        case.low(signal, start + offset)
+    else:
+        pulse = start + 40 + offset if signal == "ring_rst_n" else start - 20
+        if kind == "commit":
+            case.send(pulse - offset, [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)])
+        else:
+            status_request(case, pulse - offset)
+        case.low(signal, pulse)
+    check = start + LINE_CYCLES
+    case.send(check + 50, [read_frame(FRONT, model.PERIOD), read_frame(FRONT, model.STATUS),
+                           read_frame(FRONT, LINES_LOW)])
+    status_request(case, check + 100)
+    case.send(check + 150, [read_frame(FRONT, WINDOW), read_frame(FRONT, LINES_LOW)])
+
+
+def sweep_case(trials, name="reset_sweep"):
+    case = Case(name, 1010)
+    web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
+    power_up(case)
+    start = FIRST_LINE
+    lines = 4 + 2 * len(trials)
+    starts = [start + LINE_CYCLES * index for index in range(lines)]
+    for index, line_start in enumerate(starts):
+        case.line(line_start, web.pixels(index))
+    for index, (kind, signal, offset) in enumerate(trials):
+        sweep_trial(case, kind, signal, offset, starts[2 + 2 * index])
+    return case
+
+
+def deterministic(trial):
+    try:
+        evaluate(sweep_case([trial], "sweep_probe"), DENSE_VARIANTS)
+    except SystemExit:
+        return False
+    return True
+
+
+# Offsets found by --search-sweep. A core reset stays 4 cycles ahead of the first map word of the line.
+SWEEP_TRIALS = {
+    ("commit", "ring_rst_n"): (12, 16, 20, 24, 28, 32, 72, 80, 88),
+    ("commit", "rst_n"): (12, 16, 20, 24, 28, 32, 72, 80, 88),
+    ("ack", "ring_rst_n"): (0, 2, 4, 6, 8, 10, 12, 14),
+    ("ack", "rst_n"): (0, 2, 4, 6, 8, 10, 12),
+    ("status", "ring_rst_n"): (-5, 1, 7, 13, 19, 25, 31, 58),
+    ("status", "rst_n"): (-5, 1, 7, 13, 19, 25, 31, 58),
+}
+
+
+def search_sweep():
+    """Offsets of each kind and reset whose outcome is the same under every dense timing variant."""
+    for kind, offsets in SWEEP_KINDS.items():
+        for signal in ("ring_rst_n", "rst_n"):
+            print(kind, signal, [offset for offset in offsets if deterministic((kind, signal, offset))], flush=True)
+
+
+def case_reset_sweep():
+    trials = [(kind, signal, offset) for (kind, signal), offsets in SWEEP_TRIALS.items() for offset in offsets]
+    return sweep_case(trials)
+
+CASES = {
+    "workload": case_workload,
+    "config": case_config,
+    "malformed": case_malformed,
+    "events": case_events,
+    "core_reset": case_core_reset,
+    "ring_reset": case_ring_reset,
+    "both_resets": case_both_resets,
+    "restart": case_restart,
+    "sampling": case_sampling,
+    "reset_sweep": case_reset_sweep,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--search-sweep", action="store_true", help="list the deterministic sweep offsets")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk")
+    parser.add_argument("--dense", action="store_true", help="also sweep the ring clock phase")
+    arguments = parser.parse_args()
+    if arguments.search_sweep:
+        search_sweep()
+        return 0
+    names = arguments.names or list(CASES)
+    mismatch = False
+    for name in names:
+        case = CASES[name]()
+        files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
+        folder = HERE / name
+        folder.mkdir(exist_ok=True)
+        for file_name, lines in files.items():
+            text = "".join(line + "\n" for line in lines)
+            path = folder / file_name
+            if arguments.check:
+                if not path.exists() or path.read_text() != text:
+                    print(f"{name}/{file_name} differs from the model")
+                    mismatch = True
+            else:
+                path.write_text(text)
+        if name == "config":
+            check_one_level()
+        summary = (f"{name}: {case.end} cycles, {len(outcome.lines)} lines, {len(outcome.map_words)} map words, "
+                   f"{len(outcome.events)} events, {outcome.lost_events} lost, {len(case.frames)} ring frames")
+        print(summary)
+    return 1 if mismatch else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
