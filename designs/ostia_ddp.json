@@ -71,7 +71,8 @@
       "+test=both_resets",
       "+test=restart",
       "+test=sampling",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=scores"
     ]
   },
   "spec": "doc/spec.rst",

@@ -315,6 +315,8 @@ def case_config(levels=(129, 136, 90, 200)):
             write_frame(hop, model.BASE, 0xA5 ^ tap), read_frame(hop, model.BASE),
             write_frame(hop, model.SHIFT, 7), read_frame(hop, model.SHIFT),
             write_frame(hop, 0x02, 0x55), read_frame(hop, 0x02),
+            write_frame(hop, model.SHIFT, 1), write_frame(hop, model.BASE, 0x64 | tap),
+            read_frame(hop, model.SHIFT), read_frame(hop, model.BASE),
             write_frame(hop, model.BASE, bases[tap]), write_frame(hop, model.SHIFT, 2)])
     cycle = case.send(cycle, [read_frame(HOP_OF_TAP[t], a) for t in range(model.TAPS) for a in (0, 1)])
     cycle = case.send(cycle, [read_frame(RETURN, model.COMMIT), read_frame(RETURN, 0x01),
@@ -601,6 +603,93 @@ def case_sampling():
     return case
 
 
+class SpreadWeb:
+    """Columns spread over all 16 bins of their tap, whose bins change from line to line."""
+
+    def __init__(self, rng, bases, shifts):
+        self.rng = rng
+        taps = model.column_tap(np.arange(model.COLUMNS))
+        base = np.asarray(bases, dtype=float)[taps]
+        width = np.exp2(np.asarray(shifts, dtype=float))[taps]
+        # broad, bright (bin 15), dark (bin 0), wide, and narrow within one bin
+        kind = rng.choice(5, model.COLUMNS, p=[0.42, 0.12, 0.12, 0.18, 0.16])
+        position = np.select(
+            [kind == 0, kind == 1, kind == 2, kind == 3],
+            [rng.uniform(-1.5, 16.5, model.COLUMNS), rng.uniform(15.2, 17.0, model.COLUMNS),
+             rng.uniform(-2.0, 0.3, model.COLUMNS), rng.uniform(1.0, 15.0, model.COLUMNS)],
+            rng.integers(0, model.BINS, model.COLUMNS) + 0.5)
+        spread = np.select(
+            [kind == 0, kind == 1, kind == 2, kind == 3],
+            [rng.uniform(0.3, 2.5, model.COLUMNS), rng.uniform(0.1, 0.6, model.COLUMNS),
+             np.full(model.COLUMNS, 0.5), rng.uniform(3.0, 6.0, model.COLUMNS)],
+            np.full(model.COLUMNS, 0.25))
+        self.centre = base + width * position
+        self.spread = width * spread
+        self.wide = np.nonzero(kind == 3)[0]
+
+    def pixels(self):
+        values = self.centre + self.spread * self.rng.normal(0.0, 1.0, model.COLUMNS)
+        # Far-off pixels in wide columns, 128 grey levels or more from a median with a wide IQR
+        columns = self.rng.choice(self.wide, 12, replace=False)
+        values[columns] = np.where(self.centre[columns] < 128, 255, 0)
+        return np.clip(np.rint(values), 0, 255).astype(np.uint8)
+
+
+SCORE_THRESHOLDS = [
+    thresholds(hole=(1, 2, 3), spot=(1, 2, 3), faint=(1, 2, 3)),
+    thresholds(hole=(4, 5, 6), spot=(2, 4, 6), faint=(3, 6, 9)),
+    thresholds(hole=(2, 3, 7), spot=(1, 3, 5), faint=(2, 5, 12)),
+    thresholds(hole=(1, 4, 6), spot=(3, 5, 8), faint=(1, 4, 20)),
+    thresholds(hole=(3, 5, 7), spot=(1, 2, 6), faint=(8, 16, 30)),
+]
+
+
+def case_scores():
+    case = Case("scores", 1111)
+    power_up(case)
+    start = FIRST_LINE
+    rotation = 0
+
+    def commit_thresholds(line_start):
+        nonlocal rotation
+        rotation += 1
+        configure(case, line_start + 60, front=SCORE_THRESHOLDS[rotation % len(SCORE_THRESHOLDS)])
+
+    # Low thresholds change every few lines, so that a score one step off changes the map.
+    # First settings: the fill, 14 lines that end at every word offset in a group with 0 to 3 idle cycles
+    # after them, then 18 lines that remove their samples.
+    bases, shifts = (20, 60, 0, 96), (3, 2, 4, 1)
+    web = SpreadWeb(case.rng, bases, shifts)
+    configure(case, start + 80, bases=bases, shifts=shifts, front=SCORE_THRESHOLDS[0])
+    endings = [(203, 0), (61, 0), (130, 1), (77, 2), (5, 0), (150, 3), (38, 2), (256, 0), (8, 1), (4, 0),
+               (199, 2), (96, 0), (255, 1), (17, 3)]
+    first_ending = 19
+    for line in range(first_ending + len(endings) + 18):
+        ending = line - first_ending
+        if 0 <= ending < len(endings):
+            words, idle = endings[ending]
+            case.line(start, web.pixels(), words=words)
+            start += words + idle
+        else:
+            case.line(start, web.pixels())
+            if line % 3 == 2 and not -3 <= ending < len(endings) and ending < len(endings) + 15:
+                commit_thresholds(start)
+            start += LINE_CYCLES
+
+    # Second settings with PERIOD 1: the fill over 30 lines, then 13 sampled lines with removals
+    bases, shifts = (0, 30, 100, 8), (4, 3, 0, 2)
+    web = SpreadWeb(case.rng, bases, shifts)
+    configure(case, start - LINE_CYCLES + 60, bases=bases, shifts=shifts,
+              front={**SCORE_THRESHOLDS[0], model.PERIOD: 1})
+    for line in range(58):
+        case.line(start, web.pixels())
+        if line % 4 == 3:
+            commit_thresholds(start)
+        start += LINE_CYCLES
+    status_request(case, start - LINE_CYCLES + 60)
+    status_reads(case, start - LINE_CYCLES + 140)
+    return case
+
 
 SWEEP_KINDS = {
     "commit": range(-40, 100, 4),
@@ -689,6 +778,7 @@ CASES = {
     "restart": case_restart,
     "sampling": case_sampling,
     "reset_sweep": case_reset_sweep,
+    "scores": case_scores,
 }
 
 
