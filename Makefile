@@ -36,18 +36,45 @@ signoff-function:
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 
 # Partition layout
+# The flow copies the synthesized netlist and SDC once; a change of their content, or of the
+# partition's layout scripts, restarts it from the stage that reads them.
 TAP_FLOW_CONFIG := flow/ddp_tap/config.mk
 TAP_WORK := $(BUILD_DIR)/ddp_tap/flow
 TAP_RESULTS := $(TAP_WORK)/results/ihp-sg13g2/ddp_tap/base
-TAP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TAP_FLOW_CONFIG)) WORK_HOME=$(abspath $(TAP_WORK)) \
-	$(FLOW_TOOL_VARS) $(call flow_synth_vars,ddp_tap) $(call flow_keep_synth,$(abspath $(TAP_RESULTS)))
+TAP_LAYOUT := $(BUILD_DIR)/ddp_tap/layout
+TAP_STAGE ?= route
+TAP_FLOW_COPY = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TAP_FLOW_CONFIG)) WORK_HOME=$(abspath $(TAP_WORK)) \
+	$(FLOW_TOOL_VARS) $(call flow_synth_vars,ddp_tap)
+TAP_FLOW = $(TAP_FLOW_COPY) $(call flow_keep_synth,$(abspath $(TAP_RESULTS)))
+TAP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(SRAM_LEFS)
 
-.PHONY: place-ddp_tap route-ddp_tap views-ddp_tap
-place-ddp_tap: $(call synth_netlist,ddp_tap)
-	$(TAP_FLOW) place
+.PHONY: layout-ddp_tap def-ddp_tap picture-ddp_tap check-floorplan-ddp_tap
+$(BUILD_DIR)/ddp_tap/flow_inputs.sha: $(call synth_netlist,ddp_tap) constraints/ddp_tap.sdc $(wildcard flow/ddp_tap/* flow/common/*)
+	mkdir -p $(@D)
+	cat $^ | sha256sum > $@.new
+	if ! cmp -s $< $(TAP_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ddp_tap.sdc $(TAP_RESULTS)/1_2_yosys.sdc; then \
+		$(TAP_FLOW_COPY) clean_all; $(TAP_FLOW_COPY) synth; \
+	elif ! cmp -s $@.new $@; then \
+		$(TAP_FLOW) clean_floorplan; \
+	fi
+	mv $@.new $@
 
-route-ddp_tap: $(call synth_netlist,ddp_tap)
-	$(TAP_FLOW) route
+layout-ddp_tap: $(BUILD_DIR)/ddp_tap/flow_inputs.sha
+	$(TAP_FLOW) $(TAP_STAGE)
+
+# DEF of the placed and of the last layout, for the checks and the picture
+def-ddp_tap:
+	mkdir -p $(TAP_LAYOUT)
+	ODB_FILE=$(TAP_RESULTS)/3_place.odb DEF_FILE=$(TAP_LAYOUT)/3_place.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	if [ -f $(TAP_RESULTS)/5_route.odb ]; then \
+		ODB_FILE=$(TAP_RESULTS)/5_route.odb DEF_FILE=$(TAP_LAYOUT)/5_route.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl; fi
+
+picture-ddp_tap:
+	LAYOUT_LEFS="$(TAP_LEFS)" LAYOUT_DEF=$(TAP_LAYOUT)/3_place.def LAYOUT_PNG=$(TAP_LAYOUT)/ddp_tap_placed.png \
+		$(PICTURE_RUN) flow/common/layout_picture.tcl
+
+check-floorplan-ddp_tap:
+	$(PYTHON) scripts/check_floorplan.py --def $(TAP_LAYOUT)/3_place.def --lef $(TAP_LEFS) --config $(TAP_FLOW_CONFIG)
 
 # Top layout
 TOP_FLOW_CONFIG := flow/ostia_ddp/config.mk
