@@ -45,6 +45,12 @@ export PDN_TCL = $(DDP_TAP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Scan: flip-flops swapped before the grid, chains stitched after global placement
+# The pins are placed with the floorplan, so the flow's placement without pins is skipped and the
+# first global placement is the one after pin placement.
+export POST_FLOORPLAN_TCL = $(DDP_TAP_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(DDP_TAP_ROOT)/flow/common/scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.15
 
