@@ -86,16 +86,39 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_FLOW_CONFIG)) WORK_HOME=$(
 	TAP_VIEWS=$(abspath $(TAP_VIEWS)) $(FLOW_TOOL_VARS) $(call flow_synth_vars,ostia_ddp) \
 	$(call flow_keep_synth,$(abspath $(TOP_RESULTS)))
 
-.PHONY: floorplan-ostia_ddp place-ostia_ddp pin-order-check
+.PHONY: floorplan-ostia_ddp pin-order-check
 floorplan-ostia_ddp:
 	$(PYTHON) flow/ostia_ddp/floorplan.py --tap-lef $(TAP_VIEWS)/ddp_tap.lef --row-lef $(ROW_MACRO_LEF) --out $(TOP_FLOORPLAN)
 	$(PYTHON) flow/ostia_ddp/pin_order.py --tcl $(TOP_FLOORPLAN)/pins.tcl
 
-place-ostia_ddp: floorplan-ostia_ddp $(call synth_netlist,ostia_ddp)
-	$(TOP_FLOW) place
-
 pin-order-check:
 	$(PYTHON) flow/ostia_ddp/pin_order.py --check-rst doc/pin_order.rst
+
+include flow/ostia_ddp/top.mk
+
+# Scan shift through every chain
+# The chains are stitched in placement, so the netlists are written from each level's placed database.
+SCAN_DIR := $(BUILD_DIR)/scan
+TAP_SCAN_REPORT = $(TAP_WORK)/reports/ihp-sg13g2/ddp_tap/base/scan_chains.rpt
+TOP_SCAN_REPORT = $(TOP_WORK)/reports/ihp-sg13g2/ostia_ddp/base/scan_chains.rpt
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(CELL_LIB_SLOW) --sram-models $(SRAM_MODELS) \
+	--verilator $(VERILATOR) --threads $(TOOL_THREADS)
+
+$(SCAN_DIR)/ddp_tap.v: $(TAP_RESULTS)/3_place.odb
+	mkdir -p $(SCAN_DIR)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl
+
+$(SCAN_DIR)/ostia_ddp.v: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(SCAN_DIR)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl
+
+.PHONY: scan-shift-ddp_tap scan-shift-ostia_ddp
+scan-shift-ddp_tap: $(SCAN_DIR)/ddp_tap.v
+	$(SCAN_SHIFT) --level ddp_tap --netlist $< --chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ddp_tap
+
+scan-shift-ostia_ddp: $(SCAN_DIR)/ostia_ddp.v $(SCAN_DIR)/ddp_tap.v
+	$(SCAN_SHIFT) --level ostia_ddp --netlist $(SCAN_DIR)/ostia_ddp.v --chains $(TOP_SCAN_REPORT) \
+		--tap-netlist $(SCAN_DIR)/ddp_tap.v --tap-chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ostia_ddp
 
 # Everything CI runs
 .PHONY: test

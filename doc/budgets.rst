@@ -17,8 +17,12 @@ itself after the pin.
 Distances
 ---------
 
-The numbers come from the first floorplan (``doc/floorplan.rst``). The partitions' pins sit in a band of
-about 270 um centred on their inner short edge, which faces the spine.
+The numbers come from the floorplan built on the first routed partition (``doc/floorplan.rst``): a die of
+3,667 x 1,834 um, partitions of 1,578 x 764 um and a spine of 492 um. Each partition's pins sit in a band of
+128 um at the end of its inner short edge next to the row channel. The mirrored copies bring these ends together
+where the spine crosses the row channel, about 780 um above the strip. Pixel and score pins come first in the
+band, so they lie 30 to 95 um from that crossing, below it for the near copies and above it for the far ones.
+The east copies' pins are one spine width (0.5 mm) further from the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -26,24 +30,32 @@ about 270 um centred on their inner short edge, which faces the spine.
    * - path
      - near copy (``u_tap0``, ``u_tap1``)
      - far copy (``u_tap2``, ``u_tap3``)
-   * - distribution register to ``tap_*`` pins
-     - a few hundred um
-     - at most about 2 mm
-   * - ``score_*`` pins to the return register in the kernel region
-     - about 0.5 mm
-     - about 1.5 mm, taken as 2 mm
+   * - input station (strip) to ``tap_*`` pins
+     - about 0.7 to 0.8 mm
+     - about 0.8 to 0.9 mm
+   * - ``score_*`` pins to the kernel region (strip)
+     - about 0.7 to 0.8 mm
+     - about 0.8 to 0.9 mm
+   * - distribution or return register to its pins
+     - beside the pins, at the crossing
+     - beside the pins, at the crossing
    * - last core reset stage to ``rst_n``
      - beside the pins
-     - beside the pins, in the spine
+     - beside the pins
    * - ring reset synchroniser (west end of the strip) to ``ring_rst_n``
-     - about 2 mm
-     - about 3.2 mm
+     - about 2.4 mm (``u_tap0``) and 2.9 mm (``u_tap1``)
+     - about 2.6 mm (``u_tap2``) and 3.1 mm (``u_tap3``)
    * - ring node to ring node
-     - front node to ``u_tap0`` about 2.2 mm, ``u_tap1`` to the return node about 2.5 mm
-     - ``u_tap0`` to ``u_tap2`` and ``u_tap3`` to ``u_tap1`` about 0.8 mm, across the spine below 0.3 mm
+     - front node to ``u_tap0`` about 2.4 mm, ``u_tap1`` to the return node about 2.8 mm
+     - ``u_tap0`` to ``u_tap2`` and ``u_tap3`` to ``u_tap1`` about 0.2 mm, across the spine about 0.5 mm
    * - west scan pins to the partition's scan pins
-     - about 2 mm
-     - about 3 mm
+     - about 2.4 mm (``u_tap0``) and 2.9 mm (``u_tap1``)
+     - about 2.7 mm (``u_tap2``) and 3.2 mm (``u_tap3``)
+
+The first placement of the top put the distribution and return registers of all four copies beside their pins,
+so the wire at each boundary is below 0.2 mm and the climb from the strip falls on the top's own paths. The
+setup figures below keep the planning distance of 2 mm for the pixel and score wires, which now bounds every
+copy.
 
 Cell and wire figures
 ---------------------
@@ -169,7 +181,7 @@ the spine are the less certain part.
      - 20 and 13
 
 The reset tree is sized for up to 5,000 core registers, five buffer levels at a fanout of 8 and the spread over
-the 1,730 um outline. A trial synthesis of the present RTL has about 1,350 registers in the partition, so the
+the 1,578 um outline from the pin at its corner. A trial synthesis of the present RTL has about 1,350 registers in the partition, so the
 tree will be shallower. If the last core reset stage of a far copy sat in the strip instead of the
 spine, 2 mm more wire would use up the top's spare time, so the stage must stay beside the pins.
 
@@ -177,10 +189,10 @@ spine, 2 mm more wire would use up the top's spare time, so the stage must stay 
 registers by its own insertion delay, a few hundred ps, and its setup check moves earlier by as much, which the
 partition's 1.9 ns of spare time covers.
 
-On the ring, the front node reaches ``u_tap0`` with 0.46 + 1.76 + 0.11 derate + 0.30 skew = 2.6 ns of its
-24.0 ns, and ``u_tap1`` reaches the return node with 2.0 + 0.1 + 0.30 + 0.30 = 2.7 ns. Between two copies,
-0.8 mm takes about 0.7 ns of the 8.2 ns left by the two budgets. On the scan chains the top's route of
-3 mm takes 2.5 ns, and the tester's 10 ns leaves 3.5 ns of the 16.0 ns.
+On the ring, the front node reaches ``u_tap0`` with 0.46 + 1.92 + 0.12 derate + 0.30 skew = 2.8 ns of its
+24.0 ns, and ``u_tap1`` reaches the return node with 2.24 + 0.11 + 0.30 + 0.30 = 3.0 ns. Between two copies,
+the longest hop (0.5 mm across the spine) takes about 0.4 ns of the 8.2 ns left by the two budgets. On the scan
+chains the top's route of 3.2 mm takes 2.6 ns, and the tester's 10 ns leaves 3.4 ns of the 16.0 ns.
 
 Hold, near copy
 ---------------
@@ -190,8 +202,9 @@ distribution register gives 0.20 x 0.95 = 0.19 ns of clock to output at the fast
 delay cell on a ``tap_*`` bit only where its register is clocked more than about 0.2 ns before the
 partition's mean arrival. The partition's input path must cover the hold time, the 0.05 ns uncertainty and
 the lateness of its own port registers, which its hold repair adds where needed. On ``score_*`` the partition's
-registers give at least 0.19 ns after its edge, and the near copy's 0.5 mm to the return register adds about
-0.15 ns more, which covers a return register clocked up to about 0.3 ns after the partition. ``ring_clk``
+registers give at least 0.19 ns after its edge. The return register may sit beside the pins, so no wire is
+counted, and that covers a return register clocked up to about 0.1 ns after the partition. The top's hold
+repair adds delay where its register is later. ``ring_clk``
 between two copies must agree within the ring wire's fast delay plus 0.05 ns, which the top's balanced
 ``ring_clk`` tree gives.
 

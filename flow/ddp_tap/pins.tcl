@@ -1,21 +1,26 @@
-# Ports on the inner short edge (east in R0), facing the top's spine
+# Ports at the north end of the inner short edge (east in R0), beside the top's row channel
 
-# South to north: scan, sub-lane 1, framing and clock, sub-lane 0, ring. Each
-# sub-lane's pixels and scores sit on the side of its count row.
+# North to south: clock, sub-lane 0, framing, reset, sub-lane 1, ring, scan. The
+# mirrored copies bring this end to the crossing of the spine and the row channel,
+# so the clock and pixel pins of all four copies meet there, near and far copies
+# alike. Each sub-lane's pixels and scores stay on the side of its count row.
 set pin_order {
-  {^scan_in\[} {^scan_out\[} {^scan_en$} {^test_mode$}
-  {^tap_data\[(8|9|1[0-5])\]$} {^score_data\[[4-7]\]$}
+  {^clk$}
+  {^tap_data\[[0-7]\]$} {^score_data\[[0-3]\]$}
   {^tap_valid$} {^tap_sol$} {^tap_ctrl\[}
-  {^rst_n$} {^clk$}
   {^score_valid$} {^score_sol$}
-  {^score_data\[[0-3]\]$} {^tap_data\[[0-7]\]$}
-  {^ring_in_data\[} {^ring_in_valid$} {^ring_out_data\[} {^ring_out_valid$}
+  {^rst_n$}
+  {^tap_data\[(8|9|1[0-5])\]$} {^score_data\[[4-7]\]$}
   {^ring_clk$} {^ring_rst_n$}
+  {^ring_in_data\[} {^ring_in_valid$} {^ring_out_data\[} {^ring_out_valid$}
+  {^scan_en$} {^test_mode$} {^scan_in\[} {^scan_out\[}
 }
-set pin_pitch 4.2
+# Pitch of five Metal3 tracks (2.1 um)
+set pin_tracks 5
 set pin_layer Metal3
 set pin_length 0.8
 set pin_width 0.2
+set corner_clearance 5.0
 
 proc bit_index { name } {
   if { [regexp {\[(\d+)\]$} $name -> bit] } {
@@ -48,16 +53,20 @@ foreach name $ports {
   }
 }
 
-# Centred on the edge, on Metal3 tracks
+# Down from the north end, on Metal3 tracks
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set x [expr { [$die xMax] / double($dbu) - $pin_length / 2.0 }]
-set middle [expr { ([$die yMin] + [$die yMax]) / 2.0 / $dbu }]
+set north [expr { [$die yMax] / double($dbu) }]
 set track 0.42
-set first [expr { round(($middle - ([llength $ordered] - 1) * $pin_pitch / 2.0) / $track) * $track }]
+set first [expr { int(floor(($north - $corner_clearance) / $track)) }]
+set last [expr { $first - ([llength $ordered] - 1) * $pin_tracks }]
+if { $last * $track < [$die yMin] / double($dbu) + $corner_clearance } {
+  utl::error FLW 9004 "The [llength $ordered] ports do not fit on the east edge."
+}
 set index 0
 foreach name $ordered {
-  set y [expr { $first + $index * $pin_pitch }]
+  set y [expr { ($first - $index * $pin_tracks) * $track }]
   place_pin -pin_name $name -layer $pin_layer -location [list $x $y] \
     -pin_size [list $pin_length $pin_width] -force_to_die_boundary
   incr index

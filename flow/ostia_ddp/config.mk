@@ -51,8 +51,20 @@ export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(OSTIA_FLOW)/tapcell.tcl
 export PDN_TCL = $(OSTIA_FLOW)/pdn.tcl
 
+# Scan: flip-flops swapped before the grid, chains stitched after global placement
+# The pins are placed with the floorplan, so the flow's placement without pins is skipped and the
+# first global placement is the one after pin placement.
+export POST_FLOORPLAN_TCL = $(OSTIA_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(OSTIA_ROOT)/flow/common/scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Clock tree and repair after it, against the built tree
+export OSTIA_DDP_SDC = $(abspath $(SDC_FILE))
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OSTIA_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing: signals on Metal2 to TopMetal1 outside the partitions, supply on TopMetal2
 export MIN_ROUTING_LAYER = Metal2

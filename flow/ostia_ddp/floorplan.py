@@ -58,7 +58,7 @@ def snap(value):
 
 
 def plan(tap_size, row_size, spine_min=100.0, strip_min=240.0, channel_max=40.0,
-         edge_margin=10.0, row_gap=2.0, aspect=2.0):
+         edge_margin=10.0, row_gap=20.0, aspect=2.0):
     tap_width, tap_height = tap_size
     row_width, row_height = row_size
 
@@ -100,8 +100,10 @@ def plan(tap_size, row_size, spine_min=100.0, strip_min=240.0, channel_max=40.0,
         y = lower_y if row == "lower" else upper_y
         taps[index] = (snap(x), snap(y), orient)
 
-    # Score-line macros flush with the spine, just below the partitions: the gap keeps
-    # the two blocks' edge shapes apart
+    # Score-line macros flush with the spine, a routing channel below the partitions. With
+    # the macros against the partitions, the wires between the strip's west half and the
+    # spine crowded round the corner of the west macro's pin edge and overflowed in global
+    # routing.
     rows = {}
     row_y = floor_to(lower_y - row_gap - row_height, MANUFACTURING_GRID)
     for index, (side, orient) in ROW_SLOTS.items():

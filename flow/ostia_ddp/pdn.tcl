@@ -22,7 +22,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::floorplan(tm1,width) \
 add_pdn_stripe -grid top -layer TopMetal2 -width $::floorplan(tm2,width) \
   -spacing $::floorplan(tm2,spacing) -pitch $::floorplan(tm2,pitch) \
   -offset $::floorplan(tm2,offset) -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# A via stack as wide as the TopMetal1 strap closes every vertical Metal2 and Metal4 track
+# beneath it, so the stacks keep to two columns of cuts.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions: their TopMetal1 supply pins meet the TopMetal2 straps

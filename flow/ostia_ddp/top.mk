@@ -1,0 +1,73 @@
+# Partition views and the top's layout, included by the Makefile after its layout variables
+
+# Partition views
+# Each corner's Liberty is written in a session of its own, from the partition's SDC without port
+# drivers (TIMING_VIEW). The views come from the finished layout and its SPEF where there is one,
+# else from the routed layout, extracted, or from the placed one, with wires estimated.
+TAP_VIEW_CORNERS := slow typ fast
+TAP_VIEW_SOURCE = $(firstword $(wildcard $(addprefix $(TAP_RESULTS)/,6_final.odb 5_route.odb 3_place.odb)))
+TAP_VIEW_PARASITICS = $(strip $(if $(filter %/6_final.odb,$(TAP_VIEW_SOURCE)),$(TAP_RESULTS)/6_final.spef, \
+	$(if $(filter %/5_route.odb,$(TAP_VIEW_SOURCE)),extract,placement)))
+tap_view_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(2).lib)
+TAP_VIEW_LIBS_slow = $(call tap_view_libs,slow_1p08V_125C,slow_1p08V_125C)
+TAP_VIEW_LIBS_typ = $(call tap_view_libs,typ_1p20V_25C,typ_1p20V_25C)
+TAP_VIEW_LIBS_fast = $(call tap_view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+define tap_view_corner
+	TIMING_VIEW=1 PLATFORM_DIR=$(PLATFORM_DIR) VIEW_ODB=$(TAP_VIEW_SOURCE) VIEW_PARASITICS=$(TAP_VIEW_PARASITICS) \
+		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_SDC=constraints/ddp_tap.sdc VIEW_DIR=$(TAP_VIEWS) \
+		VIEW_LEF=$(if $(filter slow,$(1)),$(TAP_VIEWS)/ddp_tap.lef) \
+		$(PNR_RUN) -threads $(TOOL_THREADS) flow/ddp_tap/views.tcl > $(TAP_VIEWS)/logs/$(1).log 2>&1
+
+endef
+
+.PHONY: views-ddp_tap
+views-ddp_tap:
+	@test -n "$(TAP_VIEW_SOURCE)" || { echo "views: no layout of ddp_tap in $(TAP_RESULTS)"; exit 1; }
+	rm -rf $(TAP_VIEWS)
+	mkdir -p $(TAP_VIEWS)/logs
+	$(foreach corner,$(TAP_VIEW_CORNERS),$(call tap_view_corner,$(corner)))
+	if [ -f $(TAP_RESULTS)/6_final.gds ]; then cp $(TAP_RESULTS)/6_final.gds $(TAP_VIEWS)/ddp_tap.gds; fi
+	echo "$(TAP_VIEW_SOURCE) $(TAP_VIEW_PARASITICS)" > $(TAP_VIEWS)/source.txt
+
+# Top layout
+# The floorplan is written again from the partition's abstract. A new netlist or SDC restarts the
+# flow from its copy, and any other change of the inputs from the floorplan.
+TOP_LAYOUT := $(TOP_WORK)/layout
+TOP_STAGE ?= route
+TOP_FLOW_COPY = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_FLOW_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
+	TAP_VIEWS=$(abspath $(TAP_VIEWS)) $(FLOW_TOOL_VARS) $(call flow_synth_vars,ostia_ddp)
+TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_VIEWS)/ddp_tap.lef
+TAP_VIEW_FILES = $(addprefix $(TAP_VIEWS)/,ddp_tap.lef ddp_tap_slow.lib ddp_tap_fast.lib)
+
+.PHONY: layout-ostia_ddp def-ostia_ddp picture-ostia_ddp check-floorplan-ostia_ddp
+$(TOP_WORK)/flow_inputs.sha: $(call synth_netlist,ostia_ddp) constraints/ostia_ddp.sdc $(TAP_VIEW_FILES) \
+		$(wildcard flow/ostia_ddp/* flow/common/*)
+	$(MAKE) floorplan-ostia_ddp
+	cat $^ $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_FLOORPLAN)/pins.tcl | sha256sum > $@.new
+	if ! cmp -s $< $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ostia_ddp.sdc $(TOP_RESULTS)/1_2_yosys.sdc; then \
+		$(TOP_FLOW_COPY) clean_all; $(TOP_FLOW_COPY) synth; \
+	elif ! cmp -s $@.new $@; then \
+		$(TOP_FLOW) clean_floorplan; \
+	fi
+	mv $@.new $@
+
+layout-ostia_ddp: $(TOP_WORK)/flow_inputs.sha
+	$(TOP_FLOW) $(TOP_STAGE)
+
+# DEF of the placed and of the routed layout, for the checks and the picture
+def-ostia_ddp:
+	mkdir -p $(TOP_LAYOUT)
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_LAYOUT)/3_place.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+	if [ -f $(TOP_RESULTS)/5_route.odb ]; then \
+		ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_LAYOUT)/5_route.def $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl; fi
+
+picture-ostia_ddp:
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_LAYOUT)/3_place.def LAYOUT_PNG=$(TOP_LAYOUT)/ostia_ddp_placed.png \
+		$(PICTURE_RUN) flow/common/layout_picture.tcl
+
+check-floorplan-ostia_ddp:
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_LAYOUT)/3_place.def --lef $(TOP_LEFS) \
+		$(if $(wildcard $(TOP_RESULTS)/route.guide),--guides $(TOP_RESULTS)/route.guide)
+	$(PYTHON) scripts/check_tm2_spacing.py $(TOP_LAYOUT)/3_place.def --lef $(TOP_LEFS)
