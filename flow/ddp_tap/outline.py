@@ -19,10 +19,12 @@ ROLES = [
     ("history", re.compile(r"(^|\W)u_history\W+u_sram(\W|$)")),
 ]
 
-# Channel in front of each count row's pins, shared with the count_high that faces it.
-# Two 40 um halos, the spacing that routed for stacked SRAMs on this kit, plus room for
-# the registers and hold delay cells of 80-bit words.
-PIN_CHANNEL = 100.0
+# Channel in front of each count row's pins, shared with the macros of the middle stack
+# that face it: two 40 um halos, the spacing that routed for stacked SRAMs on this kit.
+# The registers and hold delay cells of the 80-bit words stand along the macro edges, and
+# the rest of the logic gathers at the inner end, where the lower history macro leaves
+# both channels about 125 um wide.
+PIN_CHANNEL = 80.0
 
 # Gaps between macro sides without pins, closed to cells by the row halos
 BACK_GAP = 7.56
@@ -30,15 +32,17 @@ SIDE_GAP = 7.68
 
 # Only Metal5 crosses an SRAM, so wires between the two count channels pass
 # beside the middle stack: east of it, and through channels of this width at
-# its west end and between the history and the count_high macros.
+# its west end and between the count_high macros and the history.
 CROSSING_CHANNEL = 40.32
 
 # Die to core
 MARGIN_X = 3.84
 MARGIN_Y = 3.78
 
-# Logic beyond the count rows at the inner end
-MIN_INNER_BAND = 150.0
+# Band beyond the count rows at the inner end, through which the ports at the north
+# end of that edge reach the sub-lane 0 channel. Narrower, it was crowded in global
+# routing by the port wires (at 24 um) and by the scan wires as well (at 36 um).
+MIN_INNER_BAND = 48.0
 
 
 def snap_up(value, step):
@@ -123,13 +127,17 @@ def main():
     if args.core_width:
         core_width = snap_up(args.core_width, site_width)
     row_end = snap_up(count_width + SIDE_GAP, site_width) + mid_width
-    stack_end = snap_up(CROSSING_CHANNEL, site_width) + snap_up(history_width + CROSSING_CHANNEL, site_width) \
-        + high_width
+    stack_end = snap_up(CROSSING_CHANNEL, site_width) + snap_up(high_width + CROSSING_CHANNEL, site_width) \
+        + history_width
     if stack_end > row_end:
         sys.exit(f"outline: the middle stack ({stack_end:.2f} um) reaches past the count rows ({row_end:.2f} um)")
-    if core_width < row_end + MIN_INNER_BAND:
-        sys.exit(f"outline: core width {core_width:.2f} leaves less than {MIN_INNER_BAND} um "
-                 f"beyond the count rows ({row_end:.2f} um)")
+    # Where the cells are too few for the target, the macros set the width. The floorplan
+    # check then reports the utilisation against its target.
+    least_width = snap_up(row_end + MIN_INNER_BAND, site_width)
+    if core_width < least_width:
+        print(f"outline: core width {core_width:.2f} um at the target leaves less than {MIN_INNER_BAND} um "
+              f"beyond the count rows; the macros set it to {least_width:.2f} um")
+        core_width = least_width
 
     core_x = snap_up(MARGIN_X, site_width)
     core_y = snap_up(MARGIN_Y, row_height)
@@ -140,7 +148,7 @@ def main():
     stack_x = core_x + snap_up(CROSSING_CHANNEL, site_width)
 
     # Count rows on the long edges from the outer (west) end, pins inward; the
-    # middle stack at the outer end: history, then the two count_high back to back
+    # middle stack at the outer end: the two count_high back to back, then the history
     for name, place in places.items():
         role = place["role"]
         sublane = place["sublane"]
@@ -153,7 +161,7 @@ def main():
                 y = core_y
                 orient = "MX"
         elif role == "count_high":
-            x = stack_x + snap_up(history_width + CROSSING_CHANNEL, site_width)
+            x = stack_x
             if sublane == 0:
                 y = middle + BACK_GAP / 2
                 orient = "MX"
@@ -161,7 +169,7 @@ def main():
                 y = middle - BACK_GAP / 2 - place["height"]
                 orient = "R0"
         else:
-            x = stack_x
+            x = stack_x + snap_up(high_width + CROSSING_CHANNEL, site_width)
             y = middle - snap_down(history_height / 2, row_height)
             orient = "R0"
         place["x"] = round(snap_down(x, 0.005), 3)
@@ -172,9 +180,10 @@ def main():
     history = next(p for p in places.values() if p["role"] == "history")
     highs = [p for p in places.values() if p["role"] == "count_high"]
     crossings = [
-        [core_x, round(history["y"], 3), round(history["x"], 3), round(history["y"] + history["height"], 3)],
-        [round(history["x"] + history["width"], 3), round(min(p["y"] for p in highs), 3),
-         round(min(p["x"] for p in highs), 3), round(max(p["y"] + p["height"] for p in highs), 3)],
+        [core_x, round(min(p["y"] for p in highs), 3), round(min(p["x"] for p in highs), 3),
+         round(max(p["y"] + p["height"] for p in highs), 3)],
+        [round(max(p["x"] + p["width"] for p in highs), 3), round(history["y"], 3), round(history["x"], 3),
+         round(history["y"] + history["height"], 3)],
     ]
 
     figures = {
