@@ -107,6 +107,9 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # folder with copies one level below. EQUIV_NETLIST_LEVEL may name a later netlist of the same synthesis.
 equiv_dir = $(BUILD_DIR)/$(1)/equiv
 EQUIV_CLOCKS := clk ring_clk
+
+# The top's configuration crossings only agree once both resets have acted.
+EQUIV_RESET_ostia_ddp := rst_n: 0, ring_rst_n: 0
 EQUIV_WALL_S := 3600
 
 # Scan netlists
@@ -135,7 +138,8 @@ equiv_job = \
 	"threads: $(TOOL_THREADS)" \
 	"report_json: report.json" \
 	"log_file: eqcheck.log" \
-	$(if $(call equiv_scan,$(1)),"constants: {scan_en: 0}")
+	$(if $(call equiv_scan,$(1)),"constants: {scan_en: 0}") \
+	$(if $(EQUIV_RESET_$(1)),"reset: {$(EQUIV_RESET_$(1))}" "reset_cycles: 6" "unset_registers: chosen_after_reset")
 
 define equiv_rules
 EQUIV_NETLIST_$(1) ?= $(call synth_netlist,$(1))
