@@ -76,6 +76,18 @@ picture-ddp_tap:
 check-floorplan-ddp_tap:
 	$(PYTHON) scripts/check_floorplan.py --def $(TAP_LAYOUT)/3_place.def --lef $(TAP_LEFS) --config $(TAP_FLOW_CONFIG)
 
+# Final views of each level for sign-off
+.PHONY: final-ddp_tap final-ostia_ddp
+final-ddp_tap:
+	mkdir -p $(BUILD_DIR)/ddp_tap/final
+	cp $(TAP_RESULTS)/6_final.def $(BUILD_DIR)/ddp_tap/final/ddp_tap.def
+	cp $(TAP_RESULTS)/6_final.gds $(BUILD_DIR)/ddp_tap/final/ddp_tap.gds
+
+final-ostia_ddp:
+	mkdir -p $(BUILD_DIR)/ostia_ddp/final
+	cp $(TOP_RESULTS)/6_final.def $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.def
+	cp $(TOP_RESULTS)/6_final.gds $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.gds
+
 # Top layout
 TOP_FLOW_CONFIG := flow/ostia_ddp/config.mk
 TOP_WORK := $(BUILD_DIR)/ostia_ddp
@@ -95,6 +107,12 @@ pin-order-check:
 	$(PYTHON) flow/ostia_ddp/pin_order.py --check-rst doc/pin_order.rst
 
 include flow/ostia_ddp/top.mk
+
+# The README's picture: the placed top, generated from the layout
+.PHONY: readme-picture
+readme-picture:
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_LAYOUT)/3_place.def LAYOUT_PNG=doc/ostia_ddp_placed.png \
+		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.

@@ -17,12 +17,12 @@ itself after the pin.
 Distances
 ---------
 
-The numbers come from the floorplan built on the first routed partition (``doc/floorplan.rst``): a die of
-3,667 x 1,834 um, partitions of 1,578 x 764 um and a spine of 492 um. Each partition's pins sit in a band of
+The numbers come from the floorplan built on the routed partition (``doc/floorplan.rst``): a die of
+3,516 x 1,758 um, partitions of 1,470 x 726 um and a spine of 556 um. Each partition's pins sit in a band of
 128 um at the end of its inner short edge next to the row channel. The mirrored copies bring these ends together
-where the spine crosses the row channel, about 780 um above the strip. Pixel and score pins come first in the
+where the spine crosses the row channel, about 730 um above the strip. Pixel and score pins come first in the
 band, so they lie 30 to 95 um from that crossing, below it for the near copies and above it for the far ones.
-The east copies' pins are one spine width (0.5 mm) further from the west edge.
+The east copies' pins are one spine width (0.56 mm) further from the west edge.
 
 .. list-table::
    :header-rows: 1

@@ -76,3 +76,9 @@ scheme = "other"
 from = ["u_cfg.shadow_base", "u_cfg.shadow_shift"]
 to = ["u_cfg.base", "u_cfg.shift"]
 reason = "BASE and SHIFT are held on ring_clk while a commit is pending, and the core copies them only on the apply flag of tap_ctrl, which the top raises from its synchronised commit request"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries the plan's scan interface, but the top bypasses its reset pins in shift mode, so no logic inside reads test_mode"

@@ -1,0 +1,124 @@
+Floorplan, power and clocks
+===========================
+
+The layout follows the data flow. Pixels enter at the south edge, fan out to four partitions that sit two by
+two either side of a central spine, and come back as scores to the kernel region in the south strip, right above
+the map pins. The figures below are those of the layout built by ``make layout-ddp_tap`` and
+``make layout-ostia_ddp``; the run that made them is named in the README.
+
+Partition
+---------
+
+``ddp_tap`` is built once and placed four times. All its signal pins sit on its inner short edge (east at R0),
+in a 128 um band at the end next to the row channel, so that every copy's pins end up where the spine crosses
+the row channel.
+
+.. code-block:: text
+
+   north (R0)
+   +---------------------------------------------------------------+
+   | u_hist0.u_count_low          u_hist0.u_count_mid              |
+   |      pins down                    pins down          logic  pins
+   |   80 um channel                                    and       |
+   |  [high0]  crossing  [ u_history.u_sram ]           ports     |
+   |  [high1]  channel   [                  ]                     |
+   |   80 um channel                                              |
+   |      pins up                      pins up                    |
+   | u_hist1.u_count_low          u_hist1.u_count_mid              |
+   +---------------------------------------------------------------+
+   outer end (west)                                 inner end (east)
+
+Each sub-lane's two 256x32 count macros form a row along one long edge, from the outer end, with their pins
+facing the middle. The two 256x16 count macros sit back to back at the outer end of the middle band, and the
+history macro at its inner end, where the logic gathers. Each count row faces an 80 um channel (two 40 um
+halos) that holds the macro registers and hold buffers of its 80-bit words. Only Metal5 crosses a macro, so two
+40 um crossing channels, one each side of the 256x16 pair, are kept free of cells for wires between the
+sub-lanes. The outline is computed by ``flow/ddp_tap/outline.py`` from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 1,469.76 x 725.76 um (1.067 mm2)
+   * - core
+     - 1,462.08 x 718.20 um
+   * - macros
+     - 0.650 mm2
+   * - cells at synthesis
+     - 7,474, 125,426 um2
+   * - utilisation at synthesis (cells over core less macros)
+     - 31.4%
+
+Utilisation is the one floorplan target that is missed. The requirements fix it at 62%, which the plan
+derived from its estimate of 22,000 cells a partition. The RTL synthesizes to 7,474 cells, a third of that,
+with ``SUBLANES`` at its maximum of 2. At 62% these cells would leave 0.20 mm2 of core beside the 0.650 mm2 of
+macros, while the pin channels that seven macros with 4,436 um of pin edge need take about 0.18 mm2 even when
+two edges share each channel. Five macros are at least 703 um long, which puts a lower bound of about 1.0 mm2 on
+any arrangement with routable channels. Three arrangements were placed and routed: the plan's (1.18 mm2, 24%),
+the one above (1.05 mm2, 31%) and three macro rows (1.00 mm2, 35%, which overflowed in global routing). The
+design is not padded to reach the target; the miss is listed as pending.
+
+Power: Metal1 rails, TopMetal1 straps 2.2 um wide at a 37.8 um pitch as the supply pins, stacked down to the
+rails, and Metal5 straps 2 um wide at a 20 um pitch across every macro, joined to their Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and up to TopMetal1. Signals route on Metal2 to Metal5.
+
+Top
+---
+
+.. code-block:: text
+
+   north (no pins)
+   +------------------+----------------+------------------+
+   | u_tap2 (MX)      |                | u_tap3 (R180)    |
+   |             pins |     spine      | pins             |
+   +------------------+  (top logic,   +------------------+  40 um row channel
+   | u_tap0 (R0) pins |   repeaters,   | pins u_tap1 (MY) |
+   |                  |   clock trunk) |                  |
+   +------------------+----------------+------------------+
+   | clock root, resets, ring | u_row0 | spine | u_row1 | |  south strip
+   +------------------------------------------------------+
+   south: pixel, map and event pins, centred       west: clock, resets, ring, scan
+
+The die is kept at 2:1 around two columns of partitions, a 40 um row channel between the rows and a strip of
+about 244 um along the south edge. The spare width falls into the spine, which holds the input station, the
+distribution and return registers of all four copies beside their pins, and the clock trunk. The two
+score-line macros sit in the strip either side of the spine's foot, above the map pins, with a 20 um channel
+under the partitions for their pins. ``flow/ostia_ddp/floorplan.py`` writes the die and every slot from the
+partition's LEF, and ``flow/ostia_ddp/pin_order.py`` the pins (``doc/pin_order.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,515.52 x 1,757.76 um (6.18 mm2; the plan's estimate was 6.2 mm2)
+   * - spine
+     - 555.84 um wide
+   * - row channel
+     - 39.90 um
+   * - south strip
+     - 243.60 um
+   * - partitions
+     - ``u_tap0`` R0 lower left, ``u_tap1`` MY lower right, ``u_tap2`` MX upper left, ``u_tap3`` R180 upper right
+
+Power: TopMetal2 straps 10 um wide, running east to west over the whole die at a 90 um pitch with 6 um between
+a VDD and a VSS strap, so that no two wide lines run closer than TM2.bR's 5 um. They join the partitions'
+TopMetal1 pins by vias alone. The strip and spine have Metal1 rails and TopMetal1 straps (4 um at 75.6 um), and
+Metal5 straps cross both score-line macros. The 3% static drop is shared as 1.5% for the top and 1.5% for each
+partition. ``scripts/check_tm2_spacing.py`` measures TM2.bR on the layout, because the kit's deck does not
+flag two wide lines side by side.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the strip's height, runs along the strip and up the spine to the four
+partition clock pins, which lie together at the spine's crossing with the row channel. The top's tree is
+balanced against the partitions' own insertion delay as their timing views give it. Inside a partition the tree
+builder clocks the macros about 1 ns ahead of the registers. That adds read margin to the macro output
+registers and hold margin at the macro inputs, costs setup on the address paths, which have several ns to spare,
+and is timed at both corners by the partition's sign-off. ``ring_clk`` has a tree of its own at each level.
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``ddp_clock_gate``, with ``scan_en`` on their test enable.
+Scan is described in ``doc/scan.rst``.
