@@ -29,7 +29,7 @@ cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 
 # Bench under sign-off: the checks that need only the sources
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function
 signoff-function:
 	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
@@ -138,6 +138,45 @@ scan-shift-ostia_ddp: $(SCAN_DIR)/ostia_ddp.v $(SCAN_DIR)/ddp_tap.v
 	$(SCAN_SHIFT) --level ostia_ddp --netlist $(SCAN_DIR)/ostia_ddp.v --chains $(TOP_SCAN_REPORT) \
 		--tap-netlist $(SCAN_DIR)/ddp_tap.v --tap-chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ostia_ddp
 
+# Flow gate and early sign-off of each level
+.PHONY: gate-ddp_tap gate-ostia_ddp early-ddp_tap early-ostia_ddp
+gate-ddp_tap:
+	$(PYTHON) scripts/flow_gate.py --level ddp_tap --logs $(TAP_WORK)/logs/ihp-sg13g2/ddp_tap/base \
+		--def $(TAP_RESULTS)/6_final.def
+
+gate-ostia_ddp:
+	$(PYTHON) scripts/flow_gate.py --level ostia_ddp --logs $(TOP_WORK)/logs/ihp-sg13g2/ostia_ddp/base \
+		--def $(TOP_RESULTS)/6_final.def
+
+early-ddp_tap:
+	$(SIGNOFF) run signoff/ddp_tap.toml --early $(TAP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ddp_tap
+
+early-ostia_ddp:
+	$(SIGNOFF) run signoff/ostia_ddp.toml --early $(TOP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ostia_ddp
+
+# Both levels through GDS, with the checks that follow each layout
+.PHONY: layout-test
+layout-test:
+	$(MAKE) synth-ddp_tap
+	$(MAKE) equiv-ddp_tap
+	$(MAKE) layout-ddp_tap TAP_STAGE=finish
+	$(MAKE) def-ddp_tap final-ddp_tap
+	$(MAKE) gate-ddp_tap
+	$(MAKE) check-floorplan-ddp_tap
+	$(MAKE) early-ddp_tap
+	$(MAKE) equiv-ddp_tap EQUIV_NETLIST_ddp_tap=$(TAP_RESULTS)/6_final.v EQUIV_SCAN_ddp_tap=1
+	$(MAKE) scan-shift-ddp_tap
+	$(MAKE) views-ddp_tap
+	$(MAKE) synth-ostia_ddp
+	$(MAKE) equiv-ostia_ddp
+	$(MAKE) layout-ostia_ddp TOP_STAGE=finish
+	$(MAKE) def-ostia_ddp final-ostia_ddp
+	$(MAKE) gate-ostia_ddp
+	$(MAKE) check-floorplan-ostia_ddp
+	$(MAKE) early-ostia_ddp
+	$(MAKE) equiv-ostia_ddp EQUIV_NETLIST_ostia_ddp=$(TOP_RESULTS)/6_final.v EQUIV_SCAN_ostia_ddp=1
+	$(MAKE) scan-shift-ostia_ddp
+
 # Everything CI runs
 .PHONY: test
-test: model-test cases-check pin-order-check signoff-function
+test: model-test cases-check pin-order-check signoff-function layout-test

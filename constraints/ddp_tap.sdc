@@ -1,23 +1,23 @@
-# ddp_tap, modes func and shift (SIGNOFF_MODE, func when unset); budgets from doc/budgets.rst
+# ddp_tap, modes func and shift (SIGNOFF_MODE); the layout flow, which sets no mode, reads it as mode flow
 
 if {[info exists ::SIGNOFF_MODE]} {
     set signoff_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set signoff_mode $::env(SIGNOFF_MODE)
 } else {
-    set signoff_mode func
+    set signoff_mode flow
 }
-if {$signoff_mode ni {func shift}} {
+if {$signoff_mode ni {func shift flow}} {
     error "ddp_tap.sdc: no mode $signoff_mode"
 }
 
 # Clocks
-if {$signoff_mode eq "func"} {
-    set core_clock clk
-    set core_period 8.0
-} else {
+if {$signoff_mode eq "shift"} {
     set core_clock scan_clk
     set core_period 40.0
+} else {
+    set core_clock clk
+    set core_period 8.0
 }
 create_clock -name $core_clock -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -45,9 +45,13 @@ if {$signoff_mode eq "func"} {
         # The chain inputs are held low outside test, so the first scan stage of each chain sees a constant
         set_case_analysis 0 [get_ports {scan_in[*]}]
     }
-} else {
+} elseif {$signoff_mode eq "shift"} {
     # Scan shift: clock gates forced on
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    # The layout flow leaves the test controls free, so that the shift paths get their hold repair at the
+    # functional period too. Both controls are static in each mode of operation.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -95,6 +99,12 @@ if {$signoff_mode eq "shift"} {
     # The tester strobes scan_out only in shift mode, so in func mode the last register of each chain has no
     # setup requirement towards it. The hold check stays.
     set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+if {$signoff_mode eq "flow"} {
+    # Chain inputs for hold repair in the flow; their setup is the shift mode's
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
+    set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[2]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # Crossing from ring_clk

@@ -418,3 +418,35 @@ Floorplan and port budgets
 
 The floorplan, the power grid and the clock plan are described in ``doc/floorplan.rst``, and the partition port
 budgets, one set for all four copies, in ``doc/budgets.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first routed both levels with this specification. Later changes need a
+reason from a report, a review or a failing test, and are listed in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - frozen design
+   * - partition cells at synthesis
+     - 22,000
+     - 7,474 (125,426 um2)
+   * - top's own cells at synthesis
+     - 25,000
+     - 8,039 (173,702 um2)
+   * - whole design
+     - 113,000 cells, 30 macros
+     - 37,935 cells, 30 macros
+   * - partition outline
+     - 1,730 x 750 um at 62%
+     - 1,469.76 x 725.76 um, set by the macros; 31% at synthesis, 41% placed with scan
+   * - die
+     - 6.2 mm2, 2:1
+     - 3,515.52 x 1,757.76 um, 6.18 mm2, 2:1 (0.3% under the estimate)
+
+``SUBLANES`` stays at 2, the top of its range, which is nearest the estimate. The estimate is corrected to the
+figures above rather than the design padded. The partition misses the 62% utilisation target because the macros
+set its outline (``doc/floorplan.rst``).

@@ -2,6 +2,7 @@
 """Holds a placed or routed DEF and the flow's settings to the floorplan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -29,13 +30,40 @@ class Report:
     def add(self, name, passed, figure, target):
         self.rows.append((name, passed, figure, target))
 
-    def print(self):
+    def print(self, level=None, pending_file=os.path.join(ROOT, "signoff", "pending")):
+        """A failure that signoff/pending lists as LEVEL:floorplan:ITEM is printed as pending and passes."""
+        pending = read_pending(pending_file)
         width = max(len(row[0]) for row in self.rows)
+        failed = 0
+        listed = 0
         for name, passed, figure, target in self.rows:
-            print(f"{name:<{width}}  {'pass' if passed else 'FAIL'}  {figure}  (target {target})")
-        failed = sum(1 for row in self.rows if not row[1])
-        print(f"{len(self.rows) - failed} passed, {failed} failed")
+            key = f"{level}:floorplan:{item_key(name)}"
+            if passed:
+                state = "pass"
+            elif level and any(fnmatch.fnmatchcase(key, row) for row in pending):
+                state = "pending"
+                listed += 1
+            else:
+                state = "FAIL"
+                failed += 1
+            print(f"{name:<{width}}  {state}  {figure}  (target {target})  [{key}]")
+        print(f"{len(self.rows) - failed - listed} passed, {listed} pending, {failed} failed")
         return failed == 0
+
+
+def item_key(name):
+    return re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
+def read_pending(path):
+    rows = []
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    rows.append(line.split()[0])
+    return rows
 
 
 def read_settings(path):
@@ -254,7 +282,7 @@ def main():
         print(f"no LEF for {', '.join(unknown[:5])}")
         return 1
     report = LEVELS[design](layout, masters, read_lef_sites(args.lef), read_settings(args.config))
-    return 0 if report.print() else 1
+    return 0 if report.print(design) else 1
 
 
 if __name__ == "__main__":

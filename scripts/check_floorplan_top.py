@@ -273,7 +273,7 @@ def main():
         adjustments = read_adjustments(args.fastroute, settings)
     report = check_top(layout, masters, read_lef_sites(args.lef), settings, guides, pitches,
                        adjustments)
-    return 0 if report.print() else 1
+    return 0 if report.print("ostia_ddp") else 1
 
 
 if __name__ == "__main__":

@@ -287,6 +287,16 @@ foreach {chain clock} $chain_clocks {
   dict set chain_orders $chain $order
 }
 
+# Port buffers on the chain ends
+# The flow buffers ports before global placement, when these ports had no loads yet.
+foreach {chain clock} $chain_clocks {
+  foreach port_name {scan_in scan_out} {
+    set net [[scan_port $block "$port_name\[$chain\]"] getNet]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -buffer_name "${port_name}_${chain}_port_buffer" -net_name "${port_name}_${chain}_port"
+  }
+}
+
 # Report
 foreach line $report {
   puts "scan stitch: $line"
