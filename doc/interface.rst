@@ -354,8 +354,9 @@ Where requests meet
    * - requests
      - outcome
    * - a write frame enters while a commit is pending
-     - voided by the front node (``V`` set), ``WRITE_DROPPED`` set; no node acts on it. ``STATUS`` writes are
-       exempt.
+     - voided by the front node (``V`` set), ``WRITE_DROPPED`` set; no node acts on it. A write to the front node
+       itself (``HOP`` 0) is dropped with ``WRITE_DROPPED`` set but leaves with ``V`` clear, because its header
+       has left before its address is known. ``STATUS`` writes are exempt.
    * - a write frame just ahead of the commit frame
      - lands in its node before the commit reaches the return node, so it is part of the committed set
    * - a commit frame while a commit is pending

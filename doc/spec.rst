@@ -410,7 +410,9 @@ Conflicts
   start after exactly two idle cycles, the new line's first read falls in the cycle of the old line's last write:
   the read goes first and the write follows in the next cycle, which is always free.
 * Score lines: word ``m`` of a row is read before slot ``m`` and written at slot ``m``, so the read address leads
-  the write address, and a read and a write of one address never meet.
+  the write address, and a read and a write of one address never meet. The one exception is a line that starts
+  one or two cycles after the previous one: its first words would be read before the previous row has written
+  them, so the kernel does not read those words and takes them from the write data instead.
 * Ring and commit: see the interface description.
 
 Floorplan and port budgets
