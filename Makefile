@@ -107,6 +107,7 @@ pin-order-check:
 	$(PYTHON) flow/ostia_ddp/pin_order.py --check-rst doc/pin_order.rst
 
 include flow/ostia_ddp/top.mk
+include flow/flat_timing.mk
 
 # The README's picture: the placed top, generated from the layout
 .PHONY: readme-picture
@@ -180,3 +181,31 @@ layout-test:
 # Everything CI runs
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
+
+# Four-state simulation: no control output unknown after reset (the bench asserts it in every run)
+.PHONY: four-state
+four-state:
+	$(MAKE) sim TEST=core_reset
+	$(MAKE) sim TEST=both_resets
+
+# TopMetal2 spacing (TM2.bR) on the top's final GDS
+.PHONY: check-tm2-ostia_ddp
+check-tm2-ostia_ddp:
+	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.gds
+
+# Whole sign-off: every level rebuilt to GDS, the sign-off command at each level, and the project's own scripts.
+# DRC's extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does
+# above 10,000 cells, and the run prints that.
+.PHONY: signoff signoff-ddp_tap signoff-ostia_ddp
+signoff-ddp_tap:
+	$(SIGNOFF) run signoff/ddp_tap.toml --out $(BUILD_DIR)/signoff/full/ddp_tap
+
+signoff-ostia_ddp:
+	$(SIGNOFF) run signoff/ostia_ddp.toml --out $(BUILD_DIR)/signoff/full/ostia_ddp
+
+signoff:
+	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/scan
+	$(MAKE) layout-test
+	$(MAKE) signoff-ddp_tap
+	$(MAKE) signoff-ostia_ddp
+	$(MAKE) four-state check-tm2-ostia_ddp

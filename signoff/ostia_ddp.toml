@@ -107,3 +107,9 @@ reason = "shadow words and the restart flag are held while a commit is pending, 
 scheme = "qualified"
 from = ["u_cfg.snapshot"]
 reason = "the status snapshot is loaded only on the synchronised request and held; the ring reads it only while SNAP_READY, set from the synchronised acknowledge, is high"
+
+# DRC
+# The kit's extra rules take over an hour on a die of this size; they run at the partition, and the top leaves
+# them out as a release above 10,000 cells does.
+[decks]
+extra_rules = false

@@ -8,7 +8,8 @@ TAP_VIEW_CORNERS := slow typ fast
 TAP_VIEW_SOURCE = $(firstword $(wildcard $(addprefix $(TAP_RESULTS)/,6_final.odb 5_route.odb 3_place.odb)))
 TAP_VIEW_PARASITICS = $(strip $(if $(filter %/6_final.odb,$(TAP_VIEW_SOURCE)),$(TAP_RESULTS)/6_final.spef, \
 	$(if $(filter %/5_route.odb,$(TAP_VIEW_SOURCE)),extract,placement)))
-tap_view_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+# The cells' Liberty is the platform's, as in the flow; the macros' is the kit's.
+tap_view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(2).lib)
 TAP_VIEW_LIBS_slow = $(call tap_view_libs,slow_1p08V_125C,slow_1p08V_125C)
 TAP_VIEW_LIBS_typ = $(call tap_view_libs,typ_1p20V_25C,typ_1p20V_25C)
