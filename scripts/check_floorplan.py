@@ -31,13 +31,13 @@ class Report:
         self.rows.append((name, passed, figure, target))
 
     def print(self, level=None, pending_file=os.path.join(ROOT, "signoff", "pending")):
-        """A failure that signoff/pending lists as LEVEL:floorplan:ITEM is printed as pending and passes."""
+        """A failure that signoff/pending lists as floorplan.LEVEL.ITEM is printed as pending and passes."""
         pending = read_pending(pending_file)
         width = max(len(row[0]) for row in self.rows)
         failed = 0
         listed = 0
         for name, passed, figure, target in self.rows:
-            key = f"{level}:floorplan:{item_key(name)}"
+            key = f"floorplan.{level}.{item_key(name)}"
             if passed:
                 state = "pass"
             elif level and any(fnmatch.fnmatchcase(key, row) for row in pending):

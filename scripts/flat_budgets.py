@@ -110,7 +110,7 @@ def main():
     lines = []
 
     def judge(item, ok):
-        key = f"{LEVEL}:flat:{item}"
+        key = f"flat.{LEVEL}.{item}"
         state = "pass" if ok else ("pending" if listed(pending, key) else "FAIL")
         if not ok:
             misses.append(key)
@@ -214,12 +214,12 @@ def main():
                      ", ".join(f"{load} pF ({instance})" for instance, load in sorted(loads.items())) +
                      f" at {corner}, against {budget_load} pF in the partition's SDC")
     for row in missed:
-        lines.append(f"{row['state']:8s}{LEVEL}:flat:budget.{row['instance']}.{row['port_group']}.{row['mode']}."
+        lines.append(f"{row['state']:8s}flat.{LEVEL}.budget.{row['instance']}.{row['port_group']}.{row['mode']}."
                      f"{row['corner']}  {row['reason']}")
 
     # Rows of this script's keys under which nothing fails any more
     for row in pending:
-        if row.startswith(f"{LEVEL}:flat:") and not any(fnmatch.fnmatchcase(key, row) for key in misses):
+        if row.startswith(f"flat.{LEVEL}.") and not any(fnmatch.fnmatchcase(key, row) for key in misses):
             lines.append(f"note    {row} in {args.pending} matches nothing that fails and can be removed")
 
     with open(args.summary, "w") as handle:

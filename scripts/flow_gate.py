@@ -93,7 +93,7 @@ def main():
     failures = []
 
     def judge(item, ok, figure):
-        key = f"{args.level}:flow:{item}"
+        key = f"flow.{args.level}.{item}"
         state = "pass" if ok else ("pending" if listed(pending, key) else "FAIL")
         print(f"{state:8s}{key}  {figure}")
         if state == "FAIL":
