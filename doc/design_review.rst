@@ -131,3 +131,10 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - None in the logic: the default commit that the reset makes pending restarts the window at the next line,
        so at most one line of scores is affected.
      - Not covered by a test; the clock phase cannot be placed exactly in the bench.
+   * - F4
+     - A write to the front node's own registers while a commit is pending cannot be voided in its header, which
+       has left before the address is known.
+     - minor
+     - The front node drops the write and sets ``WRITE_DROPPED``; the frame leaves with ``V`` clear. The interface
+       description states it.
+     - Not covered by a test: the cases keep such writes out of the pending window.
