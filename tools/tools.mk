@@ -212,3 +212,10 @@ tool-versions:
 	@$(PICTURE_EXE) -version
 	@$(KLAYOUT_EXE) -v
 	@$(SIGNOFF) --version
+
+# Presence of every tool the build calls; a missing one fails the run
+.PHONY: tool-check
+tool-check:
+	@for command in $(GATESYN) $(EQCHECK) $(POPPY) $(VERILATOR) $(PNR_EXE) $(PICTURE_EXE) $(KLAYOUT_EXE) $(SIGNOFF) yosys; do \
+		command -v $$command >/dev/null || { echo "tool-check: $$command is not installed"; exit 1; }; done
+	@test -n "$(PNR_EXE)" -a -n "$(PICTURE_EXE)" -a -n "$(KLAYOUT_EXE)" || { echo "tool-check: a layout tool is missing"; exit 1; }
