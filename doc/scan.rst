@@ -94,8 +94,9 @@ chain. The stages are found by the wrappers' register names (``first_stage``, ``
 stops if such a stage does not feed exactly one flip-flop of its own clock.
 
 The tie cell that held each ``scan_out`` low is removed, and the port is driven by the last flip-flop of its
-chain. The flow's repair after placement then buffers ``scan_en`` and the long links, such as the top's,
-whose pins are about 1.3 mm west of its logic.
+chain. Each chain's ``scan_in`` and ``scan_out`` get a port buffer here, because the flow buffers the ports
+before global placement, when these had no loads yet. The flow's repair after placement then buffers
+``scan_en`` and the long links, such as the top's, whose pins are about 1.3 mm west of its logic.
 
 Shift simulation
 ----------------
@@ -118,8 +119,6 @@ chains of the top fail, so the run covers the reset bypass of the design review'
 Not covered
 -----------
 
-The flow times the functional mode only, so the shift paths are timed by sign-off's shift mode alone and get
-no hold repair in the flow. After the partition's clock tree, with placement parasitics, the chain inputs
-``scan_in[0]`` and ``scan_in[1]`` missed hold in shift mode at the fast corner by up to 0.04 ns, because their
-first flip-flops' clocks arrive later than the mean. The links inside the chains met hold there. Capture and
-pattern generation (ATPG) are not run.
+The layout flow reads the SDC in a mode of its own in which ``scan_en`` and ``test_mode`` are free, so hold
+repair covers the shift paths at the functional period; sign-off then times the shift mode at its own period.
+Capture and pattern generation (ATPG) are not run, and the shift simulation is two-state.
