@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 BUILD_DIR := build
 PYTHON ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
 
 include tools/tools.mk
 
@@ -49,7 +50,7 @@ TAP_FLOW = $(TAP_FLOW_COPY) $(call flow_keep_synth,$(abspath $(TAP_RESULTS)))
 TAP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(SRAM_LEFS)
 
 .PHONY: layout-ddp_tap def-ddp_tap picture-ddp_tap check-floorplan-ddp_tap
-$(BUILD_DIR)/ddp_tap/flow_inputs.sha: $(call synth_netlist,ddp_tap) constraints/ddp_tap.sdc $(wildcard flow/ddp_tap/* flow/common/*)
+$(BUILD_DIR)/ddp_tap/flow_inputs.sha: $(call synth_netlist,ddp_tap) constraints/ddp_tap.sdc $(filter-out %/__pycache__,$(wildcard flow/ddp_tap/* flow/common/*))
 	mkdir -p $(@D)
 	cat $^ | sha256sum > $@.new
 	if ! cmp -s $< $(TAP_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ddp_tap.sdc $(TAP_RESULTS)/1_2_yosys.sdc; then \

@@ -44,7 +44,7 @@ TAP_VIEW_FILES = $(addprefix $(TAP_VIEWS)/,ddp_tap.lef ddp_tap_slow.lib ddp_tap_
 
 .PHONY: layout-ostia_ddp def-ostia_ddp picture-ostia_ddp check-floorplan-ostia_ddp
 $(TOP_WORK)/flow_inputs.sha: $(call synth_netlist,ostia_ddp) constraints/ostia_ddp.sdc $(TAP_VIEW_FILES) \
-		$(wildcard flow/ostia_ddp/* flow/common/*)
+		$(filter-out %/__pycache__,$(wildcard flow/ostia_ddp/* flow/common/*))
 	$(MAKE) floorplan-ostia_ddp
 	cat $^ $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_FLOORPLAN)/pins.tcl | sha256sum > $@.new
 	if ! cmp -s $< $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ostia_ddp.sdc $(TOP_RESULTS)/1_2_yosys.sdc; then \
