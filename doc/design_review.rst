@@ -138,3 +138,18 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - The front node drops the write and sets ``WRITE_DROPPED``; the frame leaves with ``V`` clear. The interface
        description states it.
      - Not covered by a test: the cases keep such writes out of the pending window.
+   * - F5
+     - After a ring reset, the core's synchronisers for the reset and for the commit request can resolve in
+       different cycles; a line start between them applies the default commit twice.
+     - minor
+     - None: the second apply loads the same defaults and restarts the window once more, which costs one line of
+       the fill.
+     - Not covered by a test: the bench cannot place the crossing's resolution on a chosen cycle.
+   * - F6
+     - Flat timing shows the partitions' ``score_*`` pins loaded with 24 to 128 fF of top wiring, against the
+       15 fF that the partition's own budget assumes, so its output stage is slower at the top than in its own
+       sign-off.
+     - moderate
+     - None yet: every budget still holds in flat timing in all four copies (setup margin 1.57 ns on the
+       partition's side). Placing the return registers beside the pins would restore the budget's assumption.
+     - ``make flat-timing``: the budget table for ``score_*``.
