@@ -47,12 +47,12 @@ sub-lanes. The outline is computed by ``flow/ddp_tap/outline.py`` from the synth
    * - macros
      - 0.650 mm2
    * - cells at synthesis
-     - 7,474, 125,426 um2
+     - 7,500, 125,613 um2
    * - utilisation at synthesis (cells over core less macros)
      - 31.4%
 
 Utilisation is the one floorplan target that is missed. The requirements fix it at 62%, which the plan
-derived from its estimate of 22,000 cells a partition. The RTL synthesizes to 7,474 cells, a third of that,
+derived from its estimate of 22,000 cells a partition. The RTL synthesizes to 7,500 cells, a third of that,
 with ``SUBLANES`` at its maximum of 2. At 62% these cells would leave 0.20 mm2 of core beside the 0.650 mm2 of
 macros, while the pin channels that seven macros with 4,436 um of pin edge need take about 0.18 mm2 even when
 two edges share each channel. Five macros are at least 703 um long, which puts a lower bound of about 1.0 mm2 on

@@ -435,13 +435,13 @@ reason from a report, a review or a failing test, and are listed in the run reco
      - frozen design
    * - partition cells at synthesis
      - 22,000
-     - 7,474 (125,426 um2)
+     - 7,500 (125,613 um2)
    * - top's own cells at synthesis
      - 25,000
-     - 8,039 (173,702 um2)
+     - 8,029
    * - whole design
      - 113,000 cells, 30 macros
-     - 37,935 cells, 30 macros
+     - 38,029 cells, 30 macros
    * - partition outline
      - 1,730 x 750 um at 62%
      - 1,469.76 x 725.76 um, set by the macros; 31% at synthesis, 41% placed with scan
