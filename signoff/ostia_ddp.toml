@@ -100,7 +100,7 @@ reason = "four-phase commit and snapshot handshakes, each request and acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.g_shadow*", "u_cfg.restart_request"]
+from = ["u_cfg.shadow", "u_cfg.restart_request"]
 reason = "shadow words and the restart flag are held while a commit is pending, and the core copies them only at a line start while the synchronised commit request is seen"
 
 [[crossing]]
