@@ -209,4 +209,4 @@ signoff:
 	$(MAKE) layout-test
 	$(MAKE) signoff-ddp_tap
 	$(MAKE) signoff-ostia_ddp
-	$(MAKE) four-state check-tm2-ostia_ddp
+	$(MAKE) flat-timing four-state check-tm2-ostia_ddp

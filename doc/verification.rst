@@ -97,6 +97,9 @@ Each project check below was seen to fail once on a bad input.
    * - case files
      - ``make cases-check``
      - a committed map file with one digit changed
+   * - four-state reset run (no control output unknown after reset)
+     - ``make four-state``
+     - an unknown value forced on ``map_valid`` after reset
    * - scan shift, every chain
      - ``make scan-shift-ddp_tap``, ``make scan-shift-ostia_ddp``
      - a broken chain; ``test_mode`` held low (R3)

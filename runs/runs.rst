@@ -69,6 +69,66 @@ layout exists. Each record below gives the cause and the fix.
      - 0
      - 0
      - n/a
+   * - so1
+     - 21cc1f8
+     - ``ddp_tap``
+     - whole sign-off, FAIL
+     - +1.40
+     - 0
+     - -0.013 (shift)
+     - 0
+     - 0
+     - 170,780
+   * - p3
+     - f941549
+     - ``ddp_tap``
+     - finish, GDS
+     - +1.39
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 41% of free core
+   * - so2
+     - 2581243
+     - ``ddp_tap``
+     - whole sign-off, PASS
+     - +1.42
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 171,631
+   * - t2
+     - 14ffa25
+     - ``ostia_ddp``
+     - finish, GDS
+     - +1.22
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - n/a
+   * - so3
+     - 2581243
+     - ``ostia_ddp``
+     - whole sign-off, FAIL (crossings)
+     - +1.22
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 234,607
+   * - f1
+     - 2581243
+     - both
+     - flat timing on sign-off netlists
+     - +1.09
+     - 0
+     - -0.023
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -109,3 +169,38 @@ t1, top on the routed partition
   together gave no overflow. The first repair after the clock tree was made against ideal clocks and inserted
   331 hold buffers, about 3 ns of them on ``ev_ready``, which left -1.62 ns of setup; reading the SDC again
   after the tree cut that to 50 buffers and positive slack. The die is 3,516 x 1,758 um (6.18 mm2).
+
+so1, first whole sign-off of the partition
+  28 checks ran; three failed. ``structure`` found ``test_mode`` unread inside the partition, which the plan's
+  scan interface carries but the top's reset bypass makes unused: it is listed under ``[[allow]]`` with that
+  reason. ``electrical`` found the six scan ports without port buffers, because the flow buffers ports before
+  the chains are stitched. ``slack`` found one hold miss in shift mode at the fast corner::
+
+    fail hold/shift/fast_1p32V_m40C: -0.012759 ns (at least 0), scan_in[0] to u_ingress.pixels[8]$_DFF_P_/SCD
+
+  The flow timed only the functional mode, with ``scan_en`` held at 0, so shift paths got no hold repair. The SDC
+  now reads as a mode of its own in the flow with the test controls free (p3), and the stitching script buffers
+  each chain's ports. DRC took 29 minutes with the kit's extra rules and passed.
+
+so2, the partition signed off
+  On the layout of p3 all 28 checks pass: SIGNOFF PASS, with 1.42 ns of setup and 0.046 ns of hold slack, a
+  static drop of 0.04% and 38.9 mW on the workload (``runs/signoff/ddp_tap.txt``).
+
+so3, first whole sign-off of the top
+  29 checks passed, DRC and LVS among them, with the partition taken from so2. ``crossings`` failed because its
+  list named the shadow registers by a generate block that synthesis flattens::
+
+    fail unlisted/func: 123 crossings with no [[crossing]] entry: u_cfg.shadow[0][7] (ring_clk) to u_station.phase[7] (clk)
+
+  With the netlist's name the check passes on its own (``--only crossings``), and the whole run was repeated.
+
+f1, flat timing
+  On both levels' sign-off netlists and parasitics, setup holds in every mode and corner (+1.09 ns at
+  func/slow). Hold misses by 23 ps on eight ``ev_data`` outputs at the fast corner. The output delay there counts
+  from the mean clock arrival, which flat timing takes over the partitions' registers as well, about 0.2 ns later
+  than over the top's own; the top's sign-off, which counts from its own registers, passes those outputs. Of 104
+  budget rows 96 hold: the ``tap_*`` hold budget misses on the top's side by 61 to 77 ps at the fast corner,
+  because the top's distribution registers are clocked about 0.2 ns before the partitions' registers, and the
+  partition's own margin at those pins (0.15 ns) covers it. Both are listed as pending. A tree that balances the
+  top's registers against the partitions' insertion at the fast corner as well would close the budget row
+  (``runs/signoff/flat.txt``).
