@@ -119,8 +119,18 @@ layout exists. Each record below gives the cause and the fix.
      - 0
      - 0
      - 234,607
+   * - so4
+     - eac78fa
+     - ``ostia_ddp``
+     - whole sign-off, PASS
+     - +1.22
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 234,607
    * - f1
-     - 2581243
+     - c81e218
      - both
      - flat timing on sign-off netlists
      - +1.09
@@ -204,3 +214,9 @@ f1, flat timing
   partition's own margin at those pins (0.15 ns) covers it. Both are listed as pending. A tree that balances the
   top's registers against the partitions' insertion at the fast corner as well would close the budget row
   (``runs/signoff/flat.txt``).
+
+so4, the top signed off
+  With the crossing list mended, all 30 checks pass on the layout of t2 with the partition of so2: SIGNOFF
+  PASS, with 1.22 ns of setup and 0.084 ns of hold slack, a static drop of 0.11% fed from the TopMetal2 straps,
+  174 mW on the workload, and DRC and LVS clean. DRC ran without the kit's extra rules, as a release of over
+  10,000 cells does; they ran and passed at the partition (``runs/signoff/ostia_ddp.txt``).

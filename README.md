@@ -15,9 +15,10 @@ order in `doc/pin_order.rst`, the review table in `doc/design_review.rst` and th
 
 ## Targets and results
 
-The figures come from the layouts built at commit `14ffa25`; no later commit changes a design input (RTL,
-constraints, layout scripts or tool settings). Runs are recorded in `runs/runs.rst`, and the sign-off reports'
-summaries are in `runs/signoff/`.
+The figures come from the layouts built at commit `14ffa25`, signed off and timed flat at commit `c81e218`; no
+later commit changes a design input (RTL, constraints, layout scripts or tool settings). Runs are recorded in
+`runs/runs.rst` (so2 for the partition, so4 for the top, f1 for flat timing), and the sign-off reports' summaries
+are in `runs/signoff/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +28,7 @@ summaries are in `runs/signoff/`.
 | partition port budgets in all four copies | every budget holds | 96 of 104 rows; the `tap_*` hold budget misses on the top's side at the fast corner by up to 77 ps (pending) | `make flat-timing` |
 | sustained line period | 320 cycles | 320 | bench `+test=workload` |
 | pixel to map entry | at most 340 cycles | 336 | bench `+test=workload` |
-| static IR drop, 1.5% per level | 1.5% | 0.04% (`ddp_tap`), TOPIR (`ostia_ddp`) | sign-off of each level |
+| static IR drop, 1.5% per level | 1.5% | 0.04% (`ddp_tap`), 0.11% (`ostia_ddp`) | sign-off of each level |
 | partition utilisation | 62% | 31% at synthesis, 41% placed (pending) | floorplan check |
 | plain channels between partitions | at most 40 um | 39.9 um | floorplan check |
 | die | 2:1, about 6.2 mm2 | 3,515.52 x 1,757.76 um, 6.18 mm2 | top floorplan |
@@ -40,8 +41,11 @@ summaries are in `runs/signoff/`.
 Closed: the specification, the reference model and the RTL (frozen, `doc/spec.rst`); the self-checking bench
 with eleven runs, 100% line and branch coverage in the partition and over 98% at the top, and the mutant bars
 at both levels; synthesis, full scan, layout through GDS and equivalence at both levels; the partition's whole
-sign-off, SIGNOFF PASS; the top's whole sign-off, TOPVERDICT; flat timing, scan shift through every chain, the
-four-state reset run, the TopMetal2 spacing check and the floorplan checks.
+sign-off, SIGNOFF PASS; the top's whole sign-off on that partition, SIGNOFF PASS; scan shift through every
+chain, the four-state reset run and the TopMetal2 spacing check.
+
+The design as a whole is not signed off yet: both levels give SIGNOFF PASS, but two of the project's own
+checks, flat timing and the partition's floorplan check, have the misses listed below.
 
 Open (`signoff/pending`):
 
