@@ -105,7 +105,7 @@ Each project check below was seen to fail once on a bad input.
      - a broken chain; ``test_mode`` held low (R3)
    * - flow gate
      - ``make gate-ddp_tap``, ``make gate-ostia_ddp``
-     - a copy with negative slack; a DEF with one net's routing removed
+     - a copy with negative slack; a DEF with one net's routing removed; a report without the VSS connection
    * - floorplan checks
      - ``make check-floorplan-ddp_tap``, ``make check-floorplan-ostia_ddp``
      - a deliberately broken copy of the top's layout (5 failures)

@@ -120,6 +120,15 @@ def main():
         missing = unrouted_nets(args.def_path)
         judge("unrouted", not missing, f"{len(missing)} nets {' '.join(missing[:5])}")
 
+        # Supply connection, from the grid check of the flow's final report
+        report_log = os.path.join(args.logs, "6_report.log")
+        if not os.path.exists(report_log):
+            sys.exit(f"flow_gate: no {report_log}")
+        with open(report_log) as handle:
+            connected = set(re.findall(r"PSM-0040\] All shapes on net (\S+) are connected", handle.read()))
+        for net in ("VDD", "VSS"):
+            judge(f"supply.{net}", net in connected, "connected" if net in connected else "no connection report")
+
     if failures:
         print(f"flow_gate: {args.level} fails on {', '.join(failures)}")
         return 1
