@@ -47,15 +47,16 @@ The east copies' pins are one spine width (0.56 mm) further from the west edge.
      - about 2.6 mm (``u_tap2``) and 3.1 mm (``u_tap3``)
    * - ring node to ring node
      - front node to ``u_tap0`` about 2.4 mm, ``u_tap1`` to the return node about 2.8 mm
-     - ``u_tap0`` to ``u_tap2`` and ``u_tap3`` to ``u_tap1`` about 0.2 mm, across the spine about 0.5 mm
+     - ``u_tap0`` to ``u_tap2`` and ``u_tap3`` to ``u_tap1`` about 0.2 mm, across the spine about 0.56 mm
    * - west scan pins to the partition's scan pins
      - about 2.4 mm (``u_tap0``) and 2.9 mm (``u_tap1``)
      - about 2.7 mm (``u_tap2``) and 3.2 mm (``u_tap3``)
 
-The first placement of the top put the distribution and return registers of all four copies beside their pins,
-so the wire at each boundary is below 0.2 mm and the climb from the strip falls on the top's own paths. The
-setup figures below keep the planning distance of 2 mm for the pixel and score wires, which now bounds every
-copy.
+The top's placement puts the distribution registers of all four copies beside their pins. The return registers
+lie farther: flat timing finds 60 to 125 fF of wire on the ``score_*`` pins, against the 15 fF load that the
+partition's SDC assumes, and the partition's side of the score budget shrinks from 2.0 ns to 1.66 ns, which
+still holds (design review F6). The setup figures below keep the planning distance of 2 mm for the pixel and
+score wires, which bounds every copy.
 
 Cell and wire figures
 ---------------------
@@ -181,8 +182,8 @@ the spine are the less certain part.
      - 20 and 13
 
 The reset tree is sized for up to 5,000 core registers, five buffer levels at a fanout of 8 and the spread over
-the 1,578 um outline from the pin at its corner. A trial synthesis of the present RTL has about 1,350 registers in the partition, so the
-tree will be shallower. If the last core reset stage of a far copy sat in the strip instead of the
+the 1,470 um outline from the pin at its corner. The RTL has 1,385 registers in the partition, so the tree is
+shallower. If the last core reset stage of a far copy sat in the strip instead of the
 spine, 2 mm more wire would use up the top's spare time, so the stage must stay beside the pins.
 
 ``tap_valid`` also enables the clock gate of the partition's port registers. The gate's clock pin leads the
@@ -191,7 +192,7 @@ partition's 1.9 ns of spare time covers.
 
 On the ring, the front node reaches ``u_tap0`` with 0.46 + 1.92 + 0.12 derate + 0.30 skew = 2.8 ns of its
 24.0 ns, and ``u_tap1`` reaches the return node with 2.24 + 0.11 + 0.30 + 0.30 = 3.0 ns. Between two copies,
-the longest hop (0.5 mm across the spine) takes about 0.4 ns of the 8.2 ns left by the two budgets. On the scan
+the longest hop (0.56 mm across the spine) takes about 0.4 ns of the 8.2 ns left by the two budgets. On the scan
 chains the top's route of 3.2 mm takes 2.6 ns, and the tester's 10 ns leaves 3.4 ns of the 16.0 ns.
 
 Hold, near copy
