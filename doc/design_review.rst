@@ -153,3 +153,11 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - None yet: every budget still holds in flat timing in all four copies (setup margin 1.57 ns on the
        partition's side). Placing the return registers beside the pins would restore the budget's assumption.
      - ``make flat-timing``: the budget table for ``score_*``.
+   * - F7
+     - At placement the resizer warned that switching neighbours could move the buffered ``ring_rst_n`` input
+       net of the top by 0.67 of the supply ahead of the reset pins it feeds. A glitch there would reset the ring
+       side.
+     - moderate
+     - None yet: no crosstalk analysis runs after routing, and no limit asks for one. Spacing or shielding that
+       net in the top's routing is the fix to try.
+     - Not covered: neither sign-off nor the project's checks measure crosstalk.
