@@ -56,6 +56,8 @@ Open (`signoff/pending`):
   the `tap_*` hold budget, which misses by up to 77 ps at the fast corner while the flat paths hold by 0.12 ns.
 - The top's DRC runs without the kit's extra rules, as a release above 10,000 cells does; they run and pass at
   the partition.
+- At placement the resizer warned of crosstalk on the top's buffered `ring_rst_n` net ahead of reset pins
+  (design review F7). No check measures crosstalk after routing.
 
 ## Building and testing
 
