@@ -68,7 +68,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both layouts through GDS, the flow gate, the floorplan checks, early sign-off and scan shift; about 12 minutes |
-| `make signoff` | rebuilds both levels from a clean checkout and runs the whole sign-off at each level, the four-state run and the TopMetal2 check; about an hour |
+| `make signoff` | rebuilds both levels from a clean checkout and runs the whole sign-off at each level, flat timing, the four-state run and the TopMetal2 check; about an hour |
 | `make flat-timing` | flat timing across both levels and the budget report, from the sign-off runs' netlists and parasitics |
 | `make sim TEST=name` | one bench run in the four-state simulator |
 
