@@ -220,3 +220,10 @@ so4, the top signed off
   PASS, with 1.22 ns of setup and 0.084 ns of hold slack, a static drop of 0.11% fed from the TopMetal2 straps,
   174 mW on the workload, and DRC and LVS clean. DRC ran without the kit's extra rules, as a release of over
   10,000 cells does; they ran and passed at the partition (``runs/signoff/ostia_ddp.txt``).
+
+a1, antenna check of the top's GDS with diodes counted only when they are large enough
+  The kit's antenna deck counts a driver that only a higher metal joins, so a net entering a partition can pass
+  it while breaking the rule. A stricter run-time copy of the deck, made from the kit's with its diode test
+  changed to an area test, was run on the top's final GDS at commit ``eac78fa``, partitions included. It
+  reported no item in 18 minutes. The partition's abstract carries the gate area of every input that reaches a
+  gate, so the top's own antenna repair sees them; only ``test_mode``, which reaches no gate, has none.
