@@ -33,3 +33,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.24]
+
+# Outline fixed at RTL freeze: 1,469.76 x 725.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 1067000

@@ -84,3 +84,8 @@ max = 320
 [[goal]]
 figure = "bench_latency_cycles"
 max = 340
+
+# Outline fixed at RTL freeze: 3,515.52 x 1,757.76 um, the 2:1 die around four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 6180000
