@@ -72,7 +72,8 @@
       "+test=restart",
       "+test=sampling",
       "+test=reset_sweep",
-      "+test=scores"
+      "+test=scores",
+      "+test=threshold_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements with concrete cases. A second
-reading of the plan added the cases C1 to C4, and the cases F1 to F3 came up while writing the specification.
+reading of the plan added the cases C1 to C5, and the cases F1 to F3 came up while writing the specification.
 Every fix is in the specification (``doc/spec.rst``) and the interface description. The last column names the
 bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that covers the case.
 
@@ -112,6 +112,19 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - serious
      - Only the core reset clears the row lengths.
      - ``restart``.
+   * - C5
+     - A commit applied at the start of line ``n`` also gave its thresholds to map line ``n-1``, which is formed
+       while line ``n`` arrives but whose scores were made with the old ``BASE`` and ``SHIFT``. A pixel of score 5
+       in line ``n-1`` was judged against a ``HOLE_TH1`` raised from 3 to 6 and lost its hole.
+     - moderate
+     - The classifier keeps a second threshold set: the commit loads the next set at the apply line's slot 0,
+       and every line's slot 0 moves it into the active set, so each map line is judged with the thresholds of
+       its own line. A change after the RTL freeze, in the specification's list of changes.
+     - ``threshold_commit``: ``HOLE_TH1`` goes from 3 to 6 by a commit that applies at line 17. A pixel of score 5
+       in line 16 stays a hole of severity 1, and pixels of score 5 and 6 in line 17 give no code and a hole of
+       severity 2. The model check ``test_threshold_commit_leaves_line_before_on_its_own_thresholds`` builds the
+       same lines from the specification's rule; on the frozen RTL the run fails at cycle 4443 (map word 0
+       where 0x50 is due).
    * - F1
      - A sampled line of fewer than 4 words followed at once by the next line start makes a count read meet its
        own pending write-back.

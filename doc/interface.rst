@@ -365,8 +365,9 @@ Where requests meet
      - the commit applies at the first line start accepted after the core has seen the request (two or three
        ``clk`` cycles after the commit reaches the return node); the order within those cycles is free
    * - the apply line and the thresholds
-     - the partitions bin the apply line with the new settings; the kernel takes the new thresholds at that
-       line's slot 0, which forms map line ``n-1``
+     - the partitions bin the apply line ``n`` with the new settings; the classifier copies the new thresholds at
+       that line's slot 0 and uses them from map line ``n`` on, so map line ``n-1``, formed while line ``n``
+       arrives, keeps the thresholds its own line was binned with
    * - a status request while a counter moves
      - the snapshot is one coherent copy of all counters at one ``clk`` edge; counts after it appear in the
        next snapshot

@@ -190,7 +190,8 @@ With ``s(r, c)`` the score of row ``r`` and column ``c``, the map of line ``L`` 
 Classification
 --------------
 
-Each class has three thresholds, one per severity. A threshold of 0 disables its level.
+Each class has three thresholds, one per severity. A threshold of 0 disables its level. Map line ``L`` is
+classified with the thresholds that were in force while line ``L`` was binned (see `Configuration`_).
 
 .. list-table::
    :header-rows: 1
@@ -288,11 +289,24 @@ when the commit arrives. From the moment the commit passes the front node until 
 commit is pending: the front node voids every write frame that enters, except writes to its own ``STATUS``
 register, and sets the ``WRITE_DROPPED`` flag. This keeps the shadows stable while the core copies them.
 
-The core applies a pending commit at the next line start: that line is binned with the new ``BASE`` and
-``SHIFT`` in every partition, its sampling uses the new ``PERIOD``, and the map line formed while it arrives
-(map line ``n-1``) is classified with the new thresholds. The commit restarts the window if it asks for it, or if
-any ``BASE`` or ``SHIFT`` was written since the previous commit. The pending flag clears once the core has
-acknowledged the commit, a few ring cycles after that line start. With no line starts, a commit stays pending.
+The core applies a pending commit at the next line start, line ``n``: that line is binned with the new ``BASE``
+and ``SHIFT`` in every partition, and its sampling uses the new ``PERIOD``. The commit restarts the window if it
+asks for it, or if any ``BASE`` or ``SHIFT`` was written since the previous commit. The pending flag clears once
+the core has acknowledged the commit, a few ring cycles after that line start. With no line starts, a commit stays
+pending.
+
+A map line is judged wholly by the settings that were in force when its pixels were binned, because its scores
+were made with them. The map line formed while line ``n`` arrives (map line ``n-1``) therefore keeps the old
+thresholds, and map line ``n`` is the first classified with the new ones. For example, if a commit applied at
+line ``n`` raises ``HOLE_TH1`` from 3 to 6, a point score of 5 in line ``n-1`` is still compared with 3, and one
+in line ``n`` with 6. The core copies the thresholds at line ``n`` and keeps the old ones in use for one more map
+line.
+
+After a core reset, line 0 applies the default commit and produces no map line, so map line 0, the first one
+sent, is classified with the defaults. A ring reset alone applies the defaults at the next line start like any
+other commit, and the map line formed while that line arrives keeps the thresholds it was binned with. A window
+restart does not change the thresholds: with a commit that restarts the window at line ``n``, map line ``n-1``
+keeps both the scores of its own row and the old thresholds, and the new thresholds apply from map line ``n``.
 
 Status reaches the ring by request and acknowledge. A write of 1 to ``STATUS`` bit 0 asks the core for a
 snapshot of its counters and window state. The core loads the snapshot registers only on that request and holds
@@ -425,7 +439,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that first routed both levels with this specification. Later changes need a
-reason from a report, a review or a failing test, and are listed in the run records.
+reason from a report, a review or a failing test, and are listed under `Changes after the freeze`_.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +466,18 @@ reason from a report, a review or a failing test, and are listed in the run reco
 ``SUBLANES`` stays at 2, the top of its range, which is nearest the estimate. The estimate is corrected to the
 figures above rather than the design padded. The partition misses the 62% utilisation target because the macros
 set its outline (``doc/floorplan.rst``).
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Each map line is classified with the thresholds in force when its own line was binned. Before, a commit
+       applied at line ``n`` already classified map line ``n-1`` with its new thresholds. The classifier copies a
+       commit's thresholds into a second register set at the apply line's slot 0 and makes them active at the next
+       line's slot 0 (51 registers and one clock gate more in ``ddp_classify``). The partitions are unchanged.
+     - Design review, case C5: the scores of line ``n-1`` were made with the old ``BASE`` and ``SHIFT``, so the
+       new thresholds judged them by settings they were not made with.

@@ -41,8 +41,11 @@ Runs
      - every column spread over all 16 bins at several ``BASE`` and ``SHIFT`` settings, low thresholds, lines
        ending at every offset of a history group and a sampling period over more than 16 samples, so that a
        one-step change of a score reaches the map
+   * - ``threshold_commit``
+     - a commit that raises ``HOLE_TH1`` from 3 to 6, with a score of 5 in the line before the commit's line and
+       scores of 5 and 6 after it: each map line keeps the thresholds of its own line (C5)
 
-All eleven runs pass in Verilator, as sign-off runs them, and in the four-state simulator (``make sim
+All twelve runs pass in Verilator, as sign-off runs them, and in the four-state simulator (``make sim
 TEST=name``). Together they take about 5 s in Verilator.
 
 Coverage and mutants

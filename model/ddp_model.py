@@ -785,7 +785,8 @@ class _Simulation:
                 centre = self.row(rows, line.number - 1)
                 below = line.scores
                 point, sum3, sum27 = kernel_sums(above, centre, below)
-                codes = classify(point, sum3, sum27, line.settings)
+                # The map line keeps the thresholds of its own line, not those of the line that forms it.
+                codes = classify(point, sum3, sum27, lines[index - 1].settings)
                 map_line = line.number - 1
                 for word in range(produced):
                     map_words.append((line.start + word + MAP_DELAY, word == 0, pack_map_word(codes, word)))

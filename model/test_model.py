@@ -206,6 +206,75 @@ def test_reset_release_edge():
     assert [line.start for line in outcome.lines] == [35, 401]
 
 
+# Threshold commit
+
+# Window of 16 samples of grey 136, all in bin 8 (BASE 0, SHIFT 4): Q(4), Q(8), Q(12) = 2112, 2176, 2240, iqr 128.
+# Grey 155: d = 304, 4|d| = 1216 is at least 9*128 but below 11*128, so score 5.
+# Grey 159: d = 368, 4|d| = 1472 is at least 11*128 but below 13*128, so score 6.
+COMMIT_LEVEL = 136
+SCORE_5 = 155
+SCORE_6 = 159
+COMMIT_LINE = 17
+
+
+def flat_line(stimulus, start, words, marks):
+    pixels = np.full(model.COLUMNS, COMMIT_LEVEL, dtype=np.uint8)
+    for column, value in marks.items():
+        pixels[column] = value
+    data = pixels.view("<u8")
+    for word in range(words):
+        stimulus.pix_valid[start + word] = 1
+        stimulus.pix_data[start + word] = int(data[word])
+    stimulus.pix_sol[start] = 1
+
+
+def test_threshold_commit_leaves_line_before_on_its_own_thresholds():
+    # Lines 0 to 15 fill the window, so line 16 is the first scored line. HOLE_TH1 (0x02) is 3 from line 1 on,
+    # and a commit of 6 reaches the core in line 16, so it applies at the start of line 17.
+    starts = [64 + 264 * line for line in range(COMMIT_LINE)]
+    starts += [starts[-1] + 200, starts[-1] + 264, starts[-1] + 328]
+    marks = {16: {17: SCORE_5}, 17: {84: SCORE_5, 166: SCORE_6}, 18: {99: SCORE_5}}
+    stimulus = idle_stimulus(starts[-1] + 80)
+    for line in range(30):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for line, start in enumerate(starts):
+        flat_line(stimulus, start, model.WORDS if line < 16 else 32, marks.get(line, {}))
+    stimulus.frames = [
+        model.Frame(starts[0] + 80, 0x80, 0x02, 3), model.Frame(starts[0] + 80, 0x85, 0x00, 0x01),
+        model.Frame(starts[16] + 30, 0x80, 0x02, 6), model.Frame(starts[16] + 30, 0x85, 0x00, 0x01),
+    ]
+    outcome = model.run(stimulus)
+    assert [line.number for line in outcome.lines if line.ctrl["apply"]] == [0, 1, COMMIT_LINE]
+    assert [line.number for line in outcome.lines if line.ctrl["full"]] == [16, 17, 18, 19]
+
+    # Expected codes by hand. A lone score of 5 or 6 gives |S3| and |S27| of at most 6, below every spot and
+    # faint threshold. Holes (3, 6, 7) on line 16: score 5 meets one threshold, code 0101. Holes (6, 6, 7) from
+    # line 17 on: score 5 meets none, score 6 meets two, code 0110.
+    expected = {
+        16: {17: 0b0101},
+        17: {84: 0, 166: 0b0110},
+        18: {99: 0},
+    }
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    wrong = []
+    for line, codes in expected.items():
+        produced = 256 if line + 2 == len(starts) else starts[line + 2] - starts[line + 1] - 1
+        for word in range(produced):
+            want = sum(code << 4 * (column % 8) for column, code in codes.items() if column // 8 == word)
+            cycle = starts[line + 1] + word + 17
+            got = words.get(cycle)
+            if got != want:
+                wrong.append(f"map line {line} word {word} (cycle {cycle}): {got if got is None else hex(got)}, "
+                             f"expected {hex(want)}")
+    assert not wrong, "; ".join(wrong)
+
+    # One event each on map lines 16 and 17: line, first, last, hole class, severity, one pixel, peak S27
+    events = [16 << 48 | 17 << 37 | 17 << 26 | 1 << 23 | 1 << 21 | 1 << 9 | 5,
+              17 << 48 | 166 << 37 | 166 << 26 | 1 << 23 | 2 << 21 | 1 << 9 | 6]
+    assert outcome.events == events, f"events {[hex(e) for e in outcome.events]}, expected {[hex(e) for e in events]}"
+
+
 # Case files
 
 
@@ -213,7 +282,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 11
+    assert len(folders) == 12
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

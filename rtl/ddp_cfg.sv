@@ -334,7 +334,7 @@ module ddp_cfg
 
   assign ring_reset_start = !ring_reset_seen_n && ring_reset_earlier_n;
 
-  // The set is taken at a line start and acknowledged once the kernel has switched its thresholds.
+  // The set is taken at a line start and acknowledged once the classifier has copied its thresholds.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       commit_taken_core <= 1'b0;

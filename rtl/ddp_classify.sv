@@ -1,6 +1,7 @@
-// Classification of each map pixel by hole, spot and faint-area thresholds at three severities. The active
-// thresholds are copied from the configuration when the apply line's slot 0 has left the kernel, between the last
-// word of the previous map line and the first of the new one.
+// Classification of each map pixel by hole, spot and faint-area thresholds at three severities. The thresholds
+// are copied from the configuration when the apply line's slot 0 has left the kernel, and become active at the
+// next line's slot 0, so that every map line is classified with the thresholds applied when its own pixels were
+// binned.
 module ddp_classify (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,6 +31,10 @@ module ddp_classify (
 );
 
   logic        threshold_clk;
+  logic [8:0]  hole_next;
+  logic [17:0] spot_next;
+  logic [23:0] faint_next;
+  logic        active_clk;
   logic [8:0]  hole_active;
   logic [17:0] spot_active;
   logic [23:0] faint_active;
@@ -37,8 +42,8 @@ module ddp_classify (
   logic [3:0]  code [8];
   logic [7:0]  magnitude [8];
 
-  // Active thresholds. They need no reset: the default commit that follows a core reset loads them at line 0,
-  // before the first map line is classified.
+  // Thresholds of the arriving line. They need no reset: the default commit that follows a core reset loads
+  // them at line 0, and line 0 hands them on at line 1, before the first map line is classified.
   ddp_clock_gate u_threshold_gate (
     .clk         (clk),
     .enable      (word_switch),
@@ -47,9 +52,23 @@ module ddp_classify (
   );
 
   always_ff @(posedge threshold_clk) begin
-    hole_active <= hole_threshold;
-    spot_active <= spot_threshold;
-    faint_active <= faint_threshold;
+    hole_next <= hole_threshold;
+    spot_next <= spot_threshold;
+    faint_next <= faint_threshold;
+  end
+
+  // Thresholds of the map line
+  ddp_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (word_newline),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    hole_active <= hole_next;
+    spot_active <= spot_next;
+    faint_active <= faint_next;
   end
 
   assign commit_switched = word_switch;

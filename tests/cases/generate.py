@@ -767,6 +767,58 @@ def case_reset_sweep():
     trials = [(kind, signal, offset) for (kind, signal), offsets in SWEEP_TRIALS.items() for offset in offsets]
     return sweep_case(trials)
 
+
+# A commit that raises HOLE_TH1 from 3 to 6 applies at the start of line 17. Lines 0 to 15 fill the window, so
+# line 16 is the first scored line. Grey 155 scores 5 and grey 159 scores 6 on a window of grey 136.
+THRESHOLD_LEVEL = 136
+THRESHOLD_LINE = 17
+THRESHOLD_MARKS = {16: {17: 155}, 17: {84: 155, 166: 159}, 18: {99: 155}}
+
+
+def threshold_commit_starts():
+    starts = [FIRST_LINE + 260 * line for line in range(THRESHOLD_LINE)]
+    return starts + [starts[-1] + 200, starts[-1] + 264, starts[-1] + 328]
+
+
+def case_threshold_commit():
+    case = Case("threshold_commit", 1212)
+    starts = threshold_commit_starts()
+    power_up(case)
+    configure(case, starts[0] + 80, front=thresholds(hole=(3, 6, 7)))
+    for line, start in enumerate(starts):
+        pixels = np.full(model.COLUMNS, THRESHOLD_LEVEL, dtype=np.uint8)
+        for column, value in THRESHOLD_MARKS.get(line, {}).items():
+            pixels[column] = value
+        case.line(start, pixels, words=model.WORDS if line < 16 else 32)
+
+    # The new threshold waits in the shadow, and only the commit is timed against line 16.
+    case.send(starts[15] + 100, [write_frame(FRONT, HOLE[0], 6), read_frame(FRONT, HOLE[0])])
+    case.send(starts[16] + 30, [write_frame(RETURN, model.COMMIT, 0x01)])
+    case.send(starts[17] + 100, [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
+                                 read_frame(RETURN, model.COMMIT)])
+    return case
+
+
+def check_threshold_commit(outcome):
+    """C5: map line 16 keeps the hole thresholds that line 16 was binned with; the commit acts from map line 17."""
+    applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [0, 1, THRESHOLD_LINE]:
+        raise SystemExit(f"threshold_commit: commits applied at lines {applied}, not at 0, 1 and {THRESHOLD_LINE}")
+    starts = threshold_commit_starts()
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+
+    # Holes (3, 6, 7) on map line 16, (6, 6, 7) after it. A lone score of 5 or 6 stays below every spot and
+    # faint threshold.
+    for line, column, code in ((16, 17, 0b0101), (17, 84, 0), (17, 166, 0b0110), (18, 99, 0)):
+        cycle = starts[line + 1] + column // 8 + 17
+        if cycle not in words:
+            raise SystemExit(f"threshold_commit: no map word of line {line} at cycle {cycle}")
+        found = words[cycle] >> 4 * (column % 8) & 0xF
+        if found != code:
+            raise SystemExit(f"threshold_commit: map line {line} column {column} has code {found:04b}, "
+                             f"not {code:04b}; the case is not written")
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -779,6 +831,7 @@ CASES = {
     "sampling": case_sampling,
     "reset_sweep": case_reset_sweep,
     "scores": case_scores,
+    "threshold_commit": case_threshold_commit,
 }
 
 
@@ -797,6 +850,8 @@ def main():
     for name in names:
         case = CASES[name]()
         files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
+        if name == "threshold_commit":
+            check_threshold_commit(outcome)
         folder = HERE / name
         folder.mkdir(exist_ok=True)
         for file_name, lines in files.items():
