@@ -1,7 +1,7 @@
 # Timing view of one corner, and the abstract, from the partition's layout
 
 # Environment: VIEW_ODB, VIEW_LIBS (the corner's cell and SRAM Liberty), VIEW_CORNER, VIEW_SDC,
-# VIEW_PARASITICS (a SPEF file, "extract" or "placement"), VIEW_DIR and optionally VIEW_LEF.
+# VIEW_PARASITICS (the corner's SPEF), VIEW_DIR and optionally VIEW_LEF.
 # One corner a session: with several loaded, every view takes the slow corner's clock to
 # output, which hides hold misses at the top.
 foreach lib $::env(VIEW_LIBS) {
@@ -19,18 +19,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 # Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
 file mkdir $::env(VIEW_DIR)
 set design [[ord::get_db_block] getName]
-if { $::env(VIEW_PARASITICS) eq "placement" } {
-  estimate_parasitics -placement
-} elseif { $::env(VIEW_PARASITICS) eq "extract" } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(VIEW_DIR)/${design}.spef
-  read_spef $::env(VIEW_DIR)/${design}.spef
-} else {
-  read_spef $::env(VIEW_PARASITICS)
+if { ![file isfile $::env(VIEW_PARASITICS)] } {
+  utl::error FLW 9102 "No parasitics in $::env(VIEW_PARASITICS)."
 }
+read_spef $::env(VIEW_PARASITICS)
 
 # Views
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design \
@@ -38,3 +32,10 @@ write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $desig
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne "" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# Mean clock insertion of the registers, which the top's tree is balanced against
+set channel [open $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).insertion w]
+foreach clock {clk ring_clk} {
+  puts $channel "$clock [format %.4f [mean_clock_arrival $clock]]"
+}
+close $channel

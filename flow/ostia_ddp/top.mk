@@ -1,13 +1,15 @@
-# Partition views and the top's layout, included by the Makefile after its layout variables
-
 # Partition views
 # Each corner's Liberty is written in a session of its own, from the partition's SDC without port
-# drivers (TIMING_VIEW). The views come from the finished layout and its SPEF where there is one,
-# else from the routed layout, extracted, or from the placed one, with wires estimated.
+# drivers (TIMING_VIEW), on the finished layout with the parasitics that sign-off extracts for that
+# corner. With the flow's single extraction the views gave the partition's registers 0.1 to 0.16 ns
+# less clock insertion than sign-off and flat timing found, and the top's tree was balanced short.
 TAP_VIEW_CORNERS := slow typ fast
-TAP_VIEW_SOURCE = $(firstword $(wildcard $(addprefix $(TAP_RESULTS)/,6_final.odb 5_route.odb 3_place.odb)))
-TAP_VIEW_PARASITICS = $(strip $(if $(filter %/6_final.odb,$(TAP_VIEW_SOURCE)),$(TAP_RESULTS)/6_final.spef, \
-	$(if $(filter %/5_route.odb,$(TAP_VIEW_SOURCE)),extract,placement)))
+TAP_VIEW_SOURCE = $(TAP_RESULTS)/6_final.odb
+TAP_EXTRACT := $(BUILD_DIR)/ddp_tap/extract
+TAP_SPEF_NAME_slow := slow_1p08V_125C
+TAP_SPEF_NAME_typ := typ_1p20V_25C
+TAP_SPEF_NAME_fast := fast_1p32V_m40C
+tap_view_spef = $(TAP_EXTRACT)/parasitics/$(TAP_SPEF_NAME_$(1)).spef
 # The cells' Liberty is the platform's, as in the flow; the macros' is the kit's.
 tap_view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(2).lib)
@@ -16,21 +18,28 @@ TAP_VIEW_LIBS_typ = $(call tap_view_libs,typ_1p20V_25C,typ_1p20V_25C)
 TAP_VIEW_LIBS_fast = $(call tap_view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
 define tap_view_corner
-	TIMING_VIEW=1 PLATFORM_DIR=$(PLATFORM_DIR) VIEW_ODB=$(TAP_VIEW_SOURCE) VIEW_PARASITICS=$(TAP_VIEW_PARASITICS) \
+	TIMING_VIEW=1 PLATFORM_DIR=$(PLATFORM_DIR) VIEW_ODB=$(TAP_VIEW_SOURCE) VIEW_PARASITICS=$(call tap_view_spef,$(1)) \
 		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_SDC=constraints/ddp_tap.sdc VIEW_DIR=$(TAP_VIEWS) \
 		VIEW_LEF=$(if $(filter slow,$(1)),$(TAP_VIEWS)/ddp_tap.lef) \
 		$(PNR_RUN) -threads $(TOOL_THREADS) flow/ddp_tap/views.tcl > $(TAP_VIEWS)/logs/$(1).log 2>&1
 
 endef
 
-.PHONY: views-ddp_tap
-views-ddp_tap:
-	@test -n "$(TAP_VIEW_SOURCE)" || { echo "views: no layout of ddp_tap in $(TAP_RESULTS)"; exit 1; }
+# Sign-off's extraction of the final layout, every corner
+.PHONY: extract-ddp_tap views-ddp_tap
+extract-ddp_tap:
+	@test -f $(TAP_VIEW_SOURCE) -a -f $(BUILD_DIR)/ddp_tap/final/ddp_tap.def || \
+		{ echo "views: no final layout of ddp_tap (make layout-ddp_tap TAP_STAGE=finish final-ddp_tap)"; exit 1; }
+	$(SIGNOFF) run signoff/ddp_tap.toml --only parasitics --out $(TAP_EXTRACT)
+	for spef in $(foreach corner,$(TAP_VIEW_CORNERS),$(call tap_view_spef,$(corner))); do \
+		test -s $$spef || { echo "views: the extraction wrote no $$spef"; exit 1; }; done
+
+views-ddp_tap: extract-ddp_tap
 	rm -rf $(TAP_VIEWS)
 	mkdir -p $(TAP_VIEWS)/logs
 	$(foreach corner,$(TAP_VIEW_CORNERS),$(call tap_view_corner,$(corner)))
-	if [ -f $(TAP_RESULTS)/6_final.gds ]; then cp $(TAP_RESULTS)/6_final.gds $(TAP_VIEWS)/ddp_tap.gds; fi
-	echo "$(TAP_VIEW_SOURCE) $(TAP_VIEW_PARASITICS)" > $(TAP_VIEWS)/source.txt
+	cp $(TAP_RESULTS)/6_final.gds $(TAP_VIEWS)/ddp_tap.gds
+	echo "$(TAP_VIEW_SOURCE) $(foreach corner,$(TAP_VIEW_CORNERS),$(call tap_view_spef,$(corner)))" > $(TAP_VIEWS)/source.txt
 
 # Top layout
 # The floorplan is written again from the partition's abstract. A new netlist or SDC restarts the
