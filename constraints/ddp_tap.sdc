@@ -55,8 +55,10 @@ if {$signoff_mode eq "func"} {
 }
 
 # Drivers and loads
+# The top puts a buffer beside every signal pin and keeps its nets within 0.5 ns of slew, so each input is
+# taken as a buf_2 whose input turns that slowly.
 if {!$timing_view} {
-    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X -input_transition_rise 0.5 -input_transition_fall 0.5 [all_inputs]
 }
 set_load 0.015 [all_outputs]
 

@@ -57,7 +57,7 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 # Clock tree: Liberty's fanout limit of 8 holds for the tree's leaves too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DDP_TAP_FLOW)/post_cts.tcl
 
