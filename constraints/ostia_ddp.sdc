@@ -49,8 +49,18 @@ if {$signoff_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing views are written with TIMING_VIEW set and carry no port driver, which the chip's wiring would count again.
+set timing_view [info exists ::env(TIMING_VIEW)]
+if {!$timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
+
+# Slew limit
+# Each partition input is driven by a top buffer beside the pin, and the partition is closed for a buf_2 whose
+# own input turns in 0.5 ns (constraints/ddp_tap.sdc). The limit keeps every top net, those into these buffers
+# included, within that edge.
+set_max_transition 0.5 [current_design]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -57,8 +57,9 @@ export PDN_TCL = $(OSTIA_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(OSTIA_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(OSTIA_ROOT)/flow/common/scan_stitch.tcl
 
-# Placement
+# Placement, with a buffer beside each partition pin once the design is repaired
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(OSTIA_FLOW)/partition_buffers.tcl
 
 # Clock tree and repair after it, against the built tree
 export OSTIA_DDP_SDC = $(abspath $(SDC_FILE))
