@@ -71,3 +71,4 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(OSTIA_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(OSTIA_FLOW)/reset_ndr.tcl
