@@ -72,3 +72,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(OSTIA_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(OSTIA_FLOW)/reset_ndr.tcl
+
+# Clock balance against the partitions' registers, on the routed wires
+export POST_DETAIL_ROUTE_TCL = $(OSTIA_FLOW)/clock_balance.tcl
