@@ -33,14 +33,20 @@ FLAT_STALE = $(strip $(call flat_stale,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS)
 	$(call flat_stale,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS)))
 
 # $(1) mode, $(2) corner
+# The partition's own port slews come first, from the same netlist and parasitics timed alone with its SDC.
+flat_tap_files = FLAT_LIBS="$(TAP_VIEW_LIBS_$(2))" \
+	FLAT_TAP_NETLIST=$(call flat_netlist,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS)) \
+	FLAT_TAP_SPEF=$(call flat_spef,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS),$(2)) \
+	FLAT_TAP_SDC=$(FLAT_TAP_SDC) FLAT_TAP_PORTS=$(FLAT_DIR)/$(1)_$(2)/tap_ports.tsv
 define flat_session
 	mkdir -p $(FLAT_DIR)/$(1)_$(2)
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(TAP_VIEW_LIBS_$(2))" \
+	FLAT_MODE=$(1) $(call flat_tap_files,$(1),$(2)) \
+		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/tap_port_slews.tcl > $(FLAT_DIR)/$(1)_$(2)/tap_ports.log 2>&1 || \
+		{ tail -n 5 $(FLAT_DIR)/$(1)_$(2)/tap_ports.log; exit 1; }
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_tap_files,$(1),$(2)) \
 		FLAT_TOP_NETLIST=$(call flat_netlist,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS)) \
-		FLAT_TAP_NETLIST=$(call flat_netlist,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS)) \
 		FLAT_TOP_SPEF=$(call flat_spef,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS),$(2)) \
-		FLAT_TAP_SPEF=$(call flat_spef,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS),$(2)) \
-		FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_TAP_SDC=$(FLAT_TAP_SDC) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+		FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 		FLAT_SOURCES="ostia_ddp:$(FLAT_SOURCE_ostia_ddp) ddp_tap:$(FLAT_SOURCE_ddp_tap)" FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)/flat.log 2>&1 || \
 		{ tail -n 5 $(FLAT_DIR)/$(1)_$(2)/flat.log; exit 1; }
@@ -51,7 +57,7 @@ endef
 flat-timing:
 	@test -z "$(FLAT_STALE)" || { echo "flat timing: the sign-off files of $(FLAT_STALE) are older than the layout" \
 		"(FLAT_SOURCE_<level>=flow takes the flow's)"; exit 1; }
-	rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS) budgets.csv summary.txt)
+	rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS) budgets.csv pins.csv summary.txt)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
 	$(PYTHON) scripts/flat_budgets.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) --pending signoff/pending \
-		--csv $(FLAT_DIR)/budgets.csv --summary $(FLAT_DIR)/summary.txt
+		--csv $(FLAT_DIR)/budgets.csv --pins-csv $(FLAT_DIR)/pins.csv --summary $(FLAT_DIR)/summary.txt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge flat timing and the partition's port budgets in every copy, against signoff/pending."""
+"""Judge flat timing, the partition's port budgets and its pin slews and loads in every copy, against signoff/pending."""
 
 import argparse
 import csv
@@ -8,6 +8,8 @@ import os
 import sys
 
 LEVEL = "ostia_ddp"
+SLEW_MARGIN = 0.010
+NOT_CHECKED = {"constant": "held constant by case analysis", "clock": "clock pin, timed with the clock tree"}
 SLACK_COLUMNS = ["setup_flat", "setup_top", "setup_partition", "hold_flat", "hold_top", "hold_partition"]
 
 
@@ -53,12 +55,14 @@ def read_groups(path):
     groups = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
+            if row["budgeted"] != "yes":
+                continue
             key = (row["instance"], row["group"])
             group = groups.setdefault(key, {"clock": set(), "budget_max": set(), "budget_min": set(),
-                                            "origin": set(), "load": [], "budget_load": set(),
+                                            "origin": set(), "load": [], "own_load": set(),
                                             **{column: [] for column in SLACK_COLUMNS}})
             group["load"].append(number(row["load_pf"]))
-            group["budget_load"].add(row["budget_load_pf"])
+            group["own_load"].add(row["own_load_pf"])
             group["clock"].add(row["clock"])
             group["origin"].update(row["origin"].split(","))
             group["budget_max"].add(row["budget_max"])
@@ -95,12 +99,61 @@ def judge_group(group):
     return not reasons, reasons
 
 
+def judge_pin(row):
+    """An input passes where its flat slew is within the margin of the partition's own, an output where its flat
+    load is within the partition's own load at that port. The result is None for a pin that is not checked, else the margin left."""
+    if row["role"] in NOT_CHECKED:
+        return None, NOT_CHECKED[row["role"]]
+    if row["direction"] == "input":
+        if row["slew_ns"] == "-" or row["own_slew_ns"] == "-":
+            return -1.0, f"no slew at {row['pin']}"
+        flat = float(row["slew_ns"])
+        own = float(row["own_slew_ns"])
+        return own + SLEW_MARGIN - flat, f"slew {flat:.3f} ns at {row['pin']} against {own:.3f} + {SLEW_MARGIN:.3f} ns"
+    if row["load_pf"] == "-" or row["own_load_pf"] == "-":
+        return -1.0, f"no flat load or no own load of the partition at {row['pin']}"
+    flat = float(row["load_pf"])
+    limit = float(row["own_load_pf"])
+    return limit - flat, f"load {flat:.4f} pF at {row['pin']} against {limit:.4f} pF"
+
+
+def read_pins(path):
+    """Pin check of each instance's port group, with its worst pin and figures."""
+    groups = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            group = groups.setdefault((row["instance"], row["group"]), {
+                "direction": set(), "pins": 0, "checked": 0, "passing": 0, "margin": None, "reason": "",
+                "not_checked": set(), "slew": None, "own_slew": None, "load": None, "own_load": set()})
+            group["pins"] += 1
+            group["direction"].add(row["direction"])
+            if row["slew_ns"] != "-":
+                group["slew"] = max(group["slew"] or 0.0, float(row["slew_ns"]))
+            if row["own_slew_ns"] != "-":
+                group["own_slew"] = max(group["own_slew"] or 0.0, float(row["own_slew_ns"]))
+            if row["direction"] == "output":
+                if row["load_pf"] != "-":
+                    group["load"] = max(group["load"] or 0.0, float(row["load_pf"]))
+                group["own_load"].add(row["own_load_pf"])
+            margin, reason = judge_pin(row)
+            if margin is None:
+                group["not_checked"].add(reason)
+                continue
+            group["checked"] += 1
+            group["passing"] += margin >= 0
+            if group["margin"] is None or margin < group["margin"]:
+                group["margin"] = margin
+                group["reason"] = reason
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of the sessions")
     parser.add_argument("--sessions", nargs="+", required=True, help="MODE_CORNER of each session")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--pins-csv", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
@@ -120,6 +173,7 @@ def main():
 
     # Whole design
     rows = []
+    pin_rows = []
     for session in args.sessions:
         mode, corner = session.split("_", 1)
         folder = os.path.join(args.dir, session)
@@ -166,10 +220,39 @@ def main():
                 "top_hold_slack_ns": text(group["hold_top"]),
                 "partition_hold_slack_ns": text(group["hold_partition"]),
                 "max_load_pf": "-" if group["load"] is None else f"{group['load']:.4f}",
-                "budget_load_pf": " ".join(sorted(group["budget_load"])),
+                "own_load_pf": max(group["own_load"] - {"-"}, key=float, default="-"),
                 "holds": {True: "yes", False: "no", None: "n/a"}[holds],
                 "state": state,
                 "reason": "; ".join(reasons),
+            })
+
+        # Pin slews and loads
+        for (instance, group_name), group in sorted(read_pins(ports_path).items()):
+            if group["checked"]:
+                holds = group["passing"] == group["checked"]
+                state = judge(f"pins.{instance}.{group_name}.{mode}.{corner}", holds)[0]
+                reason = group["reason"]
+            else:
+                holds = None
+                state = "n/a"
+                reason = "; ".join(sorted(group["not_checked"]))
+            pin_rows.append({
+                "instance": instance,
+                "port_group": group_name,
+                "mode": mode,
+                "corner": corner,
+                "direction": " ".join(sorted(group["direction"])),
+                "pins": group["pins"],
+                "checked": group["checked"],
+                "passing": group["passing"],
+                "max_flat_slew_ns": text(group["slew"]),
+                "max_own_slew_ns": text(group["own_slew"]),
+                "max_flat_load_pf": "-" if group["load"] is None else f"{group['load']:.4f}",
+                "own_load_pf": max(group["own_load"] - {"-"}, key=float, default="-"),
+                "worst_margin": "-" if group["margin"] is None else f"{group['margin']:.4f}",
+                "holds": {True: "yes", False: "no", None: "n/a"}[holds],
+                "state": state,
+                "reason": reason,
             })
 
     with open(args.csv, "w", newline="") as handle:
@@ -202,20 +285,59 @@ def main():
         if row["holds"] == "n/a":
             lines.append(f"n/a     {row['instance']} {row['port_group']} {row['mode']} {row['corner']}  "
                          f"{row['reason']}, flat setup {row['flat_setup_slack_ns']} ns")
-    # Loads beyond the partition's SDC, which its own sign-off does not see
-    overloaded = {}
-    for row in rows:
-        if row["max_load_pf"] != "-" and row["budget_load_pf"] != "-" and \
-                float(row["max_load_pf"]) > float(row["budget_load_pf"]):
-            overloaded.setdefault((row["port_group"], row["corner"], row["budget_load_pf"]), {})[row["instance"]] = \
-                row["max_load_pf"]
-    for (group_name, corner, budget_load), loads in sorted(overloaded.items()):
-        lines.append(f"note    {group_name} outputs drive up to " +
-                     ", ".join(f"{load} pF ({instance})" for instance, load in sorted(loads.items())) +
-                     f" at {corner}, against {budget_load} pF in the partition's SDC")
     for row in missed:
         lines.append(f"{row['state']:8s}flat.{LEVEL}.budget.{row['instance']}.{row['port_group']}.{row['mode']}."
                      f"{row['corner']}  {row['reason']}")
+
+    # Pin summary by group, worst pin of each copy
+    with open(args.pins_csv, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(pin_rows[0]))
+        writer.writeheader()
+        writer.writerows(pin_rows)
+    lines.append("")
+    lines.append("pins: an input holds where its flat slew is at most the partition's own slew at that port plus "
+                 f"{SLEW_MARGIN:.3f} ns, an output where its flat load is at most the partition's own (its wire and pins, and the SDC's load outside)")
+    instances = sorted({row["instance"] for row in pin_rows})
+    lines.append(f"{'':32s}{'slew (ns)':^{7 + 8 * len(instances)}s}{'load (pF)':^{9 + 9 * len(instances)}s}".rstrip())
+    lines.append(f"{'group':11s}{'mode':7s}{'corner':7s}{'holds':7s}{'own':>7s}" +
+                 "".join(f"{instance:>8s}" for instance in instances) + f"{'own':>9s}" +
+                 "".join(f"{instance:>9s}" for instance in instances))
+    keys = sorted({(row["port_group"], row["mode"], row["corner"]) for row in pin_rows})
+    for group_name, mode, corner in keys:
+        members = {row["instance"]: row for row in pin_rows
+                   if (row["port_group"], row["mode"], row["corner"]) == (group_name, mode, corner)}
+        judged = [row for row in members.values() if row["holds"] != "n/a"]
+        held = sum(row["holds"] == "yes" for row in judged)
+        own = max((float(row["max_own_slew_ns"]) for row in members.values() if row["max_own_slew_ns"] != "-"),
+                  default=None)
+        own_load = max((float(row["own_load_pf"]) for row in members.values() if row["own_load_pf"] != "-"),
+                       default=None)
+        outputs = any("output" in row["direction"] for row in members.values())
+        line = (f"{group_name:11s}{mode:7s}{corner:7s}{f'{held}/{len(judged)}' if judged else 'n/a':7s}"
+                f"{text(own):>7s}")
+        line += "".join(f"{members[instance]['max_flat_slew_ns'] if instance in members else 'none':>8s}"
+                        for instance in instances)
+        line += f"{f'{own_load:.4f}' if outputs and own_load is not None else '-':>9s}"
+        line += "".join(f"{members[instance]['max_flat_load_pf'] if instance in members else 'none':>9s}"
+                        for instance in instances)
+        lines.append(line)
+    pins_missed = [row for row in pin_rows if row["holds"] == "no"]
+    pins_judged = [row for row in pin_rows if row["holds"] != "n/a"]
+    lines.append("")
+    lines.append(f"pins: {len(pins_judged) - len(pins_missed)} of {len(pins_judged)} hold, "
+                 f"{len(pin_rows) - len(pins_judged)} not applicable")
+    not_applicable = {}
+    for row in pin_rows:
+        if row["holds"] == "n/a":
+            entry = not_applicable.setdefault((row["port_group"], row["mode"], row["reason"]), (set(), set()))
+            entry[0].add(row["instance"])
+            entry[1].add(row["corner"])
+    for (group_name, mode, reason), (instances, corners) in sorted(not_applicable.items()):
+        lines.append(f"n/a     pins {group_name} {mode}  {reason}, in {' '.join(sorted(instances))} at "
+                     f"{' and '.join(sorted(corners))}")
+    for row in pins_missed:
+        lines.append(f"{row['state']:8s}flat.{LEVEL}.pins.{row['instance']}.{row['port_group']}.{row['mode']}."
+                     f"{row['corner']}  {row['passing']} of {row['checked']} pins hold, worst {row['reason']}")
 
     # Rows of this script's keys under which nothing fails any more
     for row in pending:

@@ -1,8 +1,8 @@
 # Flat timing of ostia_ddp with the partition's netlist and parasitics in every copy, one mode and corner a session
 
 # Environment: FLAT_MODE, FLAT_CORNER, FLAT_LIBS, FLAT_TOP_NETLIST, FLAT_TAP_NETLIST, FLAT_TOP_SPEF, FLAT_TAP_SPEF,
-# FLAT_TOP_SDC, FLAT_TAP_SDC, FLAT_INSTANCES, FLAT_SOURCES (a label for each level's files), FLAT_OUT and
-# optionally FLAT_PATHS.
+# FLAT_TOP_SDC, FLAT_TAP_SDC, FLAT_TAP_PORTS (the partition's own port slews), FLAT_INSTANCES, FLAT_SOURCES (a label
+# for each level's files), FLAT_OUT and optionally FLAT_PATHS.
 
 proc fail {message} {
   puts "flat timing: $message"
@@ -123,13 +123,49 @@ proc group_origin {instance patterns} {
   return [join [lsort -unique $origins] ,]
 }
 
-# Capacitance that a partition output drives in the flat design, against the load in the partition's SDC
+# Capacitance on a partition output's net in the flat design, inside and outside the partition. It is held
+# against the same net of the partition timed alone: its own wire and pins and the SDC's load outside.
+proc own_load {pin} {
+  set name [get_full_name $pin]
+  set port [string range $name [string first / $name]+1 end]
+  if {![dict exists $::own_loads $port]} {
+    fail "$::env(FLAT_TAP_PORTS) has no load for $port"
+  }
+  dict get $::own_loads $port
+}
+
 proc output_load {pin} {
   tee -quiet -variable text [list report_net -digits 4 [get_nets -of_objects $pin]]
   if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?\s} $text -> low high]} {
     fail "no capacitance for [get_full_name $pin]"
   }
   expr {$high eq "" ? $low : $high}
+}
+
+# Worst rise or fall slew at a partition pin in the flat design, next to the one at the partition's own port.
+# A pin gives no slew where its net ends at it, which is accepted only for an output that the top leaves
+# unconnected and for a pin held constant.
+proc pin_slews {pin role} {
+  set name [get_full_name $pin]
+  set port [string range $name [string first / $name]+1 end]
+  if {![dict exists $::own_slews $port]} {
+    fail "$::env(FLAT_TAP_PORTS) has no slew for $port"
+  }
+  set own [dict get $::own_slews $port]
+  set slews {}
+  foreach edge {rise fall} {
+    lappend slews [get_property $pin slew_max_$edge]
+  }
+  set readable [expr {[finite [lindex $slews 0]] && [finite [lindex $slews 1]]}]
+  if {!$readable && ($role eq "constant" ||
+      ([get_property $pin direction] eq "output" && ![net_reaches_beyond [get_nets -quiet -of_objects $pin] $pin]))} {
+    return [list - $own]
+  }
+  set slew [expr {$readable ? [tcl::mathfunc::max {*}$slews] : 0.0}]
+  if {$slew <= 0.0 && $role ne "constant"} {
+    fail "no slew at $name"
+  }
+  list [format %.4f $slew] $own
 }
 
 # Pins of the named instances that a SPEF connects to, and the ports that it lists
@@ -193,7 +229,7 @@ proc net_reaches_beyond {net pin} {
 
 set start_ms [clock milliseconds]
 foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_TAP_NETLIST FLAT_TOP_SPEF FLAT_TAP_SPEF
-              FLAT_TOP_SDC FLAT_TAP_SDC FLAT_INSTANCES FLAT_SOURCES FLAT_OUT} {
+              FLAT_TOP_SDC FLAT_TAP_SDC FLAT_TAP_PORTS FLAT_INSTANCES FLAT_SOURCES FLAT_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -208,7 +244,7 @@ if {[info exists ::env(FLAT_PATHS)]} {
 set out $::env(FLAT_OUT)
 file mkdir $out
 foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TAP_NETLIST) $::env(FLAT_TOP_SPEF) \
-                $::env(FLAT_TAP_SPEF) $::env(FLAT_TOP_SDC) $::env(FLAT_TAP_SDC)] {
+                $::env(FLAT_TAP_SPEF) $::env(FLAT_TOP_SDC) $::env(FLAT_TAP_SDC) $::env(FLAT_TAP_PORTS)] {
   need_file $path
 }
 set summary_file [open $out/summary.tsv w]
@@ -220,6 +256,26 @@ summary top_netlist $::env(FLAT_TOP_NETLIST)
 summary tap_netlist $::env(FLAT_TAP_NETLIST)
 summary top_spef $::env(FLAT_TOP_SPEF)
 summary tap_spef $::env(FLAT_TAP_SPEF)
+
+# Partition's own port slews and output loads
+set own_slews {}
+set own_loads {}
+set channel [open $::env(FLAT_TAP_PORTS)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] port direction slew load
+  if {![string is double -strict $slew] || $slew <= 0.0} {
+    fail "$::env(FLAT_TAP_PORTS) has no usable slew for $port"
+  }
+  dict set own_slews $port $slew
+  if {$direction eq "output"} {
+    if {![string is double -strict $load] || $load <= 0.0} {
+      fail "$::env(FLAT_TAP_PORTS) has no usable load for $port"
+    }
+    dict set own_loads $port $load
+  }
+}
+close $channel
 
 # Libraries
 foreach lib $::env(FLAT_LIBS) {
@@ -374,7 +430,8 @@ interp eval $sandbox {
   set ::uncertainty {setup 0.0 hold 0.0}
   set ::delays {}
   set ::setup_false {}
-  set ::port_load ""
+  set ::constant {}
+  set ::clock_ports {}
   proc get_ports {patterns} { return $patterns }
   proc get_clocks {names} { return $names }
   proc all_clocks {} { return [dict keys $::clocks] }
@@ -382,10 +439,11 @@ interp eval $sandbox {
   proc all_outputs {} { return {} }
   proc source {args} {}
   proc at_mean_arrival {clock} { return [list -clock $clock] }
-  proc set_load {value ports} { set ::port_load $value }
+  proc set_case_analysis {value ports} { lappend ::constant {*}$ports }
   proc create_clock {args} {
     set name [lindex $args [expr {[lsearch $args -name] + 1}]]
     dict set ::clocks $name [lindex $args [expr {[lsearch $args -period] + 1}]]
+    lappend ::clock_ports {*}[lindex $args end]
   }
   proc set_clock_uncertainty {args} {
     foreach side {setup hold} {
@@ -438,7 +496,8 @@ set tap_clocks [interp eval $sandbox {set ::clocks}]
 set tap_uncertainty [interp eval $sandbox {set ::uncertainty}]
 set tap_delays [interp eval $sandbox {set ::delays}]
 set tap_setup_false [interp eval $sandbox {set ::setup_false}]
-set tap_load [interp eval $sandbox {set ::port_load}]
+set tap_constant [interp eval $sandbox {set ::constant}]
+set tap_clock_ports [interp eval $sandbox {set ::clock_ports}]
 interp delete $sandbox
 if {![dict size $tap_delays]} {
   fail "no port budgets found in $::env(FLAT_TAP_SDC)"
@@ -456,14 +515,33 @@ foreach instance $instances {
   }
 }
 
+# Pin roles
+# Pins held by the partition's case analysis, and its clock pins, get no slew check. Their slews are still recorded.
+set roles {}
+foreach instance $instances {
+  foreach {role patterns} [list constant $tap_constant clock $tap_clock_ports] {
+    foreach pattern $patterns {
+      set pins [get_pins -quiet $instance/$pattern]
+      if {![llength $pins]} {
+        fail "no pin $instance/$pattern"
+      }
+      foreach pin $pins {
+        dict set roles [get_full_name $pin] $role
+      }
+    }
+  }
+}
+
 # Each flat slack through a partition pin is split at the budget into the part on the top's side and the
 # part on the partition's side, which add up to it for each edge. The clock uncertainty goes to the partition's
 # side, where its SDC counts it.
 set ports [open $out/ports.tsv w]
-puts $ports [join {instance group pin direction clock period mean budget_max budget_min origin load_pf budget_load_pf \
-                     setup_flat setup_top setup_partition hold_flat hold_top hold_partition} \t]
+puts $ports [join {instance group pin direction clock period mean budget_max budget_min origin load_pf own_load_pf \
+                     setup_flat setup_top setup_partition hold_flat hold_top hold_partition \
+                     budgeted role slew_ns own_slew_ns} \t]
 set means {}
 foreach instance $instances {
+  set covered {}
   dict for {pattern budget} $tap_delays {
     set direction [dict get $budget direction]
     set clock [dict get $budget clock]
@@ -535,15 +613,37 @@ foreach instance $instances {
                  [expr {$setup_budgeted ? $budget_max : "-"}] [expr {$budget_min ne "" ? $budget_min : "-"}] \
                  [expr {$origin eq "" ? "none" : $origin}]]
       if {$direction eq "output"} {
-        lappend row [format %.4f [output_load $pin]] [expr {$tap_load eq "" ? "-" : $tap_load}]
+        lappend row [format %.4f [output_load $pin]] [own_load $pin]
       } else {
         lappend row - -
       }
       foreach values [list $setup_flat $setup_top $setup_partition $hold_flat $hold_top $hold_partition] {
         lappend row [number [lower $values]]
       }
+      set role [expr {[dict exists $roles $name] ? [dict get $roles $name] : "signal"}]
+      lappend row yes $role {*}[pin_slews $pin $role]
       puts $ports [join $row \t]
+      dict set covered $name 1
     }
+  }
+
+  # Pins without a budget in this mode
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    if {[dict exists $covered $name]} {
+      continue
+    }
+    set port [string range $name [string length $instance/] end]
+    set direction [get_property $pin direction]
+    set row [list $instance [port_group $port] $port $direction - - - - - -]
+    if {$direction eq "output"} {
+      lappend row [format %.4f [output_load $pin]] [own_load $pin]
+    } else {
+      lappend row - -
+    }
+    set role [expr {[dict exists $roles $name] ? [dict get $roles $name] : "signal"}]
+    lappend row - - - - - - no $role {*}[pin_slews $pin $role]
+    puts $ports [join $row \t]
   }
 }
 close $ports
