@@ -194,6 +194,16 @@ four-state:
 check-tm2-ostia_ddp:
 	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.gds
 
+# The kit's extra DRC rules on the top's final GDS, run once for the record: the top's configuration leaves
+# them out, as a release above 10,000 cells does. The run's configuration is the top's with them switched on.
+.PHONY: drc-extra-ostia_ddp
+drc-extra-ostia_ddp:
+	mkdir -p $(BUILD_DIR)/signoff/config
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp"' signoff/ostia_ddp.toml \
+		> $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
+	grep -qx 'extra_rules = true' $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
+	$(SIGNOFF) run $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra/ostia_ddp
+
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at each level, and the project's own scripts.
 # DRC's extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does
 # above 10,000 cells, and the run prints that.
