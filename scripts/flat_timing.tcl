@@ -655,6 +655,22 @@ dict for {instance clocks} $means {
   }
 }
 
+# Setup and hold inside each copy: the worst check that ends at a cell of the instance, for the partition's own
+# margin as the flat design leaves it
+foreach instance $instances {
+  set cells [get_cells $instance/*]
+  foreach {side name} {max setup min hold} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay $side -to $cells -group_path_count 1 -endpoint_path_count 1] {
+      lappend slacks [get_property $path slack]
+    }
+    if {![llength $slacks]} {
+      fail "no $name path ends inside $instance"
+    }
+    summary ${name}_inside_$instance [format %.3f [tcl::mathfunc::min {*}$slacks]]
+  }
+}
+
 # Worst path through each instance's port group
 set detail [open $out/ports.rpt w]
 foreach instance $instances {
