@@ -208,11 +208,13 @@ drc-extra-ostia_ddp:
 # DRC's extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does
 # above 10,000 cells, and the run prints that.
 .PHONY: signoff signoff-ddp_tap signoff-ostia_ddp
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
+SIGNOFF_ARGS ?=
 signoff-ddp_tap:
-	$(SIGNOFF) run signoff/ddp_tap.toml --out $(BUILD_DIR)/signoff/full/ddp_tap
+	$(SIGNOFF) run signoff/ddp_tap.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ddp_tap
 
 signoff-ostia_ddp:
-	$(SIGNOFF) run signoff/ostia_ddp.toml --out $(BUILD_DIR)/signoff/full/ostia_ddp
+	$(SIGNOFF) run signoff/ostia_ddp.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp
 
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/scan
