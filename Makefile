@@ -109,11 +109,12 @@ pin-order-check:
 
 include flow/ostia_ddp/top.mk
 include flow/flat_timing.mk
+include flow/handoff.mk
 
-# The README's picture: the placed top, generated from the layout
+# The README's picture: the routed top, generated from the layout
 .PHONY: readme-picture
 readme-picture:
-	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_LAYOUT)/3_place.def LAYOUT_PNG=doc/ostia_ddp_placed.png \
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_LAYOUT)/5_route.def LAYOUT_PNG=doc/ostia_ddp_routed.png \
 		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
 
 # Scan shift through every chain

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Pin order of ostia_ddp: writes the placement Tcl and doc/pin_order.rst."""
+"""Pin order of ostia_ddp: writes the placement Tcl, doc/pin_order.rst and the hub's pin table."""
 import argparse
+import csv
 import difflib
 import os
+import re
 import sys
 import textwrap
 
@@ -11,6 +13,11 @@ SOUTH_PITCH = 4.80
 WEST_LAYER = "Metal3"
 WEST_PITCH = 3.36
 WEST_FIRST = 12.60
+PIN_WIDTH = 0.20
+
+# The centre line snaps to a vertical track of the cells' grid (flow/ostia_ddp/make_tracks.tcl)
+TRACK_PITCH_DBU = 480
+DBU = 1000
 
 
 def south_order():
@@ -51,6 +58,44 @@ def west_heights():
     """(port, direction, height above the die's south edge in um)."""
     return [(slot[0], slot[1], round(WEST_FIRST + index * WEST_PITCH, 3))
             for index, slot in enumerate(west_order()) if slot is not None]
+
+
+def die_area(floorplan_mk):
+    """Die corners in um from the floorplan's DIE_AREA."""
+    with open(floorplan_mk) as handle:
+        match = re.search(r"^export DIE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", handle.read(), re.M)
+    if not match:
+        sys.exit(f"{floorplan_mk} gives no DIE_AREA")
+    return [float(value) for value in match.groups()]
+
+
+def hub_rows(die):
+    """(port, edge, offset from the die's south-west corner in um, layer, width in um).
+
+    The centre line is found as the placement script finds it: the vertical track nearest the die's middle,
+    the western one on a tie."""
+    west, _, east, _ = (round(value * DBU) for value in die)
+    middle = (west + east) // 2
+    track = (middle - west) // TRACK_PITCH_DBU
+    below = west + track * TRACK_PITCH_DBU
+    above = below + TRACK_PITCH_DBU
+    centre = below if middle - below <= above - middle else above
+    rows = []
+    for port, _, offset in south_offsets():
+        x = round(centre + round(offset * DBU)) - west
+        rows.append((port, "south", x / DBU, SOUTH_LAYER, PIN_WIDTH))
+    for port, _, height in west_heights():
+        rows.append((port, "west", height, WEST_LAYER, PIN_WIDTH))
+    return rows
+
+
+def write_csv(path, die):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w", newline="") as out:
+        writer = csv.writer(out, lineterminator="\n")
+        writer.writerow(["pin", "edge", "offset_um", "layer", "width_um"])
+        for port, edge, offset, layer, width in hub_rows(die):
+            writer.writerow([port, edge, f"{offset:.3f}", layer, f"{width:.3f}"])
 
 
 def placement_tcl():
@@ -153,9 +198,13 @@ def main():
     parser.add_argument("--tcl", help="write the pin placement script here")
     parser.add_argument("--rst", help="write the pin table here")
     parser.add_argument("--check-rst", help="fail if this table is not what the script writes")
+    parser.add_argument("--csv", help="write the hub's pin table here (pin, edge, offset, layer, width)")
+    parser.add_argument("--floorplan", help="floorplan.mk of the layout, for the die that --csv needs")
     args = parser.parse_args()
-    if not (args.tcl or args.rst or args.check_rst):
+    if not (args.tcl or args.rst or args.check_rst or args.csv):
         parser.error("nothing to do")
+    if args.csv and not args.floorplan:
+        parser.error("--csv needs --floorplan")
 
     if args.tcl:
         os.makedirs(os.path.dirname(os.path.abspath(args.tcl)), exist_ok=True)
@@ -172,6 +221,8 @@ def main():
             sys.stdout.writelines(difflib.unified_diff(
                 old.splitlines(True), new.splitlines(True), args.check_rst, "pin_order.py"))
             sys.exit(f"{args.check_rst} is out of date: run pin_order.py --rst")
+    if args.csv:
+        write_csv(args.csv, die_area(args.floorplan))
 
 
 if __name__ == "__main__":
