@@ -183,6 +183,7 @@ layout-test:
 # Everything CI runs
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
+	$(MAKE) pin-order-selftest
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run)
 .PHONY: four-state
