@@ -139,6 +139,76 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - p4
+     - b7720e2
+     - ``ddp_tap``
+     - finish, GDS; slack run
+     - +1.38 (+1.40 slack run)
+     - 0
+     - +0.126 (+0.140 slack run)
+     - 0
+     - 0
+     - n/a
+   * - t3
+     - b7720e2
+     - ``ostia_ddp``
+     - finish, GDS
+     - +1.15
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - n/a
+   * - f2
+     - b7720e2
+     - both
+     - flat timing on sign-off's extraction of p4 and t3
+     - +1.07
+     - 0
+     - -0.008
+     - n/a
+     - n/a
+     - n/a
+   * - e1
+     - db59a82
+     - ``ostia_ddp``
+     - clock balance stage on the routed t3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - f0
+     - 4ab2311
+     - both
+     - flat pin check on the first pass (so2, so4)
+     - +1.09
+     - 0
+     - -0.023
+     - n/a
+     - n/a
+     - n/a
+   * - p5, t4
+     - db59a82
+     - both
+     - finish, GDS
+     - +1.39 (``ddp_tap``), +1.62 (``ostia_ddp``)
+     - 0
+     - +0.133, +0.099
+     - 0
+     - 0
+     - n/a
+   * - f3
+     - db59a82
+     - both
+     - flat timing on sign-off's extraction of p5 and t4
+     - +1.41
+     - 0
+     - +0.064
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -227,3 +297,45 @@ a1, antenna check of the top's GDS with diodes counted only when they are large 
   changed to an area test, was run on the top's final GDS at commit ``eac78fa``, partitions included. It
   reported no item in 18 minutes. The partition's abstract carries the gate area of every input that reaches a
   gate, so the top's own antenna repair sees them; only ``test_mode``, which reaches no gate, has none.
+
+p4, partition views on sign-off's extraction, hold margin 0.18 ns
+  The views of the first pass were written on the flow's single extraction. On sign-off's extraction of each
+  corner the partition's registers have a mean clock insertion of 1.65 ns (slow) and 0.75 ns (fast) from the
+  pin, 0.10 to 0.16 ns more than the views had said, so the top's tree had been balanced short of them. The
+  views now read sign-off's SPEF of each corner. With the flow's hold margin raised from 0.1 to 0.18 ns, 630
+  hold buffers went in and the partition's slack run (``--only slack,electrical,clocks``) gave +1.40 ns of
+  setup and +0.140 ns of hold, against +0.046 ns before.
+
+t3 and f2, the top with pin buffers on the new views
+  The top put an ``sg13g2_buf_4`` beside each of the 232 partition signal pins and ruled 52 of 432 reset nets
+  wide. Flat timing on sign-off's extraction of p4 and t3: the partitions' registers still led the top's by
+  0.135 ns (slow) and 0.117 ns (fast), so eight ``ev_data`` outputs missed hold by 8 ps and one copy's
+  ``tap_*`` budget by 6 ps. The pin slews fell from up to 0.53 ns to about 0.1 ns, but a few pins whose
+  buffer's input turned in over 1 ns (``u_tap2/tap_ctrl[1]``: 1.16 ns into the buffer, 0.10 ns out, against
+  0.055 ns in the partition's own timing) still exceeded the partition's figure. The top's estimate of its own
+  clock wires had been high: on the placement estimate the lead was -0.07 and -0.02 ns.
+
+e1, clock balance stage on the routed t3
+  The stage extracted t3's routed wires with the kit's rules and measured the lead as +0.130 and +0.103 ns,
+  close to flat timing's. The whole top tree hangs on one branch beside the partitions' clock buffers, so one
+  cell sufficed. Of five cells tried on the timing graph, ``sg13g2_buf_1`` left the smallest lead at the worse
+  corner::
+
+    sg13g2_buf_1           slow -0.006 ns, fast +0.047 ns
+    sg13g2_buf_2           slow +0.013 ns, fast +0.053 ns
+    sg13g2_dlygate4sd1_1   slow -0.115 ns, fast +0.003 ns
+
+  Placed and routed again (two nets), the lead was -0.007 and +0.046 ns. The first attempts failed in
+  legalisation because the run read the database with fill cells in it; in the flow the stage runs before fill.
+
+f0, the pin check on the first pass
+  The flat pin check run on the first pass's sign-off netlists and parasitics (so2, so4) fails as it must:
+  2 of 120 pin rows hold, for example 0.337 ns of slew at ``u_tap0/tap_sol`` against 0.147 ns and 94 fF at
+  ``u_tap0/score_data[4]`` against 59 fF.
+
+p5, t4 and f3, the balanced layouts
+  The partition's driving cell took 0.5 ns input edges and the top a 0.5 ns slew limit; the top took the C5
+  change. On t4 the balance stage measured a lead of -0.029 ns (slow) and -0.014 ns (fast), within its 30 ps
+  tolerance, and inserted nothing. Flat timing on sign-off's extraction of p5 and t4: setup +1.41 ns, hold
+  +0.064 ns (a top score-line macro input), 104 of 104 budget rows and 120 of 120 pin rows hold, and the worst
+  hold inside each copy is 0.138 ns against 0.140 ns in the partition's own timing.
