@@ -209,6 +209,36 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - so5
+     - e719932
+     - ``ddp_tap``
+     - whole sign-off, PASS (clean clone, ``make signoff``)
+     - +1.41
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 177,468
+   * - so6
+     - e719932
+     - ``ostia_ddp``
+     - whole sign-off, PASS (same run)
+     - +1.59
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 253,294
+   * - f4
+     - e719932
+     - both
+     - flat timing on so5 and so6 (same run)
+     - +1.41
+     - 0
+     - +0.064
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -339,3 +369,16 @@ p5, t4 and f3, the balanced layouts
   tolerance, and inserted nothing. Flat timing on sign-off's extraction of p5 and t4: setup +1.41 ns, hold
   +0.064 ns (a top score-line macro input), 104 of 104 budget rows and 120 of 120 pin rows hold, and the worst
   hold inside each copy is 0.138 ns against 0.140 ns in the partition's own timing.
+
+so5, so6 and f4, the closing run
+  ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ``e719932`` rebuilt both levels from the
+  committed files in 50 minutes (8 threads): synthesis, layouts, equivalence of the synthesized and final
+  netlists, scan shift, the whole sign-off of each level, flat timing, the four-state run and the TopMetal2
+  check. The layouts equal those of p5 and t4: the DEFs are identical, and the GDS files differ only in their
+  dates. ``ddp_tap``: SIGNOFF PASS, 29 checks, setup +1.41 ns, hold +0.137 ns, 0.04% static drop, 38.9 mW, DRC
+  with the kit's extra rules. ``ostia_ddp``: SIGNOFF PASS, 30 checks, setup +1.59 ns, hold +0.064 ns, 174.2 mW,
+  DRC without the extra rules. Flat timing: setup +1.41 ns and hold +0.064 ns, all 104 budget rows and 120 pin
+  rows hold in both modes at both corners; the partitions' registers lead the top's by -0.026 to -0.009 ns
+  (slow) and -0.012 to -0.005 ns (fast), and the worst hold inside each copy is 0.138 ns (func) and 0.149 ns
+  (shift) at the fast corner. The partition's placed utilisation is 41.06%, the one pending row. The run wrote
+  ``runs/signoff.csv`` (``runs/signoff/ddp_tap.txt``, ``ostia_ddp.txt``, ``flat.txt``).
