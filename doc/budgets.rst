@@ -8,11 +8,23 @@ in its own sign-off (``constraints/ddp_tap.sdc``, checked against the ``[[timing
 does is only seen in flat timing across both levels.
 
 Every budget counts from the mean clock arrival at the registers of its level (the SDC takes its reference
-from ``at_mean_arrival``). The top balances its tree against the insertion delay in the partition's timing view,
-so the partition's mean arrival and the top's registers see the same edge, within the skew that the clock
-check allows at port registers (300 ps). An input delay is the time after that edge by which the top must
-have the data at the partition's pin. An output delay is the part of the cycle that the top keeps for
-itself after the pin.
+from ``at_mean_arrival``). The top's tree is balanced so that its own registers and the partitions' registers
+are clocked at the same mean time at both corners (see *Clock balance* below), so the partition's mean arrival
+and the top's registers see the same edge, within the skew that the clock check allows at port registers
+(300 ps). An input delay is the time after that edge by which the top must have the data at the partition's
+pin. An output delay is the part of the cycle that the top keeps for itself after the pin.
+
+The top's own ports (``pix_*``, ``map_*``, ``ev_*``, the ring and the scan chains) are referenced the same
+way in the top's sign-off and in flat timing: to the register nearest the mean clock arrival of every register
+that the clock reaches in the block. In the top's sign-off the partitions are macros, so that mean is over the
+top's own registers; in flat timing it includes the partitions' registers. Balanced, the two means differ by
+17 ps at the slow corner and 8 ps at the fast one in the closing run (f4: the register nearest the mean of all
+registers against the mean of the top's own). That reference is what the stream hub sees: the chip's clock tree balances the hub's registers
+against the block's clock insertion, which the block's timing view and the integration notes
+(``doc/integration.rst``) give as that mean, and every register of the block, in the top or in a partition, is
+clocked at it within the skew above. Before the balance, flat timing took the reference about 0.1 ns later
+than the top's sign-off did, and eight ``ev_data`` outputs missed hold by 23 ps there while the top's own
+sign-off passed them; a pending row would only have hidden that the block's registers were not clocked alike.
 
 Distances
 ---------
@@ -52,11 +64,9 @@ The east copies' pins are one spine width (0.56 mm) further from the west edge.
      - about 2.4 mm (``u_tap0``) and 2.9 mm (``u_tap1``)
      - about 2.7 mm (``u_tap2``) and 3.2 mm (``u_tap3``)
 
-The top's placement puts the distribution registers of all four copies beside their pins. The return registers
-lie farther: flat timing finds 60 to 125 fF of wire on the ``score_*`` pins, against the 15 fF load that the
-partition's SDC assumes, and the partition's side of the score budget shrinks from 2.0 ns to 1.66 ns, which
-still holds (design review F6). The setup figures below keep the planning distance of 2 mm for the pixel and
-score wires, which bounds every copy.
+The top's placement puts the distribution registers of all four copies beside their pins, and a buffer of the
+top stands just outside the partition's edge on every signal pin (see *Drivers and loads*). The setup figures
+below keep the planning distance of 2 mm for the pixel and score wires, which bounds every copy.
 
 Cell and wire figures
 ---------------------
@@ -142,9 +152,76 @@ In shift mode the pixel, score, reset and ring ports keep the same budgets again
 leaves them trivial. ``scan_en`` and ``test_mode`` are held by case analysis in both modes, and ``scan_in`` is
 held low in func mode, so they have no budget.
 
-Every input is driven by an ``sg13g2_buf_2`` in the partition's SDC, and every output sees 15 fF. The top must
-therefore drive each partition input with a repeater at least that strong near the pin, and put its first
-repeater on each partition output within about 50 um of the pin.
+Drivers and loads
+-----------------
+
+The partition is closed for an ``sg13g2_buf_2`` at every input, whose own input turns in 0.5 ns, and for
+15 fF outside every output. The first top layouts gave its pins far worse: up to 0.53 ns of slew on
+``tap_*``, 0.42 ns on ``ring_in_*``, 0.48 ns on the reset pins and 0.85 ns on ``scan_in`` at the slow corner,
+and 50 to 125 fF of top wire on ``score_*`` and ``ring_out_*`` (285 fF on ``scan_out``), because the top's long
+wires ended at the pins. The top therefore puts an ``sg13g2_buf_4`` just outside the partition's edge on each of
+the 232 signal pins of the four copies (``flow/ostia_ddp/partition_buffers.tcl``), and keeps all its nets
+within 0.5 ns of slew (``set_max_transition`` in ``constraints/ostia_ddp.sdc``), so that the buffers' inputs
+turn no slower than the partition assumes. ``clk`` and ``ring_clk`` belong to the top's tree, and ``scan_en``
+and ``test_mode`` are static in each mode.
+
+Flat timing holds each pin to the partition's own figure in every copy, mode and corner
+(``make flat-timing``): an input passes where its flat slew is at most the slew of the same port in the
+partition's own timing plus 10 ps, an output where the load on its net in the flat design is at most the load
+of the same net in the partition's own timing (its wire and pins inside, and the 15 fF outside). On the layouts
+without the buffers the check failed (2 of 120 rows held); on the closing run's layouts all 120 rows hold (run f4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - own slew, slow (ns)
+     - worst flat slew of four copies, slow (ns)
+     - own load, slow (fF)
+     - worst flat load of four copies, slow (fF)
+   * - ``tap_*`` (input)
+     - 0.198
+     - 0.118
+     - 
+     - 
+   * - ``rst_n`` (input)
+     - 0.058
+     - 0.044
+     - 
+     - 
+   * - ``ring_rst_n`` (input)
+     - 0.054
+     - 0.042
+     - 
+     - 
+   * - ``ring_in_*`` (input)
+     - 0.063
+     - 0.049
+     - 
+     - 
+   * - ``scan_in`` (input, shift)
+     - 0.058
+     - 0.045
+     - 
+     - 
+   * - ``score_*`` (output)
+     - 
+     - 
+     - 80.8
+     - 72.0
+   * - ``ring_out_*`` (output)
+     - 
+     - 
+     - 19.4
+     - 10.2
+   * - ``scan_out`` (output)
+     - 
+     - 
+     - 16.6
+     - 8.1
+
+Each figure is the largest in its group from run f4; the check itself compares every pin with the same port of
+the partition. An output's own load is its wire inside the partition, its pins and the 15 fF outside.
 
 Setup, far copy
 ---------------
@@ -199,15 +276,66 @@ Hold, near copy
 ---------------
 
 With a minimum of 0.0 on both sides, each level fixes its own hold against its mean clock edge. A top
-distribution register gives 0.20 x 0.95 = 0.19 ns of clock to output at the fast corner, so the top needs a
-delay cell on a ``tap_*`` bit only where its register is clocked more than about 0.2 ns before the
-partition's mean arrival. The partition's input path must cover the hold time, the 0.05 ns uncertainty and
-the lateness of its own port registers, which its hold repair adds where needed. On ``score_*`` the partition's
-registers give at least 0.19 ns after its edge. The return register may sit beside the pins, so no wire is
-counted, and that covers a return register clocked up to about 0.1 ns after the partition. The top's hold
-repair adds delay where its register is later. ``ring_clk``
-between two copies must agree within the ring wire's fast delay plus 0.05 ns, which the top's balanced
-``ring_clk`` tree gives.
+distribution register gives 0.20 x 0.95 = 0.19 ns of clock to output at the fast corner, and the pin buffer
+adds about 0.05 ns, so the top's side of a ``tap_*`` budget holds as long as its register is clocked no more
+than about 0.2 ns before the partition's mean arrival. The partition's input path must cover the hold time, the
+0.05 ns uncertainty and the lateness of its own port registers, which its hold repair adds where needed. On
+``score_*`` the partition's registers give at least 0.19 ns after its edge, which covers a return register
+clocked up to about 0.1 ns after the partition. ``ring_clk`` between two copies must agree within the ring
+wire's fast delay plus 0.05 ns, which the top's balanced ``ring_clk`` tree gives.
+
+Clock balance
+-------------
+
+The top's tree is built on estimated wires against the partitions' clock insertion as their timing views give
+it. Two errors put the top's registers early. The views were first written on the flow's single extraction,
+which gave the partition's registers 0.10 to 0.16 ns less insertion than sign-off's extraction of each corner;
+the views now read that extraction (``flow/ostia_ddp/top.mk``). And the estimates price the top's own clock wires
+above what they are once routed. The mean clock arrival of each copy's registers against the top's own, from
+flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - partition lead, slow (ns)
+     - partition lead, fast (ns)
+     - source
+   * - first full pass, views from the flow's extraction
+     - +0.18
+     - +0.14
+     - run f1
+   * - views from sign-off's extraction, no balance stage
+     - +0.13
+     - +0.12
+     - run f2
+   * - the same layout after the balance stage (one ``sg13g2_buf_1``)
+     - -0.007
+     - +0.046
+     - run e1
+   * - closing layouts
+     - -0.026 to -0.009
+     - -0.012 to -0.005
+     - run f4
+
+The balance stage runs after detailed routing (``flow/ostia_ddp/clock_balance.tcl``). It extracts the routed
+wires with the kit's rules, takes each copy's clock pin arrival plus the mean insertion that the partition's
+views session measures (``ddp_tap_CORNER.insertion``), and compares it with the mean arrival of the top's own
+registers at both corners. Where the partitions lead by more than 30 ps at either corner, it tries five delay
+cells in front of every branch of the tree that reaches only the top's sinks, keeps the one that leaves the
+smallest lead at the worse corner, places it and routes the touched nets again. A cell's delay grows about 2.2
+times from the fast to the slow corner while the lead grew less, so the stage can level one corner and leave
+some 0.05 ns at the other, as in e1. On the closing layouts the lead was already within the tolerance, and the
+stage changed nothing (``reports/.../clock_balance.rpt``).
+
+Partition hold margin
+---------------------
+
+The partition's flow repairs hold to a margin of 0.18 ns (``HOLD_SLACK_MARGIN``), which leaves it 0.137 ns of
+hold at the fast corner in its own sign-off (run so5), against 0.046 ns in the first pass. In flat timing the
+worst hold check that ends inside a copy is 0.138 ns in func mode and 0.149 ns in shift mode at the fast corner
+(run f4), so the flat design, with the top's pin buffers and its wires at every pin, takes nothing from that
+margin. Flat timing reports it for every copy (``hold_inside_u_tapN`` in each session's ``summary.tsv``).
 
 Crossings
 ---------

@@ -116,9 +116,35 @@ Clocks
 
 ``clk`` enters on the west edge at the strip's height, runs along the strip and up the spine to the four
 partition clock pins, which lie together at the spine's crossing with the row channel. The top's tree is
-balanced against the partitions' own insertion delay as their timing views give it. Inside a partition the tree
+balanced against the partitions' own insertion delay as their timing views give it, and a stage after detailed
+routing measures the balance on the routed wires at both corners and puts a delay cell in front of the top's
+branches where the partitions' registers still come late (``doc/budgets.rst``, *Clock balance*). Inside a
+partition the tree
 builder clocks the macros about 1 ns ahead of the registers. That adds read margin to the macro output
 registers and hold margin at the macro inputs, costs setup on the address paths, which have several ns to spare,
 and is timed at both corners by the partition's sign-off. ``ring_clk`` has a tree of its own at each level.
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``ddp_clock_gate``, with ``scan_en`` on their test enable.
 Scan is described in ``doc/scan.rst``.
+
+Partition pins and reset nets
+-----------------------------
+
+Every signal pin of the four partitions has a buffer of the top just outside the partition's edge, 232 in all,
+so that the partition's pins see the drive and the load that its own sign-off assumes (``doc/budgets.rst``,
+*Drivers and loads*). They stand in the spine and the row channel beside the pin bands and are kept from
+later repairs.
+
+The reset trees of the top run up to 3 mm from the west edge: ``ring_rst_n`` from its synchroniser at the west
+end of the strip to the four partitions' ``ring_rst_n`` pins, and both resets to the top's registers. A glitch
+coupled onto one of them would reset registers asynchronously, and at placement the resizer warned that
+switching neighbours could move the buffered ``ring_rst_n`` by 0.67 of the supply (design review F7). Before
+global routing, every net of the reset trees longer than 100 um (37 of the 419 reset nets in the closing layout) gets a non-default rule of twice the
+width and twice the spacing on every layer (``flow/ostia_ddp/reset_ndr.tcl``), which roughly halves its
+coupling to each neighbour; the router keeps to it except where a wire meets a pin. The asynchronous paths
+themselves stay: the partitions' reset pins are timed as synchronous releases from the top's reset stages, and
+the top's own reset pins are bounded to one core period.
+
+Not measured: no check computes the glitch that a neighbour can couple onto these nets after routing. Sign-off
+has no noise analysis and no limit asks for one, the flow's resizer judges coupling only on estimated wires
+before routing, and the extracted coupling capacitance of the reset nets is not compared with any bound.
+

@@ -52,12 +52,12 @@ The lengths below are those of the current netlists. They follow the RTL, and ev
      - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,143
+     - 1,169
    * - ``ostia_ddp``
      - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 1,143
+     - 1,168
    * - ``ostia_ddp``
      - 2
      - ``scan_in[2]``, ``scan_out[2]``
@@ -69,8 +69,8 @@ The lengths below are those of the current netlists. They follow the RTL, and ev
      - as in the partition
      - 676, 677, 32 each
 
-That is 1,385 flip-flops in each partition and 2,433 in the top, 7,973 in all. The longest chain (1,143) takes
-45.7 us to load at 40 ns.
+That is 1,385 flip-flops in each partition and 2,484 in the top, 8,024 in all (layouts of the closing run,
+so5 and so6). The longest chain (1,169) takes 46.8 us to load at 40 ns.
 
 Insertion
 ---------

@@ -447,21 +447,27 @@ reason from a report, a review or a failing test, and are listed under `Changes 
    * - figure
      - plan
      - frozen design
+     - release 1.0
    * - partition cells at synthesis
      - 22,000
+     - 7,500 (125,613 um2)
      - 7,500 (125,613 um2)
    * - top's own cells at synthesis
      - 25,000
      - 8,029
+     - 8,096 standard cells, with the C5 change (the frozen figure counted the six macro instances too)
    * - whole design
      - 113,000 cells, 30 macros
      - 38,029 cells, 30 macros
+     - 38,096 cells, 30 macros
    * - partition outline
      - 1,730 x 750 um at 62%
      - 1,469.76 x 725.76 um, set by the macros; 31% at synthesis, 41% placed with scan
+     - unchanged; 41% placed with scan
    * - die
      - 6.2 mm2, 2:1
      - 3,515.52 x 1,757.76 um, 6.18 mm2, 2:1 (0.3% under the estimate)
+     - unchanged
 
 ``SUBLANES`` stays at 2, the top of its range, which is nearest the estimate. The estimate is corrected to the
 figures above rather than the design padded. The partition misses the 62% utilisation target because the macros

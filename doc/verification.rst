@@ -82,6 +82,9 @@ Every survivor got a better test where a port could show it. These remain:
      - the station's ``tap_valid`` and the acknowledge synchroniser's output not reset
      - both reload from logic that is held in reset on every edge, so a reset of the specified 200 ns clears them
        long before release; only a reset shorter than one cycle could show them
+   * - ``ostia_ddp``
+     - the line-end flag stuck at 1 in ``u_tap3``'s ingress (control draw)
+     - the partition's own survivor above, drawn in one copy
 
 Own checks
 ----------
@@ -118,3 +121,13 @@ Each project check below was seen to fail once on a bad input.
    * - flat timing and budgets
      - ``make flat-timing``
      - the period cut to 4 ns; a missing or wrong SPEF; a net's parasitics removed
+   * - partition pin slews and loads in flat timing
+     - ``make flat-timing``
+     - the first pass's layouts, which have no buffer at the partition pins (run f0: 2 of 120 pin rows hold)
+   * - hub pin file against the routed DEF
+     - ``make pin-order-selftest`` (in CI)
+     - the pin file with ``pix_data[0]`` and ``pix_data[16]`` swapped
+   * - hand-off read-back
+     - ``make handoff``
+     - a partition netlist read with the SPEF of another layout (a loaded net without parasitics); a GDS with one
+       shape deleted from the partition inside the top
