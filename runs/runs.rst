@@ -375,9 +375,9 @@ so5, so6 and f4, the closing run
   committed files in 50 minutes (8 threads): synthesis, layouts, equivalence of the synthesized and final
   netlists, scan shift, the whole sign-off of each level, flat timing, the four-state run and the TopMetal2
   check. The layouts equal those of p5 and t4: the DEFs are identical, and the GDS files differ only in their
-  dates. ``ddp_tap``: SIGNOFF PASS, 29 checks, setup +1.41 ns, hold +0.137 ns, 0.04% static drop, 38.9 mW, DRC
-  with the kit's extra rules. ``ostia_ddp``: SIGNOFF PASS, 30 checks, setup +1.59 ns, hold +0.064 ns, 174.2 mW,
-  DRC without the extra rules. Flat timing: setup +1.41 ns and hold +0.064 ns, all 104 budget rows and 120 pin
+  dates. ``ddp_tap``: SIGNOFF PASS, 29 checks, setup +1.41 ns, hold +0.137 ns, 0.064% static drop, 38.9 mW, DRC
+  with the kit's extra rules. ``ostia_ddp``: SIGNOFF PASS, 30 checks, setup +1.59 ns, hold +0.064 ns, 0.13% static
+  drop, 174.2 mW, DRC without the extra rules. Flat timing: setup +1.41 ns and hold +0.064 ns, all 104 budget rows and 120 pin
   rows hold in both modes at both corners; the partitions' registers lead the top's by -0.026 to -0.009 ns
   (slow) and -0.012 to -0.005 ns (fast), and the worst hold inside each copy is 0.138 ns (func) and 0.149 ns
   (shift) at the fast corner. The partition's placed utilisation is 41.06%, the one pending row. The run wrote
