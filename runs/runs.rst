@@ -239,6 +239,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - h1
+     - 8a76565
+     - both
+     - ``make handoff`` in the clean clone, on the layouts of the closing run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -382,3 +392,13 @@ so5, so6 and f4, the closing run
   (slow) and -0.012 to -0.005 ns (fast), and the worst hold inside each copy is 0.138 ns (func) and 0.149 ns
   (shift) at the fast corner. The partition's placed utilisation is 41.06%, the one pending row. The run wrote
   ``runs/signoff.csv`` (``runs/signoff/ddp_tap.txt``, ``ostia_ddp.txt``, ``flat.txt``).
+
+h1, the hand-off build
+  ``make handoff`` in the clean clone, brought forward from ``e719932`` to ``8a76565`` (hand-off scripts, pin
+  file and records only, no design input; ``runs/signoff.csv`` as renewed by the closing run, hence "dirty" in
+  the manifest), built 45 files from the closing run's layouts and read each back: the GDS and LEF of both
+  levels in KLayout and the layout tool, and every Liberty view with its netlist and SPEF in static timing at
+  each corner and mode, 18 sessions. The hub's pin file matched the routed DEF on all 220 pins. The top's
+  abstract has 222 pins and blocks Metal1 to TopMetal2; the partition's has 64 pins and blocks Metal1 to
+  TopMetal1.
+
