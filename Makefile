@@ -206,6 +206,25 @@ drc-extra-ostia_ddp:
 	grep -qx 'extra_rules = true' $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra/ostia_ddp
 
+# Coupling on the top's reset nets, with their wide rule and on a copy of the top routed without it. A report
+# of the extracted coupling share, not a check: no limit bounds it, and the glitch itself is not simulated.
+COUPLING_DIR := $(BUILD_DIR)/reset_coupling
+COUPLING_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+COUPLING_PLAIN_WORK := $(BUILD_DIR)/ostia_ddp_plain_reset
+.PHONY: reset-coupling
+reset-coupling:
+	mkdir -p $(COUPLING_DIR)
+	$(MAKE) layout-ostia_ddp TOP_STAGE=route TOP_WORK=$(abspath $(COUPLING_PLAIN_WORK)) PRE_GLOBAL_ROUTE_TCL=
+	COUPLING_ODB=$(TOP_RESULTS)/5_route.odb COUPLING_NETS=$(COUPLING_DIR)/nets.txt \
+		COUPLING_SPEF=$(COUPLING_DIR)/with_rule.spef COUPLING_RULES=$(COUPLING_RULES) \
+		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/reset_coupling.tcl > $(COUPLING_DIR)/with_rule.log 2>&1
+	COUPLING_ODB=$(COUPLING_PLAIN_WORK)/results/ihp-sg13g2/ostia_ddp/base/5_route.odb COUPLING_READ_NETS=1 \
+		COUPLING_NETS=$(COUPLING_DIR)/nets.txt COUPLING_SPEF=$(COUPLING_DIR)/without_rule.spef \
+		COUPLING_RULES=$(COUPLING_RULES) $(PNR_RUN) -threads $(TOOL_THREADS) scripts/reset_coupling.tcl \
+		> $(COUPLING_DIR)/without_rule.log 2>&1
+	$(PYTHON) scripts/reset_coupling.py --nets $(COUPLING_DIR)/nets.txt --spef $(COUPLING_DIR)/with_rule.spef \
+		--compare $(COUPLING_DIR)/without_rule.spef | tee $(COUPLING_DIR)/report.txt
+
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at each level, and the project's own scripts.
 # DRC's extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does
 # above 10,000 cells, and the run prints that.
