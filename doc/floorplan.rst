@@ -144,7 +144,30 @@ coupling to each neighbour; the router keeps to it except where a wire meets a p
 themselves stay: the partitions' reset pins are timed as synchronous releases from the top's reset stages, and
 the top's own reset pins are bounded to one core period.
 
-Not measured: no check computes the glitch that a neighbour can couple onto these nets after routing. Sign-off
-has no noise analysis and no limit asks for one, the flow's resizer judges coupling only on estimated wires
-before routing, and the extracted coupling capacitance of the reset nets is not compared with any bound.
+``make reset-coupling`` extracts the routed top with its couplings kept, and the same top routed without the
+rule, and reports the coupling share of each ruled net's capacitance (run x1, on the closing layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - nets
+     - mean coupling share
+     - worst coupling share
+     - largest single neighbour
+   * - with the wide rule
+     - 38
+     - 0.23
+     - 0.55
+     - 0.29
+   * - routed without it
+     - 38
+     - 0.33
+     - 0.72
+     - 0.35
+
+The largest single neighbour with the rule is the reset synchroniser's own second stage beside its output net.
+Not measured: the glitch itself. No check simulates what a switching neighbour couples onto a driven reset net
+after routing; sign-off has no noise analysis, no limit asks for one, and the coupling shares above are a report
+that no bound is set against.
 

@@ -249,6 +249,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - x1
+     - 5353d46
+     - ``ostia_ddp``
+     - reset-net coupling, closing layout and a copy routed without the rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -401,4 +411,20 @@ h1, the hand-off build
   each corner and mode, 18 sessions. The hub's pin file matched the routed DEF on all 220 pins. The top's
   abstract has 222 pins and blocks Metal1 to TopMetal2; the partition's has 64 pins and blocks Metal1 to
   TopMetal1.
+
+x1, coupling on the reset nets
+  ``make reset-coupling`` on the closing layout (the same DEF as t4) and on a copy of the top routed without
+  the wide rule, both extracted with the kit's rules and their couplings kept. The 38 ruled nets:
+
+  ==============================  ==============  ==============
+  figure                          with the rule   without it
+  ==============================  ==============  ==============
+  mean coupling share             0.23            0.33
+  worst coupling share            0.55            0.72
+  largest single neighbour        0.29            0.35
+  ==============================  ==============  ==============
+
+  The largest single neighbour is the reset synchroniser's own second stage next to its output net, a net that
+  changes only with the reset itself. A few nets came out with more coupling than without the rule, where the
+  router took another path; the shares are a report, with no bound and no glitch simulation behind them.
 

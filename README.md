@@ -61,9 +61,10 @@ Open:
   pass at the partition. A run of them on the top's final GDS (run d1, `make drc-extra-ostia_ddp`, on a GDS
   equal to the release GDS apart from its dates) had been going for 80 minutes when this was written and had not
   reported yet; `runs/runs.rst` records its outcome.
-- No check measures the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
-  nets are routed at twice the width and spacing (`doc/floorplan.rst`), but sign-off has no noise analysis and no
-  limit asks for one.
+- No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
+  nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
+  capacitance (`make reset-coupling`, run x1, `doc/floorplan.rst`); sign-off has no noise analysis and no limit
+  asks for one.
 
 ## Hand-off
 
