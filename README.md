@@ -16,7 +16,8 @@ levels from the committed files and gave **SIGNOFF PASS** for `ddp_tap` (29 chec
 both corners, with every partition budget and every partition pin holding in all four copies (runs so5, so6 and
 f4 in `runs/runs.rst`; report excerpts in `runs/signoff/`). One target of the plan is missed and listed: the
 partition's utilisation (see *Open*). The figures below come from that run; later commits change documents,
-records and the hand-off build only, and no design input (RTL, constraints, layout scripts or tool settings).
+records and make targets (the hand-off build, the reset-net coupling report, CI's pin file check) only, and no
+design input (RTL, constraints, layout scripts or tool settings).
 
 The chip integrator's notes are `doc/integration.rst`, and `make handoff` builds the views that integration
 takes (see *Hand-off*).
