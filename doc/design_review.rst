@@ -163,14 +163,74 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
        15 fF that the partition's own budget assumes, so its output stage is slower at the top than in its own
        sign-off.
      - moderate
-     - None yet: every budget still holds in flat timing in all four copies (setup margin 1.57 ns on the
-       partition's side). Placing the return registers beside the pins would restore the budget's assumption.
-     - ``make flat-timing``: the budget table for ``score_*``.
+     - A buffer of the top beside every partition signal pin, and a 0.5 ns slew limit on the top's nets, for
+       which the partition's SDC takes a buf_2 with 0.5 ns input edges (item P2 below).
+     - ``make flat-timing``: the pin rows, every input's slew and output's load against the partition's own.
    * - F7
      - At placement the resizer warned that switching neighbours could move the buffered ``ring_rst_n`` input
        net of the top by 0.67 of the supply ahead of the reset pins it feeds. A glitch there would reset the ring
        side.
      - moderate
-     - None yet: no crosstalk analysis runs after routing, and no limit asks for one. Spacing or shielding that
-       net in the top's routing is the fix to try.
-     - Not covered: neither sign-off nor the project's checks measure crosstalk.
+     - Every reset net of the top longer than 100 um is routed at twice the width and spacing (item P3 below).
+       No check simulates the coupled glitch after routing; the coupling share is reported.
+     - ``flow/ostia_ddp/reset_ndr.tcl`` in the top's flow, which logs the nets it rules; the amplitude is not
+       covered (``doc/floorplan.rst``).
+
+Findings of the first full pass
+-------------------------------
+
+Reading the first full pass (both levels at SIGNOFF PASS, flat timing open) gave these items. Each names the run
+or check that shows its answer; the runs are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 35 22
+
+   * - id
+     - finding
+     - fix or answer
+     - shown by
+   * - P1
+     - The top clocked its registers about 0.18 ns (slow) and 0.14 ns (fast) before the partitions' registers.
+       That skew alone gave the -0.023 ns hold on eight ``ev_data`` outputs in flat timing and the top's side of
+       the ``tap_*`` hold budget missing by 61 to 77 ps in every copy.
+     - The partition's views are written on sign-off's extraction of each corner, and a stage after detailed
+       routing balances the top's registers against the partitions' at both corners. Both levels' ports keep
+       ``at_mean_arrival`` as their reference, which the balance makes one edge (``doc/budgets.rst``).
+     - Flat timing in run f4: every hold check and all 104 budget rows pass in both modes at both
+       corners; the lead table in ``doc/budgets.rst``.
+   * - P2
+     - The partition was closed for 15 fF at each output and a buf_2 at each input, while flat timing found 50
+       to 285 fF and up to 0.85 ns of slew.
+     - A top buffer beside each of the 232 signal pins and a 0.5 ns slew limit at the top; the partition's
+       driver takes 0.5 ns input edges. Flat timing reports each pin's slew and load in all four copies
+       against the partition's own figure.
+     - Flat timing in run f4: the pin rows (run f0 shows the check failing on the earlier layouts).
+   * - P3
+     - The resizer's crosstalk warning on the top's buffered ``ring_rst_n`` (F7) had no measurement after
+       routing.
+     - The long reset nets get twice the width and spacing, which cut their mean coupling share from 0.33 to
+       0.23 of their capacitance and the largest single neighbour from 0.35 to 0.29. The coupled glitch is still
+       not simulated.
+     - The top's global-route log (``FLW-9211``); ``make reset-coupling`` (run x1); ``doc/floorplan.rst``.
+   * - P4
+     - Review case C5: map line ``n-1`` was classified with the thresholds of a commit applied at line ``n``.
+     - Fixed in the RTL, the model and the specification (C5 above).
+     - ``threshold_commit`` and the model check.
+   * - P5
+     - The partition signed off with +0.046 ns of hold at the fast corner, which flat timing could eat.
+     - The partition's flow repairs hold to 0.18 ns; it signs off with 0.137 ns, and flat timing leaves
+       0.138 ns inside each copy.
+     - Run so5 and flat timing in run f4 (``hold_inside_u_tapN``).
+   * - P6
+     - The top's DRC ran without the kit's extra rules.
+     - Run once on the top's final GDS (equal to the release GDS apart from its dates). After 3 h 20 min on
+       4 threads, four of the six extra decks and the well rules had reported no item, and the last extra deck and
+       the main deck were still running (run d1).
+     - Run d1 (``make drc-extra-ostia_ddp``).
+   * - P7
+     - CI stopped where numpy or KLayout's Python module was missing.
+     - ``.ci/run`` installs them into a virtual environment from the package registry where the interpreter
+       lacks them, with apt's ``python3-venv`` where that is missing.
+     - Tried on an interpreter without either module: both installed and imported.
+

@@ -259,6 +259,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - d1
+     - c414c0f
+     - ``ostia_ddp``
+     - DRC with the kit's extra rules on the top's final GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - n/a
 
 Records
 -------
@@ -427,4 +437,10 @@ x1, coupling on the reset nets
   The largest single neighbour is the reset synchroniser's own second stage next to its output net, a net that
   changes only with the reset itself. A few nets came out with more coupling than without the rule, where the
   router took another path; the shares are a report, with no bound and no glitch simulation behind them.
+
+d1, the kit's extra DRC rules on the top
+  ``make drc-extra-ostia_ddp`` runs the top's sign-off configuration with the extra rules switched on, DRC only,
+  on the final GDS of t4, whose content equals the release GDS (dates aside). The decks run flat over the
+  whole die, partitions included, one thread each. After 3 h 20 min, four of the six extra decks and the well
+  rules had reported no item; the last extra deck and the main deck were still running.
 
