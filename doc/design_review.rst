@@ -224,9 +224,11 @@ or check that shows its answer; the runs are in ``runs/runs.rst``.
      - Run so5 and flat timing in run f4 (``hold_inside_u_tapN``).
    * - P6
      - The top's DRC ran without the kit's extra rules.
-     - Run once on the top's final GDS (equal to the release GDS apart from its dates). After 3 h 20 min on
-       4 threads, four of the six extra decks and the well rules had reported no item, and the last extra deck and
-       the main deck were still running (run d1).
+     - Run once on the top's final GDS (equal to the release GDS apart from its dates): ERROR after 3 h 51 min.
+       Extra deck 0 was killed for lack of memory and has not run; decks 1 to 5 and the well and front-end rules
+       found nothing; the main deck reported ``metal1_pin_Offgrid`` only inside the kit's
+       ``RM_IHPSG13_1P_512x64`` macro (its own Metal1 pin shapes), which needs no change in the design. Deck 0
+       is still to be run alone.
      - Run d1 (``make drc-extra-ostia_ddp``).
    * - P7
      - CI stopped where numpy or KLayout's Python module was missing.

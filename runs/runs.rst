@@ -267,7 +267,7 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
-     - see record
+     - ERROR (deck 0 not run)
      - n/a
 
 Records
@@ -441,6 +441,17 @@ x1, coupling on the reset nets
 d1, the kit's extra DRC rules on the top
   ``make drc-extra-ostia_ddp`` runs the top's sign-off configuration with the extra rules switched on, DRC only,
   on the final GDS of t4, whose content equals the release GDS (dates aside). The decks run flat over the
-  whole die, partitions included, one thread each. After 3 h 20 min, four of the six extra decks and the well
-  rules had reported no item; the last extra deck and the main deck were still running.
+  whole die, partitions included, one thread each, four at a time. The run ended after 3 h 51 min in ERROR::
+
+    error run: klayout exited with -9: no output; see build/signoff/drc_extra/ostia_ddp/drc/extra0.log
+
+  The kernel killed extra deck 0 at 14:34 for lack of memory (13 GB resident) while the closing run and the
+  other decks shared the machine, so that deck has not run. Extra decks 1 to 5, the well rules and the
+  front-end rules reported no item. The main deck in this mode reported ``metal1_pin_Offgrid`` (Metal1 pin
+  shapes off the 5 nm drawing grid), 4,096 items, which is the report's limit; every one lies inside the
+  footprint of the ``RM_IHPSG13_1P_512x64`` history macro of one of the four partitions (for ``u_tap0`` at
+  x 516.0 to 1,297.6 um, y 556.9 to 557.5 um, within the macro at 514.6 to 1,299.0 um), so they come from the
+  kit's own macro layout, which the sign-off configuration otherwise keeps as a black box. No change was made
+  for them. Deck 0 is to be run again alone, with the machine otherwise idle
+  (``runs/signoff/ostia_ddp_drc_extra.txt``).
 

@@ -59,9 +59,14 @@ Open:
   62% target was derived from, and the seven macros with their pin channels set the outline; three arrangements
   were tried (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
 - The top's sign-off runs DRC without the kit's extra rules, as a release above 10,000 cells does; they run and
-  pass at the partition. A run of them on the top's final GDS (run d1, `make drc-extra-ostia_ddp`, on a GDS
-  equal to the release GDS apart from its dates) had been going for 80 minutes when this was written and had not
-  reported yet; `runs/runs.rst` records its outcome.
+  pass at the partition. One run of them on the top's final GDS (run d1, `make drc-extra-ostia_ddp`, on a GDS
+  equal to the release GDS apart from its dates, 3 h 51 min) ended in ERROR, not a pass: extra deck 0 was killed
+  by the kernel for lack of memory (13 GB, while the closing run shared the machine) and has not run. Extra decks
+  1 to 5 and the well and front-end rules found nothing. The main deck in that mode reported
+  `metal1_pin_Offgrid` (Metal1 pin shapes off the 5 nm grid; 4,096 items, the report's limit), every one inside
+  the kit's `RM_IHPSG13_1P_512x64` macro of each partition, whose GDS the normal sign-off keeps as a black box.
+  The cause is in the kit's macro, not in the design's own layout, so no change was made; deck 0 is still to be
+  run alone (`runs/signoff/ostia_ddp_drc_extra.txt`).
 - No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
   capacitance (`make reset-coupling`, run x1, `doc/floorplan.rst`); sign-off has no noise analysis and no limit
