@@ -269,6 +269,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - ERROR (deck 0 not run)
      - n/a
+   * - d2
+     - 5a7a914
+     - ``ostia_ddp``
+     - DRC with the kit's extra rules on the release 1.0 GDS, first step of a session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped (deck 0 killed again)
+     - n/a
 
 Records
 -------
@@ -454,4 +464,17 @@ d1, the kit's extra DRC rules on the top
   kit's own macro layout, which the sign-off configuration otherwise keeps as a black box. No change was made
   for them. Deck 0 is to be run again alone, with the machine otherwise idle
   (``runs/signoff/ostia_ddp_drc_extra.txt``).
+
+d2, the extra rules again, at the start of a session
+  ``make drc-extra-ostia_ddp`` ran on the release 1.0 GDS as the first run of a session, while only short
+  simulation, synthesis and layout-script runs shared the 47 GB machine. The command runs the extra decks flat
+  over the whole die, five at once. Memory in use rose from 2.9 GB to 47.6 GB in the six minutes after the decks
+  started (a sample every 30 s), and the kernel killed extra deck 0 seven minutes in, at 12.2 GB resident,
+  with extra deck 2 at 11.5 GB beside it. The run was stopped there, after 15 minutes, since it could only end
+  in ERROR. The decks that ran to the end in d1 took 0.4 to 2.6 hours each on one thread.
+
+  Deck 0 holds 181 of the kit's front-end rules (wells, active, gate poly, implants, salicide, contacts). Run
+  alone it needs more than 12 GB and, from the other decks' times, three hours or more; with four other decks
+  beside it the whole run does not fit in this machine's memory. It is still to be run, on a machine with more
+  memory or with the command limited to fewer decks at once in a session given to it.
 
