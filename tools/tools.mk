@@ -2,7 +2,6 @@
 
 TOOL_THREADS := 8
 BUILD_DIR ?= build
-LEVELS := ddp_tap ostia_ddp
 
 # Commands
 GATESYN := gatesyn
@@ -65,31 +64,39 @@ BLOCK_LEF_ddp_tap ?= $(BUILD_DIR)/ddp_tap/views/ddp_tap.lef
 block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LIB_$(block))))
 block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LEF_$(block))))
 
+# Builds
+# Each level has its release 1.0 build, and the top also the 1.1 build that its ECO takes into the 1.0 layout.
+# A 1.0 build reads the units that 1.1 changed from rtl/release_1.0, so that it repeats the release exactly.
+BUILDS := ddp_tap ostia_ddp ostia_ddp_eco
+build_level = $(patsubst %_eco,%,$(1))
+release_1_0_file = $(or $(wildcard rtl/release_1.0/$(notdir $(1))),$(1))
+BUILD_SOURCES = $(if $(filter %_eco,$(1)),$(call RTL_FILES,$(call build_level,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
+
 synth_dir = $(BUILD_DIR)/$(1)/synth
-synth_netlist = $(BUILD_DIR)/$(1)/synth/$(1).synth.v
+synth_netlist = $(BUILD_DIR)/$(1)/synth/$(call build_level,$(1)).synth.v
 
 # Synthesis
 define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): $(call synth_netlist,$(1))
 
-$(call synth_netlist,$(1)): designs/$(1).json $$(call RTL_FILES,$(1)) $$(SYNTH_SDC_$(1)) $$(call block_libs,$(1)) \
-		$$(call block_lefs,$(1)) tools/synth.tcl tools/tools.mk
+$(call synth_netlist,$(1)): designs/$(call build_level,$(1)).json $$(call BUILD_SOURCES,$(1)) $$(SYNTH_SDC_$(call build_level,$(1))) \
+		$$(call block_libs,$(call build_level,$(1))) $$(call block_lefs,$(call build_level,$(1))) tools/synth.tcl tools/tools.mk
 	rm -rf $(call synth_dir,$(1))
 	mkdir -p $(call synth_dir,$(1))
 	$$(GATESYN) --run-record $(call synth_dir,$(1))/run.json tools/synth.tcl \
-		top $(1) \
-		sources "$$(call RTL_FILES,$(1))" \
-		includes "$$(call RTL_INCLUDES,$(1))" \
-		blackboxes "$$(SYNTH_BLACKBOXES_$(1))" \
-		sdc "$$(SYNTH_SDC_$(1))" \
+		top $(call build_level,$(1)) \
+		sources "$$(call BUILD_SOURCES,$(1))" \
+		includes "$$(call RTL_INCLUDES,$(call build_level,$(1)))" \
+		blackboxes "$$(SYNTH_BLACKBOXES_$(call build_level,$(1)))" \
+		sdc "$$(SYNTH_SDC_$(call build_level,$(1)))" \
 		sdc_dir $$(SIGNOFF_SDC_DIR) \
 		out $(call synth_dir,$(1)) \
 		tech_lef $$(TECH_LEF) \
 		cell_lef $$(CELL_LEF) \
 		cell_lib $$(CELL_LIB_SLOW) \
-		macro_libs "$$(SRAM_LIBS_SLOW) $$(call block_libs,$(1))" \
-		macro_lefs "$$(SRAM_LEFS) $$(call block_lefs,$(1))" \
+		macro_libs "$$(SRAM_LIBS_SLOW) $$(call block_libs,$(call build_level,$(1)))" \
+		macro_lefs "$$(SRAM_LEFS) $$(call block_lefs,$(call build_level,$(1)))" \
 		dont_use "$$(SYNTH_DONT_USE)" \
 		threads $$(TOOL_THREADS) \
 		> $(call synth_dir,$(1))/synth.log 2>&1; \
@@ -100,7 +107,7 @@ $(call synth_netlist,$(1)): designs/$(1).json $$(call RTL_FILES,$(1)) $$(SYNTH_S
 	@! grep 'OUT-012' $(call synth_dir,$(1))/synth.log | grep -v 'dont_use cell sg13g2_slgcp_1,' || \
 		{ echo "synthesis: a barred cell is in the netlist"; rm -f $$@; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach build,$(BUILDS),$(eval $(call synth_rules,$(build))))
 
 # Equivalence
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real
@@ -125,8 +132,8 @@ equiv_job = \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/net.v', 'in/ref.v.boxes']" \
-	"verilog_design1_top: '$(1)'" \
-	"verilog_design2_top: '$(1)'" \
+	"verilog_design1_top: '$(call build_level,$(1))'" \
+	"verilog_design2_top: '$(call build_level,$(1))'" \
 	"liberty_files: $(call quoted_list,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW))" \
 	"mode: replace" \
 	"golden_x: free" \
@@ -139,7 +146,7 @@ equiv_job = \
 	"report_json: report.json" \
 	"log_file: eqcheck.log" \
 	$(if $(call equiv_scan,$(1)),"constants: {scan_en: 0}") \
-	$(if $(EQUIV_RESET_$(1)),"reset: {$(EQUIV_RESET_$(1))}" "reset_cycles: 6" "unset_registers: chosen_after_reset")
+	$(if $(EQUIV_RESET_$(call build_level,$(1))),"reset: {$(EQUIV_RESET_$(call build_level,$(1)))}" "reset_cycles: 6" "unset_registers: chosen_after_reset")
 
 define equiv_rules
 EQUIV_NETLIST_$(1) ?= $(call synth_netlist,$(1))
@@ -148,21 +155,21 @@ EQUIV_NETLIST_$(1) ?= $(call synth_netlist,$(1))
 equiv-$(1): $$(EQUIV_NETLIST_$(1))
 	rm -rf $(call equiv_dir,$(1))
 	mkdir -p $(call equiv_dir,$(1))/in
-	$$(GATESYN) ref --top $(1) \
-		$$(addprefix --blackbox ,$$(SYNTH_BLACKBOXES_$(1))) \
-		$$(addprefix -I ,$$(call RTL_INCLUDES,$(1))) \
+	$$(GATESYN) ref --top $(call build_level,$(1)) \
+		$$(addprefix --blackbox ,$$(SYNTH_BLACKBOXES_$(call build_level,$(1)))) \
+		$$(addprefix -I ,$$(call RTL_INCLUDES,$(call build_level,$(1)))) \
 		$$(addprefix --lib ,$$(CELL_LIB_SLOW) $$(SRAM_LIBS_SLOW)) \
 		$$(if $$(call equiv_scan,$(1)),--remove-port scan_out) \
 		--threads $$(TOOL_THREADS) \
 		--findings $(call equiv_dir,$(1))/in/ref.findings \
 		-o $(call equiv_dir,$(1))/in/ref.v \
-		$$(call RTL_FILES,$(1))
+		$$(call BUILD_SOURCES,$(1))
 	$$(if $$(call equiv_scan,$(1)),$$(strip_scan_out),cat) $$(EQUIV_NETLIST_$(1)) > $(call equiv_dir,$(1))/in/net.v
 	cp -r $(call synth_dir,$(1))/stages $(call equiv_dir,$(1))/in/stages
 	printf '%s\n' $$(call equiv_job,$(1)) > $(call equiv_dir,$(1))/job.yaml
 	cd "$$$$(realpath $(call equiv_dir,$(1)))" && $$(EQCHECK) --config job.yaml
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach build,$(BUILDS),$(eval $(call equiv_rules,$(build))))
 
 # Simulation of the top bench
 # Kit cells and macros in the RTL take the kit's own models, which need FUNCTIONAL.
