@@ -278,6 +278,12 @@ Front node (hop 0):
      - rw
      - 60, 90, 120
      - faint-area thresholds on ``|S27|``
+   * - 0x0B
+     - ``EV_MIN``
+     - rw, bits 3:0
+     - 0
+     - minimum event size: an event with fewer defect pixels is not written into the event FIFO; 0 and 1 keep
+       every event
    * - 0x10
      - ``STATUS``
      - see below
@@ -303,6 +309,11 @@ Front node (hop 0):
      - r, bits 4:0
      - 0
      - snapshot of ``fill``
+   * - 0x18, 0x19
+     - ``FILTERED_EVENTS``
+     - r
+     - 0
+     - snapshot, events filtered by ``EV_MIN`` since the core reset, low and high byte, saturating
 
 ``STATUS`` reads ``SNAP_READY``, ``COMMIT_PENDING`` and ``WRITE_DROPPED``. A write with bit 0 set requests a
 snapshot and clears ``SNAP_READY`` until the snapshot is loaded. A write with bit 2 set clears
@@ -377,6 +388,16 @@ Where requests meet
      - the closing event is dropped and ``LOST_EVENTS`` counts it; events in the FIFO keep their order
    * - an event closes in the cycle an event leaves a full FIFO
      - the closing event is kept (the FIFO has room at the end of that cycle)
+   * - an event below ``EV_MIN`` closes while the FIFO is full
+     - the event is filtered, not lost: ``FILTERED_EVENTS`` counts it and ``LOST_EVENTS`` does not. In the same
+       state an event of ``EV_MIN`` pixels or more is dropped and counted in ``LOST_EVENTS``
+   * - an ``EV_MIN`` commit and the map lines around its apply line ``n``
+     - map line ``n`` is the first filtered with the new value. Map line ``n-1``, whose events close while line
+       ``n`` arrives, keeps the value its own line was binned with, and so does map line ``n-2``, also where its
+       events close after the commit has reached the core
+   * - a ring reset alone and ``EV_MIN``
+     - reads of ``EV_MIN`` return 0 from the release on; the core filters with the old value up to the map line
+       formed while the next line starts, and with 0 from that line's own map line on
    * - a count read while its write-back is pending
      - only after a sampled line of fewer than 4 words followed at once by a line start; the window restarts
        and the data is not used

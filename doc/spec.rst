@@ -276,6 +276,17 @@ A closed event enters a 16-entry FIFO, which drives ``ev_data`` and ``ev_valid``
 ``ev_valid`` and ``ev_ready`` high. When an event closes with the FIFO full, it is dropped, and the lost-event
 counter (16 bits, saturating) counts it. The map stream never waits for the events.
 
+Minimum event size
+~~~~~~~~~~~~~~~~~~
+
+A closed event whose number of defect pixels (bits 20:9) is below the setting ``EV_MIN`` (0 to 15) is filtered:
+it is not written into the FIFO, and the filtered-event counter (16 bits, saturating) counts it. The filter acts
+before the FIFO, so a filtered event is never counted as lost, also when it closes in a cycle in which the FIFO is
+full. ``EV_MIN`` is 0 after reset, and a value of 0 or 1 keeps every event, as release 1.0 did. For example, with
+``EV_MIN`` at 3 an event of 2 pixels is filtered and events of 3 and 4 pixels enter the FIFO. An event that a core
+reset cuts before it closes is neither written nor counted. Each map line is filtered with the ``EV_MIN`` that was
+in force when its own line was binned (see `Configuration`_).
+
 Configuration
 -------------
 
@@ -297,21 +308,28 @@ pending.
 
 A map line is judged wholly by the settings that were in force when its pixels were binned, because its scores
 were made with them. The map line formed while line ``n`` arrives (map line ``n-1``) therefore keeps the old
-thresholds, and map line ``n`` is the first classified with the new ones. For example, if a commit applied at
-line ``n`` raises ``HOLE_TH1`` from 3 to 6, a point score of 5 in line ``n-1`` is still compared with 3, and one
-in line ``n`` with 6. The core copies the thresholds at line ``n`` and keeps the old ones in use for one more map
-line.
+thresholds and the old ``EV_MIN``, and map line ``n`` is the first classified and filtered with the new ones. For
+example, if a commit applied at line ``n`` raises ``HOLE_TH1`` from 3 to 6, a point score of 5 in line ``n-1`` is
+still compared with 3, and one in line ``n`` with 6. The core copies the thresholds and ``EV_MIN`` at line ``n``
+and keeps the old ones in use for one more map line.
 
-After a core reset, line 0 applies the default commit and produces no map line, so map line 0, the first one
-sent, is classified with the defaults. A ring reset alone applies the defaults at the next line start like any
-other commit, and the map line formed while that line arrives keeps the thresholds it was binned with. A window
-restart does not change the thresholds: with a commit that restarts the window at line ``n``, map line ``n-1``
-keeps both the scores of its own row and the old thresholds, and the new thresholds apply from map line ``n``.
+``EV_MIN`` takes effect with a commit on the same map line as the thresholds. If a commit applied at line ``n``
+raises ``EV_MIN`` from 2 to 4, an event of 3 pixels in map line ``n-1`` is kept, although it closes after the
+commit has been applied, and an event of 3 pixels in map line ``n`` is filtered. The events of map line ``n-2``
+that close after the commit has reached the core, but before line ``n`` starts, are filtered with the old value
+too.
 
-Status reaches the ring by request and acknowledge. A write of 1 to ``STATUS`` bit 0 asks the core for a
-snapshot of its counters and window state. The core loads the snapshot registers only on that request and holds
-them until the next one, while its counters go on. ``SNAP_READY`` is set once the snapshot is loaded, and the
-snapshot registers read as 0 until then.
+After a core reset, line 0 applies the default commit and produces no map line, so map line 0, the first one sent,
+is classified with the defaults. A ring reset alone applies the defaults at the next line start like any other
+commit, and the map line formed while that line arrives keeps the thresholds and ``EV_MIN`` it was binned with. A
+window restart does not change the thresholds: with a commit that restarts the window at line ``n``, map line
+``n-1`` keeps both the scores of its own row and the old thresholds, and the new thresholds apply from map line
+``n``.
+
+Status reaches the ring by request and acknowledge. A write of 1 to ``STATUS`` bit 0 asks the core for a snapshot
+of its counters (lines, malformed lines, lost and filtered events) and window state. The core loads the snapshot
+registers only on that request and holds them until the next one, while its counters go on. ``SNAP_READY`` is set
+once the snapshot is loaded, and the snapshot registers read as 0 until then.
 
 Resets
 ------
@@ -481,9 +499,19 @@ Changes after the freeze
 
    * - change
      - reason
+     - release
    * - Each map line is classified with the thresholds in force when its own line was binned. Before, a commit
        applied at line ``n`` already classified map line ``n-1`` with its new thresholds. The classifier copies a
        commit's thresholds into a second register set at the apply line's slot 0 and makes them active at the next
        line's slot 0 (51 registers and one clock gate more in ``ddp_classify``). The partitions are unchanged.
      - Design review, case C5: the scores of line ``n-1`` were made with the old ``BASE`` and ``SHIFT``, so the
        new thresholds judged them by settings they were not made with.
+     - 1.0
+   * - Minimum event size (`Minimum event size`_): the setting ``EV_MIN`` at 0x0B of the front node, committed
+       and applied with the thresholds, and the snapshot ``FILTERED_EVENTS`` at 0x18 and 0x19. Events with fewer
+       defect pixels than ``EV_MIN`` are not written into the event FIFO. Ports, the partition, the map stream
+       and the latency are unchanged, and at the default of 0 the block behaves as release 1.0 did. The change is
+       taken into the released 1.0 layouts as an ECO.
+     - Requirement of release 1.1: isolated defect pixels from sensor noise and dust can make most of the event
+       stream at low thresholds, and they cost DMA bandwidth and host time.
+     - 1.1

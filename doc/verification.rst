@@ -11,17 +11,23 @@ partition is tested where it stands, in all four copies, through the top's bench
 Runs
 ----
 
+A run names one case of ``tests/cases`` in ``+test``, or several separated by commas, which then run one after
+another in one simulation, each from its own resets. Sign-off takes twelve runs at most, so the cases of the
+changes after the freeze share the last run:
+``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate``.
+
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - case
      - what it covers
    * - ``workload``
      - a sustained stream at one line every 320 cycles with defects of every class and severity; prints the line
        period and the pixel-to-map latency
    * - ``config``
      - every register, per-tap ``BASE`` and ``SHIFT``, commits at several offsets in a line, a write voided while a
-       commit is pending, status snapshots, and a narrow web at four grey levels (R1, R10, C1)
+       commit is pending, status snapshots, and a narrow web at four grey levels (R1, R10, C1); its write to 0x0B
+       sets ``EV_MIN`` to 2 since release 1.1, which filters the single-pixel events of its last six map lines
    * - ``malformed``
      - short, long and early lines during and after the fill from undefined memories, run-on and cut kernel
        sequences, lines of 1 to 3 words and back-to-back lines (R5, C3, F1, F2)
@@ -44,9 +50,29 @@ Runs
    * - ``threshold_commit``
      - a commit that raises ``HOLE_TH1`` from 3 to 6, with a score of 5 in the line before the commit's line and
        scores of 5 and 6 after it: each map line keeps the thresholds of its own line (C5)
+   * - ``ev_min_off``
+     - the workload with ``EV_MIN`` committed at 1, then 0, then 1 again: map and events are the workload's, byte
+       for byte, and ``FILTERED_EVENTS`` reads 0
+   * - ``ev_min_edges``
+     - events of N-1, N and N+1 pixels around ``EV_MIN`` = 1, 2, 4, 8 and 15, and with 15 events of 16 to 2048
+       pixels, which set each higher bit of the pixel count alone; the register's mask; the filtered count in a
+       snapshot
+   * - ``ev_min_commit``
+     - commits that lower ``EV_MIN`` from 5 to 2 and raise it back: events of 3 pixels in the map line before
+       each apply line keep the old value and those in the apply line take the new one, also where they close
+       after the commit has reached the core; after a ring reset alone ``EV_MIN`` reads 0 while the map line in
+       flight is still filtered with the old value
+   * - ``ev_min_full``
+     - ``ev_ready`` low: events below ``EV_MIN`` and events at or above it close while the FIFO is full; only the
+       second kind counts in ``LOST_EVENTS`` (5 lost and 6 filtered in a snapshot)
+   * - ``filtered_saturate``
+     - 66,284 filtered events: snapshots read 45,400, 65,376 and 0xFFFF, and 0 after a core reset, while one kept
+       event a line passes; about 80,000 cycles, the shortest run that reaches the bound, since at most one event
+       closes in 9 columns
 
-All twelve runs pass in Verilator, as sign-off runs them, and in the four-state simulator (``make sim
-TEST=name``). Together they take about 5 s in Verilator.
+All twelve runs (seventeen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
+(``make sim TEST=name``, with the run's whole ``+test`` list as the name). Together they take about 10 s in
+Verilator, 4.6 s of it the last run, and about 40 s in the four-state simulator, compilation included.
 
 Coverage and mutants
 --------------------
@@ -55,7 +81,23 @@ The figures are from the sign-off runs named in the README. Both levels reach 90
 partition reaches all of them, the top 99.7% of lines and 98.6% of branches. The mutant draws are caught at 27 of
 30 and 19 of 20 (control) in the partition, and 28 of 30 and 19 of 20 at the top.
 
-Every survivor got a better test where a port could show it. These remain:
+With the minimum event size of release 1.1 the top reaches 99.7% of its lines (709 of 711) and 98.6% of its
+branches (291 of 295), and every line and branch of the new logic. The draw catches 28 of 30 and 19 of 20, with
+the survivors of release 1.0 below, but it holds no mutant in the new logic. Four further draws (``--seed`` 2 to
+5) caught 28, 28, 27 and 28 of 30 and 19, 16, 16 and 18 of 20. One of their mutants lay in the new logic (the
+write enable of ``EV_MIN`` stuck at 0), and ``config`` caught it. Their survivors all lie in release 1.0's logic:
+reset stages and synchronisers never reset or bypassed in test mode, a ring node's ownership and write flags,
+the kernel's forward gate, the ingress's line end and bin clamp, the history's waiting write, the event FIFO's
+read pointer wrap and the snapshot's repeat flag. They have not yet been studied for a better test.
+
+Twenty mutants of the new logic were also made by hand on a copy of the RTL: the ``EV_MIN`` register's data,
+address, read-back and reset, the snapshot bytes of ``FILTERED_EVENTS``, the staging of the minimum in the
+classifier and the event unit, the comparison (above instead of at least, 4 bits of the count, bit 10 or 11 of it
+ignored), the counter's saturation, reset and enable, and a filtered event written into the FIFO. The runs catch
+19 of them. The survivor drops the reset of the event unit's copy of the minimum, which no port can show: the copy
+is loaded at the start of every map line, before any event of that line can close.
+
+Every survivor of the sign-off draws of release 1.0 got a better test where a port could show it. These remain:
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +141,15 @@ Each project check below was seen to fail once on a bad input.
      - bad input it failed on
    * - model unit checks
      - ``make model-test``
-     - a defect moved one column, so a gap of 8 became 9
+     - a defect moved one column, so a gap of 8 became 9; for the minimum event size, copies of the model that
+       keep only events above ``EV_MIN``, filter a map line with the ``EV_MIN`` of the line that forms it, count
+       a filtered event as lost when the FIFO is full, let the filtered count wrap, swap its two snapshot bytes
+       or store 3 bits of ``EV_MIN``
+   * - case checks in the generator
+     - ``make cases``, ``make cases-check``
+     - copies of the model that filter with the ``EV_MIN`` of the line that forms the map line, keep only events
+       above ``EV_MIN``, or filter nothing: ``ev_min_edges``, ``ev_min_commit`` and ``ev_min_full`` are refused,
+       and ``ev_min_off`` with the second
    * - case files
      - ``make cases-check``
      - a committed map file with one digit changed

@@ -22,9 +22,10 @@ GROUP_COLUMNS = 64
 TAP_OF_HOP = {1: 0, 2: 2, 3: 3, 4: 1}
 
 PERIOD = 0x01
+EV_MIN = 0x0B
 STATUS = 0x10
 SNAPSHOT_FIRST = 0x11
-SNAPSHOT_LAST = 0x17
+SNAPSHOT_LAST = 0x19
 BASE = 0x00
 SHIFT = 0x01
 COMMIT = 0x00
@@ -41,6 +42,7 @@ FRONT_SETTINGS = {
     0x08: (0xFF, 60),
     0x09: (0xFF, 90),
     0x0A: (0xFF, 120),
+    EV_MIN: (0x0F, 0),
 }
 TAP_DEFAULTS = {BASE: 0, SHIFT: 4}
 
@@ -68,6 +70,7 @@ class Settings:
     faint: tuple = (60, 90, 120)
     base: tuple = (0, 0, 0, 0)
     shift: tuple = (4, 4, 4, 4)
+    ev_min: int = 0
 
     @staticmethod
     def from_shadows(front, taps):
@@ -78,6 +81,7 @@ class Settings:
             faint=(front[0x08], front[0x09], front[0x0A]),
             base=tuple(taps[t][BASE] for t in range(TAPS)),
             shift=tuple(taps[t][SHIFT] for t in range(TAPS)),
+            ev_min=front[EV_MIN],
         )
 
 
@@ -278,6 +282,7 @@ class Snapshot:
     malformed: int = 0
     lost: int = 0
     window: int = 0
+    filtered: int = 0
 
 
 @dataclasses.dataclass
@@ -289,6 +294,7 @@ class Outcome:
     snapshots: list
     lost_events: int
     cycles: int
+    filtered_events: int = 0
 
 
 class _Timeline:
@@ -500,9 +506,9 @@ class _Simulation:
 
         self.finish_lines()
         map_words, pushes = self.process_lines()
-        events, lost = self.event_fifo(pushes)
+        events, lost, filtered = self.event_fifo(pushes)
         snapshots = self.resolve_snapshots()
-        return Outcome(map_words, events, self.results, self.lines, snapshots, lost, self.cycles)
+        return Outcome(map_words, events, self.results, self.lines, snapshots, lost, self.cycles, filtered)
 
     # Core side
 
@@ -785,8 +791,9 @@ class _Simulation:
                 centre = self.row(rows, line.number - 1)
                 below = line.scores
                 point, sum3, sum27 = kernel_sums(above, centre, below)
-                # The map line keeps the thresholds of its own line, not those of the line that forms it.
-                codes = classify(point, sum3, sum27, lines[index - 1].settings)
+                # The map line keeps the thresholds and EV_MIN of its own line, not those of the line that forms it.
+                binned = lines[index - 1].settings
+                codes = classify(point, sum3, sum27, binned)
                 map_line = line.number - 1
                 for word in range(produced):
                     map_words.append((line.start + word + MAP_DELAY, word == 0, pack_map_word(codes, word)))
@@ -797,7 +804,8 @@ class _Simulation:
                         close = end_edge
                     else:
                         continue
-                    pushes.append((close + self.timing.event_delay, event.pack(map_line)))
+                    kept = event.count >= binned.ev_min
+                    pushes.append((close + self.timing.event_delay, event.pack(map_line), kept))
         return map_words, pushes
 
     @staticmethod
@@ -811,25 +819,34 @@ class _Simulation:
 
     def event_fifo(self, pushes):
         by_edge = collections.defaultdict(list)
-        for edge, data in pushes:
-            by_edge[edge].append(data)
+        for edge, data, kept in pushes:
+            by_edge[edge].append((data, kept))
         if any(len(items) > 1 for items in by_edge.values()):
             raise ModelError("two events close in one cycle")
         fifo = collections.deque()
         out = []
         lost = 0
+        filtered = 0
         self.lost_timeline = _Timeline()
+        self.filtered_timeline = _Timeline()
         for edge in range(1, self.cycles + 1):
             if not self.core_active(edge):
                 fifo.clear()
                 if lost:
                     lost = 0
                     self.lost_timeline.set(edge, 0)
+                if filtered:
+                    filtered = 0
+                    self.filtered_timeline.set(edge, 0)
                 continue
             if fifo and self.ev_ready[edge - 1]:
                 out.append(fifo.popleft())
-            for data in by_edge.get(edge, []):
-                if len(fifo) < FIFO_DEPTH:
+            for data, kept in by_edge.get(edge, []):
+                # The filter acts before the FIFO, so a filtered event is never lost.
+                if not kept:
+                    filtered = min(0xFFFF, filtered + 1)
+                    self.filtered_timeline.set(edge, filtered)
+                elif len(fifo) < FIFO_DEPTH:
                     fifo.append(data)
                 else:
                     lost = min(0xFFFF, lost + 1)
@@ -838,7 +855,7 @@ class _Simulation:
             raise ModelError("events left in the FIFO at the end of the drain")
         if fifo:
             raise ModelError("the drain is too short for the events in the FIFO")
-        return out, lost
+        return out, lost, filtered
 
     def resolve_snapshots(self):
         resolved = {}
@@ -848,6 +865,7 @@ class _Simulation:
             snapshot.malformed = self.malformed_timeline.before(edge)
             snapshot.lost = self.lost_timeline.before(edge)
             snapshot.window = self.fill_timeline.before(edge)
+            snapshot.filtered = self.filtered_timeline.before(edge)
             resolved[request] = snapshot
         for result in self.results:
             if isinstance(result.data, tuple):
@@ -858,6 +876,7 @@ class _Simulation:
                     0x13: snapshot.malformed & 0xFF, 0x14: snapshot.malformed >> 8,
                     0x15: snapshot.lines & 0xFF, 0x16: snapshot.lines >> 8,
                     0x17: snapshot.window,
+                    0x18: snapshot.filtered & 0xFF, 0x19: snapshot.filtered >> 8,
                 }[address]
                 result.data = value
         return [resolved[key] for key in sorted(resolved)]

@@ -275,6 +275,86 @@ def test_threshold_commit_leaves_line_before_on_its_own_thresholds():
     assert outcome.events == events, f"events {[hex(e) for e in outcome.events]}, expected {[hex(e) for e in events]}"
 
 
+# Minimum event size
+
+# A pixel of 200 on the window of grey 136 scores 7, a hole of severity 3. With the spot and faint classes
+# disabled, an event's pixel count is the number of marked columns in its run. Lines 0 to 15 fill the window.
+HOLE_LEVEL = 200
+CLUSTER_THRESHOLDS = (0x05, 0x06, 0x07, 0x08, 0x09, 0x0A)
+EVENT_STARTS = [64 + 264 * line for line in range(20)]
+
+
+def marks_of(runs):
+    """Marked columns of runs given as (first column, pixels, column step)."""
+    return {first + step * k: HOLE_LEVEL for first, pixels, step in runs for k in range(pixels)}
+
+
+def event_run(marks, ev_min, frames, ready_low=None):
+    stimulus = idle_stimulus(EVENT_STARTS[-1] + 300)
+    for line in range(30):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for line, start in enumerate(EVENT_STARTS):
+        flat_line(stimulus, start, model.WORDS, marks.get(line, {}))
+    if ready_low is not None:
+        for cycle in range(EVENT_STARTS[ready_low[0]], EVENT_STARTS[ready_low[1]]):
+            stimulus.ev_ready[cycle] = 0
+    setup = EVENT_STARTS[0] + 80
+    stimulus.frames = [model.Frame(setup, 0x80, address, 0) for address in CLUSTER_THRESHOLDS]
+    stimulus.frames += [model.Frame(setup, 0x80, model.EV_MIN, ev_min), model.Frame(setup, 0x85, 0x00, 0x01)]
+    stimulus.frames += frames
+    return model.run(stimulus)
+
+
+def event_sizes(outcome):
+    return [(event >> 48, (event >> 9) & 0xFFF) for event in outcome.events]
+
+
+def test_ev_min_keeps_events_of_ev_min_pixels_and_more():
+    marks = {16: marks_of([(100, 2, 1), (300, 3, 1), (500, 4, 2)])}
+    mask = [model.Frame(EVENT_STARTS[17] + 20, 0x80, model.EV_MIN, 0xFF),
+            model.Frame(EVENT_STARTS[17] + 20, 0x00, model.EV_MIN, 0)]
+    outcome = event_run(marks, 3, mask)
+    assert event_sizes(outcome) == [(16, 3), (16, 4)], f"events {event_sizes(outcome)}"
+    assert outcome.filtered_events == 1 and outcome.lost_events == 0
+    assert outcome.frames[-1].data == 0x0F
+
+
+def test_ev_min_commit_leaves_line_before_on_its_own_value():
+    # EV_MIN is 4 from line 1; a commit of 2 applies at line 17. Map line 16 keeps 4 although its events
+    # close after the commit has applied.
+    marks = {16: marks_of([(40, 3, 1), (1900, 3, 3)]), 17: marks_of([(60, 3, 1)])}
+    commit = [model.Frame(EVENT_STARTS[15] + 100, 0x80, model.EV_MIN, 2),
+              model.Frame(EVENT_STARTS[16] + 30, 0x85, 0x00, 0x01)]
+    outcome = event_run(marks, 4, commit)
+    assert [line.number for line in outcome.lines if line.ctrl["apply"]] == [0, 1, 17]
+    assert event_sizes(outcome) == [(17, 3)], f"events {event_sizes(outcome)}"
+    assert outcome.filtered_events == 2
+
+
+def test_filtered_event_in_a_full_fifo_is_not_lost():
+    # ev_ready is low over map line 16: 16 events of 3 pixels fill the FIFO, then events of 2 pixels
+    # (filtered) alternate with events of 3 (lost). A snapshot after the line reads both counters.
+    runs = [(16 * k, 3, 1) for k in range(16)]
+    runs += [(300 + 16 * k, 2 if k % 2 else 3, 1) for k in range(9)]
+    snapshot = [model.Frame(EVENT_STARTS[18] + 20, 0x80, model.STATUS, 0x01)]
+    snapshot += [model.Frame(EVENT_STARTS[18] + 100, 0x00, address, 0) for address in (0x11, 0x12, 0x18, 0x19)]
+    outcome = event_run({16: marks_of(runs)}, 3, snapshot, ready_low=(17, 19))
+    assert outcome.lost_events == 5 and outcome.filtered_events == 4
+    assert [result.data for result in outcome.frames[-4:]] == [5, 0, 4, 0]
+    assert event_sizes(outcome) == [(16, 3)] * 16
+
+
+def test_filtered_counter_saturates():
+    for events in (0xFFFE, 0x10080):
+        simulation = model._Simulation(idle_stimulus(events + 200), model.Timing())
+        simulation.prepare_core_activity()
+        out, lost, filtered = simulation.event_fifo([(10 + edge, edge, False) for edge in range(events)])
+        assert not out and lost == 0
+        assert filtered == min(events, 0xFFFF), f"{filtered} filtered after {events}"
+        assert simulation.filtered_timeline.before(events + 20) == filtered
+
+
 # Case files
 
 
@@ -282,7 +362,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 12
+    assert len(folders) == 17
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

@@ -97,6 +97,7 @@ module ostia_ddp_tb;
   );
 
   // Case contents
+  string       test_list = "";
   string       test_name = "";
   string       case_path = "";
   logic [71:0] stim[$];
@@ -105,13 +106,15 @@ module ostia_ddp_tb;
   int          map_next = 0;
   int          events_next = 0;
   int          errors = 0;
+  int          case_errors = 0;
   bit          run_over = 1'b0;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= PRINT_LIMIT || run_over)
-      $display("ERROR cycle %0d: %s", cycle, message);
-    else if (errors == PRINT_LIMIT + 1)
+    case_errors++;
+    if (case_errors <= PRINT_LIMIT || run_over)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    else if (case_errors == PRINT_LIMIT + 1)
       $display("ERROR further errors are counted but not shown");
   endfunction
 
@@ -356,8 +359,8 @@ module ostia_ddp_tb;
       fail($sformatf("latency %0d cycles is over %0d", latency_max, LATENCY_LIMIT));
   endtask
 
-  // End of run
-  task automatic finish_run();
+  // End of a case
+  task automatic finish_case();
     int total;
     run_over = 1'b1;
     u_ring.run_over = 1'b1;
@@ -372,10 +375,15 @@ module ostia_ddp_tb;
       if (test_name == "workload")
         report_figures();
     end
-    total = errors + u_ring.errors;
+    total = case_errors + u_ring.errors;
     $display("SUMMARY test=%s cycles=%0d map_words=%0d/%0d events=%0d/%0d ring_frames=%0d/%0d lost_frames=%0d errors=%0d",
              test_name, cycle + 1, map_next, map_expected.size(), events_next, events_expected.size(),
              u_ring.checked, u_ring.frames.size(), u_ring.lost, total);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_ring.total_errors + u_ring.errors;
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -383,36 +391,90 @@ module ostia_ddp_tb;
     $finish;
   endtask
 
-  // Run
+  // Each case starts from its own resets, with its cycles counted from 0.
+  task automatic clear_case();
+    u_ring.clear();
+    stim.delete();
+    map_expected.delete();
+    events_expected.delete();
+    map_next = 0;
+    events_next = 0;
+    case_errors = 0;
+    run_over = 1'b0;
+    cycle = -1;
+    driving = 1'b0;
+    drive_index = 0;
+    core_release_count = 0;
+    core_reset_edges = 0;
+    hold_last = 1'b0;
+    sample_edge.delete();
+    line_number = -1;
+    word_number = 0;
+    line_open = 1'b0;
+    map_line = -1;
+    map_word = 0;
+    map_starts = 0;
+    latency_max = 0;
+    latency_unmatched = 0;
+  endtask
+
+  // Run: +test=NAME, or several case names separated by commas, run one after another
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
+    string names[$];
+    int    from;
+    if (!$value$plusargs("test=%s", test_list))
       fail("no +test=NAME given");
-    case_path = {"tests/cases/", test_name, "/"};
-    load_case();
-    if (stim.size() == 0)
-      fail("the case has no stimulus");
-    if (errors == 0)
-      simulate();
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > from)
+          names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    if (names.size() == 0)
+      fail("no test named in +test");
+
+    foreach (names[i]) begin
+      clear_case();
+      test_name = names[i];
+      case_path = {"tests/cases/", test_name, "/"};
+      load_case();
+      if (stim.size() == 0)
+        fail("the case has no stimulus");
+      if (case_errors == 0)
+        simulate();
+      finish_case();
+    end
     finish_run();
+  end
+
+  // Watchdog over the case that runs
+  realtime watchdog_deadline = 0.0;
+
+  initial begin
+    forever begin
+      #(1us);
+      if (watchdog_deadline > 0.0 && $realtime > watchdog_deadline) begin
+        run_over = 1'b1;
+        fail("watchdog: the case did not end in time");
+        finish_case();
+        finish_run();
+      end
+    end
   end
 
   task automatic simulate();
     int run_cycles;
 
-    // Watchdog
     run_cycles = stim.size() + DRAIN_CYCLES;
-    fork
-      begin
-        #((run_cycles + WATCHDOG_MARGIN) * period_ns * 1ns);
-        run_over = 1'b1;
-        fail($sformatf("watchdog: the run did not end within %0d cycles", run_cycles + WATCHDOG_MARGIN));
-        finish_run();
-      end
-    join_none
+    watchdog_deadline = $realtime + (run_cycles + WATCHDOG_MARGIN) * period_ns * 1ns;
 
     // Only the resets and ev_ready of the first line before the first edge
-    // The resets start high and fall 1 ns in, so that every asynchronous reset sees a falling edge.
-    #(1ns);
+    // The resets start high and fall 1 ns in, so that every asynchronous reset sees a falling edge. A later
+    // case takes them half a cycle before its first edge.
+    if ($realtime < 1ns)
+      #(1ns);
     rst_n = stim[0][64];
     ring_rst_n = stim[0][65];
     ev_ready = stim[0][66];
@@ -436,6 +498,7 @@ module ostia_ddp_tb;
           measure();
       end
     end
+    watchdog_deadline = 0.0;
   endtask
 
 endmodule

@@ -29,6 +29,7 @@ module ring_host (
   int          checked = 0;
   int          lost = 0;
   int          errors = 0;
+  int          total_errors = 0;
   bit          run_over = 1'b0;
 
   initial begin
@@ -156,7 +157,23 @@ module ring_host (
     end
   end
 
-  // End of run
+  // Next case: its frames and counts from the start, with the ring's resets still seen as they come
+  function automatic void clear();
+    total_errors += errors;
+    errors = 0;
+    frames.delete();
+    in_flight.delete();
+    next_frame = 0;
+    position = 0;
+    current_lost = 1'b0;
+    group_count = 0;
+    reset_edges = 0;
+    checked = 0;
+    lost = 0;
+    run_over = 1'b0;
+  endfunction
+
+  // End of a case
   function automatic void finish();
     if (next_frame < frames.size())
       fail($sformatf("%0d frames never sent, first due at cycle %0d", frames.size() - next_frame,

@@ -25,6 +25,11 @@ FAINT = (0x08, 0x09, 0x0A)
 LINES_LOW = 0x15
 WINDOW = 0x17
 SNAPSHOT = range(0x11, 0x18)
+FILTERED = (0x18, 0x19)
+LOST = (0x11, 0x12)
+
+# The cases written for release 1.0 keep their frames, so they read and write release 1.0's settings only.
+SETTINGS_1_0 = [address for address in model.FRONT_SETTINGS if address != model.EV_MIN]
 
 # Timing left free by the specification. Every case must give the same expected files under each of these.
 VARIANTS = [
@@ -326,7 +331,8 @@ def case_config(levels=(129, 136, 90, 200)):
 
     # fill, with the front registers exercised
     tests = []
-    for address, (mask, _) in model.FRONT_SETTINGS.items():
+    for address in SETTINGS_1_0:
+        mask = model.FRONT_SETTINGS[address][0]
         tests += [write_frame(FRONT, address, 0xFF), read_frame(FRONT, address),
                   write_frame(FRONT, address, 0x5A & mask | 0x80), read_frame(FRONT, address)]
     tests += [read_frame(FRONT, a) for a in (0x00, 0x0B, 0x0F, 0x18, 0x7F, 0xFF)]
@@ -463,7 +469,7 @@ def full_window_prefix(case, levels, web, lines, front):
 
 
 def settings_reads():
-    frames = [read_frame(FRONT, a) for a in model.FRONT_SETTINGS]
+    frames = [read_frame(FRONT, a) for a in SETTINGS_1_0]
     frames += [read_frame(HOP_OF_TAP[t], a) for t in range(model.TAPS) for a in (model.BASE, model.SHIFT)]
     return frames + [read_frame(FRONT, model.STATUS), read_frame(RETURN, model.COMMIT)]
 
@@ -819,6 +825,333 @@ def check_threshold_commit(outcome):
                              f"not {code:04b}; the case is not written")
 
 
+# Minimum event size
+# A flat web of grey 136 fills the window with every sample in bin 8 (BASE 0 and SHIFT 4, the defaults). A pixel
+# of 200 then scores 7, a hole of severity 3, and with the spot and faint classes disabled the pixel count of an
+# event is the number of marked columns in its run. A column marked in more than four lines of the window would
+# move its quartiles, so the runs of different lines keep to different columns where they can.
+FLAT_LEVEL = 136
+HOLE_PIXEL = 200
+FLAT_PITCH = 260
+NO_CLUSTERS = thresholds(spot=(0, 0, 0), faint=(0, 0, 0))
+
+
+class HoleRuns:
+    """Runs of hole pixels, (first column, pixels, column step), on the lines of a flat web."""
+
+    def __init__(self):
+        self.runs = {}
+
+    def add(self, line, first, pixels, step=1):
+        self.runs.setdefault(line, []).append((first, pixels, step))
+
+    def pixels(self, line):
+        pixels = np.full(model.COLUMNS, FLAT_LEVEL, dtype=np.uint8)
+        for first, count, step in self.runs.get(line, []):
+            pixels[first:first + step * (count - 1) + 1:step] = HOLE_PIXEL
+        return pixels
+
+    def events(self, ev_min_of_line):
+        """(map line, first column, pixels) of every run, and whether the filter keeps it."""
+        listed = []
+        for line in sorted(self.runs):
+            for first, count, step in sorted(self.runs[line]):
+                listed.append(((line, first, count), count >= ev_min_of_line(line)))
+        return listed
+
+
+def event_fields(data):
+    return (data >> 48, (data >> 37) & 0x7FF, (data >> 9) & 0xFFF)
+
+
+def flat_prefix(case, runs, lines, front, pitch=FLAT_PITCH):
+    """Power-up, settings committed on line 0 and the lines of a flat web; returns the line starts."""
+    power_up(case)
+    starts = [FIRST_LINE + pitch * line for line in range(lines)]
+    configure(case, starts[0] + 80, front={**NO_CLUSTERS, **front})
+    for line, start in enumerate(starts):
+        case.line(start, runs.pixels(line))
+    return starts
+
+
+def ev_min_commit_frames(case, cycle, value):
+    """EV_MIN written, read back and committed; the commit applies at the next line start."""
+    return case.send(cycle, [write_frame(FRONT, model.EV_MIN, value), read_frame(FRONT, model.EV_MIN),
+                             write_frame(RETURN, model.COMMIT, 0x01)])
+
+
+def counter_reads(case, cycle):
+    """A snapshot request, then LOST_EVENTS, FILTERED_EVENTS and STATUS read once the snapshot is loaded."""
+    status_request(case, cycle)
+    return case.send(cycle + 80, [read_frame(FRONT, a) for a in LOST + FILTERED] + [read_frame(FRONT, model.STATUS)])
+
+
+def read_results(case, outcome, address):
+    return [result.data for frame, result in zip(case.frames, outcome.frames)
+            if frame.header == FRONT and frame.address == address and not result.lost]
+
+
+def counter_values(case, outcome, addresses):
+    low, high = (read_results(case, outcome, address) for address in addresses)
+    return [a | b << 8 for a, b in zip(low, high)]
+
+
+def check_runs(case, outcome, runs, ev_min_of_line):
+    """The model delivers exactly the runs that the filter keeps, in order, and counts the others."""
+    listed = runs.events(ev_min_of_line)
+    kept = [fields for fields, keep in listed if keep]
+    found = [event_fields(data) for data in outcome.events]
+    if found != kept:
+        raise SystemExit(f"{case.name}: events {found} delivered, {kept} expected; the case is not written")
+    filtered = sum(1 for fields, keep in listed if not keep)
+    if outcome.filtered_events != min(0xFFFF, filtered):
+        raise SystemExit(f"{case.name}: {outcome.filtered_events} events filtered, {filtered} expected")
+    return filtered
+
+
+def check_no_voids(case, outcome):
+    voided = [frame for frame, result in zip(case.frames, outcome.frames) if result.void]
+    if voided:
+        raise SystemExit(f"{case.name}: a write is voided by a pending commit (cycle {voided[0].cycle})")
+
+
+def case_ev_min_off():
+    """The workload with EV_MIN 1 from line 3, 0 from line 27 and 1 again from line 33."""
+    case = case_workload()
+    case.name = "ev_min_off"
+    for line, value in ((2, 1), (26, 0), (32, 1)):
+        ev_min_commit_frames(case, FIRST_LINE + LINE_CYCLES * line + 60, value)
+    counter_reads(case, FIRST_LINE + LINE_CYCLES * 40 + 120)
+    return case
+
+
+def check_ev_min_off(case, files, outcome):
+    workload = case_workload()
+    reference = expected_files(workload, model.run(workload.stimulus()))
+    for name in ("stim.hex", "map.hex", "events.hex"):
+        if files[name] != reference[name]:
+            raise SystemExit(f"ev_min_off: {name} is not the workload's; the case is not written")
+    applied = [line.settings.ev_min for line in outcome.lines]
+    if applied != [0] * 3 + [1] * 24 + [0] * 6 + [1] * 8:
+        raise SystemExit(f"ev_min_off: EV_MIN by line {applied}")
+    if counter_values(case, outcome, FILTERED) != [0] or read_results(case, outcome, model.EV_MIN) != [1, 0, 1]:
+        raise SystemExit("ev_min_off: EV_MIN or FILTERED_EVENTS does not read back as written")
+    check_no_voids(case, outcome)
+
+
+# EV_MIN by scored line: 1, 2, 4 and 8 set one bit each, and 15 all four. Runs of N-1, N and N+1 pixels
+# surround each value, contiguous and with gaps of up to 7 columns; with 15, runs of 16 to 2048 pixels set each
+# higher bit of the pixel count alone.
+EDGE_VALUES = {16: 1, 17: 2, 18: 4, 19: 8, 20: 15}
+
+
+def ev_min_edges_runs():
+    runs = HoleRuns()
+    runs.add(16, 1300, 1)
+    runs.add(16, 1320, 2)
+    runs.add(16, 1340, 2, 7)
+    runs.add(16, 1370, 1)
+    column = 1400
+    for line, value in ((17, 2), (18, 4), (19, 8)):
+        for pixels, step in ((value - 1, 1), (value, 1), (value + 1, 1), (value - 1, 8), (value, 3), (value + 1, 2)):
+            if pixels:
+                runs.add(line, column, pixels, step)
+                column += step * (pixels - 1) + 10
+    column = 0
+    for pixels in (14, 15, 16, 17, 32, 64, 128, 256, 512):
+        runs.add(20, column, pixels)
+        column += pixels + 9
+    runs.add(20, column, 14, 8)
+    for first, pixels, step in ((0, 14, 1), (30, 15, 1), (60, 16, 1), (90, 1024, 1), (1130, 15, 8)):
+        runs.add(21, first, pixels, step)
+    runs.add(22, 0, model.COLUMNS)
+    return runs
+
+
+def ev_min_of_edges_line(line):
+    return EDGE_VALUES.get(line, 15)
+
+
+def case_ev_min_edges():
+    case = Case("ev_min_edges", 1313)
+    runs = ev_min_edges_runs()
+    starts = flat_prefix(case, runs, 24, {model.EV_MIN: EDGE_VALUES[16]})
+    for line, value in EDGE_VALUES.items():
+        if line > 16:
+            ev_min_commit_frames(case, starts[line - 1] + 60, value)
+    case.send(starts[21] + 60, [write_frame(FRONT, model.EV_MIN, 0xF7), read_frame(FRONT, model.EV_MIN),
+                                write_frame(FRONT, model.EV_MIN, 0x0F)])
+    counter_reads(case, starts[23] + 320)
+    return case
+
+
+def check_ev_min_edges(case, files, outcome):
+    filtered = check_runs(case, outcome, ev_min_edges_runs(), ev_min_of_edges_line)
+    if counter_values(case, outcome, FILTERED) != [filtered] or counter_values(case, outcome, LOST) != [0]:
+        raise SystemExit("ev_min_edges: the snapshot does not hold the filtered count")
+    if read_results(case, outcome, model.EV_MIN) != [2, 4, 8, 15, 7]:
+        raise SystemExit("ev_min_edges: EV_MIN does not read back as written")
+    check_no_voids(case, outcome)
+
+
+# EV_MIN 5 from line 1, 2 from line 18, 5 from line 20, and the default after a ring reset in line 21. Runs of
+# 3 pixels tell the two values apart. Each map line has runs that close early and late in the next line, and
+# those of map line 16 that close late do so after the commit for line 18 has reached the core.
+COMMIT_VALUES = {16: 5, 17: 5, 18: 2, 19: 2, 20: 5, 21: 5}
+
+
+def ev_min_commit_runs():
+    runs = HoleRuns()
+    layout = {
+        16: ((50, 3, 1), (200, 5, 1), (1800, 3, 1), (1900, 5, 2), (2040, 3, 2)),
+        17: ((60, 3, 1), (400, 5, 1), (900, 1, 1), (1700, 3, 3), (2020, 2, 1)),
+        18: ((80, 3, 1), (500, 1, 1), (1500, 2, 1), (2000, 3, 1)),
+        19: ((100, 3, 2), (600, 2, 1), (1300, 1, 1), (1950, 3, 1)),
+        20: ((120, 3, 1), (700, 4, 1), (1100, 5, 1), (1600, 6, 1), (2030, 1, 1)),
+        21: ((140, 3, 1), (800, 5, 1), (2010, 3, 1)),
+    }
+    for line, line_runs in layout.items():
+        for first, pixels, step in line_runs:
+            runs.add(line, first, pixels, step)
+    return runs
+
+
+def case_ev_min_commit():
+    case = Case("ev_min_commit", 1414)
+    runs = ev_min_commit_runs()
+    starts = flat_prefix(case, runs, 23, {model.EV_MIN: COMMIT_VALUES[16]})
+    ev_min_commit_frames(case, starts[17] + 60, 2)
+    ev_min_commit_frames(case, starts[19] + 60, 5)
+
+    # ring reset alone in mid-line 21: the default commit, with a window restart, applies at line 22
+    reset = starts[21] + 100
+    case.low("ring_rst_n", reset)
+    case.send(reset + RESET_CYCLES + 60, [read_frame(FRONT, model.EV_MIN), read_frame(FRONT, model.STATUS)])
+    counter_reads(case, starts[22] + 320)
+    return case
+
+
+def check_ev_min_commit(case, files, outcome):
+    applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [0, 1, 18, 20, 22]:
+        raise SystemExit(f"ev_min_commit: commits applied at lines {applied}")
+    filtered = check_runs(case, outcome, ev_min_commit_runs(), COMMIT_VALUES.get)
+    if counter_values(case, outcome, FILTERED) != [filtered]:
+        raise SystemExit("ev_min_commit: the snapshot does not hold the filtered count")
+    if read_results(case, outcome, model.EV_MIN) != [2, 5, 0]:
+        raise SystemExit("ev_min_commit: EV_MIN does not read back as written, and as 0 after the ring reset")
+    check_no_voids(case, outcome)
+
+
+# EV_MIN 3. With ev_ready low, 16 runs of 3 pixels fill the FIFO; then runs below EV_MIN (filtered) and of
+# EV_MIN or more (lost) alternate, each closing while the FIFO is full. Map line 17 is clean, so the counters
+# stand still while the snapshot is taken in line 18. Map line 18 then runs with a toggling ev_ready.
+FULL_EV_MIN = 3
+
+
+def ev_min_full_runs():
+    runs = HoleRuns()
+    for k in range(16):
+        runs.add(16, 20 * k, 3, 1 + k % 3)
+    for k, pixels in enumerate((2, 3, 1, 4, 2, 2, 3, 1, 5, 2, 3)):
+        runs.add(16, 400 + 40 * k, pixels)
+    for k, pixels in enumerate((1, 3, 2, 4, 3, 2, 1, 6)):
+        runs.add(18, 1000 + 100 * k, pixels)
+    return runs
+
+
+def case_ev_min_full():
+    case = Case("ev_min_full", 1515)
+    runs = ev_min_full_runs()
+    starts = flat_prefix(case, runs, 20, {model.EV_MIN: FULL_EV_MIN})
+    case.ready(starts[16], starts[18] + 200, 0)
+    counter_reads(case, starts[18] + 40)
+    pattern = case.rng.random(case.end) < 0.5
+    case.ready(starts[18] + 200, case.end, lambda cycle: int(pattern[cycle]))
+    case.ready(starts[19] + 200, case.end, 1)
+    counter_reads(case, starts[19] + 320)
+    return case
+
+
+def check_ev_min_full(case, files, outcome):
+    listed = ev_min_full_runs().events(lambda line: FULL_EV_MIN)
+    first = [fields for fields, keep in listed if fields[0] == 16]
+    lost = [fields for fields, keep in listed if fields[0] == 16 and keep][16:]
+    filtered = sum(1 for fields, keep in listed if not keep)
+    found = [event_fields(data) for data in outcome.events]
+    kept = [fields for fields, keep in listed if keep and fields not in lost]
+    if found != kept or outcome.lost_events != len(lost) or outcome.filtered_events != filtered:
+        raise SystemExit(f"ev_min_full: events {found}, lost {outcome.lost_events}, filtered "
+                         f"{outcome.filtered_events}; expected {kept}, {len(lost)} and {filtered}")
+    filtered_in_flood = sum(1 for fields, keep in listed if fields in first and not keep)
+    if counter_values(case, outcome, LOST) != [len(lost)] * 2 or \
+            counter_values(case, outcome, FILTERED) != [filtered_in_flood, filtered]:
+        raise SystemExit("ev_min_full: the snapshots do not hold the lost and filtered counts")
+    check_no_voids(case, outcome)
+
+
+# Single holes every 9 columns are the densest events: 227 of them per line below EV_MIN 2, with one run of 2
+# pixels kept. After the fill, PERIOD 255 keeps the marked lines out of the window. 292 lines filter 66,284
+# events, past 65,535, in about 80,000 cycles; no shorter run reaches the bound, since at most one event
+# closes in 9 columns. Snapshots are taken after 200 and 288 marked lines and at the end, each in the gap of a
+# longer line, and after a core reset at the end.
+SATURATE_LINES = 292
+SATURATE_SNAPSHOTS = (200, 288)
+SATURATE_PITCH = 257
+
+
+def saturate_runs():
+    runs = HoleRuns()
+    for line in range(16, 16 + SATURATE_LINES):
+        for k in range(226):
+            runs.add(line, 9 * k, 1)
+        runs.add(line, 2034, 2)
+        runs.add(line, 2044, 1)
+    return runs
+
+
+def case_filtered_saturate():
+    case = Case("filtered_saturate", 1616)
+    runs = saturate_runs()
+    power_up(case)
+    configure(case, FIRST_LINE + 80, front={**NO_CLUSTERS, model.EV_MIN: 2})
+    start = FIRST_LINE
+    for line in range(16 + SATURATE_LINES + 1):
+        case.line(start, runs.pixels(line))
+        if line == 14:
+            configure(case, start + 60, front=thresholds(period=255))
+        if line - 16 in SATURATE_SNAPSHOTS:
+            status_request(case, start + SATURATE_PITCH + 30)
+        if line - 17 in SATURATE_SNAPSHOTS:
+            case.send(start + 60, [read_frame(FRONT, a) for a in FILTERED + LOST])
+        pitch = SATURATE_PITCH + (100 if line - 16 in SATURATE_SNAPSHOTS else 0)
+        start += FLAT_PITCH if line < 16 else pitch
+    done = counter_reads(case, start + 40)
+
+    # core reset; the default commit applies at the next line start, and a new snapshot reads 0
+    reset = done + 100
+    case.low("rst_n", reset)
+    start = reset + RESET_CYCLES + 20
+    case.line(start, runs.pixels(0))
+    counter_reads(case, start + 100)
+    case.send(start + 300, [read_frame(FRONT, model.EV_MIN)])
+    return case
+
+
+def check_filtered_saturate(case, files, outcome):
+    listed = saturate_runs().events(lambda line: 2)
+    kept = [fields for fields, keep in listed if keep]
+    found = [event_fields(data) for data in outcome.events]
+    if found != kept or outcome.lost_events != 0:
+        raise SystemExit("filtered_saturate: the kept events do not pass")
+    expected = [227 * lines for lines in SATURATE_SNAPSHOTS] + [0xFFFF, 0]
+    if counter_values(case, outcome, FILTERED) != expected:
+        raise SystemExit(f"filtered_saturate: FILTERED_EVENTS reads {counter_values(case, outcome, FILTERED)}, "
+                         f"expected {expected}")
+    if read_results(case, outcome, model.EV_MIN) != [0]:
+        raise SystemExit("filtered_saturate: EV_MIN does not read 0 after the core reset")
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -832,6 +1165,20 @@ CASES = {
     "reset_sweep": case_reset_sweep,
     "scores": case_scores,
     "threshold_commit": case_threshold_commit,
+    "ev_min_off": case_ev_min_off,
+    "ev_min_edges": case_ev_min_edges,
+    "ev_min_commit": case_ev_min_commit,
+    "ev_min_full": case_ev_min_full,
+    "filtered_saturate": case_filtered_saturate,
+}
+
+# Checks that refuse to write a case unless the model's outcome shows what the case is for
+CHECKS = {
+    "ev_min_off": check_ev_min_off,
+    "ev_min_edges": check_ev_min_edges,
+    "ev_min_commit": check_ev_min_commit,
+    "ev_min_full": check_ev_min_full,
+    "filtered_saturate": check_filtered_saturate,
 }
 
 
@@ -852,6 +1199,8 @@ def main():
         files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
         if name == "threshold_commit":
             check_threshold_commit(outcome)
+        if name in CHECKS:
+            CHECKS[name](case, files, outcome)
         folder = HERE / name
         folder.mkdir(exist_ok=True)
         for file_name, lines in files.items():
@@ -866,7 +1215,8 @@ def main():
         if name == "config":
             check_one_level()
         summary = (f"{name}: {case.end} cycles, {len(outcome.lines)} lines, {len(outcome.map_words)} map words, "
-                   f"{len(outcome.events)} events, {outcome.lost_events} lost, {len(case.frames)} ring frames")
+                   f"{len(outcome.events)} events, {outcome.lost_events} lost, {outcome.filtered_events} filtered, "
+                   f"{len(case.frames)} ring frames")
         print(summary)
     return 1 if mismatch else 0
 
