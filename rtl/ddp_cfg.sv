@@ -29,16 +29,19 @@ module ddp_cfg
   output logic [8:0]  hole_threshold,
   output logic [17:0] spot_threshold,
   output logic [23:0] faint_threshold,
+  output logic [3:0]  event_minimum,
 
   input  logic [15:0] lost_events,
   input  logic [15:0] malformed_lines,
   input  logic [15:0] lines,
-  input  logic [4:0]  window_fill
+  input  logic [4:0]  window_fill,
+  input  logic [15:0] filtered_events
 );
 
   localparam int SHADOWS = 10;
-  localparam int SNAPSHOT_BYTES = 7;
+  localparam int SNAPSHOT_BYTES = 9;
   localparam logic [7:0] PERIOD_ADDRESS = 8'h01;
+  localparam logic [7:0] MINIMUM_ADDRESS = 8'h0B;
   localparam logic [7:0] STATUS_ADDRESS = 8'h10;
   localparam logic [7:0] COMMIT_ADDRESS = 8'h00;
   localparam logic [2:0] RETURN_HOP = 3'd5;
@@ -102,6 +105,7 @@ module ddp_cfg
   logic        snapshot_load;
   logic        snapshot_clk;
   logic [52:0] snapshot;
+  logic [15:0] filtered_snapshot;
   logic [SNAPSHOT_BYTES*8-1:0] snapshot_visible;
 
   // Front node
@@ -177,6 +181,15 @@ module ddp_cfg
   assign spot_threshold = {shadow[6][5:0], shadow[5][5:0], shadow[4][5:0]};
   assign faint_threshold = {shadow[9], shadow[8], shadow[7]};
 
+  // Minimum event size shadow
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      event_minimum <= 4'd0;
+    end else if (own_write && front_address == MINIMUM_ADDRESS) begin
+      event_minimum <= front_write_data[3:0];
+    end
+  end
+
   // Dropped writes, and BASE or SHIFT written since the last commit
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -197,7 +210,7 @@ module ddp_cfg
   end
 
   // Front node reads
-  assign snapshot_visible = {3'd0, snapshot} & {SNAPSHOT_BYTES*8{snapshot_ready}};
+  assign snapshot_visible = {filtered_snapshot, 3'd0, snapshot} & {SNAPSHOT_BYTES*8{snapshot_ready}};
 
   always_comb begin
     front_read_data = 8'h00;
@@ -205,6 +218,9 @@ module ddp_cfg
       if (front_address == PERIOD_ADDRESS + 8'(i)) begin
         front_read_data = shadow[i];
       end
+    end
+    if (front_address == MINIMUM_ADDRESS) begin
+      front_read_data = {4'd0, event_minimum};
     end
     if (front_address == STATUS_ADDRESS) begin
       front_read_data = {5'd0, write_dropped, commit_lock, snapshot_ready};
@@ -378,6 +394,7 @@ module ddp_cfg
 
   always_ff @(posedge snapshot_clk) begin
     snapshot <= {window_fill, lines, malformed_lines, lost_events};
+    filtered_snapshot <= filtered_events;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Classification of each map pixel by hole, spot and faint-area thresholds at three severities. The thresholds
 // are copied from the configuration when the apply line's slot 0 has left the kernel, and become active at the
 // next line's slot 0, so that every map line is classified with the thresholds applied when its own pixels were
-// binned.
+// binned. The minimum event size travels along with them to the event unit.
 module ddp_classify (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +10,7 @@ module ddp_classify (
   input  logic [8:0]  hole_threshold,
   input  logic [17:0] spot_threshold,
   input  logic [23:0] faint_threshold,
+  input  logic [3:0]  event_minimum,
   output logic        commit_switched,
 
   input  logic [23:0] point,
@@ -27,22 +28,25 @@ module ddp_classify (
   output logic        map_eol,
   output logic        map_newline,
   output logic [63:0] area_magnitude,
-  output logic [7:0]  area_negative
+  output logic [7:0]  area_negative,
+  output logic [3:0]  map_minimum
 );
 
   logic        threshold_clk;
   logic [8:0]  hole_next;
   logic [17:0] spot_next;
   logic [23:0] faint_next;
+  logic [3:0]  minimum_next;
   logic        active_clk;
   logic [8:0]  hole_active;
   logic [17:0] spot_active;
   logic [23:0] faint_active;
+  logic [3:0]  minimum_active;
   logic        map_clk;
   logic [3:0]  code [8];
   logic [7:0]  magnitude [8];
 
-  // Thresholds of the arriving line. They need no reset: the default commit that follows a core reset loads
+  // Settings of the arriving line. They need no reset: the default commit that follows a core reset loads
   // them at line 0, and line 0 hands them on at line 1, before the first map line is classified.
   ddp_clock_gate u_threshold_gate (
     .clk         (clk),
@@ -55,9 +59,10 @@ module ddp_classify (
     hole_next <= hole_threshold;
     spot_next <= spot_threshold;
     faint_next <= faint_threshold;
+    minimum_next <= event_minimum;
   end
 
-  // Thresholds of the map line
+  // Settings of the map line
   ddp_clock_gate u_active_gate (
     .clk         (clk),
     .enable      (word_newline),
@@ -69,8 +74,10 @@ module ddp_classify (
     hole_active <= hole_next;
     spot_active <= spot_next;
     faint_active <= faint_next;
+    minimum_active <= minimum_next;
   end
 
+  assign map_minimum = minimum_active;
   assign commit_switched = word_switch;
 
   // Severities and map code

@@ -1,6 +1,7 @@
 // Event merging along each map line. A word of eight map codes is reduced to its defect span, classes, severity,
 // count and peak, and then merged with the open event: since an event closes after eight clean columns, only the
-// gap across the word boundary decides, and at most one event closes per word. Closed events go to the FIFO.
+// gap across the word boundary decides, and at most one event closes per word. Closed events go to the FIFO,
+// except those with fewer defect pixels than their map line's minimum event size, which are only counted.
 module ddp_events (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,11 +14,13 @@ module ddp_events (
   input  logic        map_newline,
   input  logic [63:0] area_magnitude,
   input  logic [7:0]  area_negative,
+  input  logic [3:0]  map_minimum,
 
   output logic [63:0] ev_data,
   output logic        ev_valid,
   input  logic        ev_ready,
-  output logic [15:0] lost_events
+  output logic [15:0] lost_events,
+  output logic [15:0] filtered_events
 );
 
   // The counter steps at each line start and names the map line that the line forms, one behind it, so it starts
@@ -64,6 +67,8 @@ module ddp_events (
   logic        closing;
   logic        peak_replace;
   logic [15:0] line_number;
+  logic [3:0]  line_minimum;
+  logic        filtered;
   logic [10:0] event_first;
   logic [10:0] event_last;
   logic [2:0]  event_class;
@@ -185,6 +190,7 @@ module ddp_events (
       event_open <= 1'b0;
       line_end <= 1'b0;
       line_number <= LINE_RESET;
+      line_minimum <= 4'd0;
     end else begin
       if (r_valid) begin
         word_index <= column_word + 8'd1;
@@ -193,8 +199,11 @@ module ddp_events (
         event_open <= 1'b0;
       end
       line_end <= r_valid && r_eol;
+      // A map line's last event can close after the classifier has moved on to the next line's minimum, so the
+      // minimum steps here, together with the line number.
       if (r_newline) begin
         line_number <= line_number + 16'd1;
+        line_minimum <= map_minimum;
       end
     end
   end
@@ -223,11 +232,22 @@ module ddp_events (
   assign event_peak = event_peak_negative ? -{1'b0, event_peak_magnitude} : {1'b0, event_peak_magnitude};
   assign event_data = {line_number, event_first, event_last, event_class, event_severity, event_count, event_peak};
 
+  // Minimum event size
+  assign filtered = closing && event_count < 12'(line_minimum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filtered_events <= 16'd0;
+    end else if (filtered && filtered_events != 16'hFFFF) begin
+      filtered_events <= filtered_events + 16'd1;
+    end
+  end
+
   ddp_event_fifo u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push        (closing),
+    .push        (closing && !filtered),
     .push_data   (event_data),
     .ev_data     (ev_data),
     .ev_valid    (ev_valid),

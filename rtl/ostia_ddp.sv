@@ -45,6 +45,7 @@ module ostia_ddp
   logic [8:0]           hole_threshold;
   logic [17:0]          spot_threshold;
   logic [23:0]          faint_threshold;
+  logic [3:0]           event_minimum;
 
   logic [TAPS*16-1:0]   tap_data;
   logic [TAPS-1:0]      tap_valid;
@@ -68,11 +69,13 @@ module ostia_ddp
   logic                 map_newline;
   logic [63:0]          area_magnitude;
   logic [7:0]           area_negative;
+  logic [3:0]           map_minimum;
 
   logic [15:0]          lost_events;
   logic [15:0]          malformed_lines;
   logic [15:0]          lines;
   logic [4:0]           window_fill;
+  logic [15:0]          filtered_events;
 
   logic [7:0]           front_ring_data;
   logic                 front_ring_valid;
@@ -233,6 +236,7 @@ module ostia_ddp
     .hole_threshold  (hole_threshold),
     .spot_threshold  (spot_threshold),
     .faint_threshold (faint_threshold),
+    .event_minimum   (event_minimum),
     .commit_switched (commit_switched),
     .point           (point),
     .cluster_sum     (cluster_sum),
@@ -248,25 +252,28 @@ module ostia_ddp
     .map_eol         (map_eol),
     .map_newline     (map_newline),
     .area_magnitude  (area_magnitude),
-    .area_negative   (area_negative)
+    .area_negative   (area_negative),
+    .map_minimum     (map_minimum)
   );
 
   // Events
   ddp_events u_events (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .map_data       (map_data),
-    .map_valid      (map_valid),
-    .map_sol        (map_sol),
-    .map_eol        (map_eol),
-    .map_newline    (map_newline),
-    .area_magnitude (area_magnitude),
-    .area_negative  (area_negative),
-    .ev_data        (ev_data),
-    .ev_valid       (ev_valid),
-    .ev_ready       (ev_ready),
-    .lost_events    (lost_events)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .map_data        (map_data),
+    .map_valid       (map_valid),
+    .map_sol         (map_sol),
+    .map_eol         (map_eol),
+    .map_newline     (map_newline),
+    .area_magnitude  (area_magnitude),
+    .area_negative   (area_negative),
+    .map_minimum     (map_minimum),
+    .ev_data         (ev_data),
+    .ev_valid        (ev_valid),
+    .ev_ready        (ev_ready),
+    .lost_events     (lost_events),
+    .filtered_events (filtered_events)
   );
 
   // Configuration
@@ -293,10 +300,12 @@ module ostia_ddp
     .hole_threshold  (hole_threshold),
     .spot_threshold  (spot_threshold),
     .faint_threshold (faint_threshold),
+    .event_minimum   (event_minimum),
     .lost_events     (lost_events),
     .malformed_lines (malformed_lines),
     .lines           (lines),
-    .window_fill     (window_fill)
+    .window_fill     (window_fill),
+    .filtered_events (filtered_events)
   );
 
 endmodule
