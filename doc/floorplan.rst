@@ -64,6 +64,14 @@ Power: Metal1 rails, TopMetal1 straps 2.2 um wide at a 37.8 um pitch as the supp
 rails, and Metal5 straps 2 um wide at a 20 um pitch across every macro, joined to their Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) and up to TopMetal1. Signals route on Metal2 to Metal5.
 
+The picture shows the routed partition of release 1.0 (run sp1, commit ``e719932``), drawn by
+``make doc-picture-ddp_tap`` from the routed DEF. It is shown at R0, as ``u_tap0`` is placed, with the outer end
+on the left and the pins on the right.
+
+.. image:: ddp_tap_routed.png
+   :alt: Routed ddp_tap: a count row along each long edge, the 256x16 pair and the history macro in the middle
+         band, the logic and pins at the inner end
+
 Top
 ---
 
@@ -171,3 +179,66 @@ Not measured: the glitch itself. No check simulates what a switching neighbour c
 after routing; sign-off has no noise analysis, no limit asks for one, and the coupling shares above are a report
 that no bound is set against.
 
+
+Spare cells
+-----------
+
+Release 1.1 leaves spare cells in both levels, so that a later change of the logic needs new metal only. They
+come in groups of nine cells, one of each: a scan flop with reset (``sg13g2_sdfrbpq_1``), ``mux2_1``,
+``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1``, ``nor2_1``, ``buf_2`` and ``inv_2``. A level gets 1.2% of its
+logic cells (placed core cells without ties, fill and antenna cells) in spares, rounded to whole groups. Six
+groups in ten are spread over the standard-cell rows on a square grid. The other four stand on a grid over the
+control logic, where a late change is most likely: ``u_cfg`` with the ring node in the partition, and ``u_cfg``
+(front and return ring nodes) and ``u_events`` at the top, which share them evenly. The grid covers the middle
+80% of the control logic's named instances, so that one far register does not stretch it.
+
+``flow/common/spare_cells.tcl`` places each cell on the free sites nearest its group's grid point, where none of
+its pins lies under a Metal2 wire or via of the layout, so that a later change can reach every pin without moving
+a wire. Every existing cell is locked while the spares are legalised. The inputs are tied: both inputs of the
+NAND2, all three of the OAI and the flop's ``RESET_B`` high, all others low, the flop's ``CLK``, ``D``, ``SCD``
+and ``SCE`` included, so no spare ever switches. At most eight inputs within 40 um share one ``sg13g2_tielo``
+or ``sg13g2_tiehi``, which is the library's fanout limit. The outputs stay open. Spares, ties and tie nets are
+named ``spare_NN_*`` (NN is the group). All of them are set dont_touch, the flops included, because neither ECO
+builds a clock tree. A later run that does must first clear the mark on the spare flops, or the tree builder
+stops on them (the script's ``flop_dont_touch`` setting leaves them free). The hand-off gets
+``build/ddp_tap_eco/final/ddp_tap_spares.tsv``, which lists every spare and tie with its cell, the lower left
+corner of its place in um and its orientation.
+
+The partition's ECO (``make eco-ddp_tap``, ``flow/ddp_tap/eco.tcl``) starts from the routed 1.0 database. It
+removes the fill, places the spares, routes only the tie nets, fills again and writes the flow variant ``eco``,
+whose final report and GDS the flow's own steps make. While the router runs, every other net is held as a
+special net, so that its wires stay as released. Left free, the router jogged Metal2 wires of neighbouring nets
+to reach the new pins: 30 nets while the spares could still lie under wires, and 2 once their pins were kept clear.
+The figures of run sp1 are below. The top's are those of a trial on a
+copy of the 1.0 top, because the 1.1 top places its spares in its own ECO stage, after the functional patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ddp_tap``
+     - ``ostia_ddp`` (trial on 1.0)
+   * - groups (even, beside control logic)
+     - 13 (8, 5)
+     - 16 (10, 6)
+   * - spare cells
+     - 117 (1.22% of 9,607 logic cells, 1.56% of 7,500 synthesized)
+     - 144 (1.23% of 11,667 logic cells, 1.79% of 8,029 synthesized)
+   * - tie cells
+     - 43 (28 low, 15 high)
+     - 48 (32 low, 16 high)
+   * - farthest input from its tie
+     - 34.5 um
+     - 20.7 um
+   * - cells moved, removed or resized
+     - 0
+     - 0
+   * - nets of 1.0 with changed wires
+     - 0 of 11,746
+     - 0 of 12,811
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup and hold slack, sign-off (1.0 / 1.1)
+     - +1.4078 / +1.4077 ns, +0.1373 / +0.1373 ns
+     - not run

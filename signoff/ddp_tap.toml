@@ -1,10 +1,21 @@
 include = "signoff/ddp_tap.limits.toml"
 design = "designs/ddp_tap.json"
 
+# The released layout is 1.0's with spare cells added by ECO; -D layout=build/ddp_tap/final judges 1.0.
+[vars]
+layout = "build/ddp_tap_eco/final"
+
 [files]
 synth = "build/ddp_tap/synth/ddp_tap.synth.v"
-def = "build/ddp_tap/final/ddp_tap.def"
-gds = "build/ddp_tap/final/ddp_tap.gds"
+def = "$layout/ddp_tap.def"
+gds = "$layout/ddp_tap.gds"
+
+# Release 1.1 adds spare cells and their ties to the 1.0 layout and nothing else.
+[frozen]
+start = "build/ddp_tap/final/ddp_tap.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare*"]
+reason = "the spare cells and the tie cells that hold their inputs, all named spare_*, are the only cells that release 1.1 adds to the partition"
 
 [[mode]]
 name = "func"
