@@ -98,6 +98,50 @@ chain. Each chain's ``scan_in`` and ``scan_out`` get a port buffer here, because
 before global placement, when these had no loads yet. The flow's repair after placement then buffers
 ``scan_en`` and the long links, such as the top's, whose pins are about 1.3 mm west of its logic.
 
+Flip-flops added by the ECO
+---------------------------
+
+Release 1.1 takes its change into the routed 1.0 top by ECO (``make eco-ostia_ddp``,
+``flow/ostia_ddp/eco.tcl``), so the chains are not stitched again. Each new register becomes a scan
+flip-flop of the same twin as the swap uses, with its scan enable on the nearest branch of the existing
+``scan_en`` tree and its clock on the nearest leaf of its own clock's tree (behind the same clock gate where the
+RTL puts it behind one). It is then inserted into a chain of its clock, right after the nearest flip-flop of
+that chain: its scan input takes that flip-flop's link to the next one, and the next one takes the new
+flip-flop's output. Of the two ``clk`` chains the shorter one takes it where its nearest flip-flop is at most
+100 um farther. A flip-flop is never inserted after the first stage of a synchroniser, which must feed its
+second stage alone, nor after the last flip-flop of a chain, so the port buffers stay as they are.
+
+The ECO writes the chains in the stitch's format to ``scan_chains.rpt`` in the reports folder of the flow
+variant ``eco``, and ``make scan-shift-ostia_ddp_eco`` shifts through the ECO's netlist with that report. The
+1.1 change adds 48 flip-flops in ``u_cfg``, ``u_classify`` and ``u_events``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - 1.0
+     - 1.1
+   * - 0
+     - ``clk``
+     - 1,169
+     - 1,169
+   * - 1
+     - ``clk``
+     - 1,168
+     - 1,212
+   * - 2
+     - ``ring_clk``
+     - 147
+     - 151
+
+The 44 new ``clk`` flip-flops all lie next to flip-flops of chain 1, so chain 0 gets none and the two ``clk``
+chains now differ by 43. The longest chain (1,212) takes 48.5 us to load at 40 ns. The wire figures
+in the report stay those of the 1.0 stitch.
+
+The spare flip-flops are in no chain: their clock, data, scan input and scan enable are tied until a metal
+change uses them.
+
 Shift simulation
 ----------------
 

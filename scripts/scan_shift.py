@@ -16,7 +16,8 @@ CLOCK_GATE_MODEL = os.path.join(ROOT, "tb", "scan", "sg13g2_slgcp_1.sv")
 TAPS = 4
 CHAINS_PER_LEVEL = 3
 
-CELL = re.compile(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", re.M)
+CELL = re.compile(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*);", re.M)
+CLOCK_PIN = re.compile(r"\.CLK\s*\(\s*([^)\s]+)\s*\)")
 CHAIN_LINE = re.compile(r"^chain (\d+) clock (\w+) .*\blength (\d+)\b", re.M)
 
 
@@ -31,26 +32,51 @@ def read_chains(path):
     return chains
 
 
-def count_flops(netlist):
-    """Scan flip-flops and any other register cells of a flat netlist."""
+def count_flops(netlist, spare_prefix):
+    """Scan flip-flops, spare scan flip-flops and any other register cells of a flat netlist."""
     if not os.path.exists(netlist):
         sys.exit(f"scan shift: no netlist {netlist}")
     with open(netlist) as text:
         cells = CELL.findall(text.read())
-    scan = sum(1 for cell in cells if cell.startswith("sg13g2_sdf"))
-    plain = sorted({cell for cell in cells if re.match(r"sg13g2_(df|dl[hl])", cell)})
-    return scan, plain
+    ties = {name.lstrip("\\") for cell, name, _ in cells if cell.startswith("sg13g2_tielo")}
+    scan = 0
+    spares = 0
+    clocked_spares = []
+    for cell, name, pins in cells:
+        if not cell.startswith("sg13g2_sdf"):
+            continue
+        if not (spare_prefix and name.lstrip("\\").startswith(spare_prefix)):
+            scan += 1
+            continue
+        spares += 1
+        clock = CLOCK_PIN.search(pins)
+        if not clock or not tied_low(clock.group(1), cells, ties):
+            clocked_spares.append(name)
+    plain = sorted({cell for cell, _, _ in cells if re.match(r"sg13g2_(df|dl[hl])", cell)})
+    return scan, spares, clocked_spares, plain
 
 
-def check_coverage(netlist, chains):
-    scan, plain = count_flops(netlist)
+def tied_low(net, cells, ties):
+    """A spare flop's clock must come from a tie-low cell, or it is no spare."""
+    net = net.lstrip("\\")
+    for cell, name, pins in cells:
+        if name.lstrip("\\") in ties and re.search(r"\.L_LO\s*\(\s*\\?" + re.escape(net) + r"\s*\)", pins):
+            return True
+    return net in ("1'b0", "1'h0")
+
+
+def check_coverage(netlist, chains, spare_prefix):
+    scan, spares, clocked_spares, plain = count_flops(netlist, spare_prefix)
     chained = sum(length for _, length in chains.values())
-    print(f"{os.path.basename(netlist)}: {scan} scan flip-flops, {chained} in the chains")
+    print(f"{os.path.basename(netlist)}: {scan} scan flip-flops, {chained} in the chains, "
+          f"{spares} spare scan flip-flops outside them")
     problems = []
     if plain:
         problems.append(f"{netlist} holds registers without scan: {', '.join(plain)}")
     if scan != chained:
         problems.append(f"{netlist} has {scan} scan flip-flops but its chains hold {chained}")
+    if clocked_spares:
+        problems.append(f"{netlist} has spare flip-flops whose clock is not tied low: {', '.join(clocked_spares[:5])}")
     return problems
 
 
@@ -86,6 +112,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--spare-prefix", default="",
+                        help="spare scan flip-flops, left out of the chains with their clock tied low")
     args = parser.parse_args()
 
     top = args.level == "ostia_ddp"
@@ -96,12 +124,12 @@ def main():
 
     # Chains and coverage
     chains = read_chains(args.chains)
-    problems = check_coverage(args.netlist, chains)
+    problems = check_coverage(args.netlist, chains, args.spare_prefix)
     chain_list = [chains[number] for number in range(CHAINS_PER_LEVEL)]
     netlists = [args.netlist]
     if top:
         tap_chains = read_chains(args.tap_chains)
-        problems += check_coverage(args.tap_netlist, tap_chains)
+        problems += check_coverage(args.tap_netlist, tap_chains, args.spare_prefix)
         chain_list += [tap_chains[number] for _ in range(TAPS) for number in range(CHAINS_PER_LEVEL)]
         netlists.append(args.tap_netlist)
     for problem in problems:

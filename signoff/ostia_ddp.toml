@@ -1,10 +1,15 @@
-include = "signoff/ostia_ddp.limits.toml"
+include = ["signoff/ostia_ddp.limits.toml", "signoff/ostia_ddp.frozen.toml"]
 design = "designs/ostia_ddp.json"
 
+# The released layout is 1.0's with the 1.1 change and spare cells added by ECO, on the partition's 1.1 views.
+[vars]
+layout = "build/ostia_ddp_eco/final"
+tap_views = "build/ddp_tap_eco/views"
+
 [files]
-synth = "build/ostia_ddp/synth/ostia_ddp.synth.v"
-def = "build/ostia_ddp/final/ostia_ddp.def"
-gds = "build/ostia_ddp/final/ostia_ddp.gds"
+synth = "build/ostia_ddp_eco/synth/ostia_ddp.synth.v"
+def = "$layout/ostia_ddp.def"
+gds = "$layout/ostia_ddp.gds"
 
 [[mode]]
 name = "func"
@@ -68,9 +73,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Hardened partition, four copies
 [[macro]]
 name = "ddp_tap"
-lef = "build/ddp_tap/views/ddp_tap.lef"
-gds = "build/ddp_tap/views/ddp_tap.gds"
-lib = { slow = "build/ddp_tap/views/ddp_tap_slow.lib", typical = "build/ddp_tap/views/ddp_tap_typ.lib", fast = "build/ddp_tap/views/ddp_tap_fast.lib" }
+lef = "$tap_views/ddp_tap.lef"
+gds = "$tap_views/ddp_tap.gds"
+lib = { slow = "$tap_views/ddp_tap_slow.lib", typical = "$tap_views/ddp_tap_typ.lib", fast = "$tap_views/ddp_tap_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -100,12 +105,12 @@ reason = "four-phase commit and snapshot handshakes, each request and acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.shadow", "u_cfg.restart_request"]
-reason = "shadow words and the restart flag are held while a commit is pending, and the core copies them only at a line start while the synchronised commit request is seen"
+from = ["u_cfg.shadow", "u_cfg.event_minimum", "u_cfg.restart_request"]
+reason = "shadow words, the minimum event size and the restart flag are held while a commit is pending, and the core copies them only at a line start while the synchronised commit request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.snapshot"]
+from = ["u_cfg.snapshot", "u_cfg.filtered_snapshot"]
 reason = "the status snapshot is loaded only on the synchronised request and held; the ring reads it only while SNAP_READY, set from the synchronised acknowledge, is high"
 
 # DRC
