@@ -36,6 +36,9 @@ signoff-function:
 	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 
+# The 1.0 layouts do not read the ECO's scripts, so a change of those leaves them as they are.
+ECO_FLOW_FILES := flow/common/spare_cells.tcl flow/ddp_tap/eco.tcl flow/ddp_tap/eco.mk $(wildcard flow/ostia_ddp/eco*)
+
 # Partition layout
 # The flow copies the synthesized netlist and SDC once; a change of their content, or of the
 # partition's layout scripts, restarts it from the stage that reads them.
@@ -50,7 +53,7 @@ TAP_FLOW = $(TAP_FLOW_COPY) $(call flow_keep_synth,$(abspath $(TAP_RESULTS)))
 TAP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(SRAM_LEFS)
 
 .PHONY: layout-ddp_tap def-ddp_tap picture-ddp_tap check-floorplan-ddp_tap
-$(BUILD_DIR)/ddp_tap/flow_inputs.sha: $(call synth_netlist,ddp_tap) constraints/ddp_tap.sdc $(filter-out %/__pycache__,$(wildcard flow/ddp_tap/* flow/common/*))
+$(BUILD_DIR)/ddp_tap/flow_inputs.sha: $(call synth_netlist,ddp_tap) constraints/ddp_tap.sdc $(filter-out %/__pycache__ $(ECO_FLOW_FILES),$(wildcard flow/ddp_tap/* flow/common/*))
 	mkdir -p $(@D)
 	cat $^ | sha256sum > $@.new
 	if ! cmp -s $< $(TAP_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ddp_tap.sdc $(TAP_RESULTS)/1_2_yosys.sdc; then \
@@ -110,12 +113,14 @@ pin-order-check:
 include flow/ostia_ddp/top.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
+include flow/ddp_tap/eco.mk
+include flow/checks.mk
 
-# The README's picture: the routed top, generated from the layout
+# The README's picture: the routed top of release 1.1, generated from the layout
 .PHONY: readme-picture
 readme-picture:
-	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_LAYOUT)/5_route.def LAYOUT_PNG=doc/ostia_ddp_routed.png \
-		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
+	LAYOUT_LEFS="$(HANDOFF_TOP_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/ostia_ddp_eco/final/ostia_ddp.def \
+		LAYOUT_PNG=doc/ostia_ddp_routed.png LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -123,7 +128,7 @@ SCAN_DIR := $(BUILD_DIR)/scan
 TAP_SCAN_REPORT = $(TAP_WORK)/reports/ihp-sg13g2/ddp_tap/base/scan_chains.rpt
 TOP_SCAN_REPORT = $(TOP_WORK)/reports/ihp-sg13g2/ostia_ddp/base/scan_chains.rpt
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(CELL_LIB_SLOW) --sram-models $(SRAM_MODELS) \
-	--verilator $(VERILATOR) --threads $(TOOL_THREADS)
+	--verilator $(VERILATOR) --threads $(TOOL_THREADS) --spare-prefix spare_
 
 $(SCAN_DIR)/ddp_tap.v: $(TAP_RESULTS)/3_place.odb
 	mkdir -p $(SCAN_DIR)
@@ -140,6 +145,17 @@ scan-shift-ddp_tap: $(SCAN_DIR)/ddp_tap.v
 scan-shift-ostia_ddp: $(SCAN_DIR)/ostia_ddp.v $(SCAN_DIR)/ddp_tap.v
 	$(SCAN_SHIFT) --level ostia_ddp --netlist $(SCAN_DIR)/ostia_ddp.v --chains $(TOP_SCAN_REPORT) \
 		--tap-netlist $(SCAN_DIR)/ddp_tap.v --tap-chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ostia_ddp
+
+# Release 1.1: the partition's spares and the top's functional ECO, each on its level's 1.0 layout
+include flow/ostia_ddp/eco.mk
+
+$(SCAN_DIR)/ddp_tap_eco.v: $(TAP_ECO_FINAL)/ddp_tap.gds
+	mkdir -p $(SCAN_DIR)
+	NETLIST_ODB=$(TAP_ECO_FINAL)/ddp_tap.odb NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl
+
+.PHONY: scan-shift-ddp_tap_eco
+scan-shift-ddp_tap_eco: $(SCAN_DIR)/ddp_tap_eco.v
+	$(SCAN_SHIFT) --level ddp_tap --netlist $< --chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ddp_tap_eco
 
 # Flow gate and early sign-off of each level
 .PHONY: gate-ddp_tap gate-ostia_ddp early-ddp_tap early-ostia_ddp
@@ -179,6 +195,28 @@ layout-test:
 	$(MAKE) early-ostia_ddp
 	$(MAKE) equiv-ostia_ddp EQUIV_NETLIST_ostia_ddp=$(TOP_RESULTS)/6_final.v EQUIV_SCAN_ostia_ddp=1
 	$(MAKE) scan-shift-ostia_ddp
+	$(MAKE) eco-test
+
+# Release 1.1 from the 1.0 layouts, with the checks that follow each ECO
+# The top's 1.1 synthesis is proved in functional mode (scan_en held at 0), as the final netlists are: with
+# scan_en free the proof did not end within 30 minutes, where 1.0's took 8 seconds.
+.PHONY: eco-test
+eco-test:
+	$(MAKE) eco-ddp_tap
+	$(MAKE) views-ddp_tap_eco
+	$(MAKE) equiv-ddp_tap EQUIV_NETLIST_ddp_tap=$(TAP_ECO_FINAL)/ddp_tap.v EQUIV_SCAN_ddp_tap=1
+	$(MAKE) scan-shift-ddp_tap_eco
+	$(MAKE) synth-ostia_ddp_eco
+	$(MAKE) equiv-ostia_ddp_eco EQUIV_SCAN_ostia_ddp_eco=1
+	$(MAKE) eco-ostia_ddp
+	$(MAKE) equiv-ostia_ddp_eco EQUIV_NETLIST_ostia_ddp_eco=$(ECO_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_eco=1
+	$(MAKE) scan-shift-ostia_ddp_eco
+	$(MAKE) eco-frozen-check
+
+# Release 1.0 rebuilt: every file listed in runs/release_1.0.sha256 as released
+.PHONY: release-1.0-check
+release-1.0-check:
+	grep -v '^#' runs/release_1.0.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
 # Everything CI runs
 .PHONY: test
@@ -194,7 +232,7 @@ four-state:
 # TopMetal2 spacing (TM2.bR) on the top's final GDS
 .PHONY: check-tm2-ostia_ddp
 check-tm2-ostia_ddp:
-	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.gds
+	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD_DIR)/ostia_ddp_eco/final/ostia_ddp.gds
 
 # The kit's extra DRC rules on the top's final GDS, run once for the record: the top's configuration leaves
 # them out, as a release above 10,000 cells does. The run's configuration is the top's with them switched on.
@@ -238,8 +276,9 @@ signoff-ostia_ddp:
 	$(SIGNOFF) run signoff/ostia_ddp.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp
 
 signoff:
-	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/scan
+	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco $(BUILD_DIR)/scan
 	$(MAKE) layout-test
+	$(MAKE) release-1.0-check
 	$(MAKE) signoff-ddp_tap
 	$(MAKE) signoff-ostia_ddp
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp

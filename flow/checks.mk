@@ -1,17 +1,17 @@
 # Layout checks and pictures outside sign-off, included by the Makefile
 
-# The partition's routed picture for doc/floorplan.rst
+# The partition's routed picture of release 1.1 for doc/floorplan.rst
 .PHONY: doc-picture-ddp_tap
 doc-picture-ddp_tap:
-	test -f $(TAP_LAYOUT)/5_route.def || { echo "doc-picture-ddp_tap: no $(TAP_LAYOUT)/5_route.def"; exit 1; }
-	LAYOUT_LEFS="$(TAP_LEFS)" LAYOUT_DEF=$(TAP_LAYOUT)/5_route.def LAYOUT_PNG=doc/ddp_tap_routed.png \
+	test -f $(TAP_ECO_FINAL)/ddp_tap.def || { echo "doc-picture-ddp_tap: no $(TAP_ECO_FINAL)/ddp_tap.def"; exit 1; }
+	LAYOUT_LEFS="$(TAP_LEFS)" LAYOUT_DEF=$(TAP_ECO_FINAL)/ddp_tap.def LAYOUT_PNG=doc/ddp_tap_routed.png \
 		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) -threads $(TOOL_THREADS) flow/common/layout_picture.tcl
 	test -s doc/ddp_tap_routed.png
 
 # Off-grid Metal1 pins of a GDS, by default the top's final one
 # The kit's offgrid table runs on a copy with the kit's SRAM macros emptied, so that it sees the design's own
 # layout only, and the count by cell covers the whole hierarchy, macros included, with no limit on items.
-OFFGRID_GDS ?= $(BUILD_DIR)/ostia_ddp/final/ostia_ddp.gds
+OFFGRID_GDS ?= $(BUILD_DIR)/ostia_ddp_eco/final/ostia_ddp.gds
 OFFGRID_DIR ?= $(BUILD_DIR)/offgrid/ostia_ddp
 OFFGRID_MACROS := RM_IHPSG13_*
 OFFGRID_COPY = $(OFFGRID_DIR)/$(basename $(notdir $(OFFGRID_GDS)))_no_macros.gds

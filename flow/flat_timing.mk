@@ -1,4 +1,4 @@
-# Flat timing across both levels, included by the Makefile after flow/ostia_ddp/top.mk
+# Flat timing across both levels of release 1.1, included by the Makefile after flow/ostia_ddp/top.mk
 
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_MODES := func shift
@@ -29,14 +29,14 @@ flat_spef = $(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(2)/parasitics/$(FLAT_SP
 # A sign-off run older than the flow's last layout describes a layout that is gone
 flat_stale = $(if $(filter signoff,$(FLAT_SOURCE_$(1))), \
 	$(shell test $(3)/6_final.odb -nt $(2)/layout/final.v && echo $(1)))
-FLAT_STALE = $(strip $(call flat_stale,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS)) \
-	$(call flat_stale,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS)))
+FLAT_STALE = $(strip $(call flat_stale,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_ECO_RESULTS)) \
+	$(call flat_stale,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS)))
 
 # $(1) mode, $(2) corner
 # The partition's own port slews come first, from the same netlist and parasitics timed alone with its SDC.
 flat_tap_files = FLAT_LIBS="$(TAP_VIEW_LIBS_$(2))" \
-	FLAT_TAP_NETLIST=$(call flat_netlist,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS)) \
-	FLAT_TAP_SPEF=$(call flat_spef,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_RESULTS),$(2)) \
+	FLAT_TAP_NETLIST=$(call flat_netlist,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_ECO_RESULTS)) \
+	FLAT_TAP_SPEF=$(call flat_spef,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_ECO_RESULTS),$(2)) \
 	FLAT_TAP_SDC=$(FLAT_TAP_SDC) FLAT_TAP_PORTS=$(FLAT_DIR)/$(1)_$(2)/tap_ports.tsv
 define flat_session
 	mkdir -p $(FLAT_DIR)/$(1)_$(2)
@@ -44,8 +44,8 @@ define flat_session
 		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/tap_port_slews.tcl > $(FLAT_DIR)/$(1)_$(2)/tap_ports.log 2>&1 || \
 		{ tail -n 5 $(FLAT_DIR)/$(1)_$(2)/tap_ports.log; exit 1; }
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_tap_files,$(1),$(2)) \
-		FLAT_TOP_NETLIST=$(call flat_netlist,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS)) \
-		FLAT_TOP_SPEF=$(call flat_spef,ostia_ddp,$(TOP_SIGNOFF_OUT),$(TOP_RESULTS),$(2)) \
+		FLAT_TOP_NETLIST=$(call flat_netlist,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS)) \
+		FLAT_TOP_SPEF=$(call flat_spef,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS),$(2)) \
 		FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 		FLAT_SOURCES="ostia_ddp:$(FLAT_SOURCE_ostia_ddp) ddp_tap:$(FLAT_SOURCE_ddp_tap)" FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)/flat.log 2>&1 || \

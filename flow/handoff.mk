@@ -13,24 +13,27 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_NAME_slow := slow_1p08V_125C
 HANDOFF_SPEF_NAME_typ := typ_1p20V_25C
 HANDOFF_SPEF_NAME_fast := fast_1p32V_m40C
-TAP_FINAL := $(BUILD_DIR)/ddp_tap/final
-TOP_FINAL := $(BUILD_DIR)/ostia_ddp/final
+# The hand-off is of release 1.1: each level's 1.0 layout after its ECO, and the partition's views of it
+TAP_FINAL := $(BUILD_DIR)/ddp_tap_eco/final
+TOP_FINAL := $(BUILD_DIR)/ostia_ddp_eco/final
+TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_eco/views
+HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
 
 # Final layouts
-# make builds them in layout-test; here they are only copied from the flow's results, or the run stops.
-$(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds &: $(TAP_RESULTS)/6_final.def $(TAP_RESULTS)/6_final.gds
-	$(MAKE) final-ddp_tap
+# make builds them in layout-test; the partition's ECO is redone here if its start changed, or the run stops.
+$(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap_spares.tsv: $(TAP_FINAL)/ddp_tap.gds
 
-$(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds &: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	$(MAKE) final-ostia_ddp
+$(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds $(TOP_FINAL)/ostia_ddp.odb $(TOP_FINAL)/ostia_ddp_spares.tsv:
+	@echo "handoff: $@ is missing: run make layout-test to build the layouts and their ECOs"
+	@exit 1
 
 $(addprefix $(TAP_RESULTS)/6_final.,def gds odb) $(addprefix $(TOP_RESULTS)/6_final.,def gds odb):
 	@echo "handoff: $@ is missing: run make layout-test to build the layouts"
 	@exit 1
 
-$(addprefix $(TAP_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) &: \
-		$(TAP_RESULTS)/6_final.odb
-	$(MAKE) views-ddp_tap TOOL_THREADS=$(HANDOFF_THREADS)
+$(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) &: \
+		$(TAP_FINAL)/ddp_tap.gds
+	$(MAKE) views-ddp_tap_eco TOOL_THREADS=$(HANDOFF_THREADS)
 
 $(TOP_FLOORPLAN)/floorplan.mk:
 	@echo "handoff: $@ is missing: run make layout-test to build the layouts"
@@ -39,7 +42,7 @@ $(TOP_FLOORPLAN)/floorplan.mk:
 # Extraction by the sign-off command
 # Each level's run has its own folder, which the command empties first, so its log stays beside it.
 define handoff_extract_rule
-$(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(BUILD_DIR)/$(1)/final/$(1).def \
+$(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(HANDOFF_FINAL_$(1))/$(1).def \
 		signoff/$(1).toml $(2)
 	mkdir -p $(HANDOFF_EXTRACT)
 	$(SIGNOFF) run signoff/$(1).toml -j $(HANDOFF_THREADS) --only parasitics --out $(HANDOFF_EXTRACT)/$(1) \
@@ -49,8 +52,10 @@ $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(BUILD_DIR)/
 		test -s $(HANDOFF_EXTRACT)/$(1)/parasitics/$$$$corner.spef || \
 			{ echo "handoff: the extraction of $(1) wrote no $$$$corner.spef"; exit 1; }; done
 endef
+HANDOFF_FINAL_ddp_tap := $(TAP_FINAL)
+HANDOFF_FINAL_ostia_ddp := $(TOP_FINAL)
 $(eval $(call handoff_extract_rule,ddp_tap,))
-$(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_VIEWS)/ddp_tap.lef))
+$(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_RELEASE_VIEWS)/ddp_tap.lef))
 
 handoff_spef = $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_$(2)).spef
 
@@ -66,8 +71,8 @@ endef
 # Views of the top, one corner a session
 # $(1) corner
 define handoff_top_view
-	TIMING_VIEW=1 VIEW_LEFS="$(TOP_LEFS)" VIEW_DEF=$(TOP_FINAL)/ostia_ddp.def \
-		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1)) $(TAP_VIEWS)/ddp_tap_$(1).lib" VIEW_SDC=constraints/ostia_ddp.sdc \
+	TIMING_VIEW=1 VIEW_LEFS="$(HANDOFF_TOP_LEFS)" VIEW_DEF=$(TOP_FINAL)/ostia_ddp.def \
+		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1)) $(TAP_RELEASE_VIEWS)/ddp_tap_$(1).lib" VIEW_SDC=constraints/ostia_ddp.sdc \
 		VIEW_SPEF=$(call handoff_spef,ostia_ddp,$(1)) VIEW_LIB=$(HANDOFF_TOP)/ostia_ddp_$(1).lib \
 		VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF_TOP)/ostia_ddp.lef) \
 		$(PNR_RUN) -threads $(HANDOFF_THREADS) flow/common/handoff_views.tcl > $(HANDOFF_CHECK)/views_$(1).log 2>&1 || \
@@ -78,7 +83,7 @@ endef
 # Netlists with and without physical-only cells
 # $(1) level, $(2) its LEFs
 define handoff_netlist
-	NETLIST_LEFS="$(2)" NETLIST_DEF=$(BUILD_DIR)/$(1)/final/$(1).def \
+	NETLIST_LEFS="$(2)" NETLIST_DEF=$(HANDOFF_FINAL_$(1))/$(1).def \
 		NETLIST_FULL=$(HANDOFF_DIR)/$(1)/$(1)_physical.v NETLIST_LOGIC=$(HANDOFF_DIR)/$(1)/$(1).v \
 		NETLIST_REMOVED=$(HANDOFF_CHECK)/$(1)_physical_only.txt \
 		$(PNR_RUN) -threads $(HANDOFF_THREADS) flow/common/handoff_netlist.tcl > $(HANDOFF_CHECK)/netlist_$(1).log 2>&1 || \
@@ -158,24 +163,25 @@ HANDOFF_TIMING_FILES := summary.txt budgets.csv \
 
 .PHONY: handoff
 handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds \
-		$(addprefix $(TAP_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) \
+		$(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) \
+		$(TAP_FINAL)/ddp_tap_spares.tsv $(TOP_FINAL)/ostia_ddp_spares.tsv \
 		$(call handoff_spef,ddp_tap,slow) $(call handoff_spef,ostia_ddp,slow) handoff-pins
 	@test -f $(FLAT_DIR)/summary.txt || { echo "handoff: $(FLAT_DIR)/summary.txt is missing: run make flat-timing"; exit 1; }
 	rm -rf $(HANDOFF_TAP) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_CHECK) $(HANDOFF_DIR)/MANIFEST.tsv
 	mkdir -p $(HANDOFF_TAP) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_CHECK)
 
 	# Partition
-	cp $(TAP_FINAL)/ddp_tap.gds $(TAP_VIEWS)/ddp_tap.lef $(HANDOFF_TAP)/
-	cp $(addprefix $(TAP_VIEWS)/ddp_tap_,slow.lib typ.lib fast.lib) $(HANDOFF_TAP)/
+	cp $(TAP_FINAL)/ddp_tap.gds $(TAP_RELEASE_VIEWS)/ddp_tap.lef $(TAP_FINAL)/ddp_tap_spares.tsv $(HANDOFF_TAP)/
+	cp $(addprefix $(TAP_RELEASE_VIEWS)/ddp_tap_,slow.lib typ.lib fast.lib) $(HANDOFF_TAP)/
 	$(call handoff_netlist,ddp_tap,$(TAP_LEFS))
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
 		$(call handoff_copy,$(call handoff_spef,ddp_tap,$(corner)),$(HANDOFF_TAP)/ddp_tap_$(corner).spef))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,ddp_tap,$(mode)))
 
 	# Top
-	cp $(TOP_FINAL)/ostia_ddp.gds $(HANDOFF_TOP)/
+	cp $(TOP_FINAL)/ostia_ddp.gds $(TOP_FINAL)/ostia_ddp_spares.tsv $(HANDOFF_TOP)/
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(call handoff_top_view,$(corner)))
-	$(call handoff_netlist,ostia_ddp,$(TOP_LEFS))
+	$(call handoff_netlist,ostia_ddp,$(HANDOFF_TOP_LEFS))
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
 		$(call handoff_copy,$(call handoff_spef,ostia_ddp,$(corner)),$(HANDOFF_TOP)/ostia_ddp_$(corner).spef))
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(foreach instance,$(FLAT_INSTANCES),\
@@ -210,7 +216,7 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 	cp doc/budgets.rst $(HANDOFF_TIMING)/
 	cd $(FLAT_DIR) && cp --parents $(patsubst $(FLAT_DIR)/%,%,$(wildcard $(addprefix $(FLAT_DIR)/,$(HANDOFF_TIMING_FILES)))) \
 		$(abspath $(HANDOFF_TIMING))/
-	@test $(FLAT_DIR)/summary.txt -nt $(TOP_RESULTS)/6_final.odb -a $(FLAT_DIR)/summary.txt -nt $(TAP_RESULTS)/6_final.odb || \
+	@test $(FLAT_DIR)/summary.txt -nt $(TOP_FINAL)/ostia_ddp.odb -a $(FLAT_DIR)/summary.txt -nt $(TAP_FINAL)/ddp_tap.odb || \
 		{ echo "handoff: the flat timing in $(FLAT_DIR) is older than the layouts: run make flat-timing"; exit 1; }
 
 	# Manifest
