@@ -279,6 +279,36 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - stopped (deck 0 killed again)
      - n/a
+   * - sp1
+     - 1e83a25
+     - ``ddp_tap``
+     - ECO of the spare cells on a copy of the 1.0 layout, sign-off's layout checks and ``frozen``
+     - +1.41
+     - 0
+     - +0.137
+     - n/a
+     - 0
+     - n/a
+   * - e2
+     - 2b06a3d
+     - ``ostia_ddp``
+     - functional ECO on a copy of the 1.0 layout, sign-off's ``frozen``, ``equiv``, layout, slack and electrical checks
+     - +0.38
+     - 0
+     - +0.085
+     - n/a
+     - 0
+     - n/a
+   * - o1
+     - 45ada64
+     - ``ostia_ddp``
+     - the kit's off-grid rules with the SRAM macros emptied, and the count by cell, on the 1.0 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (design's own layout)
+     - n/a
 
 Records
 -------
@@ -477,4 +507,56 @@ d2, the extra rules again, at the start of a session
   alone it needs more than 12 GB and, from the other decks' times, three hours or more; with four other decks
   beside it the whole run does not fit in this machine's memory. It is still to be run, on a machine with more
   memory or with the command limited to fewer decks at once in a session given to it.
+
+sp1, spare cells in the partition
+  ``make eco-ddp_tap`` starts from the routed 1.0 partition, removes the fill, places 13 groups of nine spare
+  cells (117 cells, 1.2% of the 9,607 logic cells) with 43 tie cells, routes only the 43 tie nets, fills again and
+  writes the flow variant ``eco``. With the router left free, it jogged Metal2 wires of 30 neighbouring nets to
+  reach the new pins; with the spares' pins kept off existing Metal2 it still jogged 2. Holding every other net
+  as a special net while the tie nets route brought that to 0 of 11,746 nets. Sign-off on the result, with
+  ``[frozen]`` against the 1.0 DEF (the sign-off command cannot read the flow's newer database format)::
+
+    PASS frozen 7 of 7   cells_added=160 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=43
+    PASS placement, routing (0 violations), antenna, slack (42 of 42), electrical (19 of 19)
+
+  Setup stayed at +1.408 ns and hold at +0.137 ns. The stage takes under half a minute.
+
+e2, the functional ECO of the top
+  ``make eco-ostia_ddp`` takes the 1.1 synthesis into the routed 1.0 top. A first version compared the two
+  synthesized netlists' cones by structure; synthesis restructures globally, so 786 cone ends differed and
+  4,185 cells (three quarters of the top's logic) would have been copied. The patch now counts a cone end as
+  unchanged when it matches in structure, or when 4,096 random patterns agree and an SMT solver proves it equal:
+  742 were proved equal and 44 proved different. A second problem was the 1.0 layout's own repair, which had
+  rebuilt logic (``remap`` cells): reusing the layout's nets by driver name gave a netlist that failed
+  equivalence, so a layout net is now reused only where the solver proves it equal to the new net. The result
+  is 48 new registers and 49 changed cone ends, 247 copied cells, and 200 cells of the old cones swept.
+
+  The first sign-off of the result failed ``electrical`` (84 pins over the slew limit, 2 over the fanout of 8)
+  and setup by 0.146 ns on ``ev_ready`` into the copied ``lost_events`` incrementer, whose ripple structure the
+  1.0 repair had rebuilt. The repair of the touched paths now runs ``repair_design`` between two setup repairs
+  and may buffer the ECO's own nets, with every other cell and net held. After that::
+
+    PASS frozen, equiv, placement, routing (0 violations), slack, electrical   (19 min, routing 1,145 s)
+    cells_added 656, cells_removed 200, cells_moved 0, cells_resized 0, nets_rerouted 759 (the ECO's count)
+
+  ============================  =========  =========
+  slack                         1.0        after ECO
+  ============================  =========  =========
+  setup, sign-off (slow)        +1.595     +0.380
+  hold, sign-off (fast)         +0.064     +0.085
+  ============================  =========  =========
+
+  Setup fell by 1.2 ns because the copied cones keep synthesis's structure; the worst path is the same input to
+  the same counter, and synthesis's own estimate for it fell from +0.79 to +0.10 ns with the filter. The ECO is
+  repeatable: a second run gave the same netlist, DEF and chains.
+
+o1, off-grid Metal1 pins
+  ``make offgrid-ostia_ddp`` empties every ``RM_IHPSG13_*`` cell in a copy of the top's GDS and runs the kit's
+  ``offgrid`` rule table on it, then counts off-grid Metal1 pin shapes by cell over the whole hierarchy of the
+  original GDS. On the 1.0 GDS the kit's rules found no item without the macros (1,560,655 pin shapes checked,
+  7 min, 1.4 GB). The count by cell found one off-grid pin shape, 1 nm off at all four corners, in the kit's
+  cell ``RM_IHPSG13_1P_BLDRV``, placed 256 times in each ``RM_IHPSG13_1P_512x64``: 1,024 shapes and 4,096
+  vertices in all, which is exactly what d1 reported, so that report had all of them. Every other cell has none.
+  The counter was seen to fail (exit 1) on a small GDS with one off-grid pin in a design cell, and on one with an
+  on-grid cell placed 2 nm off.
 
