@@ -181,3 +181,34 @@ Each project check below was seen to fail once on a bad input.
      - ``make handoff``
      - a partition netlist read with the SPEF of another layout (a loaded net without parasitics); a GDS with one
        shape deleted from the partition inside the top
+   * - scan shift, spare flip-flops left out of the chain count
+     - ``make scan-shift-ddp_tap_eco``, ``make scan-shift-ostia_ddp_eco``
+     - the 1.1 top's netlist with one spare flip-flop clocked from ``clk`` instead of its tie
+   * - release 1.0 rebuilt as released
+     - ``make release-1.0-check``
+     - a build folder whose 1.0 partition netlist has one line added
+   * - the top's ``[frozen]`` exceptions against the ECO
+     - ``make eco-frozen-check``
+     - the ECO's list of removed cells with one name left out
+   * - off-grid Metal1 pins by cell
+     - ``make offgrid-ostia_ddp``
+     - a small GDS with one off-grid pin in a design cell, and one with an on-grid cell placed 2 nm off
+
+The ECO stages stop on routing violations or antenna violations left after their last route. Those two
+guards have not yet been seen to fail.
+
+Known limits
+------------
+
+- The top's 1.1 synthesis is proved equal to the RTL with ``scan_en`` held at 0, as the final netlists are.
+  With ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the equivalence tool
+  points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the RTL.
+- ``config`` is the one 1.0 case whose expected outputs changed with release 1.1: its stimulus writes
+  ``0x12`` to ``0x0B``, an unused address in 1.0, which is now ``EV_MIN``. Its stimulus is unchanged; the read
+  back of ``0x0B`` and the 50 single-pixel events of its 86 that ``EV_MIN`` = 2 now filters differ. The other
+  eleven 1.0 cases are byte-identical.
+- A hand-made mutant that drops the reset of the event unit's ``line_minimum`` survives. No port can show it,
+  because the register is loaded at every map line start before an event of that line can close.
+- The model stops on a write to ``STATUS`` while a commit is pending, although the specification exempts such
+  writes, so no case holds one.
+
