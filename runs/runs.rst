@@ -309,6 +309,36 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - 0 (design's own layout)
      - n/a
+   * - so7
+     - 580fffa
+     - ``ddp_tap``
+     - release 1.1: 1.0 rebuilt, spare-cell ECO, whole sign-off with ``[frozen]``, PASS (clean clone, ``make signoff``)
+     - +1.41
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 179,667
+   * - so8
+     - 580fffa
+     - ``ostia_ddp``
+     - release 1.1: 1.0 rebuilt, functional ECO, whole sign-off with ``[frozen]``, PASS (same run)
+     - +0.38
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 260,976
+   * - f5
+     - 580fffa
+     - both
+     - flat timing on so7 and so8 (same run)
+     - +0.405
+     - 0
+     - +0.083
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -559,4 +589,34 @@ o1, off-grid Metal1 pins
   vertices in all, which is exactly what d1 reported, so that report had all of them. Every other cell has none.
   The counter was seen to fail (exit 1) on a small GDS with one off-grid pin in a design cell, and on one with an
   on-grid cell placed 2 nm off.
+
+so7, so8 and f5, release 1.1
+  ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 580fffa, on 8 threads, 58 minutes in all. It
+  rebuilt both 1.0 layouts from the committed files and ``make release-1.0-check`` found each synthesized
+  netlist, routed database, final DEF and partition view byte-identical to the release 1.0 build. The ECOs then
+  made release 1.1 from those layouts, and the sign-off of each level judged the result with ``[frozen]``
+  against its 1.0 DEF (``runs/signoff/ddp_tap.txt``, ``runs/signoff/ostia_ddp.txt``)::
+
+    SIGNOFF PASS ddp_tap: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ostia_ddp: 31 passed; not applicable: rebuilt, faults, record
+    PASS  frozen  7 of 7 (ddp_tap)   cells_added 160, cells_removed 0, cells_moved 0, nets_rerouted 43
+    PASS  frozen  6 of 6 (ostia_ddp) cells_added 656, cells_removed 200, cells_moved 0, nets_rerouted 1,084
+
+  ==================================  ==========  ==========  ==========  ==========
+  figure                              ddp_tap     ddp_tap     ostia_ddp   ostia_ddp
+                                      1.0 (so5)   1.1 (so7)   1.0 (so6)   1.1 (so8)
+  ==================================  ==========  ==========  ==========  ==========
+  setup slack, slow (ns)              +1.408      +1.408      +1.595      +0.380
+  hold slack, fast (ns)               +0.137      +0.137      +0.064      +0.085
+  cell area (um2)                     177,468     179,667     253,294     260,976
+  wire length (mm)                    515.6       515.7       936         987
+  power on the workload (mW)          38.9        38.9        174.2       174.4
+  static IR drop                      0.064%      0.064%      0.13%       0.13%
+  ==================================  ==========  ==========  ==========  ==========
+
+  Flat timing (``runs/signoff/flat.txt``) passed in both modes at both corners with setup +0.405 ns and hold
+  +0.083 ns, all 104 budget rows and all 120 partition pin rows holding in all four copies. The top's setup
+  margin is the ECO's: the worst path runs from ``ev_ready`` through the copied ``lost_events`` logic (e2). The
+  ECO's own router count of rerouted nets is 759; sign-off counts 1,084, since the router also moves wires of
+  neighbouring nets at the top, where no net is held.
 

@@ -1,31 +1,31 @@
 name,figure,value
 ddp_tap,bench_latency_cycles,336
 ddp_tap,bench_line_cycles,320
-ddp_tap,cell_area_um2,177468
+ddp_tap,cell_area_um2,179667
 ddp_tap,core_area_um2,1.05007e+06
 ddp_tap,die_area_um2,1.06669e+06
 ddp_tap,excepted_endpoints,47
 ddp_tap,exceptions,6
-ddp_tap,hold_slack_ns,0.137318
+ddp_tap,hold_slack_ns,0.137291
 ddp_tap,max_delays_ns,48
 ddp_tap,period_ns,8
-ddp_tap,power_mw,38.8759
-ddp_tap,setup_slack_ns,1.40779
+ddp_tap,power_mw,38.8768
+ddp_tap,setup_slack_ns,1.4077
 ddp_tap,synth_cells,7500
 ddp_tap,timed_endpoints,6132
-ddp_tap,wire_length_um,514354
+ddp_tap,wire_length_um,515714
 ostia_ddp,bench_latency_cycles,336
 ostia_ddp,bench_line_cycles,320
-ostia_ddp,cell_area_um2,253294
+ostia_ddp,cell_area_um2,260976
 ostia_ddp,core_area_um2,6.06452e+06
 ostia_ddp,die_area_um2,6.17944e+06
-ostia_ddp,excepted_endpoints,1215
+ostia_ddp,excepted_endpoints,1279
 ostia_ddp,exceptions,10
-ostia_ddp,hold_slack_ns,0.063629
+ostia_ddp,hold_slack_ns,0.084896
 ostia_ddp,max_delays_ns,48
 ostia_ddp,period_ns,8
-ostia_ddp,power_mw,174.209
-ostia_ddp,setup_slack_ns,1.59489
-ostia_ddp,synth_cells,8096
-ostia_ddp,timed_endpoints,11475
-ostia_ddp,wire_length_um,936139
+ostia_ddp,power_mw,174.394
+ostia_ddp,setup_slack_ns,0.379952
+ostia_ddp,synth_cells,8304
+ostia_ddp,timed_endpoints,11715
+ostia_ddp,wire_length_um,986580
