@@ -14,17 +14,18 @@ and the top's registers see the same edge, within the skew that the clock check 
 (300 ps). An input delay is the time after that edge by which the top must have the data at the partition's
 pin. An output delay is the part of the cycle that the top keeps for itself after the pin.
 
-The top's own ports (``pix_*``, ``map_*``, ``ev_*``, the ring and the scan chains) are referenced the same
-way in the top's sign-off and in flat timing: to the register nearest the mean clock arrival of every register
-that the clock reaches in the block. In the top's sign-off the partitions are macros, so that mean is over the
-top's own registers; in flat timing it includes the partitions' registers. Balanced, the two means differ by
-17 ps at the slow corner and 8 ps at the fast one in the closing run (f4: the register nearest the mean of all
-registers against the mean of the top's own). That reference is what the stream hub sees: the chip's clock tree balances the hub's registers
-against the block's clock insertion, which the block's timing view and the integration notes
-(``doc/integration.rst``) give as that mean, and every register of the block, in the top or in a partition, is
-clocked at it within the skew above. Before the balance, flat timing took the reference about 0.1 ns later
-than the top's sign-off did, and eight ``ev_data`` outputs missed hold by 23 ps there while the top's own
-sign-off passed them; a pending row would only have hidden that the block's registers were not clocked alike.
+The top's own ports (``pix_*``, ``map_*``, ``ev_*``, the ring and the scan chains) are referenced the same way in
+the top's sign-off and in flat timing: to the register nearest the mean clock arrival of every register that the
+clock reaches in the block. In the top's sign-off the partitions are macros, so that mean is over the top's own
+registers; in flat timing it includes the partitions' registers. Balanced, the two means differ by 24 ps at the
+slow corner and 11 ps at the fast one in release 1.1 (f5: the register nearest the mean of all registers against
+the mean of the top's own), and by 17 and 8 ps in release 1.0 (f4). That reference is what the stream hub sees:
+the chip's clock tree balances the hub's registers against the block's clock insertion, which the block's timing
+view and the integration notes (``doc/integration.rst``) give as that mean, and every register of the block, in
+the top or in a partition, is clocked at it within the skew above. Before the balance, flat timing took the
+reference about 0.1 ns later than the top's sign-off did, and eight ``ev_data`` outputs missed hold by 23 ps there
+while the top's own sign-off passed them; a pending row would only have hidden that the block's registers were not
+clocked alike.
 
 Distances
 ---------
@@ -169,7 +170,8 @@ Flat timing holds each pin to the partition's own figure in every copy, mode and
 (``make flat-timing``): an input passes where its flat slew is at most the slew of the same port in the
 partition's own timing plus 10 ps, an output where the load on its net in the flat design is at most the load
 of the same net in the partition's own timing (its wire and pins inside, and the 15 fF outside). On the layouts
-without the buffers the check failed (2 of 120 rows held); on the closing run's layouts all 120 rows hold (run f4).
+without the buffers the check failed (2 of 120 rows held); on the layouts of releases 1.0 and 1.1 all 120 rows
+hold (runs f4 and f5).
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +222,8 @@ without the buffers the check failed (2 of 120 rows held); on the closing run's 
      - 16.6
      - 8.1
 
-Each figure is the largest in its group from run f4; the check itself compares every pin with the same port of
-the partition. An output's own load is its wire inside the partition, its pins and the 15 fF outside.
+Each figure is the largest in its group from run f5, as in f4; the check itself compares every pin with the same
+port of the partition. An output's own load is its wire inside the partition, its pins and the 15 fF outside.
 
 Setup, far copy
 ---------------
@@ -313,10 +315,14 @@ flat timing:
      - -0.007
      - +0.046
      - run e1
-   * - closing layouts
+   * - release 1.0 layouts
      - -0.026 to -0.009
      - -0.012 to -0.005
      - run f4
+   * - release 1.1, the ECO on the same tree
+     - -0.037 to -0.020
+     - -0.016 to -0.009
+     - run f5
 
 The balance stage runs after detailed routing (``flow/ostia_ddp/clock_balance.tcl``). It extracts the routed
 wires with the kit's rules, takes each copy's clock pin arrival plus the mean insertion that the partition's
@@ -325,17 +331,22 @@ registers at both corners. Where the partitions lead by more than 30 ps at eithe
 cells in front of every branch of the tree that reaches only the top's sinks, keeps the one that leaves the
 smallest lead at the worse corner, places it and routes the touched nets again. A cell's delay grows about 2.2
 times from the fast to the slow corner while the lead grew less, so the stage can level one corner and leave
-some 0.05 ns at the other, as in e1. On the closing layouts the lead was already within the tolerance, and the
-stage changed nothing (``reports/.../clock_balance.rpt``).
+some 0.05 ns at the other, as in e1. On the release 1.0 layouts the lead was already within the tolerance, and
+the stage changed nothing (``reports/.../clock_balance.rpt``).
+
+The ECO of release 1.1 keeps the tree, hangs its 48 flip-flops on existing leaves and does not run the stage. The
+top's registers come 13 ps later on average at the slow corner and 5 ps at the fast one, the copies' within 2 ps
+of 1.0, so at the slow corner the copies' registers now come up to 37 ps before the top's, a little more than the
+stage's 30 ps tolerance. Every budget row still holds in flat timing (f5).
 
 Partition hold margin
 ---------------------
 
-The partition's flow repairs hold to a margin of 0.18 ns (``HOLD_SLACK_MARGIN``), which leaves it 0.137 ns of
-hold at the fast corner in its own sign-off (run so5), against 0.046 ns in the first pass. In flat timing the
+The partition's flow repairs hold to a margin of 0.18 ns (``HOLD_SLACK_MARGIN``), which leaves it 0.137 ns of hold
+at the fast corner in its own sign-off (runs so5 and so7), against 0.046 ns in the first pass. In flat timing the
 worst hold check that ends inside a copy is 0.138 ns in func mode and 0.149 ns in shift mode at the fast corner
-(run f4), so the flat design, with the top's pin buffers and its wires at every pin, takes nothing from that
-margin. Flat timing reports it for every copy (``hold_inside_u_tapN`` in each session's ``summary.tsv``).
+(runs f4 and f5), so the flat design, with the top's pin buffers and its wires at every pin, takes nothing from
+that margin. Flat timing reports it for every copy (``hold_inside_u_tapN`` in each session's ``summary.tsv``).
 
 Crossings
 ---------

@@ -64,9 +64,9 @@ Power: Metal1 rails, TopMetal1 straps 2.2 um wide at a 37.8 um pitch as the supp
 rails, and Metal5 straps 2 um wide at a 20 um pitch across every macro, joined to their Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) and up to TopMetal1. Signals route on Metal2 to Metal5.
 
-The picture shows the routed partition of release 1.0 (run sp1, commit ``e719932``), drawn by
-``make doc-picture-ddp_tap`` from the routed DEF. It is shown at R0, as ``u_tap0`` is placed, with the outer end
-on the left and the pins on the right.
+The picture shows the routed partition of release 1.1 with its spare cells (run so7, commit ``580fffa``), drawn by
+``make doc-picture-ddp_tap`` from the final DEF. It is shown at R0, as ``u_tap0`` is placed, with the outer end
+on the left and the pins on the right. The top's routed picture, from the same run, heads the README.
 
 .. image:: ddp_tap_routed.png
    :alt: Routed ddp_tap: a count row along each long edge, the 256x16 pair and the history macro in the middle
@@ -146,7 +146,7 @@ The reset trees of the top run up to 3 mm from the west edge: ``ring_rst_n`` fro
 end of the strip to the four partitions' ``ring_rst_n`` pins, and both resets to the top's registers. A glitch
 coupled onto one of them would reset registers asynchronously, and at placement the resizer warned that
 switching neighbours could move the buffered ``ring_rst_n`` by 0.67 of the supply (design review F7). Before
-global routing, every net of the reset trees longer than 100 um (37 of the 419 reset nets in the closing layout) gets a non-default rule of twice the
+global routing, every net of the reset trees longer than 100 um (38 of the 419 reset nets in the closing layout) gets a non-default rule of twice the
 width and twice the spacing on every layer (``flow/ostia_ddp/reset_ndr.tcl``), which roughly halves its
 coupling to each neighbour; the router keeps to it except where a wire meets a pin. The asynchronous paths
 themselves stay: the partitions' reset pins are timed as synchronous releases from the top's reset stages, and
@@ -201,44 +201,43 @@ or ``sg13g2_tiehi``, which is the library's fanout limit. The outputs stay open.
 named ``spare_NN_*`` (NN is the group). All of them are set dont_touch, the flops included, because neither ECO
 builds a clock tree. A later run that does must first clear the mark on the spare flops, or the tree builder
 stops on them (the script's ``flop_dont_touch`` setting leaves them free). The hand-off gets
-``build/ddp_tap_eco/final/ddp_tap_spares.tsv``, which lists every spare and tie with its cell, the lower left
-corner of its place in um and its orientation.
+``ddp_tap_spares.tsv`` and ``ostia_ddp_spares.tsv``, which list every spare and tie with its cell, the lower
+left corner of its place in um and its orientation.
 
 The partition's ECO (``make eco-ddp_tap``, ``flow/ddp_tap/eco.tcl``) starts from the routed 1.0 database. It
 removes the fill, places the spares, routes only the tie nets, fills again and writes the flow variant ``eco``,
 whose final report and GDS the flow's own steps make. While the router runs, every other net is held as a
 special net, so that its wires stay as released. Left free, the router jogged Metal2 wires of neighbouring nets
 to reach the new pins: 30 nets while the spares could still lie under wires, and 2 once their pins were kept clear.
-The figures of run sp1 are below. The top's are those of a trial on a
-copy of the 1.0 top, because the 1.1 top places its spares in its own ECO stage, after the functional patch.
+The partition's figures are those of the release run (so7, the same as sp1); the top places its spares in its
+own ECO stage after the functional patch (so8). There the tie nets are routed together with the ECO's nets and
+no other net is held, so the router may move neighbouring wires; sign-off's count of rerouted nets at the top
+(1,084) includes those.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - ``ddp_tap``
-     - ``ostia_ddp`` (trial on 1.0)
+     - ``ostia_ddp``
    * - groups (even, beside control logic)
      - 13 (8, 5)
      - 16 (10, 6)
    * - spare cells
      - 117 (1.22% of 9,607 logic cells, 1.56% of 7,500 synthesized)
-     - 144 (1.23% of 11,667 logic cells, 1.79% of 8,029 synthesized)
+     - 144 (1.7% of 8,304 synthesized)
    * - tie cells
      - 43 (28 low, 15 high)
      - 48 (32 low, 16 high)
-   * - farthest input from its tie
-     - 34.5 um
-     - 20.7 um
    * - cells moved, removed or resized
      - 0
-     - 0
+     - 0 moved or resized; the 200 removed cells are the functional patch's
    * - nets of 1.0 with changed wires
      - 0 of 11,746
-     - 0 of 12,811
+     - part of the ECO's 1,084
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
    * - setup and hold slack, sign-off (1.0 / 1.1)
-     - +1.4078 / +1.4077 ns, +0.1373 / +0.1373 ns
-     - not run
+     - +1.408 / +1.408 ns, +0.137 / +0.137 ns
+     - +1.595 / +0.380 ns, +0.064 / +0.085 ns (with the functional patch)

@@ -1,10 +1,88 @@
 Integration
 ===========
 
-Open items of the block are listed in the README (``README.md``, Closed and open). The figures come from the
-release run at commit ``e719932``: the sign-off of ``ddp_tap`` (so5) and of ``ostia_ddp`` (so6), flat timing
-across both levels (f4), and the layouts p5 and t4, which that run rebuilt unchanged. Run names are those of
-``runs/runs.rst``.
+Open items of the block are listed in the README (``README.md``, Closed and open). These notes describe release
+1.1, which the hand-off carries: the release 1.0 layouts p5 and t4 after an ECO (see Release 1.1). The figures
+come from the release 1.1 run at commit ``580fffa``: the sign-off of ``ddp_tap`` (so7) and of ``ostia_ddp``
+(so8) and flat timing across both levels (f5). That run rebuilt p5 and t4 byte for byte before the ECO. A figure
+that the ECO did not change and the 1.1 run did not measure again names the 1.0 run that gave it (so5, so6 and
+f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a minimum event size to the top (``doc/spec.rst``, Changes after the freeze) and spare cells to
+both levels. For software there are two new registers of the front node (``doc/interface.rst``): ``EV_MIN`` at
+0x0B (rw, bits 3:0) and the snapshot ``FILTERED_EVENTS`` at 0x18 (low byte) and 0x19 (high byte). ``EV_MIN``
+takes effect with a commit, like the thresholds; its default of 0, like 1, keeps every event, as release 1.0 did.
+
+Nothing at the block's boundary changed: ports, pins, pin order, outline and the partitions' abstract pins are
+those of release 1.0, and so are the clock tree and the power grid. Sign-off's frozen check compares each level
+with its 1.0 layout and finds none of them changed (so7, so8), and the hub's pin file matches the 1.1 layout on
+all 220 pins. The partition keeps its logic as well. The top's ECO added 48 flip-flops and rebuilt the logic in
+front of the registers that the change touches, with no existing cell moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.0
+     - 1.1
+     - runs
+   * - setup slack of the top, slow corner
+     - +1.59 ns
+     - +0.38 ns
+     - so6, so8
+   * - hold slack of the top, fast corner
+     - +0.064 ns
+     - +0.085 ns
+     - so6, so8
+   * - flat timing, setup and hold
+     - +1.41, +0.064 ns
+     - +0.405, +0.083 ns
+     - f4, f5
+   * - ``clk`` insertion to the top's registers, slow and fast
+     - 2.222, 0.953 ns
+     - 2.235, 0.958 ns
+     - f4, f5
+   * - power on the workload, whole block
+     - 174.21 mW
+     - 174.39 mW
+     - so6, so8
+   * - longest scan chain, load time at 40 ns
+     - 1,169, 46.8 us
+     - 1,212, 48.5 us
+     - t4, so8
+
+The new logic sits on the path from ``ev_ready`` into the lost-event counter, which was already the worst in
+1.0 (see Hub and DMA). The partition's timing, power and static drop are those of 1.0 (so5 and so7 agree).
+
+Each level leaves spare cells in its base layers for later metal-only changes: groups of nine (a scan flop,
+``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1``, ``nor2_1``, ``buf_2``, ``inv_2``) with their inputs
+tied and their outputs open; the spare flops are in no scan chain. ``doc/floorplan.rst`` (Spare cells) gives
+the mix and the placement. The hand-off lists every spare and tie cell in
+``build/handoff/ddp_tap/ddp_tap_spares.tsv`` and ``build/handoff/ostia_ddp/ostia_ddp_spares.tsv``, one line a
+cell, tab-separated, after a header line: instance, cell, x and y of the lower left corner in um from the level's
+south-west corner, and orientation. The partition's list is in the partition's own coordinates and holds for
+each of the four copies; the top's list holds the top's own cells only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - level
+     - groups
+     - spare cells
+     - tie cells
+   * - ``ddp_tap`` (each copy)
+     - 13
+     - 117
+     - 43 (28 low, 15 high)
+   * - ``ostia_ddp``
+     - 16
+     - 144
+     - 48 (32 low, 16 high)
 
 Outline
 -------
@@ -22,13 +100,13 @@ score-line macro's LEF. All coordinates are in um from the block's south-west co
      - run
    * - die
      - 3,515.52 x 1,757.76 (6.18 mm2)
-     - t4, signed off in so6
+     - t4, unchanged in so8
    * - core
      - 10.08, 11.34 to 3,505.44, 1,746.36
-     - t4
+     - t4, unchanged in so8
    * - partition outline (``ddp_tap``)
      - 1,469.76 x 725.76
-     - p5, signed off in so5
+     - p5, unchanged in so7
    * - spine
      - x 1,479.84 to 2,035.68 (555.84 wide)
      - t4
@@ -39,7 +117,7 @@ score-line macro's LEF. All coordinates are in um from the block's south-west co
      - y 11.34 to 254.94 (243.60 high)
      - t4
 
-The instances of layout t4, as signed off in so6:
+The instances of layout t4, which the ECO did not move (so8):
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +160,10 @@ Pins
 ----
 
 Every signal pin of the block is on the south or the west edge, 220 in all; the figures below are those of
-layout t4 as signed off in so6. ``flow/ostia_ddp/pin_order.py`` places them and writes ``doc/pin_order.rst``,
-which lists each pin with its offset. The hand-off build (``make handoff``) writes the same positions as
-``build/handoff/ostia_ddp_pins.csv``, one line a pin: name, edge, offset from the south-west corner, layer and
-width, and checks them against the routed DEF.
+layout t4, which the ECO did not change (so8). ``flow/ostia_ddp/pin_order.py`` places them and writes
+``doc/pin_order.rst``, which lists each pin with its offset. The hand-off build (``make handoff``) writes the
+same positions as ``build/handoff/ostia_ddp_pins.csv``, one line a pin: name, edge, offset from the south-west
+corner, layer and width, and checks them against the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +261,7 @@ The block's supply pins are its TopMetal2 straps. They run east to west over the
 pairs of one VDD and one VSS strap 6 um apart, at a pitch of 90 um (``flow/ostia_ddp/pdn.tcl``, with the values
 from ``flow/ostia_ddp/floorplan.py``). Each strap is a pin shape over its whole length and has a 2 um pin shape
 at each end as well (57 shapes a net), so the chip joins them at the west or the east edge. They reach the
-partitions' TopMetal1 pins by vias alone. The straps of layout t4, as signed off in so6:
+partitions' TopMetal1 pins by vias alone. The straps of layout t4, which the ECO did not change (so8):
 
 .. list-table::
    :header-rows: 1
@@ -217,20 +295,20 @@ top of the block's 3%.
      - run
    * - static drop, top (from the TopMetal2 straps)
      - 1.5%
-     - 0.128% (VDD), 0.099% (VSS)
-     - so6
+     - 0.134% (VDD), 0.099% (VSS)
+     - so8
    * - static drop, each partition (from its TopMetal1 pins)
      - 1.5%
      - 0.060% (VDD), 0.064% (VSS)
-     - so5
+     - so7
    * - power on the workload, whole block
      -
-     - 174.21 mW
-     - so6
+     - 174.39 mW
+     - so8
    * - power on the workload, one partition (included above)
      -
      - 38.88 mW
-     - so5
+     - so7
 
 The power counts the workload's activity from a simulation without cell delays, so glitch power is left out.
 
@@ -260,13 +338,14 @@ Clocks
 
 Every port budget counts from the mean clock arrival at the top's registers (``at_mean_arrival`` in
 ``constraints/ostia_ddp.sdc``). The top's tree is balanced so that the partitions' registers and the top's are
-clocked together (``doc/budgets.rst``, Clock balance): on ``clk`` each copy's mean lies 0.009 to 0.026 ns
-before the top's at the slow corner and 0.005 to 0.012 ns before it at the fast corner. The chip's clock tree
+clocked together (``doc/budgets.rst``, Clock balance). The balance was built on layout t4; the ECO kept the tree
+and hung its new flip-flops on existing leaves. On ``clk`` each copy's mean lies 0.020 to 0.037 ns before the
+top's at the slow corner and 0.009 to 0.016 ns before it at the fast corner (f5). The chip's clock tree
 should therefore treat the ``clk`` and ``ring_clk`` pins as sinks with the insertion of the top's registers
-below, so that the hub's and the DMA's registers see the same edge: on ``clk`` 2.222 ns at the slow corner and
-0.953 ns at the fast corner, on ``ring_clk`` 0.947 ns and 0.435 ns. The balance covers ``clk`` only; on
-``ring_clk`` the copies' registers are clocked from 0.211 ns before the top's to 0.003 ns after them, and every
-ring budget of the partitions holds in flat timing (f4).
+below, so that the hub's and the DMA's registers see the same edge: on ``clk`` 2.235 ns at the slow corner and
+0.958 ns at the fast corner, on ``ring_clk`` 0.963 ns and 0.440 ns. The balance covers ``clk`` only; on
+``ring_clk`` the copies' registers are clocked from 0.223 ns before the top's to level with them, and every
+ring budget of the partitions holds in flat timing (f5).
 
 Insertion from the block's pin to the registers, mean over each group, in ns:
 
@@ -285,52 +364,54 @@ Insertion from the block's pin to the registers, mean over each group, in ns:
      - run
    * - ``clk``
      - slow
-     - 2.222
-     - 2.213
-     - 2.196
-     - 2.213
-     - 2.196
-     - 2.205
-     - f4
+     - 2.235
+     - 2.215
+     - 2.198
+     - 2.215
+     - 2.199
+     - 2.211
+     - f5
    * - ``clk``
      - fast
-     - 0.953
-     - 0.941
-     - 0.948
-     - 0.941
-     - 0.948
-     - 0.945
-     - f4
+     - 0.958
+     - 0.942
+     - 0.949
+     - 0.942
+     - 0.949
+     - 0.947
+     - f5
    * - ``ring_clk``
      - slow
-     - 0.947
-     - 0.736
-     - 0.930
-     - 0.890
-     - 0.930
-     - 0.928
-     - f4
+     - 0.963
+     - 0.740
+     - 0.934
+     - 0.894
+     - 0.934
+     - 0.932
+     - f5
    * - ``ring_clk``
      - fast
+     - 0.440
+     - 0.356
+     - 0.440
+     - 0.418
+     - 0.440
      - 0.435
-     - 0.355
-     - 0.438
-     - 0.417
-     - 0.438
-     - 0.429
-     - f4
+     - f5
 
 .. figure-source: build/flat/{func,shift}_{slow,fast}/summary.tsv (mean_arrival_*, reference_arrival_*)
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. ``scan_clk`` has the same insertion as
 ``clk`` (shift mode, same figures). The reference is the arrival at the register nearest the mean of every
 register in the block, which flat timing takes over both levels. In the top's own sign-off the partitions are
-macros, so the reference is taken over the top's registers alone, whose mean so6 gives as in the first column.
+macros, so the reference is taken over the top's registers alone, whose mean so8 gives as in the first column
+(0.962 ns for ``ring_clk`` at the slow corner).
 
-Inside a partition, the mean insertion from its own clock pin to its registers is 1.506 ns (slow), 0.947 ns
+Inside a partition, the mean insertion from its own clock pin to its registers is 1.507 ns (slow), 0.947 ns
 (typical, 1.20 V and 25 C) and 0.633 ns (fast) on ``clk``, and 0.134, 0.087 and 0.061 ns on ``ring_clk``
-(p5, from the views that the top is built against, ``ddp_tap_CORNER.insertion``). The top's tree reaches each
-copy's clock pin about that much ahead of its own registers.
+(the 1.1 partition's views from the run of so7, ``ddp_tap_CORNER.insertion``). The views of p5, which the top's
+tree was built against, give the same but for 1.506 ns at the slow corner. The top's tree reaches each copy's
+clock pin about that much ahead of its own registers.
 
 Resets
 ------
@@ -370,9 +451,9 @@ a separate ring reset can hold ``ring_rst_n`` high. A line whose start is sample
 ignored whole. After either reset a commit of the defaults is pending until the next line start (see Register
 ring). In scan shift (``test_mode`` high) both resets pass their synchronisers unchanged, and the tester holds
 them high. The resets are specified in ``doc/spec.rst`` (Resets) and built in ``rtl/ddp_reset_ctrl.sv`` and
-``rtl/ddp_reset_sync.sv``. Inside the block, the reset nets longer than 100 um (37 of 419 in layout t4) are
+``rtl/ddp_reset_sync.sv``. Inside the block, the reset nets longer than 100 um (38 of 419 in layout t4) are
 routed at twice the width and spacing against coupled glitches (``doc/floorplan.rst``, Partition pins and reset
-nets).
+nets). The ECO kept the rule on the same nets.
 
 Register ring
 -------------
@@ -429,29 +510,30 @@ block's functional timing assumes.
      - top
      - ``clk``
      - 1,169
-     - t4
+     - so8
    * - ``scan_in[1]``, ``scan_out[1]``
      - top
      - ``clk``
-     - 1,168
-     - t4
+     - 1,212
+     - so8
    * - ``scan_in[2]``, ``scan_out[2]``
      - top
      - ``ring_clk``
-     - 147
-     - t4
+     - 151
+     - so8
    * - bits 3, 4 / 6, 7 / 9, 10 / 12, 13
      - ``u_tap0`` / ``u_tap1`` / ``u_tap2`` / ``u_tap3``, chains 0 and 1
      - ``clk``
      - 676 and 677
-     - p5
+     - p5, unchanged by the ECO
    * - bits 5 / 8 / 11 / 14
      - ``u_tap0`` / ``u_tap1`` / ``u_tap2`` / ``u_tap3``, chain 2
      - ``ring_clk``
      - 32
-     - p5
+     - p5, unchanged by the ECO
 
-The longest chain (1,169) takes 46.8 us to load at 40 ns.
+The ECO put its 48 new flip-flops into the top's chains 1 and 2 (1,168 and 147 in 1.0); the spare flip-flops
+are in no chain. The longest chain (1,212) takes 48.5 us to load at 40 ns.
 
 Chain timing, the insertion and the shift simulation are in ``doc/scan.rst``.
 
@@ -582,12 +664,14 @@ slew (``set_max_transition`` in the SDC).
 
 The budgets are set in ``constraints/ostia_ddp.sdc`` and checked against ``signoff/ostia_ddp.limits.toml`` and
 ``signoff/ostia_ddp.toml``. In shift mode the hub, DMA and ring ports keep the same budgets against the 40 ns
-clocks. In functional mode ``scan_out`` has only its hold check. The top's sign-off (so6) meets every budget at
-both corners, with +1.59 ns of setup at the slow corner and +0.064 ns of hold at the fast one; flat timing
-across both levels (f4) gives +1.41 ns and +0.064 ns, and the partition's own sign-off (so5) gives +1.41 ns
-and +0.137 ns. The pins are registered on the block's side: the input station registers ``pix_*`` at every edge,
-``map_*``, ``ev_data`` and ``ev_valid`` leave from registers, and ``ev_ready`` reaches no output without a
-register. Every signal pin of the four partitions has a buffer of the top beside it (``doc/budgets.rst``,
+clocks. In functional mode ``scan_out`` has only its hold check. The top's sign-off (so8) meets every budget at
+both corners, with +0.38 ns of setup at the slow corner and +0.085 ns of hold at the fast one; flat timing
+across both levels (f5) gives +0.405 ns and +0.083 ns, and the partition's own sign-off (so7) gives +1.41 ns
+and +0.137 ns. The worst setup path runs from ``ev_ready`` into the lost-event counter, as in 1.0, and the
+logic of release 1.1 lies on it: it leaves 0.38 ns beyond the 4.0 ns budget of ``ev_ready``, against 1.59 ns
+in 1.0 (so6). The pins are registered on the block's side: the input station registers ``pix_*`` at every
+edge, ``map_*``, ``ev_data`` and ``ev_valid`` leave from registers, and ``ev_ready`` reaches no output without
+a register. Every signal pin of the four partitions has a buffer of the top beside it (``doc/budgets.rst``,
 Drivers and loads); the buffers stay inside the block and leave the budgets above as they were.
 
 Pixel and map streams
@@ -613,11 +697,11 @@ arrives.
    * - sustained line period
      - 320 cycles
      - 320 cycles
-     - bench ``+test=workload`` in so5 and so6
+     - bench ``+test=workload`` in so7 and so8
    * - pixel to map entry, at that period
      - at most 340 cycles
      - 336 cycles
-     - bench ``+test=workload`` in so5 and so6
+     - bench ``+test=workload`` in so7 and so8
 
 Events
 ~~~~~~
@@ -626,5 +710,7 @@ Events
 with ``ev_valid`` and ``ev_ready`` high, and ``ev_data`` is held while ``ev_valid`` is high and ``ev_ready``
 low. The DMA may hold ``ev_ready`` high without waiting for ``ev_valid``, and the block can present a new event
 in the cycle after each take. Events wait in a 16-entry FIFO; an event that closes while it is full is dropped
-and counted in ``LOST_EVENTS``, and the map stream never waits for the events. At most one event closes per map
-word, plus one in the cycle after a map line ends. The event format is in ``doc/spec.rst`` (Events).
+and counted in ``LOST_EVENTS``, and the map stream never waits for the events. An event of fewer defect pixels
+than ``EV_MIN`` never enters the FIFO and is counted in ``FILTERED_EVENTS`` instead, also while the FIFO is
+full. At most one event closes per map word, plus one in the cycle after a map line ends. The event format is
+in ``doc/spec.rst`` (Events).

@@ -609,7 +609,7 @@ so7, so8 and f5, release 1.1
   setup slack, slow (ns)              +1.408      +1.408      +1.595      +0.380
   hold slack, fast (ns)               +0.137      +0.137      +0.064      +0.085
   cell area (um2)                     177,468     179,667     253,294     260,976
-  wire length (mm)                    515.6       515.7       936         987
+  wire length (mm)                    514.4       515.7       936         987
   power on the workload (mW)          38.9        38.9        174.2       174.4
   static IR drop                      0.064%      0.064%      0.13%       0.13%
   ==================================  ==========  ==========  ==========  ==========

@@ -20,6 +20,7 @@ CONTENTS = [
     (r"(\w+)_(slow|fast)\.spef$", "SPEF of {0}, corner {corner}"),
     (r"(\w+)_(func|shift)\.sdc$", "constraints of {0}, mode {1}"),
     (r"ostia_ddp_pins\.csv$", "pin order of ostia_ddp for the stream hub"),
+    (r"(\w+)_spares\.tsv$", "spare cells and their ties in {0}: instance, cell, place and orientation"),
     (r"budgets\.rst$", "partition port budgets"),
     (r"budgets\.csv$", "flat timing against the partition budgets, every instance"),
     (r"summary\.txt$", "flat timing summary"),
