@@ -339,6 +339,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - o2
+     - 580fffa
+     - ``ostia_ddp``
+     - the kit's off-grid rules with the SRAM macros emptied, and the count by cell, on the 1.1 GDS of so8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (design's own layout)
+     - n/a
 
 Records
 -------
@@ -619,4 +629,13 @@ so7, so8 and f5, release 1.1
   margin is the ECO's: the worst path runs from ``ev_ready`` through the copied ``lost_events`` logic (e2). The
   ECO's own router count of rerouted nets is 759; sign-off counts 1,084, since the router also moves wires of
   neighbouring nets at the top, where no net is held.
+
+o2, off-grid Metal1 pins of release 1.1
+  ``make offgrid-ostia_ddp`` on the top's 1.1 GDS from so8, in the same clone: the kit's ``offgrid`` table found
+  no item with the SRAM macros emptied, and the count by cell again found 1,024 off-grid pin shapes (4,096
+  vertices), all in ``RM_IHPSG13_1P_BLDRV`` inside the four ``RM_IHPSG13_1P_512x64`` macros, and none among the
+  1,561,480 placed pin shapes outside them (825 more than in 1.0: the ECO's and the spare cells')::
+
+    off-grid shapes: 1024 placed in all (4096 vertices), 1024 inside exempt macros, 0 outside them
+    offgrid: kit's offgrid table without the macros exited 0, count by cell exited 0
 
