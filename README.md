@@ -8,79 +8,110 @@ the hardened partition `ddp_tap`, 30 SRAM macros in all.
 
 ![Routed top level: four partitions either side of the spine, the south strip with the two score-line macros](doc/ostia_ddp_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit `e719932`. One `make signoff` in a clean clone of that commit rebuilt both
-levels from the committed files and gave **SIGNOFF PASS** for `ddp_tap` (29 checks) and for `ostia_ddp`
-(30 checks, with the four partitions), and the project's flat timing across both levels passed in both modes at
-both corners, with every partition budget and every partition pin holding in all four copies (runs so5, so6 and
-f4 in `runs/runs.rst`; report excerpts in `runs/signoff/`). One target of the plan is missed and listed: the
-partition's utilisation (see *Open*). The figures below come from that run; later commits change documents,
-records and make targets (the hand-off build, the reset-net coupling report, CI's pin file check) only, and no
-design input (RTL, constraints, layout scripts or tool settings).
+Release 1.1 adds a minimum event size: the front-node setting `EV_MIN` (0x0B) keeps events with fewer defect
+pixels than it out of the event FIFO, and the snapshot `FILTERED_EVENTS` (0x18, 0x19) counts them
+(`doc/interface.rst`, and *Changes after the freeze* in `doc/spec.rst`). At its default of 0 the block behaves
+as release 1.0 did. Ports, pins, the partition's logic, the map stream and the latency are unchanged. The change
+went into the routed 1.0 layouts as a scripted ECO, and both levels gained spare cells in their base layers for
+later metal-only changes (`doc/floorplan.rst`, *Spare cells*).
+
+One `make signoff` in a clean clone of commit `580fffa` rebuilt both 1.0 layouts from the committed files, found
+them byte-identical to the 1.0 release build (`make release-1.0-check`), made release 1.1 from them by ECO, and
+gave **SIGNOFF PASS** for `ddp_tap` (30 checks) and `ostia_ddp` (31 checks), each with `[frozen]` passing against
+its 1.0 layout. Flat timing across both levels passed in both modes at both corners, with every partition budget
+and pin row holding in all four copies (runs so7, so8 and f5 in `runs/runs.rst`, excerpts in `runs/signoff/`).
+The figures below come from that run. Later commits change documents, run records and make targets for checks
+outside sign-off only, and no design input.
+
+| ECO | `ddp_tap` | `ostia_ddp` |
+|---|---|---|
+| what it adds | 117 spare cells (13 groups of nine kinds) and 43 tie cells | the changed and new registers' cones (48 new scan flip-flops, 247 copied cells), 144 spare cells, ties and repair buffers |
+| cells_added | 160 | 656 |
+| cells_removed | 0 | 200 (cells of the 1.0 cones left without a load) |
+| cells_moved, cells_resized | 0, 0 | 0, 0 |
+| nets_rerouted | 43 (the tie nets; every other net held) | 1,084 (759 touched by the ECO, the rest neighbours that the router moved) |
+| setup slack, slow corner, before and after | +1.408 and +1.408 ns | +1.595 and +0.380 ns |
+| hold slack, fast corner, before and after | +0.137 and +0.137 ns | +0.064 and +0.085 ns |
+
+The top's setup margin fell because the copied cones keep synthesis's structure, which the 1.0 repair had
+rebuilt; the worst path is the same as in 1.0, from `ev_ready` into the lost-event counter (run e2).
+
+Release 1.0 is the design at commit `e719932` (runs so5, so6 and f4). It stays buildable: the units that 1.1
+changed are kept as released in `rtl/release_1.0`, from which `make layout-test` builds the 1.0 layouts before
+the ECOs.
 
 The chip integrator's notes are `doc/integration.rst`, and `make handoff` builds the views that integration
 takes (see *Hand-off*).
 
 ## Targets and results
 
+Release 1.1, run so7/so8/f5 unless named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +1.59 ns (`ostia_ddp`) | so5, so6 |
-| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.064 ns (`ostia_ddp`) | so5, so6 |
-| flat timing across both levels, both corners and modes | no negative slack | setup +1.41 ns, hold +0.064 ns; worst hold inside a partition copy +0.138 ns | f4 (`runs/signoff/flat.txt`) |
-| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f4 |
-| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f4 |
-| clock balance between the top's and the partitions' registers | within the port skew allowance | partitions' mean -0.026 to -0.009 ns (slow), -0.012 to -0.005 ns (fast) against the top's | f4 |
-| sustained line period | 320 cycles | 320 | bench `+test=workload`, so5 and so6 |
-| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so5 and so6 |
-| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.13% (`ostia_ddp`) | so5, so6 |
-| partition utilisation | 62% | 31% at synthesis, 41% placed (listed miss) | floorplan check in the closing run |
-| plain channels between partitions | at most 40 um | 39.9 um | floorplan check in the closing run |
-| die | 2:1, about 6.2 mm2; outline goals 1,067,000 um2 (`ddp_tap`) and 6,180,000 um2 (`ostia_ddp`) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,515.52 x 1,757.76 um (6,179,440 um2, 6.18 mm2) | so5, so6 (`goals`) |
-| cells | about 113,000 | 38,096 standard cells at synthesis (4 x 7,500 + 8,096) | so5, so6 |
-| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, run once on its own: see *Open* | so5, so6, d1 |
-| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 99.7% and 98.6% (`ostia_ddp`) | so5, so6 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so5, so6 |
-| power on the workload | | 38.9 mW a partition, 174.2 mW at the top | so5, so6 |
+| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +0.38 ns (`ostia_ddp`) | so7, so8 |
+| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.085 ns (`ostia_ddp`) | so7, so8 |
+| flat timing across both levels, both corners and modes | no negative slack | setup +0.405 ns, hold +0.083 ns | f5 (`runs/signoff/flat.txt`) |
+| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f5 |
+| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f5 |
+| clock balance between the top's and the partitions' registers | within the port skew allowance | partitions' mean -0.037 to -0.020 ns (slow), -0.016 to -0.009 ns (fast) against the top's (1.0: -0.026 to -0.009 and -0.012 to -0.005); the ECO kept the tree, and every budget holds | f5, f4 |
+| sustained line period | 320 cycles | 320 | bench `+test=workload`, so7 and so8 |
+| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so7 and so8 |
+| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.13% (`ostia_ddp`) | so7, so8 |
+| partition utilisation | 62% | 31% at synthesis, 41% placed (listed miss) | floorplan check in the same run |
+| plain channels between partitions | at most 40 um | 39.9 um | floorplan check in the same run |
+| die | 2:1, about 6.2 mm2; outline goals 1,067,000 um2 (`ddp_tap`) and 6,180,000 um2 (`ostia_ddp`) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,515.52 x 1,757.76 um (6,179,440 um2, 6.18 mm2) | so7, so8 (`goals`) |
+| cells | about 113,000 | 38,304 standard cells at synthesis (4 x 7,500 + 8,304), and 612 spare cells in the layouts (4 x 117 + 144) | so7, so8 |
+| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has not run: see *Open* | so7, so8, d2 |
+| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 99.7% and 98.6% (`ostia_ddp`) | so7, so8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so7, so8 |
+| power on the workload | | 38.9 mW a partition, 174.4 mW at the top | so7, so8 |
 
 ## Closed and open
 
-Closed: the specification, the reference model and the RTL (frozen, with one listed change after the freeze,
-design review C5); the self-checking bench with twelve runs; synthesis, full scan, layout through GDS and
-equivalence at both levels; the whole sign-off of both levels; flat timing with all partition budgets and pin
-figures; scan shift through every chain, the four-state reset run and the TopMetal2 spacing check; the hand-off
-views and their read-back. The findings of the first full pass (P1 to P7 in `doc/design_review.rst`) are each
-fixed or answered there.
+Closed: the specification, the reference model and the RTL (frozen, with two listed changes after the freeze:
+design review C5 in 1.0 and the minimum event size in 1.1); the self-checking bench with twelve runs of seventeen
+cases; synthesis, full scan, layout through GDS and equivalence at both levels; release 1.1 by ECO on the 1.0
+layouts, rebuilt exactly, with spare cells at both levels; the whole sign-off of both levels with `[frozen]`;
+flat timing with all partition budgets and pin figures; scan shift through every chain, the new flip-flops
+included; the four-state reset run and the TopMetal2 check; the hand-off views and their read-back. The off-grid
+Metal1 pins that the top's extra DRC rules reported lie all in the kit's `RM_IHPSG13_1P_512x64` macro: runs o1
+(1.0 GDS) and o2 (1.1 GDS) counted 1,024 shapes (4,096 vertices), all in its cell `RM_IHPSG13_1P_BLDRV`, and none
+elsewhere, and the kit's off-grid rules found nothing in the design's own layout with the macros left out
+(`make offgrid-ostia_ddp`).
 
 Open:
 
+- Extra DRC deck 0 on the top has not run. The top's sign-off runs DRC without the kit's extra rules, as a
+  release above 10,000 cells does; they pass at the partition. With them switched on for the top
+  (`make drc-extra-ostia_ddp`) the command runs five decks at once, flat over the whole die, and deck 0 (181
+  front-end rules) was killed by the kernel for lack of memory twice: in d1 while other runs shared the machine,
+  and in d2 at the start of a session, when the decks alone took the 47 GB machine's memory (deck 0 at 12.2 GB
+  beside deck 2 at 11.5 GB). It needs a machine with more memory, or a session given to it alone; it was not
+  run on the 1.1 GDS. Extra decks 1 to 5 and the well and front-end rules passed on the 1.0 GDS in d1.
 - Partition utilisation is 41% placed against 62% (`signoff/pending`). The RTL has a third of the cells that the
   62% target was derived from, and the seven macros with their pin channels set the outline; three arrangements
   were tried (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
-- The top's sign-off runs DRC without the kit's extra rules, as a release above 10,000 cells does; they run and
-  pass at the partition. One run of them on the top's final GDS (run d1, `make drc-extra-ostia_ddp`, on a GDS
-  equal to the release GDS apart from its dates, 3 h 51 min) ended in ERROR, not a pass: extra deck 0 was killed
-  by the kernel for lack of memory (13 GB, while the closing run shared the machine) and has not run. Extra decks
-  1 to 5 and the well and front-end rules found nothing. The main deck in that mode reported
-  `metal1_pin_Offgrid` (Metal1 pin shapes off the 5 nm grid; 4,096 items, the report's limit), every one inside
-  the kit's `RM_IHPSG13_1P_512x64` macro of each partition, whose GDS the normal sign-off keeps as a black box.
-  The cause is in the kit's macro, not in the design's own layout, so no change was made; deck 0 is still to be
-  run alone (`runs/signoff/ostia_ddp_drc_extra.txt`).
 - No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
-  capacitance (`make reset-coupling`, run x1, `doc/floorplan.rst`); sign-off has no noise analysis and no limit
-  asks for one.
+  capacitance (`make reset-coupling`, run x1 on the 1.0 layout, `doc/floorplan.rst`); sign-off has no noise
+  analysis and no limit asks for one.
+- The known limits of verification are listed in `doc/verification.rst`: the top's 1.1 synthesis is proved equal
+  to the RTL with `scan_en` held at 0 only, and `config` is the one 1.0 case whose expected outputs changed,
+  because its write to 0x0B, unused in 1.0, now sets `EV_MIN`.
 
 ## Hand-off
 
-`make handoff` builds into `build/handoff/` from the final layouts, and reads every view back (the layout tool
+`make handoff` builds release 1.1 into `build/handoff/` from the final layouts after their ECOs, and reads every view back (the layout tool
 and KLayout for LEF and GDS, static timing for each Liberty with its netlist and SPEF at every corner and mode):
 for `ddp_tap` its GDS, LEF abstract, Liberty at slow, typical and fast, final netlist with and without physical
 cells, SPEF at both extraction corners and an SDC for each mode; for `ostia_ddp` the merged GDS, its LEF
 abstract, Liberty at slow and fast, the netlists, SPEF for the top and each partition copy and an SDC for each
-mode; the hub's pin file `ostia_ddp_pins.csv` (held to the routed DEF), the budgets and the flat timing
-reports; and `MANIFEST.tsv` with each file's size, checksum and the commit that built it. Nothing built is
+mode; each level's list of spare cells and ties with cell, place and orientation (`ddp_tap_spares.tsv`,
+`ostia_ddp_spares.tsv`); the hub's pin file `ostia_ddp_pins.csv` (held to the routed DEF), the budgets and the
+flat timing reports; and `MANIFEST.tsv` with each file's size, checksum and the commit that built it. Nothing built is
 committed. `make pin-order-selftest`, which CI runs, shows the pin file check failing on a swapped pair.
 
 ## Building and testing
@@ -91,8 +122,11 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both layouts through GDS, the flow gate, the floorplan checks, early sign-off, scan shift and the pin file check; about 10 minutes (9.5 in a dry run of `.ci/run` on a clean clone with an empty HOME) |
-| `make signoff` | rebuilds both levels from a clean checkout and runs the whole sign-off at each level, flat timing, the four-state run and the TopMetal2 check; about 50 minutes on 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both ECOs with equivalence, scan shift and the `[frozen]` list check, and the pin file check; about 11 minutes (651 s in a dry run of `.ci/run` on a clean clone of commit 625347c with an empty environment and HOME) |
+| `make signoff` | rebuilds both levels from a clean checkout, holds the 1.0 layouts to their release checksums, makes release 1.1 by ECO and runs the whole sign-off at each level, flat timing, the four-state run and the TopMetal2 check; about an hour on 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-ddp_tap`, `make eco-ostia_ddp` | the ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
+| `make release-1.0-check` | the 1.0 build against `runs/release_1.0.sha256` |
+| `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
 | `make handoff` | the hand-off views, read back, with their manifest |
 | `make drc-extra-ostia_ddp` | the kit's extra DRC rules on the top's final GDS, with its own output folder |
