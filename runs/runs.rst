@@ -349,6 +349,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - 0 (design's own layout)
      - n/a
+   * - h2
+     - 580fffa
+     - both
+     - ``make handoff`` of release 1.1 in the clone of so7 and so8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -638,4 +648,12 @@ o2, off-grid Metal1 pins of release 1.1
 
     off-grid shapes: 1024 placed in all (4096 vertices), 1024 inside exempt macros, 0 outside them
     offgrid: kit's offgrid table without the macros exited 0, count by cell exited 0
+
+h2, the hand-off of release 1.1
+  ``make handoff`` in the clone of so7 and so8 built 47 files from the 1.1 layouts after their ECOs, the partition's
+  1.1 views and both spare lists, and read every view back: GDS and LEF in KLayout and the layout tool (57,135
+  instances of the partition and 109,989 of the top, each equal to its layout's components), and each Liberty with
+  its netlist, SPEF and SDC in static timing at every corner and mode. The first attempt stopped at the manifest,
+  whose script had no description for the spare lists; with that added the run passed. The manifest names the
+  commit as ``580fffa`` with local changes, which are that script's fix and the renewed ``runs/signoff.csv``.
 
