@@ -20,7 +20,7 @@ later metal-only changes (`doc/floorplan.rst`, *Spare cells*).
 One `make signoff` in a clean clone of commit `580fffa` rebuilt both 1.0 layouts from the committed files, found
 them byte-identical to the 1.0 release build (`make release-1.0-check`), made release 1.1 from them by ECO, and
 gave **SIGNOFF PASS** for `ddp_tap` (30 checks) and `ostia_ddp` (31 checks), each with `[frozen]` passing against
-its 1.0 layout. Flat timing across both levels passed in both modes at both corners, with every partition budget
+its 1.0 layout (the 1.0 DEF, since the sign-off command cannot read the flow's newer database format). Flat timing across both levels passed in both modes at both corners, with every partition budget
 and pin row holding in all four copies (runs so7, so8 and f5 in `runs/runs.rst`, excerpts in `runs/signoff/`).
 The figures below come from that run. Later commits change documents, run records and make targets for checks
 outside sign-off only, and no design input.
@@ -90,7 +90,9 @@ Open:
   front-end rules) was killed by the kernel for lack of memory twice: in d1 while other runs shared the machine,
   and in d2 at the start of a session, when the decks alone took the 47 GB machine's memory (deck 0 at 12.2 GB
   beside deck 2 at 11.5 GB). It needs a machine with more memory, or a session given to it alone; it was not
-  run on the 1.1 GDS. Extra decks 1 to 5 and the well and front-end rules passed on the 1.0 GDS in d1.
+  run on the 1.1 GDS. Extra decks 1 to 5 and the well and front-end rules passed on the 1.0 GDS in d1. As a
+  stand-in, `make drc-frontend-ostia_ddp` runs the kit's own maximal rule set, which holds deck 0's front-end
+  rules, in hierarchical mode (run d3); it is not a sign-off result.
 - Partition utilisation is 41% placed against 62% (`signoff/pending`). The RTL has a third of the cells that the
   62% target was derived from, and the seven macros with their pin channels set the outline; three arrangements
   were tried (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
