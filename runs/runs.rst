@@ -556,7 +556,11 @@ d2, the extra rules again, at the start of a session
   Deck 0 holds 181 of the kit's front-end rules (wells, active, gate poly, implants, salicide, contacts). Run
   alone it needs more than 12 GB and, from the other decks' times, three hours or more; with four other decks
   beside it the whole run does not fit in this machine's memory. It is still to be run, on a machine with more
-  memory or with the command limited to fewer decks at once in a session given to it.
+  memory or in a session given to it.
+
+  A second try on the 1.1 GDS of so8 gave the command one core (``-j 1``). It then runs the kit's maximal deck
+  whole, flat on one thread, after the well, front-end and main decks, not split into decks 0 to 5; from d1's
+  deck times that is over 15 hours, so the run was stopped after eight minutes, in the well rules.
 
 sp1, spare cells in the partition
   ``make eco-ddp_tap`` starts from the routed 1.0 partition, removes the fill, places 13 groups of nine spare
