@@ -20,10 +20,11 @@ later metal-only changes (`doc/floorplan.rst`, *Spare cells*).
 One `make signoff` in a clean clone of commit `580fffa` rebuilt both 1.0 layouts from the committed files, found
 them byte-identical to the 1.0 release build (`make release-1.0-check`), made release 1.1 from them by ECO, and
 gave **SIGNOFF PASS** for `ddp_tap` (30 checks) and `ostia_ddp` (31 checks), each with `[frozen]` passing against
-its 1.0 layout (the 1.0 DEF, since the sign-off command cannot read the flow's newer database format). Flat timing across both levels passed in both modes at both corners, with every partition budget
-and pin row holding in all four copies (runs so7, so8 and f5 in `runs/runs.rst`, excerpts in `runs/signoff/`).
-The figures below come from that run. Later commits change documents, run records and make targets for checks
-outside sign-off only, and no design input.
+its 1.0 layout (the 1.0 DEF, since the sign-off command cannot read the flow's newer database format). Flat
+timing across both levels passed in both modes at both corners, with every partition budget and pin row holding
+in all four copies (runs so7, so8 and f5 in `runs/runs.rst`, excerpts in `runs/signoff/`). The figures below
+come from that run. Later commits change documents, run records, the hand-off manifest's file descriptions and
+make targets for checks outside sign-off only, and no design input.
 
 | ECO | `ddp_tap` | `ostia_ddp` |
 |---|---|---|
@@ -124,7 +125,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both ECOs with equivalence, scan shift and the `[frozen]` list check, and the pin file check; about 11 minutes (651 s in a dry run of `.ci/run` on a clean clone of commit 625347c with an empty environment and HOME) |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both ECOs with equivalence, scan shift and the `[frozen]` list check, and the pin file check; about 11 minutes (622 s in a dry run of `.ci/run` on a clean clone of commit 2579a7e with an empty environment and HOME) |
 | `make signoff` | rebuilds both levels from a clean checkout, holds the 1.0 layouts to their release checksums, makes release 1.1 by ECO and runs the whole sign-off at each level, flat timing, the four-state run and the TopMetal2 check; about an hour on 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.0-check` | the 1.0 build against `runs/release_1.0.sha256` |
