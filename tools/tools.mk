@@ -12,6 +12,7 @@ PNR_EXE := $(shell command -v laypnr)
 PICTURE_EXE := $(shell command -v openroad)
 KLAYOUT_EXE := $(shell command -v klayout)
 SIGNOFF := signoff
+SMT_SOLVER := z3
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Place and route on the stock flow
@@ -219,10 +220,11 @@ tool-versions:
 	@$(PICTURE_EXE) -version
 	@$(KLAYOUT_EXE) -v
 	@$(SIGNOFF) --version
+	@$(SMT_SOLVER) --version
 
 # Presence of every tool the build calls; a missing one fails the run
 .PHONY: tool-check
 tool-check:
-	@for command in $(GATESYN) $(EQCHECK) $(POPPY) $(VERILATOR) $(PNR_EXE) $(PICTURE_EXE) $(KLAYOUT_EXE) $(SIGNOFF) yosys; do \
+	@for command in $(GATESYN) $(EQCHECK) $(POPPY) $(VERILATOR) $(PNR_EXE) $(PICTURE_EXE) $(KLAYOUT_EXE) $(SIGNOFF) yosys $(SMT_SOLVER); do \
 		command -v $$command >/dev/null || { echo "tool-check: $$command is not installed"; exit 1; }; done
 	@test -n "$(PNR_EXE)" -a -n "$(PICTURE_EXE)" -a -n "$(KLAYOUT_EXE)" || { echo "tool-check: a layout tool is missing"; exit 1; }
