@@ -43,7 +43,7 @@ eco-patch-ostia_ddp: $(ECO_NETLIST)
 		> $(ECO_PATCH_DIR)/layout.log 2>&1
 	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) \
 		--layout $(ECO_PATCH_DIR)/layout.v --lef $(ECO_LEFS) --liberty $(word 1,$(ECO_LIBS_SLOW)) \
-		--tcl $(ECO_PATCH_DIR)/patch.tcl --report $(ECO_PATCH_DIR)/patch.json | tee $(ECO_PATCH_DIR)/patch.log
+		--solver $(SMT_SOLVER) --tcl $(ECO_PATCH_DIR)/patch.tcl --report $(ECO_PATCH_DIR)/patch.json | tee $(ECO_PATCH_DIR)/patch.log
 
 eco-ostia_ddp: eco-patch-ostia_ddp
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(TOP_WORK)/objects/ihp-sg13g2/ostia_ddp/$(ECO_VARIANT)
