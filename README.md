@@ -125,7 +125,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both ECOs with equivalence, scan shift and the `[frozen]` list check, and the pin file check; about 11 minutes (622 s in a dry run of `.ci/run` on a clean clone of commit 2579a7e with an empty environment and HOME) |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both ECOs with equivalence, scan shift and the `[frozen]` list check, and the pin file check; about 11 minutes (630 s in a dry run of `.ci/run` on a clean clone of commit abc56c4 with an empty environment and HOME) |
 | `make signoff` | rebuilds both levels from a clean checkout, holds the 1.0 layouts to their release checksums, makes release 1.1 by ECO and runs the whole sign-off at each level, flat timing, the four-state run and the TopMetal2 check; about an hour on 8 threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.0-check` | the 1.0 build against `runs/release_1.0.sha256` |
