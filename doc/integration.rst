@@ -17,7 +17,8 @@ both levels. For software there are two new registers of the front node (``doc/i
 takes effect with a commit, like the thresholds; its default of 0, like 1, keeps every event, as release 1.0 did.
 
 Nothing at the block's boundary changed: ports, pins, pin order, outline and the partitions' abstract pins are
-those of release 1.0, and so are the clock tree and the power grid. Sign-off's frozen check compares each level
+those of release 1.0, and so are the clock tree's buffers and the power grid (the 48 new flip-flops hang on
+existing leaves). Sign-off's frozen check compares each level
 with its 1.0 layout and finds none of them changed (so7, so8), and the hub's pin file matches the 1.1 layout on
 all 220 pins. The partition keeps its logic as well. The top's ECO added 48 flip-flops and rebuilt the logic in
 front of the registers that the change touches, with no existing cell moved.
