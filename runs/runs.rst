@@ -359,6 +359,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - d3
+     - 1a3717c
+     - ``ostia_ddp``
+     - the kit's maximal rule set in hierarchical mode on the 1.1 GDS, as a stand-in for extra deck 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (272 rules)
+     - n/a
 
 Records
 -------
@@ -660,4 +670,23 @@ h2, the hand-off of release 1.1
   its netlist, SPEF and SDC in static timing at every corner and mode. The first attempt stopped at the manifest,
   whose script had no description for the spare lists; with that added the run passed. The manifest names the
   commit as ``580fffa`` with local changes, which are that script's fix and the renewed ``runs/signoff.csv``.
+
+d3, the kit's maximal rules in hierarchical mode
+  Sign-off's extra deck 0 could not run here (d1, d2), so its rules were run outside sign-off as a stand-in: the
+  kit's own script with its maximal rule set, in deep (hierarchical) mode on 4 threads, on the top's 1.1 GDS of a
+  build whose layout equals so8's (same DEF checksum; the GDS compared equal in KLayout). This is the first part
+  of ``make drc-frontend-ostia_ddp``, run with the same options. The kit's script runs its main deck's pin and
+  forbidden tables first (4 min, 2.1 GB, no item) and then the maximal deck whole, whose 272 rules hold the 131
+  front-end rules of deck 0's families (wells, buried layer, active, thick oxide, gate poly, implants,
+  salicide, contacts, devices, latch-up) and the back-end extra rules that decks 1 to 5 ran in d1::
+
+    KLayout DRC run for maximum ruleSet completed in 8443.41 seconds
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+    Maximum resident set size (kbytes): 3641516      Elapsed (wall clock) time: 2:25:05
+
+  Every one of the 272 rules reported 0 errors, the kit's SRAM macros included. The same rules that sign-off runs
+  flat on one thread a deck needed over 12 GB for deck 0 alone; hierarchical mode took 3.6 GB for the whole set.
+  The target's second part, the main set's 14 front-end tables, did not run here; sign-off's main deck holds
+  them and passed in so8. This is the project's own run of the kit's deck, not a sign-off result: sign-off's
+  deck 0 has still not run on the top.
 

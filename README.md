@@ -92,8 +92,9 @@ Open:
   and in d2 at the start of a session, when the decks alone took the 47 GB machine's memory (deck 0 at 12.2 GB
   beside deck 2 at 11.5 GB). It needs a machine with more memory, or a session given to it alone; it was not
   run on the 1.1 GDS. Extra decks 1 to 5 and the well and front-end rules passed on the 1.0 GDS in d1. As a
-  stand-in, `make drc-frontend-ostia_ddp` runs the kit's own maximal rule set, which holds deck 0's front-end
-  rules, in hierarchical mode (run d3); it is not a sign-off result.
+  stand-in, the kit's own maximal rule set, which holds deck 0's front-end rules, ran in hierarchical mode on
+  the 1.1 GDS and found nothing in any of its 272 rules (run d3, 2 h 25 min, 3.6 GB; the first part of
+  `make drc-frontend-ostia_ddp`); that is not a sign-off result.
 - Partition utilisation is 41% placed against 62% (`signoff/pending`). The RTL has a third of the cells that the
   62% target was derived from, and the seven macros with their pin channels set the outline; three arrangements
   were tried (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
