@@ -193,6 +193,9 @@ Each project check below was seen to fail once on a bad input.
    * - off-grid Metal1 pins by cell
      - ``make offgrid-ostia_ddp``
      - a small GDS with one off-grid pin in a design cell, and one with an on-grid cell placed 2 nm off
+   * - the kit's maximal and front-end DRC rules in hierarchical mode
+     - ``make drc-frontend-ostia_ddp``
+     - a small GDS with an Activ shape 0.10 um wide and an NWell 0.30 um wide; a file of random bytes
 
 The ECO stages stop on routing violations or antenna violations left after their last route. Those two
 guards have not yet been seen to fail.
