@@ -66,12 +66,14 @@ block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LIB_$(b
 block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LEF_$(block))))
 
 # Builds
-# Each level has its release 1.0 build, and the top also the 1.1 build that its ECO takes into the 1.0 layout.
+# Each level has its release 1.0 build, and the top also the 1.1 build that its ECO takes into the 1.0 layout and
+# the 1.2 build of the patched copy (designs/ostia_ddp_1_2.json) that the metal-only ECO matches.
 # A 1.0 build reads the units that 1.1 changed from rtl/release_1.0, so that it repeats the release exactly.
-BUILDS := ddp_tap ostia_ddp ostia_ddp_eco
-build_level = $(patsubst %_eco,%,$(1))
+BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2
+build_level = $(patsubst %_1_2,%,$(patsubst %_eco,%,$(1)))
+build_design = $(if $(filter %_1_2,$(1)),$(1),$(call build_level,$(1)))
 release_1_0_file = $(or $(wildcard rtl/release_1.0/$(notdir $(1))),$(1))
-BUILD_SOURCES = $(if $(filter %_eco,$(1)),$(call RTL_FILES,$(call build_level,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
+BUILD_SOURCES = $(if $(filter %_eco %_1_2,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
 
 synth_dir = $(BUILD_DIR)/$(1)/synth
 synth_netlist = $(BUILD_DIR)/$(1)/synth/$(call build_level,$(1)).synth.v
@@ -81,14 +83,14 @@ define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): $(call synth_netlist,$(1))
 
-$(call synth_netlist,$(1)): designs/$(call build_level,$(1)).json $$(call BUILD_SOURCES,$(1)) $$(SYNTH_SDC_$(call build_level,$(1))) \
+$(call synth_netlist,$(1)): designs/$(call build_design,$(1)).json $$(call BUILD_SOURCES,$(1)) $$(SYNTH_SDC_$(call build_level,$(1))) \
 		$$(call block_libs,$(call build_level,$(1))) $$(call block_lefs,$(call build_level,$(1))) tools/synth.tcl tools/tools.mk
 	rm -rf $(call synth_dir,$(1))
 	mkdir -p $(call synth_dir,$(1))
 	$$(GATESYN) --run-record $(call synth_dir,$(1))/run.json tools/synth.tcl \
 		top $(call build_level,$(1)) \
 		sources "$$(call BUILD_SOURCES,$(1))" \
-		includes "$$(call RTL_INCLUDES,$(call build_level,$(1)))" \
+		includes "$$(call RTL_INCLUDES,$(call build_design,$(1)))" \
 		blackboxes "$$(SYNTH_BLACKBOXES_$(call build_level,$(1)))" \
 		sdc "$$(SYNTH_SDC_$(call build_level,$(1)))" \
 		sdc_dir $$(SIGNOFF_SDC_DIR) \
@@ -158,7 +160,7 @@ equiv-$(1): $$(EQUIV_NETLIST_$(1))
 	mkdir -p $(call equiv_dir,$(1))/in
 	$$(GATESYN) ref --top $(call build_level,$(1)) \
 		$$(addprefix --blackbox ,$$(SYNTH_BLACKBOXES_$(call build_level,$(1)))) \
-		$$(addprefix -I ,$$(call RTL_INCLUDES,$(call build_level,$(1)))) \
+		$$(addprefix -I ,$$(call RTL_INCLUDES,$(call build_design,$(1)))) \
 		$$(addprefix --lib ,$$(CELL_LIB_SLOW) $$(SRAM_LIBS_SLOW)) \
 		$$(if $$(call equiv_scan,$(1)),--remove-port scan_out) \
 		--threads $$(TOOL_THREADS) \
