@@ -37,7 +37,7 @@ signoff-function:
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 
 # The 1.0 layouts do not read the ECO's scripts, so a change of those leaves them as they are.
-ECO_FLOW_FILES := flow/common/spare_cells.tcl flow/ddp_tap/eco.tcl flow/ddp_tap/eco.mk $(wildcard flow/ostia_ddp/eco*)
+ECO_FLOW_FILES := flow/common/spare_cells.tcl flow/ddp_tap/eco.tcl flow/ddp_tap/eco.mk $(wildcard flow/ostia_ddp/eco* flow/ostia_ddp/metal_eco*)
 
 # Partition layout
 # The flow copies the synthesized netlist and SDC once; a change of their content, or of the
@@ -148,6 +148,7 @@ scan-shift-ostia_ddp: $(SCAN_DIR)/ostia_ddp.v $(SCAN_DIR)/ddp_tap.v
 
 # Release 1.1: the partition's spares and the top's functional ECO, each on its level's 1.0 layout
 include flow/ostia_ddp/eco.mk
+include flow/ostia_ddp/metal_eco.mk
 
 $(SCAN_DIR)/ddp_tap_eco.v: $(TAP_ECO_FINAL)/ddp_tap.gds
 	mkdir -p $(SCAN_DIR)
@@ -212,6 +213,30 @@ eco-test:
 	$(MAKE) equiv-ostia_ddp_eco EQUIV_NETLIST_ostia_ddp_eco=$(ECO_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_eco=1
 	$(MAKE) scan-shift-ostia_ddp_eco
 	$(MAKE) eco-frozen-check
+
+# Release 1.2: the 1.1 sources with the change of eco/release_1.2.patch, in a copy under build/
+# The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
+# generator writes the copy's cases; eco/release_1.2.cases lists the 1.1 cases whose expected outputs change.
+RELEASE_1_2_DIR := $(BUILD_DIR)/release_1.2
+RELEASE_1_2_SRC := $(RELEASE_1_2_DIR)/src
+RELEASE_1_2_TREES := rtl model tests tb
+.PHONY: release-1.2-sources release-1.2-cases-check
+release-1.2-sources:
+	rm -rf $(RELEASE_1_2_DIR)/new
+	mkdir -p $(RELEASE_1_2_DIR)/new
+	cp -r $(RELEASE_1_2_TREES) $(RELEASE_1_2_DIR)/new/
+	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0
+	find $(RELEASE_1_2_DIR)/new -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 --forward --no-backup-if-mismatch --reject-file=- -s -d $(RELEASE_1_2_DIR)/new < eco/release_1.2.patch
+	cd $(RELEASE_1_2_DIR)/new && $(PYTHON) tests/cases/generate.py > /dev/null
+	if [ -d $(RELEASE_1_2_SRC) ] && diff -r -q $(RELEASE_1_2_SRC) $(RELEASE_1_2_DIR)/new > /dev/null; then \
+		rm -rf $(RELEASE_1_2_DIR)/new; else rm -rf $(RELEASE_1_2_SRC); mv $(RELEASE_1_2_DIR)/new $(RELEASE_1_2_SRC); fi
+
+release-1.2-cases-check: release-1.2-sources
+	diff -r -q tests/cases $(RELEASE_1_2_SRC)/tests/cases | sed -n 's|^Files tests/cases/\([^/]*\)/.*|\1|p; s|^Only in $(RELEASE_1_2_SRC)/tests/cases: \(.*\)|\1 (new)|p' \
+		| sort -u > $(RELEASE_1_2_DIR)/cases_changed.txt
+	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
+		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
 # Release 1.0 rebuilt: every file listed in runs/release_1.0.sha256 as released
 .PHONY: release-1.0-check

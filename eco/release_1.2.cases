@@ -1,0 +1,1 @@
+# 1.1 cases whose expected outputs release 1.2 changes, and new cases; reasons in doc/verification.rst
