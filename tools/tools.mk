@@ -182,7 +182,7 @@ SIM_TOP = $(call design_field,$(SIM_LEVEL),bench top)
 SIM_DUT_FILES = $(call RTL_FILES,$(SIM_LEVEL))
 SIM_BENCH_FILES = $(call design_field,$(SIM_LEVEL),bench files)
 SIM_INCLUDES = $(call RTL_INCLUDES,$(SIM_LEVEL)) $(call design_field,$(SIM_LEVEL),bench inc)
-SIM_FILE_LIST := $(SIM_DIR)/files.f
+SIM_FILE_LIST = $(SIM_DIR)/$(SIM_LEVEL).f
 SIM_TIMESCALE := 1ns/1ps
 SIM_SEED ?= 1
 TEST ?= workload
@@ -210,6 +210,23 @@ sim-verilator: $(SIM_FILE_LIST)
 	$(SIM_DIR)/verilator/V$(SIM_TOP) $(SIM_PLUSARGS) > $(SIM_DIR)/$(TEST)/verilator.log; \
 		status=$$?; tail -n 5 $(SIM_DIR)/$(TEST)/verilator.log; test $$status -eq 0
 	grep -v '^- ' $(SIM_DIR)/$(TEST)/verilator.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# Four-state simulation of the final netlists of both levels, with the kit's models of cells and macros and no
+# delays, on the bench of SIM_LEVEL
+SIM_NETLIST_DIR := $(BUILD_DIR)/sim_netlist
+SIM_NETLISTS ?= $(BUILD_DIR)/ddp_tap_eco/final/ddp_tap.v $(BUILD_DIR)/ostia_ddp_1_2/final/ostia_ddp.v
+SIM_NETLIST_LEVEL ?= ostia_ddp_1_2
+
+.PHONY: sim-netlist
+sim-netlist:
+	@for netlist in $(SIM_NETLISTS); do test -f $$netlist || { echo "sim-netlist: no $$netlist"; exit 1; }; done
+	mkdir -p $(SIM_NETLIST_DIR)/$(TEST)
+	printf '%s\n' +define+FUNCTIONAL -nospecify $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),"-v $(model)") \
+		$(SIM_NETLISTS) $(call design_field,$(SIM_NETLIST_LEVEL),bench files) > $(SIM_NETLIST_DIR)/files.f
+	$(POPPY) sim -f $(SIM_NETLIST_DIR)/files.f --top $(call design_field,$(SIM_NETLIST_LEVEL),bench top) \
+		--timescale $(SIM_TIMESCALE) --seed $(SIM_SEED) --threads $(TOOL_THREADS) $(SIM_PLUSARGS) \
+		> $(SIM_NETLIST_DIR)/$(TEST)/poppy.log; status=$$?; tail -n 5 $(SIM_NETLIST_DIR)/$(TEST)/poppy.log; test $$status -eq 0
+	tail -n 1 $(SIM_NETLIST_DIR)/$(TEST)/poppy.log | grep -qx 'BENCH PASS'
 
 # Versions
 .PHONY: tool-versions
