@@ -35,6 +35,9 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
+	$(MAKE) release-1.2-sources release-1.2-cases-check
+	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ostia_ddp_1_2
 
 # The 1.0 layouts do not read the ECO's scripts, so a change of those leaves them as they are.
 ECO_FLOW_FILES := flow/common/spare_cells.tcl flow/ddp_tap/eco.tcl flow/ddp_tap/eco.mk $(wildcard flow/ostia_ddp/eco* flow/ostia_ddp/metal_eco*)
@@ -116,10 +119,10 @@ include flow/handoff.mk
 include flow/ddp_tap/eco.mk
 include flow/checks.mk
 
-# The README's picture: the routed top of release 1.1, generated from the layout
+# The README's picture: the routed top of release 1.2, generated from the layout
 .PHONY: readme-picture
 readme-picture:
-	LAYOUT_LEFS="$(HANDOFF_TOP_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/ostia_ddp_eco/final/ostia_ddp.def \
+	LAYOUT_LEFS="$(HANDOFF_TOP_LEFS)" LAYOUT_DEF=$(METAL_FINAL)/ostia_ddp.def \
 		LAYOUT_PNG=doc/ostia_ddp_routed.png LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
 
 # Scan shift through every chain
@@ -197,6 +200,7 @@ layout-test:
 	$(MAKE) equiv-ostia_ddp EQUIV_NETLIST_ostia_ddp=$(TOP_RESULTS)/6_final.v EQUIV_SCAN_ostia_ddp=1
 	$(MAKE) scan-shift-ostia_ddp
 	$(MAKE) eco-test
+	$(MAKE) metal-eco-test
 
 # Release 1.1 from the 1.0 layouts, with the checks that follow each ECO
 # The top's 1.1 synthesis is proved in functional mode (scan_en held at 0), as the final netlists are: with
@@ -213,6 +217,19 @@ eco-test:
 	$(MAKE) equiv-ostia_ddp_eco EQUIV_NETLIST_ostia_ddp_eco=$(ECO_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_eco=1
 	$(MAKE) scan-shift-ostia_ddp_eco
 	$(MAKE) eco-frozen-check
+
+# Release 1.2 from the routed 1.1 top, with the checks that follow the metal-only ECO: equivalence of the
+# synthesis and of the final netlist with the patched RTL, scan shift, and sign-off's [frozen] list
+.PHONY: metal-eco-test
+metal-eco-test:
+	$(MAKE) release-1.2-sources
+	$(MAKE) release-1.2-cases-check
+	$(MAKE) synth-ostia_ddp_1_2
+	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_SCAN_ostia_ddp_1_2=1
+	$(MAKE) metal-eco-ostia_ddp
+	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_NETLIST_ostia_ddp_1_2=$(METAL_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_1_2=1
+	$(MAKE) scan-shift-ostia_ddp_1_2
+	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only frozen --out $(BUILD_DIR)/signoff/frozen/ostia_ddp_1_2
 
 # Release 1.2: the 1.1 sources with the change of eco/release_1.2.patch, in a copy under build/
 # The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
@@ -238,33 +255,36 @@ release-1.2-cases-check: release-1.2-sources
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
-# Release 1.0 rebuilt: every file listed in runs/release_1.0.sha256 as released
-.PHONY: release-1.0-check
-release-1.0-check:
-	grep -v '^#' runs/release_1.0.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
+# Releases 1.0 and 1.1 rebuilt: every file listed in runs/release_1.0.sha256 and runs/release_1.1.sha256 as released
+.PHONY: release-1.0-check release-1.1-check
+release-1.0-check release-1.1-check: release-%-check:
+	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
 # Everything CI runs
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
 	$(MAKE) pin-order-selftest
 
-# Four-state simulation: no control output unknown after reset (the bench asserts it in every run)
+# Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
+# of release 1.2 and on its final netlists
 .PHONY: four-state
 four-state:
-	$(MAKE) sim TEST=core_reset
-	$(MAKE) sim TEST=both_resets
+	$(MAKE) sim SIM_LEVEL=ostia_ddp_1_2 TEST=core_reset
+	$(MAKE) sim SIM_LEVEL=ostia_ddp_1_2 TEST=both_resets
+	$(MAKE) sim-netlist TEST=core_reset
+	$(MAKE) sim-netlist TEST=both_resets
 
 # TopMetal2 spacing (TM2.bR) on the top's final GDS
 .PHONY: check-tm2-ostia_ddp
 check-tm2-ostia_ddp:
-	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD_DIR)/ostia_ddp_eco/final/ostia_ddp.gds
+	$(PYTHON) scripts/check_tm2_spacing.py $(METAL_FINAL)/ostia_ddp.gds
 
 # The kit's extra DRC rules on the top's final GDS, run once for the record: the top's configuration leaves
 # them out, as a release above 10,000 cells does. The run's configuration is the top's with them switched on.
 .PHONY: drc-extra-ostia_ddp
 drc-extra-ostia_ddp:
 	mkdir -p $(BUILD_DIR)/signoff/config
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp"' signoff/ostia_ddp.toml \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp_1_2"' signoff/ostia_ddp_1_2.toml \
 		> $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	grep -qx 'extra_rules = true' $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra/ostia_ddp
@@ -288,10 +308,11 @@ reset-coupling:
 	$(PYTHON) scripts/reset_coupling.py --nets $(COUPLING_DIR)/nets.txt --spef $(COUPLING_DIR)/with_rule.spef \
 		--compare $(COUPLING_DIR)/without_rule.spef | tee $(COUPLING_DIR)/report.txt
 
-# Whole sign-off: every level rebuilt to GDS, the sign-off command at each level, and the project's own scripts.
-# DRC's extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does
-# above 10,000 cells, and the run prints that.
-.PHONY: signoff signoff-ddp_tap signoff-ostia_ddp
+# Whole sign-off: every release rebuilt in turn (1.0 to GDS at both levels, the 1.1 ECOs, the 1.2 metal-only ECO
+# of the top), the sign-off command on each level's released layout (the partition at 1.1, the top at 1.2), and
+# the project's own scripts. DRC's extra rules of the kit run at the partition; the top's configuration leaves them
+# out, as a release does above 10,000 cells, and the run prints that. make signoff-1.1 signs off the 1.1 top.
+.PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-1.1
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
 signoff-ddp_tap:
@@ -300,10 +321,17 @@ signoff-ddp_tap:
 signoff-ostia_ddp:
 	$(SIGNOFF) run signoff/ostia_ddp.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp
 
+signoff-ostia_ddp_1_2:
+	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp_1_2
+
+signoff-1.1: signoff-ostia_ddp
+
 signoff:
-	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco $(BUILD_DIR)/scan
+	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
+		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/release_1.2 $(BUILD_DIR)/scan
 	$(MAKE) layout-test
 	$(MAKE) release-1.0-check
+	$(MAKE) release-1.1-check
 	$(MAKE) signoff-ddp_tap
-	$(MAKE) signoff-ostia_ddp
+	$(MAKE) signoff-ostia_ddp_1_2
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp

@@ -1,4 +1,4 @@
-# Flat timing across both levels of release 1.1, included by the Makefile after flow/ostia_ddp/top.mk
+# Flat timing across both levels of release 1.2 (the partition as in 1.1), included by the Makefile after flow/ostia_ddp/top.mk
 
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_MODES := func shift
@@ -14,7 +14,8 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # A level's netlist and parasitics come from its sign-off run once that run has written all of them, else from
 # the flow. FLAT_SOURCE_ddp_tap=flow or FLAT_SOURCE_ostia_ddp=flow takes the flow's files in any case.
 TAP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ddp_tap
-TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ostia_ddp
+TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ostia_ddp_1_2
+FLAT_TOP_RESULTS = $(METAL_RESULTS)
 signoff_outputs = $(1)/layout/final.v \
 	$(foreach corner,$(FLAT_CORNERS),$(1)/parasitics/$(FLAT_SPEF_NAME_$(corner)).spef)
 flat_source = $(strip $(if $(filter $(words $(call signoff_outputs,$(1))), \
@@ -30,7 +31,7 @@ flat_spef = $(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(2)/parasitics/$(FLAT_SP
 flat_stale = $(if $(filter signoff,$(FLAT_SOURCE_$(1))), \
 	$(shell test $(3)/6_final.odb -nt $(2)/layout/final.v && echo $(1)))
 FLAT_STALE = $(strip $(call flat_stale,ddp_tap,$(TAP_SIGNOFF_OUT),$(TAP_ECO_RESULTS)) \
-	$(call flat_stale,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS)))
+	$(call flat_stale,ostia_ddp,$(TOP_SIGNOFF_OUT),$(FLAT_TOP_RESULTS)))
 
 # $(1) mode, $(2) corner
 # The partition's own port slews come first, from the same netlist and parasitics timed alone with its SDC.
@@ -44,8 +45,8 @@ define flat_session
 		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/tap_port_slews.tcl > $(FLAT_DIR)/$(1)_$(2)/tap_ports.log 2>&1 || \
 		{ tail -n 5 $(FLAT_DIR)/$(1)_$(2)/tap_ports.log; exit 1; }
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_tap_files,$(1),$(2)) \
-		FLAT_TOP_NETLIST=$(call flat_netlist,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS)) \
-		FLAT_TOP_SPEF=$(call flat_spef,ostia_ddp,$(TOP_SIGNOFF_OUT),$(ECO_RESULTS),$(2)) \
+		FLAT_TOP_NETLIST=$(call flat_netlist,ostia_ddp,$(TOP_SIGNOFF_OUT),$(FLAT_TOP_RESULTS)) \
+		FLAT_TOP_SPEF=$(call flat_spef,ostia_ddp,$(TOP_SIGNOFF_OUT),$(FLAT_TOP_RESULTS),$(2)) \
 		FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 		FLAT_SOURCES="ostia_ddp:$(FLAT_SOURCE_ostia_ddp) ddp_tap:$(FLAT_SOURCE_ddp_tap)" FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)/flat.log 2>&1 || \

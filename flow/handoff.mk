@@ -13,9 +13,10 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_NAME_slow := slow_1p08V_125C
 HANDOFF_SPEF_NAME_typ := typ_1p20V_25C
 HANDOFF_SPEF_NAME_fast := fast_1p32V_m40C
-# The hand-off is of release 1.1: each level's 1.0 layout after its ECO, and the partition's views of it
+# The hand-off is of release 1.2: the partition's 1.0 layout after its 1.1 ECO, with its views, and the top after
+# its 1.1 ECO and the metal-only ECO of 1.2
 TAP_FINAL := $(BUILD_DIR)/ddp_tap_eco/final
-TOP_FINAL := $(BUILD_DIR)/ostia_ddp_eco/final
+TOP_FINAL := $(BUILD_DIR)/ostia_ddp_1_2/final
 TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_eco/views
 HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
 
@@ -43,9 +44,9 @@ $(TOP_FLOORPLAN)/floorplan.mk:
 # Each level's run has its own folder, which the command empties first, so its log stays beside it.
 define handoff_extract_rule
 $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(HANDOFF_FINAL_$(1))/$(1).def \
-		signoff/$(1).toml $(2)
+		$(HANDOFF_CONFIG_$(1)) $(2)
 	mkdir -p $(HANDOFF_EXTRACT)
-	$(SIGNOFF) run signoff/$(1).toml -j $(HANDOFF_THREADS) --only parasitics --out $(HANDOFF_EXTRACT)/$(1) \
+	$(SIGNOFF) run $(HANDOFF_CONFIG_$(1)) -j $(HANDOFF_THREADS) --only parasitics --out $(HANDOFF_EXTRACT)/$(1) \
 		> $(HANDOFF_EXTRACT)/$(1).log 2>&1 || { cat $(HANDOFF_EXTRACT)/$(1).log; exit 1; }
 	cat $(HANDOFF_EXTRACT)/$(1).log
 	for corner in $(HANDOFF_SPEF_NAME_slow) $(HANDOFF_SPEF_NAME_typ) $(HANDOFF_SPEF_NAME_fast); do \
@@ -54,6 +55,8 @@ $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(HANDOFF_FIN
 endef
 HANDOFF_FINAL_ddp_tap := $(TAP_FINAL)
 HANDOFF_FINAL_ostia_ddp := $(TOP_FINAL)
+HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_1_2.toml
 $(eval $(call handoff_extract_rule,ddp_tap,))
 $(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_RELEASE_VIEWS)/ddp_tap.lef))
 
