@@ -73,7 +73,7 @@
       "+test=sampling",
       "+test=reset_sweep",
       "+test=scores",
-      "+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate"
+      "+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending"
     ]
   },
   "spec": "doc/spec.rst",

@@ -458,6 +458,7 @@ class _Simulation:
 
         self.node_actions = collections.defaultdict(list)
         self.void_checks = collections.defaultdict(list)
+        self.dropped = set()
         self.results = []
         for index, frame in enumerate(self.frames):
             start = self.frame_start[index]
@@ -665,8 +666,11 @@ class _Simulation:
             write = frame.header & 0x80
             void = frame.header & 0x40
             if write and not void and ring.pending:
+                # The front node's own header has left before its address is known, so it keeps V clear.
                 if frame.header & 7 == 0:
-                    raise ModelError(f"write to the front node while a commit is pending (cycle {frame.cycle})")
+                    if frame.address != STATUS:
+                        self.dropped.add(index)
+                    continue
                 self.results[index].header |= 0x40
                 self.results[index].void = True
                 ring.write_dropped = 1
@@ -697,7 +701,9 @@ class _Simulation:
         if (frame.header - node) & 7:
             return
         if node == 0:
-            if write:
+            if index in self.dropped:
+                ring.write_dropped = 1
+            elif write:
                 if address in FRONT_SETTINGS:
                     ring.front[address] = data & FRONT_SETTINGS[address][0]
                 elif address == STATUS:

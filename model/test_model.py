@@ -355,6 +355,40 @@ def test_filtered_counter_saturates():
         assert simulation.filtered_timeline.before(events + 20) == filtered
 
 
+# Front node while a commit is pending
+
+# With no line start after the power-up, the default commit stays pending.
+def pending_run(frames, line_start=None):
+    stimulus = idle_stimulus(1500)
+    for line in range(30):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    if line_start is not None:
+        for word in range(model.WORDS):
+            stimulus.pix_valid[line_start + word] = 1
+        stimulus.pix_sol[line_start] = 1
+    stimulus.frames = [model.Frame(cycle, header, address, data) for cycle, header, address, data in frames]
+    return model.run(stimulus)
+
+
+def test_status_write_acts_while_a_commit_is_pending():
+    outcome = pending_run([(60, 0x00, model.STATUS, 0), (60, 0x80, model.STATUS, 0x01),
+                           (200, 0x00, model.STATUS, 0), (200, 0x00, 0x15, 0)])
+    assert [result.data for result in outcome.frames] == [0x02, 0x01, 0x03, 0x00]
+    assert len(outcome.snapshots) == 1
+    assert not any(result.void for result in outcome.frames)
+
+
+def test_front_write_while_pending_is_dropped_with_v_clear():
+    frames = [(60, 0x80, model.PERIOD, 3), (60, 0x00, model.PERIOD, 0), (60, 0x00, model.STATUS, 0),
+              (60, 0x80, model.STATUS, 0x04), (60, 0x00, model.STATUS, 0),
+              (600, 0x80, model.PERIOD, 3), (600, 0x00, model.PERIOD, 0), (600, 0x00, model.STATUS, 0)]
+    outcome = pending_run(frames, line_start=400)
+    assert [result.data for result in outcome.frames] == [3, 0, 0x06, 0x04, 0x02, 3, 3, 0x00]
+    assert [result.header for result in outcome.frames[:2]] == [0x82, 0x02]
+    assert not any(result.void for result in outcome.frames)
+
+
 # Case files
 
 
@@ -362,7 +396,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 17
+    assert len(folders) == 18
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

@@ -1152,6 +1152,68 @@ def check_filtered_saturate(case, files, outcome):
         raise SystemExit("filtered_saturate: EV_MIN does not read 0 after the core reset")
 
 
+# STATUS while a commit is pending: first the default commit of the power-up, held by the absence of line starts,
+# then a commit sent in a pause between lines. STATUS writes act, a write to a front setting is dropped with
+# WRITE_DROPPED set and its header back with V clear, and a partition write is voided.
+PENDING_LINES = (0, 1, 2, 3, 8, 9, 10)
+
+
+def status_pending_starts():
+    return [FIRST_LINE + 700 + LINE_CYCLES * line for line in PENDING_LINES]
+
+
+def case_status_pending():
+    case = Case("status_pending", 1717)
+    web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
+    power_up(case)
+    starts = status_pending_starts()
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
+
+    # default commit pending until line 0
+    cycle = case.send(FIRST_LINE, [read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x01)])
+    cycle = case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW),
+                                   write_frame(FRONT, model.PERIOD, 0x03), read_frame(FRONT, model.PERIOD),
+                                   read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
+                                   read_frame(FRONT, model.STATUS), write_frame(FRONT, model.EV_MIN, 0x05),
+                                   write_frame(HOP_OF_TAP[2], model.BASE, 0x33), read_frame(FRONT, model.STATUS),
+                                   write_frame(FRONT, model.STATUS, 0x05)])
+    case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, model.EV_MIN),
+                           read_frame(HOP_OF_TAP[2], model.BASE)])
+
+    # a commit waits over the pause after line 3
+    pause = starts[3] + model.WORDS + 40
+    case.send(starts[1] + 60, [read_frame(FRONT, model.STATUS), write_frame(FRONT, HOLE[0], 3),
+                               read_frame(FRONT, HOLE[0])])
+    cycle = case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), read_frame(FRONT, model.STATUS),
+                              write_frame(FRONT, HOLE[0], 6), read_frame(FRONT, HOLE[0]),
+                              write_frame(FRONT, model.STATUS, 0x01)])
+    case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW),
+                           write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS),
+                           write_frame(FRONT, model.STATUS, 0x00), read_frame(FRONT, model.STATUS)])
+    case.send(starts[4] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, HOLE[0], 6),
+                                read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS)])
+    return case
+
+
+def check_status_pending(case, files, outcome):
+    applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [0, 4]:
+        raise SystemExit(f"status_pending: commits applied at lines {applied}, not at 0 and 4")
+    expected = [0x02, 0x03, 0x07, 0x03, 0x07, 0x03, 0x01, 0x03, 0x07, 0x03, 0x03, 0x01, 0x01]
+    if read_results(case, outcome, model.STATUS) != expected:
+        raise SystemExit(f"status_pending: STATUS reads {read_results(case, outcome, model.STATUS)}, "
+                         f"expected {expected}")
+    if read_results(case, outcome, LINES_LOW) != [0, 4]:
+        raise SystemExit("status_pending: the snapshots taken while a commit is pending do not count the lines")
+    settings = [read_results(case, outcome, address) for address in (model.PERIOD, model.EV_MIN, HOLE[0])]
+    if settings != [[0], [0], [3, 3, 6]]:
+        raise SystemExit(f"status_pending: settings read {settings}; a write while pending was not dropped")
+    voided = [frame.header for frame, result in zip(case.frames, outcome.frames) if result.void]
+    if voided != [0x80 | HOP_OF_TAP[2]]:
+        raise SystemExit(f"status_pending: voided headers {voided}; only the partition write is voided")
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -1170,6 +1232,7 @@ CASES = {
     "ev_min_commit": case_ev_min_commit,
     "ev_min_full": case_ev_min_full,
     "filtered_saturate": case_filtered_saturate,
+    "status_pending": case_status_pending,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -1179,6 +1242,7 @@ CHECKS = {
     "ev_min_commit": check_ev_min_commit,
     "ev_min_full": check_ev_min_full,
     "filtered_saturate": check_filtered_saturate,
+    "status_pending": check_status_pending,
 }
 
 
