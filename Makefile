@@ -233,7 +233,8 @@ metal-eco-test:
 
 # Release 1.2: the 1.1 sources with the change of eco/release_1.2.patch, in a copy under build/
 # The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
-# generator writes the copy's cases; eco/release_1.2.cases lists the 1.1 cases whose expected outputs change.
+# generator writes the copy's cases, which the patch leaves out; eco/release_1.2.cases lists the 1.1 cases whose
+# expected outputs change and the new ones.
 RELEASE_1_2_DIR := $(BUILD_DIR)/release_1.2
 RELEASE_1_2_SRC := $(RELEASE_1_2_DIR)/src
 RELEASE_1_2_TREES := rtl model tests tb
@@ -250,8 +251,10 @@ release-1.2-sources:
 		rm -rf $(RELEASE_1_2_DIR)/new; else rm -rf $(RELEASE_1_2_SRC); mv $(RELEASE_1_2_DIR)/new $(RELEASE_1_2_SRC); fi
 
 release-1.2-cases-check: release-1.2-sources
-	diff -r -q tests/cases $(RELEASE_1_2_SRC)/tests/cases | sed -n 's|^Files tests/cases/\([^/]*\)/.*|\1|p; s|^Only in $(RELEASE_1_2_SRC)/tests/cases: \(.*\)|\1 (new)|p' \
-		| sort -u > $(RELEASE_1_2_DIR)/cases_changed.txt
+	diff -r -q -x generate.py -x README.rst tests/cases $(RELEASE_1_2_SRC)/tests/cases > $(RELEASE_1_2_DIR)/cases_diff.txt; \
+		test $$? -le 1
+	sed -n 's|^Files tests/cases/\([^/]*\)/.*|\1|p; s|^Only in $(RELEASE_1_2_SRC)/tests/cases: \(.*\)|\1 (new)|p' \
+		$(RELEASE_1_2_DIR)/cases_diff.txt | sort -u > $(RELEASE_1_2_DIR)/cases_changed.txt
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 

@@ -53,8 +53,8 @@
   "bench": {
     "top": "ostia_ddp_tb",
     "files": [
-      "tb/ring_host.sv",
-      "tb/ostia_ddp_tb.sv"
+      "build/release_1.2/src/tb/ring_host.sv",
+      "build/release_1.2/src/tb/ostia_ddp_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,7 +73,7 @@
       "+test=sampling",
       "+test=reset_sweep",
       "+test=scores",
-      "+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate"
+      "+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset"
     ]
   },
   "spec": "doc/spec.rst",

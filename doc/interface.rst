@@ -222,7 +222,9 @@ Each node passes every byte on with one ``ring_clk`` cycle of delay. A node acts
 when it arrives, and passes every header on with ``HOP`` decremented modulo 8, so a frame leaves
 ``ring_out_data`` with ``HOP`` 6 less than it entered. On a read the node replaces the data byte with the
 register's value; on a write it loads the register from the data byte. The address byte passes unchanged.
-Reads of an address that a node does not have return 0, and writes to it are ignored.
+Reads of an address that a node does not have return 0. A write to such an address, or to a read-only register,
+changes nothing. From release 1.2 on, the front node flags such a write in ``WRITE_DROPPED``; the partition and
+return nodes ignore it, as releases 1.0 and 1.1 did at every node.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +290,14 @@ Front node (hop 0):
      - ``STATUS``
      - see below
      - 0x02
-     - bit 0 ``SNAP_READY``, bit 1 ``COMMIT_PENDING``, bit 2 ``WRITE_DROPPED``
+     - bit 0 ``SNAP_READY``, bit 1 ``COMMIT_PENDING``, bit 2 ``WRITE_DROPPED``: a write was dropped while a commit
+       was pending or, from release 1.2 on, went to an address without a writable register (0x00, 0x0C to 0x0F,
+       0x11 to 0xFF)
    * - 0x11, 0x12
      - ``LOST_EVENTS``
      - r
      - 0
-     - snapshot, low and high byte
+     - snapshot, events dropped at a full FIFO since the core reset, low and high byte, saturating
    * - 0x13, 0x14
      - ``MALFORMED_LINES``
      - r
@@ -317,8 +321,8 @@ Front node (hop 0):
 
 ``STATUS`` reads ``SNAP_READY``, ``COMMIT_PENDING`` and ``WRITE_DROPPED``. A write with bit 0 set requests a
 snapshot and clears ``SNAP_READY`` until the snapshot is loaded. A write with bit 2 set clears
-``WRITE_DROPPED``. Writes to ``STATUS`` are never voided. The snapshot registers read 0 while ``SNAP_READY`` is
-clear. After a reset ``COMMIT_PENDING`` is set until the default commit has been applied.
+``WRITE_DROPPED``, and either reset clears it. Writes to ``STATUS`` are never voided. The snapshot registers read 0
+while ``SNAP_READY`` is clear. After a reset ``COMMIT_PENDING`` is set until the default commit has been applied.
 
 Partition node (hops 1 to 4):
 
@@ -372,6 +376,12 @@ Where requests meet
      - lands in its node before the commit reaches the return node, so it is part of the committed set
    * - a commit frame while a commit is pending
      - voided like any other write
+   * - a front-node write to an address without a writable register while a commit is pending
+     - dropped with ``WRITE_DROPPED`` set and ``V`` clear, like a write to a setting; the same in every release
+   * - a front-node write to an address without a writable register and a ring reset
+     - a frame that the reset cuts before its data byte sets nothing, and the reset clears ``WRITE_DROPPED``. The
+       first frame accepted after the release meets the pending default commit, so its write is dropped and
+       flagged like any write during a commit
    * - a commit and a line start
      - the commit applies at the first line start accepted after the core has seen the request (two or three
        ``clk`` cycles after the commit reaches the return node); the order within those cycles is free

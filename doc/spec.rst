@@ -300,6 +300,18 @@ when the commit arrives. From the moment the commit passes the front node until 
 commit is pending: the front node voids every write frame that enters, except writes to its own ``STATUS``
 register, and sets the ``WRITE_DROPPED`` flag. This keeps the shadows stable while the core copies them.
 
+From release 1.2 on, the front node also flags writes that it cannot store. A write frame that it acts on
+(``HOP`` 0, ``V`` clear, all three bytes) at an address without a writable register there (0x00, 0x0C to 0x0F,
+and 0x11 to 0xFF, the read-only snapshot addresses included) changes no register and sets ``WRITE_DROPPED``, as
+a dropped write does. The frame leaves the node unchanged apart from its ``HOP``. A write to 0x01 to 0x0B or to
+``STATUS`` does not set the flag, and a read never does. Releases 1.0 and 1.1 ignored such a write without a
+trace. The partition and return nodes still ignore writes to addresses they do not have. While a commit is
+pending, such a write is dropped and sets ``WRITE_DROPPED`` like any other front-node write except a ``STATUS``
+write, so the outcome is the same in every release. A ring reset clears ``WRITE_DROPPED``. A frame that a ring
+reset cuts before its data byte is not acted on and sets nothing. The first frame that the ring side accepts after
+a ring reset meets the default commit, which stays pending until the next line start has applied it, so a write
+in that frame is dropped and flagged like any write during a commit.
+
 The core applies a pending commit at the next line start, line ``n``: that line is binned with the new ``BASE``
 and ``SHIFT`` in every partition, and its sampling uses the new ``PERIOD``. The commit restarts the window if it
 asks for it, or if any ``BASE`` or ``SHIFT`` was written since the previous commit. The pending flag clears once
@@ -521,3 +533,11 @@ Changes after the freeze
      - Requirement of release 1.1: isolated defect pixels from sensor noise and dust can make most of the event
        stream at low thresholds, and they cost DMA bandwidth and host time.
      - 1.1
+   * - A front-node write to an address without a writable register (0x00, 0x0C to 0x0F, 0x11 to 0xFF) sets
+       ``WRITE_DROPPED`` and still changes no register (`Configuration`_). Reads, the frame on the ring, the
+       partition and return nodes, the core, the map and the events are unchanged. The change is one term more in
+       the flag's set condition in ``ddp_cfg``, and it is made in metal alone on the 1.1 layout, from the top's
+       spare cells.
+     - Requirement of release 1.2: bring-up software wrote settings to wrong front-node addresses, and the block
+       ignored those writes without a trace.
+     - 1.2

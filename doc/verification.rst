@@ -14,7 +14,7 @@ Runs
 A run names one case of ``tests/cases`` in ``+test``, or several separated by commas, which then run one after
 another in one simulation, each from its own resets. Sign-off takes twelve runs at most, so the cases of the
 changes after the freeze share the last run:
-``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate``.
+``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending``.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +69,71 @@ changes after the freeze share the last run:
      - 66,284 filtered events: snapshots read 45,400, 65,376 and 0xFFFF, and 0 after a core reset, while one kept
        event a line passes; about 80,000 cycles, the shortest run that reaches the bound, since at most one event
        closes in 9 columns
+   * - ``status_pending``
+     - ``STATUS`` writes while a commit is pending, first the power-up's default commit held by the absence of
+       line starts, then a commit sent in a pause between lines: snapshot requests (bit 0) are served and
+       ``WRITE_DROPPED`` is cleared (bit 2), a write to ``PERIOD``, ``EV_MIN`` or ``HOLE_TH1`` is dropped with
+       ``WRITE_DROPPED`` set and its header back with ``V`` clear, and a partition write is voided; 13 ``STATUS``
+       reads and the settings read back
 
-All twelve runs (seventeen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
+All twelve runs (eighteen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
 (``make sim TEST=name``, with the run's whole ``+test`` list as the name). Together they take about 10 s in
 Verilator, 4.6 s of it the last run, and about 40 s in the four-state simulator, compilation included.
+
+The model used to stop on any front-node write while a commit was pending, although the specification exempts
+``STATUS`` writes, so no case held one. It now follows the specification: a ``STATUS`` write acts, and a write
+to any other front-node address is dropped with ``WRITE_DROPPED`` set, its header leaving with ``V`` clear
+because the node knows the address only after the header has left. ``status_pending`` passes on the 1.1 RTL in
+both simulators, so the RTL was right and only the model was wrong. The seventeen cases that were there before
+are byte-identical.
+
+Release 1.2
+-----------
+
+Release 1.2 makes a front-node write to an address without a writable register set ``WRITE_DROPPED``
+(specification, Configuration). Its cases are written by the patched generator in the 1.2 copy of the sources
+(``make release-1.2-sources``), and run in the same last run as the cases of release 1.1, whose list in
+``designs/ostia_ddp_1_2.json`` ends in ``status_pending,unmapped_writes,unmapped_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it covers
+   * - ``unmapped_writes``
+     - writes to 0x00, 0x0C, 0x0F, 0x11, 0x19, 0x1A and 0xFF, each followed by a ``STATUS`` read, a clear and a
+       further read; writes to a partition node's unused address (0x02 at ``u_tap0``) and to the return node's
+       0x01, which leave the flag clear; a write to ``HOLE_TH1`` right behind one to 0x0C, which lands while the
+       flag is set; reads of unmapped addresses and writes to ``EV_MIN``, ``PERIOD`` and ``STATUS`` that leave it
+       clear; an unmapped write while a commit waits over a pause between lines, dropped with the flag set as in
+       release 1.1; and the snapshot bytes read back undisturbed after writes to 0x11 and 0x19
+   * - ``unmapped_reset``
+     - a ring reset that starts between the header and the data byte of a write to 0xFF, with the flag already
+       set: the frame is lost and the first read after the release finds the flag clear; a second ring reset
+       followed by a write to 0x0C on the first ``ring_clk`` cycle that takes a frame, which meets the pending
+       default commit and is dropped with the flag set; then the default commit applies at the next line start
+       and a write to 0x00 sets the flag again
+
+The first ``ring_clk`` cycle that takes a frame after a release depends on the phase of ``ring_clk``, which the
+specification leaves free, so the generator cannot place a frame on it for every phase. The release cycles in
+``unmapped_reset`` are chosen so that, at the bench's ring phase, both in a run of its own and in the last
+sign-off run, the cut falls between header and data byte and the header of the write after the second reset
+is the first byte that the ring side takes (at the third ``ring_clk`` edge after the release). At other phases
+the write starts one ring cycle later, with the same expected files.
+
+``config`` is the one 1.1 case whose expected outputs change. Its stimulus writes 0x77 to 0x15 (``LINES``, a
+read-only snapshot address) during the fill, to show that the write changes nothing. From release 1.2 that
+write sets ``WRITE_DROPPED``, so its next ``STATUS`` read, after the snapshot of line 9, returns 0x05 instead
+of 0x01. Its stimulus, map and events are unchanged, and the flag is set and cleared later in the case as
+before. The other seventeen 1.1 cases are byte-identical. ``eco/release_1.2.cases`` lists the changed and the
+new cases.
+
+The patch also points the copy's bench at the copy's cases (``build/release_1.2/src/tests/cases``), and
+``designs/ostia_ddp_1_2.json`` names that bench, so that a 1.2 run from the project root, sign-off's included,
+reads the 1.2 expected files. On the 1.2 RTL (``SIM_LEVEL=ostia_ddp_1_2``) the two new cases and all eighteen 1.1
+cases pass in both simulators, ``config`` with its 1.2 expected outputs. The 1.1 RTL fails both new cases. Four hand-made mutants
+of the 1.2 change in ``ddp_cfg`` are caught by ``unmapped_writes``: the ``STATUS`` exclusion dropped, the upper
+bound moved to 0x0C, the lower bound taking in 0x01, and the new term left out of the flag's set condition.
 
 Coverage and mutants
 --------------------
@@ -144,7 +205,11 @@ Each project check below was seen to fail once on a bad input.
      - a defect moved one column, so a gap of 8 became 9; for the minimum event size, copies of the model that
        keep only events above ``EV_MIN``, filter a map line with the ``EV_MIN`` of the line that forms it, count
        a filtered event as lost when the FIFO is full, let the filtered count wrap, swap its two snapshot bytes
-       or store 3 bits of ``EV_MIN``
+       or store 3 bits of ``EV_MIN``; for writes while a commit is pending, copies that drop ``STATUS`` writes
+       too, do not set ``WRITE_DROPPED`` for a dropped write, store the dropped write, set ``V`` on the front
+       node's own header, or stop as before; for release 1.2, copies that do not flag an unmapped write, flag a
+       mapped write or a read, treat 0x0C as mapped, flag a partition write to an unused address, or do not flag
+       a write dropped while pending
    * - case checks in the generator
      - ``make cases``, ``make cases-check``
      - copies of the model that filter with the ``EV_MIN`` of the line that forms the map line, keep only events
@@ -182,11 +247,20 @@ Each project check below was seen to fail once on a bad input.
      - a partition netlist read with the SPEF of another layout (a loaded net without parasitics); a GDS with one
        shape deleted from the partition inside the top
    * - scan shift, spare flip-flops left out of the chain count
-     - ``make scan-shift-ddp_tap_eco``, ``make scan-shift-ostia_ddp_eco``
+     - ``make scan-shift-ddp_tap_eco``, ``make scan-shift-ostia_ddp_eco``, ``make scan-shift-ostia_ddp_1_2``
      - the 1.1 top's netlist with one spare flip-flop clocked from ``clk`` instead of its tie
-   * - release 1.0 rebuilt as released
-     - ``make release-1.0-check``
-     - a build folder whose 1.0 partition netlist has one line added
+   * - release 1.0 and 1.1 rebuilt as released
+     - ``make release-1.0-check``, ``make release-1.1-check``
+     - a build folder whose 1.0 partition netlist has one line added; one whose 1.1 top netlist has one line added
+   * - the 1.2 cases that differ from 1.1
+     - ``make release-1.2-cases-check``
+     - ``eco/release_1.2.cases`` naming ``workload`` in place of ``config``
+   * - taps and next state of the metal-only ECO
+     - ``make metal-eco-patch-ostia_ddp``
+     - copies of ``flow/ostia_ddp/metal_eco_1_2.json`` with the ``nand2`` made a ``nor2`` (random patterns
+       differ), a tap on a net whose cone holds an address bit that its stated function leaves out, a tap on a net
+       with a Metal4 wire, and the ``o21ai``'s ``B1`` on the write strobe in place of the inverted ``STATUS`` write
+       (random patterns agree, and the solver finds the difference)
    * - the top's ``[frozen]`` exceptions against the ECO
      - ``make eco-frozen-check``
      - the ECO's list of removed cells with one name left out
@@ -197,7 +271,8 @@ Each project check below was seen to fail once on a bad input.
      - ``make drc-frontend-ostia_ddp``
      - a small GDS with an Activ shape 0.10 um wide and an NWell 0.30 um wide; a file of random bytes
 
-The ECO stages stop on routing violations or antenna violations left after their last route. Those two
+The ECO stages stop on routing violations or antenna violations left after their last route, and the metal-only
+stage also stops on any cell of the start, fill included, with another place, orientation or master. Those
 guards have not yet been seen to fail.
 
 Known limits
@@ -212,6 +287,4 @@ Known limits
   eleven 1.0 cases are byte-identical.
 - A hand-made mutant that drops the reset of the event unit's ``line_minimum`` survives. No port can show it,
   because the register is loaded at every map line start before an event of that line can close.
-- The model stops on a write to ``STATUS`` while a commit is pending, although the specification exempts such
-  writes, so no case holds one.
 
