@@ -236,3 +236,37 @@ or check that shows its answer; the runs are in ``runs/runs.rst``.
        lacks them, with apt's ``python3-venv`` where that is missing.
      - Tried on an interpreter without either module: both installed and imported.
 
+
+Findings from reading release 1.1
+---------------------------------
+
+Reading release 1.1 gave these items, which release 1.2 closes. The runs are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 35 22
+
+   * - id
+     - finding
+     - fix or answer
+     - shown by
+   * - R1
+     - The model stopped on a ``STATUS`` write while a commit was pending, although the specification exempts
+       such writes from the lock, so no case held one.
+     - The model follows the specification: a ``STATUS`` write acts while a commit is pending, and a write to
+       any other front-node address is dropped with ``WRITE_DROPPED`` set. The new case ``status_pending`` passes
+       on the 1.1 RTL in both simulators, so the RTL was right and no defect is listed; the case runs in the
+       1.1 and the 1.2 bench lists.
+     - ``status_pending``; two model unit checks, each seen failing on wrong copies of the model.
+   * - R2
+     - ``doc/interface.rst`` gave ``LOST_EVENTS`` without "saturating", which the specification and the RTL
+       (``ddp_event_fifo``) have.
+     - The register table says "saturating".
+     - ``doc/interface.rst``, front node table.
+   * - R3
+     - The 1.1 ECO took the top's setup slack from +1.595 to +0.380 ns (``ev_ready`` into the copied
+       ``lost_events`` logic), so a later change must not lower it further.
+     - The metal-only change touches ``ring_clk`` logic only, reroutes 19 nets below Metal4 and moves no cell:
+       the top's setup slack at the slow corner is +0.411 ns before and after the ECO in the ECO's own timing,
+       and sign-off's is given in the README.
+     - The ECO's figures (``build/ostia_ddp_1_2/figures.txt``) and the 1.2 sign-off run.

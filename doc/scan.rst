@@ -166,3 +166,11 @@ Not covered
 The layout flow reads the SDC in a mode of its own in which ``scan_en`` and ``test_mode`` are free, so hold
 repair covers the shift paths at the functional period; sign-off then times the shift mode at its own period.
 Capture and pattern generation (ATPG) are not run, and the shift simulation is two-state.
+
+Release 1.2
+-----------
+
+The metal-only change of release 1.2 adds no state, so the chains stay those of 1.1: the same flip-flops in the
+same order, with the 16 spare flip-flops of the top still outside them. ``make scan-shift-ostia_ddp_1_2`` writes
+the netlist of the 1.2 layout and shifts through every chain with the 1.1 report; it passes with 2,532 scan
+flip-flops at the top, all in the chains, and the partition's 1,385.
