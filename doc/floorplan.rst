@@ -247,10 +247,11 @@ Spares used in release 1.2
 
 Release 1.2 takes its change in metal alone (``make metal-eco-ostia_ddp``, ``flow/ostia_ddp/metal_eco.tcl``):
 every cell of the 1.1 top stays where it was, fill included, and the patch is six spare cells of the top, five of
-group 10, which stands 5 to 18 um from ``u_cfg.write_dropped``, and the ``a21oi_1`` of group 11 (94 um), since
+group 10, which stands 5 to 18 um from ``u_cfg.write_dropped``, and the ``nand2_1`` of group 11 (89 um), since
 each group has one cell of a kind. The gate patch is written in ``flow/ostia_ddp/metal_eco_1_2.json``;
-``scripts/metal_eco.py`` takes the nearest free spare of each kind, undoes its tie connections, and proves the
-register's new next state equal to the 1.2 synthesis's with the SMT solver.
+``scripts/metal_eco.py`` takes, of the four nearest free spares of each kind, the set with the shortest estimated
+wire, undoes their tie connections, and proves the register's new next state equal to the 1.2 synthesis's with
+the SMT solver.
 
 .. list-table::
    :header-rows: 1
@@ -261,27 +262,30 @@ register's new next state equal to the 1.2 synthesis's with the SMT solver.
    * - ``spare_10_nor2_1``
      - address 0
      - ``eco12_address_zero``
-   * - ``spare_10_nand2_1``
-     - address bits 3 and 2 differ (4 to 11 below 16)
-     - ``eco12_range_4_to_11``
+   * - ``spare_11_nand2_1``
+     - address bits 3 and 2 not both set (not 12 to 15 in the low nibble)
+     - ``eco12_not_12_to_15``
    * - ``spare_10_o21ai_1``
-     - address 1 to 3, or a ``STATUS`` write
-     - ``eco12_range_1_to_3_or_status``
-   * - ``spare_10_a21oi_1``
+     - address 1 to 15, or a ``STATUS`` write
+     - ``eco12_range_1_to_15_or_status``
+   * - ``spare_10_nand2_1``
      - none of the writable addresses
      - ``eco12_unmapped``
-   * - ``spare_11_a21oi_1``
+   * - ``spare_10_a21oi_1``
      - inverted next state: dropped, or an unmapped write
      - ``eco12_dropped_next_n``
    * - ``spare_10_inv_2``
      - next state of ``write_dropped``
      - ``eco12_dropped_next``
 
-The taps are existing nets whose wires lie on Metal1 to Metal3 only, and each one's function is checked over its
-whole cone before it is used. The most direct sources of address bit 2 (the register's output and its buffer) and
-of "bits 1 and 0 both low" run on Metal4, so the patch takes those terms from neighbouring decodes of the read and
-write selects instead, which costs one gate more than the shortest patch. The 19 touched nets (the six new ones,
-nine existing nets that gain a load or, for the register's old next state, change it, and four tie nets that lose
-loads) are routed on Metal2 and Metal3 with every other net held; Metal4 to TopMetal2 and their vias are unchanged.
-The spare mix served: no kind ran short. ``ostia_ddp_spares.tsv`` in the hand-off marks the six with the release,
-the function and the net each drives.
+The taps are existing nets whose wires lie on Metal1 to Metal3 only, with room under the library's fanout limit
+of 8 for the new load, and each one's function is checked over its whole cone before it is used. The most direct
+sources of address bit 2 (the register's output and its buffer) and of "bits 1 and 0 both low" run on Metal4,
+and the address register's bit 0 and the decode of "bits 7 to 2 not all low" already drive eight loads, so the
+patch takes those terms from neighbouring decodes of the read and write selects instead. A first patch that used
+two of those full nets, and put the gate on the write strobe in group 11, failed sign-off's fanout limit on both
+nets and its 0.5 ns slew limit on the write strobe (0.53 ns, run m2); the second passed both (run m4). The 18
+touched nets (the six new ones, eight existing nets that gain a load or, for the register's old next state, change
+it, and four tie nets that lose loads) are routed on Metal2 and Metal3 with every other net held; Metal4 to
+TopMetal2 and their vias are unchanged. The spare mix served: no kind ran short. ``ostia_ddp_spares.tsv`` in the
+hand-off marks the six with the release, the function and the net each drives.

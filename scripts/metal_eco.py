@@ -2,6 +2,7 @@
 """Metal-only patch of a routed database: a gate patch built from spare cells, proved against the new synthesis."""
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -131,6 +132,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--spare-choices", type=int, default=4, help="nearest spares of each kind tried")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -192,29 +195,68 @@ def main():
         if not name.startswith(args.spare_prefix) or cell in TIES:
             continue
         free[function_of(cell)].append(name)
-    anchor = places[register]
 
-    def distance(name):
-        place = places[name]
-        return abs(place.x - anchor.x) + abs(place.y - anchor.y)
+    def distance(first, second):
+        return abs(places[first].x - places[second].x) + abs(places[first].y - places[second].y)
 
     for kind in free:
-        free[kind].sort(key=lambda name: (distance(name), name))
+        free[kind].sort(key=lambda name: (distance(name, register), name))
 
-    # Gates of the patch, each on the nearest free spare of its kind to the register
+    # Taps within the library's fanout limit once the patch loads them
+    tap_uses = defaultdict(int)
+    for gate in patch["gates"]:
+        for source in gate["pins"].values():
+            if source in taps:
+                tap_uses[source] += 1
+    for name, uses in tap_uses.items():
+        loads = len(layout.loads[taps[name]])
+        if loads + uses > args.max_fanout:
+            fail(f"tap {name}: {taps[name]} has {loads} loads, and {uses} more would pass the fanout limit {args.max_fanout}")
+
+    # Spares for the gates: of the nearest few of each kind, the set with the shortest wires, the longest new
+    # branch of an existing net counted twice, since those nets keep their own drivers
+    def source_cell(source, chosen):
+        if source == "<pin>":
+            return layout.driver[old_next][0]
+        if source in taps:
+            return layout.driver[taps[source]][0]
+        return chosen[[gate["output"] for gate in patch["gates"]].index(source)]
+
+    candidates = []
+    for gate in patch["gates"]:
+        if gate["cell"] not in SPARE_KINDS:
+            fail(f"no spare kind {gate['cell']}")
+        kind = SPARE_KINDS[gate["cell"]][0]
+        candidates.append(free[kind][:args.spare_choices])
+    best = None
+    for chosen in itertools.product(*candidates):
+        if len(set(chosen)) < len(chosen):
+            continue
+        total = distance(chosen[-1], register)
+        longest_branch = 0.0
+        for gate, spare in zip(patch["gates"], chosen):
+            for source in gate["pins"].values():
+                length = distance(source_cell(source, chosen), spare)
+                total += length
+                if source in taps or source == "<pin>":
+                    longest_branch = max(longest_branch, length)
+        cost = (round(total + 2 * longest_branch, 3), chosen)
+        if best is None or cost < best:
+            best = cost
+    if best is None:
+        fail("the spare mix cannot build the patch: too few free spares of a kind")
+    assignment = list(best[1])
+    print(f"metal eco: spares chosen for {best[0]:.1f} um of estimated wire")
+
+    # Gates of the patch on their spares
     nets = dict(taps)
     new_nets = []
     connections = []
     used_spares = []
     touched = {old_next}
     touched.update(taps.values())
-    for gate in patch["gates"]:
-        if gate["cell"] not in SPARE_KINDS:
-            fail(f"no spare kind {gate['cell']}")
+    for gate, spare in zip(patch["gates"], assignment):
         master_function, inputs, output = SPARE_KINDS[gate["cell"]]
-        if not free[master_function]:
-            fail(f"no free spare {master_function} is left for {gate['output']}: the spare mix cannot build the patch")
-        spare = free[master_function].pop(0)
         cell, pins = layout.cells[spare]
         if sorted(gate["pins"]) != sorted(inputs):
             fail(f"{gate['output']}: a {gate['cell']} has inputs {inputs}")
@@ -237,7 +279,7 @@ def main():
         connections.append((spare, output, gate["output"]))
         used_spares.append({"instance": spare, "cell": cell, "function": gate["cell"], "output": gate["output"],
                             "inputs": {pin: gate["pins"][pin] for pin in inputs},
-                            "distance_um": round(distance(spare), 2)})
+                            "distance_um": round(distance(spare, register), 2)})
     final = patch["gates"][-1]["output"]
     touched.update(new_nets)
 
