@@ -259,8 +259,9 @@ Each project check below was seen to fail once on a bad input.
      - ``make metal-eco-patch-ostia_ddp``
      - copies of ``flow/ostia_ddp/metal_eco_1_2.json`` with the ``nand2`` made a ``nor2`` (random patterns
        differ), a tap on a net whose cone holds an address bit that its stated function leaves out, a tap on a net
-       with a Metal4 wire, and the ``o21ai``'s ``B1`` on the write strobe in place of the inverted ``STATUS`` write
-       (random patterns agree, and the solver finds the difference)
+       with a Metal4 wire, the ``o21ai``'s ``B1`` on the write strobe in place of the inverted ``STATUS`` write
+       (random patterns agree, and the solver finds the difference), and the first patch, whose address bit 0
+       tap already had eight loads
    * - the top's ``[frozen]`` exceptions against the ECO
      - ``make eco-frozen-check``
      - the ECO's list of removed cells with one name left out
