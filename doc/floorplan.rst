@@ -247,10 +247,10 @@ Spares used in release 1.2
 
 Release 1.2 takes its change in metal alone (``make metal-eco-ostia_ddp``, ``flow/ostia_ddp/metal_eco.tcl``):
 every cell of the 1.1 top stays where it was, fill included, and the patch is six spare cells of the top, five of
-group 10, which stands 5 to 18 um from ``u_cfg.write_dropped``, and the ``nand2_1`` of group 11 (89 um), since
-each group has one cell of a kind. The gate patch is written in ``flow/ostia_ddp/metal_eco_1_2.json``;
+group 10, which stands 5 to 18 um from ``u_cfg.write_dropped``, and the ``nand2_1`` of group 12 (95 um north),
+since each group has one cell of a kind. The gate patch is written in ``flow/ostia_ddp/metal_eco_1_2.json``;
 ``scripts/metal_eco.py`` takes, of the four nearest free spares of each kind, the set with the shortest estimated
-wire, undoes their tie connections, and proves the register's new next state equal to the 1.2 synthesis's with
+wire unless the patch names the spare, undoes their tie connections, and proves the register's new next state equal to the 1.2 synthesis's with
 the SMT solver.
 
 .. list-table::
@@ -262,7 +262,7 @@ the SMT solver.
    * - ``spare_10_nor2_1``
      - address 0
      - ``eco12_address_zero``
-   * - ``spare_11_nand2_1``
+   * - ``spare_12_nand2_1``
      - address bits 3 and 2 not both set (not 12 to 15 in the low nibble)
      - ``eco12_not_12_to_15``
    * - ``spare_10_o21ai_1``
@@ -284,7 +284,11 @@ sources of address bit 2 (the register's output and its buffer) and of "bits 1 a
 and the address register's bit 0 and the decode of "bits 7 to 2 not all low" already drive eight loads, so the
 patch takes those terms from neighbouring decodes of the read and write selects instead. A first patch that used
 two of those full nets, and put the gate on the write strobe in group 11, failed sign-off's fanout limit on both
-nets and its 0.5 ns slew limit on the write strobe (0.53 ns, run m2); the second passed both (run m4). The 18
+nets and its 0.5 ns slew limit on the write strobe (0.53 ns, run m2); the second passed both (run m4). With its
+second NAND in group 11 (the nearest by wire), one new wire ran beside the clock net of ``clkbuf_9_0_0_clk`` and
+added 0.03 fF to it, which moved the top's worst setup path (``ev_ready`` into ``lost_events``) from +0.379952 to
++0.379950 ns in sign-off (run so10). The patch names group 12's NAND instead, and the path is then exactly as in
+1.1 (run m5). The 18
 touched nets (the six new ones, eight existing nets that gain a load or, for the register's old next state, change
 it, and four tie nets that lose loads) are routed on Metal2 and Metal3 with every other net held; Metal4 to
 TopMetal2 and their vias are unchanged. The spare mix served: no kind ran short. ``ostia_ddp_spares.tsv`` in the

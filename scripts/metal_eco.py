@@ -227,7 +227,12 @@ def main():
         if gate["cell"] not in SPARE_KINDS:
             fail(f"no spare kind {gate['cell']}")
         kind = SPARE_KINDS[gate["cell"]][0]
-        candidates.append(free[kind][:args.spare_choices])
+        if "spare" in gate:
+            if gate["spare"] not in free[kind]:
+                fail(f"{gate['output']}: {gate['spare']} is not a free spare {kind}")
+            candidates.append([gate["spare"]])
+        else:
+            candidates.append(free[kind][:args.spare_choices])
     best = None
     for chosen in itertools.product(*candidates):
         if len(set(chosen)) < len(chosen):
