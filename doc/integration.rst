@@ -2,11 +2,60 @@ Integration
 ===========
 
 Open items of the block are listed in the README (``README.md``, Closed and open). These notes describe release
-1.1, which the hand-off carries: the release 1.0 layouts p5 and t4 after an ECO (see Release 1.1). The figures
-come from the release 1.1 run at commit ``580fffa``: the sign-off of ``ddp_tap`` (so7) and of ``ostia_ddp``
-(so8) and flat timing across both levels (f5). That run rebuilt p5 and t4 byte for byte before the ECO. A figure
-that the ECO did not change and the 1.1 run did not measure again names the 1.0 run that gave it (so5, so6 and
-f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
+1.2, which the hand-off carries: the release 1.0 layouts p5 and t4 after the 1.1 ECO at both levels and, at the
+top, the metal-only ECO of 1.2 (see Release 1.2 and Release 1.1). The 1.2 figures come from the release 1.2 run at
+commit ``5cfeefb``: the sign-off of ``ddp_tap`` (so12), of ``ostia_ddp`` at 1.2 (so13) and flat timing across
+both levels (f7). That run rebuilt p5 and t4 byte for byte, and the 1.1 ECOs byte for byte, before the 1.2 ECO.
+The 1.1 figures come from the release 1.1 run at commit ``580fffa`` (so7, so8, f5). A figure that neither ECO
+changed names the 1.0 run that gave it (so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run
+names are those of ``runs/runs.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 makes a front-node write to an address without a writable register set ``WRITE_DROPPED``
+(``doc/spec.rst``, Changes after the freeze; ``doc/interface.rst``). For software, a write to 0x00, 0x0C to
+0x0F or 0x11 to 0xFF at the front node now leaves ``STATUS`` bit 2 set until a ``STATUS`` write with bit 2 clears
+it; nothing else a driver sees changes.
+
+The change is in metal alone. Every cell of the 1.1 top keeps its place, fill included, the partition is the
+1.1 partition, and of the masks only Metal1 to Metal3 and Via1 and Via2 are redrawn; Metal4 and above, with their
+vias, and the power grid are those of 1.1. Ports, pins, pin order, outline, the clock tree and the partitions'
+abstracts are unchanged, and sign-off's frozen check finds all of them so (so13). The hub's pin file matches the
+1.2 layout. The partition's views, budgets and Liberty are those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.1
+     - 1.2
+     - runs
+   * - setup slack of the top, slow corner
+     - +0.380 ns
+     - +0.380 ns
+     - so8, so13
+   * - hold slack of the top, fast corner
+     - +0.085 ns
+     - +0.085 ns
+     - so8, so13
+   * - flat timing, setup and hold
+     - +0.405, +0.083 ns
+     - +0.405, +0.083 ns
+     - f5, f7
+   * - power on the workload, whole block
+     - 174.39 mW
+     - 174.39 mW
+     - so8, so13
+   * - longest scan chain, load time at 40 ns
+     - 1,212, 48.5 us
+     - 1,212, 48.5 us
+     - so8, so13
+
+``build/handoff/ostia_ddp/ostia_ddp_spares.tsv`` now has three more columns: the release that used a spare
+(``1.2``), its function in the patch, and the net it drives. Six of the top's 144 spares are used
+(``doc/floorplan.rst``, Spares used in release 1.2); the partition's spare list is that of 1.1.
 
 Release 1.1
 -----------

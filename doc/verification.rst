@@ -158,6 +158,11 @@ ignored), the counter's saturation, reset and enable, and a filtered event writt
 19 of them. The survivor drops the reset of the event unit's copy of the minimum, which no port can show: the copy
 is loaded at the start of every map line, before any event of that line can close.
 
+On the 1.2 RTL with the 1.2 cases the top's sign-off (run so13, and m3 before it) gives 99.7% of lines and 98.6%
+of branches again and catches 28 of 30 and 19 of 20; the survivors are release 1.0's (the station's
+``tap_valid`` and the acknowledge synchroniser's output not reset, below). The one-term change of 1.2 holds no
+mutant of that draw; the four hand mutants of it above are all caught by ``unmapped_writes``.
+
 Every survivor of the sign-off draws of release 1.0 got a better test where a port could show it. These remain:
 
 .. list-table::

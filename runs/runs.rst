@@ -369,6 +369,86 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - 0 (272 rules)
      - n/a
+   * - m1
+     - b1e7c7e
+     - ``ostia_ddp``
+     - first metal-only ECO of 1.2; sign-off ``--only frozen,goals``
+     - +0.411 (ECO's own timing, unchanged)
+     - n/a
+     - +0.098
+     - n/a
+     - n/a
+     - 260,976
+   * - m2
+     - 7c5c2c3
+     - ``ostia_ddp``
+     - whole sign-off of the first 1.2 layout, on the development build
+     - +0.380
+     - 0.000
+     - +0.085
+     - n/a
+     - stopped
+     - 260,976
+   * - m3
+     - 94c9f5e
+     - ``ostia_ddp``
+     - sign-off's function checks on the 1.2 RTL and cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m4
+     - bc2a6c9
+     - ``ostia_ddp``
+     - second patch: sign-off ``--only slack,electrical,frozen``
+     - +0.380
+     - 0.000
+     - +0.085
+     - n/a
+     - n/a
+     - 260,976
+   * - so9, so10, f6
+     - bc2a6c9
+     - both
+     - ``make signoff`` in a clean clone: 1.0, 1.1 and 1.2 rebuilt, SIGNOFF PASS at both levels
+     - +1.408 / +0.37995
+     - 0.000
+     - +0.137 / +0.085
+     - 0
+     - 0
+     - 179,667 / 260,976
+   * - m5
+     - 5cfeefb
+     - ``ostia_ddp``
+     - second NAND from group 12: sign-off ``--only slack,electrical``
+     - +0.379952
+     - 0.000
+     - +0.085
+     - n/a
+     - n/a
+     - 260,976
+   * - so11
+     - bc2a6c9
+     - ``ostia_ddp``
+     - ``make signoff-1.1`` after so9 and so10: the 1.1 top, SIGNOFF PASS (32 checks)
+     - +0.379952
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 260,976
+   * - so12, so13, f7
+     - 5cfeefb
+     - both
+     - ``make signoff`` in a clean clone: 1.0, 1.1 and 1.2 rebuilt, SIGNOFF PASS at both levels
+     - +1.408 / +0.379952
+     - 0.000
+     - +0.137 / +0.085
+     - 0
+     - 0
+     - 179,667 / 260,976
 
 Records
 -------
@@ -511,7 +591,7 @@ so5, so6 and f4, the closing run
   rows hold in both modes at both corners; the partitions' registers lead the top's by -0.026 to -0.009 ns
   (slow) and -0.012 to -0.005 ns (fast), and the worst hold inside each copy is 0.138 ns (func) and 0.149 ns
   (shift) at the fast corner. The partition's placed utilisation is 41.06%, the one pending row. The run wrote
-  ``runs/signoff.csv`` (``runs/signoff/ddp_tap.txt``, ``ostia_ddp.txt``, ``flat.txt``).
+  ``runs/signoff.csv`` (``runs/signoff/ddp_tap_release_1.0.txt``, ``ostia_ddp_release_1.0.txt``, ``flat_release_1.0.txt``).
 
 h1, the hand-off build
   ``make handoff`` in the clean clone, brought forward from ``e719932`` to ``8a76565`` (hand-off scripts, pin
@@ -629,7 +709,7 @@ so7, so8 and f5, release 1.1
   rebuilt both 1.0 layouts from the committed files and ``make release-1.0-check`` found each synthesized
   netlist, routed database, final DEF and partition view byte-identical to the release 1.0 build. The ECOs then
   made release 1.1 from those layouts, and the sign-off of each level judged the result with ``[frozen]``
-  against its 1.0 DEF (``runs/signoff/ddp_tap.txt``, ``runs/signoff/ostia_ddp.txt``)::
+  against its 1.0 DEF (``runs/signoff/ddp_tap_release_1.1.txt``, ``runs/signoff/ostia_ddp_release_1.1.txt``)::
 
     SIGNOFF PASS ddp_tap: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS ostia_ddp: 31 passed; not applicable: rebuilt, faults, record
@@ -648,7 +728,7 @@ so7, so8 and f5, release 1.1
   static IR drop                      0.064%      0.064%      0.13%       0.13%
   ==================================  ==========  ==========  ==========  ==========
 
-  Flat timing (``runs/signoff/flat.txt``) passed in both modes at both corners with setup +0.405 ns and hold
+  Flat timing (``runs/signoff/flat_release_1.1.txt``) passed in both modes at both corners with setup +0.405 ns and hold
   +0.083 ns, all 104 budget rows and all 120 partition pin rows holding in all four copies. The top's setup
   margin is the ECO's: the worst path runs from ``ev_ready`` through the copied ``lost_events`` logic (e2). The
   ECO's own router count of rerouted nets is 759; sign-off counts 1,084, since the router also moves wires of
@@ -690,3 +770,89 @@ d3, the kit's maximal rules in hierarchical mode
   them and passed in so8. This is the project's own run of the kit's deck, not a sign-off result: sign-off's
   deck 0 has still not run on the top.
 
+
+m1, the first metal-only ECO of release 1.2
+  ``make metal-eco-ostia_ddp`` on the routed 1.1 top of the release 1.1 build: six spares (five of group 10, the
+  ``a21oi_1`` of group 11), 19 touched nets routed on Metal2 and Metal3 with every other net held, 25 s in all.
+  Sign-off ``--only frozen,goals`` passed ``[frozen]`` on the first run, every one of the eight held layers
+  included; the goals check had only the four cell figures to judge in a partial run. The first patch had put the
+  register's whole next state inside the frame's data-byte term, which the new synthesis does not: the
+  configuration node's own byte counter and the front node's are equal only by sequence, so the cone proof found a
+  difference (a counterexample with the two counters apart). The RTL now ORs the unmapped write in beside that
+  term, which changes no reachable behaviour, and the proof passed.
+
+m2, whole sign-off of the first 1.2 layout
+  On the development build, with the 1.1 cases still in the bench folder while the 1.2 cases were being written:
+  bench, mutants and gatesim failed on ``config`` as expected (its 1.2 expected outputs did not yet exist), and the
+  partition's LVS item needs the partition's own sign-off beside the top's folder, which this folder did not have.
+  Decisive: ``electrical`` failed on the patch. The address register's bit 0 and the 7..2 decode went to nine loads
+  against the library's 8, and the write strobe, a ``nor2b_1`` whose new branch ran 94 um to group 11, reached
+  0.53 ns of slew against 0.5::
+
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst spare_11_a21oi_1/A1 0.5295 ns (at most 0.5)
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst _06201_/Y 9 (at most 8), u_cfg.u_front.reg_address[0]$_DFFE_PP0P_/Q 9 (at most 8)
+
+  Slack, frozen, equiv, rtl, routing, antenna and IR passed. The run was stopped in DRC, since the patch had to
+  change.
+
+m3, function checks of 1.2
+  Sign-off ``--only lock,design,bench,coverage,mutants,gatesim`` with the patched bench and the 1.2 cases: all
+  passed, 99.7% of lines and 98.6% of branches, 28 of 30 and 19 of 20 mutants caught, the survivors those of 1.0.
+
+m4, the second patch
+  Taps chosen within the fanout limit (address 0 from the decodes of address 1 and bits 7 to 1, the 1..15 and
+  12..15 terms from bit 3, an 8..11 decode and the 7..4 decode) and spares chosen by estimated wire length: 18
+  touched nets. Sign-off ``--only slack,electrical,frozen`` passed all three; setup +0.37995 ns, hold +0.084896 ns.
+
+so9, so10 and f6, the first release run of 1.2
+  ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit bc2a6c9, on 8 threads, 53 minutes: both
+  release checks found the 1.0 and 1.1 builds byte-identical to their releases (20 files), and SIGNOFF PASS came
+  for ``ddp_tap`` (30 checks) and ``ostia_ddp`` at 1.2 (31 checks); flat timing, the four-state runs and the
+  TopMetal2 check passed. Reading the top's worst setup path against 1.1's showed it 2 fs short: +0.379950 ns
+  against +0.379952, the same path (``ev_ready`` into ``lost_events[14]``). The only change along it was the
+  clock net of ``clkbuf_9_0_0_clk``, 143.6447 fF in 1.1 and 143.6735 fF in 1.2: a new wire of the patch's second
+  NAND, in group 11, ran beside it. Since release 1.2 must not lower the top's setup slack, the patch now names
+  group 12's NAND, and the figures of this run were not kept.
+
+m5, the second NAND from group 12
+  The same patch with ``spare_12_nand2_1``: sign-off ``--only slack,electrical`` passed, and the worst setup path
+  is again +0.379952 ns, hold +0.084896 ns, as in 1.1 (so8).
+
+so11, the 1.1 top signed off again
+  ``make signoff-1.1`` in the clone of so9 and so10, on the build that run left: SIGNOFF PASS for the 1.1 top,
+  32 checks with ``record`` now compared (17 figures within 2% of ``runs/signoff.csv``), setup +0.379952 ns,
+  hold +0.084896 ns (``runs/signoff/ostia_ddp.txt``). Commit 5cfeefb changes no 1.1 input.
+
+so12, so13 and f7, release 1.2
+  ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 5cfeefb, on 8 threads, 49 minutes. It rebuilt
+  release 1.0 at both levels and the 1.1 ECOs, and ``make release-1.0-check`` and ``make release-1.1-check``
+  found all 20 listed files byte-identical to their release builds; the metal-only ECO then made release 1.2
+  (``runs/signoff/ddp_tap.txt``, ``runs/signoff/ostia_ddp_1_2.txt``, ``runs/signoff/flat.txt``)::
+
+    SIGNOFF PASS ddp_tap: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ostia_ddp_1_2: 31 passed; not applicable: rebuilt, faults, record
+    PASS  frozen  15 of 15 (ostia_ddp_1_2): ports, placement, base_layers, pins, pin_order, outline, clock_tree,
+                  layer/Metal4, Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1, TopVia2: 0 changes each
+    PASS  goals   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0 each)
+
+  ==================================  ==========  ==========  ==========
+  figure                              ddp_tap     ostia_ddp   ostia_ddp
+                                      (so12)      1.1 (so8)   1.2 (so13)
+  ==================================  ==========  ==========  ==========
+  setup slack, slow (ns)              +1.407705   +0.379952   +0.379952
+  hold slack, fast (ns)               +0.137291   +0.084896   +0.084896
+  cell area (um2)                     179,667     260,976     260,976
+  wire length (mm)                    515.7       986.6       987.1
+  power on the workload (mW)          38.9        174.39      174.39
+  static IR drop                      0.064%      0.13%       0.13%
+  lines, branches covered             100%, 100%  99.7%,      99.7%,
+                                                  98.6%       98.6%
+  mutants caught                      27/30,      28/30,      28/30,
+                                      19/20       19/20       19/20
+  ==================================  ==========  ==========  ==========
+
+  The ECO's figures (``build/ostia_ddp_1_2/figures.txt``): 0 cells added, removed, moved or resized, 18 nets
+  rerouted, 6 spares used. Flat timing passed in both modes at both corners with setup +0.405 ns and hold
+  +0.083 ns, all 104 budget rows and 120 pin rows holding in all four copies, as in f5. The four-state runs of
+  ``core_reset`` and ``both_resets`` passed on the 1.2 RTL and on the final netlists of both levels
+  (``make four-state``), and the TopMetal2 spacing check passed on the 1.2 GDS.

@@ -29,3 +29,18 @@ ostia_ddp,setup_slack_ns,0.379952
 ostia_ddp,synth_cells,8304
 ostia_ddp,timed_endpoints,11715
 ostia_ddp,wire_length_um,986580
+ostia_ddp_1_2,bench_latency_cycles,336
+ostia_ddp_1_2,bench_line_cycles,320
+ostia_ddp_1_2,cell_area_um2,260976
+ostia_ddp_1_2,core_area_um2,6.06452e+06
+ostia_ddp_1_2,die_area_um2,6.17944e+06
+ostia_ddp_1_2,excepted_endpoints,1279
+ostia_ddp_1_2,exceptions,10
+ostia_ddp_1_2,hold_slack_ns,0.084896
+ostia_ddp_1_2,max_delays_ns,48
+ostia_ddp_1_2,period_ns,8
+ostia_ddp_1_2,power_mw,174.394
+ostia_ddp_1_2,setup_slack_ns,0.379952
+ostia_ddp_1_2,synth_cells,8249
+ostia_ddp_1_2,timed_endpoints,11715
+ostia_ddp_1_2,wire_length_um,987113
