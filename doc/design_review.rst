@@ -266,7 +266,8 @@ Reading release 1.1 gave these items, which release 1.2 closes. The runs are in 
    * - R3
      - The 1.1 ECO took the top's setup slack from +1.595 to +0.380 ns (``ev_ready`` into the copied
        ``lost_events`` logic), so a later change must not lower it further.
-     - The metal-only change touches ``ring_clk`` logic only, reroutes 18 nets below Metal4 and moves no cell:
-       the top's setup slack at the slow corner is +0.411 ns before and after the ECO in the ECO's own timing,
-       and sign-off's is given in the README.
-     - The ECO's figures (``build/ostia_ddp_1_2/figures.txt``) and the 1.2 sign-off run.
+     - The metal-only change touches ``ring_clk`` logic only, reroutes 18 nets below Metal4 and moves no cell.
+       Sign-off gives the top +0.379952 ns of setup slack at the slow corner in 1.1 and in 1.2, on the same path.
+       A first choice of one spare put a new wire beside a clock net and took 2 fs off that path (+0.379950 ns);
+       the patch now names another spare (``doc/floorplan.rst``, Spares used in release 1.2).
+     - Runs so8 and so13; so10 and m5 for the spare.
