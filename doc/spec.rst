@@ -479,29 +479,36 @@ reason from a report, a review or a failing test, and are listed under `Changes 
      - frozen design
      - release 1.0
      - release 1.1
+     - release 1.2
    * - partition cells at synthesis
      - 22,000
      - 7,500 (125,613 um2)
      - 7,500 (125,613 um2)
      - 7,500; the layout adds 117 spare cells and 43 ties by ECO
+     - unchanged (the 1.1 partition)
    * - top's own cells at synthesis
      - 25,000
      - 8,029
      - 8,096 standard cells, with the C5 change (the frozen figure counted the six macro instances too)
      - 8,304 standard cells (2,532 registers, 48 more); the ECO copies only the changed cones and adds spare cells
+     - 8,249 standard cells at the synthesis of the patched RTL, against which the layout is proved; the layout is
+       1.1's with 6 of its 144 spare cells wired in metal, no cell added
    * - whole design
      - 113,000 cells, 30 macros
      - 38,029 cells, 30 macros
      - 38,096 cells, 30 macros
      - 38,304 cells at synthesis, 30 macros
+     - 1.1's cells, 30 macros
    * - partition outline
      - 1,730 x 750 um at 62%
      - 1,469.76 x 725.76 um, set by the macros; 31% at synthesis, 41% placed with scan
      - unchanged; 41% placed with scan
      - unchanged
+     - unchanged
    * - die
      - 6.2 mm2, 2:1
      - 3,515.52 x 1,757.76 um, 6.18 mm2, 2:1 (0.3% under the estimate)
+     - unchanged
      - unchanged
      - unchanged
 
