@@ -339,6 +339,11 @@ top's registers come 13 ps later on average at the slow corner and 5 ps at the f
 of 1.0, so at the slow corner the copies' registers now come up to 37 ps before the top's, a little more than the
 stage's 30 ps tolerance. Every budget row still holds in flat timing (f5).
 
+Release 1.2 changes no cell and no clock wire: its metal-only ECO reroutes 18 nets of ``ring_clk`` logic beside
+``u_cfg``. Flat timing on it (f7) gives the same worst setup and hold as f5 (+0.405 and +0.083 ns), all 104 budget
+rows and 120 pin rows holding; the ring groups' figures move by at most 1 ps, and the shift mode's setup margins,
+17 to 20 ns, by up to 42 ps.
+
 Partition hold margin
 ---------------------
 
