@@ -18,6 +18,12 @@ Release 1.2 makes a front-node write to an address without a writable register s
 0x0F or 0x11 to 0xFF at the front node now leaves ``STATUS`` bit 2 set until a ``STATUS`` write with bit 2 clears
 it; nothing else a driver sees changes.
 
+The sources follow the masks. ``rtl/`` is the RTL of the base layers, that is of release 1.1, and
+``rtl/release_1.0`` keeps the units that 1.1 changed as 1.0 had them. Release 1.2's RTL and test changes are the
+patch ``eco/release_1.2.patch``, which ``make release-1.2-sources`` applies to a copy of the 1.1 sources in
+``build/release_1.2/src``; ``designs/ostia_ddp_1_2.json`` describes that top, and its synthesis is what the 1.2
+netlist is proved against.
+
 The change is in metal alone. Every cell of the 1.1 top keeps its place, fill included, the partition is the
 1.1 partition, and of the masks only Metal1 to Metal3 and Via1 and Via2 are redrawn; Metal4 and above, with their
 vias, and the power grid are those of 1.1. Ports, pins, pin order, outline, the clock tree and the partitions'
