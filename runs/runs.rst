@@ -449,6 +449,16 @@ layout exists. Each record below gives the cause and the fix.
      - 0
      - 0
      - 179,667 / 260,976
+   * - h3
+     - 5cfeefb
+     - both
+     - ``make handoff`` of release 1.2, every view read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -856,3 +866,12 @@ so12, so13 and f7, release 1.2
   +0.083 ns, all 104 budget rows and 120 pin rows holding in all four copies, as in f5. The four-state runs of
   ``core_reset`` and ``both_resets`` passed on the 1.2 RTL and on the final netlists of both levels
   (``make four-state``), and the TopMetal2 spacing check passed on the 1.2 GDS.
+
+h3, the hand-off of release 1.2
+  ``make handoff`` in the clone of so12 and so13, 150 s on 4 threads: 47 files from the partition's 1.1 layout
+  and views and the top's 1.2 layout, every view read back (GDS and LEF in KLayout and the layout tool, 57,135
+  instances of the partition and 109,989 of the top, each equal to its layout's components; each Liberty with its
+  netlist, SPEF and SDC in static timing at every corner and mode). ``ostia_ddp_spares.tsv`` marks the six spares
+  that 1.2 used with the release, the function and the net each drives. The manifest names the commit as
+  ``5cfeefb`` with local changes, which are the renewed ``runs/signoff.csv`` and the README picture redrawn from
+  the 1.2 layout.
