@@ -459,6 +459,16 @@ layout exists. Each record below gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - ci14
+     - 5cfeefb
+     - both
+     - ``.ci/run`` on a clean clone with an empty environment and HOME, 1,128 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -875,3 +885,10 @@ h3, the hand-off of release 1.2
   that 1.2 used with the release, the function and the net each drives. The manifest names the commit as
   ``5cfeefb`` with local changes, which are the renewed ``runs/signoff.csv`` and the README picture redrawn from
   the 1.2 layout.
+
+ci14, a dry run of CI for release 1.2
+  ``.ci/run`` in a clean clone of commit 5cfeefb with an empty environment and HOME: passed in 1,128 s. Besides
+  the 1.0 layouts and the 1.1 ECOs it ran sign-off's function checks on the 1.2 top (bench with the 1.2 cases,
+  coverage, mutants), the 1.2 sources and case-list check, the 1.2 synthesis and its proof, the metal-only ECO with
+  its next-state proof, the proof of the 1.2 final netlist, the scan shift through it and sign-off's ``[frozen]``
+  check (15 of 15).

@@ -173,7 +173,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels and on the 1.2 top, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both 1.1 ECOs with equivalence, scan shift and the `[frozen]` list check, the 1.2 sources and case list, the metal-only ECO with equivalence, scan shift and sign-off's `[frozen]` check, and the pin file check; CITIME |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels and on the 1.2 top, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both 1.1 ECOs with equivalence, scan shift and the `[frozen]` list check, the 1.2 sources and case list, the metal-only ECO with equivalence, scan shift and sign-off's `[frozen]` check, and the pin file check; about 19 minutes (1,128 s in a dry run of `.ci/run` on a clean clone of commit 5cfeefb with an empty environment and HOME) |
 | `make signoff` | rebuilds both levels from a clean checkout, holds the 1.0 and 1.1 builds to their release checksums, makes release 1.2 by the metal-only ECO and runs the whole sign-off of the partition (1.1) and the top (1.2), flat timing, the four-state runs and the TopMetal2 check; about an hour on 8 threads (49 minutes in runs so12 and so13 at 5cfeefb; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-1.1` | the whole sign-off of the 1.1 top, on the build that `make signoff` leaves |
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
