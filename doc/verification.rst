@@ -284,7 +284,8 @@ guards have not yet been seen to fail.
 Known limits
 ------------
 
-- The top's 1.1 synthesis is proved equal to the RTL with ``scan_en`` held at 0, as the final netlists are.
+- The top's 1.1 and 1.2 syntheses are proved equal to their RTL with ``scan_en`` held at 0, as the final netlists
+  are; the 1.2 proof was not tried with ``scan_en`` free.
   With ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the equivalence tool
   points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the RTL.
 - ``config`` is the one 1.0 case whose expected outputs changed with release 1.1: its stimulus writes
