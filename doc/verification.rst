@@ -285,9 +285,9 @@ Known limits
 ------------
 
 - The top's 1.1 and 1.2 syntheses are proved equal to their RTL with ``scan_en`` held at 0, as the final netlists
-  are; the 1.2 proof was not tried with ``scan_en`` free.
-  With ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the equivalence tool
-  points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the RTL.
+  are. For 1.1, with ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the
+  equivalence tool points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the
+  RTL. The 1.2 proof was not tried with ``scan_en`` free.
 - ``config`` is the one 1.0 case whose expected outputs changed with release 1.1: its stimulus writes
   ``0x12`` to ``0x0B``, an unused address in 1.0, which is now ``EV_MIN``. Its stimulus is unchanged; the read
   back of ``0x0B`` and the 50 single-pixel events of its 86 that ``EV_MIN`` = 2 now filters differ. The other
