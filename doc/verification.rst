@@ -277,9 +277,10 @@ Each project check below was seen to fail once on a bad input.
      - ``make drc-frontend-ostia_ddp``
      - a small GDS with an Activ shape 0.10 um wide and an NWell 0.30 um wide; a file of random bytes
 
-The ECO stages stop on routing violations or antenna violations left after their last route, and the metal-only
-stage also stops on any cell of the start, fill included, with another place, orientation or master. Those
-guards have not yet been seen to fail.
+The ECO stages stop on routing violations or antenna violations left after their last route; those two guards
+have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
+another place, orientation or master: it failed (``FLW-9233``, naming the cell) on a copy of its patch with one
+more line that moved ``spare_10_xor2_1`` by one site.
 
 Known limits
 ------------

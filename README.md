@@ -148,7 +148,8 @@ Open:
   proved equal to the RTL with `scan_en` held at 0 only; `config` is the one 1.0 case whose expected outputs
   changed in 1.1 (its write to 0x0B, unused in 1.0, sets `EV_MIN`) and the one 1.1 case whose expected outputs
   change in 1.2 (its write to the read-only 0x15 now sets `WRITE_DROPPED`); the ECO stages' guards against
-  routing and antenna violations and, in 1.2, against a changed cell have not yet been seen to fail.
+  routing and antenna violations have not yet been seen to fail (the 1.2 stage's guard against a changed cell
+  has).
 - The first ring cycle that takes a frame after a ring reset depends on the phase of `ring_clk`, which the
   specification leaves free; `unmapped_reset` hits it at the bench's phase only (`doc/verification.rst`).
 
