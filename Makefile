@@ -231,7 +231,8 @@ metal-eco-test:
 	$(MAKE) scan-shift-ostia_ddp_1_2
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only frozen --out $(BUILD_DIR)/signoff/frozen/ostia_ddp_1_2
 
-# Release 1.2: the 1.1 sources with the change of eco/release_1.2.patch, in a copy under build/
+# Release 1.2: the 1.1 sources (rtl/ with the units of rtl/release_1.1) with the change of eco/release_1.2.patch, in a
+# copy under build/
 # The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
 # generator writes the copy's cases, which the patch leaves out; eco/release_1.2.cases lists the 1.1 cases whose
 # expected outputs change and the new ones.
@@ -243,7 +244,8 @@ release-1.2-sources:
 	rm -rf $(RELEASE_1_2_DIR)/new
 	mkdir -p $(RELEASE_1_2_DIR)/new
 	cp -r $(RELEASE_1_2_TREES) $(RELEASE_1_2_DIR)/new/
-	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0
+	cp rtl/release_1.1/*.sv $(RELEASE_1_2_DIR)/new/rtl/
+	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0 $(RELEASE_1_2_DIR)/new/rtl/release_1.1
 	find $(RELEASE_1_2_DIR)/new -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 --forward --no-backup-if-mismatch --reject-file=- -s -d $(RELEASE_1_2_DIR)/new < eco/release_1.2.patch
 	cd $(RELEASE_1_2_DIR)/new && $(PYTHON) tests/cases/generate.py > /dev/null
