@@ -60,20 +60,25 @@ SYNTH_BLACKBOXES_ddp_tap :=
 SYNTH_BLACKBOXES_ostia_ddp := ddp_tap
 
 # The partition's timing view and abstract come from its layout; until then it stays a plain black box.
+# The 2.0 top is built on the partition of release 1.1.
 BLOCK_LIB_ddp_tap ?= $(BUILD_DIR)/ddp_tap/views/ddp_tap_slow.lib
 BLOCK_LEF_ddp_tap ?= $(BUILD_DIR)/ddp_tap/views/ddp_tap.lef
-block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LIB_$(block))))
-block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(1)),$(BLOCK_LEF_$(block))))
+BLOCK_LIB_ddp_tap_ostia_ddp_2_0 ?= $(BUILD_DIR)/ddp_tap_eco/views/ddp_tap_slow.lib
+BLOCK_LEF_ddp_tap_ostia_ddp_2_0 ?= $(BUILD_DIR)/ddp_tap_eco/views/ddp_tap.lef
+block_view = $(or $($(1)_$(2)_$(3)),$($(1)_$(2)))
+block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LIB,$(block),$(1))))
+block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LEF,$(block),$(1))))
 
 # Builds
-# Each level has its release 1.0 build, and the top also the 1.1 build that its ECO takes into the 1.0 layout and
-# the 1.2 build of the patched copy (designs/ostia_ddp_1_2.json) that the metal-only ECO matches.
-# A 1.0 build reads the units that 1.1 changed from rtl/release_1.0, so that it repeats the release exactly.
-BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2
-build_level = $(patsubst %_1_2,%,$(patsubst %_eco,%,$(1)))
-build_design = $(if $(filter %_1_2,$(1)),$(1),$(call build_level,$(1)))
+# Each level has its release 1.0 build, and the top also the 1.1 build that its ECO takes into the 1.0 layout, the
+# 1.2 build of the patched copy (designs/ostia_ddp_1_2.json) that the metal-only ECO matches and the 2.0 build of
+# rtl/ (designs/ostia_ddp_2_0.json). The 1.1 description reads the unit that 2.0 changed from rtl/release_1.1, and a
+# 1.0 build the units that 1.1 changed from rtl/release_1.0, so that each repeats its release exactly.
+BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0
+build_level = $(patsubst %_2_0,%,$(patsubst %_1_2,%,$(patsubst %_eco,%,$(1))))
+build_design = $(if $(filter %_1_2 %_2_0,$(1)),$(1),$(call build_level,$(1)))
 release_1_0_file = $(or $(wildcard rtl/release_1.0/$(notdir $(1))),$(1))
-BUILD_SOURCES = $(if $(filter %_eco %_1_2,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
+BUILD_SOURCES = $(if $(filter %_eco %_1_2 %_2_0,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
 
 synth_dir = $(BUILD_DIR)/$(1)/synth
 synth_netlist = $(BUILD_DIR)/$(1)/synth/$(call build_level,$(1)).synth.v
@@ -84,7 +89,7 @@ define synth_rules
 synth-$(1): $(call synth_netlist,$(1))
 
 $(call synth_netlist,$(1)): designs/$(call build_design,$(1)).json $$(call BUILD_SOURCES,$(1)) $$(SYNTH_SDC_$(call build_level,$(1))) \
-		$$(call block_libs,$(call build_level,$(1))) $$(call block_lefs,$(call build_level,$(1))) tools/synth.tcl tools/tools.mk
+		$$(call block_libs,$(1)) $$(call block_lefs,$(1)) tools/synth.tcl tools/tools.mk
 	rm -rf $(call synth_dir,$(1))
 	mkdir -p $(call synth_dir,$(1))
 	$$(GATESYN) --run-record $(call synth_dir,$(1))/run.json tools/synth.tcl \
@@ -98,8 +103,8 @@ $(call synth_netlist,$(1)): designs/$(call build_design,$(1)).json $$(call BUILD
 		tech_lef $$(TECH_LEF) \
 		cell_lef $$(CELL_LEF) \
 		cell_lib $$(CELL_LIB_SLOW) \
-		macro_libs "$$(SRAM_LIBS_SLOW) $$(call block_libs,$(call build_level,$(1)))" \
-		macro_lefs "$$(SRAM_LEFS) $$(call block_lefs,$(call build_level,$(1)))" \
+		macro_libs "$$(SRAM_LIBS_SLOW) $$(call block_libs,$(1))" \
+		macro_lefs "$$(SRAM_LEFS) $$(call block_lefs,$(1))" \
 		dont_use "$$(SYNTH_DONT_USE)" \
 		threads $$(TOOL_THREADS) \
 		> $(call synth_dir,$(1))/synth.log 2>&1; \
