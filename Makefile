@@ -108,12 +108,13 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_FLOW_CONFIG)) WORK_HOME=$(
 .PHONY: floorplan-ostia_ddp pin-order-check
 floorplan-ostia_ddp:
 	$(PYTHON) flow/ostia_ddp/floorplan.py --tap-lef $(TAP_VIEWS)/ddp_tap.lef --row-lef $(ROW_MACRO_LEF) --out $(TOP_FLOORPLAN)
-	$(PYTHON) flow/ostia_ddp/pin_order.py --tcl $(TOP_FLOORPLAN)/pins.tcl
+	$(PYTHON) flow/ostia_ddp/pin_order.py --release 1 --tcl $(TOP_FLOORPLAN)/pins.tcl
 
 pin-order-check:
 	$(PYTHON) flow/ostia_ddp/pin_order.py --check-rst doc/pin_order.rst
 
 include flow/ostia_ddp/top.mk
+include flow/ostia_ddp_2_0/top.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/ddp_tap/eco.mk

@@ -4,6 +4,8 @@
 # outputs. This stage measures both at each corner on the routed wires, and where the top is early it puts
 # one delay cell in front of every branch of the tree that leads only to the top's sinks, of the kind that
 # leaves the smallest lead at the worse corner. The cells are then placed, and the nets they touch routed again.
+# In the smaller 2.0 outline the top's registers came last instead (by 0.14 ns slow): there the cell goes in
+# front of each partition's clock pin.
 
 # The flow sources this file inside a procedure: the settings are global, since the procedures below read them.
 global balance_clock balance_cells balance_tolerance balance_corners balance_rules balance_report balance_channel \
@@ -119,6 +121,17 @@ proc balance_walk {net branches_name} {
   return $reaches
 }
 
+# The partitions' clock pins, each a branch of its own
+proc partition_branches {} {
+  set branches {}
+  foreach pin [get_pins -quiet */$::balance_clock -filter "direction == input"] {
+    if {[get_property [get_property $pin instance] ref_name] eq "ddp_tap"} {
+      lappend branches [list [get_nets -of_objects $pin] [list $pin]]
+    }
+  }
+  return $branches
+}
+
 # Delay cells in front of the branches
 proc insert_delays {cell branches} {
   set inserted {}
@@ -160,13 +173,19 @@ if {$worst <= $balance_tolerance} {
   close $balance_channel
   return
 }
-if {[tcl::mathfunc::min {*}[dict values $leads]] < 0} {
-  balance_fail "the top's registers are late at some corner ([lead_text $leads]); delay cells cannot mend that"
+set top_late [expr {[tcl::mathfunc::max {*}[dict values $leads]] < 0}]
+if {!$top_late && [tcl::mathfunc::min {*}[dict values $leads]] < 0} {
+  balance_fail "the top's registers are late at one corner and early at the other ([lead_text $leads]); delay cells cannot mend that"
 }
 
 # Trial of each delay cell on the timing graph alone
-set branches [top_branches]
-balance_log "[llength $branches] branches lead only to the top's sinks."
+if {$top_late} {
+  set branches [partition_branches]
+  balance_log "The top's registers are late: [llength $branches] partition clock pins take the cells."
+} else {
+  set branches [top_branches]
+  balance_log "[llength $branches] branches lead only to the top's sinks."
+}
 set best_cell ""
 set best_worst $worst
 foreach cell $balance_cells {

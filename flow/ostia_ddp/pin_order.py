@@ -11,7 +11,9 @@ import textwrap
 SOUTH_LAYER = "Metal2"
 SOUTH_PITCH = 4.80
 WEST_LAYER = "Metal3"
-WEST_PITCH = 3.36
+# Release 2.0's strip is lower than 1.x's, so its west pins stand closer
+WEST_PITCH = {"1": 3.36, "2.0": 2.52}
+RELEASE = "2.0"
 WEST_FIRST = 12.60
 PIN_WIDTH = 0.20
 
@@ -56,7 +58,7 @@ def south_offsets():
 
 def west_heights():
     """(port, direction, height above the die's south edge in um)."""
-    return [(slot[0], slot[1], round(WEST_FIRST + index * WEST_PITCH, 3))
+    return [(slot[0], slot[1], round(WEST_FIRST + index * WEST_PITCH[RELEASE], 3))
             for index, slot in enumerate(west_order()) if slot is not None]
 
 
@@ -183,10 +185,11 @@ def document():
                     for index, (port, direction, offset) in enumerate(south)])
     lines += ["", "West edge", "---------", ""]
     lines += paragraph(f"""
-        The {len(west)} west pins are on {WEST_LAYER} at a pitch of {WEST_PITCH:.2f} um, all
+        The {len(west)} west pins are on {WEST_LAYER} at a pitch of {WEST_PITCH[RELEASE]:.2f} um, all
         within the strip along the south edge, where the top's own logic and the clock root sit.
         Each clock has an empty slot on either side. Heights are measured from the die's south
-        edge.""")
+        edge. The table is release {RELEASE}'s; releases 1.0 to 1.2 have the same order at a pitch
+        of {WEST_PITCH["1"]:.2f} um, and the same south edge.""")
     lines += table(["index", "port", "direction", "height (um)"],
                    [(index, port, direction, f"{height:.2f}")
                     for index, (port, direction, height) in enumerate(west)])
@@ -194,13 +197,17 @@ def document():
 
 
 def main():
+    global RELEASE
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tcl", help="write the pin placement script here")
     parser.add_argument("--rst", help="write the pin table here")
     parser.add_argument("--check-rst", help="fail if this table is not what the script writes")
     parser.add_argument("--csv", help="write the hub's pin table here (pin, edge, offset, layer, width)")
     parser.add_argument("--floorplan", help="floorplan.mk of the layout, for the die that --csv needs")
+    parser.add_argument("--release", choices=sorted(WEST_PITCH), default=RELEASE,
+                        help="release whose west pitch to use")
     args = parser.parse_args()
+    RELEASE = args.release
     if not (args.tcl or args.rst or args.check_rst or args.csv):
         parser.error("nothing to do")
     if args.csv and not args.floorplan:

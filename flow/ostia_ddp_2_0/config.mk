@@ -1,0 +1,7 @@
+# Release 2.0 top: the 1.x top's flow on a smaller outline, score-line macros upright in the lower spine
+include $(dir $(lastword $(MAKEFILE_LIST)))../ostia_ddp/config.mk
+
+OSTIA_FLOW_2_0 := $(OSTIA_ROOT)/flow/ostia_ddp_2_0
+export PDN_TCL = $(OSTIA_FLOW_2_0)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(OSTIA_FLOW_2_0)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(OSTIA_FLOW_2_0)/post_global_place.tcl
