@@ -56,9 +56,10 @@ picture-ostia_ddp_2_0:
 	LAYOUT_LEFS="$(TOP20_LEFS)" LAYOUT_DEF=$(TOP20_LAYOUT)/3_place.def LAYOUT_PNG=$(TOP20_LAYOUT)/ostia_ddp_placed.png \
 		$(PICTURE_RUN) flow/common/layout_picture.tcl
 
+# The routing layers are set in the 1.x configuration, which the 2.0 one includes.
 check-floorplan-ostia_ddp_2_0:
 	$(PYTHON) scripts/check_floorplan_top.py --release 2.0 --def $(TOP20_LAYOUT)/3_place.def --lef $(TOP20_LEFS) \
-		--config $(TOP20_FLOW_CONFIG) $(if $(wildcard $(TOP20_RESULTS)/route.guide),--guides $(TOP20_RESULTS)/route.guide)
+		--config $(TOP_FLOW_CONFIG) $(if $(wildcard $(TOP20_RESULTS)/route.guide),--guides $(TOP20_RESULTS)/route.guide)
 	$(PYTHON) scripts/check_tm2_spacing.py $(TOP20_LAYOUT)/3_place.def --lef $(TOP20_LEFS)
 
 # Spare cells on the routed layout, as a flow variant of its own, then the final views
@@ -85,10 +86,10 @@ gate-ostia_ddp_2_0:
 early-ostia_ddp_2_0:
 	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --early $(TOP20_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ostia_ddp_2_0
 
-$(SCAN_DIR)/ostia_ddp_2_0.v: $(TOP20_FINAL)/ostia_ddp.odb
-	mkdir -p $(SCAN_DIR)
+$(BUILD_DIR)/scan/ostia_ddp_2_0.v: $(TOP20_FINAL)/ostia_ddp.odb
+	mkdir -p $(BUILD_DIR)/scan
 	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl
 
-scan-shift-ostia_ddp_2_0: $(SCAN_DIR)/ostia_ddp_2_0.v $(SCAN_DIR)/ddp_tap_eco.v
-	$(SCAN_SHIFT) --level ostia_ddp --netlist $(SCAN_DIR)/ostia_ddp_2_0.v --chains $(TOP20_SCAN_REPORT) \
-		--tap-netlist $(SCAN_DIR)/ddp_tap_eco.v --tap-chains $(TAP_SCAN_REPORT) --out $(SCAN_DIR)/ostia_ddp_2_0
+scan-shift-ostia_ddp_2_0: $(BUILD_DIR)/scan/ostia_ddp_2_0.v $(BUILD_DIR)/scan/ddp_tap_eco.v
+	$(SCAN_SHIFT) --level ostia_ddp --netlist $(BUILD_DIR)/scan/ostia_ddp_2_0.v --chains $(TOP20_SCAN_REPORT) \
+		--tap-netlist $(BUILD_DIR)/scan/ddp_tap_eco.v --tap-chains $(TAP_SCAN_REPORT) --out $(BUILD_DIR)/scan/ostia_ddp_2_0
