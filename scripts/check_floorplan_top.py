@@ -18,9 +18,13 @@ from lefdef import facing, pin_edge, read_def, read_lef_masters, read_lef_sites 
 TOP_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 TOP_SUPPLY_PIN_LAYER = "TopMetal2"
 VERTICAL_LAYERS = ["Metal2", "Metal4", "TopMetal1"]
+MACRO_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 CHANNEL_MAX = 40.0
 SPINE_MIN = 100.0
 ROW_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# Release 2.0
+DIE_AREA_MAX_2_0 = 5.6e6
+KERNEL_CHANNEL_MIN = 100.0
 
 # Quadrant and orientation of each copy, so that its pins face the spine
 TAP_SLOTS = {
@@ -99,6 +103,40 @@ def check_score_lines(report, layout, masters, strip_top):
                    f"{row.status} {row.orient}, pins {side}, top at {box[3]:.2f} um",
                    "fixed, pins south, in the strip")
     return boxes
+
+
+def check_upright_score_lines(report, layout, masters, spine, strip_top, band_low):
+    """Release 2.0: both macros upright in the lower spine, pins facing each other, below the pin band."""
+    rows = {re.search(r"u_row([01])", plain(c.name)).group(1): c for c in layout.components
+            if c.master == ROW_MACRO and re.search(r"u_kernel[./]u_row[01][./]", plain(c.name))}
+    report.add("score-line macros", sorted(rows) == ["0", "1"],
+               ", ".join(plain(c.name) for c in rows.values()) or "none", "u_kernel/u_row0 and u_row1")
+    boxes = []
+    for index, facing_side in (("0", "east"), ("1", "west")):
+        row = rows.get(index)
+        if row is None:
+            continue
+        box = box_of(row, masters)
+        boxes.append(box)
+        side = facing(pin_edge(masters[ROW_MACRO]), row.orient)
+        inside = (spine is not None and spine[0] <= box[0] and box[2] <= spine[1]
+                  and box[3] <= strip_top + band_low + 1e-3)
+        report.add(f"macro u_row{index}", row.status == "FIXED" and side == facing_side and inside,
+                   f"{row.status} {row.orient}, pins {side}, x {box[0]:.2f} to {box[2]:.2f} um, "
+                   f"top at {box[3]:.2f} um",
+                   f"fixed, pins {facing_side}, in the spine, top below the pin band at "
+                   f"{strip_top + band_low:.2f} um")
+    if len(boxes) == 2:
+        channel = boxes[1][0] - boxes[0][2]
+        report.add("kernel channel", channel >= KERNEL_CHANNEL_MIN, f"{channel:.2f} um",
+                   f">= {KERNEL_CHANNEL_MIN:g} um")
+    return boxes
+
+
+def partition_band_low(master):
+    """Lowest signal pin of the partition above its south edge at R0 (um)."""
+    lows = [rect[1] for rect in master.signal_pins.values()]
+    return min(lows) if lows else None
 
 
 def check_top_pins(report, layout, strip_top, row_boxes):
@@ -201,18 +239,20 @@ def read_adjustments(fastroute, settings):
     return adjustments
 
 
-def check_spine_crossing(report, guides, pitches, adjustments, spine, boxes, strip_top):
+def check_spine_crossing(report, guides, pitches, adjustments, spine, boxes, strip_top, blocked=()):
     # Cuts on gcell edges, so that only wires across them count, not a gcell's patches
     gcell = Counter(round(y1 - y0, 3) for shapes in guides.values()
                     for _, y0, _, y1, _ in shapes).most_common(1)[0][0]
     lower_top = boxes["u_tap0"][3]
     cuts = {"foot": strip_top, "middle": (strip_top + lower_top) / 2,
             "channel": (lower_top + boxes["u_tap2"][1]) / 2}
-    width = spine[1] - spine[0]
-    capacity = sum(width / pitches[layer] * (1 - adjustments.get(layer, 0.0))
-                   for layer in VERTICAL_LAYERS)
     for label, y in cuts.items():
         y = round(y / gcell) * gcell
+        # Upright macros close Metal1 to Metal4 over their width
+        closed = sum(min(box[2], spine[1]) - max(box[0], spine[0]) for box in blocked
+                     if box[1] < y < box[3] and box[0] < spine[1] and box[2] > spine[0])
+        capacity = sum((spine[1] - spine[0] - (closed if layer in MACRO_LAYERS else 0.0))
+                       / pitches[layer] * (1 - adjustments.get(layer, 0.0)) for layer in VERTICAL_LAYERS)
         wires = Counter()
         for shapes in guides.values():
             for x0, y0, x1, y1, layer in shapes:
@@ -225,22 +265,32 @@ def check_spine_crossing(report, guides, pitches, adjustments, spine, boxes, str
                    f"<= {capacity:.0f} derated vertical tracks")
 
 
-def check_top(layout, masters, sites, settings, guides=None, pitches=None, adjustments=None):
+def check_top(layout, masters, sites, settings, guides=None, pitches=None, adjustments=None,
+              release="1"):
     report = Report()
     die = layout.die
     width = die[2] - die[0]
     height = die[3] - die[1]
     report.add("outline", abs(width / height - 2.0) < 0.01, f"{width:.2f} x {height:.2f} um", "2:1")
+    if release == "2.0":
+        report.add("die area", width * height <= DIE_AREA_MAX_2_0, f"{width * height:,.0f} um2",
+                   f"<= {DIE_AREA_MAX_2_0:,.0f} um2")
 
     boxes = check_partitions(report, layout, masters)
     spine = strip_top = None
     if len(boxes) == 4:
         spine, strip_top = check_channels(report, layout, boxes)
-    row_boxes = check_score_lines(report, layout, masters, strip_top)
+    if release == "2.0":
+        band_low = partition_band_low(masters["ddp_tap"])
+        row_boxes = (check_upright_score_lines(report, layout, masters, spine, strip_top, band_low)
+                     if strip_top is not None and band_low is not None else [])
+    else:
+        row_boxes = check_score_lines(report, layout, masters, strip_top)
     check_top_pins(report, layout, strip_top, row_boxes)
     check_top_layers(report, layout, settings)
     if guides is not None and spine is not None:
-        check_spine_crossing(report, guides, pitches, adjustments, spine, boxes, strip_top)
+        check_spine_crossing(report, guides, pitches, adjustments, spine, boxes, strip_top,
+                             row_boxes if release == "2.0" else ())
     return report
 
 
@@ -251,6 +301,8 @@ def main():
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "ostia_ddp", "config.mk"))
     parser.add_argument("--guides", help="route guides of the global route, for the spine crossing")
     parser.add_argument("--fastroute", default=os.path.join(ROOT, "flow", "ostia_ddp", "fastroute.tcl"))
+    parser.add_argument("--release", choices=["1", "2.0"], default="1",
+                        help="1 for the 1.x outline, 2.0 for the smaller one with upright macros")
     args = parser.parse_args()
 
     for path in [args.def_file, args.config] + args.lef + ([args.guides] if args.guides else []):
@@ -272,7 +324,7 @@ def main():
             pitches.update(read_pitches(lef))
         adjustments = read_adjustments(args.fastroute, settings)
     report = check_top(layout, masters, read_lef_sites(args.lef), settings, guides, pitches,
-                       adjustments)
+                       adjustments, args.release)
     return 0 if report.print("ostia_ddp") else 1
 
 

@@ -85,6 +85,8 @@ def facing(edge, orient):
         "MX": {"south": "north", "north": "south"},
         "MY": {"west": "east", "east": "west"},
         "R180": {"south": "north", "north": "south", "west": "east", "east": "west"},
+        "R90": {"south": "east", "east": "north", "north": "west", "west": "south"},
+        "R270": {"south": "west", "west": "north", "north": "east", "east": "south"},
     }
     if orient not in flips:
         return None
