@@ -29,12 +29,18 @@ cases:
 cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 
-# Bench under sign-off: the checks that need only the sources
+# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top (whose bench is
+# the 1.2 copy's); signoff-function-1.x runs them on the 1.1 and 1.2 descriptions.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: signoff-function
+.PHONY: signoff-function signoff-function-1.x
 signoff-function:
-	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
+	$(MAKE) release-1.2-sources release-1.2-cases-check
+	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ostia_ddp_2_0
+
+signoff-function-1.x:
+	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
 	$(MAKE) release-1.2-sources release-1.2-cases-check
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_1_2
@@ -119,11 +125,12 @@ include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/ddp_tap/eco.mk
 include flow/checks.mk
+include flow/clock_ratio.mk
 
-# The README's picture: the routed top of release 1.2, generated from the layout
+# The README's picture: the routed top of release 2.0, generated from the layout
 .PHONY: readme-picture
 readme-picture:
-	LAYOUT_LEFS="$(HANDOFF_TOP_LEFS)" LAYOUT_DEF=$(METAL_FINAL)/ostia_ddp.def \
+	LAYOUT_LEFS="$(TOP20_LEFS)" LAYOUT_DEF=$(TOP20_FINAL)/ostia_ddp.def \
 		LAYOUT_PNG=doc/ostia_ddp_routed.png LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
 
 # Scan shift through every chain
@@ -178,8 +185,8 @@ early-ddp_tap:
 early-ostia_ddp:
 	$(SIGNOFF) run signoff/ostia_ddp.toml --early $(TOP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ostia_ddp
 
-# Both levels through GDS, with the checks that follow each layout
-.PHONY: layout-test
+# The partition through GDS and its 1.1 ECO, then the 2.0 top through GDS, with the checks that follow each layout
+.PHONY: layout-test layout-test-1.x
 layout-test:
 	$(MAKE) synth-ddp_tap
 	$(MAKE) equiv-ddp_tap
@@ -191,6 +198,29 @@ layout-test:
 	$(MAKE) equiv-ddp_tap EQUIV_NETLIST_ddp_tap=$(TAP_RESULTS)/6_final.v EQUIV_SCAN_ddp_tap=1
 	$(MAKE) scan-shift-ddp_tap
 	$(MAKE) views-ddp_tap
+	$(MAKE) eco-ddp_tap-test
+	$(MAKE) layout-test-2.0
+
+# Release 2.0's top: its synthesis proved against the 2.0 RTL and the 1.2 RTL, the layout, the spares, and the
+# final netlist proved again
+.PHONY: layout-test-2.0
+layout-test-2.0:
+	$(MAKE) release-1.2-sources
+	$(MAKE) synth-ostia_ddp_2_0 synth-ostia_ddp_1_2
+	$(MAKE) equiv-ostia_ddp_2_0 EQUIV_SCAN_ostia_ddp_2_0=1
+	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_NETLIST_ostia_ddp_1_2=$(call synth_netlist,ostia_ddp_2_0) EQUIV_SCAN_ostia_ddp_1_2=1
+	$(MAKE) layout-ostia_ddp_2_0 TOP20_STAGE=finish
+	$(MAKE) def-ostia_ddp_2_0
+	$(MAKE) gate-ostia_ddp_2_0
+	$(MAKE) check-floorplan-ostia_ddp_2_0
+	$(MAKE) early-ostia_ddp_2_0
+	$(MAKE) spares-ostia_ddp_2_0
+	$(MAKE) equiv-ostia_ddp_2_0 EQUIV_NETLIST_ostia_ddp_2_0=$(TOP20_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_2_0=1
+	$(MAKE) scan-shift-ostia_ddp_2_0
+
+# Releases 1.0 to 1.2 of the top, rebuilt from the partition's layouts: the 1.0 top through GDS, its 1.1 ECO and
+# the 1.2 metal-only ECO
+layout-test-1.x:
 	$(MAKE) synth-ostia_ddp
 	$(MAKE) equiv-ostia_ddp
 	$(MAKE) layout-ostia_ddp TOP_STAGE=finish
@@ -203,15 +233,19 @@ layout-test:
 	$(MAKE) eco-test
 	$(MAKE) metal-eco-test
 
-# Release 1.1 from the 1.0 layouts, with the checks that follow each ECO
-# The top's 1.1 synthesis is proved in functional mode (scan_en held at 0), as the final netlists are: with
-# scan_en free the proof did not end within 30 minutes, where 1.0's took 8 seconds.
-.PHONY: eco-test
-eco-test:
+# Release 1.1 of the partition from its 1.0 layout, with the checks that follow its ECO
+.PHONY: eco-ddp_tap-test
+eco-ddp_tap-test:
 	$(MAKE) eco-ddp_tap
 	$(MAKE) views-ddp_tap_eco
 	$(MAKE) equiv-ddp_tap EQUIV_NETLIST_ddp_tap=$(TAP_ECO_FINAL)/ddp_tap.v EQUIV_SCAN_ddp_tap=1
 	$(MAKE) scan-shift-ddp_tap_eco
+
+# Release 1.1 of the top from its 1.0 layout, with the checks that follow its ECO
+# The top's 1.1 synthesis is proved in functional mode (scan_en held at 0), as the final netlists are: with
+# scan_en free the proof did not end within 30 minutes, where 1.0's took 8 seconds.
+.PHONY: eco-test
+eco-test:
 	$(MAKE) synth-ostia_ddp_eco
 	$(MAKE) equiv-ostia_ddp_eco EQUIV_SCAN_ostia_ddp_eco=1
 	$(MAKE) eco-ostia_ddp
@@ -261,36 +295,37 @@ release-1.2-cases-check: release-1.2-sources
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
-# Releases 1.0 and 1.1 rebuilt: every file listed in runs/release_1.0.sha256 and runs/release_1.1.sha256 as released
-.PHONY: release-1.0-check release-1.1-check
-release-1.0-check release-1.1-check: release-%-check:
+# Releases 1.0 to 1.2 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256 and
+# runs/release_1.2.sha256 as released
+.PHONY: release-1.0-check release-1.1-check release-1.2-check
+release-1.0-check release-1.1-check release-1.2-check: release-%-check:
 	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
-# Everything CI runs
+# Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
 	$(MAKE) pin-order-selftest
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
-# of release 1.2 and on its final netlists
+# of release 2.0 and on its final netlists
 .PHONY: four-state
 four-state:
-	$(MAKE) sim SIM_LEVEL=ostia_ddp_1_2 TEST=core_reset
-	$(MAKE) sim SIM_LEVEL=ostia_ddp_1_2 TEST=both_resets
+	$(MAKE) sim SIM_LEVEL=ostia_ddp_2_0 TEST=core_reset
+	$(MAKE) sim SIM_LEVEL=ostia_ddp_2_0 TEST=both_resets
 	$(MAKE) sim-netlist TEST=core_reset
 	$(MAKE) sim-netlist TEST=both_resets
 
 # TopMetal2 spacing (TM2.bR) on the top's final GDS
 .PHONY: check-tm2-ostia_ddp
 check-tm2-ostia_ddp:
-	$(PYTHON) scripts/check_tm2_spacing.py $(METAL_FINAL)/ostia_ddp.gds
+	$(PYTHON) scripts/check_tm2_spacing.py $(TOP20_FINAL)/ostia_ddp.gds
 
 # The kit's extra DRC rules on the top's final GDS, run once for the record: the top's configuration leaves
 # them out, as a release above 10,000 cells does. The run's configuration is the top's with them switched on.
 .PHONY: drc-extra-ostia_ddp
 drc-extra-ostia_ddp:
 	mkdir -p $(BUILD_DIR)/signoff/config
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp_1_2"' signoff/ostia_ddp_1_2.toml \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp_2_0"' signoff/ostia_ddp_2_0.toml \
 		> $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	grep -qx 'extra_rules = true' $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra/ostia_ddp
@@ -315,10 +350,11 @@ reset-coupling:
 		--compare $(COUPLING_DIR)/without_rule.spef | tee $(COUPLING_DIR)/report.txt
 
 # Whole sign-off: every release rebuilt in turn (1.0 to GDS at both levels, the 1.1 ECOs, the 1.2 metal-only ECO
-# of the top), the sign-off command on each level's released layout (the partition at 1.1, the top at 1.2), and
-# the project's own scripts. DRC's extra rules of the kit run at the partition; the top's configuration leaves them
-# out, as a release does above 10,000 cells, and the run prints that. make signoff-1.1 signs off the 1.1 top.
-.PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-1.1
+# of the top, the 2.0 top) and held to the released files, the sign-off command on each level's current layout (the
+# partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit run at the
+# partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run prints
+# that. make signoff-1.1 and make signoff-1.2 sign off the earlier tops.
+.PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-ostia_ddp_2_0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
 signoff-ddp_tap:
@@ -330,14 +366,22 @@ signoff-ostia_ddp:
 signoff-ostia_ddp_1_2:
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp_1_2
 
+signoff-ostia_ddp_2_0:
+	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp_2_0
+
 signoff-1.1: signoff-ostia_ddp
+
+signoff-1.2: signoff-ostia_ddp_1_2
 
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
-		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/release_1.2 $(BUILD_DIR)/scan
+		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.2 $(BUILD_DIR)/scan
 	$(MAKE) layout-test
+	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check
 	$(MAKE) release-1.1-check
+	$(MAKE) release-1.2-check
+	$(MAKE) signoff-function-1.x
 	$(MAKE) signoff-ddp_tap
-	$(MAKE) signoff-ostia_ddp_1_2
+	$(MAKE) signoff-ostia_ddp_2_0
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp

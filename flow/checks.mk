@@ -11,7 +11,7 @@ doc-picture-ddp_tap:
 # Off-grid Metal1 pins of a GDS, by default the top's final one
 # The kit's offgrid table runs on a copy with the kit's SRAM macros emptied, so that it sees the design's own
 # layout only, and the count by cell covers the whole hierarchy, macros included, with no limit on items.
-OFFGRID_GDS ?= $(BUILD_DIR)/ostia_ddp_1_2/final/ostia_ddp.gds
+OFFGRID_GDS ?= $(TOP20_FINAL)/ostia_ddp.gds
 OFFGRID_DIR ?= $(BUILD_DIR)/offgrid/ostia_ddp
 OFFGRID_MACROS := RM_IHPSG13_*
 OFFGRID_COPY = $(OFFGRID_DIR)/$(basename $(notdir $(OFFGRID_GDS)))_no_macros.gds
@@ -38,7 +38,7 @@ offgrid-ostia_ddp:
 # The kit's script takes the maximal deck only when no table is named, so it runs that deck whole (with the
 # main deck's pin and forbidden tables, which it cannot leave out); a second call runs the main set's
 # front-end tables. Each call is one KLayout process in deep mode.
-DRC_FRONTEND_GDS ?= $(BUILD_DIR)/ostia_ddp_1_2/final/ostia_ddp.gds
+DRC_FRONTEND_GDS ?= $(TOP20_FINAL)/ostia_ddp.gds
 DRC_FRONTEND_DIR ?= $(BUILD_DIR)/drc_frontend/ostia_ddp
 DRC_FRONTEND_THREADS := 4
 DRC_FRONTEND_TABLES := nwell pwellblock nbulay activ activfiller thickgateox gatpoly gatpolyfiller psd cont \

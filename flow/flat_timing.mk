@@ -1,4 +1,4 @@
-# Flat timing across both levels of release 1.2 (the partition as in 1.1), included by the Makefile after flow/ostia_ddp/top.mk
+# Flat timing across both levels of release 2.0 (the partition as in 1.1), included by the Makefile after flow/ostia_ddp/top.mk
 
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_MODES := func shift
@@ -14,8 +14,8 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # A level's netlist and parasitics come from its sign-off run once that run has written all of them, else from
 # the flow. FLAT_SOURCE_ddp_tap=flow or FLAT_SOURCE_ostia_ddp=flow takes the flow's files in any case.
 TAP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ddp_tap
-TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ostia_ddp_1_2
-FLAT_TOP_RESULTS = $(METAL_RESULTS)
+TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ostia_ddp_2_0
+FLAT_TOP_RESULTS = $(TOP20_SPARE_RESULTS)
 signoff_outputs = $(1)/layout/final.v \
 	$(foreach corner,$(FLAT_CORNERS),$(1)/parasitics/$(FLAT_SPEF_NAME_$(corner)).spef)
 flat_source = $(strip $(if $(filter $(words $(call signoff_outputs,$(1))), \

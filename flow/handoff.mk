@@ -13,10 +13,10 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_NAME_slow := slow_1p08V_125C
 HANDOFF_SPEF_NAME_typ := typ_1p20V_25C
 HANDOFF_SPEF_NAME_fast := fast_1p32V_m40C
-# The hand-off is of release 1.2: the partition's 1.0 layout after its 1.1 ECO, with its views, and the top after
-# its 1.1 ECO and the metal-only ECO of 1.2
+# The hand-off is of release 2.0: the partition's 1.0 layout after its 1.1 ECO, with its views, and the 2.0 top
 TAP_FINAL := $(BUILD_DIR)/ddp_tap_eco/final
-TOP_FINAL := $(BUILD_DIR)/ostia_ddp_1_2/final
+TOP_FINAL := $(TOP20_FINAL)
+HANDOFF_FLOORPLAN := $(TOP20_FLOORPLAN)
 TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_eco/views
 HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
 
@@ -36,7 +36,7 @@ $(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_t
 		$(TAP_FINAL)/ddp_tap.gds
 	$(MAKE) views-ddp_tap_eco TOOL_THREADS=$(HANDOFF_THREADS)
 
-$(TOP_FLOORPLAN)/floorplan.mk:
+$(HANDOFF_FLOORPLAN)/floorplan.mk:
 	@echo "handoff: $@ is missing: run make layout-test to build the layouts"
 	@exit 1
 
@@ -56,7 +56,7 @@ endef
 HANDOFF_FINAL_ddp_tap := $(TAP_FINAL)
 HANDOFF_FINAL_ostia_ddp := $(TOP_FINAL)
 HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap.toml
-HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_1_2.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_2_0.toml
 $(eval $(call handoff_extract_rule,ddp_tap,))
 $(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_RELEASE_VIEWS)/ddp_tap.lef))
 
@@ -141,8 +141,8 @@ HANDOFF_TOP_READ_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LE
 
 # Hub pin table
 .PHONY: handoff-pins pin-order-selftest
-handoff-pins: $(TOP_FINAL)/ostia_ddp.def $(TOP_FLOORPLAN)/floorplan.mk
-	$(PYTHON) flow/ostia_ddp/pin_order.py --csv $(HANDOFF_PINS) --floorplan $(TOP_FLOORPLAN)/floorplan.mk
+handoff-pins: $(TOP_FINAL)/ostia_ddp.def $(HANDOFF_FLOORPLAN)/floorplan.mk
+	$(PYTHON) flow/ostia_ddp/pin_order.py --release 2.0 --csv $(HANDOFF_PINS) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.mk
 	$(PYTHON) scripts/check_pin_order.py --csv $(HANDOFF_PINS) --def $(TOP_FINAL)/ostia_ddp.def
 
 # The check must fail on a table with two neighbouring pins swapped, and only for those two.
