@@ -219,8 +219,8 @@ sim-verilator: $(SIM_FILE_LIST)
 # Four-state simulation of the final netlists of both levels, with the kit's models of cells and macros and no
 # delays, on the bench of SIM_LEVEL
 SIM_NETLIST_DIR := $(BUILD_DIR)/sim_netlist
-SIM_NETLISTS ?= $(BUILD_DIR)/ddp_tap_eco/final/ddp_tap.v $(BUILD_DIR)/ostia_ddp_1_2/final/ostia_ddp.v
-SIM_NETLIST_LEVEL ?= ostia_ddp_1_2
+SIM_NETLISTS ?= $(BUILD_DIR)/ddp_tap_eco/final/ddp_tap.v $(BUILD_DIR)/ostia_ddp_2_0/final/ostia_ddp.v
+SIM_NETLIST_LEVEL ?= ostia_ddp_2_0
 
 .PHONY: sim-netlist
 sim-netlist:
