@@ -201,8 +201,8 @@ layout-test:
 	$(MAKE) eco-ddp_tap-test
 	$(MAKE) layout-test-2.0
 
-# Release 2.0's top: its synthesis proved against the 2.0 RTL and the 1.2 RTL, the layout, the spares, and the
-# final netlist proved again
+# Release 2.0's top: its synthesis proved against the 2.0 RTL and the 1.2 RTL, the layout, the spares, the slew
+# repair against sign-off's extraction, and the final netlist proved again
 .PHONY: layout-test-2.0
 layout-test-2.0:
 	$(MAKE) release-1.2-sources
@@ -215,6 +215,7 @@ layout-test-2.0:
 	$(MAKE) check-floorplan-ostia_ddp_2_0
 	$(MAKE) early-ostia_ddp_2_0
 	$(MAKE) spares-ostia_ddp_2_0
+	$(MAKE) slew-eco-ostia_ddp_2_0
 	$(MAKE) equiv-ostia_ddp_2_0 EQUIV_NETLIST_ostia_ddp_2_0=$(TOP20_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_2_0=1
 	$(MAKE) scan-shift-ostia_ddp_2_0
 

@@ -15,7 +15,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # the flow. FLAT_SOURCE_ddp_tap=flow or FLAT_SOURCE_ostia_ddp=flow takes the flow's files in any case.
 TAP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ddp_tap
 TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/full/ostia_ddp_2_0
-FLAT_TOP_RESULTS = $(TOP20_SPARE_RESULTS)
+FLAT_TOP_RESULTS = $(TOP20_SLEW_RESULTS)
 signoff_outputs = $(1)/layout/final.v \
 	$(foreach corner,$(FLAT_CORNERS),$(1)/parasitics/$(FLAT_SPEF_NAME_$(corner)).spef)
 flat_source = $(strip $(if $(filter $(words $(call signoff_outputs,$(1))), \

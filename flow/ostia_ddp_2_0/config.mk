@@ -11,3 +11,4 @@ export POST_GLOBAL_PLACE_TCL = $(OSTIA_FLOW_2_0)/post_global_place.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(OSTIA_FLOW_2_0)/post_resize.tcl
+export LAYER_PARASITICS_FILE = $(OSTIA_FLOW_2_0)/layer_rc.tcl

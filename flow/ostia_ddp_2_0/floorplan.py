@@ -108,6 +108,12 @@ def main():
 
     power = power_plan(geometry, geometry["rows"], row_size)
     base.write_outputs(geometry, power, args.out, os.path.basename(args.tap_lef))
+    for name in ("floorplan.mk", "floorplan.tcl"):
+        path = os.path.join(args.out, name)
+        with open(path) as handle:
+            text = handle.read()
+        with open(path, "w") as handle:
+            handle.write(text.replace("flow/ostia_ddp/floorplan.py", "flow/ostia_ddp_2_0/floorplan.py", 1))
     figures = dict(geometry["figures"])
     figures.update({
         "least_spine": least["spine"],

@@ -62,23 +62,68 @@ check-floorplan-ostia_ddp_2_0:
 		--config $(TOP_FLOW_CONFIG) $(if $(wildcard $(TOP20_RESULTS)/route.guide),--guides $(TOP20_RESULTS)/route.guide)
 	$(PYTHON) scripts/check_tm2_spacing.py $(TOP20_LAYOUT)/3_place.def --lef $(TOP20_LEFS)
 
-# Spare cells on the routed layout, as a flow variant of its own, then the final views
+# Spare cells on the routed layout, as a flow variant of its own
 TOP20_SPARE_VARIANT := spares
 TOP20_SPARE_RESULTS := $(TOP20_WORK)/results/ihp-sg13g2/ostia_ddp/$(TOP20_SPARE_VARIANT)
 TOP20_SPARE_DIRS := $(foreach kind,logs objects reports results,$(TOP20_WORK)/$(kind)/ihp-sg13g2/ostia_ddp/$(TOP20_SPARE_VARIANT))
 TOP20_SPARE_FLOW = $(TOP20_FLOW) FLOW_VARIANT=$(TOP20_SPARE_VARIANT)
+TOP20_SPARES := $(TOP20_WORK)/spares
 
 spares-ostia_ddp_2_0:
 	@test -f $(TOP20_RESULTS)/6_final.odb || { echo "2.0: no routed layout (make layout-ostia_ddp_2_0 TOP20_STAGE=finish)"; exit 1; }
-	rm -rf $(TOP20_SPARE_DIRS) $(TOP20_FINAL)
+	rm -rf $(TOP20_SPARE_DIRS) $(TOP20_SPARES)
 	ECO_START_ODB=$(abspath $(TOP20_RESULTS)/6_final.odb) ECO_START_SDC=$(abspath $(TOP20_RESULTS)/6_final.sdc) \
 		$(TOP20_SPARE_FLOW) RUN_SCRIPT=$(abspath flow/ostia_ddp_2_0/spares.tcl) RUN_LOG_NAME_STEM=6_0_spares run
 	$(TOP20_SPARE_FLOW) do-6_report do-gds
-	mkdir -p $(TOP20_FINAL)
-	for view in odb def v gds; do cp $(TOP20_SPARE_RESULTS)/6_final.$$view $(TOP20_FINAL)/ostia_ddp.$$view; done
-	$(PYTHON) scripts/spare_list.py --def $(TOP20_FINAL)/ostia_ddp.def --out $(TOP20_FINAL)/ostia_ddp_spares.tsv
-	$(PYTHON) scripts/eco_compare.py --before $(TOP20_RESULTS)/6_final.def --after $(TOP20_FINAL)/ostia_ddp.def \
+	mkdir -p $(TOP20_SPARES)
+	for view in odb def v gds sdc; do cp $(TOP20_SPARE_RESULTS)/6_final.$$view $(TOP20_SPARES)/ostia_ddp.$$view; done
+	$(PYTHON) scripts/eco_compare.py --before $(TOP20_RESULTS)/6_final.def --after $(TOP20_SPARES)/ostia_ddp.def \
 		--rerouted $(TOP20_WORK)/spares_rerouted_nets.txt | tee $(TOP20_WORK)/spares_changes.txt
+
+# Slew repair against sign-off's extraction of the layout with spares, as a flow variant of its own; its result is
+# the final layout. The extraction is the sign-off command's, with the layout folder pointed at the spares' result.
+TOP20_SLEW_VARIANT := slew
+TOP20_SLEW_RESULTS := $(TOP20_WORK)/results/ihp-sg13g2/ostia_ddp/$(TOP20_SLEW_VARIANT)
+TOP20_SLEW_REPORTS := $(TOP20_WORK)/reports/ihp-sg13g2/ostia_ddp/$(TOP20_SLEW_VARIANT)
+TOP20_SLEW_LOGS := $(TOP20_WORK)/logs/ihp-sg13g2/ostia_ddp/$(TOP20_SLEW_VARIANT)
+TOP20_SLEW_DIRS := $(foreach kind,logs objects reports results,$(TOP20_WORK)/$(kind)/ihp-sg13g2/ostia_ddp/$(TOP20_SLEW_VARIANT))
+TOP20_SLEW_FLOW = $(TOP20_FLOW) FLOW_VARIANT=$(TOP20_SLEW_VARIANT)
+TOP20_SLEW_EXTRACT := $(TOP20_WORK)/slew_extract
+TOP20_LIBS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP20_TAP_VIEWS)/ddp_tap_slow.lib
+TOP20_LIBS_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP20_TAP_VIEWS)/ddp_tap_fast.lib
+
+.PHONY: slew-eco-ostia_ddp_2_0
+slew-eco-ostia_ddp_2_0:
+	@test -f $(TOP20_SPARES)/ostia_ddp.odb || { echo "2.0: no layout with spares (make spares-ostia_ddp_2_0)"; exit 1; }
+	rm -rf $(TOP20_SLEW_DIRS) $(TOP20_FINAL) $(TOP20_SLEW_EXTRACT)
+	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml -D layout=$(TOP20_SPARES) --only parasitics --out $(TOP20_SLEW_EXTRACT) \
+		> $(TOP20_WORK)/slew_extract.log 2>&1 || { tail -n 5 $(TOP20_WORK)/slew_extract.log; exit 1; }
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do test -s $(TOP20_SLEW_EXTRACT)/parasitics/$$corner.spef || \
+		{ echo "2.0: the extraction wrote no $$corner.spef"; exit 1; }; done
+	mkdir -p $(TOP20_SLEW_RESULTS) $(TOP20_SLEW_REPORTS) $(TOP20_SLEW_LOGS)
+	ECO_SCRIPTS=flow/ostia_ddp ECO_ODB=$(TOP20_SPARES)/ostia_ddp.odb ECO_SDC=$(TOP20_SPARES)/ostia_ddp.sdc \
+		ECO_LIBS_SLOW="$(TOP20_LIBS_SLOW)" ECO_LIBS_FAST="$(TOP20_LIBS_FAST)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		ECO_LAYER_RC=flow/ostia_ddp_2_0/layer_rc.tcl \
+		ECO_SPEF_SLOW=$(TOP20_SLEW_EXTRACT)/parasitics/slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(TOP20_SLEW_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
+		ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+		ECO_RESULTS=$(TOP20_SLEW_RESULTS) ECO_DRC_REPORT=$(abspath $(TOP20_SLEW_REPORTS))/slew_eco_drc.rpt \
+		ECO_LOG=$(TOP20_SLEW_LOGS)/slew_eco_summary.log FILL_CELLS="$(ECO_FILL_CELLS)" \
+		$(PNR_RUN) -threads $(TOOL_THREADS) flow/ostia_ddp_2_0/slew_eco.tcl > $(TOP20_SLEW_LOGS)/6_0_slew_eco.log 2>&1 || \
+		{ tail -n 20 $(TOP20_SLEW_LOGS)/6_0_slew_eco.log; exit 1; }
+	cp $(TOP20_SPARES)/ostia_ddp.sdc $(TOP20_SLEW_RESULTS)/6_1_fill.sdc
+	cp $(TOP20_SPARES)/ostia_ddp.sdc $(TOP20_SLEW_RESULTS)/6_final.sdc
+	$(TOP20_SLEW_FLOW) do-6_report do-gds
+	mkdir -p $(TOP20_FINAL)
+	for view in odb def v gds; do cp $(TOP20_SLEW_RESULTS)/6_final.$$view $(TOP20_FINAL)/ostia_ddp.$$view; done
+	$(PYTHON) scripts/spare_list.py --def $(TOP20_FINAL)/ostia_ddp.def --out $(TOP20_FINAL)/ostia_ddp_spares.tsv
+	# A report of what the repair changed: it adds cells other than spares, which the script flags with exit 1
+	$(PYTHON) scripts/eco_compare.py --before $(TOP20_SPARES)/ostia_ddp.def --after $(TOP20_FINAL)/ostia_ddp.def \
+		--rerouted $(TOP20_WORK)/slew_rerouted_nets.txt > $(TOP20_WORK)/slew_changes.txt; test $$? -le 1
+	grep -v '^  rerouted:' $(TOP20_WORK)/slew_changes.txt
+	cat $(TOP20_SLEW_LOGS)/slew_eco_summary.log
 
 gate-ostia_ddp_2_0:
 	$(PYTHON) scripts/flow_gate.py --level ostia_ddp --logs $(TOP20_LOGS) --def $(TOP20_RESULTS)/6_final.def
