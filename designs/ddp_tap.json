@@ -51,7 +51,7 @@
       "rtl/ddp_classify.sv",
       "rtl/ddp_event_fifo.sv",
       "rtl/ddp_events.sv",
-      "rtl/ddp_cfg.sv",
+      "rtl/release_1.1/ddp_cfg.sv",
       "rtl/ostia_ddp.sv",
       "tb/ring_host.sv",
       "tb/ostia_ddp_tb.sv"

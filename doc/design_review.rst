@@ -271,3 +271,51 @@ Reading release 1.1 gave these items, which release 1.2 closes. The runs are in 
        A first choice of one spare put a new wire beside a clock net and took 2 fs off that path (+0.379950 ns);
        the patch now names another spare (``doc/floorplan.rst``, Spares used in release 1.2).
      - Runs so8 and so13; so10 and m5 for the spare.
+
+Findings from reading release 1.2
+---------------------------------
+
+Reading the test set of release 1.2 at other ratios of ``clk`` to ``ring_clk`` gave these items. The bench and
+the cases are held for release 2.0, so each stands as a known limit of the 1.2 test set
+(``doc/verification.rst``). None is a design defect. The runs are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 35 22
+
+   * - id
+     - finding
+     - fix or answer
+     - shown by
+   * - V1
+     - With ``clk`` at 10 ns, ``scores`` fails from cycle 5,521 (2,356 errors). The settings sent at
+       cycle 144 take 18 frames on the ring and reach the return node before line 1 starts instead of after it,
+       so they apply one line earlier than the case expects. The case fails from 9.7 ns on.
+     - No RTL change: the model at 10 ns applies the same lines, and the RTL passes against its files. The
+       case's frames are timed in ``clk`` cycles and checked at 8 ns only. Recorded as a known limit; the next
+       bench times commits against line starts with a margin in ``ring_clk`` time.
+     - Runs k1 and k5.
+   * - V2
+     - ``config`` writes ``PERIOD`` 39 cycles after the line start that applies a commit and expects the write
+       to land. ``COMMIT_PENDING`` clears about 350 ns after that line start in the RTL, and the write arrives
+       one ``ring_clk`` cycle later at 8 ns. With ``clk`` at 7.143 or 6.667 ns, and at 8 of 41 periods within
+       1% of 8 ns, it arrives on the clearing edge and is dropped, so frame ``0001a8`` reads 0x00.
+     - No RTL change: the drop is what the specification asks for while a commit is pending. The
+       specification leaves the pending time at "a few ring cycles", the model takes 2 to 3 and the RTL about
+       9 (15 ``clk`` cycles to the classifier's copy, then the four-phase handshake). The specification of
+       release 2.0 should state the bound, and the next generator should vary it.
+     - Runs k3, k4 and k5; the RTL's handshake traced at 8, 7.144 and 6.668 ns in the four-state simulator.
+   * - V3
+     - ``ring_reset`` (7.143 and 6.667 ns) and ``reset_sweep`` (6.667 ns) lose frames to a ring reset placed a
+       fixed number of ``clk`` cycles after them: 20 reads sent 360 cycles before the reset, and a commit sent
+       72 cycles before it. At a faster ``clk`` the frames are still on the ring when the reset falls.
+     - No RTL change: the model at 7.144 ns loses the same frame, and the RTL passes against its files. At
+       6.668 ns the reset cuts a frame part-way, which the generator does not allow, so no expected files exist
+       there. Recorded as a known limit; the next bench places resets in ``ring_clk`` time after the frames.
+     - Runs k3, k4 and k5.
+   * - V4
+     - Resets in the cases are 25 ``clk`` cycles, which is 200 ns only at 8 ns. At 7.144 ns they are 178.6 ns
+       and at 6.668 ns 166.7 ns, below the specification's minimum.
+     - Recorded as a known limit: a run of the 1.2 cases with ``clk`` under 8 ns drives resets outside the
+       specification. No failure of k1 to k4 comes from it. The next bench gives reset lengths in ns.
+     - Runs k3 and k4.

@@ -285,6 +285,71 @@ more line that moved ``spare_10_xor2_1`` by one site.
 Known limits
 ------------
 
+- The cases hold the ring to one ratio of ``clk`` to ``ring_clk`` (8 ns to the bench's 40.2 ns), although the
+  two clocks are asynchronous. The generator places frames, commits and resets in ``clk`` cycles, while a frame
+  takes a fixed time on ``ring_clk``, and it checks that its expected files do not depend on the timing that the
+  specification leaves free at an 8 ns ``clk`` only. Sign-off's design and bench checks on copies of
+  ``designs/ostia_ddp_1_2.json`` with only the ``clk`` period changed (``make clock-ratio``, commit 85e1304)
+  pass at 8.4 ns (run k2) and fail in the runs below. The bench rounds the half period to 1 ps, so 7.143 ns
+  runs at 7.144 ns and 6.667 ns at 6.668 ns. Each failure comes from the case's schedule, and none is a design
+  defect. Where the model can still write the case at the other period, the RTL passes against its files.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 8 10 22 60
+
+     * - run
+       - ``clk``
+       - failing run
+       - cause
+     * - k1
+       - 10 ns
+       - ``scores``: map word at cycle 5,521 is ``bbb9ffdf``, expected 0
+       - The settings sent at cycle 144 (18 frames) reach the return node at cycle 382 instead of 442, before
+         line 1 starts at edge 385, so they apply at line 1 instead of line 2. The second settings likewise
+         apply at line 51 instead of 52. The window fills one line earlier. The model at 10 ns gives the same
+         lines, and the RTL passes against its files.
+     * - k3, k4
+       - 7.143 ns, 6.667 ns
+       - ``config``: frame ``0001a8`` returns 0x00, expected 0xFF
+       - The write of 0xFF to ``PERIOD`` is sent 39 cycles after the line start that applies a commit.
+         ``COMMIT_PENDING`` clears about 350 ns after that line start in the RTL (15 cycles until the
+         classifier has copied the thresholds, then the four-phase handshake through both synchronisers). At
+         8 ns the write's header reaches the front node one ``ring_clk`` cycle after the flag clears. At 7.144
+         and 6.668 ns it arrives on the edge where the flag clears, so the write is dropped with
+         ``WRITE_DROPPED`` set, as the specification says for a write during a commit, and the read after it
+         returns the old value.
+     * - k3, k4
+       - 7.143 ns, 6.667 ns
+       - ``ring_reset``: frames lost to the ring reset at cycle 6,564
+       - The 20 settings reads sent at cycle 6,204 take 60 ``ring_clk`` cycles, which is 302 ``clk`` cycles at
+         8 ns and 338 at 7.144 ns. At 8 ns the last one is back 27 cycles before the reset. At 7.144 ns it is
+         still on the ring, and the model at that period loses it too, and the RTL passes against the model's
+         files. At 6.668 ns the reset takes three frames and cuts one of them part-way, which the generator does
+         not allow, so the model writes no case at that period.
+     * - k4
+       - 6.667 ns
+       - ``reset_sweep``: frame ``850001`` lost to a reset
+       - In the trial with the ring reset 72 cycles after a commit is sent (cycles 4,584 and 4,656), the 72
+         cycles are 14.3 ``ring_clk`` cycles at 8 ns and the commit frame is back first. At 6.668 ns they are
+         11.9, and the reset cuts the frame on the ring. The sweep's offsets were chosen for outcomes that do not
+         depend on the ring phase at 8 ns only.
+
+- ``config`` passes at 8 ns only at some phases of ``ring_clk``. Its write to ``PERIOD`` above lands with one
+  ``ring_clk`` cycle to spare at the bench's phase. A change of the ``clk`` period of less than 1% moves that
+  phase, and 8 of 41 periods from 7.920 to 8.080 ns in 4 ps steps fail ``config`` on the same frame (7.992 and
+  7.996 ns among them, run k5), while ``ring_reset``, ``reset_sweep`` and ``scores`` pass at all 41. The specification gives no bound for
+  ``COMMIT_PENDING`` beyond "a few ring cycles after that line start", and the model clears it 2 to 3 ring
+  cycles after the line start, against about 9 in the RTL. At the model's timing the write lands at every
+  period tried, so the generator's check could not see that the case depends on it.
+- A reset in the cases is 25 ``clk`` cycles long, which is the specified minimum of 200 ns at 8 ns only. Below
+  8 ns every such pulse in ``core_reset``, ``ring_reset``, ``both_resets``, ``reset_sweep``, ``ev_min_commit``,
+  ``filtered_saturate`` and ``unmapped_reset`` is shorter than the specification allows (178.6 ns at 7.144 ns,
+  166.7 ns at 6.668 ns), even where the run passes. None of the failures above comes from the length.
+- The next bench should place frames, commits and resets with margins taken in ``ring_clk`` time, give reset
+  lengths in ns, and check its expected files over a range of ``clk`` periods and over the RTL's pending time,
+  which the specification should state.
+
 - The top's 1.1 and 1.2 syntheses are proved equal to their RTL with ``scan_en`` held at 0, as the final netlists
   are. For 1.1, with ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the
   equivalence tool points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the
