@@ -119,6 +119,121 @@ Metal5 straps cross both score-line macros. The 3% static drop is shared as 1.5%
 partition. ``scripts/check_tm2_spacing.py`` measures TM2.bR on the layout, because the kit's deck does not
 flag two wide lines side by side.
 
+Top of release 2.0
+------------------
+
+Release 2.0 keeps the partition, the hub's pins and their sides, and puts the four copies into a die of at most
+5.6 mm2. The 1.x outline gave the top 1.72 mm2 of its own beside the partitions and macros, of which its cells
+took 15%; the spine's upper half held no logic (run so13). ``flow/ostia_ddp_2_0/floorplan.py`` derives the
+outline from the partition's abstract and the score-line macro's LEF and stops if the die comes out above the
+goal.
+
+.. code-block:: text
+
+   north (no pins)
+   +------------------+----------------------+------------------+
+   | u_tap2 (MX)      |  upper spine:        | u_tap3 (R180)    |
+   |                  |  u_cfg, u_classify   |                  |
+   |             pins |  crossing: station,  | pins             |
+   +------------------+  distribution and    +------------------+  40 um row channel
+   | u_tap0 (R0) pins |  return registers    | pins u_tap1 (MY) |
+   |                  | +----+ kernel +----+ |                  |
+   |                  | |row0| channel|row1| |                  |
+   |                  | |R90 | 100 um |R270| |                  |
+   |                  | |pins>        <pins| |                  |
+   +------------------+ +----+        +----+ +------------------+
+   | clock root, resets, ring | staging rows under the macros | u_events |  south strip
+   +------------------------------------------------------------+
+   south: pixel, map and event pins, centred            west: clock, resets, ring, scan
+
+Where the macros go. The two score-line memories belong to the kernel: it writes the returned scores into one
+and reads both stored rows two cycles ahead, and each map word needs the columns on both sides of every seam, so
+the kernel sits where the four partitions' returns meet, at the spine's crossing with the row channel, and the
+map leaves through the south pins below it. In the strip the macros (702.83 x 136.97 um) would need a strip of
+at least 137 um plus a halo and a pin channel under them, about 200 um, and the die would grow to 5.86 mm2 at
+2:1. Upright in the lower spine (``u_row0`` at R90, pins east; ``u_row1`` at R270, pins west) they face each
+other across a kernel channel that runs from the staging rows at the foot to the crossing, so the scores come
+down from the return registers, the rows are read and written across the channel, and the map goes on down to
+its pins. Upright, their Metal4 supply bars run east to west, so TopMetal1, not Metal5, crosses them.
+
+What each part must hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - holds
+     - size
+   * - spine
+     - the two upright macros (136.97 um each) with a 6 um halo each, and the kernel channel between their pin
+       edges; above the macros the crossing and the upper spine take the input station, the distribution and
+       return registers beside the partitions' pin bands, ``u_cfg``, ``u_classify`` and the clock trunk
+     - 2 x (136.97 + 6) + 100 = 385.94 um least, 386.88 um as placed on the site grid
+   * - kernel channel
+     - the kernel's cells (42,500 um2 in 1.2, about 110 um x 700 um at the placement density of 0.55, part of
+       them in the crossing), the macros' pin access on Metal2 to Metal4 and the spine's vertical wires between
+       the strip and the crossing
+     - 100 um least, 100.63 um as placed
+   * - strip
+     - 34 um of staging rows under the macros for the registers of the map and event pins and the wires along
+       the south edge, the macros' 6 um halo at both ends, and the part of the macros that stands below the
+       partitions: the macros end below the lower partitions' pin band, which starts 592.52 um above their
+       south edge
+     - 34 + 6 + 702.83 + 6 - 592.52 = 156.31 um least, 156.66 um on the row grid
+   * - west pins
+     - all 54 west pins inside the strip
+     - 2.52 um pitch, up to 156.24 um (1.x: 3.36 um, up to 200.76 um)
+   * - spares
+     - 16 groups of nine, denser beside ``u_cfg`` (upper spine) and ``u_events`` (strip)
+     - rows of the strip and spine
+
+With the partitions (1,469.76 x 725.76 um) in two columns, the 39.90 um row channel and the 10 um edge margins,
+the spine sets the width and the strip the height: 3,346.56 x 1,673.28 um, 2:1, 5,599,732 um2. The top's own
+area (die less partitions and macros) falls from 1.72 to 1.14 mm2. Any wider kernel channel or taller staging
+would take the die over the goal, so both are at their least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - die
+     - 3,515.52 x 1,757.76 um (6.18 mm2)
+     - 3,346.56 x 1,673.28 um (5.60 mm2)
+   * - spine
+     - 555.84 um
+     - 386.88 um
+   * - south strip
+     - 243.60 um
+     - 156.66 um
+   * - score-line macros
+     - in the strip either side of the spine's foot, R0, pins south
+     - upright in the lower spine, R90 and R270, pins facing across the kernel channel
+   * - top's own area (die less partitions and macros)
+     - 1,720,135 um2
+     - 1,140,427 um2
+
+Judged at placement and global route before detailed routing. The first placement of this arrangement (slack
++0.47 ns in the flow) decided it; the picture below is that placement, drawn by ``make picture-ostia_ddp_2_0``.
+Its guides cross the kernel channel's middle with 453 wires, 98% of the derated Metal2, Metal4 and TopMetal1
+tracks that the macros leave (``make check-floorplan-ostia_ddp_2_0``), and detailed routing ended without a
+violation.
+
+.. image:: ostia_ddp_2_0_placed.png
+   :alt: Placed 2.0 top: the partitions in two columns, both score-line macros upright in the lower spine with the
+         kernel channel between them, logic in the strip, the crossing and the upper spine
+
+Power of 2.0: the same TopMetal2 straps (10 um, 6 um apart, 90 um pitch) across the die, and TopMetal1 at a 37.8 um
+pitch (3 um straps, 3 um apart) in strip and spine: the upright macros' ``VDD!`` stubs lie in a 47 um band along
+their pin edge, and a pitch under 47 um minus the strap's width puts a VDD strap over every stub. The macros' grid
+joins their Metal4 bars to TopMetal1 by via stacks.
+
+Clocks of 2.0: the same tree from the west pin along the strip and up the spine to the four partition clock pins at
+the crossing. Routed, the top's registers came 0.118 ns (slow) and 0.055 ns (fast) after the partitions' registers,
+the reverse of 1.x, so the clock balance stage puts one cell in front of each partition's clock pin instead of the
+top-only branches.
+
 Clocks
 ------
 

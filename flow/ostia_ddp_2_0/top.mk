@@ -30,7 +30,8 @@ floorplan-ostia_ddp_2_0:
 		--out $(TOP20_FLOORPLAN) | tee $(TOP20_WORK)/floorplan.txt
 	$(PYTHON) flow/ostia_ddp/pin_order.py --release 2.0 --tcl $(TOP20_FLOORPLAN)/pins.tcl
 
-# A new netlist or SDC restarts the flow from its copy, any other change of the inputs from the floorplan
+# A new netlist or SDC restarts the flow from its copy, any other change of the inputs from the floorplan, with
+# every later result removed, so that a run that stops leaves no older layout behind for the stages after it
 $(TOP20_WORK)/flow_inputs.sha: $(call synth_netlist,ostia_ddp_2_0) constraints/ostia_ddp.sdc $(TOP20_TAP_VIEW_FILES) \
 		$(TOP20_FLOW_FILES)
 	mkdir -p $(@D)
@@ -39,7 +40,7 @@ $(TOP20_WORK)/flow_inputs.sha: $(call synth_netlist,ostia_ddp_2_0) constraints/o
 	if ! cmp -s $< $(TOP20_RESULTS)/1_2_yosys.v || ! cmp -s constraints/ostia_ddp.sdc $(TOP20_RESULTS)/1_2_yosys.sdc; then \
 		$(TOP20_FLOW_COPY) clean_all; $(TOP20_FLOW_COPY) synth; \
 	elif ! cmp -s $@.new $@; then \
-		$(TOP20_FLOW) clean_floorplan; \
+		$(TOP20_FLOW) clean_floorplan clean_place clean_cts clean_route clean_finish; \
 	fi
 	mv $@.new $@
 
