@@ -480,11 +480,13 @@ reason from a report, a review or a failing test, and are listed under `Changes 
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 2.0
    * - partition cells at synthesis
      - 22,000
      - 7,500 (125,613 um2)
      - 7,500 (125,613 um2)
      - 7,500; the layout adds 117 spare cells and 43 ties by ECO
+     - unchanged (the 1.1 partition)
      - unchanged (the 1.1 partition)
    * - top's own cells at synthesis
      - 25,000
@@ -493,16 +495,19 @@ reason from a report, a review or a failing test, and are listed under `Changes 
      - 8,304 standard cells (2,532 registers, 48 more); the ECO copies only the changed cones and adds spare cells
      - 8,249 standard cells at the synthesis of the patched RTL, against which the layout is proved; the layout is
        1.1's with 6 of its 144 spare cells wired in metal, no cell added
+     - 8,249 standard cells, the 1.2 synthesis byte for byte, laid out afresh with 144 spare cells
    * - whole design
      - 113,000 cells, 30 macros
      - 38,029 cells, 30 macros
      - 38,096 cells, 30 macros
      - 38,304 cells at synthesis, 30 macros
      - 1.1's cells, 30 macros
+     - 38,249 cells at synthesis, 30 macros
    * - partition outline
      - 1,730 x 750 um at 62%
      - 1,469.76 x 725.76 um, set by the macros; 31% at synthesis, 41% placed with scan
      - unchanged; 41% placed with scan
+     - unchanged
      - unchanged
      - unchanged
    * - die
@@ -511,6 +516,8 @@ reason from a report, a review or a failing test, and are listed under `Changes 
      - unchanged
      - unchanged
      - unchanged
+     - 3,346.56 x 1,673.28 um, 5.60 mm2, 2:1: a smaller top around the same four partitions
+       (``doc/floorplan.rst``, Top of release 2.0)
 
 ``SUBLANES`` stays at 2, the top of its range, which is nearest the estimate. The estimate is corrected to the
 figures above rather than the design padded. The partition misses the 62% utilisation target because the macros
@@ -548,3 +555,7 @@ Changes after the freeze
      - Requirement of release 1.2: bring-up software wrote settings to wrong front-node addresses, and the block
        ignored those writes without a trace.
      - 1.2
+   * - None to the function: release 2.0 takes the 1.2 change into the base layers (``rtl/ddp_cfg.sv``) and lays
+       the top out afresh in a smaller outline. Every port keeps 1.2's function and cycle behaviour.
+     - Requirement of release 2.0: recover the top's unused area (about 85% of it held no cells in 1.x).
+     - 2.0
