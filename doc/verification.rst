@@ -135,6 +135,27 @@ cases pass in both simulators, ``config`` with its 1.2 expected outputs. The 1.1
 of the 1.2 change in ``ddp_cfg`` are caught by ``unmapped_writes``: the ``STATUS`` exclusion dropped, the upper
 bound moved to 0x0C, the lower bound taking in 0x01, and the new term left out of the flag's set condition.
 
+Release 2.0
+-----------
+
+Release 2.0 changes no function: it is 1.2's behaviour at every port, laid out afresh in a smaller top. Its bench
+is 1.2's, held as ``make release-1.2-sources`` builds it (``designs/ostia_ddp_2_0.json`` takes the copy's bench,
+cases and model), and sign-off's lock holds ``tb/``, ``tests/cases/``, ``model/``, ``eco/release_1.2.patch`` and
+``eco/release_1.2.cases``. Its RTL is ``rtl/`` with the 1.2 change merged into ``ddp_cfg``. What was run on it:
+
+- the twelve runs of twenty cases under sign-off (bench, coverage, mutants, gate simulation of the synthesized
+  and the final netlist), in CI and in the release run;
+- equivalence of the 2.0 synthesis with the 2.0 RTL and with the 1.2 RTL (the synthesis is also byte-identical to
+  the 1.2 synthesis), and of the final netlist with the 2.0 RTL, each with ``scan_en`` held at 0, as in 1.1 and
+  1.2;
+- scan shift through all 15 chains of the final netlist with the partitions' chains (``make
+  scan-shift-ostia_ddp_2_0``), and the four-state runs ``core_reset`` and ``both_resets`` on the 2.0 RTL and on
+  both levels' final netlists (``make four-state``).
+
+The partition's own bench runs in the top's RTL. Its description now names ``rtl/release_1.1/ddp_cfg.sv``, since
+the partition is signed off at 1.1 with the 1.1 cases: with the 2.0 ``ddp_cfg`` its gate simulation of
+``config`` read ``STATUS`` 05 for 01 (run t20).
+
 Coverage and mutants
 --------------------
 
@@ -276,9 +297,21 @@ Each project check below was seen to fail once on a bad input.
    * - the kit's maximal and front-end DRC rules in hierarchical mode
      - ``make drc-frontend-ostia_ddp``
      - a small GDS with an Activ shape 0.10 um wide and an NWell 0.30 um wide; a file of random bytes
+   * - the 2.0 outline's derivation and die goal
+     - ``make floorplan-ostia_ddp_2_0``
+     - 36 um of staging rows under the macros, which gives a 5,612,590 um2 die: the script stops above 5.6 mm2
+   * - floorplan checks of the 2.0 outline (die area, upright macros below the pin band, kernel channel)
+     - ``make check-floorplan-ostia_ddp_2_0``
+     - the 1.x top's placed layout checked as 2.0: die area and both macros fail
+   * - the top's own area and its cells' share
+     - ``scripts/top_area.py``
+     - a missing DEF; a layout without ``ddp_tap``
+   * - 1.2 at other ``clk`` periods
+     - ``make clock-ratio``
+     - a missing configuration, and ``SIGNOFF=false``: the probe fails where a period's run did not run
 
-The ECO stages stop on routing violations or antenna violations left after their last route; those two guards
-have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
+The ECO stages, the 2.0 slew repair among them, stop on routing violations or antenna violations left after their
+last route; those two guards have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
 another place, orientation or master: it failed (``FLW-9233``, naming the cell) on a copy of its patch with one
 more line that moved ``spare_10_xor2_1`` by one site.
 
