@@ -174,3 +174,16 @@ The metal-only change of release 1.2 adds no state, so the chains stay those of 
 same order, with the 16 spare flip-flops of the top still outside them. ``make scan-shift-ostia_ddp_1_2`` writes
 the netlist of the 1.2 layout and shifts through every chain with the 1.1 report; it passes with 2,532 scan
 flip-flops at the top, all in the chains, and the partition's 1,385.
+
+Release 2.0
+-----------
+
+The 2.0 top is laid out afresh, so its chains are stitched again by location in the new floorplan, from the same
+2,532 flip-flops (the 1.1 top's 2,484 and the ECO's 48): chain 0 holds 1,191 and chain 1 1,190 on ``clk``, chain 2
+151 on ``ring_clk`` (the 2.0 layout's ``scan_chains.rpt``); the longest takes 47.6 us to load at 40 ns. The table
+above gives the 1.0 lengths. Each
+synchroniser's first stage is still followed at once by its second stage: the 2.0 flow keeps the net between them
+from repair and moves the first stage onto the second after global placement, since placement had first put a
+buffer between them and then 1.7 mm of wire. ``make scan-shift-ostia_ddp_2_0`` writes the netlist of the final
+2.0 layout and shifts through all 15 chains with the partitions' chains; it passes with every flip-flop in its
+chain and the 16 spare flip-flops outside them.
