@@ -44,3 +44,18 @@ ostia_ddp_1_2,setup_slack_ns,0.379952
 ostia_ddp_1_2,synth_cells,8249
 ostia_ddp_1_2,timed_endpoints,11715
 ostia_ddp_1_2,wire_length_um,987113
+ostia_ddp_2_0,bench_latency_cycles,336
+ostia_ddp_2_0,bench_line_cycles,320
+ostia_ddp_2_0,cell_area_um2,266604
+ostia_ddp_2_0,core_area_um2,5.48217e+06
+ostia_ddp_2_0,die_area_um2,5.59973e+06
+ostia_ddp_2_0,excepted_endpoints,1279
+ostia_ddp_2_0,exceptions,10
+ostia_ddp_2_0,hold_slack_ns,0.048644
+ostia_ddp_2_0,max_delays_ns,48
+ostia_ddp_2_0,period_ns,8
+ostia_ddp_2_0,power_mw,174.634
+ostia_ddp_2_0,setup_slack_ns,1.14044
+ostia_ddp_2_0,synth_cells,8249
+ostia_ddp_2_0,timed_endpoints,11715
+ostia_ddp_2_0,wire_length_um,1.01611e+06
