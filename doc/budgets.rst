@@ -323,6 +323,10 @@ flat timing:
      - -0.037 to -0.020
      - -0.016 to -0.009
      - run f5
+   * - release 2.0, a new tree in the smaller top, one ``sg13g2_buf_1`` before each partition clock pin
+     - +0.065 to +0.072
+     - +0.035 to +0.038
+     - run f8
 
 The balance stage runs after detailed routing (``flow/ostia_ddp/clock_balance.tcl``). It extracts the routed
 wires with the kit's rules, takes each copy's clock pin arrival plus the mean insertion that the partition's
@@ -343,6 +347,16 @@ Release 1.2 changes no cell and no clock wire: its metal-only ECO reroutes 18 ne
 ``u_cfg``. Flat timing on it (f7) gives the same worst setup and hold as f5 (+0.405 and +0.083 ns), all 104 budget
 rows and 120 pin rows holding; the ring groups' figures move by at most 1 ps, and the shift mode's setup margins,
 17 to 20 ns, by up to 42 ps.
+
+Release 2.0 builds a new tree in the smaller top. Routed, its own registers came after the partitions' (the
+flow's extraction gave a lead of -0.143 ns slow and -0.085 ns fast in the release run), the reverse of 1.x, so the
+balance stage now also puts one delay cell in front of each partition's clock pin when the top is late at both
+corners; it chose ``sg13g2_buf_1`` and left -0.007 and -0.028 ns on the flow's extraction. Sign-off's extraction
+prices the top's clock wires lower than that, and in flat timing the copies' registers come 65 to 72 ps after the
+top's at the slow corner and 35 to 38 ps at the fast one (f8), a little over the stage's 30 ps tolerance and well
+within the 0.5 ns that sign-off allows the top's port registers. All 104 budget rows and 120 pin rows hold, with
+flat setup +1.096 ns and hold +0.039 ns; the worst hold check inside a copy is 0.138 ns in func mode and 0.149 ns
+in shift mode at the fast corner, as in 1.x.
 
 Partition hold margin
 ---------------------
