@@ -319,3 +319,59 @@ the cases are held for release 2.0, so each stands as a known limit of the 1.2 t
      - Recorded as a known limit: a run of the 1.2 cases with ``clk`` under 8 ns drives resets outside the
        specification. No failure of k1 to k4 comes from it. The next bench gives reset lengths in ns.
      - Runs k3 and k4.
+
+Findings from building release 2.0
+----------------------------------
+
+Building and reading release 2.0 gave these items. None changes the function; each is either fixed in the 2.0
+flow or stands as written. The runs are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 35 22
+
+   * - id
+     - finding
+     - fix or answer
+     - shown by
+   * - W1
+     - The flow's parasitic table gives every Via1 to Via4 cut 2 Ohm, where the kit's technology LEF and
+       sign-off's extraction give 20. Nets that change layer many times round the upright macros read 0.25 ns
+       of slew in the flow and up to 0.71 ns in sign-off.
+     - The 2.0 flow takes the kit's cut resistances (``flow/ostia_ddp_2_0/layer_rc.tcl``), and a scripted stage
+       repairs the last pins over the limit on sign-off's extraction. The 1.x flows are left as released.
+     - Runs n2 to n6.
+   * - W2
+     - Timing-driven placement buffered the net between a synchroniser's two stages, and once that was
+       forbidden placed the stages 1.7 mm apart.
+     - The 2.0 flow keeps those nets from repair and moves each first stage onto its second after global
+       placement.
+     - Run n1 and the first sign-off of n1.
+   * - W3
+     - The clock balance stage measures on the flow's extraction, which puts the top's registers 0.007 to
+       0.028 ns after the copies'; flat timing on sign-off's extraction finds the copies 0.065 to 0.072 ns (slow)
+       after the top's, over the stage's 30 ps tolerance.
+     - Within the 0.5 ns that sign-off allows the port registers, and every budget and pin row holds (f8). A
+       later release could balance on sign-off's extraction, as the partition's views are written.
+     - Runs so15, f8.
+   * - W4
+     - Global routing relaxed the wide rule on 8 of the top's ruled reset nets where the strip meets the spine
+       under the west macro (137% of what detailed routing can fill). Spreading the south pins wider removed
+       that but left a net unrouted.
+     - In the final DEF all 48 ruled reset nets carry the rule and are routed at its width except where a wire
+       meets a pin, as in 1.x. The coupling report (``make reset-coupling``) was not rerun on 2.0.
+     - Runs n5, e1.
+   * - W5
+     - ``flow/ostia_ddp/floorplan.py`` keeps a 2 um clearance between a TopMetal2 strap and a partition edge,
+       taking the strap's offset as its lower edge, while the grid places the strap by its centre: the VDD
+       strap at y 934.84 to 944.84 um stands 1.18 um from the upper partitions' edge at 933.66 um (1.24 um in
+       1.x).
+     - No strap crosses an edge, and the grid, IR and DRC checks pass (so13, so15). Left as built; the next
+       change of the floorplan script should count the offset as the grid does.
+     - Final DEF of so15.
+   * - W6
+     - The worst flat hold is +0.039 ns, on the output ``ev_data[35]``, where the top's own sign-off gives that
+       output +0.135 ns: flat timing takes the output's reference from the partitions' registers, which now
+       come after the top's.
+     - Positive in both; the output budget holds (f8).
+     - Runs so15, f8.

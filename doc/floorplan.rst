@@ -182,7 +182,7 @@ What each part must hold:
      - 34 + 6 + 702.83 + 6 - 592.52 = 156.31 um least, 156.66 um on the row grid
    * - west pins
      - all 54 west pins inside the strip
-     - 2.52 um pitch, up to 156.24 um (1.x: 3.36 um, up to 200.76 um)
+     - 2.52 um pitch, up to 156.24 um (1.x: 3.36 um, up to 204.12 um)
    * - spares
      - 16 groups of nine, denser beside ``u_cfg`` (upper spine) and ``u_events`` (strip)
      - rows of the strip and spine
@@ -230,9 +230,10 @@ their pin edge, and a pitch under 47 um minus the strap's width puts a VDD strap
 joins their Metal4 bars to TopMetal1 by via stacks.
 
 Clocks of 2.0: the same tree from the west pin along the strip and up the spine to the four partition clock pins at
-the crossing. Routed, the top's registers came 0.118 ns (slow) and 0.055 ns (fast) after the partitions' registers,
-the reverse of 1.x, so the clock balance stage puts one cell in front of each partition's clock pin instead of the
-top-only branches.
+the crossing. Routed, the top's registers came 0.143 ns (slow) and 0.085 ns (fast) after the partitions' registers
+on the flow's extraction (release run), the reverse of 1.x, so the clock balance stage puts one cell in front of
+each partition's clock pin instead of the top-only branches (``doc/budgets.rst``, Clock balance, for the figures
+of flat timing).
 
 Clocks
 ------

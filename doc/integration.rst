@@ -2,13 +2,205 @@ Integration
 ===========
 
 Open items of the block are listed in the README (``README.md``, Closed and open). These notes describe release
-1.2, which the hand-off carries: the release 1.0 layouts p5 and t4 after the 1.1 ECO at both levels and, at the
-top, the metal-only ECO of 1.2 (see Release 1.2 and Release 1.1). The 1.2 figures come from the release 1.2 run at
-commit ``5cfeefb``: the sign-off of ``ddp_tap`` (so12), of ``ostia_ddp`` at 1.2 (so13) and flat timing across
-both levels (f7). That run rebuilt p5 and t4 byte for byte, and the 1.1 ECOs byte for byte, before the 1.2 ECO.
-The 1.1 figures come from the release 1.1 run at commit ``580fffa`` (so7, so8, f5). A figure that neither ECO
-changed names the 1.0 run that gave it (so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run
-names are those of ``runs/runs.rst``.
+2.0, which the hand-off carries: the partition's release 1.1 layout (layout p5 after its spare ECO) four times in
+a new, smaller top, laid out afresh from ``rtl/`` with the function of release 1.2 (see Release 2.0). The 2.0
+figures come from the release 2.0 run, ``make signoff`` in a clean clone of commit ``7c9d2ec``: the sign-off of
+``ddp_tap`` (so14), of ``ostia_ddp`` at 2.0 (so15) and flat timing across both levels (f8). That run also rebuilt
+releases 1.0, 1.1 and 1.2 and found every listed file byte-identical to its release build. The sections on 1.2
+and 1.1 below keep their own runs, and so does every figure that a later section marks as that of 1.x: the 1.2
+figures come from the release 1.2 run at commit ``5cfeefb`` (so12, so13, f7), the 1.1 figures from the release
+1.1 run at commit ``580fffa`` (so7, so8, f5), and a figure that neither ECO changed names the 1.0 run that gave it
+(so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 puts the 1.1 partition, unchanged, four times into a top of 5.60 mm2 instead of 6.18 mm2. The top is
+synthesized and laid out afresh from ``rtl/``, which now holds the change of release 1.2 in its base layers, so
+software sees exactly what it saw in 1.2 (see Release 1.2). For the chip's floorplan, everything that hangs on
+the outline moves: the die's edges, the partitions, the score-line macros, every pin and the TopMetal2 straps.
+``doc/floorplan.rst`` (Top of release 2.0) derives the new outline.
+
+What did not change:
+
+- The ports, their edges and the hub's pin order on each edge. Sign-off's frozen check compares the 2.0 layout
+  with 1.2's and finds no change in either (so15).
+- The function and the cycle behaviour at every port. The 2.0 synthesis is byte-identical to the 1.2 synthesis.
+  It is proved equal to the 1.2 RTL and to the 2.0 RTL, and the final netlist to the 2.0 RTL, each with
+  ``scan_en`` held at 0 as for 1.1 and 1.2. The bench passes the 1.2 cases on the RTL and on the final netlist
+  (so15).
+- The partition: its 1.1 layout, abstract, Liberty views, SPEF, spare list and scan chains. The release check
+  found its layout database, DEF, abstract and Liberty views byte-identical to 1.1's, and so14 signs it off again.
+- The budgets and constraints: ``constraints/ostia_ddp.sdc``, ``constraints/ddp_tap.sdc``, the partition port
+  budgets of ``doc/budgets.rst`` and the limits of both levels. Every one of the 104 budget rows and 120 pin rows
+  holds in all four copies in flat timing (f8).
+- Resets, clock periods, the register ring and the memories' tied pins.
+
+The top's own figures, 1.2 against 2.0 (coordinates in um from the die's south-west corner, which stays at the
+origin; the core keeps its margins of 10.08 um at the sides and 11.34 um at the south edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 32 16
+
+   * - figure
+     - 1.2
+     - 2.0
+     - runs
+   * - die
+     - 3,515.52 x 1,757.76 (6.18 mm2)
+     - 3,346.56 x 1,673.28 (5,599,732 um2)
+     - so13, so15
+   * - core
+     - 10.08, 11.34 to 3,505.44, 1,746.36
+     - 10.08, 11.34 to 3,336.48, 1,659.42
+     - so13, so15
+   * - spine
+     - x 1,479.84 to 2,035.68 (555.84 wide)
+     - x 1,479.84 to 1,866.72 (386.88 wide)
+     - t4, so15
+   * - row channel (39.90 high)
+     - y 980.70 to 1,020.60
+     - y 893.76 to 933.66
+     - t4, so15
+   * - south strip
+     - y 11.34 to 254.94 (243.60 high)
+     - y 11.34 to 168.00 (156.66 high)
+     - t4, so15
+   * - ``u_tap0``, origin and orientation
+     - 10.08, 254.94, R0
+     - 10.08, 168.00, R0
+     - t4, so15
+   * - ``u_tap1``
+     - 2,035.68, 254.94, MY
+     - 1,866.72, 168.00, MY
+     - t4, so15
+   * - ``u_tap2``
+     - 10.08, 1,020.60, MX
+     - 10.08, 933.66, MX
+     - t4, so15
+   * - ``u_tap3``
+     - 2,035.68, 1,020.60, R180
+     - 1,866.72, 933.66, R180
+     - t4, so15
+   * - ``u_kernel.u_row0.u_macro``
+     - 776.64, 97.97, R0, in the strip, pins south
+     - 1,486.08, 51.34, R90, upright in the lower spine, pins east
+     - t4, so15
+   * - ``u_kernel.u_row1.u_macro``
+     - 2,035.68, 97.97, R0, in the strip, pins south
+     - 1,723.68, 51.34, R270, upright in the lower spine, pins west, 100.63 um from ``u_row0``
+     - t4, so15
+   * - south pins, centre line
+     - x 1,757.76
+     - x 1,673.28
+     - so13, so15
+   * - south pins, ``pix_valid`` to ``ev_data[63]``
+     - x 1,361.76 to 2,153.76
+     - x 1,277.28 to 2,069.28
+     - so13, so15
+   * - west pins, pitch and heights
+     - 3.36 um, y 12.60 to 204.12
+     - 2.52 um, y 12.60 to 156.24
+     - so13, so15
+   * - TopMetal2 straps
+     - 19 pairs, VDD centred at y 36.84 + 90k
+     - 18 pairs, VDD centred at y 39.84 + 90k
+     - so13, so15
+   * - TopMetal1 straps in strip and spine
+     - 4 um wide, 4 um apart, 75.6 um pitch, with Metal5 over the score-line macros
+     - 3 um wide, 3 um apart, 37.8 um pitch, no Metal5 straps
+     - so13, so15
+   * - static drop of the top, VDD and VSS (limit 1.5%)
+     - 0.134%, 0.099%
+     - 0.078%, 0.076%
+     - so13, so15
+   * - ``clk`` insertion to the top's registers, slow and fast
+     - 2.235, 0.958 ns
+     - 2.296, 1.006 ns
+     - f7, f8
+   * - copies' mean ``clk`` arrival against the top's, slow and fast
+     - -0.037 to -0.020, -0.016 to -0.009 ns
+     - +0.065 to +0.072, +0.035 to +0.038 ns
+     - f7, f8
+   * - setup slack of the top (slow), hold slack (fast)
+     - +0.380, +0.085 ns
+     - +1.140, +0.049 ns
+     - so13, so15
+   * - flat timing, setup and hold
+     - +0.405, +0.083 ns
+     - +1.096, +0.039 ns
+     - f7, f8
+   * - power on the workload, whole block
+     - 174.39 mW
+     - 174.63 mW
+     - so13, so15
+   * - reset nets on the wide rule
+     - 38 of 419
+     - 48 of 434
+     - t4, so15
+   * - top's spare cells
+     - 16 groups, 144 cells and 48 ties, 6 used
+     - 16 groups, 144 cells and 50 ties, none used
+     - so13, so15
+   * - top's scan chains 0, 1 and 2
+     - 1,169, 1,212 and 151 flip-flops
+     - 1,191, 1,190 and 151 flip-flops
+     - so13, so15
+   * - longest chain, load time at 40 ns
+     - 1,212, 48.5 us
+     - 1,191, 47.6 us
+     - so13, so15
+
+The outline. The die is narrower by 168.96 um and lower by 84.48 um. The partitions keep their orientations and
+their 10.08 um margin to the die's west and east edges, and the spine between the two columns narrows from 555.84
+to 386.88 um, so the east column moves 168.96 um west. Both rows of partitions move 86.94 um down with the lower
+south strip, so the core's north margin grows from 11.40 to 13.86 um. The score-line macros no longer lie in the
+strip: they stand upright in the lower spine with their pin edges facing each other across the 100.63 um kernel
+channel, and their tops end 6.35 um below the lower partitions' pin band. Outline and Pins below give the 2.0
+figures in full.
+
+The pins. Every pin keeps its edge, layer, size and order. The south pins keep their 4.80 um pitch and their
+offsets from the die's centre line, which ``doc/pin_order.rst`` lists, but the centre line moves from x 1,757.76 to
+x 1,673.28 with the narrower die, so every south pin lies 84.48 um further west than in 1.x. The west pins stand
+2.52 um apart instead of 3.36 um, so that all 54 stay within the south strip: the n-th slot from the south (n = 0
+to 57, with the same four empty slots as in 1.x) is at y = 12.60 + 2.52 n um, from ``scan_in[0]`` at 12.60 um to
+``ring_out_data[7]`` at 156.24 um (``clk`` at 100.80 um). ``flow/ostia_ddp/pin_order.py --release 2.0`` places
+them. ``make handoff`` writes the hub's pin file ``build/handoff/ostia_ddp_pins.csv`` from the same script and the
+2.0 floorplan, and checks it against the routed DEF with ``scripts/check_pin_order.py``.
+
+Power. The TopMetal2 straps keep their width, spacing and pitch (10 um, 6 um apart, 90 um) and the rule that places
+them, the first offset from 20 um up that keeps them clear of the partitions' north and south edges. On the 2.0
+outline that offset is 28.5 um from the core's south edge (25.5 um in 1.x), so every strap lies 3 um higher above
+the die's south edge than in 1.x, and the lower die holds 18 pairs instead of 19 (Supply gives the positions, from
+the build's ``ostia_ddp_2_0/floorplan/floorplan.tcl`` and the DEF). TopMetal1 in strip and spine has twice as many,
+narrower straps, at a pitch that puts a VDD strap over every ``VDD!`` stub of the upright macros, and the macros'
+Metal4 bars join TopMetal1 by via stacks, without the Metal5 straps of 1.x. The static drop stays shared as in 1.x,
+1.5% in the top and 1.5% in each partition.
+
+Clocks. The tree still runs from the west pin along the strip and up the spine to the four partition clock pins,
+but as routed it clocked the copies' registers before the top's, the reverse of 1.x. The balance stage therefore
+puts one ``sg13g2_buf_1`` in front of each partition's clock pin. In 1.x it would have delayed the top's own
+branches, and on the 1.0 layout it found nothing to do. In flat timing (f8) the copies' registers now come 0.065 to
+0.072 ns after the top's at the slow corner and 0.035 to 0.038 ns after them at the fast corner, and the top's
+registers see ``clk`` 2.296 ns (slow) and 1.006 ns (fast) after the pin, against 2.235 and 0.958 ns in 1.x. Clocks
+gives every figure.
+
+Resets, spares and scan. The reset nets longer than 100 um are still routed at twice the width and spacing: 45 of
+the 434 reset nets at global routing, 48 nets in the final layout. The top has new spare cells in the same 16
+groups of nine (144 cells, 33 ``sg13g2_tielo`` and 17 ``sg13g2_tiehi``) at new positions, which
+``ostia_ddp_spares.tsv`` lists in the 1.1 format of five columns; none is used. Groups 0 to 7 and 13 to 15 stand in
+the strip, groups 8 to 12 in the spine above the macros. Scan was inserted afresh, so the top's chains have new
+lengths (Scan). The scan shift simulation of the release run passed through all 15 chains of the 2.0 final netlist.
+
+The sources that make each release:
+
+- ``rtl/`` is the RTL of release 2.0 (``designs/ostia_ddp_2_0.json``, ``signoff/ostia_ddp_2_0.toml``).
+- ``rtl/release_1.1`` keeps ``ddp_cfg.sv`` as release 1.1 had it; the 1.1 top (``designs/ostia_ddp.json``) reads
+  it in place of ``rtl/ddp_cfg.sv``, and so does the partition's bench.
+- ``rtl/release_1.0`` keeps the units that 1.1 changed as 1.0 had them.
+- Release 1.2 is a copy of the 1.1 sources with ``eco/release_1.2.patch`` applied, made in
+  ``build/release_1.2/src`` by ``make release-1.2-sources`` (``designs/ostia_ddp_1_2.json``).
 
 Release 1.2
 -----------
@@ -18,17 +210,17 @@ Release 1.2 makes a front-node write to an address without a writable register s
 0x0F or 0x11 to 0xFF at the front node now leaves ``STATUS`` bit 2 set until a ``STATUS`` write with bit 2 clears
 it; nothing else a driver sees changes.
 
-The sources follow the masks. ``rtl/`` is the RTL of the base layers, that is of release 1.1, and
-``rtl/release_1.0`` keeps the units that 1.1 changed as 1.0 had them. Release 1.2's RTL and test changes are the
-patch ``eco/release_1.2.patch``, which ``make release-1.2-sources`` applies to a copy of the 1.1 sources in
-``build/release_1.2/src``; ``designs/ostia_ddp_1_2.json`` describes that top, and its synthesis is what the 1.2
-netlist is proved against.
+The sources follow the masks. Release 1.2's RTL and test changes are the patch ``eco/release_1.2.patch``, which
+``make release-1.2-sources`` applies to a copy of the 1.1 sources in ``build/release_1.2/src``;
+``designs/ostia_ddp_1_2.json`` describes that top, and its synthesis is what the 1.2 netlist is proved against.
+At 1.2, ``rtl/`` held the RTL of the base layers, that is of release 1.1. Release 2.0 says which sources make
+each release now.
 
 The change is in metal alone. Every cell of the 1.1 top keeps its place, fill included, the partition is the
 1.1 partition, and of the masks only Metal1 to Metal3 and Via1 and Via2 are redrawn; Metal4 and above, with their
 vias, and the power grid are those of 1.1. Ports, pins, pin order, outline, the clock tree and the partitions'
-abstracts are unchanged, and sign-off's frozen check finds all of them so (so13). The hub's pin file matches the
-1.2 layout. The partition's views, budgets and Liberty are those of 1.1.
+abstracts are unchanged, and sign-off's frozen check finds all of them so (so13). The hub's pin file of the 1.2
+hand-off (run h3) matched the 1.2 layout. The partition's views, budgets and Liberty are those of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +251,10 @@ abstracts are unchanged, and sign-off's frozen check finds all of them so (so13)
      - 1,212, 48.5 us
      - so8, so13
 
-``build/handoff/ostia_ddp/ostia_ddp_spares.tsv`` now has three more columns: the release that used a spare
-(``1.2``), its function in the patch, and the net it drives. Six of the top's 144 spares are used
-(``doc/floorplan.rst``, Spares used in release 1.2); the partition's spare list is that of 1.1.
+In the 1.2 hand-off, ``ostia_ddp_spares.tsv`` had three more columns: the release that used a spare (``1.2``),
+its function in the patch, and the net it drives. Six of the 1.1 top's 144 spares are used (``doc/floorplan.rst``,
+Spares used in release 1.2); the partition's spare list is that of 1.1. The 2.0 top has spares of its own, none
+used (see Release 2.0).
 
 Release 1.1
 -----------
@@ -74,7 +267,7 @@ takes effect with a commit, like the thresholds; its default of 0, like 1, keeps
 Nothing at the block's boundary changed: ports, pins, pin order, outline and the partitions' abstract pins are
 those of release 1.0, and so are the clock tree's buffers and the power grid (the 48 new flip-flops hang on
 existing leaves). Sign-off's frozen check compares each level
-with its 1.0 layout and finds none of them changed (so7, so8), and the hub's pin file matches the 1.1 layout on
+with its 1.0 layout and finds none of them changed (so7, so8), and the hub's pin file matched the 1.1 layout on
 all 220 pins. The partition keeps its logic as well. The top's ECO added 48 flip-flops and rebuilt the logic in
 front of the registers that the change touches, with no existing cell moved.
 
@@ -135,17 +328,23 @@ each of the four copies; the top's list holds the top's own cells only.
      - 13
      - 117
      - 43 (28 low, 15 high)
-   * - ``ostia_ddp``
+   * - ``ostia_ddp``, 1.1 and 1.2
      - 16
      - 144
      - 48 (32 low, 16 high)
+   * - ``ostia_ddp``, 2.0 (so15)
+     - 16
+     - 144
+     - 50 (33 low, 17 high)
 
 Outline
 -------
 
 ``ostia_ddp`` is a 2:1 rectangle whose long south edge abuts the stream hub. Its north and east edges face other
-blocks. ``flow/ostia_ddp/floorplan.py`` derives every position below from the partition's abstract and the
-score-line macro's LEF. All coordinates are in um from the block's south-west corner.
+blocks. In release 2.0, ``flow/ostia_ddp_2_0/floorplan.py`` derives every position below from the partition's
+abstract and the score-line macro's LEF and writes them to the build's ``ostia_ddp_2_0/floorplan/floorplan.tcl``.
+All coordinates are in um from the block's south-west corner. The figures are those of the 2.0 layout that so15
+signs off; Release 2.0 gives the 1.x outline beside them.
 
 .. list-table::
    :header-rows: 1
@@ -155,25 +354,28 @@ score-line macro's LEF. All coordinates are in um from the block's south-west co
      - value
      - run
    * - die
-     - 3,515.52 x 1,757.76 (6.18 mm2)
-     - t4, unchanged in so8
+     - 3,346.56 x 1,673.28 (5,599,732 um2, 5.60 mm2)
+     - so15
    * - core
-     - 10.08, 11.34 to 3,505.44, 1,746.36
-     - t4, unchanged in so8
+     - 10.08, 11.34 to 3,336.48, 1,659.42
+     - so15
    * - partition outline (``ddp_tap``)
      - 1,469.76 x 725.76
-     - p5, unchanged in so7
+     - p5, unchanged in so7 and so14
    * - spine
-     - x 1,479.84 to 2,035.68 (555.84 wide)
-     - t4
+     - x 1,479.84 to 1,866.72 (386.88 wide)
+     - so15
+   * - kernel channel, between the score-line macros' pin edges
+     - x 1,623.05 to 1,723.68 (100.63 wide)
+     - so15
    * - row channel
-     - y 980.70 to 1,020.60 (39.90 high)
-     - t4
+     - y 893.76 to 933.66 (39.90 high)
+     - so15
    * - south strip
-     - y 11.34 to 254.94 (243.60 high)
-     - t4
+     - y 11.34 to 168.00 (156.66 high)
+     - so15
 
-The instances of layout t4, which the ECO did not move (so8):
+The instances of the 2.0 layout:
 
 .. list-table::
    :header-rows: 1
@@ -185,41 +387,42 @@ The instances of layout t4, which the ECO did not move (so8):
      - covers
    * - ``u_tap0``
      - R0 (N)
-     - 10.08, 254.94
-     - x 10.08 to 1,479.84, y 254.94 to 980.70
+     - 10.08, 168.00
+     - x 10.08 to 1,479.84, y 168.00 to 893.76
    * - ``u_tap1``
      - MY (FN)
-     - 2,035.68, 254.94
-     - x 2,035.68 to 3,505.44, y 254.94 to 980.70
+     - 1,866.72, 168.00
+     - x 1,866.72 to 3,336.48, y 168.00 to 893.76
    * - ``u_tap2``
      - MX (FS)
-     - 10.08, 1,020.60
-     - x 10.08 to 1,479.84, y 1,020.60 to 1,746.36
+     - 10.08, 933.66
+     - x 10.08 to 1,479.84, y 933.66 to 1,659.42
    * - ``u_tap3``
      - R180 (S)
-     - 2,035.68, 1,020.60
-     - x 2,035.68 to 3,505.44, y 1,020.60 to 1,746.36
+     - 1,866.72, 933.66
+     - x 1,866.72 to 3,336.48, y 933.66 to 1,659.42
    * - ``u_kernel.u_row0.u_macro``
-     - R0 (N)
-     - 776.64, 97.97
-     - x 776.64 to 1,479.47, y 97.97 to 234.94
+     - R90 (W)
+     - 1,486.08, 51.34
+     - x 1,486.08 to 1,623.05, y 51.34 to 754.17
    * - ``u_kernel.u_row1.u_macro``
-     - R0 (N)
-     - 2,035.68, 97.97
-     - x 2,035.68 to 2,738.51, y 97.97 to 234.94
+     - R270 (E)
+     - 1,723.68, 51.34
+     - x 1,723.68 to 1,860.65, y 51.34 to 754.17
 
 The orientations turn every partition's pins towards the spine, where it crosses the row channel. The two
-score-line macros sit in the south strip either side of the spine's foot. The layout and the reasons behind it
-are in ``doc/floorplan.rst``.
+score-line macros stand upright in the lower spine, ``u_row0`` with its pins to the east and ``u_row1`` with its
+pins to the west, facing each other across the kernel channel. Their tops end 6.35 um below the lower partitions'
+pin band. The layout and the reasons behind it are in ``doc/floorplan.rst`` (Top of release 2.0).
 
 Pins
 ----
 
-Every signal pin of the block is on the south or the west edge, 220 in all; the figures below are those of
-layout t4, which the ECO did not change (so8). ``flow/ostia_ddp/pin_order.py`` places them and writes
-``doc/pin_order.rst``, which lists each pin with its offset. The hand-off build (``make handoff``) writes the
-same positions as ``build/handoff/ostia_ddp_pins.csv``, one line a pin: name, edge, offset from the south-west
-corner, layer and width, and checks them against the routed DEF.
+Every signal pin of the block is on the south or the west edge, 220 in all, in the order and on the edges of 1.x;
+the figures below are those of the 2.0 layout (so15). ``flow/ostia_ddp/pin_order.py --release 2.0`` places them
+and writes ``doc/pin_order.rst``, which lists each pin with its offset. The hand-off build (``make handoff``)
+writes the same positions as ``build/handoff/ostia_ddp_pins.csv``, one line a pin: name, edge, offset from the
+south-west corner, layer and width, and checks them against the routed DEF (``scripts/check_pin_order.py``).
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +437,13 @@ corner, layer and width, and checks them against the routed DEF.
      - 166
      - Metal2
      - 4.80
-     - pixels, map and events in the hub's order, centred on the die's centre line (x 1,757.76)
+     - pixels, map and events in the hub's order, centred on the die's centre line (x 1,673.28; 1,757.76 in 1.x)
    * - west
      - 54
      - Metal3
-     - 3.36
-     - scan, test controls, resets, clocks and the ring, at heights 12.60 to 204.12, within the south strip;
-       the west ends of the TopMetal2 supply straps
+     - 2.52 (3.36 in 1.x)
+     - scan, test controls, resets, clocks and the ring, at heights 12.60 to 156.24 (12.60 to 204.12 in 1.x),
+       within the south strip; the west ends of the TopMetal2 supply straps
    * - north
      - none
      -
@@ -254,7 +457,7 @@ corner, layer and width, and checks them against the routed DEF.
 
 South pins are 0.2 um wide and 1.0 um deep from the die edge; west pins are 1.0 um deep and 0.2 um high.
 
-South edge, west to east:
+South edge, west to east (each pin 84.48 um west of its 1.x position):
 
 .. list-table::
    :header-rows: 1
@@ -264,28 +467,29 @@ South edge, west to east:
      - first pin, x (um)
      - last pin, x (um)
    * - ``pix_valid``, ``pix_sol``
-     - 1,361.76
-     - 1,366.56
+     - 1,277.28
+     - 1,282.08
    * - ``pix_data``, for each bit ``b`` from 0 to 15: ``[b]``, ``[16+b]``, ``[32+b]``, ``[48+b]``
-     - 1,371.36 (``pix_data[0]``)
-     - 1,673.76 (``pix_data[63]``)
+     - 1,286.88 (``pix_data[0]``)
+     - 1,589.28 (``pix_data[63]``)
    * - ``map_valid``, ``map_sol``
-     - 1,678.56
-     - 1,683.36
+     - 1,594.08
+     - 1,598.88
    * - ``map_data[0]`` to ``map_data[31]``
-     - 1,688.16
-     - 1,836.96
+     - 1,603.68
+     - 1,752.48
    * - ``ev_valid``, ``ev_ready``
-     - 1,841.76
-     - 1,846.56
+     - 1,757.28
+     - 1,762.08
    * - ``ev_data[0]`` to ``ev_data[63]``
-     - 1,851.36
-     - 2,153.76
+     - 1,766.88
+     - 2,069.28
 
 West edge, south to north: ``scan_in[0..14]``, ``scan_out[0..14]``, ``scan_en``, ``test_mode``, ``rst_n``,
 ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0..7]``, ``ring_out_valid``,
 ``ring_out_data[0..7]``. An empty slot lies on either side of each clock and between ``test_mode`` and
-``rst_n``.
+``rst_n``. Slot n from the south is at y = 12.60 + 2.52 n um: ``scan_in[0]`` at 12.60, ``rst_n`` at 95.76,
+``clk`` at 100.80, ``ring_clk`` at 105.84, ``ring_rst_n`` at 110.88 and ``ring_out_data[7]`` at 156.24.
 
 Routing over the block
 ----------------------
@@ -302,22 +506,25 @@ Routing over the block
        their abstract), the top's signals on Metal2 to TopMetal1, its Metal1 rails and TopMetal1 straps
      - nothing
    * - TopMetal2
-     - 19 VDD and 19 VSS straps across the whole width, no signal
+     - 18 VDD and 18 VSS straps across the whole width (19 of each in 1.x), no signal
      - the bands between the strap pairs
 
-The free TopMetal2 bands are 64 um high between two pairs, 31.84 um at the south edge (below the first VDD
-strap) and 79.92 um at the north edge (above the last VSS strap). A chip line that runs beside a strap for more
-than 50 um keeps 5 um from it, because the straps are 10 um wide (the kit's TM2.bR). A chip supply strap on
-TopMetal2 must not cross the block: it would cross the straps of both nets.
+The free TopMetal2 bands of 2.0 are 64 um high between two pairs, 34.84 um at the south edge (below the first VDD
+strap) and 82.44 um at the north edge (above the last VSS strap); in 1.x they were 64, 31.84 and 79.92 um. A chip
+line that runs beside a strap for more than 50 um keeps 5 um from it, because the straps are 10 um wide (the kit's
+TM2.bR). The release run's check of the 2.0 GDS found no TopMetal2 line under 5 um from a wide line over more than
+50 um. A chip supply strap on TopMetal2 must not cross the block: it would cross the straps of both nets.
 
 Supply
 ------
 
 The block's supply pins are its TopMetal2 straps. They run east to west over the whole die, 10 um wide, in
-pairs of one VDD and one VSS strap 6 um apart, at a pitch of 90 um (``flow/ostia_ddp/pdn.tcl``, with the values
-from ``flow/ostia_ddp/floorplan.py``). Each strap is a pin shape over its whole length and has a 2 um pin shape
-at each end as well (57 shapes a net), so the chip joins them at the west or the east edge. They reach the
-partitions' TopMetal1 pins by vias alone. The straps of layout t4, which the ECO did not change (so8):
+pairs of one VDD and one VSS strap 6 um apart, at a pitch of 90 um (``flow/ostia_ddp_2_0/pdn.tcl``, with the
+values that ``flow/ostia_ddp_2_0/floorplan.py`` writes to ``floorplan.tcl``). Each strap is a pin shape over its
+whole length and has a 2 um pin shape at each end as well (54 shapes a net; 57 in 1.x), so the chip joins them at
+the west or the east edge. They reach the partitions' TopMetal1 pins by vias alone. In strip and spine the top's
+TopMetal1 straps are 3 um wide, 3 um apart, at a pitch of 37.8 um (4 um, 4 um and 75.6 um in 1.x). The straps of
+the 2.0 layout (so15):
 
 .. list-table::
    :header-rows: 1
@@ -328,18 +535,20 @@ partitions' TopMetal1 pins by vias alone. The straps of layout t4, which the ECO
      - first strap, y (um)
      - last strap, y (um)
    * - VDD
-     - 36.84 + 90k, k = 0 to 18
-     - 31.84 to 41.84
-     - 1,651.84 to 1,661.84
+     - 39.84 + 90k, k = 0 to 17
+     - 34.84 to 44.84
+     - 1,564.84 to 1,574.84
    * - VSS
-     - 52.84 + 90k, k = 0 to 18
-     - 47.84 to 57.84
-     - 1,667.84 to 1,677.84
+     - 55.84 + 90k, k = 0 to 17
+     - 50.84 to 60.84
+     - 1,580.84 to 1,590.84
+
+In 1.x the centres were 36.84 + 90k (VDD) and 52.84 + 90k (VSS), k = 0 to 18.
 
 The static drop of 3% per rail is split inside the block into 1.5% in the top and 1.5% in each partition
-(``signoff/ostia_ddp.limits.toml``, ``signoff/ddp_tap.limits.toml``). Both levels are checked with ideal
-supplies at their pins, the top at its TopMetal2 straps. The chip's own drop up to the straps therefore comes on
-top of the block's 3%.
+(``signoff/ostia_ddp.limits.toml``, which the 2.0 configuration includes, and ``signoff/ddp_tap.limits.toml``).
+Both levels are checked with ideal supplies at their pins, the top at its TopMetal2 straps. The chip's own drop up
+to the straps therefore comes on top of the block's 3%.
 
 .. list-table::
    :header-rows: 1
@@ -351,20 +560,20 @@ top of the block's 3%.
      - run
    * - static drop, top (from the TopMetal2 straps)
      - 1.5%
-     - 0.134% (VDD), 0.099% (VSS)
-     - so8
+     - 0.078% (VDD), 0.076% (VSS)
+     - so15
    * - static drop, each partition (from its TopMetal1 pins)
      - 1.5%
      - 0.060% (VDD), 0.064% (VSS)
-     - so7
+     - so14
    * - power on the workload, whole block
      -
-     - 174.39 mW
-     - so8
+     - 174.63 mW
+     - so15
    * - power on the workload, one partition (included above)
      -
      - 38.88 mW
-     - so7
+     - so14
 
 The power counts the workload's activity from a simulation without cell delays, so glitch power is left out.
 
@@ -394,16 +603,21 @@ Clocks
 
 Every port budget counts from the mean clock arrival at the top's registers (``at_mean_arrival`` in
 ``constraints/ostia_ddp.sdc``). The top's tree is balanced so that the partitions' registers and the top's are
-clocked together (``doc/budgets.rst``, Clock balance). The balance was built on layout t4; the ECO kept the tree
-and hung its new flip-flops on existing leaves. On ``clk`` each copy's mean lies 0.020 to 0.037 ns before the
-top's at the slow corner and 0.009 to 0.016 ns before it at the fast corner (f5). The chip's clock tree
-should therefore treat the ``clk`` and ``ring_clk`` pins as sinks with the insertion of the top's registers
-below, so that the hub's and the DMA's registers see the same edge: on ``clk`` 2.235 ns at the slow corner and
-0.958 ns at the fast corner, on ``ring_clk`` 0.963 ns and 0.440 ns. The balance covers ``clk`` only; on
-``ring_clk`` the copies' registers are clocked from 0.223 ns before the top's to level with them, and every
-ring budget of the partitions holds in flat timing (f5).
+clocked together (``doc/budgets.rst``, Clock balance). In 2.0 the tree runs from the west pin along the strip and
+up the spine to the four partition clock pins at the spine's crossing with the row channel. As routed, it clocked
+the copies' registers 0.143 ns (slow corner) and 0.085 ns (fast corner) before the top's, the reverse of 1.x, so
+the balance stage put one ``sg13g2_buf_1`` in front of each partition's clock pin, which left the copies 0.007 and
+0.028 ns ahead (``clock_balance.rpt`` of the layout that so15 signs off). The stage measures on the flow's own
+extraction. Flat timing on sign-off's extraction (f8) finds the copies later instead: on ``clk`` each copy's mean
+lies 0.065 to 0.072 ns after the top's at the slow corner and 0.035 to 0.038 ns after it at the fast corner, more
+than the stage's tolerance of 30 ps. Every budget row still holds there. The chip's clock tree should therefore
+treat the ``clk`` and ``ring_clk`` pins as sinks with the insertion of the top's registers below, so that the hub's
+and the DMA's registers see the same edge: on ``clk`` 2.296 ns at the slow corner and 1.006 ns at the fast corner,
+on ``ring_clk`` 1.188 ns and 0.547 ns (f8). The balance covers ``clk`` only; on ``ring_clk`` the copies' registers
+are clocked from 0.299 ns to 0.020 ns before the top's at the slow corner, and every ring budget of the partitions
+holds in flat timing (f8).
 
-Insertion from the block's pin to the registers, mean over each group, in ns:
+Insertion from the block's pin to the registers in release 2.0, mean over each group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -420,54 +634,56 @@ Insertion from the block's pin to the registers, mean over each group, in ns:
      - run
    * - ``clk``
      - slow
-     - 2.235
-     - 2.215
-     - 2.198
-     - 2.215
-     - 2.199
-     - 2.211
-     - f5
+     - 2.296
+     - 2.368
+     - 2.361
+     - 2.363
+     - 2.363
+     - 2.338
+     - f8
    * - ``clk``
      - fast
-     - 0.958
-     - 0.942
-     - 0.949
-     - 0.942
-     - 0.949
-     - 0.947
-     - f5
+     - 1.006
+     - 1.044
+     - 1.041
+     - 1.042
+     - 1.042
+     - 1.030
+     - f8
    * - ``ring_clk``
      - slow
-     - 0.963
-     - 0.740
-     - 0.934
-     - 0.894
-     - 0.934
-     - 0.932
-     - f5
+     - 1.188
+     - 0.908
+     - 1.039
+     - 1.168
+     - 0.889
+     - 1.041
+     - f8
    * - ``ring_clk``
      - fast
-     - 0.440
-     - 0.356
-     - 0.440
-     - 0.418
-     - 0.440
+     - 0.547
      - 0.435
-     - f5
+     - 0.483
+     - 0.543
+     - 0.425
+     - 0.485
+     - f8
 
 .. figure-source: build/flat/{func,shift}_{slow,fast}/summary.tsv (mean_arrival_*, reference_arrival_*)
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. ``scan_clk`` has the same insertion as
-``clk`` (shift mode, same figures). The reference is the arrival at the register nearest the mean of every
-register in the block, which flat timing takes over both levels. In the top's own sign-off the partitions are
-macros, so the reference is taken over the top's registers alone, whose mean so8 gives as in the first column
-(0.962 ns for ``ring_clk`` at the slow corner).
+``clk`` (shift mode, same figures). The reference is the arrival at the register nearest the mean of every register
+in the block, which flat timing takes over both levels. In the top's own sign-off the partitions are macros, so the
+reference is taken over the top's registers alone, whose mean so15 gives as 2.295 and 1.006 ns on ``clk`` and 1.188
+and 0.547 ns on ``ring_clk``, within 1 ps of the first column. The 1.x figures (f5, the same in f7) were 2.235 and
+0.958 ns on ``clk`` and 0.963 and 0.440 ns on ``ring_clk`` for the top's registers, with the copies 0.020 to 0.037
+ns (slow) and 0.009 to 0.016 ns (fast) ahead on ``clk``.
 
 Inside a partition, the mean insertion from its own clock pin to its registers is 1.507 ns (slow), 0.947 ns
 (typical, 1.20 V and 25 C) and 0.633 ns (fast) on ``clk``, and 0.134, 0.087 and 0.061 ns on ``ring_clk``
-(the 1.1 partition's views from the run of so7, ``ddp_tap_CORNER.insertion``). The views of p5, which the top's
-tree was built against, give the same but for 1.506 ns at the slow corner. The top's tree reaches each copy's
-clock pin about that much ahead of its own registers.
+(the 1.1 partition's views, ``ddp_tap_CORNER.insertion``, from the run of so7 and the same from the release 2.0
+run). The views of p5, which the 1.0 top's tree was built against, give the same but for 1.506 ns at the slow
+corner. The top's tree reaches each copy's clock pin about that much ahead of its own registers.
 
 Resets
 ------
@@ -507,9 +723,10 @@ a separate ring reset can hold ``ring_rst_n`` high. A line whose start is sample
 ignored whole. After either reset a commit of the defaults is pending until the next line start (see Register
 ring). In scan shift (``test_mode`` high) both resets pass their synchronisers unchanged, and the tester holds
 them high. The resets are specified in ``doc/spec.rst`` (Resets) and built in ``rtl/ddp_reset_ctrl.sv`` and
-``rtl/ddp_reset_sync.sv``. Inside the block, the reset nets longer than 100 um (38 of 419 in layout t4) are
-routed at twice the width and spacing against coupled glitches (``doc/floorplan.rst``, Partition pins and reset
-nets). The ECO kept the rule on the same nets.
+``rtl/ddp_reset_sync.sv``. Inside the block, the reset nets longer than 100 um are routed at twice the width and
+spacing against coupled glitches (``doc/floorplan.rst``, Partition pins and reset nets). In the 2.0 layout the rule
+is on 48 of its 434 reset nets (45 at global routing); in 1.x it was on 38 of 419 (layout t4, kept by both ECOs).
+No check measures the glitch itself (``signoff/pending``).
 
 Register ring
 -------------
@@ -553,6 +770,10 @@ and ``ring_clk`` at 40 ns. A chain holds flip-flops of one clock only, so the tw
 each other. In functional mode ``scan_en``, ``test_mode`` and every ``scan_in`` bit are held low, as the
 block's functional timing assumes.
 
+The top's chains are stitched afresh in the 2.0 layout, so their lengths differ from 1.x. The ports, the clock of
+each chain and the partitions' chains are as before. Lengths from the scan report of the 2.0 layout that so15 signs
+off (``scan_chains.rpt``):
+
 .. list-table::
    :header-rows: 1
    :widths: 26 22 18 16 18
@@ -565,31 +786,33 @@ block's functional timing assumes.
    * - ``scan_in[0]``, ``scan_out[0]``
      - top
      - ``clk``
-     - 1,169
-     - so8
+     - 1,191 (1,169 in 1.x)
+     - so15
    * - ``scan_in[1]``, ``scan_out[1]``
      - top
      - ``clk``
-     - 1,212
-     - so8
+     - 1,190 (1,212 in 1.x)
+     - so15
    * - ``scan_in[2]``, ``scan_out[2]``
      - top
      - ``ring_clk``
-     - 151
-     - so8
+     - 151 (151 in 1.x)
+     - so15
    * - bits 3, 4 / 6, 7 / 9, 10 / 12, 13
      - ``u_tap0`` / ``u_tap1`` / ``u_tap2`` / ``u_tap3``, chains 0 and 1
      - ``clk``
      - 676 and 677
-     - p5, unchanged by the ECO
+     - p5, unchanged in 1.1 (so14)
    * - bits 5 / 8 / 11 / 14
      - ``u_tap0`` / ``u_tap1`` / ``u_tap2`` / ``u_tap3``, chain 2
      - ``ring_clk``
      - 32
-     - p5, unchanged by the ECO
+     - p5, unchanged in 1.1 (so14)
 
-The ECO put its 48 new flip-flops into the top's chains 1 and 2 (1,168 and 147 in 1.0); the spare flip-flops
-are in no chain. The longest chain (1,212) takes 48.5 us to load at 40 ns.
+The longest chain (1,191) takes 47.6 us to load at 40 ns (48.5 us for 1,212 in 1.x). The spare flip-flops are in
+no chain. The scan shift simulation of the release run passed through all 15 chains of the 2.0 final netlist,
+with the partition's 1.1 netlist in each copy (``SCAN PASS``, 0 mismatches on every chain). In 1.x the 1.1 ECO had
+put its 48 new flip-flops into the top's chains 1 and 2 (1,168 and 147 in 1.0).
 
 Chain timing, the insertion and the shift simulation are in ``doc/scan.rst``.
 
@@ -718,17 +941,23 @@ slew (``set_max_transition`` in the SDC).
      -
      - static in each mode
 
-The budgets are set in ``constraints/ostia_ddp.sdc`` and checked against ``signoff/ostia_ddp.limits.toml`` and
-``signoff/ostia_ddp.toml``. In shift mode the hub, DMA and ring ports keep the same budgets against the 40 ns
-clocks. In functional mode ``scan_out`` has only its hold check. The top's sign-off (so8) meets every budget at
-both corners, with +0.38 ns of setup at the slow corner and +0.085 ns of hold at the fast one; flat timing
-across both levels (f5) gives +0.405 ns and +0.083 ns, and the partition's own sign-off (so7) gives +1.41 ns
-and +0.137 ns. The worst setup path runs from ``ev_ready`` into the lost-event counter, as in 1.0, and the
-logic of release 1.1 lies on it: it leaves 0.38 ns beyond the 4.0 ns budget of ``ev_ready``, against 1.59 ns
-in 1.0 (so6). The pins are registered on the block's side: the input station registers ``pix_*`` at every
-edge, ``map_*``, ``ev_data`` and ``ev_valid`` leave from registers, and ``ev_ready`` reaches no output without
-a register. Every signal pin of the four partitions has a buffer of the top beside it (``doc/budgets.rst``,
-Drivers and loads); the buffers stay inside the block and leave the budgets above as they were.
+The budgets are set in ``constraints/ostia_ddp.sdc`` and checked against ``signoff/ostia_ddp.limits.toml`` and the
+release's configuration, ``signoff/ostia_ddp_2_0.toml`` for 2.0 (``signoff/ostia_ddp.toml`` and
+``signoff/ostia_ddp_1_2.toml`` for 1.1 and 1.2). In shift mode the hub, DMA and ring ports keep the same budgets
+against the 40 ns clocks. In functional mode ``scan_out`` has only its hold check. The top's sign-off (so15) meets
+every budget at both corners, with +1.140 ns of setup at the slow corner and +0.049 ns of hold at the fast one;
+flat timing across both levels (f8) gives +1.096 ns and +0.039 ns, and the partition's own sign-off (so14) gives
++1.41 ns and +0.137 ns, as in 1.1. The worst setup path still starts at ``ev_ready``, now into the clock gate of
+event FIFO entry 10 (``u_events.u_fifo.g_entry[10].u_entry_gate``). It leaves 1.140 ns beyond the 4.0 ns budget of
+``ev_ready``, against 0.38 ns into the lost-event counter in 1.1 and 1.2 (so8, so13) and 1.59 ns in 1.0 (so6). The
+worst hold check of the top's sign-off lies inside the block, at the write data of the score-line macro ``u_row1``.
+Flat timing, whose reference register now lies in a partition (see Clocks), finds its worst hold at the output
+``ev_data[35]``: +0.039 ns at the fast corner, where the top's own sign-off gives that output +0.135 ns. In 1.x the
+flat figures were +0.405 ns and +0.083 ns (f5, f7). The pins are registered on the block's side: the input station
+registers ``pix_*`` at every edge, ``map_*``, ``ev_data`` and ``ev_valid`` leave from registers, and ``ev_ready``
+reaches no output without a register. Every signal pin of the four partitions has a buffer of the top beside it
+(``doc/budgets.rst``, Drivers and loads); the buffers stay inside the block and leave the budgets above as they
+were.
 
 Pixel and map streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -753,11 +982,11 @@ arrives.
    * - sustained line period
      - 320 cycles
      - 320 cycles
-     - bench ``+test=workload`` in so7 and so8
+     - bench ``+test=workload`` in so14 and so15 (so7 and so8 for 1.1)
    * - pixel to map entry, at that period
      - at most 340 cycles
      - 336 cycles
-     - bench ``+test=workload`` in so7 and so8
+     - bench ``+test=workload`` in so14 and so15 (so7 and so8 for 1.1)
 
 Events
 ~~~~~~
