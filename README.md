@@ -6,7 +6,70 @@ pixel against its column's median and interquartile range, and turns the scores 
 and merged defect events. It is built in IHP SG13G2 at 125 MHz as the top level `ostia_ddp` with four copies of
 the hardened partition `ddp_tap`, 30 SRAM macros in all.
 
-![Routed top level: four partitions either side of the spine, the south strip with the two score-line macros](doc/ostia_ddp_routed.png)
+![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip](doc/ostia_ddp_routed.png)
+
+## Release 2.0
+
+Release 2.0 recovers the top's unused area. The four partitions filled 4.27 mm2 of the 6.18 mm2 die, and the top's
+own cells took 15% of the 1.72 mm2 that the partitions and the two score-line macros left (run so13, measured by
+`scripts/top_area.py`). Release 2.0 places the same signed-off partition four times in a new top of at most
+5.6 mm2, with all of the top's masks new and the 1.2 function in the base layers. Function, cycle behaviour,
+ports, pin order and sides, clocks, modes, constraints, budgets and the locked limits are 1.2's.
+
+- **Sources.** `rtl/` is 2.0's RTL, the 1.1 RTL with the 1.2 change merged into `rtl/ddp_cfg.sv`;
+  `rtl/release_1.1` keeps 1.1's `ddp_cfg.sv` and `rtl/release_1.0` the units that 1.1 changed. Release 1.2 is
+  still the 1.1 sources with `eco/release_1.2.patch` (`make release-1.2-sources`). The 2.0 synthesis is
+  byte-identical to the 1.2 synthesis and is proved equal to the 2.0 RTL and to the 1.2 RTL before any layout
+  (`make layout-test-2.0`). The testbench is 1.2's, held: `designs/ostia_ddp_2_0.json` takes 1.2's bench, cases
+  and model from the patched copy, and sign-off's lock holds `tb/`, `tests/cases/`, `model/` and the 1.2 patch
+  and case list.
+- **The partition does not change.** Its 1.1 layout, views and sign-off serve 2.0.
+- **Outline.** 3,346.56 x 1,673.28 um (5,599,732 um2), still 2:1 with the long south edge on the hub, the
+  partitions in two columns either side of a 386.88 um spine with the 39.90 um row channel, and a 156.66 um strip.
+  `flow/ostia_ddp_2_0/floorplan.py` derives both from what they hold and stops above 5.6 mm2
+  (`doc/floorplan.rst`, *Top of release 2.0*, with the drawing and the placed picture).
+- **Score-line macros** stand upright in the lower spine, `u_row0` at R90 with its pins east and `u_row1` at R270
+  with its pins west, facing each other across a 100.63 um kernel channel: the kernel, which needs the columns on
+  both sides of every seam, sits where the partitions' returns meet, and the map goes down to its pins. In the
+  strip they would have needed a strip of about 200 um and a die of 5.86 mm2.
+- **Pins** keep the hub's order and sides. The south pins keep their 4.80 um pitch about the die's centre line;
+  the west pins stand 2.52 um apart (3.36 um in 1.x) so that all 54 stay in the lower strip
+  (`doc/pin_order.rst`). `doc/integration.rst` (*Release 2.0*) says what moved.
+- **Power, clock, resets, spares.** TopMetal2 straps as in 1.x, measured under TM2.bR; TopMetal1 at a 37.8 um
+  pitch to cross the upright macros' Metal4 supply bars. The same tree to the four partition clock pins; routed,
+  the top's registers came after the partitions', so the balance stage can now put a cell before each partition
+  clock pin. Reset nets keep the wide rule. 144 spare cells in 16 groups, denser beside `u_cfg` and `u_events`,
+  listed in the hand-off.
+- **Repair on the real parasitics.** The flow takes the kit's cut resistances (20 Ohm on Via1 to Via4; the
+  platform's table has 2), cuts every net at 400 um and keeps repeaters off the macros; a scripted stage after the
+  spares (`make slew-eco-ostia_ddp_2_0`) reads sign-off's extraction and mends the last pins over the slew limit
+  (2 in the release run). The 1.1 ECO's copied cones, which had cost the top its setup margin, are gone: the
+  worst setup slack goes from +1.595 ns (1.0, so6) to +0.380 ns (1.1 and 1.2, so8 and so13) to
+  +1.140 ns in 2.0 (so15).
+
+| `ostia_ddp` | release 1.2 (so13) | release 2.0 (so15) |
+|---|---|---|
+| die | 3,515.52 x 1,757.76 um, 6,179,440 um2 | 3,346.56 x 1,673.28 um, 5,599,732 um2 (goal at most 5,600,000) |
+| top's own area (die less partitions and macros) | 1,720,135 um2 | 1,140,427 um2 |
+| top's cell area (standard cells without fill, decap, tap and antenna cells) | 260,976 um2 | 266,599 um2 |
+| utilisation of the top's own area (`scripts/top_area.py`) | 15.2% | 23.4% |
+| wire length (sign-off) | 987.1 mm | 1,016.1 mm |
+| setup slack, slow corner | +0.380 ns | +1.140 ns |
+| hold slack, fast corner | +0.085 ns | +0.049 ns |
+| power on the workload (top and four partitions) | 174.4 mW | 174.6 mW |
+| static IR drop (1.5% allowed) | 0.13% | 0.078% |
+| standard cells at synthesis | 8,249 | 8,249 (the same netlist) |
+
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `7c9d2ec` (61 minutes on 8 threads) rebuilt
+the partition and its 1.1 ECO, the 2.0 top, and the 1.0, 1.1 and 1.2 tops, found 1.0, 1.1 and 1.2 byte-identical
+to their release builds (`make release-1.0-check`, `release-1.1-check`, `release-1.2-check`), and gave
+**SIGNOFF PASS** for `ddp_tap` at 1.1 (30 checks, run so14) and for the 2.0 `ostia_ddp` (31 checks with the die goal
+and `[frozen]` ports and pin order against 1.2, run so15, excerpt in `runs/signoff/ostia_ddp_2_0.txt`). Flat timing
+across both levels passed in both modes at both corners with all 104 budget rows and 120 pin rows holding in all
+four copies (f8), the four-state runs passed on the 2.0 RTL and on both levels' final netlists, and the TopMetal2
+check passed on the 2.0 GDS. The figures in this README come from those runs unless a row names another; later
+commits change documents, run records, `runs/signoff.csv` (the record of so15) and the options of the extra-rules
+DRC target only. Release 1.2 still signs off as released (`make signoff-1.2`).
 
 ## Release 1.2
 
@@ -19,7 +82,8 @@ alone on the routed 1.1 top, from its spare cells.
 
 - The RTL and test changes are the patch `eco/release_1.2.patch`, which `make release-1.2-sources` applies to a
   copy of the 1.1 sources under `build/release_1.2/src`; `designs/ostia_ddp_1_2.json` describes the patched top.
-  `rtl/` stays the RTL of the current base layers (1.1), with `rtl/release_1.0` keeping 1.0's units.
+  At 1.2, `rtl/` was the RTL of the base layers (1.1); since 2.0, the unit that 1.2 changes is kept as 1.1 had it
+  in `rtl/release_1.1`, which `make release-1.2-sources` lays over its copy before patching.
 - The gate patch (`flow/ostia_ddp/metal_eco_1_2.json`) uses six spare cells of the top: `spare_10_nor2_1`,
   `spare_10_o21ai_1`, `spare_10_nand2_1`, `spare_10_a21oi_1` and `spare_10_inv_2` beside `u_cfg`, and
   `spare_12_nand2_1` (`doc/floorplan.rst`, *Spares used in release 1.2*). `scripts/metal_eco.py` proves the new
@@ -44,8 +108,7 @@ by the metal-only ECO, and gave **SIGNOFF PASS** for `ddp_tap` at 1.1 (30 checks
 at 1.2 (31 checks with `[frozen]` and the four cell goals, run so13); flat timing passed in both modes at both
 corners with every budget and pin row holding in all four copies (f7), and the four-state runs on the 1.2 RTL
 and on both levels' final netlists passed. The 1.1 top still signs off as released (`make signoff-1.1`, run
-so11). The figures in this README come from those runs unless a row names another; later commits change
-documents and run records only.
+so11). The figures of this section come from those runs unless a row names another.
 
 ## Release 1.1
 
@@ -86,85 +149,83 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-Release 1.2: the partition as in 1.1 and the top after the metal-only ECO, runs so12, so13 and f7 unless named.
+Release 2.0: the partition as in 1.1 and the 2.0 top, runs so14, so15 and f8 unless named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +0.38 ns (`ostia_ddp`, +0.379952 ns as in 1.1) | so12, so13 |
-| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.085 ns (`ostia_ddp`) | so12, so13 |
-| flat timing across both levels, both corners and modes | no negative slack | setup +0.405 ns, hold +0.083 ns | f7 (`runs/signoff/flat.txt`) |
-| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f7 |
-| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f7 |
-| clock balance between the top's and the partitions' registers | within the port skew allowance | partitions' mean -0.037 to -0.020 ns (slow), -0.016 to -0.009 ns (fast) against the top's (1.0: -0.026 to -0.009 and -0.012 to -0.005); the ECOs kept the tree, and every budget holds | f5, f4 |
-| sustained line period | 320 cycles | 320 | bench `+test=workload`, so12 and so13 |
-| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so12 and so13 |
-| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.13% (`ostia_ddp`) | so12, so13 |
+| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +1.140 ns (`ostia_ddp`) | so14, so15 |
+| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.049 ns (`ostia_ddp`) | so14, so15 |
+| flat timing across both levels, both corners and modes | no negative slack | setup +1.096 ns, hold +0.039 ns | f8 (`runs/signoff/flat.txt`) |
+| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f8 |
+| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f8 |
+| clock balance between the top's and the partitions' registers | within the port skew allowance (0.5 ns for `clk`) | in flat timing the copies' registers come 0.065 to 0.072 ns (slow) and 0.035 to 0.038 ns (fast) after the top's (1.2: 0.020 to 0.037 and 0.009 to 0.016 ns before), after the balance stage's `sg13g2_buf_1` before each partition clock pin; the top's `clk` port registers lie within 0.084 ns of their mean, and every budget holds (`doc/budgets.rst`) | so15, f8 |
+| sustained line period | 320 cycles | 320 | bench `+test=workload`, so14 and so15 |
+| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so14 and so15 |
+| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.078% (`ostia_ddp`) | so14, so15 |
 | partition utilisation | 62% | 31% at synthesis, 41% placed (listed miss) | floorplan check in the same run |
 | plain channels between partitions | at most 40 um | 39.9 um | floorplan check in the same run |
-| die | 2:1, about 6.2 mm2; outline goals 1,067,000 um2 (`ddp_tap`) and 6,180,000 um2 (`ostia_ddp`) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,515.52 x 1,757.76 um (6,179,440 um2, 6.18 mm2) | so12, so13 (`goals`) |
-| cells | about 113,000 | 38,304 standard cells at the 1.0 synthesis (4 x 7,500 + 8,304), and 612 spare cells in the layouts (4 x 117 + 144), 6 of the top's used by 1.2 | so7, so8, so13 |
-| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has not run: see *Open* | so12, so13, d2 |
-| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 99.7% and 98.6% (`ostia_ddp`) | so12, so13 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so12, so13 |
-| power on the workload | | 38.9 mW a partition, 174.4 mW at the top | so12, so13 |
+| die | 2:1; outline goals 1,067,000 um2 (`ddp_tap`), 6,180,000 um2 (`ostia_ddp`, locked) and 5,600,000 um2 (release 2.0) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,346.56 x 1,673.28 um (5,599,732 um2) | so14, so15 (`goals`) |
+| cells | about 113,000 | 38,249 standard cells at synthesis (4 x 7,500 + 8,249), and 612 spare cells in the layouts (4 x 117 + 144) | so15 |
+| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has not run: see *Open* | so14, so15 |
+| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 99.7% and 98.6% (`ostia_ddp`) | so14, so15 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so14, so15 |
+| power on the workload | | 38.9 mW a partition, 174.6 mW at the top | so14, so15 |
 
 ## Closed and open
 
 Closed: the specification, the reference model and the RTL (frozen, with three listed changes after the freeze:
-design review C5 in 1.0, the minimum event size in 1.1 and the flag for unmapped front-node writes in 1.2); the
-self-checking bench with twelve runs of twenty cases at 1.2 (eighteen at 1.1); synthesis, full scan, layout
-through GDS and equivalence at both levels; release 1.1 by ECO on the 1.0 layouts and release 1.2 by a metal-only
-ECO on the 1.1 top, each rebuilt exactly, with spare cells at both levels; the whole sign-off of the partition at
-1.1 and of the top at 1.2 with `[frozen]` (and of the 1.1 top, so11); flat timing with all partition budgets and
-pin figures; scan shift through every chain of the 1.2 netlist; the four-state reset runs on the 1.2 RTL and
-netlists, and the TopMetal2 check; the hand-off views and their read-back; the three findings from reading 1.1
-(`doc/design_review.rst`, R1 to R3). The off-grid Metal1 pins that the top's extra DRC rules reported lie all in
-the kit's `RM_IHPSG13_1P_512x64` macro: runs o1 (1.0 GDS) and o2 (1.1 GDS) counted 1,024 shapes (4,096
-vertices), all in its cell `RM_IHPSG13_1P_BLDRV`, and none elsewhere, and the kit's off-grid rules found nothing
-in the design's own layout with the macros left out (`make offgrid-ostia_ddp`); 1.2 changes no shape on Metal4
-and above and adds only routing on Metal1 to Metal3, and that run was not repeated on the 1.2 GDS.
+design review C5 in 1.0, the minimum event size in 1.1 and the flag for unmapped front-node writes in 1.2, which
+2.0 carries in its base layers); the self-checking bench with twelve runs of twenty cases at 1.2, which signs 2.0
+off; synthesis, full scan, layout through GDS and equivalence at both levels; release 1.1 by ECO on the 1.0
+layouts and release 1.2 by a metal-only ECO on the 1.1 top, each rebuilt exactly (`make release-1.0-check`,
+`release-1.1-check`, `release-1.2-check`); release 2.0, the same partition in a 5.60 mm2 top, with **SIGNOFF PASS**
+for the partition at 1.1 and the top at 2.0; flat timing with all partition budgets and pin figures; scan shift
+through every chain of the 2.0 netlist; the four-state reset runs on the 2.0 RTL and netlists, and the TopMetal2
+check; the hand-off views of 2.0 and their read-back; the findings from reading 1.1 (`doc/design_review.rst`, R1 to
+R3) and from reading 1.2's test set (V1 to V4: every failure at another `clk` period comes from the cases'
+schedule, none from the RTL, so no defect is listed). The off-grid Metal1 pins that the top's extra DRC rules
+reported lie all in the kit's `RM_IHPSG13_1P_512x64` macro (runs o1 and o2 on the 1.0 and 1.1 GDS); that check was
+not repeated on the 2.0 GDS.
 
-Open:
+Open, each a row of `signoff/pending`, the one list of open items:
 
-- Extra DRC deck 0 on the top has not run. The top's sign-off runs DRC without the kit's extra rules, as a
+- Extra DRC deck 0 on the top has never run. The top's sign-off runs DRC without the kit's extra rules, as a
   release above 10,000 cells does; they pass at the partition. With them switched on for the top
   (`make drc-extra-ostia_ddp`) the command runs five decks at once, flat over the whole die, and deck 0 (181
-  front-end rules) was killed by the kernel for lack of memory twice: in d1 while other runs shared the machine,
-  and in d2 at the start of a session, when the decks alone took the 47 GB machine's memory (deck 0 at 12.2 GB
-  beside deck 2 at 11.5 GB). It needs a machine with more memory, or a session given to it alone; it was not
-  run on the 1.1 GDS. Extra decks 1 to 5 and the well and front-end rules passed on the 1.0 GDS in d1. As a
-  stand-in, the kit's own maximal rule set, which holds deck 0's front-end rules, ran in hierarchical mode on
-  the 1.1 GDS and found nothing in any of its 272 rules (run d3, 2 h 25 min, 3.6 GB; the first part of
-  `make drc-frontend-ostia_ddp`); that is not a sign-off result. Release 1.2 changes no base layer, so deck 0's
-  front-end rules meet the same shapes; neither deck 0 nor the stand-in ran on the 1.2 GDS.
-- Partition utilisation is 41% placed against 62% (`signoff/pending`). The RTL has a third of the cells that the
-  62% target was derived from, and the seven macros with their pin channels set the outline; three arrangements
-  were tried (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
+  front-end rules) was killed by the kernel for lack of memory twice on the 1.0 GDS (runs d1 and d2 on the 47 GB
+  machine). As a stand-in, the kit's own maximal rule set in hierarchical mode found nothing on the 1.1 GDS (run
+  d3); that is not a sign-off result, and neither it nor deck 0 ran on the 1.2 or 2.0 GDS.
+- Partition utilisation is 41% placed against 62%. The RTL has a third of the cells that the 62% target was
+  derived from, and the seven macros with their pin channels set the outline; three arrangements were tried
+  (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
 - No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
-  capacitance (`make reset-coupling`, run x1 on the 1.0 layout, `doc/floorplan.rst`); sign-off has no noise
-  analysis and no limit asks for one.
-- The known limits of verification are listed in `doc/verification.rst`: the top's 1.1 and 1.2 syntheses are
-  proved equal to the RTL with `scan_en` held at 0 only; `config` is the one 1.0 case whose expected outputs
-  changed in 1.1 (its write to 0x0B, unused in 1.0, sets `EV_MIN`) and the one 1.1 case whose expected outputs
-  change in 1.2 (its write to the read-only 0x15 now sets `WRITE_DROPPED`); the ECO stages' guards against
-  routing and antenna violations have not yet been seen to fail (the 1.2 stage's guard against a changed cell
-  has).
-- The first ring cycle that takes a frame after a ring reset depends on the phase of `ring_clk`, which the
-  specification leaves free; `unmapped_reset` hits it at the bench's phase only (`doc/verification.rst`).
+  capacitance on the 1.0 layout (`make reset-coupling`, run x1); sign-off has no noise analysis and no limit asks
+  for one. The coupling report was not rerun on the 2.0 layout.
+- The top's 1.1, 1.2 and 2.0 syntheses are proved equal to their RTL with `scan_en` held at 0 only.
+- The 1.2 cases, which sign 2.0 off, hold the ring to one ratio of `clk` to `ring_clk`: at other `clk` periods
+  `scores`, `config`, `ring_reset` and `reset_sweep` fail from the cases' schedule (runs k1 to k5,
+  `doc/verification.rst`), and `config` depends on the ring's phase even within 1% of 8 ns. The bench is held in
+  this release; the next one should time its frames in `ring_clk` time.
+- The first ring cycle that takes a frame after a ring reset depends on the phase of `ring_clk`; `unmapped_reset`
+  hits it at the bench's phase only.
+- The ECO stages' guards against routing and antenna violations have not yet been seen to fail (the 1.2 stage's
+  guard against a changed cell has).
 
 ## Hand-off
 
-`make handoff` builds release 1.2 into `build/handoff/` from the final layouts (the partition after its 1.1 ECO, the top after the 1.2 ECO), and reads every view back (the layout tool
-and KLayout for LEF and GDS, static timing for each Liberty with its netlist and SPEF at every corner and mode):
-for `ddp_tap` its GDS, LEF abstract, Liberty at slow, typical and fast, final netlist with and without physical
-cells, SPEF at both extraction corners and an SDC for each mode; for `ostia_ddp` the merged GDS, its LEF
-abstract, Liberty at slow and fast, the netlists, SPEF for the top and each partition copy and an SDC for each
-mode; each level's list of spare cells and ties with cell, place and orientation (`ddp_tap_spares.tsv`,
-`ostia_ddp_spares.tsv`, where the top's list marks the six spares that 1.2 used with the release, the function and
-the net each drives); the hub's pin file `ostia_ddp_pins.csv` (held to the routed DEF), the budgets and the
-flat timing reports; and `MANIFEST.tsv` with each file's size, checksum and the commit that built it. Nothing built is
-committed. `make pin-order-selftest`, which CI runs, shows the pin file check failing on a swapped pair.
+`make handoff` builds release 2.0 into `build/handoff/` from the final layouts (the partition after its 1.1 ECO,
+the 2.0 top), and reads every view back (the layout tool and KLayout for LEF and GDS, static timing for each
+Liberty with its netlist and SPEF at every corner and mode): for `ddp_tap` its GDS, LEF abstract, Liberty at slow,
+typical and fast, final netlist with and without physical cells, SPEF at both extraction corners and an SDC for
+each mode; for `ostia_ddp` the merged GDS, its LEF abstract, Liberty at slow and fast, the netlists, SPEF for the
+top and each partition copy and an SDC for each mode; each level's list of spare cells and ties with cell, place
+and orientation (`ddp_tap_spares.tsv`, `ostia_ddp_spares.tsv`); the hub's pin file `ostia_ddp_pins.csv` for the
+2.0 outline (held to the routed DEF), the budgets and the flat timing reports; and `MANIFEST.tsv` with each file's
+size, checksum and the commit that built it. Nothing built is committed. `make pin-order-selftest`, which CI runs,
+shows the pin file check failing on a swapped pair. Run h4, in the clone of so14 and so15: 47 files in 131 s on 4 threads, every view read back (57,135 instances of
+the partition and 64,909 of the top, each equal to its layout's components), and the 220 pins of the 2.0 pin file
+matching the routed DEF.
 
 ## Building and testing
 
@@ -174,19 +235,23 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off at both levels and on the 1.2 top, synthesis, equivalence of the synthesized and the final netlists, both 1.0 layouts through GDS with the flow gate, the floorplan checks, early sign-off and scan shift, then both 1.1 ECOs with equivalence, scan shift and the `[frozen]` list check, the 1.2 sources and case list, the metal-only ECO with equivalence, scan shift and sign-off's `[frozen]` check, and the pin file check; about 19 minutes (1,128 s in a dry run of `.ci/run` on a clean clone of commit 5cfeefb with an empty environment and HOME) |
-| `make signoff` | rebuilds both levels from a clean checkout, holds the 1.0 and 1.1 builds to their release checksums, makes release 1.2 by the metal-only ECO and runs the whole sign-off of the partition (1.1) and the top (1.2), flat timing, the four-state runs and the TopMetal2 check; about an hour on 8 threads (49 minutes in runs so12 and so13 at 5cfeefb; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-1.1` | the whole sign-off of the 1.1 top, on the build that `make signoff` leaves |
-| `make eco-ddp_tap`, `make eco-ostia_ddp` | the ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off on the partition and the 2.0 top, the 1.2 sources and case list, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence, floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks of the new outline, early sign-off, spares, the slew repair, the final netlist proved and scan shift, and the pin file check; about 15 minutes (914 s in a dry run of `.ci/run` on a clean clone of commit `e12a40e` with an empty environment and HOME, run ci15). The 1.0 to 1.2 tops are no longer rebuilt in CI: `make signoff` rebuilds them |
+| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 1.2 to their release checksums, runs the 1.x function checks, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs and the TopMetal2 check; about an hour on 8 threads (61 minutes for runs so14 and so15 in a clean clone of 7c9d2ec) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
+| `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
+| `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
+| `make check-floorplan-ostia_ddp_2_0`, `make doc-picture-ostia_ddp_2_0` | the floorplan checks of the 2.0 outline, and the placed picture in `doc/floorplan.rst` |
+| `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
-| `make release-1.0-check`, `make release-1.1-check` | the 1.0 and 1.1 builds against `runs/release_1.0.sha256` and `runs/release_1.1.sha256` |
+| `make release-1.0-check`, `make release-1.1-check`, `make release-1.2-check` | the 1.0, 1.1 and 1.2 builds against `runs/release_1.0.sha256`, `runs/release_1.1.sha256` and `runs/release_1.2.sha256` |
+| `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records a known limit |
 | `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
 | `make handoff` | the hand-off views, read back, with their manifest |
 | `make drc-extra-ostia_ddp` | the kit's extra DRC rules on the top's final GDS, with its own output folder |
-| `make sim TEST=name` | one bench run in the four-state simulator (`SIM_LEVEL=ostia_ddp_1_2` for the 1.2 RTL and cases) |
-| `make sim-netlist TEST=name` | one bench run of 1.2 in the four-state simulator on the final netlists of both levels |
+| `make sim TEST=name` | one bench run in the four-state simulator (`SIM_LEVEL=ostia_ddp_2_0` for the 2.0 RTL and the 1.2 cases) |
+| `make sim-netlist TEST=name` | one bench run of 2.0 in the four-state simulator on the final netlists of both levels |
 
 `build/` is a link to a folder outside the checkout on a workstation; `make` rebuilds everything in it from
 committed files.
