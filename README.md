@@ -69,7 +69,8 @@ across both levels passed in both modes at both corners with all 104 budget rows
 four copies (f8), the four-state runs passed on the 2.0 RTL and on both levels' final netlists, and the TopMetal2
 check passed on the 2.0 GDS. The figures in this README come from those runs unless a row names another; later
 commits change documents, run records, `runs/signoff.csv` (the record of so15) and the options of the extra-rules
-DRC target only. Release 1.2 still signs off as released (`make signoff-1.2`).
+DRC target only. Release 1.2 still signs off as released: `make signoff-1.2` in the same clone gave SIGNOFF PASS
+with 32 checks (run so16).
 
 ## Release 1.2
 
