@@ -353,6 +353,23 @@ reset-coupling:
 	$(PYTHON) scripts/reset_coupling.py --nets $(COUPLING_DIR)/nets.txt --spef $(COUPLING_DIR)/with_rule.spef \
 		--compare $(COUPLING_DIR)/without_rule.spef | tee $(COUPLING_DIR)/report.txt
 
+# The same report on the 2.0 top, against a copy routed without the rule
+COUPLING_DIR_2_0 := $(BUILD_DIR)/reset_coupling_2_0
+COUPLING_PLAIN_WORK_2_0 := $(BUILD_DIR)/ostia_ddp_2_0_plain_reset
+.PHONY: reset-coupling-2.0
+reset-coupling-2.0:
+	mkdir -p $(COUPLING_DIR_2_0)
+	$(MAKE) layout-ostia_ddp_2_0 TOP20_STAGE=route TOP20_WORK=$(abspath $(COUPLING_PLAIN_WORK_2_0)) PRE_GLOBAL_ROUTE_TCL=
+	COUPLING_ODB=$(TOP20_RESULTS)/5_route.odb COUPLING_NETS=$(COUPLING_DIR_2_0)/nets.txt \
+		COUPLING_SPEF=$(COUPLING_DIR_2_0)/with_rule.spef COUPLING_RULES=$(COUPLING_RULES) \
+		$(PNR_RUN) -threads $(TOOL_THREADS) scripts/reset_coupling.tcl > $(COUPLING_DIR_2_0)/with_rule.log 2>&1
+	COUPLING_ODB=$(COUPLING_PLAIN_WORK_2_0)/results/ihp-sg13g2/ostia_ddp/base/5_route.odb COUPLING_READ_NETS=1 \
+		COUPLING_NETS=$(COUPLING_DIR_2_0)/nets.txt COUPLING_SPEF=$(COUPLING_DIR_2_0)/without_rule.spef \
+		COUPLING_RULES=$(COUPLING_RULES) $(PNR_RUN) -threads $(TOOL_THREADS) scripts/reset_coupling.tcl \
+		> $(COUPLING_DIR_2_0)/without_rule.log 2>&1
+	$(PYTHON) scripts/reset_coupling.py --nets $(COUPLING_DIR_2_0)/nets.txt --spef $(COUPLING_DIR_2_0)/with_rule.spef \
+		--compare $(COUPLING_DIR_2_0)/without_rule.spef | tee $(COUPLING_DIR_2_0)/report.txt
+
 # Whole sign-off: every release rebuilt in turn (1.0 to GDS at both levels, the 1.1 ECOs, the 1.2 metal-only ECO
 # of the top, the 2.0 top) and held to the released files, the sign-off command on each level's current layout (the
 # partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit run at the
