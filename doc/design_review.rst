@@ -359,8 +359,10 @@ flow or stands as written. The runs are in ``runs/runs.rst``.
        under the west macro (137% of what detailed routing can fill). Spreading the south pins wider removed
        that but left a net unrouted.
      - In the final DEF all 48 ruled reset nets carry the rule and are routed at its width except where a wire
-       meets a pin, as in 1.x. The coupling report (``make reset-coupling``) was not rerun on 2.0.
-     - Runs n5, e1.
+       meets a pin, as in 1.x. On the 2.0 layout the rule takes the nets' mean coupling share from 0.43 to 0.30
+       (``make reset-coupling-2.0``, run x2; 0.33 to 0.23 in 1.0): the denser top couples more, and the rule
+       still cuts it by a third.
+     - Runs n5, e1, x2.
    * - W5
      - ``flow/ostia_ddp/floorplan.py`` keeps a 2 um clearance between a TopMetal2 strap and a partition edge,
        taking the strap's offset as its lower edge, while the grid places the strap by its centre: the VDD

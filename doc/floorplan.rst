@@ -289,6 +289,16 @@ rule, and reports the coupling share of each ruled net's capacitance (run x1, on
      - 0.33
      - 0.72
      - 0.35
+   * - release 2.0, with the wide rule (run x2)
+     - 48
+     - 0.30
+     - 0.62
+     - 0.29
+   * - release 2.0, routed without it
+     - 48
+     - 0.43
+     - 0.83
+     - 0.53
 
 The largest single neighbour with the rule is the reset synchroniser's own second stage beside its output net.
 Not measured: the glitch itself. No check simulates what a switching neighbour couples onto a driven reset net

@@ -201,8 +201,8 @@ Open, each a row of `signoff/pending`, the one list of open items:
   (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
 - No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
-  capacitance on the 1.0 layout (`make reset-coupling`, run x1); sign-off has no noise analysis and no limit asks
-  for one. The coupling report was not rerun on the 2.0 layout.
+  capacitance on the 1.0 layout (`make reset-coupling`, run x1) and from 0.43 to 0.30 on the 2.0 layout
+  (`make reset-coupling-2.0`, run x2); sign-off has no noise analysis and no limit asks for one.
 - The top's 1.1, 1.2 and 2.0 syntheses are proved equal to their RTL with `scan_en` held at 0 only.
 - The 1.2 cases, which sign 2.0 off, hold the ring to one ratio of `clk` to `ring_clk`: at other `clk` periods
   `scores`, `config`, `ring_reset` and `reset_sweep` fail from the cases' schedule (runs k1 to k5,
