@@ -214,11 +214,13 @@ would take the die over the goal, so both are at their least.
      - 1,720,135 um2
      - 1,140,427 um2
 
-Judged at placement and global route before detailed routing. The first placement of this arrangement (slack
-+0.47 ns in the flow) decided it; the picture below is that placement, drawn by ``make picture-ostia_ddp_2_0``.
-Its guides cross the kernel channel's middle with 453 wires, 98% of the derated Metal2, Metal4 and TopMetal1
-tracks that the macros leave (``make check-floorplan-ostia_ddp_2_0``), and detailed routing ended without a
-violation.
+Judged at placement and global route before detailed routing. The first placement of this arrangement (run n1,
+slack +0.47 ns in the flow) decided it, and its guides crossed the kernel channel's middle with 453 wires, 98% of
+the derated Metal2, Metal4 and TopMetal1 tracks that the macros leave; detailed routing ended without a
+violation. In the released layout (so15) the floorplan check (``make check-floorplan-ostia_ddp_2_0``) counts 446
+wires there (97%), 301 at the spine's foot (65%) and 369 at the row channel (30%). The global route's tightest
+spot is where the strip meets the spine under the west macro (design review W4). The picture below is the
+released layout's placement, drawn by ``make doc-picture-ostia_ddp_2_0``.
 
 .. image:: ostia_ddp_2_0_placed.png
    :alt: Placed 2.0 top: the partitions in two columns, both score-line macros upright in the lower spine with the
