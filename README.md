@@ -246,6 +246,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
 | `make release-1.0-check`, `make release-1.1-check`, `make release-1.2-check` | the 1.0, 1.1 and 1.2 builds against `runs/release_1.0.sha256`, `runs/release_1.1.sha256` and `runs/release_1.2.sha256` |
+| `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
 | `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records a known limit |
 | `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
