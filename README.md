@@ -236,7 +236,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off on the partition and the 2.0 top, the 1.2 sources and case list, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence, floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks of the new outline, early sign-off, spares, the slew repair, the final netlist proved and scan shift, and the pin file check; about 15 minutes (914 s in a dry run of `.ci/run` on a clean clone of commit `e12a40e` with an empty environment and HOME, run ci15). The 1.0 to 1.2 tops are no longer rebuilt in CI: `make signoff` rebuilds them |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off on the partition and the 2.0 top, the 1.2 sources and case list, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence, floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks of the new outline, early sign-off, spares, the slew repair, the final netlist proved and scan shift, and the pin file check; about 15 minutes (851 s in a dry run of `.ci/run` on a clean clone of commit `0a53083` with an empty environment and HOME, run ci16; 914 s at `e12a40e`, ci15). The 1.0 to 1.2 tops are no longer rebuilt in CI: `make signoff` rebuilds them |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 1.2 to their release checksums, runs the 1.x function checks, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs and the TopMetal2 check; about an hour on 8 threads (61 minutes for runs so14 and so15 in a clean clone of 7c9d2ec) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
