@@ -185,8 +185,9 @@ through every chain of the 2.0 netlist; the four-state reset runs on the 2.0 RTL
 check; the hand-off views of 2.0 and their read-back; the findings from reading 1.1 (`doc/design_review.rst`, R1 to
 R3) and from reading 1.2's test set (V1 to V4: every failure at another `clk` period comes from the cases'
 schedule, none from the RTL, so no defect is listed). The off-grid Metal1 pins that the top's extra DRC rules
-reported lie all in the kit's `RM_IHPSG13_1P_512x64` macro (runs o1 and o2 on the 1.0 and 1.1 GDS); that check was
-not repeated on the 2.0 GDS.
+reported lie all in the kit's `RM_IHPSG13_1P_512x64` macro (runs o1 and o2 on the 1.0 and 1.1 GDS, and o3 on the
+2.0 GDS: 1,024 shapes, all inside those macros, none among the 1,472,931 pin shapes outside them, and the kit's
+off-grid table finds nothing with the macros left out).
 
 Open, each a row of `signoff/pending`, the one list of open items:
 
