@@ -196,7 +196,9 @@ Open, each a row of `signoff/pending`, the one list of open items:
   (`make drc-extra-ostia_ddp`) the command runs five decks at once, flat over the whole die, and deck 0 (181
   front-end rules) was killed by the kernel for lack of memory twice on the 1.0 GDS (runs d1 and d2 on the 47 GB
   machine). As a stand-in, the kit's own maximal rule set in hierarchical mode found nothing on the 1.1 GDS (run
-  d3); that is not a sign-off result, and neither it nor deck 0 ran on the 1.2 or 2.0 GDS.
+  d3); that is not a sign-off result. On the 2.0 GDS a run with one core (`DRC_EXTRA_ARGS="-j 1"`, run d4) got
+  through the maximal deck in flat mode (3 h, up to 28 GB) and the well tables (nothing marked), and was stopped
+  in the front-end tables after 3 h 42 min to end the session, without a verdict.
 - Partition utilisation is 41% placed against 62%. The RTL has a third of the cells that the 62% target was
   derived from, and the seven macros with their pin channels set the outline; three arrangements were tried
   (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
