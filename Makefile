@@ -29,17 +29,18 @@ cases:
 cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 
-# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top (whose bench is
-# the 1.2 copy's); signoff-function-1.x runs them on the 1.1 and 1.2 descriptions.
+# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top;
+# signoff-function-1.x runs them on the 1.1 and 1.2 descriptions with the benches they were released with.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function signoff-function-1.x
 signoff-function:
+	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
-	$(MAKE) release-1.2-sources release-1.2-cases-check
 	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_2_0
 
 signoff-function-1.x:
+	$(MAKE) release-1.1-cases-check
 	$(SIGNOFF) run signoff/ostia_ddp.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ostia_ddp
 	$(MAKE) release-1.2-sources release-1.2-cases-check
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
@@ -180,9 +181,11 @@ gate-ostia_ddp:
 		--def $(TOP_RESULTS)/6_final.def
 
 early-ddp_tap:
+	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml --early $(TAP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ddp_tap
 
 early-ostia_ddp:
+	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ostia_ddp.toml --early $(TOP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ostia_ddp
 
 # The partition through GDS and its 1.1 ECO, then the 2.0 top through GDS, with the checks that follow each layout
@@ -267,19 +270,39 @@ metal-eco-test:
 	$(MAKE) scan-shift-ostia_ddp_1_2
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only frozen --out $(BUILD_DIR)/signoff/frozen/ostia_ddp_1_2
 
-# Release 1.2: the 1.1 sources (rtl/ with the units of rtl/release_1.1) with the change of eco/release_1.2.patch, in a
-# copy under build/
+# Release 1.1's bench as released: bench/release_1.1 holds its testbench, model, generator and cases. The copy
+# under build/ differs in one line, the testbench's folder of cases, since the bench reads its cases from the
+# project root and tests/cases now holds the current release's.
+RELEASE_1_1_DIR := $(BUILD_DIR)/release_1.1
+RELEASE_1_1_SRC := $(RELEASE_1_1_DIR)/src
+.PHONY: release-1.1-sources release-1.1-cases-check
+release-1.1-sources:
+	rm -rf $(RELEASE_1_1_DIR)/new
+	mkdir -p $(RELEASE_1_1_DIR)/new
+	cp -r bench/release_1.1/* $(RELEASE_1_1_DIR)/new/
+	find $(RELEASE_1_1_DIR)/new -name __pycache__ -prune -exec rm -rf {} +
+	sed -i 's|case_path = {"tests/cases/", test_name, "/"};|case_path = {"$(RELEASE_1_1_SRC)/tests/cases/", test_name, "/"};|' \
+		$(RELEASE_1_1_DIR)/new/tb/ostia_ddp_tb.sv
+	grep -q 'case_path = {"$(RELEASE_1_1_SRC)/tests/cases/"' $(RELEASE_1_1_DIR)/new/tb/ostia_ddp_tb.sv
+	if [ -d $(RELEASE_1_1_SRC) ] && diff -r -q $(RELEASE_1_1_SRC) $(RELEASE_1_1_DIR)/new > /dev/null; then \
+		rm -rf $(RELEASE_1_1_DIR)/new; else rm -rf $(RELEASE_1_1_SRC); mv $(RELEASE_1_1_DIR)/new $(RELEASE_1_1_SRC); fi
+
+# The 1.1 cases must still be what the 1.1 generator writes from the 1.1 model.
+release-1.1-cases-check: release-1.1-sources
+	$(PYTHON) -B $(RELEASE_1_1_SRC)/tests/cases/generate.py --check > $(RELEASE_1_1_DIR)/cases_check.txt
+
+# Release 1.2: the 1.1 sources (rtl/ with the units of rtl/release_1.1, and release 1.1's bench) with the change of
+# eco/release_1.2.patch, in a copy under build/
 # The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
 # generator writes the copy's cases, which the patch leaves out; eco/release_1.2.cases lists the 1.1 cases whose
 # expected outputs change and the new ones.
 RELEASE_1_2_DIR := $(BUILD_DIR)/release_1.2
 RELEASE_1_2_SRC := $(RELEASE_1_2_DIR)/src
-RELEASE_1_2_TREES := rtl model tests tb
 .PHONY: release-1.2-sources release-1.2-cases-check
 release-1.2-sources:
 	rm -rf $(RELEASE_1_2_DIR)/new
 	mkdir -p $(RELEASE_1_2_DIR)/new
-	cp -r $(RELEASE_1_2_TREES) $(RELEASE_1_2_DIR)/new/
+	cp -r rtl bench/release_1.1/* $(RELEASE_1_2_DIR)/new/
 	cp rtl/release_1.1/*.sv $(RELEASE_1_2_DIR)/new/rtl/
 	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0 $(RELEASE_1_2_DIR)/new/rtl/release_1.1
 	find $(RELEASE_1_2_DIR)/new -name __pycache__ -prune -exec rm -rf {} +
@@ -289,9 +312,9 @@ release-1.2-sources:
 		rm -rf $(RELEASE_1_2_DIR)/new; else rm -rf $(RELEASE_1_2_SRC); mv $(RELEASE_1_2_DIR)/new $(RELEASE_1_2_SRC); fi
 
 release-1.2-cases-check: release-1.2-sources
-	diff -r -q -x generate.py -x README.rst tests/cases $(RELEASE_1_2_SRC)/tests/cases > $(RELEASE_1_2_DIR)/cases_diff.txt; \
+	diff -r -q -x generate.py -x README.rst bench/release_1.1/tests/cases $(RELEASE_1_2_SRC)/tests/cases > $(RELEASE_1_2_DIR)/cases_diff.txt; \
 		test $$? -le 1
-	sed -n 's|^Files tests/cases/\([^/]*\)/.*|\1|p; s|^Only in $(RELEASE_1_2_SRC)/tests/cases: \(.*\)|\1 (new)|p' \
+	sed -n 's|^Files bench/release_1.1/tests/cases/\([^/]*\)/.*|\1|p; s|^Only in $(RELEASE_1_2_SRC)/tests/cases: \(.*\)|\1 (new)|p' \
 		$(RELEASE_1_2_DIR)/cases_diff.txt | sort -u > $(RELEASE_1_2_DIR)/cases_changed.txt
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
@@ -379,9 +402,11 @@ reset-coupling-2.0:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
 signoff-ddp_tap:
+	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ddp_tap
 
 signoff-ostia_ddp:
+	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ostia_ddp.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ostia_ddp
 
 signoff-ostia_ddp_1_2:
@@ -396,7 +421,8 @@ signoff-1.2: signoff-ostia_ddp_1_2
 
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
-		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.2 $(BUILD_DIR)/scan
+		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.1 $(BUILD_DIR)/release_1.2 \
+		$(BUILD_DIR)/scan
 	$(MAKE) layout-test
 	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check

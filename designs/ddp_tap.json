@@ -53,12 +53,12 @@
       "rtl/ddp_events.sv",
       "rtl/release_1.1/ddp_cfg.sv",
       "rtl/ostia_ddp.sv",
-      "tb/ring_host.sv",
-      "tb/ostia_ddp_tb.sv"
+      "build/release_1.1/src/tb/ring_host.sv",
+      "build/release_1.1/src/tb/ostia_ddp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/release_1.1/src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_tap0",
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/ddp_model.py",
+  "model": "build/release_1.1/src/model/ddp_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",

@@ -53,12 +53,12 @@
   "bench": {
     "top": "ostia_ddp_tb",
     "files": [
-      "tb/ring_host.sv",
-      "tb/ostia_ddp_tb.sv"
+      "build/release_1.1/src/tb/ring_host.sv",
+      "build/release_1.1/src/tb/ostia_ddp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/release_1.1/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/ddp_model.py",
+  "model": "build/release_1.1/src/model/ddp_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",

@@ -53,12 +53,12 @@
   "bench": {
     "top": "ostia_ddp_tb",
     "files": [
-      "build/release_1.2/src/tb/ring_host.sv",
-      "build/release_1.2/src/tb/ostia_ddp_tb.sv"
+      "tb/ring_host.sv",
+      "tb/ostia_ddp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/release_1.2/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/release_1.2/src/model/ddp_model.py",
+  "model": "model/ddp_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",

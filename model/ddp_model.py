@@ -714,6 +714,9 @@ class _Simulation:
                         self.launch_to_core(edge, "status", ring.request_id)
                     if data & 4:
                         ring.write_dropped = 0
+                else:
+                    # no writable register here
+                    ring.write_dropped = 1
             else:
                 result.data = self.front_read(address)
         elif node == RING_NODES - 1:

@@ -389,6 +389,38 @@ def test_front_write_while_pending_is_dropped_with_v_clear():
     assert not any(result.void for result in outcome.frames)
 
 
+# Writes that the front node cannot store
+
+UNMAPPED = (0x00, 0x0C, 0x0D, 0x0E, 0x0F, 0x11, 0x17, 0x19, 0x1A, 0x80, 0xFF)
+
+
+def test_unmapped_front_write_sets_write_dropped():
+    # After the line start at 100 no commit is pending. Each write is followed by a STATUS read and a clear.
+    frames = []
+    for address in UNMAPPED:
+        frames += [(400, 0x80, address, 0xFF), (400, 0x00, model.STATUS, 0), (400, 0x80, model.STATUS, 0x04)]
+    outcome = pending_run(frames, line_start=100)
+    assert [result.data for result in outcome.frames[1::3]] == [0x04] * len(UNMAPPED)
+    assert [result.header for result in outcome.frames[0::3]] == [0x82] * len(UNMAPPED)
+
+
+def test_mapped_writes_reads_and_other_nodes_leave_write_dropped_clear():
+    frames = [(400, 0x80, address, 0x01) for address in range(0x01, 0x0C)]
+    frames += [(400, 0x80, model.STATUS, 0x00), (400, 0x00, 0x00, 0), (400, 0x00, 0x0C, 0), (400, 0x00, 0xFF, 0)]
+    frames += [(400, 0x81, 0x02, 0x55), (400, 0x84, 0xFF, 0x55), (400, 0x85, 0x01, 0x55), (400, 0xC0, 0x00, 0x55)]
+    frames += [(400, 0x00, model.STATUS, 0), (400, 0x80, 0x0C, 0x00), (400, 0x80, model.PERIOD, 0x09),
+               (400, 0x00, model.STATUS, 0), (400, 0x00, model.PERIOD, 0)]
+    outcome = pending_run(frames, line_start=100)
+    assert [result.data for result in outcome.frames[-5:]] == [0x00, 0x00, 0x09, 0x04, 0x09]
+
+
+def test_unmapped_write_while_pending_is_dropped_once():
+    outcome = pending_run([(60, 0x80, 0x00, 0x07), (60, 0x00, model.STATUS, 0), (60, 0x80, model.STATUS, 0x04),
+                           (60, 0x00, model.STATUS, 0)])
+    assert [result.data for result in outcome.frames] == [0x07, 0x06, 0x04, 0x02]
+    assert not any(result.void for result in outcome.frames)
+
+
 # Case files
 
 
@@ -396,7 +428,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 18
+    assert len(folders) == 20
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

@@ -1214,6 +1214,119 @@ def check_status_pending(case, files, outcome):
         raise SystemExit(f"status_pending: voided headers {voided}; only the partition write is voided")
 
 
+# Front-node writes to addresses without a writable register set WRITE_DROPPED. After the default commit of line
+# 0, each class of address is written, STATUS read and the flag cleared; then a mapped write right behind an
+# unmapped one, reads and writes that leave the flag alone, and an unmapped write while a commit waits over a pause.
+UNMAPPED_ADDRESSES = (0x00, 0x0C, 0x0F, 0x11, 0x19, 0x1A, 0xFF)
+UNMAPPED_LINES = (0, 1, 2, 3, 6, 7)
+
+
+def unmapped_starts():
+    return [FIRST_LINE + LINE_CYCLES * line for line in UNMAPPED_LINES]
+
+
+def case_unmapped_writes():
+    case = Case("unmapped_writes", 1818)
+    web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
+    power_up(case)
+    starts = unmapped_starts()
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
+
+    # each class of address, and the other nodes' unused addresses
+    cycle = status_request(case, starts[0] + 100)
+    frames = []
+    for address in UNMAPPED_ADDRESSES:
+        frames += [write_frame(FRONT, address, 0xA5), read_frame(FRONT, model.STATUS),
+                   write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)]
+    frames += [write_frame(HOP_OF_TAP[0], 0x02, 0xA5), write_frame(RETURN, 0x01, 0xA5), read_frame(FRONT, model.STATUS)]
+    frames += [read_frame(FRONT, a) for a in (0x11, LINES_LOW, 0x19)]
+    cycle = case.send(cycle, frames)
+
+    # a mapped write right behind an unmapped one; reads and mapped writes alone
+    case.send(starts[2] + 60, [write_frame(FRONT, 0x0C, 0x03), write_frame(FRONT, HOLE[0], 0x03),
+                               read_frame(FRONT, model.STATUS), read_frame(FRONT, HOLE[0]),
+                               read_frame(FRONT, 0x0C), write_frame(FRONT, model.STATUS, 0x04),
+                               read_frame(FRONT, 0x00), read_frame(FRONT, 0xFF), write_frame(FRONT, model.EV_MIN, 0x00),
+                               write_frame(FRONT, model.PERIOD, 0x00), write_frame(FRONT, model.STATUS, 0x00),
+                               read_frame(FRONT, model.STATUS)])
+
+    # an unmapped write while a commit waits for the line start after the pause
+    pause = starts[3] + model.WORDS + 40
+    case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), write_frame(FRONT, 0x1A, 0x01),
+                      read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
+                      read_frame(FRONT, model.STATUS)])
+    case.send(starts[4] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x0D, 0x01),
+                                read_frame(FRONT, model.STATUS), read_frame(FRONT, HOLE[0])])
+    return case
+
+
+def check_unmapped_writes(case, files, outcome):
+    applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [0, 4]:
+        raise SystemExit(f"unmapped_writes: commits applied at lines {applied}, not at 0 and 4")
+    expected = [0x05, 0x01] * len(UNMAPPED_ADDRESSES) + [0x01, 0x05, 0x01, 0x07, 0x03, 0x01, 0x05]
+    if read_results(case, outcome, model.STATUS) != expected:
+        raise SystemExit(f"unmapped_writes: STATUS reads {read_results(case, outcome, model.STATUS)}, "
+                         f"expected {expected}")
+    if read_results(case, outcome, HOLE[0]) != [3, 3] or read_results(case, outcome, LINES_LOW) != [1]:
+        raise SystemExit("unmapped_writes: the mapped write or the snapshot was disturbed")
+    check_no_voids(case, outcome)
+
+
+# Ring resets around unmapped writes, in a pause between lines 1 and 2. Reset A starts between the header and the
+# data byte of an unmapped write, which is lost; the first read after it finds WRITE_DROPPED clear. Reset B is
+# followed by an unmapped write on the first ring_clk cycle that takes a frame, which meets the pending default
+# commit and is dropped. The release cycles are chosen so that, at the bench's ring phase in a run of its own and
+# in the last sign-off run, the frames fall as stated; at other phases they fall one ring cycle later, with the
+# same expected files.
+RESET_CUT_FRAME = 800
+RESET_CUT_DELAY = 12
+RESET_SECOND = 1103
+RESET_LINES = (0, 1, 8, 9)
+
+
+def case_unmapped_reset():
+    case = Case("unmapped_reset", 1919)
+    web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
+    power_up(case)
+    starts = [FIRST_LINE + LINE_CYCLES * line for line in RESET_LINES]
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
+    case.send(starts[1] + 300, [write_frame(FRONT, 0x00, 0x01), read_frame(FRONT, model.STATUS)])
+
+    # reset A in mid-frame
+    case.send(RESET_CUT_FRAME, [write_frame(FRONT, 0xFF, 0x01)])
+    case.low("ring_rst_n", RESET_CUT_FRAME + RESET_CUT_DELAY)
+    release = RESET_CUT_FRAME + RESET_CUT_DELAY + RESET_CYCLES
+    case.send(release + 6, [read_frame(FRONT, model.STATUS)])
+
+    # reset B, then an unmapped write on the first cycle that takes a frame
+    case.low("ring_rst_n", RESET_SECOND)
+    release = RESET_SECOND + RESET_CYCLES
+    case.send(release + 6, [write_frame(FRONT, 0x0C, 0x01), read_frame(FRONT, model.STATUS),
+                            write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
+
+    # the default commit applies at line 8
+    case.send(starts[2] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x00, 0x01),
+                                read_frame(FRONT, model.STATUS)])
+    return case
+
+
+def check_unmapped_reset(case, files, outcome):
+    applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [0, 2]:
+        raise SystemExit(f"unmapped_reset: commits applied at lines {applied}, not at 0 and 2")
+    expected = [0x04, 0x02, 0x06, 0x02, 0x00, 0x04]
+    if read_results(case, outcome, model.STATUS) != expected:
+        raise SystemExit(f"unmapped_reset: STATUS reads {read_results(case, outcome, model.STATUS)}, "
+                         f"expected {expected}")
+    lost = [frame.address for frame, result in zip(case.frames, outcome.frames) if result.lost]
+    if lost != [0xFF]:
+        raise SystemExit(f"unmapped_reset: frames lost to the resets {lost}; only the cut write is lost")
+    check_no_voids(case, outcome)
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -1233,6 +1346,8 @@ CASES = {
     "ev_min_full": case_ev_min_full,
     "filtered_saturate": case_filtered_saturate,
     "status_pending": case_status_pending,
+    "unmapped_writes": case_unmapped_writes,
+    "unmapped_reset": case_unmapped_reset,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -1243,6 +1358,8 @@ CHECKS = {
     "ev_min_full": check_ev_min_full,
     "filtered_saturate": check_filtered_saturate,
     "status_pending": check_status_pending,
+    "unmapped_writes": check_unmapped_writes,
+    "unmapped_reset": check_unmapped_reset,
 }
 
 
