@@ -319,10 +319,10 @@ release-1.2-cases-check: release-1.2-sources
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
-# Releases 1.0 to 1.2 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256 and
-# runs/release_1.2.sha256 as released
-.PHONY: release-1.0-check release-1.1-check release-1.2-check
-release-1.0-check release-1.1-check release-1.2-check: release-%-check:
+# Releases 1.0 to 2.0 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256,
+# runs/release_1.2.sha256 and runs/release_2.0.sha256 as released
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-2.0-check
+release-1.0-check release-1.1-check release-1.2-check release-2.0-check: release-%-check:
 	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
 # Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
@@ -428,6 +428,7 @@ signoff:
 	$(MAKE) release-1.0-check
 	$(MAKE) release-1.1-check
 	$(MAKE) release-1.2-check
+	$(MAKE) release-2.0-check
 	$(MAKE) signoff-function-1.x
 	$(MAKE) signoff-ddp_tap
 	$(MAKE) signoff-ostia_ddp_2_0
