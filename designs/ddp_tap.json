@@ -51,14 +51,14 @@
       "rtl/ddp_classify.sv",
       "rtl/ddp_event_fifo.sv",
       "rtl/ddp_events.sv",
-      "rtl/release_1.1/ddp_cfg.sv",
+      "rtl/ddp_cfg.sv",
       "rtl/ostia_ddp.sv",
-      "build/release_1.1/src/tb/ring_host.sv",
-      "build/release_1.1/src/tb/ostia_ddp_tb.sv"
+      "tb/ring_host.sv",
+      "tb/ostia_ddp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/release_1.1/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_tap0",
@@ -74,11 +74,11 @@
       "+test=sampling",
       "+test=reset_sweep",
       "+test=scores",
-      "+test=threshold_commit"
+      "+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/release_1.1/src/model/ddp_model.py",
+  "model": "model/ddp_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
