@@ -34,7 +34,6 @@ cases-check:
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function signoff-function-1.x
 signoff-function:
-	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_2_0
@@ -181,7 +180,6 @@ gate-ostia_ddp:
 		--def $(TOP_RESULTS)/6_final.def
 
 early-ddp_tap:
-	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml --early $(TAP_LAYOUT)/3_place.def --out $(BUILD_DIR)/signoff/early/ddp_tap
 
 early-ostia_ddp:
@@ -402,7 +400,6 @@ reset-coupling-2.0:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
 signoff-ddp_tap:
-	$(MAKE) release-1.1-sources
 	$(SIGNOFF) run signoff/ddp_tap.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/full/ddp_tap
 
 signoff-ostia_ddp:
