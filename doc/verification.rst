@@ -138,10 +138,10 @@ bound moved to 0x0C, the lower bound taking in 0x01, and the new term left out o
 Release 2.0
 -----------
 
-Release 2.0 changes no function: it is 1.2's behaviour at every port, laid out afresh in a smaller top. Its bench
-is 1.2's, held as ``make release-1.2-sources`` builds it (``designs/ostia_ddp_2_0.json`` takes the copy's bench,
-cases and model), and sign-off's lock holds ``tb/``, ``tests/cases/``, ``model/``, ``eco/release_1.2.patch`` and
-``eco/release_1.2.cases``. Its RTL is ``rtl/`` with the 1.2 change merged into ``ddp_cfg``. What was run on it:
+Release 2.0 changes no function: it is 1.2's behaviour at every port, laid out afresh in a smaller top. It was
+signed off with 1.2's bench as ``make release-1.2-sources`` builds it, which was not changed for that release.
+Release 2.0.1 rewrites the bench (below). Its RTL is ``rtl/`` with the 1.2 change merged into ``ddp_cfg``. What was
+run on it:
 
 - the twelve runs of twenty cases under sign-off (bench, coverage, mutants, gate simulation of the synthesized
   and the final netlist), in CI and in the release run;

@@ -20,9 +20,7 @@ ports, pin order and sides, clocks, modes, constraints, budgets and the locked l
   `rtl/release_1.1` keeps 1.1's `ddp_cfg.sv` and `rtl/release_1.0` the units that 1.1 changed. Release 1.2 is
   still the 1.1 sources with `eco/release_1.2.patch` (`make release-1.2-sources`). The 2.0 synthesis is
   byte-identical to the 1.2 synthesis and is proved equal to the 2.0 RTL and to the 1.2 RTL before any layout
-  (`make layout-test-2.0`). The testbench is 1.2's, held: `designs/ostia_ddp_2_0.json` takes 1.2's bench, cases
-  and model from the patched copy, and sign-off's lock holds `tb/`, `tests/cases/`, `model/` and the 1.2 patch
-  and case list.
+  (`make layout-test-2.0`). Release 2.0 was signed off with 1.2's bench, unchanged; release 2.0.1 rewrites it.
 - **The partition does not change.** Its 1.1 layout, views and sign-off serve 2.0.
 - **Outline.** 3,346.56 x 1,673.28 um (5,599,732 um2), still 2:1 with the long south edge on the hub, the
   partitions in two columns either side of a 386.88 um spine with the 39.90 um row channel, and a 156.66 um strip.
