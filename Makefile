@@ -10,6 +10,7 @@ PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
 include tools/tools.mk
+include tools/equiv_scan.mk
 
 # Kit views for own scripts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -218,6 +219,7 @@ layout-test-2.0:
 	$(MAKE) spares-ostia_ddp_2_0
 	$(MAKE) slew-eco-ostia_ddp_2_0
 	$(MAKE) equiv-ostia_ddp_2_0 EQUIV_NETLIST_ostia_ddp_2_0=$(TOP20_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_2_0=1
+	$(MAKE) equiv-scan-ostia_ddp_2_0
 	$(MAKE) scan-shift-ostia_ddp_2_0
 
 # Releases 1.0 to 1.2 of the top, rebuilt from the partition's layouts: the 1.0 top through GDS, its 1.1 ECO and
@@ -241,15 +243,18 @@ eco-ddp_tap-test:
 	$(MAKE) eco-ddp_tap
 	$(MAKE) views-ddp_tap_eco
 	$(MAKE) equiv-ddp_tap EQUIV_NETLIST_ddp_tap=$(TAP_ECO_FINAL)/ddp_tap.v EQUIV_SCAN_ddp_tap=1
+	$(MAKE) equiv-scan-ddp_tap_eco
 	$(MAKE) scan-shift-ddp_tap_eco
 
 # Release 1.1 of the top from its 1.0 layout, with the checks that follow its ECO
-# The top's 1.1 synthesis is proved in functional mode (scan_en held at 0), as the final netlists are: with
-# scan_en free the proof did not end within 30 minutes, where 1.0's took 8 seconds.
+# The top's 1.1 synthesis is proved here in functional mode (scan_en held at 0), as the final netlists are. With
+# scan_en free that proof did not end within 30 minutes, so equiv-paired-synth-ostia_ddp_eco proves it with the
+# registers paired, which holds in every state.
 .PHONY: eco-test
 eco-test:
 	$(MAKE) synth-ostia_ddp_eco
 	$(MAKE) equiv-ostia_ddp_eco EQUIV_SCAN_ostia_ddp_eco=1
+	$(MAKE) equiv-paired-synth-ostia_ddp_eco
 	$(MAKE) eco-ostia_ddp
 	$(MAKE) equiv-ostia_ddp_eco EQUIV_NETLIST_ostia_ddp_eco=$(ECO_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_eco=1
 	$(MAKE) scan-shift-ostia_ddp_eco
@@ -265,6 +270,7 @@ metal-eco-test:
 	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_SCAN_ostia_ddp_1_2=1
 	$(MAKE) metal-eco-ostia_ddp
 	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_NETLIST_ostia_ddp_1_2=$(METAL_FINAL)/ostia_ddp.v EQUIV_SCAN_ostia_ddp_1_2=1
+	$(MAKE) equiv-scan-ostia_ddp_1_2
 	$(MAKE) scan-shift-ostia_ddp_1_2
 	$(SIGNOFF) run signoff/ostia_ddp_1_2.toml --only frozen --out $(BUILD_DIR)/signoff/frozen/ostia_ddp_1_2
 

@@ -147,7 +147,7 @@ run on it:
   and the final netlist), in CI and in the release run;
 - equivalence of the 2.0 synthesis with the 2.0 RTL and with the 1.2 RTL (the synthesis is also byte-identical to
   the 1.2 synthesis), and of the final netlist with the 2.0 RTL, each with ``scan_en`` held at 0, as in 1.1 and
-  1.2;
+  1.2, and since release 2.0.1 with ``scan_en`` free (below);
 - scan shift through all 15 chains of the final netlist with the partitions' chains (``make
   scan-shift-ostia_ddp_2_0``), and the four-state runs ``core_reset`` and ``both_resets`` on the 2.0 RTL and on
   both levels' final netlists (``make four-state``).
@@ -383,10 +383,21 @@ Known limits
   lengths in ns, and check its expected files over a range of ``clk`` periods and over the RTL's pending time,
   which the specification should state.
 
-- The top's 1.1 and 1.2 syntheses are proved equal to their RTL with ``scan_en`` held at 0, as the final netlists
-  are. For 1.1, with ``scan_en`` free the proof did not end within 30 minutes (1.0 took 8 seconds); the
-  equivalence tool points at ``ev_data`` and the event FIFO's read beyond its 15th entry, which is unknown in the
-  RTL. The 1.2 proof was not tried with ``scan_en`` free.
+- The proofs that start from a reset hold ``scan_en`` at 0. With ``scan_en`` free the 1.1 synthesis's proof did
+  not end within 30 minutes. Such a proof would also cover only the states that follow a reset, while the chains
+  can load any state. Since release 2.0.1 a second set of proofs pairs the registers one to one and leaves
+  ``scan_en`` free, so it holds in every state (``make equiv-scan-ostia_ddp_2_0``, ``equiv-scan-ostia_ddp_1_2``, ``equiv-scan-ddp_tap_eco``, see
+  ``tools/README.rst``). It proves the partition's synthesis and 1.1 final netlist, the top's 1.1, 1.2 and 2.0
+  syntheses and the 1.2 and 2.0 final netlists equal to their RTL, the final netlists with their chains in the
+  order of the stitch's report, each in a few seconds. The 1.1 final netlist of the top is not in the build and
+  was not proved. Two things stay outside these proofs: the word that the event FIFO's output register loads
+  when its read pointer holds 15 with entries stored, which the RTL leaves unknown and only a scan load can
+  reach, and glitches and crossings, as in every equivalence check here.
+- The 47 register bits of the top and the 2 of the partition that reset to 1 sit complemented in their
+  flip-flops, because the scan flip-flop only clears. In the chains those bits carry the complement of the RTL
+  register: 27 bits of ``u_cfg.shadow``, ``commit_lock``, ``commit_request``, ``restart_request``, the commit
+  request synchroniser's two stages and ``u_events.line_number[15:1]`` at the top, and ``u_cfg.shift[2]`` and
+  ``u_cfg.shadow_shift[2]`` in the partition.
 - ``config`` is the one 1.0 case whose expected outputs changed with release 1.1: its stimulus writes
   ``0x12`` to ``0x0B``, an unused address in 1.0, which is now ``EV_MIN``. Its stimulus is unchanged; the read
   back of ``0x0B`` and the 50 single-pixel events of its 86 that ``EV_MIN`` = 2 now filters differ. The other
