@@ -18,7 +18,8 @@ def def_pins(path):
         text = handle.read()
     section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
     if not section:
-        raise SystemExit(f"layout check: no PINS section in {path}")
+        print(f"layout check: no PINS section in {path}")
+        sys.exit(1)
     return set(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET", section.group(1), re.M))
 
 
@@ -32,7 +33,8 @@ def die_area(path):
             match = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
             if match:
                 return tuple(round(int(value) * 1000 / scale) for value in match.groups())
-    raise SystemExit(f"layout check: no DIEAREA in {path}")
+    print(f"layout check: no DIEAREA in {path}")
+    sys.exit(1)
 
 
 def box_of(cell):
