@@ -127,12 +127,7 @@ include flow/handoff.mk
 include flow/ddp_tap/eco.mk
 include flow/checks.mk
 include flow/clock_ratio.mk
-
-# The README's picture: the routed top of release 2.0, generated from the layout
-.PHONY: readme-picture
-readme-picture:
-	LAYOUT_LEFS="$(TOP20_LEFS)" LAYOUT_DEF=$(TOP20_FINAL)/ostia_ddp.def \
-		LAYOUT_PNG=doc/ostia_ddp_routed.png LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) flow/common/layout_picture.tcl
+include flow/pictures.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.

@@ -64,13 +64,16 @@ Power: Metal1 rails, TopMetal1 straps 2.2 um wide at a 37.8 um pitch as the supp
 rails, and Metal5 straps 2 um wide at a 20 um pitch across every macro, joined to their Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) and up to TopMetal1. Signals route on Metal2 to Metal5.
 
-The picture shows the routed partition of release 1.1 with its spare cells (run so7, commit ``580fffa``), drawn by
-``make doc-picture-ddp_tap`` from the final DEF. It is shown at R0, as ``u_tap0`` is placed, with the outer end
-on the left and the pins on the right. The top's routed picture, from the same run, heads the README.
+The picture shows the routed partition of release 1.1 with its spare cells (run so7, commit ``580fffa``), the layout
+that release 2.0 places four times, drawn by ``make doc-pictures`` from the final DEF of its ECO
+(``build/ddp_tap_eco/final/ddp_tap.def``) with the standard cells coloured by unit and without the power grid. It is
+shown at R0, as ``u_tap0`` is placed, with the outer end on the left and the pins on the right. The top's routed
+picture, of release 2.0, heads the README.
 
 .. image:: ddp_tap_routed.png
-   :alt: Routed ddp_tap: a count row along each long edge, the 256x16 pair and the history macro in the middle
-         band, the logic and pins at the inner end
+   :alt: Routed ddp_tap coloured by unit: a count row along each long edge, the 256x16 pair and the history macro in
+         the middle band, each sub-lane's histogram and rank logic along its count row, scores, ingress and
+         configuration at the inner end by the pins
 
 Top
 ---
@@ -220,11 +223,14 @@ the derated Metal2, Metal4 and TopMetal1 tracks that the macros leave; detailed 
 violation. In the released layout (so15) the floorplan check (``make check-floorplan-ostia_ddp_2_0``) counts 446
 wires there (97%), 301 at the spine's foot (65%) and 369 at the row channel (30%). The global route's tightest
 spot is where the strip meets the spine under the west macro (design review W4). The picture below is the
-released layout's placement, drawn by ``make doc-picture-ostia_ddp_2_0``.
+released layout's placement before the clock tree (``build/ostia_ddp_2_0/layout/3_place.def``, which
+``make def-ostia_ddp_2_0`` writes from the placed database), drawn by ``make doc-pictures`` with the top's standard
+cells coloured by unit and without the power grid.
 
 .. image:: ostia_ddp_2_0_placed.png
-   :alt: Placed 2.0 top: the partitions in two columns, both score-line macros upright in the lower spine with the
-         kernel channel between them, logic in the strip, the crossing and the upper spine
+   :alt: Placed 2.0 top coloured by unit: the partitions in two columns, both score-line macros upright in the lower
+         spine with the kernel in the channel between them, configuration, classifier and kernel in the crossing and
+         the upper spine, the distribution and return registers beside the partitions' pins, the events in the strip
 
 Power of 2.0: the same TopMetal2 straps (10 um, 6 um apart, 90 um pitch) across the die, and TopMetal1 at a 37.8 um
 pitch (3 um straps, 3 um apart) in strip and spine: the upright macros' ``VDD!`` stubs lie in a 47 um band along

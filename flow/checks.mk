@@ -1,20 +1,4 @@
-# Layout checks and pictures outside sign-off, included by the Makefile
-
-# The partition's routed picture of release 1.1 for doc/floorplan.rst
-.PHONY: doc-picture-ddp_tap
-doc-picture-ddp_tap:
-	test -f $(TAP_ECO_FINAL)/ddp_tap.def || { echo "doc-picture-ddp_tap: no $(TAP_ECO_FINAL)/ddp_tap.def"; exit 1; }
-	LAYOUT_LEFS="$(TAP_LEFS)" LAYOUT_DEF=$(TAP_ECO_FINAL)/ddp_tap.def LAYOUT_PNG=doc/ddp_tap_routed.png \
-		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) -threads $(TOOL_THREADS) flow/common/layout_picture.tcl
-	test -s doc/ddp_tap_routed.png
-
-# The 2.0 top's placed picture for doc/floorplan.rst
-.PHONY: doc-picture-ostia_ddp_2_0
-doc-picture-ostia_ddp_2_0:
-	test -f $(TOP20_LAYOUT)/3_place.def || { echo "doc-picture-ostia_ddp_2_0: no $(TOP20_LAYOUT)/3_place.def"; exit 1; }
-	LAYOUT_LEFS="$(TOP20_LEFS)" LAYOUT_DEF=$(TOP20_LAYOUT)/3_place.def LAYOUT_PNG=doc/ostia_ddp_2_0_placed.png \
-		LAYOUT_PNG_WIDTH=800 $(PICTURE_RUN) -threads $(TOOL_THREADS) flow/common/layout_picture.tcl
-	test -s doc/ostia_ddp_2_0_placed.png
+# Layout checks outside sign-off, included by the Makefile
 
 # Off-grid Metal1 pins of a GDS, by default the top's final one
 # The kit's offgrid table runs on a copy with the kit's SRAM macros emptied, so that it sees the design's own

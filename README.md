@@ -6,7 +6,9 @@ pixel against its column's median and interquartile range, and turns the scores 
 and merged defect events. It is built in IHP SG13G2 at 125 MHz as the top level `ostia_ddp` with four copies of
 the hardened partition `ddp_tap`, 30 SRAM macros in all.
 
-![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip](doc/ostia_ddp_routed.png)
+![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
+
+*The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
 
 ## Release 2.0
 
@@ -242,7 +244,8 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
 | `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
-| `make check-floorplan-ostia_ddp_2_0`, `make doc-picture-ostia_ddp_2_0` | the floorplan checks of the 2.0 outline, and the placed picture in `doc/floorplan.rst` |
+| `make check-floorplan-ostia_ddp_2_0` | the floorplan checks of the 2.0 outline |
+| `make doc-pictures` | the three floorplan pictures in `doc/` (routed and placed 2.0 top, routed partition), without the power grid, cells coloured by unit |
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
