@@ -128,6 +128,7 @@ include flow/ddp_tap/eco.mk
 include flow/checks.mk
 include flow/clock_ratio.mk
 include flow/pictures.mk
+include flow/clock_sweep.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -327,6 +328,7 @@ release-1.0-check release-1.1-check release-1.2-check release-2.0-check: release
 # Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci
 	$(MAKE) pin-order-selftest
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
@@ -431,3 +433,4 @@ signoff:
 	$(MAKE) signoff-ddp_tap
 	$(MAKE) signoff-ostia_ddp_2_0
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

@@ -12,31 +12,138 @@ module ostia_ddp_tb;
   localparam int WORDS_PER_LINE = 256;
   localparam int PRINT_LIMIT = 20;
 
-  // The ring clock runs at 40.2 ns from a 3.1 ns phase, so with an 8 ns clk its edges never meet a clk edge.
-  localparam realtime RING_HALF_PERIOD = 20.1ns;
-  localparam realtime RING_PHASE = 3.1ns;
+  // Clock periods and the ring phase, in ps
+  longint clk_half_ps = 4000;
+  longint ring_half_ps = 20000;
+  longint ring_phase_ps = 0;
+  longint ring_seed = 1;
+  string  cases_folder = "tests/cases";
+  bit     settings_good = 1'b1;
+  bit     settings_read = 1'b0;
+
+  // A decimal period in ns to half a period in ps, rounded half up, exactly as the generator does
+  function automatic bit half_period_ps(string text, output longint half_ps);
+    longint mantissa;
+    longint scale;
+    int     digits;
+    int     places;
+    bit     point;
+    half_ps = 0;
+    mantissa = 0;
+    scale = 1;
+    digits = 0;
+    places = 0;
+    point = 1'b0;
+    foreach (text[i]) begin
+      if (text[i] == "." && !point) begin
+        point = 1'b1;
+      end else if (text[i] >= "0" && text[i] <= "9") begin
+        mantissa = mantissa * 10 + longint'(text[i]) - 48;
+        digits++;
+        if (point) begin
+          places++;
+          scale = scale * 10;
+        end
+      end else begin
+        return 1'b0;
+      end
+    end
+    if (digits == 0 || digits > 15 || places > 9)
+      return 1'b0;
+    half_ps = (mantissa * 1000 + scale) / (2 * scale);
+    return half_ps > 0 && half_ps <= 1000000;
+  endfunction
+
+  function automatic bit decimal_integer(string text, output longint value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 18)
+      return 1'b0;
+    foreach (text[i]) begin
+      if (text[i] < "0" || text[i] > "9")
+        return 1'b0;
+      value = value * 10 + longint'(text[i]) - 48;
+    end
+    return 1'b1;
+  endfunction
+
+  // Run settings from the plusargs
+  function automatic void read_settings();
+    string text;
+
+    if (!$value$plusargs("period_ns=%s", text))
+      text = "8.0";
+    if (!half_period_ps(text, clk_half_ps)) begin
+      settings_good = 1'b0;
+      $display("ERROR +period_ns=%s is not a period in ns", text);
+    end
+
+    if (!$value$plusargs("ring_ns=%s", text))
+      text = "40.0";
+    if (!half_period_ps(text, ring_half_ps)) begin
+      settings_good = 1'b0;
+      $display("ERROR +ring_ns=%s is not a period in ns", text);
+    end
+
+    if (!$value$plusargs("ring_seed=%s", text))
+      text = "1";
+    if (!decimal_integer(text, ring_seed)) begin
+      settings_good = 1'b0;
+      $display("ERROR +ring_seed=%s is not a decimal integer", text);
+    end
+
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
+    if (cases_folder.len() == 0) begin
+      settings_good = 1'b0;
+      $display("ERROR +cases names no folder");
+    end
+
+    // 64-bit arithmetic: the product below stays under 2^48.
+    ring_phase_ps = ((2 * ring_half_ps) * ((ring_seed * 64'd2654435761) & 64'hFFFF_FFFF)) >> 32;
+    settings_read = 1'b1;
+  endfunction
 
   // Clocks
-  real  period_ns = 8.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.0;
+    wait (settings_read);
     forever begin
-      #(period_ns * 0.5ns);
+      #(clk_half_ps * 1ps);
       clk = ~clk;
     end
   end
 
+  // The time goes through a variable: a product with $realtime itself loses the fraction of a ns in Verilator.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // The ring clock runs only during a case and stops low after a whole high phase. Its first rising edge in a
+  // case comes at edge 0 plus the phase.
+  bit     ring_run = 1'b0;
+  bit     ring_idle = 1'b1;
+  longint ring_start_ps = 0;
+  longint ring_fall_ps = 0;
+
   initial begin
-    #(RING_PHASE);
     forever begin
-      ring_clk = 1'b1;
-      #(RING_HALF_PERIOD);
-      ring_clk = 1'b0;
-      #(RING_HALF_PERIOD);
+      ring_idle = 1'b1;
+      wait (ring_run);
+      ring_idle = 1'b0;
+      #((ring_start_ps - now_ps()) * 1ps);
+      while (ring_run) begin
+        ring_clk = 1'b1;
+        #(ring_half_ps * 1ps);
+        ring_clk = 1'b0;
+        ring_fall_ps = now_ps();
+        if (!ring_run)
+          break;
+        #(ring_half_ps * 1ps);
+      end
     end
   end
 
@@ -47,6 +154,7 @@ module ostia_ddp_tb;
   logic        pix_valid = 1'b0;
   logic        pix_sol = 1'b0;
   logic        ev_ready = 1'b0;
+  logic        test_mode = 1'b0;
   logic [31:0] map_data;
   logic        map_valid;
   logic        map_sol;
@@ -77,19 +185,22 @@ module ostia_ddp_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (15'd0),
     .scan_out       (scan_out)
   );
 
   // Ring side
-  int cycle = -1;
+  int     cycle = -1;
+  longint edge0_ps = 0;
 
   ring_host u_ring (
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
     .cycle          (cycle),
+    .edge0_ps       (edge0_ps),
+    .clk_period_ps  (2 * clk_half_ps),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -166,8 +277,8 @@ module ostia_ddp_tb;
 
     load_hex({case_path, "stim.hex"}, 18, stim);
     foreach (stim[i])
-      if (stim[i][71:69] != 3'b000)
-        fail($sformatf("stim.hex line %0d sets bits 71:69", i + 1));
+      if (stim[i][71:70] != 2'b00)
+        fail($sformatf("stim.hex line %0d sets bits 71:70", i + 1));
 
     load_hex({case_path, "map.hex"}, 16, values);
     foreach (values[i]) begin
@@ -209,6 +320,7 @@ module ostia_ddp_tb;
       ev_ready <= line[66];
       pix_valid <= line[67];
       pix_sol <= line[68];
+      test_mode <= line[69];
       drive_index++;
     end
   end
@@ -422,6 +534,7 @@ module ostia_ddp_tb;
   initial begin
     string names[$];
     int    from;
+    read_settings();
     if (!$value$plusargs("test=%s", test_list))
       fail("no +test=NAME given");
     from = 0;
@@ -434,11 +547,18 @@ module ostia_ddp_tb;
     end
     if (names.size() == 0)
       fail("no test named in +test");
+    if (!settings_good)
+      fail("the run's settings are not valid");
+    else
+      $display("RING period_ns=%0.3f ring_ns=%0.3f phase_ns=%0.3f seed=%0d", real'(2 * clk_half_ps) / 1000.0,
+               real'(2 * ring_half_ps) / 1000.0, real'(ring_phase_ps) / 1000.0, ring_seed);
 
     foreach (names[i]) begin
+      if (!settings_good)
+        break;
       clear_case();
       test_name = names[i];
-      case_path = {"tests/cases/", test_name, "/"};
+      case_path = {cases_folder, "/", test_name, "/"};
       load_case();
       if (stim.size() == 0)
         fail("the case has no stimulus");
@@ -464,25 +584,50 @@ module ostia_ddp_tb;
     end
   end
 
-  task automatic simulate();
-    int run_cycles;
-
-    run_cycles = stim.size() + DRAIN_CYCLES;
-    watchdog_deadline = $realtime + (run_cycles + WATCHDOG_MARGIN) * period_ns * 1ns;
-
-    // Only the resets and ev_ready of the first line before the first edge
-    // The resets start high and fall 1 ns in, so that every asynchronous reset sees a falling edge. A later
-    // case takes them half a cycle before its first edge.
-    if ($realtime < 1ns)
-      #(1ns);
+  function automatic void drive_first_line();
     rst_n = stim[0][64];
     ring_rst_n = stim[0][65];
     ev_ready = stim[0][66];
+    test_mode = stim[0][69];
+  endfunction
+
+  task automatic simulate();
+    int     run_cycles;
+    longint period_ps;
+    bit     first_case;
+
+    period_ps = 2 * clk_half_ps;
+    run_cycles = stim.size() + DRAIN_CYCLES;
+    watchdog_deadline = $realtime + (run_cycles + WATCHDOG_MARGIN) * period_ps * 1ps;
+
+    // Edge 0 is the first clk rising edge that can follow the resets of line 0, postponed by whole cycles until
+    // the ring clock stays low for at least half its period before it starts again at edge 0 plus the phase.
+    // The resets start high and fall at 1 ns, so that every asynchronous reset sees a falling edge before the
+    // first clk edge. A later case takes them half a cycle before its edge 0.
+    wait (ring_idle);
+    first_case = now_ps() < 1000;
+    if (first_case) begin
+      #(1ns);
+      drive_first_line();
+      edge0_ps = (now_ps() + clk_half_ps) / period_ps * period_ps + clk_half_ps;
+    end else begin
+      edge0_ps = (now_ps() + period_ps - 1) / period_ps * period_ps + clk_half_ps;
+    end
+    while (edge0_ps + ring_phase_ps - ring_fall_ps < ring_half_ps)
+      edge0_ps += period_ps;
+    if (edge0_ps - clk_half_ps > now_ps())
+      #((edge0_ps - clk_half_ps - now_ps()) * 1ps);
+    if (!first_case)
+      drive_first_line();
+    ring_start_ps = edge0_ps + ring_phase_ps;
+    ring_run = 1'b1;
     driving = 1'b1;
 
     for (int edge_index = 0; edge_index < run_cycles; edge_index++) begin
       @(posedge clk);
       cycle = edge_index;
+      if (edge_index == 0 && now_ps() != edge0_ps)
+        fail($sformatf("edge 0 came at %0d ps, expected at %0d ps", now_ps(), edge0_ps));
       if (!rst_n) begin
         core_release_count = 0;
         core_reset_edges++;
@@ -498,6 +643,9 @@ module ostia_ddp_tb;
           measure();
       end
     end
+
+    ring_run = 1'b0;
+    wait (ring_idle);
     watchdog_deadline = 0.0;
   endtask
 

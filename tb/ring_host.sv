@@ -6,6 +6,8 @@ module ring_host (
   input  logic       rst_n,
   input  logic       ring_rst_n,
   input  int         cycle,
+  input  longint     edge0_ps,
+  input  longint     clk_period_ps,
   output logic [7:0] ring_in_data,
   output logic       ring_in_valid,
   input  logic [7:0] ring_out_data,
@@ -43,6 +45,13 @@ module ring_host (
       $display("ERROR ring cycle %0d: %s", cycle, message);
     else if (errors == PRINT_LIMIT + 1)
       $display("ERROR further errors are counted but not shown");
+  endfunction
+
+  // The clk cycle of a ring edge from the times of both, so that a ring edge on a clk edge counts that clk edge
+  function automatic int clk_cycle();
+    realtime now;
+    now = $realtime;
+    return int'((longint'(now * 1000.0) - edge0_ps) / clk_period_ps);
   endfunction
 
   // Frame bytes
@@ -113,7 +122,7 @@ module ring_host (
         position = 0;
         current_lost = 1'b0;
       end
-    end else if (next_frame < frames.size() && cycle >= int'(frames[next_frame][63:40])) begin
+    end else if (next_frame < frames.size() && clk_cycle() >= int'(frames[next_frame][63:40])) begin
       current = frames[next_frame];
       current_lost = !release_stages[1];
       next_frame++;
@@ -157,8 +166,11 @@ module ring_host (
     end
   end
 
-  // Next case: its frames and counts from the start, with the ring's resets still seen as they come
+  // Next case, while ring_clk is stopped: its frames and counts from the start and the ring input idle, with the
+  // release of the ring side still followed across the pause
   function automatic void clear();
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
     total_errors += errors;
     errors = 0;
     frames.delete();
