@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=restart",
+      "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again",
       "+test=sampling",
       "+test=reset_sweep",
       "+test=scores",

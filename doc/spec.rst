@@ -314,9 +314,45 @@ in that frame is dropped and flagged like any write during a commit.
 
 The core applies a pending commit at the next line start, line ``n``: that line is binned with the new ``BASE``
 and ``SHIFT`` in every partition, and its sampling uses the new ``PERIOD``. The commit restarts the window if it
-asks for it, or if any ``BASE`` or ``SHIFT`` was written since the previous commit. The pending flag clears once
-the core has acknowledged the commit, a few ring cycles after that line start. With no line starts, a commit stays
-pending.
+asks for it, or if any ``BASE`` or ``SHIFT`` was written since the previous commit. With no line starts, a commit
+stays pending.
+
+The pending flag clears when the commit handshake has come to rest. The classifier acknowledges the commit once it
+has copied the thresholds, and the acknowledge, the withdrawn request and the withdrawn acknowledge then cross
+between the clocks in turn, each through a two-flop synchroniser. A synchroniser's output follows its input on the
+second or third edge of its clock after the change, the second when an edge meets the change and takes it. Counted
+from the line start edge, the rising ``clk`` edge at which the first word of line ``n`` is sampled at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - signals
+     - time after the line start edge
+   * - the station takes the commit
+     - ``commit_taken``, ``line_apply`` (``ddp_in_station``)
+     - on that edge
+   * - the classifier copies the thresholds and acknowledges
+     - ``word_switch``, ``commit_switched``, ``commit_ack`` (``ddp_cfg``)
+     - exactly 15 ``clk`` periods
+   * - the ring side sees it and withdraws the request
+     - ``u_ack_sync``, ``ack_seen[0]``, then ``commit_request`` low, ``commit_release`` high
+     - 1 to 3 ``ring_clk`` periods, and 1 more
+   * - the core sees the request withdrawn and withdraws the acknowledge
+     - ``u_request_sync``, ``request_seen[0]``, then ``commit_ack`` low
+     - 1 to 3 ``clk`` periods, and 1 more
+   * - the ring side sees it and clears the flag
+     - ``u_ack_sync``, ``ack_seen[0]``, then ``commit_lock`` low
+     - 1 to 3 ``ring_clk`` periods, and 1 more
+
+So ``COMMIT_PENDING`` clears on a ``ring_clk`` edge no earlier than 17 ``clk`` periods and 4 ``ring_clk`` periods,
+and no later than 19 ``clk`` periods and 8 ``ring_clk`` periods, after the line start edge: 296 to 472 ns at 8 and
+40 ns, that is, 7.4 to 11.8 ``ring_clk`` cycles. The front node looks at the flag on the edge at which it samples
+a frame's header. A write whose header it samples after the line start edge and no later than the earliest end is
+dropped and sets ``WRITE_DROPPED``. A write whose header it samples after the latest end lands. Between the two
+ends the outcome is not specified. A ring reset during the handshake abandons it, and the default commit that the
+reset makes pending follows the same steps from the line start that applies it. If the ring side leaves its reset
+only after the classifier has acknowledged, the last three steps count from the ring side's release instead.
 
 A map line is judged wholly by the settings that were in force when its pixels were binned, because its scores
 were made with them. The map line formed while line ``n`` arrives (map line ``n-1``) therefore keeps the old

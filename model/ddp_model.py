@@ -46,9 +46,25 @@ FRONT_SETTINGS = {
 }
 TAP_DEFAULTS = {BASE: 0, SHIFT: 4}
 
+# Commit handshake: the classifier acknowledges 15 clk cycles after the line start edge that applies a commit,
+# and COMMIT_PENDING clears at a ring_clk edge between these bounds after that line start edge.
+COMMIT_ACK_CYCLES = 15
+PENDING_CLK_LOW, PENDING_RING_LOW = 17, 4
+PENDING_CLK_HIGH, PENDING_RING_HIGH = 19, 8
+
 CODE_HOLE = 0b0100
 CODE_SPOT = 0b1000
 CODE_FAINT = 0b1100
+
+
+def pending_bounds(clk_ns, ring_ns):
+    """Earliest and latest clearing of COMMIT_PENDING, in ns after the line start edge that applies the commit."""
+    return (PENDING_CLK_LOW * clk_ns + PENDING_RING_LOW * ring_ns,
+            PENDING_CLK_HIGH * clk_ns + PENDING_RING_HIGH * ring_ns)
+
+
+def picoseconds(ns):
+    return int(round(ns * 1000))
 
 
 class ModelError(Exception):
@@ -245,8 +261,8 @@ class Stimulus:
 class Timing:
     """Timing that the specification leaves free; the cases must not depend on it."""
     clk_ns: float = 8.0
-    ring_ns: float = 40.2
-    ring_phase_ns: float = 17.0
+    ring_ns: float = 40.0
+    ring_phase_ns: float = 24.721
     stim_delay_ns: float = 1.0
     frame_lag: int = 0
     core_sync: int = 2
@@ -256,6 +272,7 @@ class Timing:
     core_accept: int = 5
     ring_accept: int = 3
     default_commit: str = "reset"
+    commit_clear: str = "handshake"  # or "early", "late": the ends of the specified bound
 
 
 @dataclasses.dataclass
@@ -295,6 +312,7 @@ class Outcome:
     lost_events: int
     cycles: int
     filtered_events: int = 0
+    pending_clears: list = dataclasses.field(default_factory=list)  # (line start, clearing edge) in ps
 
 
 class _Timeline:
@@ -345,6 +363,11 @@ class _Simulation:
         self.sol = list(stimulus.pix_sol) + [0] * DRAIN
         self.frames = list(stimulus.frames)
         self.combined = [a & b for a, b in zip(self.rst_n, self.ring_rst_n)]
+        # Times are whole picoseconds, as in the bench, so that coinciding edges compare exactly.
+        self.clk_ps = picoseconds(timing.clk_ns)
+        self.ring_ps = picoseconds(timing.ring_ns)
+        self.phase_ps = picoseconds(timing.ring_phase_ns)
+        self.stim_delay_ps = picoseconds(timing.stim_delay_ns)
 
     @staticmethod
     def held(values):
@@ -353,19 +376,22 @@ class _Simulation:
     # Clock arithmetic
 
     def clk_time(self, edge):
-        return edge * self.timing.clk_ns
+        return edge * self.clk_ps
 
     def ring_time(self, edge):
-        return self.timing.ring_phase_ns + edge * self.timing.ring_ns
+        return self.phase_ps + edge * self.ring_ps
 
     def first_clk_edge_after(self, time):
-        return int(math.floor(time / self.timing.clk_ns)) + 1
+        return time // self.clk_ps + 1
 
     def first_ring_edge_after(self, time):
-        return max(0, int(math.floor((time - self.timing.ring_phase_ns) / self.timing.ring_ns)) + 1)
+        return max(0, (time - self.phase_ps) // self.ring_ps + 1)
+
+    def last_ring_edge_at(self, time):
+        return (time - self.phase_ps) // self.ring_ps
 
     def line_at(self, time):
-        return int(math.floor((time - self.timing.stim_delay_ns) / self.timing.clk_ns))
+        return (time - self.stim_delay_ps) // self.clk_ps
 
     def signal(self, values, line):
         if line < 0:
@@ -391,7 +417,7 @@ class _Simulation:
         count = self.first_ring_edge_after(self.clk_time(self.cycles)) + 1
         self.ring_edges = count
         self.ring_active = [False] * count
-        self.ring_falls = [-math.inf] + [self.clk_time(line) + self.timing.stim_delay_ns
+        self.ring_falls = [-math.inf] + [self.clk_time(line) + self.stim_delay_ps
                                          for line in range(1, len(self.combined))
                                          if self.combined[line - 1] and not self.combined[line]]
         run = 0
@@ -418,7 +444,7 @@ class _Simulation:
         self.frame_fate = []
         earliest = 0
         for frame in self.frames:
-            start = self.first_ring_edge_after(self.clk_time(frame.cycle) - 1e-9)
+            start = self.first_ring_edge_after(self.clk_time(frame.cycle) - 1)
             start = max(start + self.timing.frame_lag, earliest)
             self.frame_start.append(start)
             earliest = start + 3
@@ -438,7 +464,7 @@ class _Simulation:
                     if not any(later):
                         return ("lost", start + 1 + k)
                     break
-        cycle = int(self.ring_time(start) / self.timing.clk_ns)
+        cycle = self.ring_time(start) // self.clk_ps
         raise ModelError(f"ring frame starting near cycle {cycle} is cut by a reset part-way")
 
     # Main loop
@@ -451,6 +477,7 @@ class _Simulation:
         self.ring = _RingSide()
         self.ring_was_active = False
         self.ring_deferred_acks = []
+        self.pending_clears = []
         self.to_core = collections.defaultdict(list)
         self.to_ring = collections.defaultdict(list)
         self.request_counter = 0
@@ -509,7 +536,8 @@ class _Simulation:
         map_words, pushes = self.process_lines()
         events, lost, filtered = self.event_fifo(pushes)
         snapshots = self.resolve_snapshots()
-        return Outcome(map_words, events, self.results, self.lines, snapshots, lost, self.cycles, filtered)
+        return Outcome(map_words, events, self.results, self.lines, snapshots, lost, self.cycles, filtered,
+                       self.pending_clears)
 
     # Core side
 
@@ -629,7 +657,23 @@ class _Simulation:
         self.lines_timeline.set(edge, self.lines_started)
         self.fill_timeline.set(edge, self.fill)
         if apply:
-            self.launch_to_ring(edge, "ack", self.clk_time(edge))
+            self.launch_acknowledge(edge)
+
+    def launch_acknowledge(self, edge):
+        """Commit handshake from the line start edge that applies a commit until COMMIT_PENDING clears."""
+        line_time = self.clk_time(edge)
+        mode = self.timing.commit_clear
+        if mode == "handshake":
+            self.launch_to_ring(edge + COMMIT_ACK_CYCLES, "ack", line_time)
+            return
+        low, high = (picoseconds(bound) for bound in pending_bounds(self.clk_ps / 1000, self.ring_ps / 1000))
+        if mode == "early":
+            clear = self.first_ring_edge_after(line_time + low - 1)
+        elif mode == "late":
+            clear = self.last_ring_edge_at(line_time + high)
+        else:
+            raise ValueError(f"commit_clear {mode}")
+        self.to_ring[clear].append(("clear", line_time))
 
     def launch_to_ring(self, edge, kind, payload):
         first = self.first_ring_edge_after(self.clk_time(edge))
@@ -651,7 +695,7 @@ class _Simulation:
                 ring.last_reset_time = max(fall for fall in self.ring_falls if fall <= time)
             self.ring_was_active = False
             for kind, payload in self.to_ring.pop(edge, []):
-                if kind == "ack":
+                if kind in ("ack", "clear"):
                     self.ring_deferred_acks.append(payload)
             return
         if not self.ring_was_active:
@@ -680,8 +724,17 @@ class _Simulation:
 
         for kind, payload in self.to_ring.pop(edge, []):
             if kind == "ack":
+                # The request drops on the next edge, the core's acknowledge follows it, and the lock clears on
+                # the edge after the ring side has seen the acknowledge drop.
+                if payload > ring.last_reset_time:
+                    request_seen = self.first_clk_edge_after(self.ring_time(edge + 1)) + self.timing.core_sync - 1
+                    ack_seen = (self.first_ring_edge_after(self.clk_time(request_seen + 1))
+                                + self.timing.ring_sync - 1)
+                    self.to_ring[ack_seen + 1].append(("clear", payload))
+            elif kind == "clear":
                 if payload > ring.last_reset_time:
                     ring.pending = 0
+                    self.pending_clears.append((payload, self.ring_time(edge)))
             elif kind == "snapshot":
                 if payload == ring.request_id:
                     ring.snap_ready = 1

@@ -389,6 +389,92 @@ def test_front_write_while_pending_is_dropped_with_v_clear():
     assert not any(result.void for result in outcome.frames)
 
 
+# COMMIT_PENDING bound: the ring_clk edge at which the flag clears lies between 17 clk and 4 ring_clk periods and
+# 19 clk and 8 ring_clk periods after the line start edge that applies the commit.
+PENDING_CLOCKS = [(8.0, 40.0, 24.721), (6.0, 40.0, 0.0), (6.668, 39.6, 13.3), (10.0, 40.4, 39.9), (7.144, 40.0, 20.0)]
+PENDING_MODES = [dict(), dict(core_sync=3, ring_sync=3), dict(core_sync=3), dict(ring_sync=3),
+                 dict(commit_clear="early"), dict(commit_clear="late")]
+
+
+def pending_timing(clocks, mode, phase_step=0.0):
+    clk_ns, ring_ns, phase_ns = clocks
+    return model.Timing(clk_ns=clk_ns, ring_ns=ring_ns, ring_phase_ns=round((phase_ns + phase_step) % ring_ns, 3),
+                        **mode)
+
+
+def commit_run(timing, frames, line_start=700):
+    """Power-up, line 0 at 100, a commit sent in the pause, line 1 at `line_start` applies it."""
+    stimulus = idle_stimulus(2500)
+    for line in range(40):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for start in (100, line_start):
+        for word in range(model.WORDS):
+            stimulus.pix_valid[start + word] = 1
+        stimulus.pix_sol[start] = 1
+    stimulus.frames = [model.Frame(450, 0x85, model.COMMIT, 0x01)]
+    stimulus.frames += [model.Frame(cycle, header, address, data) for cycle, header, address, data in frames]
+    return model.run(stimulus, timing)
+
+
+def check_pending_clears(outcome, timing, line_edge):
+    low, high = (model.picoseconds(bound) for bound in model.pending_bounds(timing.clk_ns, timing.ring_ns))
+    clk_ps, ring_ps, phase_ps = (model.picoseconds(value) for value in (timing.clk_ns, timing.ring_ns,
+                                                                         timing.ring_phase_ns))
+    line_time = line_edge * clk_ps
+    clears = [clear for line, clear in outcome.pending_clears if line == line_time]
+    assert len(clears) == 1, f"clears {outcome.pending_clears}"
+    clear = clears[0] - line_time
+    assert (clears[0] - phase_ps) % ring_ps == 0, "COMMIT_PENDING clears off a ring_clk edge"
+    assert low <= clear <= high, f"COMMIT_PENDING clears {clear} ps after the line start, bound {low} to {high}"
+    if timing.commit_clear == "early":
+        assert clear - ring_ps < low, "the early end is not the first ring_clk edge in the bound"
+    if timing.commit_clear == "late":
+        assert clear + ring_ps > high, "the late end is not the last ring_clk edge in the bound"
+
+
+def test_commit_pending_clears_within_bound():
+    for clocks in PENDING_CLOCKS:
+        for mode in PENDING_MODES:
+            for step in np.arange(0.0, 40.0, 2.5):
+                timing = pending_timing(clocks, mode, step)
+                outcome = commit_run(timing, [])
+                assert [line.number for line in outcome.lines if line.ctrl["apply"]] == [0, 1]
+                check_pending_clears(outcome, timing, 701)
+
+
+def test_commit_pending_check_fails_outside_bound():
+    timing = pending_timing(PENDING_CLOCKS[0], {})
+    outcome = commit_run(timing, [])
+    line_time, clear = outcome.pending_clears[-1]
+    ring_ps = model.picoseconds(timing.ring_ns)
+    for moved in (clear - 6 * ring_ps, clear + 6 * ring_ps):
+        outcome.pending_clears[-1] = (line_time, moved)
+        try:
+            check_pending_clears(outcome, timing, 701)
+        except AssertionError:
+            continue
+        raise AssertionError("the bound check passed on a clearing edge outside the bound")
+
+
+def test_write_before_the_bound_is_dropped_and_after_it_lands():
+    # Line 1's start edge is 701. A write sent from that edge reaches the front node within three ring_clk periods,
+    # before the earliest end; one sent at the latest end reaches it after it.
+    for clocks in PENDING_CLOCKS:
+        low, high = model.pending_bounds(clocks[0], clocks[1])
+        assert 3 * clocks[1] < low
+        after = 701 + int(np.ceil(high / clocks[0]))
+        frames = [(701, 0x80, model.PERIOD, 0x21), (after, 0x80, 0x02, 0x03), (after, 0x00, 0x02, 0),
+                  (after, 0x00, model.PERIOD, 0), (after, 0x00, model.STATUS, 0)]
+        for mode in PENDING_MODES:
+            for step in (0.0, 10.0, 20.0, 30.0):
+                outcome = commit_run(pending_timing(clocks, mode, step), frames)
+                results = outcome.frames[1:]
+                assert [result.data for result in results] == [0x21, 0x03, 0x03, 0x00, 0x04], \
+                    f"{clocks} {mode}: {[result.data for result in results]}"
+                assert results[0].header == 0x82 and not results[0].void
+
+
 # Writes that the front node cannot store
 
 UNMAPPED = (0x00, 0x0C, 0x0D, 0x0E, 0x0F, 0x11, 0x17, 0x19, 0x1A, 0x80, 0xFF)
@@ -428,7 +514,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 20
+    assert len(folders) == 24
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

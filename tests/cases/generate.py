@@ -2,6 +2,10 @@
 """Writes the bench cases in tests/cases/ from the reference model."""
 
 import argparse
+import dataclasses
+import decimal
+import importlib
+import math
 import sys
 from pathlib import Path
 
@@ -13,8 +17,9 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 import ddp_model as model  # noqa: E402
 
 LINE_CYCLES = 320
-RESET_CYCLES = 25
 FIRST_LINE = 64
+RESET_NS = 200.0
+POWER_UP_NS = 240.0
 
 FRONT = 0
 RETURN = 5
@@ -31,18 +36,111 @@ LOST = (0x11, 0x12)
 # The cases written for release 1.0 keep their frames, so they read and write release 1.0's settings only.
 SETTINGS_1_0 = [address for address in model.FRONT_SETTINGS if address != model.EV_MIN]
 
-# Timing left free by the specification. Every case must give the same expected files under each of these.
+# Clocks of the run as the bench makes them: each half period rounded to 1 ps, half up, and the ring's phase
+# drawn from the seed.
+
+
+@dataclasses.dataclass(frozen=True)
+class Clocks:
+    period_ns: float
+    ring_ns: float
+    phase_ns: float
+    seed: int
+
+
+def simulated_ps(ns):
+    half = (decimal.Decimal(str(ns)) * 500).quantize(decimal.Decimal(1), rounding=decimal.ROUND_HALF_UP)
+    return 2 * int(half)
+
+
+def clocks_of(period_ns=8.0, ring_ns=40.0, seed=1):
+    period_ps = simulated_ps(period_ns)
+    ring_ps = simulated_ps(ring_ns)
+    phase_ps = ring_ps * ((seed * 2654435761) % (1 << 32)) // (1 << 32)
+    return Clocks(period_ps / 1000, ring_ps / 1000, phase_ps / 1000, seed)
+
+
+CLOCKS = clocks_of()
+
+
+def set_clocks(clocks):
+    global CLOCKS
+    CLOCKS = clocks
+
+
+def cycles_of(ns):
+    """Whole clk cycles that last at least `ns`."""
+    return math.ceil(ns / CLOCKS.period_ns - 1e-9)
+
+
+def ring_cycles(count):
+    """Whole clk cycles that last at least `count` ring_clk periods."""
+    return cycles_of(count * CLOCKS.ring_ns)
+
+
+def pending_cycles():
+    """Lower and upper bound of COMMIT_PENDING after a line start edge, in whole clk cycles inward."""
+    low, high = model.pending_bounds(CLOCKS.period_ns, CLOCKS.ring_ns)
+    return math.floor(low / CLOCKS.period_ns + 1e-9), cycles_of(high)
+
+
+def settled(start):
+    """First stimulus cycle from which a frame sent alone reaches the front node after COMMIT_PENDING has cleared
+    for a commit applied by the line whose first word is on stimulus line `start`."""
+    return start + 1 + pending_cycles()[1]
+
+
+def travel_cycles(count, hop=5):
+    """Whole clk cycles from a send to the data byte of the last of `count` frames at node `hop`, at least."""
+    return math.floor((3 * (count - 1) + 3 + hop) * CLOCKS.ring_ns / CLOCKS.period_ns)
+
+
+def commit_send(target, count):
+    """Send cycle of `count` frames ending in a commit that then reaches the core at `target` or up to three
+    ring_clk periods and three clk cycles later."""
+    return target - travel_cycles(count)
+
+
+def line_starts(lines, count, pitch=LINE_CYCLES, first=FIRST_LINE):
+    """Line starts with the first line made longer where needed, so that `count` frames ending in a commit, sent
+    once line 0 has applied the power-up's default commit, apply at line 1."""
+    arrival = settled(first) + ring_cycles(3 * count + 7) + 3 + ring_cycles(1) + 4
+    second = max(first + pitch, arrival + 1)
+    return [first] + [second + pitch * index for index in range(lines - 1)]
+
+
+def reset_cycles():
+    """The specified minimum of 200 ns and 5 ring_clk periods, and one clk cycle more."""
+    return cycles_of(max(RESET_NS, 5 * CLOCKS.ring_ns)) + 1
+
+
+# Timing left free by the specification. Every case must give the same expected files under each of these, at
+# the run's clocks. A phase is a fraction of the ring period, and a stimulus delay a fraction of the clk period;
+# variant 0 takes the run's own phase. The commit extremes clear COMMIT_PENDING at the ends of its bound.
 VARIANTS = [
     {},
-    dict(ring_phase_ns=0.5, core_sync=3, ring_sync=3, event_delay=3, core_accept=4, ring_accept=2,
-         snapshot_delay=1, stim_delay_ns=4.0, default_commit="release"),
-    dict(ring_phase_ns=10.0, frame_lag=1, event_delay=0),
-    dict(ring_phase_ns=20.0, event_delay=5, core_sync=3, snapshot_delay=2),
-    dict(ring_phase_ns=30.0, stim_delay_ns=6.0, ring_sync=3, core_accept=4, default_commit="release"),
-    dict(ring_phase_ns=39.9, event_delay=2, ring_accept=2, frame_lag=1),
-    dict(ring_phase_ns=25.0, ring_sync=3, event_delay=4, default_commit="release", snapshot_delay=1),
-    dict(ring_phase_ns=5.0, ring_ns=39.9, core_sync=3, event_delay=1, stim_delay_ns=7.0),
+    dict(phase=0.0125, core_sync=3, ring_sync=3, event_delay=3, core_accept=4, ring_accept=2, snapshot_delay=1,
+         stim=0.5, default_commit="release", commit_clear="late"),
+    dict(phase=0.25, frame_lag=1, event_delay=0, commit_clear="early"),
+    dict(phase=0.5, event_delay=5, core_sync=3, snapshot_delay=2, commit_clear="early"),
+    dict(phase=0.75, stim=0.75, ring_sync=3, core_accept=4, default_commit="release", commit_clear="late"),
+    dict(phase=0.9975, event_delay=2, ring_accept=2, frame_lag=1, commit_clear="late"),
+    dict(phase=0.625, ring_sync=3, event_delay=4, default_commit="release", snapshot_delay=1),
+    dict(phase=0.125, core_sync=3, event_delay=1, stim=0.875),
 ]
+
+
+def timing_of(overrides, keep_phase=False):
+    """Model timing of a variant at the run's clocks."""
+    settings = dict(overrides)
+    phase = settings.pop("phase", None)
+    stim = settings.pop("stim", 0.125)
+    if phase is None or keep_phase:
+        phase_ns = CLOCKS.phase_ns
+    else:
+        phase_ns = round(phase * CLOCKS.ring_ns, 3)
+    return model.Timing(clk_ns=CLOCKS.period_ns, ring_ns=CLOCKS.ring_ns, ring_phase_ns=phase_ns,
+                        stim_delay_ns=round(stim * CLOCKS.period_ns, 3), **settings)
 
 
 def write_frame(hop, address, value):
@@ -122,7 +220,8 @@ class Case:
         self.grow(cycle + words + extra + 1)
         return cycle + words + extra
 
-    def low(self, signal, start, length=RESET_CYCLES):
+    def low(self, signal, start, length=None):
+        length = reset_cycles() if length is None else length
         self.grow(start + length + 1)
         values = getattr(self, signal)
         for cycle in range(start, start + length):
@@ -139,7 +238,29 @@ class Case:
             if data is None:
                 data = int(self.rng.integers(0, 256))
             self.frames.append(model.Frame(cycle, header, address, data))
-        return cycle + 16 * len(frames) + 8
+        return cycle + ring_cycles(3 * len(frames) + 2) + 1
+
+    def ring_free(self, cycle):
+        """First cycle, at or after `cycle`, by which every frame queued up to `cycle` has surely been sent."""
+        end = 0.0
+        for frame in sorted(self.frames, key=lambda frame: frame.cycle):
+            if frame.cycle > cycle:
+                break
+            end = max(frame.cycle * CLOCKS.period_ns + 2 * CLOCKS.ring_ns, end) + 3 * CLOCKS.ring_ns
+        return max(cycle, cycles_of(end))
+
+    def place_commit(self, cycle, count, starts):
+        """Send cycle, at or after `cycle` and behind the frames queued by then, of `count` frames ending in a
+        commit, such that the commit reaches the core away from every line start in `starts` (stimulus lines)."""
+        cycle = self.ring_free(cycle)
+        margin = ring_cycles(1) + 4
+        while True:
+            low = cycle + travel_cycles(count)
+            high = cycle + ring_cycles(3 * count + 7) + 3
+            clash = [start + 1 for start in starts if low - margin <= start + 1 <= high + margin]
+            if not clash:
+                return cycle
+            cycle = max(clash) + margin + 1 - travel_cycles(count)
 
     def stimulus(self):
         self.frames.sort(key=lambda frame: frame.cycle)
@@ -147,7 +268,8 @@ class Case:
                               list(self.frames))
 
 
-def configure(case, cycle, bases=None, shifts=None, front=None, commit=1):
+def configure(case, cycle, bases=None, shifts=None, front=None, commit=1, starts=None):
+    """Settings and a commit from `cycle` on; with the line starts given, the commit is kept away from them."""
     frames = []
     for tap in range(model.TAPS):
         if bases is not None:
@@ -158,6 +280,8 @@ def configure(case, cycle, bases=None, shifts=None, front=None, commit=1):
         frames.append(write_frame(FRONT, address, value))
     if commit is not None:
         frames.append(write_frame(RETURN, model.COMMIT, commit))
+        if starts is not None:
+            cycle = case.place_commit(cycle, len(frames), starts)
     return case.send(cycle, frames)
 
 
@@ -175,13 +299,22 @@ def status_request(case, cycle):
     return case.send(cycle, [write_frame(FRONT, model.STATUS, 0x01)])
 
 
+def snapshot_between(case, first, last):
+    """A snapshot request that the core serves between cycles `first` and `last`, where no counter moves."""
+    cycle = first - travel_cycles(1, hop=0)
+    if cycle + ring_cycles(5) + 8 > last:
+        raise SystemExit(f"{case.name}: no room for a snapshot between cycles {first} and {last}")
+    status_request(case, cycle)
+    return cycle + ring_cycles(5) + 8
+
+
 def status_reads(case, cycle):
     return case.send(cycle, [read_frame(FRONT, model.STATUS)] + [read_frame(FRONT, a) for a in SNAPSHOT])
 
 
 def power_up(case):
-    case.low("rst_n", 0, 30)
-    case.low("ring_rst_n", 0, 30)
+    case.low("rst_n", 0, cycles_of(POWER_UP_NS))
+    case.low("ring_rst_n", 0, cycles_of(POWER_UP_NS))
 
 
 def bases_for(levels, below=16):
@@ -217,7 +350,7 @@ def evaluate(case, variants=VARIANTS):
     reference = None
     outcome = None
     for index, overrides in enumerate(variants):
-        timing = model.Timing(**overrides)
+        timing = timing_of(overrides, getattr(case, "phase_bound", False))
         try:
             result = model.run(stimulus, timing)
         except model.ModelError as error:
@@ -272,14 +405,15 @@ def case_workload():
 
     power_up(case)
     start = FIRST_LINE
-    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
+    starts = line_starts(lines, 9)
+    configure(case, settled(start), bases=bases_for(levels), shifts=[1] * 4, starts=starts)
     for index in range(lines):
-        case.line(start, web.pixels(index))
-        start += LINE_CYCLES
+        case.line(starts[index], web.pixels(index))
+    start = starts[-1] + LINE_CYCLES
     pattern = case.rng.random(case.end) < 0.85
     case.ready(FIRST_LINE, case.end, lambda cycle: int(pattern[cycle]))
     case.ready(start - 20, start, 1)
-    status_request(case, start - 6 * LINE_CYCLES + 150)
+    snapshot_between(case, start - 6 * LINE_CYCLES + 150, start - 5 * LINE_CYCLES - 2)
     status_reads(case, start - 5 * LINE_CYCLES + 100)
     return case
 
@@ -327,9 +461,9 @@ def case_config(levels=(129, 136, 90, 200)):
     cycle = case.send(cycle, [read_frame(RETURN, model.COMMIT), read_frame(RETURN, 0x01),
                               write_frame(RETURN, 0x01, 0x33), write_frame(RETURN, model.COMMIT, 0x00)])
     cycle = case.send(cycle, [read_frame(FRONT, model.STATUS), write_frame(RETURN, model.COMMIT, 0x01)])
-    start = cycle + 120
+    start = cycle + ring_cycles(24)
 
-    # fill, with the front registers exercised
+    # fill, with the front registers exercised once the first commit has applied
     tests = []
     for address in SETTINGS_1_0:
         mask = model.FRONT_SETTINGS[address][0]
@@ -342,50 +476,62 @@ def case_config(levels=(129, 136, 90, 200)):
     restore = thresholds(hole=(5, 6, 7), spot=(20, 30, 40), faint=(60, 90, 120), period=0)
     tests += [write_frame(FRONT, a, v) for a, v in restore.items()]
     tests += [read_frame(FRONT, a) for a in restore]
-    chunks = [tests[i:i + 12] for i in range(0, len(tests), 12)]
+    chunks = [tests[i:i + 6] for i in range(0, len(tests), 6)]
     for index in range(1, 17):
         case.line(start, web.pixels(index))
-        if index - 1 < len(chunks):
-            case.send(start + 40, chunks[index - 1])
         if index == 9:
-            status_request(case, start + 40)
-            status_reads(case, start + 150)
+            status_request(case, settled(start))
+        if index - 1 < len(chunks):
+            case.send(settled(start), chunks[index - 1])
+        if index == 9:
+            status_reads(case, settled(start) + ring_cycles(3 * len(chunks[index - 1]) + 12))
         start += LINE_CYCLES
 
-    # threshold commits at several offsets in the line
+    # Threshold commits that reach the core at several offsets in a line, each sent once the one before has
+    # applied. A line is made longer where the ring cannot bring the set in time at a fast clk.
     commits = {
         17: (250, thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80))),
         19: (75, thresholds(hole=(0, 6, 7), spot=(0, 0, 30), faint=(0, 0, 0))),
         21: (150, thresholds(hole=(4, 0, 0), spot=(20, 40, 63), faint=(50, 100, 150))),
         22: (280, thresholds(hole=(5, 6, 7), spot=(20, 30, 40), faint=(60, 90, 120))),
     }
+    applied = 0
     for index in range(17, 26):
         case.line(start, web.pixels(index))
+        pitch = LINE_CYCLES
+        if index in (18, 20, 22, 23, 24):
+            applied = start
+        free = settled(applied) if applied else start
         if index in commits:
             offset, values = commits[index]
-            configure(case, start + offset - 200, front=values)
-        if index == 18:
-            case.send(start + LINE_CYCLES + 75 - 200 + 16 * 10, [write_frame(HOP_OF_TAP[2], model.BASE, 0x11)])
-            case.send(start + LINE_CYCLES + 170, [read_frame(FRONT, model.STATUS), read_frame(RETURN, model.COMMIT)])
+            count = len(values) + 1
+            target = max(start + offset, free + travel_cycles(count) + ring_cycles(2))
+            cycle = commit_send(target, count)
+            configure(case, cycle, front=values)
+            pitch = max(pitch, target - start + ring_cycles(3) + 23)
+            if index == 19:
+                # a partition write right behind the commit is voided while the commit is pending
+                case.send(cycle, [write_frame(HOP_OF_TAP[2], model.BASE, 0x11)])
+                case.send(target + ring_cycles(6), [read_frame(FRONT, model.STATUS), read_frame(RETURN, model.COMMIT)])
+            if index == 22:
+                status_request(case, cycle)
+                status_reads(case, target + ring_cycles(6))
         if index == 20:
-            case.send(start + 100, [read_frame(FRONT, model.STATUS), read_frame(HOP_OF_TAP[2], model.BASE),
-                                    write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
-        if index == 22:
-            status_request(case, start + 60)
-            status_reads(case, start + 100)
+            case.send(settled(start), [read_frame(FRONT, model.STATUS), read_frame(HOP_OF_TAP[2], model.BASE),
+                                       write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
         if index == 23:
-            case.send(start + 100, [write_frame(RETURN, model.COMMIT, 0x03)])
+            case.send(settled(start), [write_frame(RETURN, model.COMMIT, 0x03)])
         if index == 24:
-            status_request(case, start + 100)
-            status_reads(case, start + 180)
-        start += LINE_CYCLES
+            status_request(case, settled(start))
+            status_reads(case, settled(start) + ring_cycles(10))
+        start += pitch
     return case
 
 
 def check_one_level():
     """R1: the config web at four grey levels, each with its own BASE, maps like one at a single level."""
-    spread = model.run(case_config().stimulus())
-    single = model.run(case_config((136, 136, 136, 136)).stimulus())
+    spread = model.run(case_config().stimulus(), timing_of({}))
+    single = model.run(case_config((136, 136, 136, 136)).stimulus(), timing_of({}))
     if spread.map_words != single.map_words or spread.events != single.events:
         raise SystemExit("config: the map depends on the grey level")
 
@@ -424,7 +570,7 @@ def case_malformed():
     put(words=2, gap=2)
     put()
     put()
-    status_request(case, start - 250)
+    snapshot_between(case, start - 250, start - 20)
     status_reads(case, start - 150)
     return case
 
@@ -436,16 +582,15 @@ def case_events():
     for index, offset in ((18, 2), (19, 5), (20, 8)):
         web.add([index], list(range(offset, model.COLUMNS, 9)), 70)
     power_up(case)
-    start = FIRST_LINE
-    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
-    starts = []
-    for index in range(27):
-        starts.append(start)
+    starts = line_starts(27, 9)
+    configure(case, settled(starts[0]), bases=bases_for(levels), shifts=[1] * 4, starts=starts)
+    for index, start in enumerate(starts):
         case.line(start, web.pixels(index))
-        start += LINE_CYCLES
     case.ready(starts[18], starts[22] + 300, 0)
-    status_request(case, starts[21] + 277)
-    status_reads(case, starts[21] + 330)
+
+    # between the last event of map line 20 and the first word of map line 21
+    served = snapshot_between(case, starts[21] + model.WORDS + 17 + 4, starts[22] + 17 - 2)
+    status_reads(case, served + ring_cycles(3))
     pattern = case.rng.random(case.end) < 0.5
     case.ready(starts[22] + 300, starts[26] + 100, lambda cycle: int(pattern[cycle]))
     status_request(case, starts[25] + 150)
@@ -456,15 +601,12 @@ def case_events():
 def full_window_prefix(case, levels, web, lines, front):
     """Power-up, per-tap settings on line 0, thresholds on line 3; returns the line starts."""
     power_up(case)
-    start = FIRST_LINE
-    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4)
-    starts = []
-    for index in range(lines):
-        starts.append(start)
+    starts = line_starts(lines, 9)
+    configure(case, settled(starts[0]), bases=bases_for(levels), shifts=[1] * 4, starts=starts)
+    for index, start in enumerate(starts):
         case.line(start, web.pixels(index))
         if index == 3:
-            configure(case, start + 80, front=front)
-        start += LINE_CYCLES
+            configure(case, start + 1, front=front, starts=starts)
     return starts
 
 
@@ -480,42 +622,43 @@ def case_core_reset():
     web = defect_web(case, levels, 17, 60)
     first = thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80))
     starts = full_window_prefix(case, levels, web, 21, first)
-    configure(case, starts[18] + 60, front=thresholds(hole=(4, 6, 7), period=0))
-    configure(case, starts[19] + 60, front=thresholds(hole=(3, 5, 7)))
-    case.send(starts[19] + 170, [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
-                                 read_frame(HOP_OF_TAP[0], model.BASE)])
+    configure(case, settled(starts[18]), front=thresholds(hole=(4, 6, 7), period=0), starts=starts)
+    cycle = case.place_commit(settled(starts[19]), 4, starts)
+    configure(case, cycle, front=thresholds(hole=(3, 5, 7)))
+    case.send(cycle, [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
+                      read_frame(HOP_OF_TAP[0], model.BASE)])
     case.ready(starts[19], starts[20] + 40, 0)
 
     # reset in the first cycles of a line, with a frame in flight
     reset = starts[20] + 5
-    case.send(reset - 12, [read_frame(HOP_OF_TAP[3], model.BASE)])
+    case.send(reset - ring_cycles(4), [read_frame(HOP_OF_TAP[3], model.BASE)])
     case.low("rst_n", reset)
-    start = reset + RESET_CYCLES
+    start = reset + reset_cycles()
     case.line(start, web.pixels(21))
     start += LINE_CYCLES
     index = 22
     for line in range(19):
         case.line(start, web.pixels(index))
         if line == 0:
-            case.send(start + 100, settings_reads())
+            case.send(settled(start), settings_reads())
         if line == 2:
             status_request(case, start + 60)
-            status_reads(case, start + 140)
+            status_reads(case, start + 60 + ring_cycles(10))
         index += 1
         start += LINE_CYCLES
 
     # reset with a line start on the first accepted edge
     reset = start - LINE_CYCLES + 280
-    case.send(reset - 20, [read_frame(FRONT, model.PERIOD)])
+    case.send(reset - ring_cycles(4), [read_frame(FRONT, model.PERIOD)])
     case.low("rst_n", reset)
-    start = reset + RESET_CYCLES + 4
+    start = reset + reset_cycles() + 4
     case.line(start, web.pixels(index), words=200)
     for line in range(3):
         start += LINE_CYCLES
         index += 1
         case.line(start, web.pixels(index))
         if line == 0:
-            case.send(start + 100, settings_reads())
+            case.send(settled(start), settings_reads())
     return case
 
 
@@ -525,28 +668,34 @@ def case_ring_reset():
     web = defect_web(case, levels, 17, 60)
     first = thresholds(hole=(3, 5, 7), spot=(15, 25, 35), faint=(40, 60, 80), period=0)
     starts = full_window_prefix(case, levels, web, 21, first)
-    configure(case, starts[17] + 60, front=thresholds(hole=(4, 6, 7)))
-    configure(case, starts[18] + 60, front=thresholds(hole=(3, 5, 7)))
-    case.send(starts[19] + 60, settings_reads())
+    configure(case, settled(starts[17]), front=thresholds(hole=(4, 6, 7)), starts=starts)
+    cycle = configure(case, settled(starts[18]), front=thresholds(hole=(3, 5, 7)), starts=starts)
+    reads = settings_reads()
+    case.send(cycle, reads[:-2])
+    case.send(settled(starts[19]), reads[-2:])
 
-    # ring reset alone in mid-line, with a frame in flight
-    reset = starts[20] + 100
-    case.send(reset - 12, [read_frame(HOP_OF_TAP[1], model.SHIFT)])
+    # Ring reset alone in mid-line, once the reads are back, with a frame in flight. The frame after the release
+    # is sent so that its header reaches the front node on the first or second cycle that takes a byte.
+    reset = max(starts[20] + 100, case.ring_free(starts[20] + 100) + ring_cycles(12))
+    if reset > starts[20] + 200:
+        raise SystemExit("ring_reset: the ring reset would leave the middle of line 20")
+    case.send(reset - ring_cycles(4), [read_frame(HOP_OF_TAP[1], model.SHIFT)])
     case.low("ring_rst_n", reset)
-    release = reset + RESET_CYCLES
-    case.send(release + 6, [read_frame(HOP_OF_TAP[0], model.BASE), write_frame(HOP_OF_TAP[0], model.BASE, 0x42),
-                            read_frame(FRONT, model.STATUS)])
-    case.send(release + 60, settings_reads())
+    release = reset + reset_cycles()
+    case.send(release + ring_cycles(2) + 1, [read_frame(HOP_OF_TAP[0], model.BASE),
+                                             write_frame(HOP_OF_TAP[0], model.BASE, 0x42),
+                                             read_frame(FRONT, model.STATUS)])
+    case.send(release + ring_cycles(12), settings_reads())
     start = starts[20] + LINE_CYCLES
     index = 21
     for line in range(20):
         case.line(start, web.pixels(index))
         if line == 0:
-            case.send(start + 100, settings_reads() + [write_frame(FRONT, model.STATUS, 0x04),
-                                                       read_frame(FRONT, model.STATUS)])
+            case.send(settled(start), settings_reads() + [write_frame(FRONT, model.STATUS, 0x04),
+                                                          read_frame(FRONT, model.STATUS)])
         if line == 3:
             status_request(case, start + 60)
-            status_reads(case, start + 140)
+            status_reads(case, start + 60 + ring_cycles(10))
         index += 1
         start += LINE_CYCLES
     return case
@@ -559,17 +708,17 @@ def case_both_resets():
     starts = full_window_prefix(case, levels, web, 22, thresholds(hole=(3, 5, 7), period=0))
     case.ready(starts[20], starts[21] + 40, 0)
     reset = starts[21] + 6
-    case.send(reset - 10, [read_frame(FRONT, 0x02)])
+    case.send(reset - ring_cycles(4), [read_frame(FRONT, 0x02)])
     case.low("rst_n", reset)
     case.low("ring_rst_n", reset)
-    start = reset + RESET_CYCLES + 40
+    start = reset + reset_cycles() + max(40, ring_cycles(4) + 4)
     for line in range(4):
         case.line(start, web.pixels(22 + line))
         if line == 0:
-            case.send(start + 100, settings_reads())
+            case.send(settled(start), settings_reads())
         if line == 2:
             status_request(case, start + 60)
-            status_reads(case, start + 140)
+            status_reads(case, start + 60 + ring_cycles(10))
         start += LINE_CYCLES
     return case
 
@@ -582,10 +731,10 @@ def case_restart():
         web.add([19], [90 + 250 * copy], 80)
         web.add([20], [170 + 250 * copy], 80)
     starts = full_window_prefix(case, levels, web, 24, thresholds(hole=(3, 5, 7)))
-    case.send(starts[19] + 120, [write_frame(RETURN, model.COMMIT, 0x03)])
+    case.send(case.place_commit(starts[19] + 120, 1, starts), [write_frame(RETURN, model.COMMIT, 0x03)])
     for index in (20, 21, 23):
         status_request(case, starts[index] + 60)
-        status_reads(case, starts[index] + 140)
+        status_reads(case, settled(starts[index]) + ring_cycles(10))
     return case
 
 
@@ -596,16 +745,16 @@ def case_sampling():
     web.add([2, 3, 5, 6], list(range(300, 420)), 25)
     web.add([8, 9], list(range(1200, 1300)), -20)
     power_up(case)
-    start = FIRST_LINE
-    configure(case, start + 80, bases=bases_for(levels), shifts=[1] * 4, front=thresholds(period=2))
-    for index in range(51):
+    starts = line_starts(51, 10)
+    configure(case, settled(starts[0]), bases=bases_for(levels), shifts=[1] * 4, front=thresholds(period=2),
+              starts=starts)
+    for index, start in enumerate(starts):
         words = 120 if index == 5 else model.WORDS
         case.line(start, web.pixels(index), words=words)
         if index == 11:
-            status_request(case, start + 60)
-            status_reads(case, start + 140)
-            case.send(start + 250, [read_frame(FRONT, model.PERIOD)])
-        start += LINE_CYCLES
+            served = snapshot_between(case, start + 60, start + LINE_CYCLES - 20)
+            cycle = status_reads(case, served + ring_cycles(3))
+            case.send(cycle, [read_frame(FRONT, model.PERIOD)])
     return case
 
 
@@ -653,57 +802,96 @@ SCORE_THRESHOLDS = [
 def case_scores():
     case = Case("scores", 1111)
     power_up(case)
-    start = FIRST_LINE
-    rotation = 0
 
-    def commit_thresholds(line_start):
-        nonlocal rotation
-        rotation += 1
-        configure(case, line_start + 60, front=SCORE_THRESHOLDS[rotation % len(SCORE_THRESHOLDS)])
-
-    # Low thresholds change every few lines, so that a score one step off changes the map.
-    # First settings: the fill, 14 lines that end at every word offset in a group with 0 to 3 idle cycles
-    # after them, then 18 lines that remove their samples.
-    bases, shifts = (20, 60, 0, 96), (3, 2, 4, 1)
-    web = SpreadWeb(case.rng, bases, shifts)
-    configure(case, start + 80, bases=bases, shifts=shifts, front=SCORE_THRESHOLDS[0])
+    # Line starts: the fill, 14 lines that end at every word offset in a group with 0 to 3 idle cycles after
+    # them, then 18 lines that remove their samples; then 58 lines of the second settings.
     endings = [(203, 0), (61, 0), (130, 1), (77, 2), (5, 0), (150, 3), (38, 2), (256, 0), (8, 1), (4, 0),
                (199, 2), (96, 0), (255, 1), (17, 3)]
     first_ending = 19
-    for line in range(first_ending + len(endings) + 18):
+    first_lines = first_ending + len(endings) + 18
+    second_lines = 58
+    starts = line_starts(2, 18)[:1]
+    lengths = []
+    start = line_starts(2, 18)[1]
+    for line in range(1, first_lines + second_lines + 1):
         ending = line - first_ending
+        starts.append(start)
         if 0 <= ending < len(endings):
             words, idle = endings[ending]
-            case.line(start, web.pixels(), words=words)
+            lengths.append(words)
             start += words + idle
         else:
-            case.line(start, web.pixels())
-            if line % 3 == 2 and not -3 <= ending < len(endings) and ending < len(endings) + 15:
-                commit_thresholds(start)
+            lengths.append(model.WORDS)
             start += LINE_CYCLES
+    starts, end = starts[:-1], starts[-1]
+    lengths = [model.WORDS] + lengths[:-1]
+    applied = [starts[0]]
+    rotation = 0
 
-    # Second settings with PERIOD 1: the fill over 30 lines, then 13 sampled lines with removals
+    def commit(line, **settings):
+        """Settings sent once the last commit has applied, kept away from line starts."""
+        count = sum(len(values) for values in settings.values() if values) + 1
+        cycle = case.place_commit(max(settled(applied[-1]), starts[line] + 1), count, starts)
+        configure(case, cycle, starts=starts, **settings)
+        high = cycle + ring_cycles(3 * count + 7) + 3
+        applied.append(min(start for start in starts + [end] if start > high))
+
+    def commit_thresholds(line):
+        nonlocal rotation
+        rotation += 1
+        commit(line, front=SCORE_THRESHOLDS[rotation % len(SCORE_THRESHOLDS)])
+
+    # Low thresholds change every few lines, so that a score one step off changes the map.
+    bases, shifts = (20, 60, 0, 96), (3, 2, 4, 1)
+    web = SpreadWeb(case.rng, bases, shifts)
+    commit(0, bases=bases, shifts=shifts, front=SCORE_THRESHOLDS[0])
+    for line in range(first_lines):
+        ending = line - first_ending
+        case.line(starts[line], web.pixels(), words=lengths[line])
+        if not 0 <= ending < len(endings) and line % 3 == 2 and not -3 <= ending < len(endings) \
+                and ending < len(endings) + 15:
+            commit_thresholds(line)
+
+    # Second settings with PERIOD 1, sent so that they reach the core in the last line of the first: the fill
+    # over 30 lines, then 13 sampled lines with removals
     bases, shifts = (0, 30, 100, 8), (4, 3, 0, 2)
     web = SpreadWeb(case.rng, bases, shifts)
-    configure(case, start - LINE_CYCLES + 60, bases=bases, shifts=shifts,
-              front={**SCORE_THRESHOLDS[0], model.PERIOD: 1})
-    for line in range(58):
-        case.line(start, web.pixels())
-        if line % 4 == 3:
-            commit_thresholds(start)
-        start += LINE_CYCLES
-    status_request(case, start - LINE_CYCLES + 60)
-    status_reads(case, start - LINE_CYCLES + 140)
+    second = {**SCORE_THRESHOLDS[0], model.PERIOD: 1}
+    count = 4 + 4 + len(second) + 1
+    cycle = commit_send(starts[first_lines - 1] + 40, count)
+    if cycle < settled(applied[-1]):
+        raise SystemExit("scores: the second settings cannot follow the last threshold commit")
+    configure(case, cycle, bases=bases, shifts=shifts, front=second, starts=starts)
+    applied.append(starts[first_lines])
+    for line in range(first_lines, first_lines + second_lines):
+        case.line(starts[line], web.pixels())
+        if (line - first_lines) % 4 == 3:
+            commit_thresholds(line)
+    status_request(case, starts[-1] + 60)
+    status_reads(case, starts[-1] + 60 + ring_cycles(10))
     return case
 
 
+# Offsets of the reset sweep. A commit or status request is sent the given number of ring_clk periods before the
+# reset; the reset against an applied commit's acknowledge falls at the given fraction of the latest end of
+# COMMIT_PENDING (and one ring period) after the line start, or for the core reset, which must keep 4 cycles from
+# the first map word of the line, the given number of clk cycles after it. A frame starts up to two ring periods
+# after it is sent (one of them for a start edge that meets a clk edge), so each ring offset keeps a quarter of a
+# ring period from the edges at which the outcome would change: the reset falls either after a frame's header is
+# taken and before its header leaves the ring (3.25 to 6.75 periods), or after the frame is back (from 11.25 for
+# one frame and 14.25 for two).
 SWEEP_KINDS = {
-    "commit": range(-40, 100, 4),
-    "ack": range(0, 26, 2),
-    "status": range(-20, 64, 3),
+    "commit": np.arange(1.5, 22.0, 1.0),
+    "ack": np.arange(0.0, 1.01, 1 / 7),
+    "status": np.arange(1.5, 16.0, 1.0),
 }
-DENSE_VARIANTS = [dict(base, ring_phase_ns=phase) for phase in np.arange(0.0, 40.2, 5.0)
+DENSE_VARIANTS = [dict(base, phase=phase) for phase in np.arange(0.0, 1.0, 0.125)
                   for base in (VARIANTS[0], VARIANTS[1], VARIANTS[4], VARIANTS[5])]
+
+
+def sweep_pitch():
+    """Line pitch of the sweep: the check reads, then the next trial's frames, within one line."""
+    return max(LINE_CYCLES, 1 + pending_cycles()[1] + ring_cycles(52) + 24)
 
 
 def sweep_trial(case, kind, signal, offset, start):
@@ -713,20 +901,32 @@ def sweep_trial(case, kind, signal, offset, start):
     asynchronous reset removes map_valid is not fixed. A ring reset is placed in mid-line, away from line starts.
     """
     if kind == "ack":
-        case.send(start - 115, [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)])
-        case.low(signal, start + offset)
-    else:
-        pulse = start + 40 + offset if signal == "ring_rst_n" else start - 20
-        if kind == "commit":
-            case.send(pulse - offset, [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)])
+        send = start - ring_cycles(15) - 4
+        frames = [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)]
+        if signal == "ring_rst_n":
+            pulse = start + cycles_of(offset * (model.pending_bounds(CLOCKS.period_ns, CLOCKS.ring_ns)[1]
+                                                + CLOCKS.ring_ns))
         else:
-            status_request(case, pulse - offset)
-        case.low(signal, pulse)
-    check = start + LINE_CYCLES
-    case.send(check + 50, [read_frame(FRONT, model.PERIOD), read_frame(FRONT, model.STATUS),
-                           read_frame(FRONT, LINES_LOW)])
-    status_request(case, check + 100)
-    case.send(check + 150, [read_frame(FRONT, WINDOW), read_frame(FRONT, LINES_LOW)])
+            pulse = start + int(offset)
+    else:
+        lead = round(offset * CLOCKS.ring_ns / CLOCKS.period_ns)
+        pulse = start + 40 + lead if signal == "ring_rst_n" else start - 20
+        send = pulse - lead
+        if kind == "commit":
+            frames = [write_frame(FRONT, model.PERIOD, 3), write_frame(RETURN, model.COMMIT, 0x01)]
+        else:
+            frames = [write_frame(FRONT, model.STATUS, 0x01)]
+    if case.ring_free(send) > send:
+        raise SystemExit(f"{case.name}: the frames of a {kind} trial would wait behind others")
+    case.send(send, frames)
+    case.low(signal, pulse)
+    check = start + sweep_pitch()
+    if pulse + reset_cycles() + 20 > check:
+        raise SystemExit(f"{case.name}: a {kind} trial's reset runs into the next line start")
+    cycle = case.send(settled(check), [read_frame(FRONT, model.PERIOD), read_frame(FRONT, model.STATUS),
+                                       read_frame(FRONT, LINES_LOW)])
+    cycle = status_request(case, cycle)
+    case.send(cycle + ring_cycles(8), [read_frame(FRONT, WINDOW), read_frame(FRONT, LINES_LOW)])
 
 
 def sweep_case(trials, name="reset_sweep"):
@@ -735,7 +935,7 @@ def sweep_case(trials, name="reset_sweep"):
     power_up(case)
     start = FIRST_LINE
     lines = 4 + 2 * len(trials)
-    starts = [start + LINE_CYCLES * index for index in range(lines)]
+    starts = [start + sweep_pitch() * index for index in range(lines)]
     for index, line_start in enumerate(starts):
         case.line(line_start, web.pixels(index))
     for index, (kind, signal, offset) in enumerate(trials):
@@ -751,14 +951,14 @@ def deterministic(trial):
     return True
 
 
-# Offsets found by --search-sweep. A core reset stays 4 cycles ahead of the first map word of the line.
+# Offsets by kind and reset, in the units of SWEEP_KINDS
 SWEEP_TRIALS = {
-    ("commit", "ring_rst_n"): (12, 16, 20, 24, 28, 32, 72, 80, 88),
-    ("commit", "rst_n"): (12, 16, 20, 24, 28, 32, 72, 80, 88),
-    ("ack", "ring_rst_n"): (0, 2, 4, 6, 8, 10, 12, 14),
+    ("commit", "ring_rst_n"): (3.5, 4.0, 4.5, 5.0, 5.5, 6.5, 15.5, 17.5, 19.5),
+    ("commit", "rst_n"): (3.5, 4.0, 4.5, 5.0, 5.5, 6.5, 15.5, 17.5, 19.5),
+    ("ack", "ring_rst_n"): tuple(k / 7 for k in range(8)),
     ("ack", "rst_n"): (0, 2, 4, 6, 8, 10, 12),
-    ("status", "ring_rst_n"): (-5, 1, 7, 13, 19, 25, 31, 58),
-    ("status", "rst_n"): (-5, 1, 7, 13, 19, 25, 31, 58),
+    ("status", "ring_rst_n"): (3.5, 4.0, 4.5, 5.0, 5.5, 6.5, 12.5, 14.5),
+    ("status", "rst_n"): (3.5, 4.0, 4.5, 5.0, 5.5, 6.5, 12.5, 14.5),
 }
 
 
@@ -766,7 +966,10 @@ def search_sweep():
     """Offsets of each kind and reset whose outcome is the same under every dense timing variant."""
     for kind, offsets in SWEEP_KINDS.items():
         for signal in ("ring_rst_n", "rst_n"):
-            print(kind, signal, [offset for offset in offsets if deterministic((kind, signal, offset))], flush=True)
+            if kind == "ack" and signal == "rst_n":
+                offsets = range(0, 14, 2)
+            found = [round(float(offset), 3) for offset in offsets if deterministic((kind, signal, offset))]
+            print(kind, signal, found, flush=True)
 
 
 def case_reset_sweep():
@@ -782,7 +985,7 @@ THRESHOLD_MARKS = {16: {17: 155}, 17: {84: 155, 166: 159}, 18: {99: 155}}
 
 
 def threshold_commit_starts():
-    starts = [FIRST_LINE + 260 * line for line in range(THRESHOLD_LINE)]
+    starts = line_starts(THRESHOLD_LINE, 4, 260)
     return starts + [starts[-1] + 200, starts[-1] + 264, starts[-1] + 328]
 
 
@@ -790,7 +993,7 @@ def case_threshold_commit():
     case = Case("threshold_commit", 1212)
     starts = threshold_commit_starts()
     power_up(case)
-    configure(case, starts[0] + 80, front=thresholds(hole=(3, 6, 7)))
+    configure(case, settled(starts[0]), front=thresholds(hole=(3, 6, 7)), starts=starts)
     for line, start in enumerate(starts):
         pixels = np.full(model.COLUMNS, THRESHOLD_LEVEL, dtype=np.uint8)
         for column, value in THRESHOLD_MARKS.get(line, {}).items():
@@ -799,8 +1002,8 @@ def case_threshold_commit():
 
     # The new threshold waits in the shadow, and only the commit is timed against line 16.
     case.send(starts[15] + 100, [write_frame(FRONT, HOLE[0], 6), read_frame(FRONT, HOLE[0])])
-    case.send(starts[16] + 30, [write_frame(RETURN, model.COMMIT, 0x01)])
-    case.send(starts[17] + 100, [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
+    case.send(case.place_commit(starts[16] + 30, 1, starts), [write_frame(RETURN, model.COMMIT, 0x01)])
+    case.send(settled(starts[17]), [read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS),
                                  read_frame(RETURN, model.COMMIT)])
     return case
 
@@ -867,8 +1070,9 @@ def event_fields(data):
 def flat_prefix(case, runs, lines, front, pitch=FLAT_PITCH):
     """Power-up, settings committed on line 0 and the lines of a flat web; returns the line starts."""
     power_up(case)
-    starts = [FIRST_LINE + pitch * line for line in range(lines)]
-    configure(case, starts[0] + 80, front={**NO_CLUSTERS, **front})
+    settings = {**NO_CLUSTERS, **front}
+    starts = line_starts(lines, len(settings) + 1, pitch)
+    configure(case, settled(starts[0]), front=settings, starts=starts)
     for line, start in enumerate(starts):
         case.line(start, runs.pixels(line))
     return starts
@@ -883,7 +1087,8 @@ def ev_min_commit_frames(case, cycle, value):
 def counter_reads(case, cycle):
     """A snapshot request, then LOST_EVENTS, FILTERED_EVENTS and STATUS read once the snapshot is loaded."""
     status_request(case, cycle)
-    return case.send(cycle + 80, [read_frame(FRONT, a) for a in LOST + FILTERED] + [read_frame(FRONT, model.STATUS)])
+    return case.send(cycle + ring_cycles(10),
+                     [read_frame(FRONT, a) for a in LOST + FILTERED] + [read_frame(FRONT, model.STATUS)])
 
 
 def read_results(case, outcome, address):
@@ -919,15 +1124,16 @@ def case_ev_min_off():
     """The workload with EV_MIN 1 from line 3, 0 from line 27 and 1 again from line 33."""
     case = case_workload()
     case.name = "ev_min_off"
+    starts = line_starts(41, 9)
     for line, value in ((2, 1), (26, 0), (32, 1)):
-        ev_min_commit_frames(case, FIRST_LINE + LINE_CYCLES * line + 60, value)
-    counter_reads(case, FIRST_LINE + LINE_CYCLES * 40 + 120)
+        ev_min_commit_frames(case, case.place_commit(settled(starts[line]), 3, starts), value)
+    counter_reads(case, starts[40] + 120)
     return case
 
 
 def check_ev_min_off(case, files, outcome):
     workload = case_workload()
-    reference = expected_files(workload, model.run(workload.stimulus()))
+    reference = expected_files(workload, model.run(workload.stimulus(), timing_of({})))
     for name in ("stim.hex", "map.hex", "events.hex"):
         if files[name] != reference[name]:
             raise SystemExit(f"ev_min_off: {name} is not the workload's; the case is not written")
@@ -978,8 +1184,8 @@ def case_ev_min_edges():
     starts = flat_prefix(case, runs, 24, {model.EV_MIN: EDGE_VALUES[16]})
     for line, value in EDGE_VALUES.items():
         if line > 16:
-            ev_min_commit_frames(case, starts[line - 1] + 60, value)
-    case.send(starts[21] + 60, [write_frame(FRONT, model.EV_MIN, 0xF7), read_frame(FRONT, model.EV_MIN),
+            ev_min_commit_frames(case, case.place_commit(settled(starts[line - 1]), 3, starts), value)
+    case.send(settled(starts[21]), [write_frame(FRONT, model.EV_MIN, 0xF7), read_frame(FRONT, model.EV_MIN),
                                 write_frame(FRONT, model.EV_MIN, 0x0F)])
     counter_reads(case, starts[23] + 320)
     return case
@@ -1020,13 +1226,14 @@ def case_ev_min_commit():
     case = Case("ev_min_commit", 1414)
     runs = ev_min_commit_runs()
     starts = flat_prefix(case, runs, 23, {model.EV_MIN: COMMIT_VALUES[16]})
-    ev_min_commit_frames(case, starts[17] + 60, 2)
-    ev_min_commit_frames(case, starts[19] + 60, 5)
+    ev_min_commit_frames(case, case.place_commit(settled(starts[17]), 3, starts), 2)
+    ev_min_commit_frames(case, case.place_commit(settled(starts[19]), 3, starts), 5)
 
     # ring reset alone in mid-line 21: the default commit, with a window restart, applies at line 22
     reset = starts[21] + 100
     case.low("ring_rst_n", reset)
-    case.send(reset + RESET_CYCLES + 60, [read_frame(FRONT, model.EV_MIN), read_frame(FRONT, model.STATUS)])
+    case.send(reset + reset_cycles() + ring_cycles(3), [read_frame(FRONT, model.EV_MIN),
+                                                        read_frame(FRONT, model.STATUS)])
     counter_reads(case, starts[22] + 320)
     return case
 
@@ -1114,24 +1321,29 @@ def case_filtered_saturate():
     case = Case("filtered_saturate", 1616)
     runs = saturate_runs()
     power_up(case)
-    configure(case, FIRST_LINE + 80, front={**NO_CLUSTERS, model.EV_MIN: 2})
+    settings = {**NO_CLUSTERS, model.EV_MIN: 2}
+    first = line_starts(2, len(settings) + 1, FLAT_PITCH)
+    configure(case, settled(FIRST_LINE), front=settings, starts=first)
     start = FIRST_LINE
     for line in range(16 + SATURATE_LINES + 1):
         case.line(start, runs.pixels(line))
+        pitch = SATURATE_PITCH + (100 if line - 16 in SATURATE_SNAPSHOTS else 0)
         if line == 14:
-            configure(case, start + 60, front=thresholds(period=255))
+            configure(case, settled(start), front=thresholds(period=255), starts=[start, start + FLAT_PITCH])
         if line - 16 in SATURATE_SNAPSHOTS:
-            status_request(case, start + SATURATE_PITCH + 30)
+            snapshot_between(case, start + model.WORDS + 17 + 4, start + pitch + 17 - 2)
         if line - 17 in SATURATE_SNAPSHOTS:
             case.send(start + 60, [read_frame(FRONT, a) for a in FILTERED + LOST])
-        pitch = SATURATE_PITCH + (100 if line - 16 in SATURATE_SNAPSHOTS else 0)
-        start += FLAT_PITCH if line < 16 else pitch
+        if line == 0:
+            start = first[1]
+        else:
+            start += FLAT_PITCH if line < 16 else pitch
     done = counter_reads(case, start + 40)
 
     # core reset; the default commit applies at the next line start, and a new snapshot reads 0
-    reset = done + 100
+    reset = done + ring_cycles(10)
     case.low("rst_n", reset)
-    start = reset + RESET_CYCLES + 20
+    start = reset + reset_cycles() + ring_cycles(4) + 4
     case.line(start, runs.pixels(0))
     counter_reads(case, start + 100)
     case.send(start + 300, [read_frame(FRONT, model.EV_MIN)])
@@ -1156,30 +1368,28 @@ def check_filtered_saturate(case, files, outcome):
 # then a commit sent in a pause between lines. STATUS writes act, a write to a front setting is dropped with
 # WRITE_DROPPED set and its header back with V clear, and a partition write is voided.
 PENDING_LINES = (0, 1, 2, 3, 8, 9, 10)
-
-
-def status_pending_starts():
-    return [FIRST_LINE + 700 + LINE_CYCLES * line for line in PENDING_LINES]
+DROPPED_VALUE = 9
 
 
 def case_status_pending():
     case = Case("status_pending", 1717)
     web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
     power_up(case)
-    starts = status_pending_starts()
-    for index, start in enumerate(starts):
-        case.line(start, web.pixels(index))
 
     # default commit pending until line 0
     cycle = case.send(FIRST_LINE, [read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x01)])
-    cycle = case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW),
-                                   write_frame(FRONT, model.PERIOD, 0x03), read_frame(FRONT, model.PERIOD),
-                                   read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
-                                   read_frame(FRONT, model.STATUS), write_frame(FRONT, model.EV_MIN, 0x05),
-                                   write_frame(HOP_OF_TAP[2], model.BASE, 0x33), read_frame(FRONT, model.STATUS),
-                                   write_frame(FRONT, model.STATUS, 0x05)])
-    case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, model.EV_MIN),
-                           read_frame(HOP_OF_TAP[2], model.BASE)])
+    cycle = case.send(cycle + ring_cycles(8), [
+        read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW), write_frame(FRONT, model.PERIOD, 0x03),
+        read_frame(FRONT, model.PERIOD), read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
+        read_frame(FRONT, model.STATUS), write_frame(FRONT, model.EV_MIN, 0x05),
+        write_frame(HOP_OF_TAP[2], model.BASE, 0x33), read_frame(FRONT, model.STATUS),
+        write_frame(FRONT, model.STATUS, 0x05)])
+    cycle = case.send(cycle + ring_cycles(8), [read_frame(FRONT, model.STATUS), read_frame(FRONT, model.EV_MIN),
+                                               read_frame(HOP_OF_TAP[2], model.BASE)])
+    first = max(FIRST_LINE + 700, cycle + ring_cycles(12))
+    starts = [first + LINE_CYCLES * line for line in PENDING_LINES]
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
 
     # a commit waits over the pause after line 3
     pause = starts[3] + model.WORDS + 40
@@ -1188,11 +1398,18 @@ def case_status_pending():
     cycle = case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), read_frame(FRONT, model.STATUS),
                               write_frame(FRONT, HOLE[0], 6), read_frame(FRONT, HOLE[0]),
                               write_frame(FRONT, model.STATUS, 0x01)])
-    case.send(cycle + 40, [read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW),
-                           write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS),
-                           write_frame(FRONT, model.STATUS, 0x00), read_frame(FRONT, model.STATUS)])
-    case.send(starts[4] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, HOLE[0], 6),
-                                read_frame(FRONT, HOLE[0]), read_frame(FRONT, model.STATUS)])
+    case.send(cycle + ring_cycles(8), [read_frame(FRONT, model.STATUS), read_frame(FRONT, LINES_LOW),
+                                       write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS),
+                                       write_frame(FRONT, model.STATUS, 0x00), read_frame(FRONT, model.STATUS)])
+
+    # Line 4 applies the commit. A write whose header reaches the front node after that line start but before
+    # the earliest end of COMMIT_PENDING is dropped and sets WRITE_DROPPED; one that reaches it after the latest
+    # end lands.
+    case.send(starts[4] + 1, [write_frame(FRONT, HOLE[0], DROPPED_VALUE)])
+    case.send(settled(starts[4]), [write_frame(FRONT, HOLE[0], 6), read_frame(FRONT, HOLE[0]),
+                                   read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
+                                   read_frame(FRONT, model.STATUS)])
+    case.pending_line = starts[4]
     return case
 
 
@@ -1200,7 +1417,7 @@ def check_status_pending(case, files, outcome):
     applied = [line.number for line in outcome.lines if line.ctrl["apply"]]
     if applied != [0, 4]:
         raise SystemExit(f"status_pending: commits applied at lines {applied}, not at 0 and 4")
-    expected = [0x02, 0x03, 0x07, 0x03, 0x07, 0x03, 0x01, 0x03, 0x07, 0x03, 0x03, 0x01, 0x01]
+    expected = [0x02, 0x03, 0x07, 0x03, 0x07, 0x03, 0x01, 0x03, 0x07, 0x03, 0x03, 0x05, 0x01]
     if read_results(case, outcome, model.STATUS) != expected:
         raise SystemExit(f"status_pending: STATUS reads {read_results(case, outcome, model.STATUS)}, "
                          f"expected {expected}")
@@ -1212,6 +1429,24 @@ def check_status_pending(case, files, outcome):
     voided = [frame.header for frame, result in zip(case.frames, outcome.frames) if result.void]
     if voided != [0x80 | HOP_OF_TAP[2]]:
         raise SystemExit(f"status_pending: voided headers {voided}; only the partition write is voided")
+
+    # both sides of the bound on COMMIT_PENDING, from the line start edge of line 4
+    line_edge = case.pending_line + 1
+    low, high = model.pending_bounds(CLOCKS.period_ns, CLOCKS.ring_ns)
+    index = {(frame.address, frame.data): i for i, frame in enumerate(case.frames)
+             if frame.header == 0x80 and frame.address == HOLE[0]}
+    for value, side in ((DROPPED_VALUE, "before"), (6, "after")):
+        frame = case.frames[index[(HOLE[0], value)]]
+        result = outcome.frames[index[(HOLE[0], value)]]
+        header = (CLOCKS.phase_ns + (result.start_edge + 1) * CLOCKS.ring_ns) - line_edge * CLOCKS.period_ns
+        inside = 0 < header <= low if side == "before" else header > high
+        if not inside:
+            raise SystemExit(f"status_pending: the write of {value} reaches the front node {header:.1f} ns after "
+                             f"the line start, not {side} the bound ({low:.1f} to {high:.1f} ns)")
+    line_time = line_edge * model.picoseconds(CLOCKS.period_ns)
+    clears = [clear - line for line, clear in outcome.pending_clears if line == line_time]
+    if len(clears) != 1 or not low * 1000 - 1 <= clears[0] <= high * 1000 + 1:
+        raise SystemExit(f"status_pending: COMMIT_PENDING clears {clears} ps after the line start, outside the bound")
 
 
 # Front-node writes to addresses without a writable register set WRITE_DROPPED. After the default commit of line
@@ -1234,7 +1469,7 @@ def case_unmapped_writes():
         case.line(start, web.pixels(index))
 
     # each class of address, and the other nodes' unused addresses
-    cycle = status_request(case, starts[0] + 100)
+    cycle = status_request(case, settled(starts[0]))
     frames = []
     for address in UNMAPPED_ADDRESSES:
         frames += [write_frame(FRONT, address, 0xA5), read_frame(FRONT, model.STATUS),
@@ -1256,7 +1491,7 @@ def case_unmapped_writes():
     case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), write_frame(FRONT, 0x1A, 0x01),
                       read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
                       read_frame(FRONT, model.STATUS)])
-    case.send(starts[4] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x0D, 0x01),
+    case.send(settled(starts[4]), [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x0D, 0x01),
                                 read_frame(FRONT, model.STATUS), read_frame(FRONT, HOLE[0])])
     return case
 
@@ -1276,18 +1511,37 @@ def check_unmapped_writes(case, files, outcome):
 
 # Ring resets around unmapped writes, in a pause between lines 1 and 2. Reset A starts between the header and the
 # data byte of an unmapped write, which is lost; the first read after it finds WRITE_DROPPED clear. Reset B is
-# followed by an unmapped write on the first ring_clk cycle that takes a frame, which meets the pending default
-# commit and is dropped. The release cycles are chosen so that, at the bench's ring phase in a run of its own and
-# in the last sign-off run, the frames fall as stated; at other phases they fall one ring cycle later, with the
-# same expected files.
+# followed by an unmapped write whose header is the first byte that the ring side takes, on the third ring_clk
+# edge after the release, which meets the pending default commit and is dropped. Both are placed by the ring edges
+# of the run, so this case follows the ring's phase: every clk edge and stimulus change that matters is kept at
+# least 1 ns from a ring edge.
 RESET_CUT_FRAME = 800
-RESET_CUT_DELAY = 12
 RESET_SECOND = 1103
 RESET_LINES = (0, 1, 8, 9)
+EDGE_MARGIN_NS = 1.0
+
+
+def ring_edge_time(edge):
+    return CLOCKS.phase_ns + edge * CLOCKS.ring_ns
+
+
+def first_ring_edge_after(time):
+    return max(0, math.floor((time - CLOCKS.phase_ns) / CLOCKS.ring_ns) + 1)
+
+
+def clear_of_ring_edges(cycle, span):
+    """First cycle from `cycle` on whose interval [t, t + span] keeps EDGE_MARGIN_NS from every ring edge."""
+    while True:
+        time = cycle * CLOCKS.period_ns
+        edge = first_ring_edge_after(time - EDGE_MARGIN_NS)
+        if ring_edge_time(edge) > time + span + EDGE_MARGIN_NS:
+            return cycle
+        cycle += 1
 
 
 def case_unmapped_reset():
     case = Case("unmapped_reset", 1919)
+    case.phase_bound = True
     web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
     power_up(case)
     starts = [FIRST_LINE + LINE_CYCLES * line for line in RESET_LINES]
@@ -1295,21 +1549,31 @@ def case_unmapped_reset():
         case.line(start, web.pixels(index))
     case.send(starts[1] + 300, [write_frame(FRONT, 0x00, 0x01), read_frame(FRONT, model.STATUS)])
 
-    # reset A in mid-frame
-    case.send(RESET_CUT_FRAME, [write_frame(FRONT, 0xFF, 0x01)])
-    case.low("ring_rst_n", RESET_CUT_FRAME + RESET_CUT_DELAY)
-    release = RESET_CUT_FRAME + RESET_CUT_DELAY + RESET_CYCLES
-    case.send(release + 6, [read_frame(FRONT, model.STATUS)])
+    # Reset A: the frame starts on ring edge s, its header is taken at s+1 and the reset falls before s+2.
+    cycle = clear_of_ring_edges(max(RESET_CUT_FRAME, case.ring_free(RESET_CUT_FRAME) + ring_cycles(8)), 0.0)
+    start = first_ring_edge_after(cycle * CLOCKS.period_ns)
+    case.send(cycle, [write_frame(FRONT, 0xFF, 0x01)])
+    reset = math.ceil((ring_edge_time(start + 1) + EDGE_MARGIN_NS) / CLOCKS.period_ns - 1e-9)
+    reset = clear_of_ring_edges(reset, CLOCKS.period_ns)
+    case.low("ring_rst_n", reset)
+    case.cut = (cycle, reset)
+    release = reset + reset_cycles()
+    case.send(release + ring_cycles(3) + 1, [read_frame(FRONT, model.STATUS)])
 
-    # reset B, then an unmapped write on the first cycle that takes a frame
-    case.low("ring_rst_n", RESET_SECOND)
-    release = RESET_SECOND + RESET_CYCLES
-    case.send(release + 6, [write_frame(FRONT, 0x0C, 0x01), read_frame(FRONT, model.STATUS),
-                            write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
+    # Reset B: the release keeps clear of ring edges, so the ring side takes its first byte on the third ring edge
+    # after it, and the write starts on the second.
+    reset = max(RESET_SECOND, case.ring_free(release) + ring_cycles(9))
+    release = clear_of_ring_edges(reset + reset_cycles(), CLOCKS.period_ns)
+    case.low("ring_rst_n", reset, release - reset)
+    first = first_ring_edge_after(release * CLOCKS.period_ns)
+    cycle = clear_of_ring_edges(math.ceil(ring_edge_time(first) / CLOCKS.period_ns), 0.0)
+    case.send(cycle, [write_frame(FRONT, 0x0C, 0x01), read_frame(FRONT, model.STATUS),
+                      write_frame(FRONT, model.STATUS, 0x04), read_frame(FRONT, model.STATUS)])
+    case.first_taken = (cycle, first + 2)
 
     # the default commit applies at line 8
-    case.send(starts[2] + 100, [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x00, 0x01),
-                                read_frame(FRONT, model.STATUS)])
+    case.send(settled(starts[2]), [read_frame(FRONT, model.STATUS), write_frame(FRONT, 0x00, 0x01),
+                                   read_frame(FRONT, model.STATUS)])
     return case
 
 
@@ -1325,6 +1589,19 @@ def check_unmapped_reset(case, files, outcome):
     if lost != [0xFF]:
         raise SystemExit(f"unmapped_reset: frames lost to the resets {lost}; only the cut write is lost")
     check_no_voids(case, outcome)
+
+    # the cut falls between the header and the data byte; the write after reset B starts on the second ring edge
+    # after the release, so that its header is the first byte taken
+    starts = {}
+    for frame, result in zip(case.frames, outcome.frames):
+        starts.setdefault(frame.cycle, result.start_edge)
+    cycle, reset = case.cut
+    header = ring_edge_time(starts[cycle] + 1)
+    if not header < reset * CLOCKS.period_ns < ring_edge_time(starts[cycle] + 2) - CLOCKS.period_ns:
+        raise SystemExit("unmapped_reset: reset A does not fall between the header and the data byte")
+    cycle, taken = case.first_taken
+    if starts[cycle] + 1 != taken:
+        raise SystemExit("unmapped_reset: the write after reset B misses the first ring cycle that takes a frame")
 
 
 CASES = {
@@ -1350,6 +1627,38 @@ CASES = {
     "unmapped_reset": case_unmapped_reset,
 }
 
+# Lines that apply a commit, as (core reset count, line number); a schedule that lets a commit slip to another line
+# at the run's clocks refuses the case
+SCORE_APPLIES = [0, 1, 3, 6, 9, 12, 15] + list(range(36, 52, 3)) + list(range(55, 108, 4))
+APPLIES = {
+    "workload": [(0, 0), (0, 1)],
+    "config": [(0, line) for line in (0, 1, 18, 20, 22, 23, 24)],
+    "malformed": [(0, 0)],
+    "events": [(0, 0), (0, 1)],
+    "core_reset": [(0, 0), (0, 1), (0, 4), (0, 19), (0, 20), (1, 0), (2, 0)],
+    "ring_reset": [(0, 0), (0, 1), (0, 4), (0, 18), (0, 19), (0, 21)],
+    "both_resets": [(0, 0), (0, 1), (0, 4), (1, 0)],
+    "restart": [(0, 0), (0, 1), (0, 4), (0, 20)],
+    "sampling": [(0, 0), (0, 1)],
+    "scores": [(0, line) for line in SCORE_APPLIES],
+    "threshold_commit": [(0, 0), (0, 1), (0, 17)],
+    "ev_min_off": [(0, 0), (0, 1), (0, 3), (0, 27), (0, 33)],
+    "ev_min_edges": [(0, line) for line in (0, 1, 17, 18, 19, 20)],
+    "ev_min_commit": [(0, line) for line in (0, 1, 18, 20, 22)],
+    "ev_min_full": [(0, 0), (0, 1)],
+    "filtered_saturate": [(0, 0), (0, 1), (0, 15), (1, 0)],
+    "status_pending": [(0, 0), (0, 4)],
+    "unmapped_writes": [(0, 0), (0, 4)],
+    "unmapped_reset": [(0, 0), (0, 2)],
+}
+
+
+def check_applies(case, outcome):
+    applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+    if case.name in APPLIES and applied != APPLIES[case.name]:
+        raise SystemExit(f"{case.name}: commits applied at {applied}, expected {APPLIES[case.name]}")
+
+
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
 CHECKS = {
     "ev_min_off": check_ev_min_off,
@@ -1363,27 +1672,58 @@ CHECKS = {
 }
 
 
+def load_more_cases():
+    """Cases of the modules NAME_cases.py beside this file, each with CASES and CHECKS of its own."""
+    if str(HERE) not in sys.path:
+        sys.path.insert(0, str(HERE))
+    for path in sorted(HERE.glob("*_cases.py")):
+        module = importlib.import_module(path.stem)
+        CASES.update(module.CASES)
+        CHECKS.update(getattr(module, "CHECKS", {}))
+
+
 def main():
+    load_more_cases()
     parser = argparse.ArgumentParser()
     parser.add_argument("--search-sweep", action="store_true", help="list the deterministic sweep offsets")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk")
     parser.add_argument("--dense", action="store_true", help="also sweep the ring clock phase")
+    parser.add_argument("--period-ns", type=float, default=8.0, help="clk period of the run")
+    parser.add_argument("--ring-ns", type=float, default=40.0, help="ring_clk period of the run")
+    parser.add_argument("--ring-seed", type=int, default=1, help="seed of the ring's phase")
+    parser.add_argument("--out", type=Path, default=HERE, help="folder of the case folders")
     arguments = parser.parse_args()
+    set_clocks(clocks_of(arguments.period_ns, arguments.ring_ns, arguments.ring_seed))
+    print(f"RING period_ns={CLOCKS.period_ns:.3f} ring_ns={CLOCKS.ring_ns:.3f} phase_ns={CLOCKS.phase_ns:.3f} "
+          f"seed={CLOCKS.seed}")
     if arguments.search_sweep:
         search_sweep()
         return 0
     names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)}")
     mismatch = False
+    refused = []
     for name in names:
-        case = CASES[name]()
-        files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
-        if name == "threshold_commit":
-            check_threshold_commit(outcome)
-        if name in CHECKS:
-            CHECKS[name](case, files, outcome)
-        folder = HERE / name
-        folder.mkdir(exist_ok=True)
+        try:
+            case = CASES[name]()
+            files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
+            check_applies(case, outcome)
+            if name == "threshold_commit":
+                check_threshold_commit(outcome)
+            if name in CHECKS:
+                CHECKS[name](case, files, outcome)
+            if name == "config":
+                check_one_level()
+        except SystemExit as refusal:
+            print(f"REFUSED {refusal}", flush=True)
+            refused.append(name)
+            continue
+        folder = arguments.out / name
+        if not arguments.check:
+            folder.mkdir(parents=True, exist_ok=True)
         for file_name, lines in files.items():
             text = "".join(line + "\n" for line in lines)
             path = folder / file_name
@@ -1393,13 +1733,13 @@ def main():
                     mismatch = True
             else:
                 path.write_text(text)
-        if name == "config":
-            check_one_level()
         summary = (f"{name}: {case.end} cycles, {len(outcome.lines)} lines, {len(outcome.map_words)} map words, "
                    f"{len(outcome.events)} events, {outcome.lost_events} lost, {outcome.filtered_events} filtered, "
                    f"{len(case.frames)} ring frames")
-        print(summary)
-    return 1 if mismatch else 0
+        print(summary, flush=True)
+    if refused:
+        print(f"{len(refused)} of {len(names)} cases refused: {', '.join(refused)}")
+    return 1 if mismatch or refused else 0
 
 
 if __name__ == "__main__":
