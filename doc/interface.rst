@@ -322,7 +322,8 @@ Front node (hop 0):
 ``STATUS`` reads ``SNAP_READY``, ``COMMIT_PENDING`` and ``WRITE_DROPPED``. A write with bit 0 set requests a
 snapshot and clears ``SNAP_READY`` until the snapshot is loaded. A write with bit 2 set clears
 ``WRITE_DROPPED``, and either reset clears it. Writes to ``STATUS`` are never voided. The snapshot registers read 0
-while ``SNAP_READY`` is clear. After a reset ``COMMIT_PENDING`` is set until the default commit has been applied.
+while ``SNAP_READY`` is clear. After a reset ``COMMIT_PENDING`` is set until the default commit has been applied
+and its handshake has ended, within the bound that the specification gives (*Configuration*).
 
 Partition node (hops 1 to 4):
 

@@ -412,7 +412,7 @@ a two-stage synchroniser.
 A word at the pins is accepted only on an edge where the core is out of reset; a line whose start was not
 accepted is ignored. No ring byte is accepted while the ring side is in reset.
 
-Each reset must be held low for at least 200 ns (5 ``ring_clk`` periods) with both clocks running. That covers
+Each reset must be held low for at least 200 ns (5 ``ring_clk`` periods at 40 ns) with both clocks running. That covers
 the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of ``ring_rst_n`` (3 ``clk`` periods), so
 that both sides of every crossing handshake are in their reset state before either is released.
 

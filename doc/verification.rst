@@ -152,9 +152,141 @@ run on it:
   scan-shift-ostia_ddp_2_0``), and the four-state runs ``core_reset`` and ``both_resets`` on the 2.0 RTL and on
   both levels' final netlists (``make four-state``).
 
-The partition's own bench runs in the top's RTL. Its description now names ``rtl/release_1.1/ddp_cfg.sv``, since
-the partition is signed off at 1.1 with the 1.1 cases: with the 2.0 ``ddp_cfg`` its gate simulation of
-``config`` read ``STATUS`` 05 for 01 (run t20).
+The partition's own bench ran in the top's RTL with release 1.1's ``ddp_cfg`` and the 1.1 cases for release
+2.0: with the 2.0 ``ddp_cfg`` its gate simulation of the 1.1 ``config`` read ``STATUS`` 05 for 01 (run t20).
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 changes the bench and nothing else. The RTL, constraints, flows and both levels' layouts are 2.0's,
+and ``make release-2.0-check`` holds the rebuilt partition views and top to the 2.0 release build byte for byte.
+
+Which bench signs which release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - bench
+     - where
+   * - 1.0 and 1.1
+     - release 1.1's cases and model (1.0's twelve cases with the 1.1 expectations of ``config``)
+     - ``bench/release_1.1``, copied by ``make release-1.1-sources`` with its folder of cases pointed at the copy
+   * - 1.2
+     - release 1.1's bench with ``eco/release_1.2.patch``
+     - ``make release-1.2-sources``
+   * - 2.0
+     - 1.2's bench, unchanged
+     - as 1.2
+   * - 2.0.1, both levels
+     - the mainline ``tb/``, ``model/`` and ``tests/cases/``: 1.2's function, schedules in time, 26 cases
+     - the partition's description now takes the same bench and the 2.0 ``ddp_cfg`` as its context
+
+Why it changed. The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in
+``clk`` cycles and had been checked at 8 ns only, so they failed at other periods from their schedules (design
+review V1 to V4, runs k1 to k5, below under Known limits). The new bench places everything that crosses between
+the clocks in time, and each run's expected files come from the model at that run's clocks.
+
+- **Clocks.** The testbench takes ``+ring_ns`` (default 40.0), ``+ring_seed`` (default 1) and ``+cases`` (default
+  ``tests/cases``) beside ``+period_ns``. The ring's phase is drawn from the seed by a fixed formula and printed
+  (``RING period_ns=8.000 ring_ns=40.000 phase_ns=24.721 seed=1``). Both half periods are rounded to 1 ps, so
+  7.143 ns runs at 7.144 ns. Each case restarts ``ring_clk`` so that its first rising edge lies exactly the phase
+  after the case's ``clk`` edge 0, never with a short pulse. Stimulus bit 69 drives ``test_mode``.
+- **Generator.** ``tests/cases/generate.py --period-ns P --ring-ns R --ring-seed N --out DIR`` writes every case
+  for those clocks, and refuses a case whose own check fails there. The defaults write the committed files. Its
+  variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, accept
+  and event delays, the stimulus delay, a frame start one ring edge late, the default commit taken at reset or at
+  release, ``COMMIT_PENDING`` cleared at either end of its bound, and seven further ring phases. The release edges
+  are not among them, since the specification fixes them (the 5th ``clk`` edge and the 3rd ``ring_clk`` edge).
+- **Schedules.** Frames are placed by ring edges and queueing, commits at least a ring period and 4 cycles away
+  from every line start, and writes after an applying line start only after the latest end of ``COMMIT_PENDING``.
+  Every reset lasts 200 ns or 5 ``ring_clk`` periods, whichever is longer, plus one ``clk`` cycle (26 cycles at
+  8 ns, 35 at 6 ns, 21 at 10 ns). Each case lists the lines at which its commits apply, and the generator
+  refuses a run in which one moves. Where the first settings cannot reach line 1 in time, line 0 is made longer;
+  ``workload`` and ``events`` keep their 320-cycle lines at every period.
+- **Commit pending time.** The specification now bounds ``COMMIT_PENDING`` from the RTL's handshake (*Configuration*:
+  17 ``clk`` and 4 ``ring_clk`` periods to 19 and 8 after the line start edge). The model follows the handshake
+  step by step. ``status_pending`` sends a write on the line start edge, which is dropped and sets
+  ``WRITE_DROPPED``, and one after the latest end, which lands, and refuses itself if either header falls inside
+  the bound at the run's clocks. A probe of 144 writes across the bound (not a committed case) found the RTL's
+  clearing edge at 345 to 385 ns at 8 ns, inside the bound of 296 to 472 ns, and every write as the model said.
+
+What changed in each case. Every case takes the reset length above, holds both resets 240 ns at power-up, and
+sends its first settings once the power-up's default commit has surely cleared. A read's random data byte is drawn
+as before, so a case's web noise is the same at every period but differs from 1.2's where frames moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - case
+     - change and reason
+   * - ``workload``
+     - Settings sent once the default commit has cleared and kept away from line starts; they arrive within line 0
+       at every period from 6 to 10 ns, so every line keeps 320 cycles. The status snapshot is placed where no
+       counter moves at the run's clocks.
+   * - ``config``
+     - The register tests go out six frames a line (twelve before), each group after the latest end of the line's
+       commit: in 1.2 the write of 0xFF to ``PERIOD`` reached the front node 39 cycles after an applying line start,
+       inside the RTL's handshake (V2). The four threshold commits are each sent once the one before has cleared,
+       and arrive at 250, 75, 150 and 280 cycles into their lines. Features, frames and comparisons are 1.2's. The
+       last map lines now filter 47 single-pixel events (50 before), because the frame order moved the web noise.
+   * - ``malformed``
+     - Settings and snapshot placed in time.
+   * - ``events``
+     - The snapshot during the flood is placed between the last event of map line 20 and the first word of map line
+       21, where ``LOST_EVENTS`` stands still.
+   * - ``core_reset``
+     - Commits once the one before has cleared (in 1.2 the second was 60 cycles after the first one's line start,
+       inside the handshake at 6 ns). The reads of ``HOLE_TH1``, ``STATUS`` and ``BASE`` follow the second commit in
+       the queue, so that ``STATUS`` shows it pending at every period. Frames meant to be in flight at a reset are
+       sent four ring periods before it. The line start on the 5th edge after ``rst_n`` rises stays in cycles, as
+       the specification counts it.
+   * - ``ring_reset``
+     - The settings reads are back before the reset at every period (at 7.144 and 6.668 ns the last one was still on
+       the ring, V3). The read and the voided write after the release are timed so that their header is taken on
+       the first or second cycle that takes a byte, at any phase.
+   * - ``both_resets``
+     - The frame in flight is sent four ring periods before the reset; the next line waits for the ring side's
+       release, since the default commit may be taken then.
+   * - ``restart``, ``sampling``, ``threshold_commit``
+     - Commits placed in time; line 0 longer where the first settings would otherwise apply a line late (at 6 ns in
+       ``sampling`` the window would have filled a line late).
+   * - ``reset_sweep``
+     - 49 trials of the same kinds. Against a commit or status request, the reset falls 3.5 to 6.5 ring periods
+       after the frames are sent (in the ring with their headers taken) or 12.5 to 19.5 (surely back); in 1.2 the
+       offsets were cycles, and at 6.668 ns a reset cut the commit frame (V3). Against an applied commit's
+       acknowledge, the ring reset now falls at eighths of the whole handshake up to the bound's latest end (the old
+       offsets covered its first 112 ns). The core reset keeps 0 to 12 cycles before the first map word. 35,065
+       cycles at 8 ns (32,641 before).
+   * - ``scores``
+     - Line starts are fixed first, and every commit is sent once the one before has applied. The first 18 settings
+       frames apply at line 1 at every period; in 1.2 they applied at line 2 at 8 ns and line 1 at 10 ns (V1). Line
+       0 is 378 cycles at 8 ns. The 27 apply lines are checked.
+   * - ``ev_min_off``, ``ev_min_edges``, ``ev_min_commit``, ``ev_min_full``, ``filtered_saturate``
+     - Commits of ``EV_MIN`` and ``PERIOD`` placed in time, counter reads ten ring periods after their request, reads
+       after a ring reset three ring periods after its release, and in ``filtered_saturate`` the line after the core
+       reset after the ring side's release. ``ev_min_off`` still equals the workload byte for byte.
+   * - ``status_pending``
+     - Line 0 waits for the frames before it. New: both sides of the pending bound, as above.
+   * - ``unmapped_writes``
+     - Frames after an applying line start wait for the latest end.
+   * - ``unmapped_reset``
+     - Placed by the run's ring edges: the write to 0xFF is cut by a ring reset after its header is taken, and the
+       write to 0x0C starts on the first ring cycle that the ring side takes after the next release, at any phase
+       (the 1.2 case met it at the 1.2 bench's phase only). The case checks both at the run's clocks.
+
+Six cases were added for mutant survivors (below, Coverage and mutants): ``kernel_forward``, ``history_partial``,
+``fifo_wrap``, ``snapshot_again``, ``core_release`` and ``ring_release``.
+
+The sweep (``make clock-sweep``, in ``make signoff``; table in ``runs/clock_sweep.rst``) writes and runs every case
+at ``clk`` periods of 6.0, 6.25, 6.667, 7.143, 8.0, 8.4, 9.0 and 10.0 ns with ``ring_clk`` at 40.0, 39.6 and
+40.4 ns, and at the 41 periods from 7.920 to 8.080 ns in 4 ps steps with ``ring_clk`` at 40.0 ns, each with a
+seed of its own, eight side by side. A configuration fails a case whose generator refuses it, whose run crashes or
+times out, or whose log lacks its summary. CI runs five of them (6.667, 8.0 and 10.0 ns at 40.0 ns, 8.0 ns at
+39.6 ns and 6.0 ns at 40.4 ns). Run against the 1.2 cases, the new testbench at 6.668 ns finds 1.2's failures
+(``config`` and ``ring_reset``), and cases written for 8 ns fail ``scores`` at 10 ns, so the sweep depends on
+per-configuration files as intended.
 
 Coverage and mutants
 --------------------
@@ -318,7 +450,10 @@ more line that moved ``spare_10_xor2_1`` by one site.
 Known limits
 ------------
 
-- The cases hold the ring to one ratio of ``clk`` to ``ring_clk`` (8 ns to the bench's 40.2 ns), although the
+The first four items are limits of release 1.2's cases, which still sign off releases 1.2 and 2.0 as released.
+Release 2.0.1's bench closes them (section Release 2.0.1, design review V1 to V4).
+
+- The 1.2 cases hold the ring to one ratio of ``clk`` to ``ring_clk`` (8 ns to the bench's 40.2 ns), although the
   two clocks are asynchronous. The generator places frames, commits and resets in ``clk`` cycles, while a frame
   takes a fixed time on ``ring_clk``, and it checks that its expected files do not depend on the timing that the
   specification leaves free at an 8 ns ``clk`` only. Sign-off's design and bench checks on copies of
@@ -379,9 +514,8 @@ Known limits
   8 ns every such pulse in ``core_reset``, ``ring_reset``, ``both_resets``, ``reset_sweep``, ``ev_min_commit``,
   ``filtered_saturate`` and ``unmapped_reset`` is shorter than the specification allows (178.6 ns at 7.144 ns,
   166.7 ns at 6.668 ns), even where the run passes. None of the failures above comes from the length.
-- The next bench should place frames, commits and resets with margins taken in ``ring_clk`` time, give reset
-  lengths in ns, and check its expected files over a range of ``clk`` periods and over the RTL's pending time,
-  which the specification should state.
+- Release 2.0.1's bench places frames, commits and resets in time, gives reset lengths in ns, writes its expected
+  files for each run's clocks, and varies the RTL's pending time, which the specification now bounds.
 
 - The proofs that start from a reset hold ``scan_en`` at 0. With ``scan_en`` free the 1.1 synthesis's proof did
   not end within 30 minutes. Such a proof would also cover only the states that follow a reset, while the chains
