@@ -320,6 +320,40 @@ the cases are held for release 2.0, so each stands as a known limit of the 1.2 t
        specification. No failure of k1 to k4 comes from it. The next bench gives reset lengths in ns.
      - Runs k3 and k4.
 
+Findings closed in release 2.0.1
+--------------------------------
+
+Release 2.0.1 rewrites the bench and leaves the design as it is. Each finding from reading release 1.2 is closed
+by the new bench, and the sweep (run s2, in the release run) shows every case passing at every period and ring
+period listed in ``doc/verification.rst``. No run at another ratio showed a fault of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - how it is closed
+     - closed by
+   * - V1
+     - ``scores`` fixes its line starts first and sends every commit once the one before has applied; its first
+       settings apply at line 1 at every period, and the generator refuses a run in which any of its 27 apply
+       lines moves.
+     - Runs s1 and s2: ``scores`` passes at all 65 configurations, 10 ns included.
+   * - V2
+     - The specification bounds ``COMMIT_PENDING`` from the RTL's handshake (17 ``clk`` and 4 ``ring_clk``
+       periods to 19 and 8 after the line start edge). The model follows it, the generator varies both ends, and no
+       case writes inside the bound. ``status_pending`` tests both sides.
+     - Run p1 (the RTL cleared inside the bound in 144 probe writes at three ratios); runs s1 and s2 (``config``
+       and ``status_pending`` pass at all 65, the 41 periods near 8 ns included).
+   * - V3
+     - Resets that must find the ring empty wait until it surely is, and ``reset_sweep``'s offsets are taken in
+       ring periods from the frames they follow.
+     - Runs s1 and s2: ``ring_reset`` and ``reset_sweep`` pass at all 65.
+   * - V4
+     - Every reset lasts 200 ns or 5 ``ring_clk`` periods, whichever is longer, plus one ``clk`` cycle, at every
+       period.
+     - The generator's reset length (26 cycles at 8 ns, 35 at 6 ns); runs s1 and s2.
+
 Findings from building release 2.0
 ----------------------------------
 
