@@ -69,7 +69,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again",
+      "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release",
       "+test=sampling",
       "+test=reset_sweep",
       "+test=scores",

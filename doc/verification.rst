@@ -194,10 +194,12 @@ the clocks in time, and each run's expected files come from the model at that ru
   after the case's ``clk`` edge 0, never with a short pulse. Stimulus bit 69 drives ``test_mode``.
 - **Generator.** ``tests/cases/generate.py --period-ns P --ring-ns R --ring-seed N --out DIR`` writes every case
   for those clocks, and refuses a case whose own check fails there. The defaults write the committed files. Its
-  variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, accept
-  and event delays, the stimulus delay, a frame start one ring edge late, the default commit taken at reset or at
-  release, ``COMMIT_PENDING`` cleared at either end of its bound, and seven further ring phases. The release edges
-  are not among them, since the specification fixes them (the 5th ``clk`` edge and the 3rd ``ring_clk`` edge).
+  variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, event
+  and snapshot delays, the stimulus delay, the default commit taken at reset or at release, ``COMMIT_PENDING``
+  cleared at either end of its bound, and seven further ring phases. The release edges (the 5th ``clk`` edge and
+  the 3rd ``ring_clk`` edge) are not among them, since the specification fixes them, nor is the ring edge on
+  which the testbench starts a frame. Release 1.2's variants let the release edges move by one, which made the
+  checks blind to a core or ring side leaving reset an edge early.
 - **Schedules.** Frames are placed by ring edges and queueing, commits at least a ring period and 4 cycles away
   from every line start, and writes after an applying line start only after the latest end of ``COMMIT_PENDING``.
   Every reset lasts 200 ns or 5 ``ring_clk`` periods, whichever is longer, plus one ``clk`` cycle (26 cycles at

@@ -514,7 +514,7 @@ def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
     folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
-    assert len(folders) == 24
+    assert len(folders) == 26
     for folder in folders:
         for name, width in widths.items():
             lines = (folder / name).read_text().split()

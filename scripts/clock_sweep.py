@@ -263,14 +263,15 @@ def run_configuration(item, cases, options):
     make = shlex.split(options.make)
     plusargs = f"+cases={cases_folder} +period_ns={item.period} +ring_ns={item.ring} +ring_seed={item.seed}"
     sim_folder = folder / "sim"
-    command = make + ["--no-print-directory", "sim", f"SIM_LEVEL={SIM_LEVEL}", f"TEST={','.join(cases)}",
-                      f"SIM_DIR={sim_folder}", "TOOL_THREADS=1", f"SIM_EXTRA_PLUSARGS={plusargs}"]
+    # The run is named "cases": a folder named after the list of cases would pass the file system's limit.
+    command = make + ["--no-print-directory", "sim", f"SIM_LEVEL={SIM_LEVEL}", "TEST=cases",
+                      f"SIM_PLUSARGS=+test={','.join(cases)} {plusargs}", f"SIM_DIR={sim_folder}", "TOOL_THREADS=1"]
     status, timed_out = run_command(command, folder / "sim.log", options.timeout)
     if timed_out:
         result.problems.append(f"simulation timed out after {options.timeout} s")
 
-    # The sim target leaves one log in the folder named after the run's cases.
-    bench_logs = sorted((sim_folder / ",".join(cases)).glob("*.log"))
+    # The sim target leaves one log in the folder named after the run.
+    bench_logs = sorted((sim_folder / "cases").glob("*.log"))
     if len(bench_logs) != 1:
         result.problems.append(f"{len(bench_logs)} logs of the simulation, expected one")
         for name in cases:

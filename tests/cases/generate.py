@@ -119,12 +119,12 @@ def reset_cycles():
 # variant 0 takes the run's own phase. The commit extremes clear COMMIT_PENDING at the ends of its bound.
 VARIANTS = [
     {},
-    dict(phase=0.0125, core_sync=3, ring_sync=3, event_delay=3, core_accept=4, ring_accept=2, snapshot_delay=1,
-         stim=0.5, default_commit="release", commit_clear="late"),
-    dict(phase=0.25, frame_lag=1, event_delay=0, commit_clear="early"),
+    dict(phase=0.0125, core_sync=3, ring_sync=3, event_delay=3, snapshot_delay=1, stim=0.5,
+         default_commit="release", commit_clear="late"),
+    dict(phase=0.25, event_delay=0, commit_clear="early"),
     dict(phase=0.5, event_delay=5, core_sync=3, snapshot_delay=2, commit_clear="early"),
-    dict(phase=0.75, stim=0.75, ring_sync=3, core_accept=4, default_commit="release", commit_clear="late"),
-    dict(phase=0.9975, event_delay=2, ring_accept=2, frame_lag=1, commit_clear="late"),
+    dict(phase=0.75, stim=0.75, ring_sync=3, default_commit="release", commit_clear="late"),
+    dict(phase=0.9975, event_delay=2, commit_clear="late"),
     dict(phase=0.625, ring_sync=3, event_delay=4, default_commit="release", snapshot_delay=1),
     dict(phase=0.125, core_sync=3, event_delay=1, stim=0.875),
 ]

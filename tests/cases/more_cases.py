@@ -1,6 +1,8 @@
 """Bench cases for logic that the other cases leave unseen at the ports."""
 
+import dataclasses
 import importlib
+import math
 import sys
 
 import numpy as np
@@ -223,11 +225,126 @@ def check_snapshot_again(case, files, outcome):
                          f"the case is not written")
 
 
+# Core release edge. The core leaves reset on the 4th clk edge after rst_n rises and takes the first word sampled at
+# the 5th. After the first reset a line starts on the 4th edge and must be ignored; after the second one starts on
+# the 5th and must be taken. A core released an edge early takes the first line as well, and one released an edge
+# late misses the second, so either numbers the lines otherwise and changes the map.
+RELEASE_FIRST_LINES = (300, 620)
+RELEASE_RESET = 1000
+RELEASE_GAP = 1000
+RELEASE_PITCH = 320
+CORE_ACCEPT = 5
+RELEASE_IGNORED = CORE_ACCEPT - 2
+RELEASE_TAKEN = CORE_ACCEPT - 1
+
+
+def case_core_release():
+    generate = generator()
+    case = generate.Case("core_release", 3002)
+    generate.power_up(case)
+    for start in RELEASE_FIRST_LINES:
+        case.line(start, flat_pixels())
+
+    # rst_n is high from stimulus line `release` on, so line release + n is sampled at the (n + 1)th edge after it
+    releases = []
+    reset = RELEASE_RESET
+    for offset in (RELEASE_IGNORED, RELEASE_TAKEN):
+        case.low("rst_n", reset)
+        release = reset + generate.reset_cycles()
+        for line in range(3):
+            case.line(release + offset + RELEASE_PITCH * line, flat_pixels())
+        releases.append(release)
+        reset = release + RELEASE_GAP
+    case.releases = releases
+    return case
+
+
+def edge_shifted(case, files, **timing):
+    """Whether the model's expected files change with a release edge moved as given, or the model refuses it."""
+    generate = generator()
+    base = generate.timing_of({}, getattr(case, "phase_bound", False))
+    try:
+        outcome = model.run(case.stimulus(), dataclasses.replace(base, **timing))
+    except model.ModelError:
+        return True
+    moved = generate.expected_files(case, outcome)
+    return any(moved[name] != files[name] for name in ("map.hex", "events.hex", "ring.hex"))
+
+
+def check_core_release(case, files, outcome):
+    first, second = case.releases
+    epochs = {}
+    for line in outcome.lines:
+        epochs.setdefault(line.epoch, []).append(line.start)
+    expected = {1: [first + RELEASE_IGNORED + RELEASE_PITCH * line + 1 for line in (1, 2)],
+                2: [second + RELEASE_TAKEN + RELEASE_PITCH * line + 1 for line in (0, 1, 2)]}
+    found = {epoch: epochs.get(epoch) for epoch in expected}
+    if found != expected:
+        raise SystemExit(f"core_release: lines start at edges {found} after the resets, not {expected}")
+    for accept in (CORE_ACCEPT - 1, CORE_ACCEPT + 1):
+        if not edge_shifted(case, files, core_accept=accept):
+            raise SystemExit(f"core_release: a core that takes its first word at edge {accept} gives the same "
+                             f"files; the case is not written")
+
+
+# Ring release edge. The ring side leaves reset on the 2nd ring_clk edge after both resets are high and takes the
+# first byte sampled at the 3rd. Each ring reset is followed by a read that the host starts 3 + k ring edges
+# before the first edge that sees ring_rst_n high, so that its bytes are sampled at the last edges before the
+# release and, for k = 0 and -1, at the first one or two after it. Every one of them must be lost. A ring side
+# released sooner takes the late bytes as a frame of their own. The release and the frame starts keep a margin
+# from every clk edge, so the case is written for the run's ring phase.
+RING_RELEASE_LINES = (300, 620, 940)
+RING_RELEASE_RESET = 1200
+RING_RELEASE_GAP = 400
+RING_RELEASE_OFFSETS = (2, 1, 0, -1)
+RING_ACCEPT = 3
+
+
+def case_ring_release():
+    generate = generator()
+    case = generate.Case("ring_release", 3003)
+    case.phase_bound = True
+    generate.power_up(case)
+    for start in RING_RELEASE_LINES:
+        case.line(start, flat_pixels())
+
+    trials = []
+    cycle = RING_RELEASE_RESET
+    for offset in RING_RELEASE_OFFSETS:
+        release = generate.clear_of_ring_edges(cycle + generate.reset_cycles(), generate.CLOCKS.period_ns)
+        case.low("ring_rst_n", cycle, release - cycle)
+        first = generate.first_ring_edge_after(release * generate.CLOCKS.period_ns)
+        start = first - RING_ACCEPT - offset
+        send = math.floor((generate.ring_edge_time(start) - generate.EDGE_MARGIN_NS) / generate.CLOCKS.period_ns)
+        case.send(send, [generate.read_frame(generate.FRONT, model.PERIOD)])
+        trials.append((send, start))
+        cycle = release + RING_RELEASE_GAP
+    case.send(cycle, [generate.read_frame(generate.FRONT, model.STATUS)])
+    case.trials = trials
+    return case
+
+
+def check_ring_release(case, files, outcome):
+    results = list(zip(case.frames, outcome.frames))
+    found = [(frame.cycle, result.start_edge) for frame, result in results[:-1]]
+    if found != case.trials:
+        raise SystemExit(f"ring_release: frames start at {found}, not at {case.trials}")
+    lost = [result.lost for frame, result in results]
+    if lost != [True] * len(RING_RELEASE_OFFSETS) + [False]:
+        raise SystemExit(f"ring_release: frames lost {lost}; every read at a release must be lost")
+    for accept in (1, RING_ACCEPT - 1):
+        if not edge_shifted(case, files, ring_accept=accept):
+            raise SystemExit(f"ring_release: a ring side that takes its first byte at edge {accept} gives the "
+                             f"same files; the case is not written")
+
+
 CASES = {
     "kernel_forward": case_kernel_forward,
     "history_partial": case_history_partial,
     "fifo_wrap": case_fifo_wrap,
     "snapshot_again": case_snapshot_again,
+    "core_release": case_core_release,
+    "ring_release": case_ring_release,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -236,4 +353,6 @@ CHECKS = {
     "history_partial": check_history_partial,
     "fifo_wrap": check_fifo_wrap,
     "snapshot_again": check_snapshot_again,
+    "core_release": check_core_release,
+    "ring_release": check_ring_release,
 }
