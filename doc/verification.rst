@@ -12,9 +12,13 @@ Runs
 ----
 
 A run names one case of ``tests/cases`` in ``+test``, or several separated by commas, which then run one after
-another in one simulation, each from its own resets. Sign-off takes twelve runs at most, so the cases of the
-changes after the freeze share the last run:
-``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending``.
+another in one simulation, each from its own resets and its own ring phase. Sign-off takes twelve runs at most, so
+the cases of the changes after the freeze share the last run
+(``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset``),
+and the six cases of release 2.0.1 join ``restart``
+(``+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release``). The
+committed files are the cases at ``clk`` 8 ns and ``ring_clk`` 40 ns with ring seed 1; ``make clock-sweep`` writes
+and runs them at other clocks (section Release 2.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +78,21 @@ changes after the freeze share the last run:
        line starts, then a commit sent in a pause between lines: snapshot requests (bit 0) are served and
        ``WRITE_DROPPED`` is cleared (bit 2), a write to ``PERIOD``, ``EV_MIN`` or ``HOLE_TH1`` is dropped with
        ``WRITE_DROPPED`` set and its header back with ``V`` clear, and a partition write is voided; 13 ``STATUS``
-       reads and the settings read back
+       reads and the settings read back; since release 2.0.1 also a write dropped before the bound on
+       ``COMMIT_PENDING`` and one that lands after it
+   * - ``unmapped_writes``, ``unmapped_reset``
+     - release 1.2: front-node writes to addresses without a register set ``WRITE_DROPPED``, also while a commit
+       is pending and on the first ring cycle after a ring reset
+   * - ``kernel_forward``, ``history_partial``, ``fifo_wrap``, ``snapshot_again``
+     - release 2.0.1, for mutant survivors: the kernel's forwarding of a two-word line, a history group written at
+       a line end one word into it, the event FIFO's read pointer wrap, and a status request served again after a
+       handshake, with return-node reads while a commit is pending
+   * - ``core_release``, ``ring_release``
+     - release 2.0.1: a line start on the 4th and on the 5th ``clk`` edge after ``rst_n`` rises, and ring frames
+       whose bytes straddle the ring side's release, so that a side leaving reset an edge early fails
 
-All twelve runs (eighteen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
+The first eighteen cases were those of release 1.1; the text below this table up to Release 2.0.1 describes
+releases 1.1 to 2.0. All twelve runs (eighteen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
 (``make sim TEST=name``, with the run's whole ``+test`` list as the name). Together they take about 10 s in
 Verilator, 4.6 s of it the last run, and about 40 s in the four-state simulator, compilation included.
 
