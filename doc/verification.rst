@@ -320,7 +320,7 @@ the survivors of release 1.0 below, but it holds no mutant in the new logic. Fou
 write enable of ``EV_MIN`` stuck at 0), and ``config`` caught it. Their survivors all lie in release 1.0's logic:
 reset stages and synchronisers never reset or bypassed in test mode, a ring node's ownership and write flags,
 the kernel's forward gate, the ingress's line end and bin clamp, the history's waiting write, the event FIFO's
-read pointer wrap and the snapshot's repeat flag. They have not yet been studied for a better test.
+read pointer wrap and the snapshot's repeat flag. Release 2.0.1 studied them (below).
 
 Twenty mutants of the new logic were also made by hand on a copy of the RTL: the ``EV_MIN`` register's data,
 address, read-back and reset, the snapshot bytes of ``FILTERED_EVENTS``, the staging of the minimum in the
@@ -334,7 +334,181 @@ of branches again and catches 28 of 30 and 19 of 20; the survivors are release 1
 ``tap_valid`` and the acknowledge synchroniser's output not reset, below). The one-term change of 1.2 holds no
 mutant of that draw; the four hand mutants of it above are all caught by ``unmapped_writes``.
 
-Every survivor of the sign-off draws of release 1.0 got a better test where a port could show it. These remain:
+Release 2.0.1 ran the draws again on the 2.0 top (the default and ``--seed`` 2 to 5) and on the partition, first
+with the twenty cases and then with the new bench (run u2), and studied every survivor against the RTL on a
+hand-made copy. Six new cases catch the nine survivors that a port can show, each failing on its mutant at all 65
+configurations of the sweep and passing on the RTL. Two of them, the core's reset stage not reset and the ring
+reset synchroniser's bypass inverted, show only at the specified release edges, which the generator's variants
+had let move by one; with the variants fixed they are caught by ``core_release`` and ``ring_release``. The bars
+are 26 of 30 and 14 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught of 30 and of 20, release 2.0's cases
+     - caught of 30 and of 20, release 2.0.1
+     - caught by the new cases
+   * - top
+     - default
+     - 28, 19
+     - 28, 19
+     - none; the draw's survivors are all of the kind no port can show
+   * - top
+     - ``--seed 2``
+     - 28, 18
+     - 29, 19
+     - the core's reset stage (``core_release``), the history's byte 7 load (``history_partial``)
+   * - top
+     - ``--seed 3``
+     - 28, 17
+     - 29, 19
+     - the ring reset bypass (``ring_release``), the kernel's forward gate (``kernel_forward``), the snapshot's
+       repeat flag (``snapshot_again``)
+   * - top
+     - ``--seed 4``
+     - 27, 16
+     - 27, 18
+     - the FIFO's read pointer wrap (``fifo_wrap``), the kernel's slot start (``kernel_forward``)
+   * - top
+     - ``--seed 5``
+     - 28, 18
+     - 29, 18
+     - the return node's address compare (``snapshot_again``)
+   * - ``ddp_tap``
+     - default
+     - 27, 19
+     - 27, 19
+     - none
+
+With the new bench the top covers 711 of 711 lines and 292 of 295 branches (709 and 291 before), and the partition
+all of its 193 lines and 75 branches. The three branches left are the ``test_mode`` sides of the reset control and
+the reset synchroniser, which no case in function mode takes. The survivors that remain, and why no port can
+show them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 30 40
+
+   * - level
+     - draw
+     - module
+     - mutant
+     - verdict
+   * - top
+     - default
+     - ``ddp_in_station``
+     - 6: ``u_station.tap_valid`` never reset
+     - No port can show it. It reloads every edge from framing logic held in reset, and the partitions are in
+       reset in that edge too.
+   * - top
+     - default
+     - ``ddp_sync`` (``u_cfg.u_ack_sync``)
+     - 16: ``q`` never reset
+     - No port can show it. It reloads on each ``ring_clk`` edge from the first stage, held at 0, and a reset
+       spans at least four ring edges.
+   * - top
+     - default
+     - ``tap_ingress`` (``u_tap3``)
+     - 103: ``!(valid_pipe[0] && !sol)`` stuck at 1 in ``last_1``
+     - No port can show it. The group's history word is written after every word, each write holding the indices
+       merged so far, and the last write is the RTL's.
+   * - top
+     - 2
+     - ``ddp_ring_node`` (``u_tap2``)
+     - 1: ``frame_owned`` inverted (reset value 1)
+     - No port can show it. A data byte needs ``byte_index`` 2, reached after any reset only through a header,
+       which loads the flag. It passes all seven cases of run 8 in sign-off's own build.
+   * - top
+     - 2
+     - ``ddp_kernel``
+     - 95: ``u_kernel.column_valid`` never reset
+     - No port can show it. It reloads from the reset ``slot_valid``. In the first reset cycle it can only
+       clock data registers that are reloaded before a map word uses them.
+   * - top
+     - 3
+     - ``ddp_sync`` (``u_cfg.u_request_sync``)
+     - 16: ``q`` never reset
+     - No port can show it. It reloads from the first stage, held at its reset value, one edge into any core
+       reset.
+   * - top
+     - 3
+     - ``tap_ingress`` (``u_tap2``)
+     - 106: ``word_1[2:0] == 3'd7`` stuck at 1 in ``last_1``
+     - No port can show it, as 103 of the default draw.
+   * - top
+     - 4
+     - ``tap_ingress`` (``u_tap1``)
+     - 5: the bin clamp's constant 15 made 14 (``scaled > 8'd15``, bit 0 inverted)
+     - No port can show it. It is equivalent, because ``scaled`` of 15 gives bin 15 through either branch.
+   * - top
+     - 4
+     - ``ddp_reset_ctrl``
+     - 10: ``rst_n`` stuck at 1 in the test-mode bypass, bit 2 (``u_tap2``)
+     - No port can show it. In test mode a core reset leaves ``u_tap2`` running, but the station sends it
+       nothing, and line 0 after the reset is a first line that reloads every count.
+   * - top
+     - 4
+     - ``ddp_sync`` (``u_cfg.u_ring_reset_sync``)
+     - 17: ``q`` never reset
+     - No port can show it. It reloads from the first stage, held at 0, one edge into any core reset.
+   * - top
+     - 4
+     - ``ddp_cfg``
+     - 101: ``u_cfg.snapshot_ack`` never reset
+     - No port can show it. It reloads from ``request_seen[1]``, reset to 0, and the ring side that reads it is
+       in reset too.
+   * - top
+     - 4
+     - ``tap_history`` (``u_tap2``)
+     - 105: ``write_request && history_read`` inverted in ``write_waiting``
+     - No port can show it. Every write goes to the group being assembled at its own address, and the last one is
+       the RTL's.
+   * - top
+     - 5
+     - ``ddp_reset_ctrl``
+     - 16: ``test_mode`` stuck at 1 as the condition of the partitions' bypass
+     - No port can show it. The partitions leave reset 4 edges before the station, which sends them nothing in
+       those edges.
+   * - top
+     - 5
+     - ``ddp_kernel``
+     - 97: ``u_kernel.column_newline`` never reset
+     - No port can show it, as 95 of seed 2.
+   * - top
+     - 5
+     - ``ddp_ring_node`` (``u_return``)
+     - 103: ``frame_write`` inverted (reset value 1)
+     - No port can show it, as 1 of seed 2.
+   * - partition
+     - default
+     - ``tap_ingress``
+     - 14: bit 4 of ``word + 1`` inverted
+     - No port can show it. The word sequence becomes a permutation that keeps each group's address the same on
+       every line.
+   * - partition
+     - default
+     - ``tap_ingress``
+     - 20: ``valid_pipe[7]`` stuck at 1 in ``rank_enable[7]``
+     - No port can show it. ``score_data`` changes only in cycles without ``score_valid``, which the kernel's
+       return register zeroes.
+   * - partition
+     - default
+     - ``tap_ingress``
+     - 24: ``last_1`` stuck at 1
+     - No port can show it, as 103 of the top's default draw.
+   * - partition
+     - default
+     - ``tap_history``
+     - 107: ``write_waiting`` never reset
+     - No port can show it. A write left waiting by a core reset lands in its first edge, and removals need 16
+       well-formed sampled lines that rewrite every group first.
+
+
+The survivors of release 1.0's sign-off draws:
+
+Every survivor of the sign-off draws of release 1.0 got a better test where a port could show it. These remain, all still of the kind above:
 
 .. list-table::
    :header-rows: 1
