@@ -9,7 +9,7 @@ ddp_tap,exceptions,6
 ddp_tap,hold_slack_ns,0.137291
 ddp_tap,max_delays_ns,48
 ddp_tap,period_ns,8
-ddp_tap,power_mw,38.8768
+ddp_tap,power_mw,38.8741
 ddp_tap,setup_slack_ns,1.4077
 ddp_tap,synth_cells,7500
 ddp_tap,timed_endpoints,6132
@@ -54,7 +54,7 @@ ostia_ddp_2_0,exceptions,10
 ostia_ddp_2_0,hold_slack_ns,0.048644
 ostia_ddp_2_0,max_delays_ns,48
 ostia_ddp_2_0,period_ns,8
-ostia_ddp_2_0,power_mw,174.634
+ostia_ddp_2_0,power_mw,174.623
 ostia_ddp_2_0,setup_slack_ns,1.14044
 ostia_ddp_2_0,synth_cells,8249
 ostia_ddp_2_0,timed_endpoints,11715
