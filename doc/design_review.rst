@@ -411,3 +411,32 @@ flow or stands as written. The runs are in ``runs/runs.rst``.
        come after the top's.
      - Positive in both; the output budget holds (f8).
      - Runs so15, f8.
+
+Findings from the floorplan pictures of release 2.0.1
+-----------------------------------------------------
+
+Drawing the 2.0 layouts with the cells coloured by unit (``make doc-pictures``) showed these. None is a fault; the
+2.0 layouts are kept as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - finding
+     - answer
+   * - P1
+     - Above y = 1,372 um the spine holds only spare group 9 and fill, about 290 x 387 um (0.11 mm2). ``u_cfg``
+       and ``u_classify`` sit lower, at the crossing with the row channel.
+     - The partitions' columns set the outline, so the space costs no die area. It is room for ECO cells.
+   * - P2
+     - ``u_events.u_fifo`` spreads along about 2 mm of the strip (x = 500 to 2,500 um) on both sides of the spine's
+       foot, where the floorplan drawing puts the event unit at the east end. The strip's west third holds scan,
+       reset and ring buffers and the clock root, and east of about 2,200 um it holds only fill.
+     - Timing holds with margin (flat setup +1.096 ns). A later layout could give the event unit a placement
+       region near the event pins.
+   * - P3
+     - About 1,150 of the routed top's cells are scan and test buffers, twice the 555 cells of ``u_station``,
+       most of them repeaters that carry the partitions' chains down the spine to the west pins.
+     - Shift timing holds (flat shift hold +0.039 ns). Shorter chain routes would need the partitions' chains
+       re-ordered, which changes their layout.

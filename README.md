@@ -10,6 +10,59 @@ the hardened partition `ddp_tap`, 30 SRAM macros in all.
 
 *The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
 
+## Release 2.0.1
+
+Release 2.0.1 is test work: the bench is rewritten so that it holds at any ratio of `clk` to `ring_clk`, and the
+design is not changed. `rtl/`, constraints, flows and both levels' layouts are 2.0's, and the release run rebuilt
+the 2.0 partition views and top byte-identical to the 2.0 release build (`make release-2.0-check`, 16 files).
+
+- **Why.** The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in `clk`
+  cycles and held at 8 ns only: at 10 ns `scores` failed, at 7.143 ns `config` and `ring_reset`, at 6.667 ns also
+  `reset_sweep`, and `config` failed at 8 of 41 periods within 1% of 8 ns; resets of 25 cycles fell below the
+  specified 200 ns under 8 ns (design review V1 to V4). A slower part, a faster grade or a ring at another phase
+  could not be signed off with that bench.
+- **Bench.** `tb/`, `model/` and `tests/cases/` are now the current release's bench, 1.2's function included;
+  release 1.1's bench is kept as released in `bench/release_1.1`, and 1.2's is still made by its patch
+  (`doc/verification.rst`, *Release 2.0.1*, says which bench signs which release). Both levels are signed off with
+  the new bench; the partition's bench context is now the 2.0 RTL. The testbench takes the ring's period and seed
+  (`+ring_ns`, `+ring_seed`, phase drawn and printed) and restarts `ring_clk` at the drawn phase for each case. The
+  generator writes every case for a run's clocks (`--period-ns`, `--ring-ns`, `--ring-seed`), with frames,
+  commits and resets placed in time, resets of at least 200 ns and 5 ring periods, and refuses a case whose own
+  check fails at those clocks. Each case keeps what it checks; `doc/verification.rst` lists what changed in each.
+- **Commit pending time.** The specification now bounds `COMMIT_PENDING` from the RTL's handshake: it clears
+  between 17 `clk` and 4 `ring_clk` periods and 19 `clk` and 8 `ring_clk` periods after the line start edge
+  (296 to 472 ns at 8 and 40 ns; "a few ring cycles" before). The model follows the handshake, and
+  `status_pending` tests a write dropped before the bound and one that lands after it. A probe of 144 writes
+  found the RTL's clearing edge inside the bound at three ratios (run p1).
+- **Sweep.** `make clock-sweep` writes and runs every case at `clk` 6.0, 6.25, 6.667, 7.143, 8.0, 8.4, 9.0 and
+  10.0 ns with `ring_clk` at 40.0, 39.6 and 40.4 ns, and at the 41 periods from 7.920 to 8.080 ns, each with a
+  seed of its own, eight side by side. In the release run all 65 configurations passed with every case, 1,690 of 1,690 case runs (run s2); the table is `runs/clock_sweep.rst`. CI runs
+  five configurations (6.667, 8.0 and 10.0 ns at 40.0 ns, 8.0 at 39.6 and 6.0 at 40.4 ns).
+- **Mutant survivors.** The survivors of the top's draws (default and seeds 2 to 5) and the partition's were
+  studied on the new bench. Six new cases catch nine of them (top draws with seeds 2 to 5 now catch 29, 29, 27 and 29 of 30 and 19, 19, 18 and 18 of 20, against 28, 28, 27 and 28 and 18, 17, 16 and 18 with the twenty cases; runs u1 and u2); the rest cannot be shown at any port, each
+  for a reason given in `doc/verification.rst`.
+- **Equivalence with `scan_en` free.** Proofs that pair the registers one to one and leave `scan_en` and
+  `test_mode` free now prove the partition's synthesis and 1.1 netlist, the top's 1.1, 1.2 and 2.0 syntheses and
+  the 1.2 and 2.0 final netlists with their chains equal to their RTL, in seconds each (run q1, `make
+  equiv-scan-ostia_ddp_2_0`); they hold in every state a scan load can reach. The event FIFO's unknown read of
+  entry 15 stays outside them.
+- **Pictures.** The layout pictures are redrawn without the power grid, with partitions and macros outlined and
+  the cells coloured by unit (`make doc-pictures`).
+
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `94e4435` (74 minutes on 8 threads) rebuilt
+every release, found 1.0, 1.1, 1.2 and 2.0 byte-identical to their release builds, and gave **SIGNOFF PASS** with
+the new bench for `ddp_tap` (30 checks, run so17) and the 2.0 `ostia_ddp` (31 checks, run so18): coverage of
+the top 711 of 711 lines and 292 of 295 branches (709 and 291 with 2.0's bench), mutants 28 of 30 and 19 of 20 at
+the top and 27 of 30 and 19 of 20 in the partition, gate simulation of every run on both netlists. Flat timing
+(f9), the four-state runs and the TopMetal2 check passed as in 2.0, and the sweep as above (s2). `make signoff-1.2`
+in the same clone {{SO12}}. A dry run of `.ci/run` on a clean clone {{CI}}. The figures in this README come from
+those runs unless a row names another; later commits change documents and run records only.
+
+Closed in 2.0.1: the bench at any ratio of the clocks (`signoff/pending` rows `bench.ostia_ddp.clock_ratio` and
+`bench.ostia_ddp.unmapped_reset_phase`), design review V1 to V4 (`doc/design_review.rst`, *Findings closed in
+release 2.0.1*), the survivors of the top's further draws, and the proof with `scan_en` free
+(`equiv.ostia_ddp.scan_en_free`). Still open: see *Closed and open*.
+
 ## Release 2.0
 
 Release 2.0 recovers the top's unused area. The four partitions filled 4.27 mm2 of the 6.18 mm2 die, and the top's
@@ -150,41 +203,45 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-Release 2.0: the partition as in 1.1 and the 2.0 top, runs so14, so15 and f8 unless named.
+Release 2.0.1: the partition as in 1.1 and the 2.0 top with the new bench, runs so17, so18 and f9 unless named. The layouts are 2.0's, so the layout figures equal those of so14, so15 and f8.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +1.140 ns (`ostia_ddp`) | so14, so15 |
-| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.049 ns (`ostia_ddp`) | so14, so15 |
-| flat timing across both levels, both corners and modes | no negative slack | setup +1.096 ns, hold +0.039 ns | f8 (`runs/signoff/flat.txt`) |
-| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f8 |
-| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f8 |
+| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +1.140 ns (`ostia_ddp`) | so17, so18 |
+| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.049 ns (`ostia_ddp`) | so17, so18 |
+| flat timing across both levels, both corners and modes | no negative slack | setup +1.096 ns, hold +0.039 ns | f9 (`runs/signoff/flat.txt`) |
+| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f9 |
+| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f9 |
 | clock balance between the top's and the partitions' registers | within the port skew allowance (0.5 ns for `clk`) | in flat timing the copies' registers come 0.065 to 0.072 ns (slow) and 0.035 to 0.038 ns (fast) after the top's (1.2: 0.020 to 0.037 and 0.009 to 0.016 ns before), after the balance stage's `sg13g2_buf_1` before each partition clock pin; the top's `clk` port registers lie within 0.084 ns of their mean, and every budget holds (`doc/budgets.rst`) | so15, f8 |
-| sustained line period | 320 cycles | 320 | bench `+test=workload`, so14 and so15 |
-| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so14 and so15 |
-| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.078% (`ostia_ddp`) | so14, so15 |
+| sustained line period | 320 cycles | 320 | bench `+test=workload`, so17 and so18 |
+| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so17 and so18 |
+| bench at other ratios of `clk` to `ring_clk` | every case passes at `clk` 6.0 to 10.0 ns with `ring_clk` 39.6 to 40.4 ns | 65 of 65 configurations, 1,690 of 1,690 case runs | s2 (`runs/clock_sweep.rst`) |
+| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.078% (`ostia_ddp`) | so17, so18 |
 | partition utilisation | 62% | 31% at synthesis, 41% placed (listed miss) | floorplan check in the same run |
 | plain channels between partitions | at most 40 um | 39.9 um | floorplan check in the same run |
 | die | 2:1; outline goals 1,067,000 um2 (`ddp_tap`), 6,180,000 um2 (`ostia_ddp`, locked) and 5,600,000 um2 (release 2.0) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,346.56 x 1,673.28 um (5,599,732 um2) | so14, so15 (`goals`) |
 | cells | about 113,000 | 38,249 standard cells at synthesis (4 x 7,500 + 8,249), and 612 spare cells in the layouts (4 x 117 + 144) | so15 |
-| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has not run: see *Open* | so14, so15 |
-| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 99.7% and 98.6% (`ostia_ddp`) | so14, so15 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so14, so15 |
-| power on the workload | | 38.9 mW a partition, 174.6 mW at the top | so14, so15 |
+| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has no verdict: see *Open* | so17, so18 |
+| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 100% and 99.0% (`ostia_ddp`) | so17, so18 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so17, so18 |
+| power on the workload | | 38.9 mW a partition, 174.6 mW at the top | so17, so18 |
 
 ## Closed and open
 
 Closed: the specification, the reference model and the RTL (frozen, with three listed changes after the freeze:
 design review C5 in 1.0, the minimum event size in 1.1 and the flag for unmapped front-node writes in 1.2, which
-2.0 carries in its base layers); the self-checking bench with twelve runs of twenty cases at 1.2, which signs 2.0
-off; synthesis, full scan, layout through GDS and equivalence at both levels; release 1.1 by ECO on the 1.0
-layouts and release 1.2 by a metal-only ECO on the 1.1 top, each rebuilt exactly (`make release-1.0-check`,
-`release-1.1-check`, `release-1.2-check`); release 2.0, the same partition in a 5.60 mm2 top, with **SIGNOFF PASS**
-for the partition at 1.1 and the top at 2.0; flat timing with all partition budgets and pin figures; scan shift
+2.0 carries in its base layers); the self-checking bench, rewritten in 2.0.1 to hold at any ratio of `clk` to
+`ring_clk`, with twelve runs of 26 cases, which signs 2.0 off at both levels (the sweep of 65 clock
+configurations, the commit pending bound, the survivors of the top's further mutant draws); synthesis, full scan,
+layout through GDS and equivalence at both levels, with `scan_en` held at 0 and with it free; release 1.1 by ECO
+on the 1.0 layouts and release 1.2 by a metal-only ECO on the 1.1 top, each rebuilt exactly (`make
+release-1.0-check`, `release-1.1-check`, `release-1.2-check`); release 2.0, the same partition in a 5.60 mm2 top,
+rebuilt exactly (`make release-2.0-check`), with **SIGNOFF PASS** for the partition at 1.1 and the top at 2.0,
+with 2.0's bench and again with 2.0.1's; flat timing with all partition budgets and pin figures; scan shift
 through every chain of the 2.0 netlist; the four-state reset runs on the 2.0 RTL and netlists, and the TopMetal2
 check; the hand-off views of 2.0 and their read-back; the findings from reading 1.1 (`doc/design_review.rst`, R1 to
-R3) and from reading 1.2's test set (V1 to V4: every failure at another `clk` period comes from the cases'
-schedule, none from the RTL, so no defect is listed). The off-grid Metal1 pins that the top's extra DRC rules
+R3) and from reading 1.2's test set (V1 to V4: every failure at another `clk` period came from the cases'
+schedule, none from the RTL; closed by 2.0.1's bench). The off-grid Metal1 pins that the top's extra DRC rules
 reported lie all in the kit's `RM_IHPSG13_1P_512x64` macro (runs o1 and o2 on the 1.0 and 1.1 GDS, and o3 on the
 2.0 GDS: 1,024 shapes, all inside those macros, none among the 1,472,931 pin shapes outside them, and the kit's
 off-grid table finds nothing with the macros left out).
@@ -206,13 +263,6 @@ Open, each a row of `signoff/pending`, the one list of open items:
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
   capacitance on the 1.0 layout (`make reset-coupling`, run x1) and from 0.43 to 0.30 on the 2.0 layout
   (`make reset-coupling-2.0`, run x2); sign-off has no noise analysis and no limit asks for one.
-- The top's 1.1, 1.2 and 2.0 syntheses are proved equal to their RTL with `scan_en` held at 0 only.
-- The 1.2 cases, which sign 2.0 off, hold the ring to one ratio of `clk` to `ring_clk`: at other `clk` periods
-  `scores`, `config`, `ring_reset` and `reset_sweep` fail from the cases' schedule (runs k1 to k5,
-  `doc/verification.rst`), and `config` depends on the ring's phase even within 1% of 8 ns. The bench is held in
-  this release; the next one should time its frames in `ring_clk` time.
-- The first ring cycle that takes a frame after a ring reset depends on the phase of `ring_clk`; `unmapped_reset`
-  hits it at the bench's phase only.
 - The ECO stages' guards against routing and antenna violations have not yet been seen to fail (the 1.2 stage's
   guard against a changed cell has).
 
@@ -239,8 +289,8 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, the bench, coverage and mutants under sign-off on the partition and the 2.0 top, the 1.2 sources and case list, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence, floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks of the new outline, early sign-off, spares, the slew repair, the final netlist proved and scan shift, and the pin file check; about 15 minutes (851 s in a dry run of `.ci/run` on a clean clone of commit `0a53083` with an empty environment and HOME, run ci16; 914 s at `e12a40e`, ci15). The 1.0 to 1.2 tops are no longer rebuilt in CI: `make signoff` rebuilds them |
-| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 1.2 to their release checksums, runs the 1.x function checks, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs and the TopMetal2 check; about an hour on 8 threads (61 minutes for runs so14 and so15 in a clean clone of 7c9d2ec) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence (also with `scan_en` free), floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks, early sign-off, spares, the slew repair, the final netlist proved with `scan_en` held and free and its chains traced, scan shift, then the clock sweep's five CI configurations and the pin file check; {{CITIME}}. The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 2.0 to their release checksums, runs the 1.x function checks with their released benches, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs, the TopMetal2 check and the full clock sweep; 74 minutes on 8 threads for runs so17, so18, f9 and s2 in a clean clone of 94e4435 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `runs/clock_sweep.rst`) |
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
 | `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
@@ -249,15 +299,18 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
-| `make release-1.0-check`, `make release-1.1-check`, `make release-1.2-check` | the 1.0, 1.1 and 1.2 builds against `runs/release_1.0.sha256`, `runs/release_1.1.sha256` and `runs/release_1.2.sha256` |
+| `make release-1.0-check` to `make release-2.0-check` | the 1.0, 1.1, 1.2 and 2.0 builds against `runs/release_1.0.sha256` to `runs/release_2.0.sha256` |
+| `make release-1.1-sources`, `make release-1.1-cases-check` | release 1.1's bench from `bench/release_1.1` in `build/release_1.1/src`, for the 1.1 description, and its cases held to its model |
 | `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
-| `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records a known limit |
+| `make clock-sweep` | every case written by the generator and run in the four-state simulator at the 65 configurations of `clk` and `ring_clk` (`CLOCK_SWEEP_SET=full`, `ci` or a list; `CLOCK_SWEEP_RECORD=1` writes `runs/clock_sweep.rst`) |
+| `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records the known limit of the 1.2 cases |
+| `make equiv-scan-ostia_ddp_2_0`, `equiv-scan-ddp_tap_eco`, `equiv-scan-ostia_ddp_1_2` | the proofs with `scan_en` free and registers paired, and the trace of every chain |
 | `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
 | `make handoff` | the hand-off views, read back, with their manifest |
 | `make drc-extra-ostia_ddp` | the kit's extra DRC rules on the top's final GDS, with its own output folder |
-| `make sim TEST=name` | one bench run in the four-state simulator (`SIM_LEVEL=ostia_ddp_2_0` for the 2.0 RTL and the 1.2 cases) |
-| `make sim-netlist TEST=name` | one bench run of 2.0 in the four-state simulator on the final netlists of both levels |
+| `make sim TEST=name` | one bench run in the four-state simulator (`SIM_LEVEL=ostia_ddp_2_0` for the 2.0 RTL and the current bench; `SIM_EXTRA_PLUSARGS="+period_ns=P +ring_ns=R +ring_seed=N +cases=DIR"` for other clocks) |
+| `make sim-netlist TEST=name` | one bench run in the four-state simulator on the final netlists of both levels |
 
 `build/` is a link to a folder outside the checkout on a workstation; `make` rebuilds everything in it from
 committed files.
