@@ -55,7 +55,7 @@ the new bench for `ddp_tap` (30 checks, run so17) and the 2.0 `ostia_ddp` (31 ch
 the top 711 of 711 lines and 292 of 295 branches (709 and 291 with 2.0's bench), mutants 28 of 30 and 19 of 20 at
 the top and 27 of 30 and 19 of 20 in the partition, gate simulation of every run on both netlists. Flat timing
 (f9), the four-state runs and the TopMetal2 check passed as in 2.0, and the sweep as above (s2). `make signoff-1.2`
-in the same clone {{SO12}}. A dry run of `.ci/run` on a clean clone {{CI}}. The figures in this README come from
+in the same clone gave SIGNOFF PASS for the 1.2 top with its released bench (32 checks, run so19). A dry run of `.ci/run` on a clean clone of commit `c5c7969` with an empty environment and HOME passed in 1,151 s (run ci17). The figures in this README come from
 those runs unless a row names another; later commits change documents and run records only.
 
 Closed in 2.0.1: the bench at any ratio of the clocks (`signoff/pending` rows `bench.ostia_ddp.clock_ratio` and
@@ -289,7 +289,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence (also with `scan_en` free), floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks, early sign-off, spares, the slew repair, the final netlist proved with `scan_en` held and free and its chains traced, scan shift, then the clock sweep's five CI configurations and the pin file check; {{CITIME}}. The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence (also with `scan_en` free), floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks, early sign-off, spares, the slew repair, the final netlist proved with `scan_en` held and free and its chains traced, scan shift, then the clock sweep's five CI configurations and the pin file check; about 20 minutes (1,151 s in a dry run of `.ci/run` on a clean clone of commit `c5c7969` with an empty environment and HOME, run ci17). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 2.0 to their release checksums, runs the 1.x function checks with their released benches, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs, the TopMetal2 check and the full clock sweep; 74 minutes on 8 threads for runs so17, so18, f9 and s2 in a clean clone of 94e4435 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `runs/clock_sweep.rst`) |
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
