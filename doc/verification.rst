@@ -633,6 +633,36 @@ Each project check below was seen to fail once on a bad input.
    * - 1.2 at other ``clk`` periods
      - ``make clock-ratio``
      - a missing configuration, and ``SIGNOFF=false``: the probe fails where a period's run did not run
+   * - the testbench's clock and case settings
+     - ``make sim`` with ``SIM_EXTRA_PLUSARGS``
+     - ``+ring_seed=abc``, ``+ring_ns=0``, ``+period_ns=-8``, a missing ``+cases`` folder and stimulus bits 71:70
+       set: each run ends with BENCH FAIL
+   * - the clock sweep's verdict per case
+     - ``make clock-sweep``
+     - the generator of release 2.0 (no clock options), a generator stopped by the time-out, a log without a
+       case's ``SUMMARY`` line, one with ``errors=1`` and one without the final BENCH PASS: each fails its cases
+   * - the commit pending bound in the model and the generator
+     - ``make model-test``, ``make cases-check``
+     - model copies that acknowledge after 2 cycles, clear one edge early, one edge late or at the line start, or
+       state the latest end as 19 ``clk`` and 7 ``ring_clk`` periods; generator copies that send the dropped write
+       before the line start or the landing write 12 cycles early: each fails a model check or is refused
+   * - the cases for mutant survivors and the release edges
+     - ``make cases-check``
+     - copies with words 0 and 1 equal, probes that score alike on either median, 15 holes, requests sent 60
+       cycles early, a line on the 5th edge after the first reset or the 6th after the second, reads only before
+       the ring release, a header on the 3rd edge after it: each case is refused
+   * - the proofs with ``scan_en`` free and the chain trace
+     - ``make equiv-scan-ostia_ddp_2_0``
+     - two chain elements swapped in the report, a flip-flop looped to its own scan input, an inverter before
+       ``scan_out[3]`` made a buffer (the proof and the trace fail), a NOR2 made a NAND2 (the proof fails); the
+       guard stops a run at its time limit and refuses to start below 10 GB available
+   * - the floorplan pictures' inputs
+     - ``make doc-pictures``
+     - a missing DEF or LEF, and no KLayout: the target fails
+   * - the hand-off's layout read-back
+     - ``make handoff``
+     - a DEF without a PINS section, which passed before release 2.0.1 because KLayout ends a message-carrying
+       exit with status 0; it now fails
 
 The ECO stages, the 2.0 slew repair among them, stop on routing violations or antenna violations left after their
 last route; those two guards have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
