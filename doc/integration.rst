@@ -12,6 +12,15 @@ figures come from the release 1.2 run at commit ``5cfeefb`` (so12, so13, f7), th
 1.1 run at commit ``580fffa`` (so7, so8, f5), and a figure that neither ECO changed names the 1.0 run that gave it
 (so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 changes no view: the GDS, abstracts, timing views, netlists, SPEF, SDC, spare lists and pin file
+of release 2.0 stand. A rebuild gives the layouts, netlists, abstract and timing views byte for byte (``make
+release-2.0-check``; the GDS files carry their writing date). The specification now bounds the time until
+``COMMIT_PENDING`` clears after a commit's line start (*Configuration*), so that software can wait that long
+before its next front-node write instead of polling ``STATUS``: 19 ``clk`` and 8 ``ring_clk`` periods at most.
+
 Release 2.0
 -----------
 

@@ -595,3 +595,9 @@ Changes after the freeze
        the top out afresh in a smaller outline. Every port keeps 1.2's function and cycle behaviour.
      - Requirement of release 2.0: recover the top's unused area (about 85% of it held no cells in 1.x).
      - 2.0
+   * - None to the function or the layouts: the time until ``COMMIT_PENDING`` clears is now bounded from the RTL's
+       handshake (`Configuration`_), where it read "a few ring cycles". The RTL, whose behaviour the bound
+       describes, is 2.0's.
+     - Requirement of release 2.0.1: a bench that holds at any ratio of ``clk`` to ``ring_clk``, for which a write
+       after a commit needs a stated bound.
+     - 2.0.1
