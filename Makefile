@@ -348,11 +348,15 @@ check-tm2-ostia_ddp:
 # The kit's extra DRC rules on the top's final GDS, run once for the record: the top's configuration leaves
 # them out, as a release above 10,000 cells does. The run's configuration is the top's with them switched on.
 # DRC_EXTRA_ARGS=-j N bounds the cores, and with them the decks that run at once and their memory.
+# DRC_EXTRA_PATIENCE=N multiplies the command's time-outs: on one core the kit's maximal deck ended at exactly
+# 3 h without a report in two runs (d4, d5).
 DRC_EXTRA_ARGS ?=
+DRC_EXTRA_PATIENCE ?=
 .PHONY: drc-extra-ostia_ddp
 drc-extra-ostia_ddp:
 	mkdir -p $(BUILD_DIR)/signoff/config
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp_2_0"' signoff/ostia_ddp_2_0.toml \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "ostia_ddp_2_0"' \
+		$(if $(DRC_EXTRA_PATIENCE),-e '1i patience = $(DRC_EXTRA_PATIENCE)') signoff/ostia_ddp_2_0.toml \
 		> $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	grep -qx 'extra_rules = true' $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/config/ostia_ddp_extra_rules.toml --only drc $(DRC_EXTRA_ARGS) \
