@@ -16,8 +16,8 @@ Release 2.0.1 is test work: the bench is rewritten so that it holds at any ratio
 design is not changed. `rtl/`, constraints, flows and both levels' layouts are 2.0's, and the release run rebuilt
 the 2.0 partition views and top byte-identical to the 2.0 release build (`make release-2.0-check`, 16 files).
 
-- **Why.** The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in `clk`
-  cycles and held at 8 ns only: at 10 ns `scores` failed, at 7.143 ns `config` and `ring_reset`, at 6.667 ns also
+- **Why.** The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in `clk` cycles
+  and held at 8 ns only: at 10 ns `scores` failed, at 7.143 ns `config` and `ring_reset`, at 6.667 ns also
   `reset_sweep`, and `config` failed at 8 of 41 periods within 1% of 8 ns; resets of 25 cycles fell below the
   specified 200 ns under 8 ns (design review V1 to V4). A slower part, a faster grade or a ring at another phase
   could not be signed off with that bench.
@@ -26,42 +26,46 @@ the 2.0 partition views and top byte-identical to the 2.0 release build (`make r
   (`doc/verification.rst`, *Release 2.0.1*, says which bench signs which release). Both levels are signed off with
   the new bench; the partition's bench context is now the 2.0 RTL. The testbench takes the ring's period and seed
   (`+ring_ns`, `+ring_seed`, phase drawn and printed) and restarts `ring_clk` at the drawn phase for each case. The
-  generator writes every case for a run's clocks (`--period-ns`, `--ring-ns`, `--ring-seed`), with frames,
-  commits and resets placed in time, resets of at least 200 ns and 5 ring periods, and refuses a case whose own
-  check fails at those clocks. Each case keeps what it checks; `doc/verification.rst` lists what changed in each.
-- **Commit pending time.** The specification now bounds `COMMIT_PENDING` from the RTL's handshake: it clears
-  between 17 `clk` and 4 `ring_clk` periods and 19 `clk` and 8 `ring_clk` periods after the line start edge
-  (296 to 472 ns at 8 and 40 ns; "a few ring cycles" before). The model follows the handshake, and
-  `status_pending` tests a write dropped before the bound and one that lands after it. A probe of 144 writes
-  found the RTL's clearing edge inside the bound at three ratios (run p1).
-- **Sweep.** `make clock-sweep` writes and runs every case at `clk` 6.0, 6.25, 6.667, 7.143, 8.0, 8.4, 9.0 and
-  10.0 ns with `ring_clk` at 40.0, 39.6 and 40.4 ns, and at the 41 periods from 7.920 to 8.080 ns, each with a
-  seed of its own, eight side by side. In the release run all 65 configurations passed with every case, 1,690 of 1,690 case runs (run s2); the table is `runs/clock_sweep.rst`. CI runs
-  five configurations (6.667, 8.0 and 10.0 ns at 40.0 ns, 8.0 at 39.6 and 6.0 at 40.4 ns).
-- **Mutant survivors.** The survivors of the top's draws (default and seeds 2 to 5) and the partition's were
-  studied on the new bench. Six new cases catch nine of them (top draws with seeds 2 to 5 now catch 29, 29, 27 and 29 of 30 and 19, 19, 18 and 18 of 20, against 28, 28, 27 and 28 and 18, 17, 16 and 18 with the twenty cases; runs u1 and u2); the rest cannot be shown at any port, each
-  for a reason given in `doc/verification.rst`.
-- **Equivalence with `scan_en` free.** Proofs that pair the registers one to one and leave `scan_en` and
-  `test_mode` free now prove the partition's synthesis and 1.1 netlist, the top's 1.1, 1.2 and 2.0 syntheses and
-  the 1.2 and 2.0 final netlists with their chains equal to their RTL, in seconds each (run q1, `make
-  equiv-scan-ostia_ddp_2_0`); they hold in every state a scan load can reach. The event FIFO's unknown read of
-  entry 15 stays outside them.
-- **Pictures.** The layout pictures are redrawn without the power grid, with partitions and macros outlined and
-  the cells coloured by unit (`make doc-pictures`).
+  generator writes every case for a run's clocks (`--period-ns`, `--ring-ns`, `--ring-seed`), with frames, commits
+  and resets placed in time, resets of at least 200 ns and 5 ring periods, and refuses a case whose own check fails
+  at those clocks. Each case keeps what it checks; `doc/verification.rst` lists what changed in each.
+- **Commit pending time.** The specification now bounds `COMMIT_PENDING` from the RTL's handshake: it clears between
+  17 `clk` and 4 `ring_clk` periods and 19 `clk` and 8 `ring_clk` periods after the line start edge (296 to 472 ns
+  at 8 and 40 ns; "a few ring cycles" before). The model follows the handshake, and `status_pending` tests a write
+  dropped before the bound and one that lands after it. A probe of 144 writes found the RTL's clearing edge inside
+  the bound at three ratios (run p1).
+- **Sweep.** `make clock-sweep` writes and runs every case at `clk` 6.0, 6.25, 6.667, 7.143, 8.0, 8.4, 9.0 and 10.0
+  ns with `ring_clk` at 40.0, 39.6 and 40.4 ns, and at the 41 periods from 7.920 to 8.080 ns, each with a seed of
+  its own, eight side by side. In the release run all 65 configurations passed with every case, 1,690 of 1,690 case
+  runs (run s2); the table is `runs/clock_sweep.rst`. CI runs five configurations (6.667, 8.0 and 10.0 ns at 40.0
+  ns, 8.0 at 39.6 and 6.0 at 40.4 ns).
+- **Mutant survivors.** The survivors of the top's draws (default and seeds 2 to 5) and the partition's were studied
+  on the new bench. Six new cases catch nine of them (top draws with seeds 2 to 5 now catch 29, 29, 27 and 29 of 30
+  and 19, 19, 18 and 18 of 20, against 28, 28, 27 and 28 and 18, 17, 16 and 18 with the twenty cases; runs u1 and
+  u2); the rest cannot be shown at any port, each for a reason given in `doc/verification.rst`.
+- **Equivalence with `scan_en` free.** Proofs that pair the registers one to one and leave `scan_en` and `test_mode`
+  free now prove the partition's synthesis and 1.1 netlist, the top's 1.1, 1.2 and 2.0 syntheses and the 1.2 and 2.0
+  final netlists with their chains equal to their RTL, in seconds each (run q1, `make equiv-scan-ostia_ddp_2_0`);
+  they hold in every state a scan load can reach. The event FIFO's unknown read of entry 15 stays outside them.
+- **Pictures.** The layout pictures are redrawn without the power grid, with partitions and macros outlined and the
+  cells coloured by unit (`make doc-pictures`).
 
 One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `94e4435` (74 minutes on 8 threads) rebuilt
 every release, found 1.0, 1.1, 1.2 and 2.0 byte-identical to their release builds, and gave **SIGNOFF PASS** with
-the new bench for `ddp_tap` (30 checks, run so17) and the 2.0 `ostia_ddp` (31 checks, run so18): coverage of
-the top 711 of 711 lines and 292 of 295 branches (709 and 291 with 2.0's bench), mutants 28 of 30 and 19 of 20 at
-the top and 27 of 30 and 19 of 20 in the partition, gate simulation of every run on both netlists. Flat timing
-(f9), the four-state runs and the TopMetal2 check passed as in 2.0, and the sweep as above (s2). `make signoff-1.2`
-in the same clone gave SIGNOFF PASS for the 1.2 top with its released bench (32 checks, run so19). A dry run of `.ci/run` on a clean clone of commit `c5c7969` with an empty environment and HOME passed in 1,151 s (run ci17). The figures in this README come from
-those runs unless a row names another; later commits change documents and run records only.
+the new bench for `ddp_tap` (30 checks, run so17) and the 2.0 `ostia_ddp` (31 checks, run so18): coverage of the top
+711 of 711 lines and 292 of 295 branches (709 and 291 with 2.0's bench), mutants 28 of 30 and 19 of 20 at the top
+and 27 of 30 and 19 of 20 in the partition, gate simulation of every run on both netlists. Flat timing (f9), the
+four-state runs and the TopMetal2 check passed as in 2.0, and the sweep as above (s2). `make signoff-1.2` in the
+same clone gave SIGNOFF PASS for the 1.2 top with its released bench (32 checks, run so19). A dry run of `.ci/run`
+on a clean clone of commit `c5c7969` with an empty environment and HOME passed in 1,151 s (run ci17). The figures in
+this README come from those runs unless a row names another; later commits change documents and run records, and add a
+make option that no build step uses (`DRC_EXTRA_PATIENCE`).
 
 Closed in 2.0.1: the bench at any ratio of the clocks (`signoff/pending` rows `bench.ostia_ddp.clock_ratio` and
 `bench.ostia_ddp.unmapped_reset_phase`), design review V1 to V4 (`doc/design_review.rst`, *Findings closed in
 release 2.0.1*), the survivors of the top's further draws, and the proof with `scan_en` free
 (`equiv.ostia_ddp.scan_en_free`). Still open: see *Closed and open*.
+
 
 ## Release 2.0
 
