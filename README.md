@@ -252,14 +252,15 @@ off-grid table finds nothing with the macros left out).
 
 Open, each a row of `signoff/pending`, the one list of open items:
 
-- Extra DRC deck 0 on the top has never run. The top's sign-off runs DRC without the kit's extra rules, as a
-  release above 10,000 cells does; they pass at the partition. With them switched on for the top
-  (`make drc-extra-ostia_ddp`) the command runs five decks at once, flat over the whole die, and deck 0 (181
-  front-end rules) was killed by the kernel for lack of memory twice on the 1.0 GDS (runs d1 and d2 on the 47 GB
-  machine). As a stand-in, the kit's own maximal rule set in hierarchical mode found nothing on the 1.1 GDS (run
-  d3); that is not a sign-off result. On the 2.0 GDS a run with one core (`DRC_EXTRA_ARGS="-j 1"`, run d4) got
-  through the maximal deck in flat mode (3 h, up to 28 GB) and the well tables (nothing marked), and was stopped
-  in the front-end tables after 3 h 42 min to end the session, without a verdict.
+- The kit's extra DRC rules have no verdict on the top. The top's sign-off runs DRC without them, as a release
+  above 10,000 cells does; they pass at the partition. With them switched on for the top
+  (`make drc-extra-ostia_ddp`) the command runs five decks at once, flat over the whole die, and deck 0 was killed
+  by the kernel for lack of memory twice on the 1.0 GDS (runs d1 and d2 on the 47 GB machine). As a stand-in, the
+  kit's own maximal rule set in hierarchical mode found nothing on the 1.1 GDS (run d3); that is not a sign-off
+  result. On the 2.0 GDS two runs with one core (`DRC_EXTRA_ARGS="-j 1"`, runs d4 and d5) saw the maximal deck end
+  after exactly 3 h without a report, which matches the command's time-out (`DRC_EXTRA_PATIENCE` now raises it),
+  and the well and front-end tables mark nothing (d5: 41 front-end rules, 0 items). d5 was stopped in the
+  back-end tables after 5 h 06 min to land the session, without a verdict.
 - Partition utilisation is 41% placed against 62%. The RTL has a third of the cells that the 62% target was
   derived from, and the seven macros with their pin channels set the outline; three arrangements were tried
   (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
