@@ -11,13 +11,26 @@ if {$signoff_mode ni {func shift flow}} {
     error "ddp_tap.sdc: no mode $signoff_mode"
 }
 
+# Speed grade: the core clock's period in ns, 8.0 (125 MHz, releases 1.0 to 2.0) unless CLK_PERIOD_NS names
+# another, as a Tcl variable (sign-off's mode vars) or in the environment (synthesis and the layout flow)
+if {[info exists ::CLK_PERIOD_NS]} {
+    set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+} else {
+    set clk_period 8.0
+}
+if {$clk_period ni {8.0 6.667}} {
+    error "ddp_tap.sdc: no speed grade of $clk_period ns"
+}
+
 # Clocks
 if {$signoff_mode eq "shift"} {
     set core_clock scan_clk
     set core_period 40.0
 } else {
     set core_clock clk
-    set core_period 8.0
+    set core_period $clk_period
 }
 create_clock -name $core_clock -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -62,21 +75,33 @@ if {!$timing_view} {
 }
 set_load 0.015 [all_outputs]
 
+# Port budgets of each speed grade (doc/budgets.rst): the top's share of the cycle on the pixel, score and reset
+# paths. The 6.667 ns budgets split the slack that flat timing of release 2.0 left on each path between the levels.
+if {$clk_period == 8.0} {
+    set tap_budget 5.0
+    set score_budget 5.0
+    set reset_budget 3.5
+} else {
+    set tap_budget 3.6
+    set score_budget 3.2
+    set reset_budget 2.8
+}
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival $core_clock]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Pixels from the distribution registers
-set_input_delay {*}$core_outside -max 5.0 [get_ports {tap_data[*] tap_valid tap_sol tap_ctrl[*]}]
+set_input_delay {*}$core_outside -max $tap_budget [get_ports {tap_data[*] tap_valid tap_sol tap_ctrl[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {tap_data[*] tap_valid tap_sol tap_ctrl[*]}]
 
 # Scores to the return registers
-set_output_delay {*}$core_outside -max 5.0 [get_ports {score_data[*] score_valid score_sol}]
+set_output_delay {*}$core_outside -max $score_budget [get_ports {score_data[*] score_valid score_sol}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {score_data[*] score_valid score_sol}]
 
 # Resets from the top's reset stages, timed as synchronous (recovery and removal)
-set_input_delay {*}$core_outside -max 3.5 [get_ports rst_n]
+set_input_delay {*}$core_outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside -max 24.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_rst_n]

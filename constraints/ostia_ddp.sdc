@@ -11,13 +11,26 @@ if {$signoff_mode ni {func shift flow}} {
     error "ostia_ddp.sdc: no mode $signoff_mode"
 }
 
+# Speed grade: the core clock's period in ns, 8.0 (125 MHz, releases 1.0 to 2.0) unless CLK_PERIOD_NS names
+# another, as a Tcl variable (sign-off's mode vars) or in the environment (synthesis and the layout flow)
+if {[info exists ::CLK_PERIOD_NS]} {
+    set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+} else {
+    set clk_period 8.0
+}
+if {$clk_period ni {8.0 6.667}} {
+    error "ostia_ddp.sdc: no speed grade of $clk_period ns"
+}
+
 # Clocks
 if {$signoff_mode eq "shift"} {
     set core_clock scan_clk
     set core_period 40.0
 } else {
     set core_clock clk
-    set core_period 8.0
+    set core_period $clk_period
 }
 create_clock -name $core_clock -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
