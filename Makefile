@@ -23,12 +23,19 @@ ROW_MACRO_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Release 3.0's cases at 6.667 ns: the held generator and model write them into a folder of their own, which both
+# 3.0 descriptions name by +cases (a reset pulse of the 8 ns files falls under 200 ns at 6.667 ns).
+CASES_3_0 := tests/cases/clk_6.667
+CASES_3_0_ARGS := --period-ns 6.667 --ring-ns 40 --ring-seed 1 --out $(CASES_3_0)
+
 cases:
 	$(PYTHON) tests/cases/generate.py
+	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS)
 
 # The committed cases must be what the generator writes from the committed model.
 cases-check:
 	$(PYTHON) tests/cases/generate.py --check
+	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS) --check
 
 # Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top;
 # signoff-function-1.x runs them on the 1.1 and 1.2 descriptions with the benches they were released with.
@@ -122,9 +129,11 @@ pin-order-check:
 
 include flow/ostia_ddp/top.mk
 include flow/ostia_ddp_2_0/top.mk
+include flow/ostia_ddp_3_0/top.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/ddp_tap/eco.mk
+include flow/ddp_tap_3_0/partition.mk
 include flow/checks.mk
 include flow/clock_ratio.mk
 include flow/pictures.mk
