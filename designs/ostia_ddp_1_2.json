@@ -20,7 +20,7 @@
     "rtl/ddp_in_station.sv",
     "rtl/ddp_kernel.sv",
     "rtl/ddp_classify.sv",
-    "rtl/ddp_event_fifo.sv",
+    "rtl/release_2.0/ddp_event_fifo.sv",
     "rtl/ddp_events.sv",
     "build/release_1.2/src/rtl/ddp_cfg.sv",
     "rtl/ostia_ddp.sv"
