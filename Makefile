@@ -11,6 +11,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 include tools/tools.mk
 include tools/equiv_scan.mk
+include tools/equiv_unit.mk
 
 # Kit views for own scripts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -138,6 +139,7 @@ include flow/checks.mk
 include flow/clock_ratio.mk
 include flow/pictures.mk
 include flow/clock_sweep.mk
+include flow/release_3_0.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -300,8 +302,8 @@ release-1.1-sources:
 release-1.1-cases-check: release-1.1-sources
 	$(PYTHON) -B $(RELEASE_1_1_SRC)/tests/cases/generate.py --check > $(RELEASE_1_1_DIR)/cases_check.txt
 
-# Release 1.2: the 1.1 sources (rtl/ with the units of rtl/release_1.1, and release 1.1's bench) with the change of
-# eco/release_1.2.patch, in a copy under build/
+# Release 1.2: the 1.1 sources (rtl/ with the units of rtl/release_2.0 and then of rtl/release_1.1, and release
+# 1.1's bench) with the change of eco/release_1.2.patch, in a copy under build/
 # The copy is rewritten only where its content changes, so that synthesis reruns only then. The patched
 # generator writes the copy's cases, which the patch leaves out; eco/release_1.2.cases lists the 1.1 cases whose
 # expected outputs change and the new ones.
@@ -312,8 +314,9 @@ release-1.2-sources:
 	rm -rf $(RELEASE_1_2_DIR)/new
 	mkdir -p $(RELEASE_1_2_DIR)/new
 	cp -r rtl bench/release_1.1/* $(RELEASE_1_2_DIR)/new/
+	cp rtl/release_2.0/*.sv $(RELEASE_1_2_DIR)/new/rtl/
 	cp rtl/release_1.1/*.sv $(RELEASE_1_2_DIR)/new/rtl/
-	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0 $(RELEASE_1_2_DIR)/new/rtl/release_1.1
+	rm -rf $(RELEASE_1_2_DIR)/new/rtl/release_1.0 $(RELEASE_1_2_DIR)/new/rtl/release_1.1 $(RELEASE_1_2_DIR)/new/rtl/release_2.0
 	find $(RELEASE_1_2_DIR)/new -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 --forward --no-backup-if-mismatch --reject-file=- -s -d $(RELEASE_1_2_DIR)/new < eco/release_1.2.patch
 	cd $(RELEASE_1_2_DIR)/new && $(PYTHON) tests/cases/generate.py > /dev/null
