@@ -38,7 +38,8 @@ cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS) --check
 
-# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top;
+# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top and for both 3.0
+# levels at 6.667 ns;
 # signoff-function-1.x runs them on the 1.1 and 1.2 descriptions with the benches they were released with.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function signoff-function-1.x
@@ -46,6 +47,10 @@ signoff-function:
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_2_0
+	$(SIGNOFF) run signoff/ddp_tap_3_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ddp_tap_3_0
+	$(SIGNOFF) run signoff/ostia_ddp_3_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ostia_ddp_3_0
 
 signoff-function-1.x:
 	$(MAKE) release-1.1-cases-check
@@ -340,7 +345,10 @@ release-1.0-check release-1.1-check release-1.2-check release-2.0-check: release
 # Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
+	$(MAKE) layout-test-3.0
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci CLOCK_SWEEP_LEVEL=ostia_ddp_3_0
+	$(MAKE) equiv-unit-3.0
 	$(MAKE) pin-order-selftest
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
@@ -414,7 +422,8 @@ reset-coupling-2.0:
 # of the top, the 2.0 top) and held to the released files, the sign-off command on each level's current layout (the
 # partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit run at the
 # partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run prints
-# that. make signoff-1.1 and make signoff-1.2 sign off the earlier tops.
+# that. Release 3.0 follows: both levels from synthesis at 6.667 ns, their sign-off, flat timing, four-state runs and
+# clock sweep. make signoff-1.1 and make signoff-1.2 sign off the earlier tops.
 .PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-ostia_ddp_2_0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
@@ -438,8 +447,10 @@ signoff-1.2: signoff-ostia_ddp_1_2
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
 		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.1 $(BUILD_DIR)/release_1.2 \
-		$(BUILD_DIR)/scan
+		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0
 	$(MAKE) layout-test
+	$(MAKE) layout-test-3.0
+	$(MAKE) equiv-unit-3.0
 	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check
 	$(MAKE) release-1.1-check
@@ -450,3 +461,6 @@ signoff:
 	$(MAKE) signoff-ostia_ddp_2_0
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
+	$(MAKE) signoff-3.0
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_0 \
+		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

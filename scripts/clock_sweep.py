@@ -17,8 +17,9 @@ import zlib
 from dataclasses import dataclass, field
 from pathlib import Path
 
-DESIGN = "designs/ostia_ddp_2_0.json"
+# The description swept: release 2.0's unless --level names another (ostia_ddp_3_0)
 SIM_LEVEL = "ostia_ddp_2_0"
+DESIGN = f"designs/{SIM_LEVEL}.json"
 GENERATOR = "tests/cases/generate.py"
 CASE_FILES = ("stim.hex", "map.hex", "events.hex", "ring.hex")
 
@@ -410,6 +411,7 @@ def check_log(options):
 
 
 def main():
+    global SIM_LEVEL, DESIGN
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command_name", required=True)
 
@@ -421,6 +423,7 @@ def main():
     sweep.add_argument("--table", default="build/clock_sweep/summary.rst")
     sweep.add_argument("--make", default="make")
     sweep.add_argument("--command", default="scripts/clock_sweep.py run", help="the command named in the table")
+    sweep.add_argument("--level", default=SIM_LEVEL, help="the design description swept, designs/LEVEL.json")
 
     listing = commands.add_parser("plan", help="list the configurations of a set")
     listing.add_argument("--set", default="full")
@@ -431,6 +434,10 @@ def main():
     options = parser.parse_args()
 
     if options.command_name == "run":
+        SIM_LEVEL = options.level
+        DESIGN = f"designs/{SIM_LEVEL}.json"
+        if not Path(DESIGN).is_file():
+            parser.error(f"--level {SIM_LEVEL}: no {DESIGN}")
         if options.jobs < 1:
             parser.error("--jobs must be 1 or more")
         return run(options)
