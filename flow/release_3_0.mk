@@ -41,6 +41,7 @@ layout-test-3.0:
 	$(MAKE) layout-ddp_tap_3_0 TAP30_STAGE=finish
 	$(MAKE) def-ddp_tap_3_0
 	$(MAKE) gate-ddp_tap_3_0
+	$(MAKE) check-floorplan-ddp_tap_3_0
 	$(MAKE) paths-ddp_tap_3_0
 	$(MAKE) spares-ddp_tap_3_0
 	$(MAKE) views-ddp_tap_3_0

@@ -10,7 +10,7 @@ export DDP_TAP_CORE_WIDTH = 1462.08
 
 # Useful skew on the history memory's read registers after the tree (post_cts.tcl)
 export POST_CTS_TCL = $(DDP_TAP_FLOW_3_0)/post_cts.tcl
-export DDP_TAP_READ_SKEW_CELL = sg13g2_dlygate4sd1_1
+export DDP_TAP_READ_SKEW_CELL = sg13g2_dlygate4sd2_1
 
 # Repair to a margin under the capacitance limit: sign-off's extraction put one macro output of the first 3.0
 # layout 1% over its 64 fF (run q30 tap_a)

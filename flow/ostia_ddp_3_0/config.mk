@@ -12,5 +12,7 @@ export EVENT_REGION_CELLS = u_events.u_fifo.g_entry*u_entry_gate* u_events.u_fif
 	u_events.u_fifo.write_pointer* u_events.u_fifo.read_pointer* u_events.u_fifo.stored* u_events.u_fifo.ev_valid* \
 	u_events.u_fifo.lost_events*
 
-# Timing repair after the tree, with every input port's own buffer restored (post_cts.tcl)
+# Timing repair after the tree, with a delay cell in front of each event FIFO entry gate's clock pin and every input
+# port's own buffer restored (post_cts.tcl)
 export POST_CTS_TCL = $(OSTIA_FLOW_3_0)/post_cts.tcl
+export EVENT_GATE_SKEW_CELL = sg13g2_dlygate4sd2_1
