@@ -1,6 +1,44 @@
-# Hand-off views for chip integration, included by the Makefile after flow/flat_timing.mk
+# Hand-off views for chip integration, included by the Makefile after flow/flat_timing.mk and the 3.0 top's flow
 
+# Release
+# make handoff hands off release 2.0 and make handoff-3.0 release 3.0, each into a folder of its own. Both releases
+# have the same pins and outlines, so the rules below serve both.
+HANDOFF_RELEASE := 2.0
+ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_GOAL := handoff
+HANDOFF_LAYOUT_GOAL := layout-test
+HANDOFF_FLAT_GOAL := flat-timing
+HANDOFF_FLAT_DIR := $(FLAT_DIR)
+HANDOFF_PERIOD_NS :=
+# The partition's 1.0 layout after its 1.1 ECO, with its views, and the 2.0 top
+TAP_FINAL := $(BUILD_DIR)/ddp_tap_eco/final
+TOP_FINAL := $(TOP20_FINAL)
+HANDOFF_FLOORPLAN := $(TOP20_FLOORPLAN)
+TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_eco/views
+TAP_VIEW_BUILD := ddp_tap_eco
+HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_2_0.toml
+else ifeq ($(HANDOFF_RELEASE),3.0)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_3_0
+HANDOFF_GOAL := handoff-3.0
+HANDOFF_LAYOUT_GOAL := layout-test-3.0
+HANDOFF_FLAT_GOAL := flat-timing-3.0
+HANDOFF_FLAT_DIR := $(BUILD_DIR)/flat_3_0
+HANDOFF_PERIOD_NS := $(CLK_PERIOD_ostia_ddp_3_0)
+# Both levels at the 3.0 speed grade, the partition with its spare cells. flow/ddp_tap_3_0/partition.mk is read
+# after this file, so its final folder is named here.
+TAP_FINAL := $(BUILD_DIR)/ddp_tap_3_0/final
+TOP_FINAL := $(TOP30_FINAL)
+HANDOFF_FLOORPLAN := $(TOP30_FLOORPLAN)
+TAP_RELEASE_VIEWS := $(TOP30_TAP_VIEWS)
+TAP_VIEW_BUILD := ddp_tap_3_0
+HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap_3_0.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_3_0.toml
+else
+$(error HANDOFF_RELEASE is 2.0 or 3.0, not $(HANDOFF_RELEASE))
+endif
+
 HANDOFF_TAP := $(HANDOFF_DIR)/ddp_tap
 HANDOFF_TOP := $(HANDOFF_DIR)/ostia_ddp
 HANDOFF_TIMING := $(HANDOFF_DIR)/timing
@@ -13,19 +51,21 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_NAME_slow := slow_1p08V_125C
 HANDOFF_SPEF_NAME_typ := typ_1p20V_25C
 HANDOFF_SPEF_NAME_fast := fast_1p32V_m40C
-# The hand-off is of release 2.0: the partition's 1.0 layout after its 1.1 ECO, with its views, and the 2.0 top
-TAP_FINAL := $(BUILD_DIR)/ddp_tap_eco/final
-TOP_FINAL := $(TOP20_FINAL)
-HANDOFF_FLOORPLAN := $(TOP20_FLOORPLAN)
-TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_eco/views
 HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
 
 # Final layouts
-# make builds them in layout-test; the partition's ECO is redone here if its start changed, or the run stops.
+# make builds them in layout-test or layout-test-3.0; the 2.0 partition's ECO is redone here if its start changed,
+# or the run stops.
+ifeq ($(HANDOFF_RELEASE),2.0)
 $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap_spares.tsv: $(TAP_FINAL)/ddp_tap.gds
+else
+$(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TAP_FINAL)/ddp_tap.odb $(TAP_FINAL)/ddp_tap_spares.tsv:
+	@echo "handoff: $@ is missing: run make $(HANDOFF_LAYOUT_GOAL) to build the layouts and their spare cells"
+	@exit 1
+endif
 
 $(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds $(TOP_FINAL)/ostia_ddp.odb $(TOP_FINAL)/ostia_ddp_spares.tsv:
-	@echo "handoff: $@ is missing: run make layout-test to build the layouts and their ECOs"
+	@echo "handoff: $@ is missing: run make $(HANDOFF_LAYOUT_GOAL) to build the layouts and their ECOs"
 	@exit 1
 
 $(addprefix $(TAP_RESULTS)/6_final.,def gds odb) $(addprefix $(TOP_RESULTS)/6_final.,def gds odb):
@@ -34,10 +74,10 @@ $(addprefix $(TAP_RESULTS)/6_final.,def gds odb) $(addprefix $(TOP_RESULTS)/6_fi
 
 $(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) &: \
 		$(TAP_FINAL)/ddp_tap.gds
-	$(MAKE) views-ddp_tap_eco TOOL_THREADS=$(HANDOFF_THREADS)
+	$(MAKE) views-$(TAP_VIEW_BUILD) TOOL_THREADS=$(HANDOFF_THREADS)
 
 $(HANDOFF_FLOORPLAN)/floorplan.mk:
-	@echo "handoff: $@ is missing: run make layout-test to build the layouts"
+	@echo "handoff: $@ is missing: run make $(HANDOFF_LAYOUT_GOAL) to build the layouts"
 	@exit 1
 
 # Extraction by the sign-off command
@@ -55,18 +95,28 @@ $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_slow).spef: $(HANDOFF_FIN
 endef
 HANDOFF_FINAL_ddp_tap := $(TAP_FINAL)
 HANDOFF_FINAL_ostia_ddp := $(TOP_FINAL)
-HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap.toml
-HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_2_0.toml
 $(eval $(call handoff_extract_rule,ddp_tap,))
 $(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_RELEASE_VIEWS)/ddp_tap.lef))
 
 handoff_spef = $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_$(2)).spef
 
-# Per-mode constraints: the project's SDC with the mode set ahead of it
+# Speed grade
+# Every session of release 3.0 that reads the constraints gets its period, and writes the clocks that it read into a
+# table. The core clock of each functional session, and of the top's views, must have that period.
+# $(1) table of clocks, $(2) mode
+handoff_period_check = $(if $(HANDOFF_PERIOD_NS),$(if $(filter func flow,$(2)),\
+	awk -v period=$(HANDOFF_PERIOD_NS) '$$1 == "clk" { found = $$2 == period; print FILENAME ": clk " $$2 " ns" } \
+	END { exit !found }' $(1) || { echo "handoff: clk in $(1) is not of $(HANDOFF_PERIOD_NS) ns"; exit 1; }))
+ifneq ($(HANDOFF_PERIOD_NS),)
+handoff handoff-pins pin-order-selftest $(call handoff_spef,ddp_tap,slow) $(call handoff_spef,ostia_ddp,slow): \
+	export CLK_PERIOD_NS := $(HANDOFF_PERIOD_NS)
+endif
+
+# Per-mode constraints: the project's SDC with the mode, and for release 3.0 the period, set ahead of it
 # $(1) level, $(2) mode
 define handoff_sdc
-	{ echo 'set ::SIGNOFF_MODE $(2)'; \
-	  echo '# Generated by make handoff from constraints/$(1).sdc for mode $(2); edit that file, not this one'; \
+	{ echo 'set ::SIGNOFF_MODE $(2)'; $(if $(HANDOFF_PERIOD_NS),echo 'set ::CLK_PERIOD_NS $(HANDOFF_PERIOD_NS)';) \
+	  echo '# Generated by make $(HANDOFF_GOAL) from constraints/$(1).sdc for mode $(2); edit that file, not this one'; \
 	  cat constraints/$(1).sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
 
 endef
@@ -78,8 +128,10 @@ define handoff_top_view
 		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1)) $(TAP_RELEASE_VIEWS)/ddp_tap_$(1).lib" VIEW_SDC=constraints/ostia_ddp.sdc \
 		VIEW_SPEF=$(call handoff_spef,ostia_ddp,$(1)) VIEW_LIB=$(HANDOFF_TOP)/ostia_ddp_$(1).lib \
 		VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF_TOP)/ostia_ddp.lef) \
+		$(if $(HANDOFF_PERIOD_NS),VIEW_CLOCKS=$(HANDOFF_CHECK)/views_$(1)_clocks.tsv) \
 		$(PNR_RUN) -threads $(HANDOFF_THREADS) flow/common/handoff_views.tcl > $(HANDOFF_CHECK)/views_$(1).log 2>&1 || \
 		{ tail -n 5 $(HANDOFF_CHECK)/views_$(1).log; exit 1; }
+	$(call handoff_period_check,$(HANDOFF_CHECK)/views_$(1)_clocks.tsv,flow)
 
 endef
 
@@ -96,14 +148,16 @@ define handoff_netlist
 endef
 
 # Read-back by static timing, one corner and mode a session
-# $(1) session, $(2) libraries, $(3) netlists, $(4) top, $(5) SPEF pairs, $(6) SDC, $(7) harness netlist
+# $(1) session, $(2) libraries, $(3) netlists, $(4) top, $(5) SPEF pairs, $(6) SDC, $(7) harness netlist, $(8) mode
 define handoff_timing_check
 	READ_LIBS="$(strip $(2))" READ_NETLISTS="$(strip $(3))" READ_TOP=$(strip $(4)) READ_SPEFS="$(strip $(5))" \
 		READ_SDC=$(strip $(6)) READ_HARNESS=$(strip $(7)) READ_OUT=$(HANDOFF_CHECK)/$(1) \
 		READ_REMOVED="$(addprefix $(HANDOFF_CHECK)/,ddp_tap_physical_only.txt ostia_ddp_physical_only.txt)" \
+		$(if $(HANDOFF_PERIOD_NS),READ_CLOCKS=$(HANDOFF_CHECK)/$(1)/clocks.tsv) \
 		$(PNR_RUN) -threads $(HANDOFF_THREADS) flow/common/handoff_read_timing.tcl > $(HANDOFF_CHECK)/$(1).log 2>&1 || \
 		{ tail -n 5 $(HANDOFF_CHECK)/$(1).log; exit 1; }
 	tail -n 3 $(HANDOFF_CHECK)/$(1).log
+	$(call handoff_period_check,$(HANDOFF_CHECK)/$(1)/clocks.tsv,$(8))
 
 endef
 
@@ -119,14 +173,14 @@ handoff_model_libs = $(TAP_VIEW_LIBS_$(1)) $(HANDOFF_TOP)/ostia_ddp_$(1).lib
 # the partition's SPEF in every instance, and the top's own Liberty in a harness
 # $(1) corner, $(2) mode
 handoff_check_ddp_tap = $(call handoff_timing_check,ddp_tap_$(2)_$(1),$(TAP_VIEW_LIBS_$(1)),$(HANDOFF_TAP)/ddp_tap.v,\
-	ddp_tap,$(call handoff_tap_spefs,$(1)),$(HANDOFF_TAP)/ddp_tap_$(2).sdc,)
+	ddp_tap,$(call handoff_tap_spefs,$(1)),$(HANDOFF_TAP)/ddp_tap_$(2).sdc,,$(2))
 handoff_check_ostia_ddp = $(call handoff_timing_check,ostia_ddp_$(2)_$(1),$(call handoff_tap_libs,$(1)),\
-	$(HANDOFF_TOP)/ostia_ddp.v,ostia_ddp,$(call handoff_top_spefs,$(1)),$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,)
+	$(HANDOFF_TOP)/ostia_ddp.v,ostia_ddp,$(call handoff_top_spefs,$(1)),$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,,$(2))
 handoff_check_flat = $(call handoff_timing_check,flat_$(2)_$(1),$(TAP_VIEW_LIBS_$(1)),\
 	$(HANDOFF_TOP)/ostia_ddp.v $(HANDOFF_TAP)/ddp_tap.v,ostia_ddp,$(call handoff_flat_spefs,$(1)),\
-	$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,)
+	$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,,$(2))
 handoff_check_model = $(call handoff_timing_check,model_$(2)_$(1),$(call handoff_model_libs,$(1)),,ostia_ddp,,\
-	$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,$(HANDOFF_TOP)/ostia_ddp.v)
+	$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,$(HANDOFF_TOP)/ostia_ddp.v,$(2))
 handoff_checks = $(call handoff_check_ddp_tap,$(1),$(2))$(call handoff_check_ostia_ddp,$(1),$(2))$(strip \
 	)$(call handoff_check_flat,$(1),$(2))$(call handoff_check_model,$(1),$(2))
 
@@ -140,6 +194,7 @@ TOP_BLOCK_CELLS := ddp_tap:4,RM_IHPSG13_2P_256x32_c2_bm_bist:2
 HANDOFF_TOP_READ_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(HANDOFF_TAP)/ddp_tap.lef
 
 # Hub pin table
+# Release 3.0 keeps release 2.0's pins, and with them its table.
 .PHONY: handoff-pins pin-order-selftest
 handoff-pins: $(TOP_FINAL)/ostia_ddp.def $(HANDOFF_FLOORPLAN)/floorplan.mk
 	$(PYTHON) flow/ostia_ddp/pin_order.py --release 2.0 --csv $(HANDOFF_PINS) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.mk
@@ -164,12 +219,16 @@ pin-order-selftest: handoff-pins
 HANDOFF_TIMING_FILES := summary.txt budgets.csv \
 	$(foreach session,$(FLAT_SESSIONS),$(addprefix $(session)/,ports.tsv setup.rpt hold.rpt))
 
-.PHONY: handoff
+.PHONY: handoff handoff-3.0
+handoff-3.0:
+	$(MAKE) handoff HANDOFF_RELEASE=3.0
+
 handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds \
 		$(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) \
 		$(TAP_FINAL)/ddp_tap_spares.tsv $(TOP_FINAL)/ostia_ddp_spares.tsv \
 		$(call handoff_spef,ddp_tap,slow) $(call handoff_spef,ostia_ddp,slow) handoff-pins
-	@test -f $(FLAT_DIR)/summary.txt || { echo "handoff: $(FLAT_DIR)/summary.txt is missing: run make flat-timing"; exit 1; }
+	@test -f $(HANDOFF_FLAT_DIR)/summary.txt || \
+		{ echo "handoff: $(HANDOFF_FLAT_DIR)/summary.txt is missing: run make $(HANDOFF_FLAT_GOAL)"; exit 1; }
 	rm -rf $(HANDOFF_TAP) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_CHECK) $(HANDOFF_DIR)/MANIFEST.tsv
 	mkdir -p $(HANDOFF_TAP) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_CHECK)
 
@@ -217,10 +276,12 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 	# Budgets and flat timing
 	# Their age is checked last, so that a hand-off waiting only for a new flat run still has its views read back.
 	cp doc/budgets.rst $(HANDOFF_TIMING)/
-	cd $(FLAT_DIR) && cp --parents $(patsubst $(FLAT_DIR)/%,%,$(wildcard $(addprefix $(FLAT_DIR)/,$(HANDOFF_TIMING_FILES)))) \
-		$(abspath $(HANDOFF_TIMING))/
-	@test $(FLAT_DIR)/summary.txt -nt $(TOP_FINAL)/ostia_ddp.odb -a $(FLAT_DIR)/summary.txt -nt $(TAP_FINAL)/ddp_tap.odb || \
-		{ echo "handoff: the flat timing in $(FLAT_DIR) is older than the layouts: run make flat-timing"; exit 1; }
+	cd $(HANDOFF_FLAT_DIR) && cp --parents $(patsubst $(HANDOFF_FLAT_DIR)/%,%,$(wildcard \
+		$(addprefix $(HANDOFF_FLAT_DIR)/,$(HANDOFF_TIMING_FILES)))) $(abspath $(HANDOFF_TIMING))/
+	@test $(HANDOFF_FLAT_DIR)/summary.txt -nt $(TOP_FINAL)/ostia_ddp.odb -a \
+		$(HANDOFF_FLAT_DIR)/summary.txt -nt $(TAP_FINAL)/ddp_tap.odb || \
+		{ echo "handoff: the flat timing in $(HANDOFF_FLAT_DIR) is older than the layouts:" \
+		"run make $(HANDOFF_FLAT_GOAL)"; exit 1; }
 
 	# Manifest
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --skip extract check --out $(HANDOFF_DIR)/MANIFEST.tsv

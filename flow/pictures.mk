@@ -7,7 +7,11 @@ PICTURE_LEFS = $(TOP20_LEFS) $(filter-out $(TOP20_LEFS),$(SRAM_LEFS))
 PICTURE_TOP_ROUTED = $(TOP20_FINAL)/ostia_ddp.def
 PICTURE_TOP_PLACED = $(TOP20_LAYOUT)/3_place.def
 PICTURE_TAP_ROUTED = $(TAP_ECO_FINAL)/ddp_tap.def
-PICTURE_INPUTS = $(PICTURE_TOP_ROUTED) $(PICTURE_TOP_PLACED) $(PICTURE_TAP_ROUTED) $(PICTURE_LEFS)
+PICTURE_TOP_ROUTED_3_0 = $(TOP30_FINAL)/ostia_ddp.def
+PICTURE_TOP_PLACED_3_0 = $(TOP30_LAYOUT)/3_place.def
+PICTURE_TAP_ROUTED_3_0 = $(TAP30_FINAL)/ddp_tap.def
+PICTURE_INPUTS = $(PICTURE_TOP_ROUTED) $(PICTURE_TOP_PLACED) $(PICTURE_TAP_ROUTED) $(PICTURE_LEFS) \
+	$(PICTURE_TOP_ROUTED_3_0) $(PICTURE_TOP_PLACED_3_0) $(PICTURE_TAP_ROUTED_3_0)
 
 # Qt draws the names and the legend, which needs the hidden views of -z: under -zz, text crashes KLayout.
 FLOORPLAN_PICTURE = QT_QPA_PLATFORM=offscreen $(KLAYOUT_EXE) -z -nc -rx -r scripts/floorplan_picture.py \
@@ -19,6 +23,8 @@ doc-pictures:
 	@for file in $(PICTURE_INPUTS); do test -f $$file || { echo "doc-pictures: no $$file"; exit 1; }; done
 	@test ! $(TOP20_RESULTS)/3_place.odb -nt $(PICTURE_TOP_PLACED) || \
 		{ echo "doc-pictures: $(PICTURE_TOP_PLACED) is older than the placed database (make def-ostia_ddp_2_0)"; exit 1; }
+	@test ! $(TOP30_RESULTS)/3_place.odb -nt $(PICTURE_TOP_PLACED_3_0) || \
+		{ echo "doc-pictures: $(PICTURE_TOP_PLACED_3_0) is older than the placed database (make def-ostia_ddp_3_0)"; exit 1; }
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_ROUTED) -rd tap_def=$(PICTURE_TAP_ROUTED) -rd routed=1 \
 		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_routed.png \
 		-rd 'title=ostia_ddp release 2.0, routed top level (final layout)'
@@ -28,3 +34,12 @@ doc-pictures:
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TAP_ROUTED) -rd routed=1 \
 		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_routed.png \
 		-rd 'title=ddp_tap release 1.1, the partition of release 2.0, routed, at R0 as u_tap0 is placed'
+	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_ROUTED_3_0) -rd tap_def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=1 \
+		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_3_0_routed.png \
+		-rd 'title=ostia_ddp release 3.0 (6.667 ns), routed top level (final layout)'
+	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_PLACED_3_0) -rd tap_def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=0 \
+		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_3_0_placed.png \
+		-rd 'title=ostia_ddp release 3.0 (6.667 ns), top level after placement, before the clock tree'
+	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=1 \
+		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_3_0_routed.png \
+		-rd 'title=ddp_tap release 3.0 (6.667 ns), routed, at R0 as u_tap0 is placed'

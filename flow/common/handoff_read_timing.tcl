@@ -2,8 +2,8 @@
 
 # Environment: READ_LIBS, READ_NETLISTS, READ_TOP, READ_SPEFS (pairs of instance path, or "-" for the top, and
 # SPEF file), READ_SDC, READ_OUT and optionally READ_REMOVED, files that list the physical-only instances left out
-# of the netlists, and READ_HARNESS, a netlist whose top module's ports a harness takes around the Liberty cell
-# READ_TOP.
+# of the netlists, READ_HARNESS, a netlist whose top module's ports a harness takes around the Liberty cell
+# READ_TOP, and READ_CLOCKS, a table of the clocks that the SDC made and their periods.
 proc fail {message} {
   puts "timing read-back: $message"
   exit 1
@@ -155,6 +155,13 @@ if {[llength $::env(READ_SPEFS)]} {
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 checked "read_sdc [file tail $::env(READ_SDC)]" [list read_sdc $::env(READ_SDC)]
+if {[info exists ::env(READ_CLOCKS)] && $::env(READ_CLOCKS) ne ""} {
+  set channel [open $::env(READ_CLOCKS) w]
+  foreach clock [all_clocks] {
+    puts $channel "[get_name $clock]\t[format %.3f [get_property $clock period]]"
+  }
+  close $channel
+}
 report_checks -path_delay min_max -format summary > $out/summary.rpt
 set channel [open $out/slack.tsv w]
 foreach {side name} {max setup min hold} {
