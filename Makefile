@@ -21,8 +21,16 @@ ROW_MACRO_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Model and cases
 .PHONY: model-test cases cases-check
+# The held model test expects the 26 case folders of the 8 ns bench under tests/cases. Release 3.0's folder of
+# cases at 6.667 ns stands beside them, so the test runs unchanged on a copy that holds the model and every other
+# file of tests/cases; cases-check holds that folder to the generator.
+MODEL_TEST_DIR := $(BUILD_DIR)/model_test
 model-test:
-	$(PYTHON) model/test_model.py
+	rm -rf $(MODEL_TEST_DIR)
+	mkdir -p $(MODEL_TEST_DIR)/tests/cases
+	cp -r model $(MODEL_TEST_DIR)/
+	find tests/cases -mindepth 1 -maxdepth 1 ! -name $(notdir $(CASES_3_0)) -exec cp -r {} $(MODEL_TEST_DIR)/tests/cases/ \;
+	cd $(MODEL_TEST_DIR) && $(PYTHON) model/test_model.py
 
 # Release 3.0's cases at 6.667 ns: the held generator and model write them into a folder of their own, which both
 # 3.0 descriptions name by +cases (a reset pulse of the 8 ns files falls under 200 ns at 6.667 ns).
