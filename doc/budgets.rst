@@ -375,3 +375,71 @@ the core on the apply flag of ``tap_ctrl``. They are the only paths between the 
 they are bounded to one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and have no hold check.
 ``rst_n`` and ``ring_rst_n`` are not asynchronous at the partition, because both come from the top's reset stages.
 The top bounds its own ``rst_n`` and ``ring_rst_n`` pins, which are asynchronous, to one core period.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 6.667 ns (150 MHz), so the budgets of the pixel, score and reset ports are set again
+for that period. The ring and scan budgets stay as above, because those ports belong to other clocks, and every
+minimum stays 0.0. ``constraints/ddp_tap.sdc`` holds both sets and picks one by the grade, read from
+``CLK_PERIOD_NS`` (8.0 unless it is set, and only 8.0 or 6.667 accepted), and the partition's 3.0 sign-off checks
+them against ``signoff/ddp_tap_3_0.toml``.
+
+We derived them from the flat timing of release 2.0 (run f9, slow corner). The part of the cycle that each side
+used is its budget less its own slack in f9, the partition's part including its setup and uncertainty. The rest
+of the 6.667 ns cycle is split about evenly between the two sides, rounded to the top's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 10 14 22
+
+   * - ports
+     - 8.0 ns, top and partition (ns)
+     - used in f9, top and partition (ns)
+     - left at 6.667 ns (ns)
+     - 6.667 ns, top and partition (ns)
+     - spare if each part stays as in f9 (ns)
+   * - ``tap_*`` (input)
+     - 5.0 and 3.0
+     - 5.0 - 2.875 = 2.125 and 3.0 - 1.606 = 1.394
+     - 3.148
+     - 3.6 and 3.067
+     - 1.475 and 1.673
+   * - ``score_*`` (output)
+     - 5.0 and 3.0
+     - 5.0 - 4.052 = 0.948 and 3.0 - 1.813 = 1.187
+     - 4.532
+     - 3.2 and 3.467
+     - 2.25 and 2.28
+   * - ``rst_n`` (input, recovery)
+     - 3.5 and 4.5
+     - 3.5 - 2.481 = 1.019 and 4.5 - 2.427 = 2.073
+     - 3.575
+     - 2.8 and 3.867
+     - 1.78 and 1.79
+
+The first figure of each pair is the top's budget, the input or output delay in the partition's SDC, and the
+second is what the partition keeps of the cycle. No register station is added. Every path keeps its cycle, and
+only the placement and the wire between the stations change. The flat rows of the 3.0 release run, every budget
+in all four copies, are in ``runs/signoff/flat_3_0.txt`` (run f11).
+
+Before that run, development runs of flat timing on the flow's own files gave the figures below. They were taken
+on the q30 layouts before the top's entry-gate skew (``doc/floorplan.rst``, Release 3.0) and are not release
+figures. Setup was +0.218 ns, limited by the partition's history read, hold +0.072 ns, and all 104 budget rows
+held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's slack, slow (ns)
+     - partition's slack, slow (ns)
+   * - ``tap_*``
+     - 1.246
+     - 1.609
+   * - ``score_*``
+     - 2.200
+     - 2.181
+   * - ``rst_n``
+     - 1.667
+     - 1.936

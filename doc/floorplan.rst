@@ -243,6 +243,67 @@ on the flow's extraction (release run), the reverse of 1.x, so the clock balance
 each partition's clock pin instead of the top-only branches (``doc/budgets.rst``, Clock balance, for the figures
 of flat timing).
 
+Release 3.0
+-----------
+
+Release 3.0 lays both levels out again at 6.667 ns in the floorplans of release 2.0. The partition keeps its
+outline, with the core width fixed at 1,462.08 um, and its pins; the top keeps the 2.0 outline, slots, macros,
+pins and power grid (``flow/ddp_tap_3_0``, ``flow/ostia_ddp_3_0``). Besides the event FIFO's RTL change, the
+shorter cycle is met in placement and in the clock trees. Each figure below is its level's sign-off at the slow
+corner on a development layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - change
+     - effect (ns)
+     - runs
+   * - Partition: a delay cell after the tree in front of the clock pins of the 64 read registers of the 512x64
+       history macro, whose data come 6.77 ns after its clock (slow corner with derate) while the tree clocks the
+       macro about 0.7 ns early
+     - setup +0.085 without a cell, +0.248 with ``sg13g2_dlygate4sd1_1`` and +0.328 with
+       ``sg13g2_dlygate4sd2_1``, hold +0.108
+     - q30 tap_a, tap_c, tap_d
+   * - Top: a region of 31 x 151 um just east of the spine's foot, beside the event pins, for the event FIFO's
+       15 entry clock gates, its output gate and its counters
+     - setup +0.160 without it and +0.227 with it, +0.324 together with the late ``ev_ready`` select of the
+       RTL, which alone gives +0.422
+     - q30 top_a, g1, q30 top_e, g2
+   * - Top: a delay cell (``sg13g2_dlygate4sd2_1``) in front of each entry gate's clock pin, since the gates sat
+       about 1.1 ns early in the tree while the budget of ``ev_ready`` counts from the mean register arrival
+     - setup +0.218 before and +0.430 after, hold +0.071; the entries' own paths keep over 2 ns
+     - q30 top_g, top_j
+   * - Top: long nets that timing repair made cut at 400 um again, and its repeaters moved off the upright
+       score-line macros into the kernel channel
+     - three slew misses of 0.76 to 0.86 ns before, none after
+     - q30 top_h, top_i, top_j
+
+A region for the whole event unit packed the strip and missed by 22 ns at placement (q30 top_b), so only the
+FIFO's gates and counters are held beside the pins. The repair after the tree could also take out the buffer
+beside an input port and leave the port driving logic (``ring_rst_n`` in the first layout with the region), so
+the top's flow puts a buffer back at every such port, as sign-off's port buffer check requires. In the
+partition the next paths, from the rank to the score logic and from the reads of the 256x16 count macros, stand
+at about +0.6 ns.
+
+The global route of every 3.0 top crosses the kernel channel's middle with 101% to 115% of the derated vertical
+tracks (runs q30 top_c to top_j; 97% in 2.0, so15). Every such layout routed without a violation, and the
+floorplan check's miss is listed in ``signoff/pending``. As in 2.0, the spine holds no logic above about
+y = 1,380 um (design review, findings from the floorplan pictures of release 2.0.1, P1).
+
+``make doc-pictures`` draws the 3.0 layouts from the 3.0 build: the routed top from its final DEF, the top after
+placement and before the clock tree from its placed DEF, and the routed partition at R0.
+
+.. image:: ostia_ddp_3_0_routed.png
+   :alt: Routed 3.0 top coloured by unit, in the floorplan of release 2.0
+
+.. image:: ostia_ddp_3_0_placed.png
+   :alt: Placed 3.0 top coloured by unit, with the event FIFO's gates and counters in their region just east of
+         the spine's foot
+
+.. image:: ddp_tap_3_0_routed.png
+   :alt: Routed 3.0 partition coloured by unit, at R0 as u_tap0 is placed
+
 Clocks
 ------
 

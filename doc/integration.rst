@@ -12,6 +12,85 @@ figures come from the release 1.2 run at commit ``5cfeefb`` (so12, so13, f7), th
 1.1 run at commit ``580fffa`` (so7, so8, f5), and a figure that neither ECO changed names the 1.0 run that gave it
 (so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
 
+Release 3.0
+-----------
+
+Release 3.0 is a second speed grade of the same block: ``clk`` at 6.667 ns (150 MHz) in place of 8.0 ns
+(125 MHz). Both levels are synthesized and laid out afresh from ``rtl/`` for the shorter period, with the
+function, the cycle behaviour, the outlines and the pins of release 2.0. At one line every 320 cycles the block
+takes lines at 469 kHz, which gives 0.1 mm resolution on a machine of up to about 2,810 m/min (390 kHz and
+2,300 m/min at 125 MHz). Map word ``k`` of line ``L`` still leaves 16 cycles after pixel word ``k`` of line
+``L+1``, so the pixel-to-map latency stays at 336 cycles against the bound of 340. The sections after this one
+describe release 2.0; where 3.0 differs, this section says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - grade
+     - views
+     - built by
+     - sign-off configurations
+   * - 8.0 ns, release 2.0
+     - ``build/handoff``
+     - ``make handoff``
+     - ``signoff/ddp_tap.toml``, ``signoff/ostia_ddp_2_0.toml``
+   * - 6.667 ns, release 3.0
+     - ``build/handoff_3_0``
+     - ``make handoff-3.0``
+     - ``signoff/ddp_tap_3_0.toml``, ``signoff/ostia_ddp_3_0.toml``
+
+The two sets hold the same files and must not be mixed: the 3.0 top is built on the 3.0 partition, the 2.0 top
+on the partition of release 1.1. ``make handoff-3.0`` fails where a functional timing session or a view finds
+``clk`` at another period. In the development build (run h5) it read every view back and ran 18 timing sessions
+with ``clk`` at 6.667 ns in each, and all 220 pins of the hub's pin file matched the routed layout.
+
+What did not change at the boundary:
+
+- The ports, the pins, their edges and layers, the hub's pin order and the outline. The 3.0 top is laid out in
+  2.0's floorplan with 2.0's pin placement, and the hub's pin file is 2.0's table. Both 3.0 configurations hold
+  ports, pins, pin order and outline to the 2.0 layouts in sign-off's ``[frozen]`` table.
+- The port delays, in ns: ``pix_*`` 3.6 in, ``map_*``, ``ev_data`` and ``ev_valid`` 3.2 out, ``ev_ready`` 4.0 in,
+  the ring 18.0 in and 16.0 out of its 40 ns and the scan chains 10.0 of 40 ns (Hub and DMA). The hub and the DMA
+  therefore keep their own share of the cycle, and the block takes the whole 1.333 ns that the period loses.
+- The register ring and ``ring_clk``, the scan ports and shift at 40 ns, the resets and their minimum length of
+  200 ns, and the memories' tied pins. Scan is inserted afresh in both 3.0 layouts, so the chains' lengths are
+  those of the 3.0 scan reports, while each chain keeps its ports and its clock.
+
+The grade is chosen in the constraints. ``constraints/ostia_ddp.sdc`` and ``constraints/ddp_tap.sdc`` take the
+period from ``CLK_PERIOD_NS``, a Tcl variable ``::CLK_PERIOD_NS`` set before the file is read or else the
+environment, and use 8.0 when neither is set. Any other value than 8.0 or 6.667 stops the file with an error. The
+per-mode SDCs of the 3.0 hand-off set ``::SIGNOFF_MODE`` and then ``set ::CLK_PERIOD_NS 6.667`` ahead of the
+project's file, and 2.0's set no period, so they read 8.0. A chip flow that reads ``constraints/ostia_ddp.sdc``
+itself must set the variable for 3.0. At 6.667 ns the top's bounds on its crossings, among them the reset pins'
+``set_max_delay`` of one core period, tighten to 6.667 ns. No exception is new, and no limit is eased.
+
+One RTL unit changed. The event FIFO (``rtl/ddp_event_fifo.sv``) forms every enable and next value for both
+levels of ``ev_ready``, which then selects between them late in the cycle. ``make equiv-unit-3.0`` proves it
+equal to release 2.0's unit (``rtl/release_2.0/ddp_event_fifo.sv``, kept byte for byte for the 1.x and 2.0
+builds) from reset, with ``scan_en`` free. The two differ only in states that no reset reaches, as
+``doc/verification.rst`` (Release 3.0) explains.
+
+The clock trees follow 2.0's plan, with one delay cell (``sg13g2_dlygate4sd2_1``) added after the tree at two
+places:
+
+- In the partition, in front of the clock pins of the 64 registers that take the history macro's read data. The
+  macro gives its data 6.77 ns after its clock at the slow corner with derate, and the tree clocks the macro about
+  0.7 ns before those registers; the cell moves them later still.
+- At the top, in front of the clock pin of each of the event FIFO's 15 entry clock gates. Their enables take
+  ``ev_ready``, whose 4.0 ns budget counts from the mean clock arrival at the registers, while the gates sat about
+  1.1 ns early in the tree.
+
+``doc/floorplan.rst`` (Release 3.0) gives the effect of each on setup and hold. The 3.0 layouts have trees of
+their own, so the insertion figures under Clocks are 2.0's; the 3.0 figures are those of the 3.0 views and the
+3.0 flat timing (run f11). Power and static drop of the 3.0 levels are those of the release run's sign-off, run
+so22 for the partition and so23 for the top.
+
+Note that the top's own Liberty views (``ostia_ddp_*.lib``) are no timing sign-off of the block at either grade.
+Timed alone in a harness (run h5), they show -1.69 ns of setup and -2.36 ns of hold for 3.0, and +0.20 and -1.88 ns for
+2.0, because the timing-model writer (``write_timing_model``) drops the exceptions given with ``-to`` or
+``-through``. Time the block with the partitions' views and the netlists and SPEF of both levels, or flat.
+
 Release 2.0.1
 -------------
 

@@ -601,3 +601,10 @@ Changes after the freeze
      - Requirement of release 2.0.1: a bench that holds at any ratio of ``clk`` to ``ring_clk``, for which a write
        after a commit needs a stated bound.
      - 2.0.1
+   * - None to the function or the cycle behaviour: release 3.0 is a speed grade with ``clk`` at 6.667 ns
+       (150 MHz), both levels synthesized and laid out afresh for it in 2.0's outlines and with 2.0's pins. One RTL
+       unit is restructured: the event FIFO forms its enables and next values for both levels of ``ev_ready``,
+       which selects between them late. It is proved equal to release 2.0's unit from reset.
+     - Requirement of release 3.0: a 150 MHz grade. With a line every 320 cycles it takes 469 kHz lines, which is
+       0.1 mm resolution on a machine of up to about 2,810 m/min.
+     - 3.0

@@ -197,6 +197,10 @@ Which bench signs which release:
    * - 2.0.1, both levels
      - the mainline ``tb/``, ``model/`` and ``tests/cases/``: 1.2's function, schedules in time, 26 cases
      - the partition's description now takes the same bench and the 2.0 ``ddp_cfg`` as its context
+   * - 3.0, both levels
+     - 2.0.1's bench, held, with the cases of ``tests/cases/clk_6.667`` at 6.667 ns
+     - ``+cases=tests/cases/clk_6.667 +period_ns=6.667`` in every plusargs entry of ``designs/ddp_tap_3_0.json``
+       and ``designs/ostia_ddp_3_0.json``
 
 Why it changed. The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in
 ``clk`` cycles and had been checked at 8 ns only, so they failed at other periods from their schedules (design
@@ -305,6 +309,48 @@ times out, or whose log lacks its summary. CI runs five of them (6.667, 8.0 and 
 39.6 ns and 6.0 ns at 40.4 ns). Run against the 1.2 cases, the new testbench at 6.668 ns finds 1.2's failures
 (``config`` and ``ring_reset``), and cases written for 8 ns fail ``scores`` at 10 ns, so the sweep depends on
 per-configuration files as intended.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 6.667 ns with 2.0's function and cycles, so it is signed off with release 2.0.1's
+bench, held as it was. ``tb/``, ``model/`` and every case folder of 2.0.1 under ``tests/cases/`` must equal the
+locked copy, which sign-off's lock check compares, and none of them changes for 3.0.
+
+The committed cases are written for 8 ns. Run at 6.668 ns, their reset pulses of 26 cycles would last 173 ns,
+under the specified 200 ns, so the held generator writes every case again for ``clk`` 6.667 ns, ``ring_clk``
+40 ns and ring seed 1 into ``tests/cases/clk_6.667/`` (``make cases`` writes both folders). ``make cases-check``
+compares both folders with what the generator writes from the committed model; it failed on a copy of the
+6.667 ns folder with an edited ``map.hex``. The model's own test still counts the 26 folders of the 8 ns bench,
+so ``make model-test`` runs it on a copy without the 3.0 folder. Every plusargs entry of both 3.0 descriptions
+(``designs/ddp_tap_3_0.json``, ``designs/ostia_ddp_3_0.json``) adds
+``+cases=tests/cases/clk_6.667 +period_ns=6.667`` to the run's ``+test``, so that sign-off's bench, coverage,
+mutants and gate simulations of both 3.0 levels read these files at that period.
+
+One RTL unit changed, the event FIFO. ``make equiv-unit-3.0`` synthesizes the 3.0 unit (``rtl/ddp_event_fifo.sv``)
+alone with the levels' synthesis script on a 6.667 ns clock and without port budgets, and compares it with 2.0's
+unit (``rtl/release_2.0/ddp_event_fifo.sv``, kept byte for byte) from reset. One reset cycle clears every register
+that has a reset, and the stored entries and ``ev_data`` start from any value. ``scan_en`` stays free, because it
+only forces the same clock gates open in both units. With one clock the checker's control rule stays on, so a
+pulse on a gated clock that 2.0 does not give would also fail the proof. The proof passes, and it failed on two
+planted faults: a lost-event count that ignores ``ev_ready``, and a store that also waits on the full flag.
+The 1.x, 2.0 and partition descriptions and ``make release-1.2-sources`` read the kept unit, and release 2.0
+rebuilt byte-identical with it (run c30).
+
+What else runs on release 3.0:
+
+- the proofs of each level's synthesis and final netlist against the 3.0 RTL with ``scan_en`` held at 0, and the
+  proofs with ``scan_en`` free that pair the registers one to one (``make equiv-scan-ddp_tap_3_0``, ``make
+  equiv-scan-ostia_ddp_3_0``), which cover both 3.0 levels' syntheses and their final netlists with the chains in
+  the order of the stitch's report;
+- scan shift through every chain of both 3.0 final netlists (``make scan-shift-ddp_tap_3_0``, ``make
+  scan-shift-ostia_ddp_3_0``), and the four-state runs ``core_reset`` and ``both_resets`` on the 3.0 RTL and on
+  both final netlists at 6.667 ns (``make four-state-3.0``);
+- the sweep of the 3.0 RTL (``make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_3_0``), with the configurations of the
+  2.0.1 sweep and its table in ``runs/clock_sweep_3_0.rst`` (run s4 of the release run). CI runs its five
+  configurations.
+
+The limits of release 3.0 are listed under Known limits.
 
 Coverage and mutants
 --------------------
@@ -663,6 +709,13 @@ Each project check below was seen to fail once on a bad input.
      - ``make handoff``
      - a DEF without a PINS section, which passed before release 2.0.1 because KLayout ends a message-carrying
        exit with status 0; it now fails
+   * - the cases at 6.667 ns
+     - ``make cases-check``
+     - a ``map.hex`` of ``tests/cases/clk_6.667`` edited
+   * - release 3.0's event FIFO against 2.0's
+     - ``make equiv-unit-3.0``
+     - copies of the 3.0 unit whose lost-event count ignores ``ev_ready``, or whose store also waits on the full
+       flag
 
 The ECO stages, the 2.0 slew repair among them, stop on routing violations or antenna violations left after their
 last route; those two guards have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
@@ -760,4 +813,11 @@ Release 2.0.1's bench closes them (section Release 2.0.1, design review V1 to V4
   eleven 1.0 cases are byte-identical.
 - A hand-made mutant that drops the reset of the event unit's ``line_minimum`` survives. No port can show it,
   because the register is loaded at every map line start before an event of that line can close.
-
+- Release 3.0's event FIFO equals 2.0's from reset only (``make equiv-unit-3.0``). The two differ in states that
+  no reset reaches, where ``ev_valid`` is low while entries are stored, which only a scan load can make. The
+  proofs with ``scan_en`` free hold each 3.0 netlist to the 3.0 RTL in every state, not to 2.0's unit.
+- The floorplan check of the 3.0 top fails at the spine's middle crossing, the kernel channel between the upright
+  score-line macros (``make check-floorplan-ostia_ddp_3_0``). The global route puts 101% to 115% of the derated
+  vertical tracks across it on every 3.0 layout (runs q30 top_c to top_j), against 97% in 2.0 (so15). The die is
+  at its 5.6 mm2 goal, so the channel cannot widen. Every such layout routed without a violation and passed
+  sign-off's routing check, and the miss is listed in ``signoff/pending``.
