@@ -7,6 +7,7 @@ Cause, the first that holds:
   clock gate enable  the path ends at a clock gate's enable
   wire               wires and repeaters (buffers, inverter pairs) take 40% or more of the data path
   logic depth        otherwise: the path's logic cells
+  wire or logic      as the last two, where the report gives no input pins to tell them apart
 """
 
 import argparse
@@ -44,7 +45,12 @@ def parse(text):
         data_rows = rows[launch_row:]
         wire = repeater = 0.0
         logic = []
-        for before, row in zip(data_rows, data_rows[1:]):
+        # A report without input pins (report_checks without -fields input_pins, such as sign-off's) gives each
+        # cell's delay with its input wire, so wire and repeater delay stay unknown.
+        pairs = list(zip(data_rows, data_rows[1:]))
+        separable = sum(1 for before, row in pairs if "/" in row[2] and "/" in before[2]
+                        and row[2].rsplit("/", 1)[0] == before[2].rsplit("/", 1)[0]) > 1 or len(pairs) <= 1
+        for before, row in pairs:
             delay, _, pin, cell = row
             same = "/" in pin and "/" in before[2] and pin.rsplit("/", 1)[0] == before[2].rsplit("/", 1)[0]
             if not same:
@@ -66,7 +72,7 @@ def parse(text):
             "end": end.group(1), "end_kind": end.group(2) or "",
             "slack": float(slack.group(1)), "arrival": arrival, "wire": wire, "repeater": repeater,
             "depth": len(logic), "first_cell": first_cell, "end_cell": end_cell, "end_pin": end_pin,
-            "launch": launch,
+            "launch": launch, "separable": separable,
         })
     return paths
 
@@ -79,6 +85,8 @@ def cause(path):
     if path["end_cell"].startswith("sg13g2_slgcp") or path["end_cell"].startswith("sg13g2_lgcp") or \
             "gating" in path["end_kind"]:
         return "clock gate enable"
+    if not path["separable"]:
+        return "wire or logic"
     data = max(path["arrival"], 1e-9)
     if (path["wire"] + path["repeater"]) / data >= 0.4:
         return "wire"
@@ -104,8 +112,11 @@ def main():
         print(args.title)
     print(f"{'slack':>7} {'arrival':>7} {'wire':>6} {'rep':>6} {'depth':>5}  {'cause':17}  start -> end")
     for path in paths:
-        print(f"{path['slack']:7.3f} {path['arrival']:7.3f} {path['wire']:6.3f} {path['repeater']:6.3f} "
-              f"{path['depth']:5d}  {path['cause']:17}  {path['start']} -> {path['end']}")
+        if path["separable"]:
+            columns = f"{path['wire']:6.3f} {path['repeater']:6.3f} {path['depth']:5d}"
+        else:
+            columns = f"{'-':>6} {'-':>6} {'-':>5}"
+        print(f"{path['slack']:7.3f} {path['arrival']:7.3f} {columns}  {path['cause']:17}  {path['start']} -> {path['end']}")
     print("causes: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items(), key=lambda i: -i[1])))
 
 
