@@ -440,3 +440,101 @@ Drawing the 2.0 layouts with the cells coloured by unit (``make doc-pictures``) 
        most of them repeaters that carry the partitions' chains down the spine to the west pins.
      - Shift timing holds (flat shift hold +0.039 ns). Shorter chain routes would need the partitions' chains
        re-ordered, which changes their layout.
+
+Release 3.0: the pictures' findings and the review of the 150 MHz plan
+-----------------------------------------------------------------------
+
+Release 3.0 builds both levels again at 6.667 ns. What it did about each finding from the 2.0 pictures, with the
+run that measured it (``runs/runs.rst``; q30 are the development layouts, so22, so23 and f11 the release run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - what 3.0 did
+     - run
+   * - P1
+     - Left as room for ECO cells. The spine above about y = 1,380 um lies 1.2 mm or more from the south pins and
+       from the crossing where the partitions' pins meet; every unit that could move there talks to one of the
+       two, and 3.0's worst paths (``ev_ready`` into the event FIFO, the history read in the partition) do not
+       pass near it. The 3.0 placement leaves it empty again (``doc/ostia_ddp_3_0_placed.png``).
+     - q30 top_j; the 3.0 pictures of the release run.
+   * - P2
+     - The paths that the spread hurt were ``ev_ready`` into the FIFO's entry gates and counters (+0.160 ns in the
+       first 3.0 layout). A placement region for the whole event unit packed the strip and missed by 22 ns at
+       placement, and was dropped. A region of 31 x 151 um beside the event pins for the 15 entry gates, the
+       output gate and the counters gave +0.227 ns alone. The late select of ``ev_ready`` in the RTL gave +0.422
+       ns alone and +0.324 ns with the region, and a delay cell in front of each entry gate's clock pin took the
+       top to +0.430 ns. The release keeps all three; the entries' data registers still spread along the strip
+       with their read multiplexer, which costs no path.
+     - q30 top_a, top_b, top_e, top_g, top_j; g1, g2; so23.
+   * - P3
+     - The top's own chains were already stitched by placement; the partitions' chains reach their own west pins
+       through the RTL's ports, which 3.0 keeps. Counted by ``scripts/scan_buffer_count.py`` (repeaters whose every
+       load is a scan pin), the 2.0 top has 961 such cells (244 hold cells) and the 3.0 top @@REL_SCAN@@. The entry
+       gates' skew adds hold cells where a chain enters an entry's registers. A stitch that keeps each clock gate's
+       registers together took the hold cells from 340 to 4 and the count to 965, but stretched chain 0 from 22 to
+       86 mm and raised the spine's middle crossing to 121%; it was not kept. Of the rest, 468 cells are the
+       ``scan_en`` tree, which Liberty's fanout limit of 8 over 2,562 loads sets at about 370 at least.
+     - q30 top_j and top_l (trial); so23.
+
+One reviewer read the plan of release 3.0 against the requirements, the locked limits and the released 2.0 and
+2.0.1 records. Each finding was fixed in the plan before work began; how the release meets it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - how release 3.0 meets it
+     - run
+   * - S1
+     - ``rtl/release_2.0/ddp_event_fifo.sv`` keeps 2.0's unit byte for byte; the 1.x, 2.0 and partition
+       descriptions and ``release-1.2-sources`` read it. ``make equiv-unit-3.0`` proves the 3.0 unit equal to it
+       from reset, and failed on two planted faults.
+     - c30 and the release run: ``release-1.0-check`` to ``release-2.0-check`` @@REL_CHECKS@@; e30 and the release
+       run's ``equiv-unit-3.0``.
+   * - S2
+     - ``tests/cases/clk_6.667`` is written by the held generator and model and compared by ``make cases-check``
+       in CI; every plusargs entry of both 3.0 descriptions names it with ``+period_ns=6.667``, and their ``data``
+       lists it.
+     - so22 and so23 (bench at 6.667 ns); ci18.
+   * - S3
+     - No register station was added or moved by a cycle; the 3.0 top keeps 2.0's floorplan and stations, and the
+       latency stays 336 cycles.
+     - so22, so23 (bench, latency); f11 (104 budget rows at 6.667 ns).
+   * - S4
+     - No false or multicycle path was added; the crossing bounds tighten with the period, and the record check
+       compares what the exceptions cover.
+     - so22, so23 (exceptions, record).
+   * - S5
+     - Only ``signoff/ostia_ddp_3_0.toml`` gives ``scan_out*`` its modes, ``func`` and ``shift``, so the
+       functional hold check stays; the released configurations are as they were.
+     - so23 (timing in both modes).
+   * - S6
+     - No held file had to be listed: the held model test, which counts 26 case folders, runs unchanged on a copy
+       of ``tests/cases`` without the 3.0 folder (``make model-test``), and sign-off never reads it.
+     - The verdict lines of so22 and so23.
+
+Findings from building release 3.0 (weaknesses, listed; none changes the function):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - finding
+     - answer
+   * - W7
+     - The top's own Liberty views, timed alone in a harness, show -1.69 ns setup and -2.36 ns hold (3.0) and
+       +0.20 and -1.88 ns (2.0): the timing-model writer drops exceptions given with ``-to`` or ``-through``.
+     - The integration notes say to time the block with the partition views and netlists, or flat (run h5).
+   * - W8
+     - The own check of the spine's middle crossing fails on every 3.0 top: 101% to 121% of the derated vertical
+       tracks in the kernel channel, against 97% in 2.0. Each such layout routed with no violation.
+     - Listed in ``signoff/pending``; the die is at its 5.6 mm2 goal, so the channel cannot widen (q30).
+   * - W9
+     - The 3.0 event FIFO equals 2.0's only in the states a reset reaches: with ``ev_ready`` low it relies on
+       ``ev_valid`` being high whenever an entry is stored.
+     - The bench reaches only such states; a scan load can set others, where the two units differ (e30).
