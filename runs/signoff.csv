@@ -14,6 +14,21 @@ ddp_tap,setup_slack_ns,1.4077
 ddp_tap,synth_cells,7500
 ddp_tap,timed_endpoints,6132
 ddp_tap,wire_length_um,515714
+ddp_tap_3_0,bench_latency_cycles,336
+ddp_tap_3_0,bench_line_cycles,320
+ddp_tap_3_0,cell_area_um2,179793
+ddp_tap_3_0,core_area_um2,1.05007e+06
+ddp_tap_3_0,die_area_um2,1.06669e+06
+ddp_tap_3_0,excepted_endpoints,47
+ddp_tap_3_0,exceptions,6
+ddp_tap_3_0,hold_slack_ns,0.107939
+ddp_tap_3_0,max_delays_ns,46.667
+ddp_tap_3_0,period_ns,6.667
+ddp_tap_3_0,power_mw,46.8112
+ddp_tap_3_0,setup_slack_ns,0.327612
+ddp_tap_3_0,synth_cells,7485
+ddp_tap_3_0,timed_endpoints,6132
+ddp_tap_3_0,wire_length_um,526496
 ostia_ddp,bench_latency_cycles,336
 ostia_ddp,bench_line_cycles,320
 ostia_ddp,cell_area_um2,260976
@@ -59,3 +74,18 @@ ostia_ddp_2_0,setup_slack_ns,1.14044
 ostia_ddp_2_0,synth_cells,8249
 ostia_ddp_2_0,timed_endpoints,11715
 ostia_ddp_2_0,wire_length_um,1.01611e+06
+ostia_ddp_3_0,bench_latency_cycles,336
+ostia_ddp_3_0,bench_line_cycles,320
+ostia_ddp_3_0,cell_area_um2,272427
+ostia_ddp_3_0,core_area_um2,5.48217e+06
+ostia_ddp_3_0,die_area_um2,5.59973e+06
+ostia_ddp_3_0,excepted_endpoints,1279
+ostia_ddp_3_0,exceptions,10
+ostia_ddp_3_0,hold_slack_ns,0.070954
+ostia_ddp_3_0,max_delays_ns,46.667
+ostia_ddp_3_0,period_ns,6.667
+ostia_ddp_3_0,power_mw,210.164
+ostia_ddp_3_0,setup_slack_ns,0.430217
+ostia_ddp_3_0,synth_cells,8258
+ostia_ddp_3_0,timed_endpoints,11715
+ostia_ddp_3_0,wire_length_um,997307
