@@ -470,14 +470,15 @@ run that measured it (``runs/runs.rst``; q30 are the development layouts, so22, 
        with their read multiplexer, which costs no path.
      - q30 top_a, top_b, top_e, top_g, top_j; g1, g2; so23.
    * - P3
-     - The top's own chains were already stitched by placement; the partitions' chains reach their own west pins
-       through the RTL's ports, which 3.0 keeps. Counted by ``scripts/scan_buffer_count.py`` (repeaters whose every
-       load is a scan pin), the 2.0 top has 961 such cells (244 hold cells) and the 3.0 top @@REL_SCAN@@. The entry
-       gates' skew adds hold cells where a chain enters an entry's registers. A stitch that keeps each clock gate's
+     - Not cut; open. The top's own chains were already stitched by placement, and the partitions' chains reach
+       their own west pins through the RTL's ports, which 3.0 keeps. Counted by ``scripts/scan_buffer_count.py``
+       (repeaters whose every load is a scan pin), the 2.0 top has 961 such cells (244 hold cells) and the 3.0 top
+       1,126 (340 hold cells); the pictures' count, spares included, goes from 1,154 to 1,282. The entry gates'
+       skew adds hold cells where a chain enters an entry's registers. A stitch that keeps each clock gate's
        registers together took the hold cells from 340 to 4 and the count to 965, but stretched chain 0 from 22 to
-       86 mm and raised the spine's middle crossing to 121%; it was not kept. Of the rest, 468 cells are the
+       86 mm and raised the spine's middle crossing to 121%, so it was not kept. Of the rest, 468 cells are the
        ``scan_en`` tree, which Liberty's fanout limit of 8 over 2,562 loads sets at about 370 at least.
-     - q30 top_j and top_l (trial); so23.
+     - q30 top_j, t30 (trial); the release run's 3.0 top (so23) and its pictures.
 
 One reviewer read the plan of release 3.0 against the requirements, the locked limits and the released 2.0 and
 2.0.1 records. Each finding was fixed in the plan before work began; how the release meets it:
@@ -493,7 +494,7 @@ One reviewer read the plan of release 3.0 against the requirements, the locked l
      - ``rtl/release_2.0/ddp_event_fifo.sv`` keeps 2.0's unit byte for byte; the 1.x, 2.0 and partition
        descriptions and ``release-1.2-sources`` read it. ``make equiv-unit-3.0`` proves the 3.0 unit equal to it
        from reset, and failed on two planted faults.
-     - c30 and the release run: ``release-1.0-check`` to ``release-2.0-check`` @@REL_CHECKS@@; e30 and the release
+     - c30 and the release run: ``release-1.0-check`` to ``release-2.0-check``, 41 of 41 files byte-identical; e30 and the release
        run's ``equiv-unit-3.0``.
    * - S2
      - ``tests/cases/clk_6.667`` is written by the held generator and model and compared by ``make cases-check``
@@ -538,3 +539,13 @@ Findings from building release 3.0 (weaknesses, listed; none changes the functio
      - The 3.0 event FIFO equals 2.0's only in the states a reset reaches: with ``ev_ready`` low it relies on
        ``ev_valid`` being high whenever an entry is stored.
      - The bench reaches only such states; a scan load can set others, where the two units differ (e30).
+   * - W10
+     - The 3.0 top's control mutant draw leaves survivor 105: bit 15 of the lost-event count held at 0 in the arm
+       that ``ev_ready`` high selects. Only 32,768 lost events show it, and no held case loses that many.
+     - A case needs the bench, which 3.0 holds; listed for the next release that may change it (so23).
+   * - W11
+     - Flat hold at the fast corner is +0.015 ns at 6.667 ns, against +0.071 ns for the top alone and +0.108 ns for
+       the partition alone.
+     - Positive. The path is the output ``ev_data[6]``, as in 2.0's W6: flat timing takes the output's reference
+       from the mean arrival of all registers, the partitions' included, which the top's own sign-off leaves out
+       (f11).

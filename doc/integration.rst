@@ -83,8 +83,10 @@ places:
 
 ``doc/floorplan.rst`` (Release 3.0) gives the effect of each on setup and hold. The 3.0 layouts have trees of
 their own, so the insertion figures under Clocks are 2.0's; the 3.0 figures are those of the 3.0 views and the
-3.0 flat timing (run f11). Power and static drop of the 3.0 levels are those of the release run's sign-off, run
-so22 for the partition and so23 for the top.
+3.0 flat timing (run f11). On the workload at 6.667 ns the release run's sign-off gives 46.8 mW a partition (so22)
+and 210.2 mW for the top with its four partitions (so23), against 38.9 and 174.6 mW at 8.0 ns, and static drops of
+0.072% and 0.115% against 1.5% allowed at each level. Flat timing at 6.667 ns leaves +0.327 ns of setup and +0.015
+ns of hold at the fast corner.
 
 Note that the top's own Liberty views (``ostia_ddp_*.lib``) are no timing sign-off of the block at either grade.
 Timed alone in a harness (run h5), they show -1.69 ns of setup and -2.36 ns of hold for 3.0, and +0.20 and -1.88 ns for

@@ -350,6 +350,13 @@ What else runs on release 3.0:
   2.0.1 sweep and its table in ``runs/clock_sweep_3_0.rst`` (run s4 of the release run). CI runs its five
   configurations.
 
+In the release run (so22, so23, s4) the bench passed at 6.667 ns at both levels, coverage of the 3.0 top is 715 of
+715 lines and 304 of 307 branches (the three test_mode branches of 2.0), and every one of the 65 sweep
+configurations passed all 26 cases on the 3.0 RTL. The mutant draws of the 3.0 top catch 28 of 30 and 18 of 20,
+against 19 of 20 in 2.0: the control draw's new survivor 105 holds bit 15 of the lost-event count at 0 in the arm
+that ``ev_ready`` high selects. A port shows it only after 32,768 lost events; no held case loses that many, and
+while the bench is held no case can be added. It is listed as a miss of 3.0's test set, not of the design.
+
 The limits of release 3.0 are listed under Known limits.
 
 Coverage and mutants

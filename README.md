@@ -3,12 +3,98 @@
 OSTIA-DDP is the adaptive background and defect detection subsystem of a web inspection chip. It keeps a running
 16-bin histogram of the last 16 sampled lines for each of the 2,048 columns of a line-scan camera, scores every
 pixel against its column's median and interquartile range, and turns the scores into a 4-bit defect map per pixel
-and merged defect events. It is built in IHP SG13G2 at 125 MHz as the top level `ostia_ddp` with four copies of
-the hardened partition `ddp_tap`, 30 SRAM macros in all.
+and merged defect events. It is built in IHP SG13G2 as the top level `ostia_ddp` with four copies of the hardened
+partition `ddp_tap`, 30 SRAM macros in all, in two speed grades: 125 MHz (release 2.0) and 150 MHz (release 3.0).
 
 ![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
 
 *The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+
+## Release 3.0
+
+Release 3.0 is a faster grade of the same block: `clk` at 6.667 ns (150 MHz) in place of 8.0 ns, a line every 320
+cycles as before, so lines at 469 kHz, 0.1 mm resolution up to about 2,810 m/min (390 kHz and 2,300 m/min at
+125 MHz). Both levels are synthesized and laid out again from `rtl/` at the new period, in 2.0's outlines with
+2.0's pins. Function and cycles are 2.0's at every port; the bench (`tb/`, `model/`, `tests/cases/`) is 2.0.1's,
+held unchanged. Release 2.0 stays buildable and signed off as before.
+
+- **Constraints.** Both SDCs take the period from `CLK_PERIOD_NS` (8.0 unless set; sign-off's `[[mode]]` `vars`
+  set 6.667 in the 3.0 configurations, make sets it for the 3.0 synthesis and flows), not from a second copy.
+  Uncertainty, derates, the hub's and the DMA's port delays in ns, the ring, scan and electrical limits are
+  unchanged; the top's crossing bounds of one core period tighten to 6.667 ns. The partition's budgets for the top's
+  share of the pixel, score and reset paths are re-derived from 2.0's flat timing (f9): 3.6, 3.2 and 2.8 ns at
+  6.667 ns, against 5.0, 5.0 and 3.5 at 8.0 (`doc/budgets.rst`, *Release 3.0*). No exception, false or multicycle
+  path was added.
+- **Cases at 6.667 ns.** `tests/cases/clk_6.667` is written by the held generator and model (`make cases`, compared
+  by `make cases-check` in CI): the 8 ns files' reset pulses fall under 200 ns at 6.667 ns. Both 3.0 descriptions
+  (`designs/*_3_0.json`) name it with `+cases` and `+period_ns=6.667` in every plusargs entry and list it under
+  `data`. The held model test counts the 26 folders of the 8 ns bench, so `make model-test` runs it unchanged on a
+  copy of `tests/cases` without the new folder.
+- **Read before changing.** At placement and after routing, `make paths-ddp_tap_3_0` and `paths-ostia_ddp_3_0` list
+  the worst 20 setup paths with their cause (wire, logic depth, macro access, clock gate enable, port); the tables
+  of the release run are in `runs/paths_3_0/`. The partition's worst paths were the 512x64 history macro's reads
+  (6.77 ns after its clock with derate), the top's `ev_ready` into the event FIFO's entry gates and counters.
+- **Partition** (`flow/ddp_tap_3_0`): 2.0's flow in the same outline; a delay cell in front of the history read
+  registers' clock pins after the tree (the tree clocks the macro about 0.7 ns early already), setup +0.085 ->
+  +0.328 ns in development; a 15% capacitance margin.
+- **RTL.** One unit changed, where the path report asked: `rtl/ddp_event_fifo.sv` forms each entry enable and next
+  value for both levels of `ev_ready` and selects late. `rtl/release_2.0/ddp_event_fifo.sv` keeps 2.0's unit, which
+  the 1.x, 2.0 and partition descriptions read; `make equiv-unit-3.0` proves the two equal from reset. Alone it took
+  the top from +0.160 to +0.422 ns (g2).
+- **Top** (`flow/ostia_ddp_3_0`): 2.0's floorplan and flow at 6.667 ns on the 3.0 partition, with a region of
+  31 x 151 um beside the event pins for the FIFO's gates and counters (P2), a delay cell in front of each entry
+  gate's clock pin (their enables take `ev_ready`, whose budget counts from the mean register arrival, while the
+  gates sat about 1.1 ns early in the tree): +0.218 -> +0.430 ns, input buffers restored where repair had left a
+  port driving logic, long nets cut and repeaters kept off the upright macros after the tree. The upper spine
+  stays ECO room (P1); a stitch that keeps each clock gate's registers together cut the chains' hold cells from
+  340 to 4 but stretched them to 86 mm and was not kept, so the top's scan-only repeaters rose from 961 to 1,126
+  with the entry-gate skew (P3 stays open). `doc/design_review.rst` has what each did, and
+  `doc/floorplan.rst` the runs.
+- **Stations.** Every register station keeps its place in the pipeline; flat timing at 6.667 ns shows each
+  budget row holding (104 of 104 rows in all four copies, f11): on the pixel path the top keeps 0.791 ns and the
+  partition 1.518 ns at the slow corner, on the score path 1.857 and 2.139 ns, so no station had to move.
+
+![Routed top level of release 3.0](doc/ostia_ddp_3_0_routed.png)
+
+*The 3.0 top as routed (run so23, `build/ostia_ddp_3_0/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
+
+| figure | specification | release 2.0 (so20, so21, f10) | release 3.0 (so22, so23, f11) |
+|---|---|---|---|
+| `clk` period signed off | 8.0 ns; 6.667 ns for 3.0 | 8.0 ns | 6.667 ns (goal `period_ns` at most 6.667 met) |
+| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.408 ns (`ddp_tap`), +1.140 ns (top) | +0.328 ns (`ddp_tap`), +0.430 ns (top) |
+| hold slack, fast corner, 50 ps | 0 or more | +0.137 ns, +0.049 ns | +0.108 ns, +0.071 ns |
+| flat timing, both corners and modes | no negative slack | setup +1.096 ns, hold +0.039 ns | setup +0.327 ns, hold +0.015 ns |
+| partition budgets and pin figures, four copies | all hold | 104/104, 120/120 | 104/104, 120/120 |
+| line period, pixel to map | 320 cycles, at most 340 | 320, 336 | 320, 336 |
+| lines per second at 0.1 mm | | 390 kHz, 2,300 m/min | 469 kHz, 2,810 m/min |
+| power on the workload | | 38.9 mW a partition, 174.6 mW top | 46.8 mW a partition, 210.2 mW top |
+| static IR drop, 1.5% per level | 1.5% | 0.064%, 0.078% | 0.072%, 0.115% |
+| die | 1,066,693 and at most 5,600,000 um2 | 1,469.76 x 725.76 um, 3,346.56 x 1,673.28 um | the same outlines and pins (`[frozen]` against 2.0) |
+| standard cells at synthesis | | 7,500 a partition, 8,249 top | 7,485, 8,258 |
+| coverage, lines and branches | 90% | 100%/100%, 100%/99.0% | 100%/100%, 100%/99.0% (715 lines, 304 of 307 branches) |
+| mutants caught, all and control | 85%, 70% | 27/30, 19/20; 28/30, 19/20 | 27/30, 19/20; 28/30, 18/20 |
+| bench at other clock ratios | every case | 65/65 configurations (s3) | 65/65 configurations on the 3.0 RTL (s4) |
+
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `a2e5c46` (2 h 19 min on 8 threads) rebuilt
+every release, found 1.0, 1.1, 1.2 and 2.0 byte-identical to their release builds (41 of 41 files), gave SIGNOFF
+PASS for `ddp_tap` 1.1 and the 2.0 top as before (so20, so21, 30 and 31 checks), then built both 3.0 levels from
+synthesis with their proofs (synthesis and final netlists with `scan_en` held and free, chains traced, scan shift,
+`equiv-unit-3.0`) and gave **SIGNOFF PASS** for `ddp_tap` 3.0 (30 checks, so22) and `ostia_ddp` 3.0 (31 checks,
+so23), each at 6.667 ns, with flat timing at 6.667 ns (f11), the four-state runs and gate simulation of the 3.0
+netlists, the TopMetal2 check on the 3.0 GDS, and the sweep on the 3.0 RTL (s4, `runs/clock_sweep_3_0.rst`).
+`signoff lock` passed in every run: the bench is 2.0.1's, unchanged. Excerpts with each level's worst paths are
+`runs/signoff/ddp_tap_3_0.txt`, `ostia_ddp_3_0.txt` and `flat_3_0.txt`; the path tables at placement and after
+routing are in `runs/paths_3_0/`. `make handoff-3.0` in the same clone built and read back the 3.0 views (run
+h6). A dry run of `.ci/run` on a clean clone of `7934036` with an empty environment and HOME passed in 2,614 s
+beside the release run (ci19). Later commits change documents, run records and helper scripts that no build step
+uses. The figures of this section come from those runs unless a row names another.
+
+Open in 3.0, beside the items of *Closed and open*: the scan-only repeaters of P3 are not cut (1,126 against
+2.0's 961); the own check of the spine's middle crossing fails on the 3.0 top (112% of the derated tracks,
+listed in `signoff/pending`; routed clean); one new control mutant survives in the top (lost-event count bit 15
+with `ev_ready` high, which needs 32,768 lost events and the held bench cannot gain a case); flat hold at the fast
+corner is +0.015 ns; the 3.0 event FIFO equals 2.0's from reset only; the top's own Liberty view is no timing
+sign-off (design review W7).
 
 ## Release 2.0.1
 
@@ -207,7 +293,7 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-Release 2.0.1: the partition as in 1.1 and the 2.0 top with the new bench, runs so17, so18 and f9 unless named. The layouts are 2.0's, so the layout figures equal those of so14, so15 and f8.
+The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and the 2.0 top, runs so17, so18 and f9 unless named; the release run of 3.0 signed them off again with the same figures (so20, so21, f10). The 150 MHz grade's figures stand beside them in *Release 3.0*.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -232,7 +318,16 @@ Release 2.0.1: the partition as in 1.1 and the 2.0 top with the new bench, runs 
 
 ## Closed and open
 
-Closed: the specification, the reference model and the RTL (frozen, with three listed changes after the freeze:
+Closed in release 3.0: the 150 MHz grade of both levels, signed off at 6.667 ns (SIGNOFF PASS for `ddp_tap` 3.0 and
+`ostia_ddp` 3.0, so22 and so23) in 2.0's outlines and pins, with flat timing (f11), the four-state runs, gate
+simulation, the TopMetal2 check and the sweep on the 3.0 RTL (s4), the bench held (`signoff lock`), 2.0 and 1.x
+rebuilt byte-identical and 2.0 signed off again (so20, so21); design review P1 (answered, the upper spine stays
+ECO room) and P2 (the `ev_ready` paths mended by the late select, a region and useful skew), and S1 to S6. Open in
+3.0: P3 (scan-only repeaters 1,126 against 961), the own check of the spine's middle crossing (112%, a row of
+`signoff/pending`), the control mutant 105 that the held bench cannot catch, and the weaknesses W7 to W9 of
+`doc/design_review.rst`.
+
+Closed before 3.0: the specification, the reference model and the RTL (frozen, with three listed changes after the freeze:
 design review C5 in 1.0, the minimum event size in 1.1 and the flag for unmapped front-node writes in 1.2, which
 2.0 carries in its base layers); the self-checking bench, rewritten in 2.0.1 to hold at any ratio of `clk` to
 `ring_clk`, with twelve runs of 26 cases, which signs 2.0 off at both levels (the sweep of 65 clock
@@ -270,8 +365,17 @@ Open, each a row of `signoff/pending`, the one list of open items:
   (`make reset-coupling-2.0`, run x2); sign-off has no noise analysis and no limit asks for one.
 - The ECO stages' guards against routing and antenna violations have not yet been seen to fail (the 1.2 stage's
   guard against a changed cell has).
+- The own floorplan check of the 3.0 top's spine crossing between the upright score-line macros reads 112% of the
+  derated vertical tracks (101% to 121% over the development layouts, 97% in 2.0); every such layout routed with
+  no violation and passed sign-off's routing check, and the die is at its 5.6 mm2 goal, so the channel cannot
+  widen. The extra-rules row above names the 3.0 GDS too: it has had no run.
 
 ## Hand-off
+
+`make handoff-3.0` builds release 3.0 the same way into `build/handoff_3_0/`, from the 3.0 finals, views and flat
+timing, with `set ::CLK_PERIOD_NS 6.667` in each delivered SDC, and fails unless every view and timing session
+reads `clk` at 6.667 ns. In the clone of the release run (run h6): 47 files, every view read back, 18 timing sessions passing with `clk` at 6.667 ns, 57,060 and 65,303 instances equal to their layouts' components, and the 220 pins of the pin file matching the 3.0 DEF. The top's own Liberty is no timing sign-off at either grade (design review W7,
+`doc/integration.rst`).
 
 `make handoff` builds release 2.0 into `build/handoff/` from the final layouts (the partition after its 1.1 ECO,
 the 2.0 top), and reads every view back (the layout tool and KLayout for LEF and GDS, static timing for each
@@ -294,13 +398,20 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks, case files, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, the partition's 1.0 layout through GDS and its 1.1 ECO with equivalence (also with `scan_en` free), floorplan checks, early sign-off and scan shift, then the 2.0 top: synthesis proved against the 2.0 and the 1.2 RTL, layout through detailed routing and GDS, flow gate, floorplan checks, early sign-off, spares, the slew repair, the final netlist proved with `scan_en` held and free and its chains traced, scan shift, then the clock sweep's five CI configurations and the pin file check; about 20 minutes (1,151 s in a dry run of `.ci/run` on a clean clone of commit `c5c7969` with an empty environment and HOME, run ci17). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
-| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top as in `make test`, then the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO (`make layout-test-1.x`), holds 1.0 to 2.0 to their release checksums, runs the 1.x function checks with their released benches, the whole sign-off of the partition (1.1) and the top (2.0), flat timing, the four-state runs, the TopMetal2 check and the full clock sweep; 74 minutes on 8 threads for runs so17, so18, f9 and s2 in a clean clone of 94e4435 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and `runs/clock_sweep.rst`) |
+| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.0 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), then both 3.0 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.0`), the clock sweep's five CI configurations on the 2.0 and the 3.0 description, `equiv-unit-3.0` and the pin file check; 2,614 s in a dry run of `.ci/run` on a clean clone of commit `7934036` with an empty environment and HOME, beside the release run (ci19). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 2.0 to their release checksums, runs the 1.x function checks with their released benches, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.0 levels at 6.667 ns (`make signoff-3.0` and the 3.0 sweep); 2 h 19 min on 8 threads for runs so20 to s4 in a clean clone of `a2e5c46` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_0.rst`) |
+| `make layout-test-3.0` | release 3.0 from synthesis at 6.667 ns: the partition (synthesis proved, layout, flow gate, floorplan check, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views in the same way, with the slew stage |
+| `make signoff-3.0` | the whole sign-off of both 3.0 levels, then flat timing, the four-state runs and the TopMetal2 check at 6.667 ns (`flat-timing-3.0`, `four-state-3.0`, `check-tm2-ostia_ddp_3_0`) |
+| `make paths-ddp_tap_3_0`, `make paths-ostia_ddp_3_0` | the worst 20 setup paths of a 3.0 level at placement and after routing, each with its cause |
+| `make equiv-unit-3.0` | the 3.0 event FIFO proved equal to release 2.0's (`rtl/release_2.0`) from reset |
+| `make handoff-3.0` | the 3.0 hand-off in `build/handoff_3_0`, read back as `make handoff` reads 2.0's |
+| `make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_3_0` | the sweep on the 3.0 RTL (`runs/clock_sweep_3_0.rst` with `CLOCK_SWEEP_RECORD=1`) |
+| `make cases` | the case files of the 8 ns bench and of `tests/cases/clk_6.667` from the held generator and model (`make cases-check` compares both) |
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
 | `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
 | `make check-floorplan-ostia_ddp_2_0` | the floorplan checks of the 2.0 outline |
-| `make doc-pictures` | the three floorplan pictures in `doc/` (routed and placed 2.0 top, routed partition), without the power grid, cells coloured by unit |
+| `make doc-pictures` | the floorplan pictures in `doc/` (routed and placed top and routed partition of 2.0 and of 3.0), without the power grid, cells coloured by unit |
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
@@ -312,7 +423,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make equiv-scan-ostia_ddp_2_0`, `equiv-scan-ddp_tap_eco`, `equiv-scan-ostia_ddp_1_2` | the proofs with `scan_en` free and registers paired, and the trace of every chain |
 | `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
-| `make handoff` | the hand-off views, read back, with their manifest |
+| `make handoff` | the 2.0 hand-off views, read back, with their manifest |
 | `make drc-extra-ostia_ddp` | the kit's extra DRC rules on the top's final GDS, with its own output folder |
 | `make sim TEST=name` | one bench run in the four-state simulator (`SIM_LEVEL=ostia_ddp_2_0` for the 2.0 RTL and the current bench; `SIM_EXTRA_PLUSARGS="+period_ns=P +ring_ns=R +ring_seed=N +cases=DIR"` for other clocks) |
 | `make sim-netlist TEST=name` | one bench run in the four-state simulator on the final netlists of both levels |
