@@ -86,8 +86,9 @@ netlists, the TopMetal2 check on the 3.0 GDS, and the sweep on the 3.0 RTL (s4, 
 `runs/signoff/ddp_tap_3_0.txt`, `ostia_ddp_3_0.txt` and `flat_3_0.txt`; the path tables at placement and after
 routing are in `runs/paths_3_0/`. `make handoff-3.0` in the same clone built and read back the 3.0 views (run
 h6). A dry run of `.ci/run` on a clean clone of `7934036` with an empty environment and HOME passed in 2,614 s
-beside the release run (ci19). Later commits change documents, run records and helper scripts that no build step
-uses. The figures of this section come from those runs unless a row names another.
+beside the release run (ci19); its code differs from the release run's only in `make model-test`'s copy of the
+case folders and in the path table's columns for reports without input pins. Later commits change documents and
+run records. The figures of this section come from those runs unless a row names another.
 
 Open in 3.0, beside the items of *Closed and open*: the scan-only repeaters of P3 are not cut (1,126 against
 2.0's 961); the own check of the spine's middle crossing fails on the 3.0 top (112% of the derated tracks,
