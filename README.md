@@ -85,7 +85,7 @@ netlists, the TopMetal2 check on the 3.0 GDS, and the sweep on the 3.0 RTL (s4, 
 `signoff lock` passed in every run: the bench is 2.0.1's, unchanged. Excerpts with each level's worst paths are
 `runs/signoff/ddp_tap_3_0.txt`, `ostia_ddp_3_0.txt` and `flat_3_0.txt`; the path tables at placement and after
 routing are in `runs/paths_3_0/`. `make handoff-3.0` in the same clone built and read back the 3.0 views (run
-h6). A dry run of `.ci/run` on a clean clone of `7934036` with an empty environment and HOME passed in 2,614 s
+h6). `make signoff-1.2` in the same clone gave SIGNOFF PASS for the 1.2 top as released (32 checks, so24). A dry run of `.ci/run` on a clean clone of `7934036` with an empty environment and HOME passed in 2,614 s
 beside the release run (ci19); its code differs from the release run's only in `make model-test`'s copy of the
 case folders and in the path table's columns for reports without input pins. Later commits change documents and
 run records. The figures of this section come from those runs unless a row names another.
