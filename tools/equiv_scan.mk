@@ -12,7 +12,7 @@ EQUIV_SCAN_GUARD = $(PYTHON) $(CURDIR)/tools/guarded_run.py --wall-s $(EQUIV_SCA
 
 # Final netlists and their chains: the partition's 1.1 ECO and the top's 1.2 ECO keep the chains they started
 # from, and the 2.0 top is stitched afresh
-EQUIV_SCAN_FINAL_BUILDS := ddp_tap_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0
+EQUIV_SCAN_FINAL_BUILDS := ddp_tap_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0 ddp_tap_3_1 ostia_ddp_3_1
 EQUIV_SCAN_FINAL_ddp_tap_eco = $(BUILD_DIR)/ddp_tap_eco/final/ddp_tap.v
 EQUIV_SCAN_CHAINS_ddp_tap_eco = $(BUILD_DIR)/ddp_tap/flow/reports/ihp-sg13g2/ddp_tap/base/scan_chains.rpt
 EQUIV_SCAN_SYNTH_OF_ddp_tap_eco := ddp_tap
@@ -29,6 +29,13 @@ EQUIV_SCAN_SYNTH_OF_ddp_tap_3_0 := ddp_tap_3_0
 EQUIV_SCAN_FINAL_ostia_ddp_3_0 = $(BUILD_DIR)/ostia_ddp_3_0/final/ostia_ddp.v
 EQUIV_SCAN_CHAINS_ostia_ddp_3_0 = $(BUILD_DIR)/ostia_ddp_3_0/reports/ihp-sg13g2/ostia_ddp/base/scan_chains.rpt
 EQUIV_SCAN_SYNTH_OF_ostia_ddp_3_0 := ostia_ddp_3_0
+# Release 3.1, as 3.0
+EQUIV_SCAN_FINAL_ddp_tap_3_1 = $(BUILD_DIR)/ddp_tap_3_1/final/ddp_tap.v
+EQUIV_SCAN_CHAINS_ddp_tap_3_1 = $(BUILD_DIR)/ddp_tap_3_1/flow/reports/ihp-sg13g2/ddp_tap/base/scan_chains.rpt
+EQUIV_SCAN_SYNTH_OF_ddp_tap_3_1 := ddp_tap_3_1
+EQUIV_SCAN_FINAL_ostia_ddp_3_1 = $(BUILD_DIR)/ostia_ddp_3_1/final/ostia_ddp.v
+EQUIV_SCAN_CHAINS_ostia_ddp_3_1 = $(BUILD_DIR)/ostia_ddp_3_1/reports/ihp-sg13g2/ostia_ddp/base/scan_chains.rpt
+EQUIV_SCAN_SYNTH_OF_ostia_ddp_3_1 := ostia_ddp_3_1
 
 # Undefined reads
 # The event FIFO's read of entry 15 of 15 is x in the top's RTL. The reference's x becomes 0, and the netlist's
@@ -88,8 +95,8 @@ $(2):
 endef
 
 # Syntheses of the partition and of the top's 1.1, 1.2 and 2.0 (the 2.0 synthesis is byte for byte the 1.2 one),
-# and of both 3.0 levels
-EQUIV_SCAN_SYNTH_BUILDS := ddp_tap ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0
+# and of both 3.0 and 3.1 levels
+EQUIV_SCAN_SYNTH_BUILDS := ddp_tap ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0 ddp_tap_3_1 ostia_ddp_3_1
 $(foreach build,$(EQUIV_SCAN_SYNTH_BUILDS),$(eval $(call equiv_paired_rules,$(build),equiv-paired-synth-$(build),\
 	$$(call synth_netlist,$(build)),,,)))
 

@@ -65,9 +65,11 @@ BLOCK_LIB_ddp_tap ?= $(BUILD_DIR)/ddp_tap/views/ddp_tap_slow.lib
 BLOCK_LEF_ddp_tap ?= $(BUILD_DIR)/ddp_tap/views/ddp_tap.lef
 BLOCK_LIB_ddp_tap_ostia_ddp_2_0 ?= $(BUILD_DIR)/ddp_tap_eco/views/ddp_tap_slow.lib
 BLOCK_LEF_ddp_tap_ostia_ddp_2_0 ?= $(BUILD_DIR)/ddp_tap_eco/views/ddp_tap.lef
-# The 3.0 top is built on the 3.0 partition.
+# The 3.0 top is built on the 3.0 partition, and the 3.1 top on the 3.1 partition.
 BLOCK_LIB_ddp_tap_ostia_ddp_3_0 ?= $(BUILD_DIR)/ddp_tap_3_0/views/ddp_tap_slow.lib
 BLOCK_LEF_ddp_tap_ostia_ddp_3_0 ?= $(BUILD_DIR)/ddp_tap_3_0/views/ddp_tap.lef
+BLOCK_LIB_ddp_tap_ostia_ddp_3_1 ?= $(BUILD_DIR)/ddp_tap_3_1/views/ddp_tap_slow.lib
+BLOCK_LEF_ddp_tap_ostia_ddp_3_1 ?= $(BUILD_DIR)/ddp_tap_3_1/views/ddp_tap.lef
 block_view = $(or $($(1)_$(2)_$(3)),$($(1)_$(2)))
 block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LIB,$(block),$(1))))
 block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LEF,$(block),$(1))))
@@ -78,15 +80,18 @@ block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(
 # rtl/ (designs/ostia_ddp_2_0.json). The 1.1 description reads the unit that 2.0 changed from rtl/release_1.1, and a
 # 1.0 build the units that 1.1 changed from rtl/release_1.0, so that each repeats its release exactly.
 # Release 3.0 builds both levels from rtl/ at the 6.667 ns speed grade (designs/ddp_tap_3_0.json and
-# designs/ostia_ddp_3_0.json); its constraints take that period from CLK_PERIOD_NS.
-BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0
+# designs/ostia_ddp_3_0.json); its constraints take that period from CLK_PERIOD_NS. Release 3.1 builds both
+# levels at that period from the 3.1 descriptions, which read the units that 3.1 changes from rtl/release_3.1.
+BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0 ddp_tap_3_1 ostia_ddp_3_1
 CLK_PERIOD_ddp_tap_3_0 := 6.667
 CLK_PERIOD_ostia_ddp_3_0 := 6.667
+CLK_PERIOD_ddp_tap_3_1 := 6.667
+CLK_PERIOD_ostia_ddp_3_1 := 6.667
 build_period = $(if $(CLK_PERIOD_$(1)),CLK_PERIOD_NS=$(CLK_PERIOD_$(1)))
-build_level = $(patsubst %_3_0,%,$(patsubst %_2_0,%,$(patsubst %_1_2,%,$(patsubst %_eco,%,$(1)))))
-build_design = $(if $(filter %_1_2 %_2_0 %_3_0,$(1)),$(1),$(call build_level,$(1)))
+build_level = $(patsubst %_3_1,%,$(patsubst %_3_0,%,$(patsubst %_2_0,%,$(patsubst %_1_2,%,$(patsubst %_eco,%,$(1))))))
+build_design = $(if $(filter %_1_2 %_2_0 %_3_0 %_3_1,$(1)),$(1),$(call build_level,$(1)))
 release_1_0_file = $(or $(wildcard rtl/release_1.0/$(notdir $(1))),$(1))
-BUILD_SOURCES = $(if $(filter %_eco %_1_2 %_2_0 %_3_0,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
+BUILD_SOURCES = $(if $(filter %_eco %_1_2 %_2_0 %_3_0 %_3_1,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
 
 synth_dir = $(BUILD_DIR)/$(1)/synth
 synth_netlist = $(BUILD_DIR)/$(1)/synth/$(call build_level,$(1)).synth.v
