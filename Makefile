@@ -144,15 +144,18 @@ pin-order-check:
 include flow/ostia_ddp/top.mk
 include flow/ostia_ddp_2_0/top.mk
 include flow/ostia_ddp_3_0/top.mk
+include flow/ostia_ddp_3_1/top.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/ddp_tap/eco.mk
 include flow/ddp_tap_3_0/partition.mk
+include flow/ddp_tap_3_1/partition.mk
 include flow/checks.mk
 include flow/clock_ratio.mk
 include flow/pictures.mk
 include flow/clock_sweep.mk
 include flow/release_3_0.mk
+include flow/release_3_1.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -344,10 +347,10 @@ release-1.2-cases-check: release-1.2-sources
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
-# Releases 1.0 to 2.0 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256,
-# runs/release_1.2.sha256 and runs/release_2.0.sha256 as released
-.PHONY: release-1.0-check release-1.1-check release-1.2-check release-2.0-check
-release-1.0-check release-1.1-check release-1.2-check release-2.0-check: release-%-check:
+# Releases 1.0 to 3.0 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256,
+# runs/release_1.2.sha256, runs/release_2.0.sha256 and runs/release_3.0.sha256 as released
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check
+release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check: release-%-check:
 	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
 # Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
@@ -427,11 +430,12 @@ reset-coupling-2.0:
 		--compare $(COUPLING_DIR_2_0)/without_rule.spef | tee $(COUPLING_DIR_2_0)/report.txt
 
 # Whole sign-off: every release rebuilt in turn (1.0 to GDS at both levels, the 1.1 ECOs, the 1.2 metal-only ECO
-# of the top, the 2.0 top) and held to the released files, the sign-off command on each level's current layout (the
-# partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit run at the
-# partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run prints
-# that. Release 3.0 follows: both levels from synthesis at 6.667 ns, their sign-off, flat timing, four-state runs and
-# clock sweep. make signoff-1.1 and make signoff-1.2 sign off the earlier tops.
+# of the top, the 2.0 top, both 3.0 levels) and held to the released files, the sign-off command on each level's
+# current layout (the partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit
+# run at the partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run
+# prints that. Release 3.1, the 150 MHz grade, follows: both levels from synthesis at 6.667 ns, their sign-off, flat
+# timing, four-state runs and clock sweep. make signoff-1.1, signoff-1.2 and signoff-3.0 sign off the earlier
+# releases.
 .PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-ostia_ddp_2_0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
@@ -455,20 +459,22 @@ signoff-1.2: signoff-ostia_ddp_1_2
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
 		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.1 $(BUILD_DIR)/release_1.2 \
-		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0
+		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0 $(BUILD_DIR)/ddp_tap_3_1 $(BUILD_DIR)/ostia_ddp_3_1
 	$(MAKE) layout-test
 	$(MAKE) layout-test-3.0
 	$(MAKE) equiv-unit-3.0
+	$(MAKE) layout-test-3.1
 	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check
 	$(MAKE) release-1.1-check
 	$(MAKE) release-1.2-check
 	$(MAKE) release-2.0-check
+	$(MAKE) release-3.0-check
 	$(MAKE) signoff-function-1.x
 	$(MAKE) signoff-ddp_tap
 	$(MAKE) signoff-ostia_ddp_2_0
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
-	$(MAKE) signoff-3.0
-	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_0 \
+	$(MAKE) signoff-3.1
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_1 \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

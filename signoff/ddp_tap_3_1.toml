@@ -1,0 +1,107 @@
+include = "signoff/ddp_tap.limits.toml"
+design = "designs/ddp_tap_3_1.json"
+
+# Release 3.1: the 150 MHz partition of release 3.0 with its count memory written only where a count changes,
+# in the outline and with the pins of releases 1.0 to 2.0. The constraints take the period from CLK_PERIOD_NS.
+[vars]
+layout = "build/ddp_tap_3_1/final"
+
+[files]
+synth = "build/ddp_tap_3_1/synth/ddp_tap.synth.v"
+def = "$layout/ddp_tap.def"
+gds = "$layout/ddp_tap.gds"
+
+# The four copies sit in the top's 2.0 slots: outline, pin shapes and pin order as in release 2.0
+[frozen]
+start = "build/ddp_tap_eco/final/ddp_tap.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.1 keeps the partition's outline and every pin of release 2.0, so that the top's slots and wiring stay valid"
+
+# The speed grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# Power on the workload, 15% below release 3.0's 46.81 mW
+[[goal]]
+figure = "power_mw"
+max = 39.8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddp_tap.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddp_tap.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
+
+# Port budgets at 6.667 ns, one set for all four copies and both modes (doc/budgets.rst, Release 3.0)
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "score_*"
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the chain outputs low"
+
+# Ring and core
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.shadow_base", "u_cfg.shadow_shift"]
+to = ["u_cfg.base", "u_cfg.shift"]
+reason = "BASE and SHIFT are held on ring_clk while a commit is pending, and the core copies them only on the apply flag of tap_ctrl, which the top raises from its synchronised commit request"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries the plan's scan interface, but the top bypasses its reset pins in shift mode, so no logic inside reads test_mode"
