@@ -46,7 +46,7 @@ cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS) --check
 
-# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top and for both 3.0
+# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top and for both 3.1
 # levels at 6.667 ns;
 # signoff-function-1.x runs them on the 1.1 and 1.2 descriptions with the benches they were released with.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -55,10 +55,10 @@ signoff-function:
 	$(SIGNOFF) run signoff/ddp_tap.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function/ddp_tap
 	$(SIGNOFF) run signoff/ostia_ddp_2_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_2_0
-	$(SIGNOFF) run signoff/ddp_tap_3_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
-		--out $(BUILD_DIR)/signoff/function/ddp_tap_3_0
-	$(SIGNOFF) run signoff/ostia_ddp_3_0.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
-		--out $(BUILD_DIR)/signoff/function/ostia_ddp_3_0
+	$(SIGNOFF) run signoff/ddp_tap_3_1.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ddp_tap_3_1
+	$(SIGNOFF) run signoff/ostia_ddp_3_1.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ostia_ddp_3_1
 
 signoff-function-1.x:
 	$(MAKE) release-1.1-cases-check
@@ -156,6 +156,7 @@ include flow/pictures.mk
 include flow/clock_sweep.mk
 include flow/release_3_0.mk
 include flow/release_3_1.mk
+include flow/eco_guards.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -357,9 +358,13 @@ release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
 	$(MAKE) layout-test-3.0
+	$(MAKE) eco-guard-faults
+	$(MAKE) layout-test-3.1
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci
-	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci CLOCK_SWEEP_LEVEL=ostia_ddp_3_0
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci CLOCK_SWEEP_LEVEL=ostia_ddp_3_1
 	$(MAKE) equiv-unit-3.0
+	$(MAKE) sim-runs-3.1
+	$(MAKE) suppress-assert-fault
 	$(MAKE) pin-order-selftest
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
@@ -463,6 +468,7 @@ signoff:
 	$(MAKE) layout-test
 	$(MAKE) layout-test-3.0
 	$(MAKE) equiv-unit-3.0
+	$(MAKE) eco-guard-faults
 	$(MAKE) layout-test-3.1
 	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check
