@@ -157,6 +157,7 @@ include flow/clock_sweep.mk
 include flow/release_3_0.mk
 include flow/release_3_1.mk
 include flow/eco_guards.mk
+include flow/view_check.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -482,5 +483,6 @@ signoff:
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
 	$(MAKE) signoff-3.1
+	$(MAKE) view-check-2.0 view-check-3.1 view-check-fault
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_1 \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

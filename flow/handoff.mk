@@ -1,8 +1,8 @@
-# Hand-off views for chip integration, included by the Makefile after flow/flat_timing.mk and the 3.0 top's flow
+# Hand-off views for chip integration, included by the Makefile after flow/flat_timing.mk and the 3.0 and 3.1 tops' flows
 
 # Release
-# make handoff hands off release 2.0 and make handoff-3.0 release 3.0, each into a folder of its own. Both releases
-# have the same pins and outlines, so the rules below serve both.
+# make handoff hands off release 2.0, make handoff-3.0 release 3.0 and make handoff-3.1 release 3.1, each into a
+# folder of its own. The releases have the same pins and outlines, so the rules below serve all three.
 HANDOFF_RELEASE := 2.0
 ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -35,8 +35,22 @@ TAP_RELEASE_VIEWS := $(TOP30_TAP_VIEWS)
 TAP_VIEW_BUILD := ddp_tap_3_0
 HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap_3_0.toml
 HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_3_0.toml
+else ifeq ($(HANDOFF_RELEASE),3.1)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_3_1
+HANDOFF_GOAL := handoff-3.1
+HANDOFF_LAYOUT_GOAL := layout-test-3.1
+HANDOFF_FLAT_GOAL := flat-timing-3.1
+HANDOFF_FLAT_DIR := $(BUILD_DIR)/flat_3_1
+HANDOFF_PERIOD_NS := $(CLK_PERIOD_ostia_ddp_3_1)
+TAP_FINAL := $(BUILD_DIR)/ddp_tap_3_1/final
+TOP_FINAL := $(TOP31_FINAL)
+HANDOFF_FLOORPLAN := $(TOP31_FLOORPLAN)
+TAP_RELEASE_VIEWS := $(TOP31_TAP_VIEWS)
+TAP_VIEW_BUILD := ddp_tap_3_1
+HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap_3_1.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_3_1.toml
 else
-$(error HANDOFF_RELEASE is 2.0 or 3.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.0, 3.0 or 3.1, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_TAP := $(HANDOFF_DIR)/ddp_tap
@@ -219,9 +233,15 @@ pin-order-selftest: handoff-pins
 HANDOFF_TIMING_FILES := summary.txt budgets.csv \
 	$(foreach session,$(FLAT_SESSIONS),$(addprefix $(session)/,ports.tsv setup.rpt hold.rpt))
 
-.PHONY: handoff handoff-3.0
+.PHONY: handoff handoff-3.0 handoff-3.1
 handoff-3.0:
 	$(MAKE) handoff HANDOFF_RELEASE=3.0
+
+# Release 3.1 hands off the top's views of make view-check-3.1 as well, one a mode and corner, which agree with
+# flat timing port by port.
+handoff-3.1:
+	$(MAKE) view-check-3.1
+	$(MAKE) handoff HANDOFF_RELEASE=3.1
 
 handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds \
 		$(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) \
@@ -249,6 +269,8 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(foreach instance,$(FLAT_INSTANCES),\
 		$(call handoff_copy,$(call handoff_spef,ddp_tap,$(corner)),$(HANDOFF_TOP)/$(instance)_$(corner).spef)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,ostia_ddp,$(mode)))
+	$(if $(filter 3.1,$(HANDOFF_RELEASE)),cp $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+		$(VIEW_CHECK_DIR_3.1)/views/ostia_ddp_$(mode)_$(corner).lib)) $(HANDOFF_TOP)/)
 
 	# Read-back of GDS and abstracts in KLayout
 	$(KLAYOUT_RUN) scripts/handoff_layout_check.py -rd top=ddp_tap -rd def=$(TAP_FINAL)/ddp_tap.def \

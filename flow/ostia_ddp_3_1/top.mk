@@ -112,8 +112,8 @@ slew-eco-ostia_ddp_3_1:
 		ECO_SPEF_FAST=$(TOP31_SLEW_EXTRACT)/parasitics/fast_1p32V_m40C.spef \
 		ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 		ECO_RESULTS=$(TOP31_SLEW_RESULTS) ECO_DRC_REPORT=$(abspath $(TOP31_SLEW_REPORTS))/slew_eco_drc.rpt \
-		ECO_LOG=$(TOP31_SLEW_LOGS)/slew_eco_summary.log FILL_CELLS="$(ECO_FILL_CELLS)" \
-		$(PNR_RUN) -threads $(TOOL_THREADS) flow/ostia_ddp_3_0/slew_eco.tcl > $(TOP31_SLEW_LOGS)/6_0_slew_eco.log 2>&1 || \
+		ECO_LOG=$(TOP31_SLEW_LOGS)/slew_eco_summary.log FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPEATER_CELL=sg13g2_buf_4 \
+		$(PNR_RUN) -threads $(TOOL_THREADS) flow/ostia_ddp_3_1/slew_eco.tcl > $(TOP31_SLEW_LOGS)/6_0_slew_eco.log 2>&1 || \
 		{ tail -n 20 $(TOP31_SLEW_LOGS)/6_0_slew_eco.log; exit 1; }
 	cp $(TOP31_SPARES)/ostia_ddp.sdc $(TOP31_SLEW_RESULTS)/6_1_fill.sdc
 	cp $(TOP31_SPARES)/ostia_ddp.sdc $(TOP31_SLEW_RESULTS)/6_final.sdc
