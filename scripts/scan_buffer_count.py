@@ -35,6 +35,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--block", default="ddp_tap", help="master of the hardened partition")
+    parser.add_argument("--power", help="a power table (instance, cell, internal, switching, leakage, total in W) "
+                        "whose rows of the counted repeaters are summed")
     args = parser.parse_args()
     masters, nets = read_def(args.def_file)
     if not masters or not nets:
@@ -71,6 +73,28 @@ def main():
     hold = sum(1 for cell in counted if cell.startswith("hold"))
     print(f"{args.def_file}: {len(counted)} scan-only repeaters "
           f"({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))}); {hold} of them hold cells")
+    if args.power:
+        read_power(args.power, counted)
+
+
+def read_power(path, counted):
+    found = set()
+    total = 0.0
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+            sys.exit(f"scan_buffer_count: {path} is not a power table")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"scan_buffer_count: {path}:{number}: {len(fields)} fields, not {len(header)}")
+            if fields[0] in counted:
+                found.add(fields[0])
+                total += float(fields[-1])
+    missing = counted - found
+    if missing:
+        sys.exit(f"scan_buffer_count: {len(missing)} counted repeaters have no row in {path}, such as {min(missing)}")
+    print(f"{path}: the {len(counted)} scan-only repeaters take {total * 1e3:.3f} mW")
 
 
 if __name__ == "__main__":
