@@ -108,6 +108,14 @@ reads the count word of every column the line delivers. On a sampled line it wri
 
 An unsampled line writes nothing. A count never exceeds 16.
 
+From release 3.1 a write-back goes only to the macros whose slice of the word holds a count that changes: bins 0
+to 6 for ``u_count_low`` (bits 31:0), 6 to 12 for ``u_count_mid`` (bits 63:32) and 12 to 15 for ``u_count_high``
+(bits 79:64), bins 6 and 12 counting for both macros they straddle. A count changes where the new bin is added
+and not removed, or removed and not added, so a full line whose new bin equals the leaving one writes nothing.
+A ``first`` line writes all three macros, since their contents are undefined until then. A macro left unwritten
+still holds the word as read, which needs that no write of the same word falls between its read and its
+write-back (`Conflicts`_).
+
 History
 ~~~~~~~
 
@@ -485,6 +493,12 @@ Conflicts
   written back in cycle 3. A read can meet a pending write of the same address only when a sampled line of fewer
   than 4 words is followed at once by the next line start. That restarts the window, so the data read is not used
   until rewritten.
+* Suppressed count write (release 3.1): a macro that is not written keeps the word it gave in cycle 0 only if no
+  write of that word falls in cycles 0 to 2. Within a line the words written in those cycles are the three
+  before it; the one exception, a sampled line of fewer than 4 words followed at once by the next line start,
+  makes the next line a ``first`` line, which writes every macro. ``rtl/release_3.1/tap_hist.sv`` asserts the
+  condition at each suppressed write, in every run of the held bench in either simulator, and ``make
+  suppress-assert-fault`` shows it stopping both on a copy whose ``first`` lines no longer write every macro.
 * History word: a group is read in cycle 0 of its first word and written in cycle 3 of the last word the line
   delivers in it. Within a line the two never fall in the same cycle. When a sampled line is followed by a line
   start after exactly two idle cycles, the new line's first read falls in the cycle of the old line's last write:
@@ -608,3 +622,11 @@ Changes after the freeze
      - Requirement of release 3.0: a 150 MHz grade. With a line every 320 cycles it takes 469 kHz lines, which is
        0.1 mm resolution on a machine of up to about 2,810 m/min.
      - 3.0
+   * - None to the function or the cycle behaviour: release 3.1 writes a count word back only to the count macros
+       whose slice holds a count that changes (`Counts`_, `Conflicts`_). The contents of every count macro after
+       each write-back slot are those of release 3.0. The RTL of the changed unit is
+       ``rtl/release_3.1/tap_hist.sv``, which only the 3.1 descriptions read.
+     - Requirement of release 3.1: at least 15% less power at both levels on the workload at 150 MHz. The count
+       macros' writes were about a third of the partition's power, and on a steady web most leave the word as it
+       was.
+     - 3.1

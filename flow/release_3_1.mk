@@ -79,7 +79,8 @@ signoff-3.1:
 
 # The suppressed-write assertion of rtl/release_3.1/tap_hist.sv seen failing: a copy whose first line no longer
 # writes every macro runs the held malformed case, where a two-word sampled line is followed two cycles later by a
-# first line. The run must stop on the assertion in tap_hist.
+# first line. The run must stop on the assertion in tap_hist, in the four-state simulator and in the two-state one
+# that sign-off's bench check uses.
 SUPPRESS_FAULT_DIR := $(BUILD_DIR)/suppress_fault
 .PHONY: suppress-assert-fault
 suppress-assert-fault:
@@ -95,7 +96,12 @@ suppress-assert-fault:
 		echo "suppress-assert-fault: the planted fault passed the bench"; exit 1; fi
 	grep -m 3 -i 'assert' $(SUPPRESS_FAULT_DIR)/malformed/*.log || \
 		{ echo "suppress-assert-fault: the run failed without the assertion"; tail -n 5 $(SUPPRESS_FAULT_DIR)/run.log; exit 1; }
-	echo "suppress-assert-fault: the planted fault stopped on the assertion"
+	if $(MAKE) sim-verilator SIM_LEVEL=ostia_ddp_3_1 SIM_DIR=$(SUPPRESS_FAULT_DIR) TEST=malformed \
+		SIM_EXTRA_PLUSARGS="$(RELEASE_3_1_PLUSARGS)" > $(SUPPRESS_FAULT_DIR)/run_two_state.log 2>&1; then \
+		echo "suppress-assert-fault: the planted fault passed the bench in the two-state simulator"; exit 1; fi
+	grep -m 1 'Assertion failed in .*u_hist' $(SUPPRESS_FAULT_DIR)/malformed/verilator.log || \
+		{ echo "suppress-assert-fault: the two-state run failed without the assertion"; exit 1; }
+	echo "suppress-assert-fault: the planted fault stopped on the assertion in both simulators"
 
 # Every run of the held bench on the 3.1 RTL in the four-state simulator, which stops on a failed assertion: the
 # suppressed-write assertion of tap_hist is checked in each
