@@ -158,6 +158,7 @@ include flow/release_3_0.mk
 include flow/release_3_1.mk
 include flow/eco_guards.mk
 include flow/view_check.mk
+include flow/case_power.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
