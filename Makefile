@@ -159,6 +159,7 @@ include flow/release_3_1.mk
 include flow/eco_guards.mk
 include flow/view_check.mk
 include flow/case_power.mk
+include flow/power_causes.mk
 
 # Scan shift through every chain
 # The chains are stitched in placement, so the netlists are written from each level's placed database.
@@ -484,6 +485,11 @@ signoff:
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
 	$(MAKE) signoff-3.1
+	$(MAKE) power-tables-3.1
+	$(MAKE) case-power CASE=workload CASE_POWER_BUILD=ddp_tap_3_1
+	$(MAKE) case-power CASE=reset_sweep CASE_POWER_BUILD=ddp_tap_3_1
+	$(MAKE) case-counts CASE_POWER_BUILD=ddp_tap_3_1
+	$(MAKE) power-causes POWER_CAUSES_BUILDS=ddp_tap_3_1
 	$(MAKE) view-check-2.0 view-check-3.1 view-check-fault
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_1 \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

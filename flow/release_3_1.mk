@@ -115,3 +115,17 @@ sim-runs-3.1:
 				> $(BUILD_DIR)/sim_runs_3_1.$$test_name.log 2>&1 || { echo "sim-runs-3.1: $$test_args failed"; exit 1; }; \
 			echo "sim-runs-3.1: $$test_args passed"; \
 		done
+
+# Power of both 3.1 sign-off runs by class, unit and macro, with each macro's accesses (scripts/power_table.py)
+POWER_TABLE_DIR := $(BUILD_DIR)/power_tables
+POWER_RUN_ddp_tap_3_1 ?= ddp_tap_3_1
+POWER_RUN_ostia_ddp_3_1 ?= ostia_ddp_3_1
+.PHONY: power-tables-3.1
+power-tables-3.1:
+	mkdir -p $(POWER_TABLE_DIR)
+	$(PYTHON) scripts/power_table.py --signoff $(BUILD_DIR)/signoff/full/ddp_tap_3_1 --run $(POWER_RUN_ddp_tap_3_1) \
+		> $(POWER_TABLE_DIR)/ddp_tap_3_1.rst
+	$(PYTHON) scripts/power_table.py --signoff $(BUILD_DIR)/signoff/full/ostia_ddp_3_1 --run $(POWER_RUN_ostia_ddp_3_1) \
+		--partition $(BUILD_DIR)/signoff/full/ddp_tap_3_1 --partition-run $(POWER_RUN_ddp_tap_3_1) \
+		> $(POWER_TABLE_DIR)/ostia_ddp_3_1.rst
+	grep -h -A40 'by class' $(POWER_TABLE_DIR)/*.rst | grep -A6 -- '- total$$' | head -n 14
