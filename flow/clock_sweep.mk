@@ -3,7 +3,8 @@
 # Each configuration gets its own cases from the generator, for its periods and ring phase, and runs all of them
 # in one simulation on one thread. CLOCK_SWEEP_SET is full, ci, or a list of the plan's configuration names and
 # PERIOD/RING[/SEED] items. CLOCK_SWEEP_RECORD=1 writes the table to runs/ in place of the build folder.
-# CLOCK_SWEEP_LEVEL names the description swept: release 2.0's, or ostia_ddp_3_0 with its own folder and table.
+# CLOCK_SWEEP_LEVEL names the description swept: release 2.0's, or ostia_ddp_3_0 or ostia_ddp_3_1 with its own folder
+# and table.
 CLOCK_SWEEP_LEVEL ?= ostia_ddp_2_0
 CLOCK_SWEEP_SUFFIX = $(if $(filter ostia_ddp_2_0,$(CLOCK_SWEEP_LEVEL)),,_$(subst ostia_ddp_,,$(CLOCK_SWEEP_LEVEL)))
 CLOCK_SWEEP_DIR = $(BUILD_DIR)/clock_sweep$(CLOCK_SWEEP_SUFFIX)
