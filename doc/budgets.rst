@@ -443,3 +443,12 @@ held.
    * - ``rst_n``
      - 1.667
      - 1.936
+
+Release 3.1
+-----------
+
+Release 3.1 keeps 3.0's budgets, constraints and stations. Its top's clock balance leaves the partitions' registers
+0.222 ns (slow) and 0.120 ns (fast) before the top's own, where the balance of the earlier releases aimed at equal
+means (*Clock balance* above): a partition later than the top's registers moves the reference of the top's ports
+late and takes hold from the top's side of the tap pins (``doc/floorplan.rst``, Release 3.1). The flat rows of the
+3.1 release run, every budget in all four copies, are in ``runs/signoff/flat_3_1.txt`` (run f13).

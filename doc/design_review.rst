@@ -549,3 +549,117 @@ Findings from building release 3.0 (weaknesses, listed; none changes the functio
      - Positive. The path is the output ``ev_data[6]``, as in 2.0's W6: flat timing takes the output's reference
        from the mean arrival of all registers, the partitions' included, which the top's own sign-off leaves out
        (f11).
+
+Release 3.1: the power-recovery plan, W7 and P3
+-----------------------------------------------
+
+Release 3.1 cuts the power of both 150 MHz levels on the workload. One reviewer read its plan against the
+requirements, the locked limits, the kit's macro energies and the released 3.0 project; each finding was fixed in
+the plan before work began. How the release meets each, and what it did about W7 and P3 (runs in
+``runs/runs.rst``: q31 are the development layouts, so27, so28, f13 and v1 the release run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - how release 3.1 meets it
+     - run
+   * - R1
+     - ``make view-check-2.0``, ``view-check-3.1`` (``flow/view_check.mk``) time the top's views in a harness whose
+       port delays count from the flat run's reference register at each corner, early arrival for hold and late
+       for setup, and compare every port's setup and hold slack with flat timing at the block's boundary (flat's
+       slack without the clock reconvergence credit of the block's own tree, which a chip's registers do not
+       share). Measured so, the released writer's views missed by up to 1.96 ns on 38 port checks a release,
+       which the dropped exceptions did not explain: see W7 below. ``doc/integration.rst`` gives the clock
+       insertion the chip supplies with the views.
+     - v1; the W7 runs w1 and w2 on the released 2.0 and 3.0 layouts.
+   * - R2
+     - ``rtl/`` is left as released. The one unit 3.1 changes is ``rtl/release_3.1/tap_hist.sv``, which only the
+       3.1 descriptions (``designs/*_3_1.json``) read; every earlier build reads the files it read before.
+     - The release run: ``release-1.0-check`` to ``release-3.0-check`` byte-identical, 2.0 signed off (so25,
+       so26).
+   * - R3
+     - Not needed: both goals were met at the first attempt, so no power row stands in ``signoff/pending``.
+     - so27, so28 (goals).
+   * - R4
+     - The top's share was taken from the measured breakdown: its two score-line macros draw 9.79 mW of its own
+       22.92 mW in 3.0, matching the corrected estimate of about 10 mW. 3.1 leaves the top's RTL as 3.0's.
+     - ``runs/power/so23.rst``.
+   * - R5
+     - The assertion in ``tap_hist`` checks suppressed write-backs only: a write-back that leaves a macro unwritten
+       must have no write of its word in the three cycles since the word's read. It runs in the held bench at the
+       top, in every run of both simulators, where the restart rule holds; the ``malformed`` case passes with it.
+       ``make suppress-assert-fault`` runs a copy whose ``first`` lines do not write every macro on that case, and
+       both simulators stop on the assertion.
+     - so28 (bench), ``make sim-runs-3.1`` (12 of 12), ``suppress-assert-fault``.
+   * - W7
+     - Measured again from the flat reference, the released views differ from flat timing by up to 1.25 ns (2.0)
+       and 1.96 ns (3.0) on 38 port checks each, and leave all 15 ``scan_in`` ports untimed in shift mode. The
+       causes: one view a corner was written in the flow's mode with the test controls free, which no cell can
+       hold at the chip's constants; the resets are bounded by ``set_max_delay -ignore_clock_latency``, while a
+       view counts their checks net of the tree; and the views were written on the partition's views, which lack
+       its ``scan_in`` setup arcs. The cure writes one view a mode and corner, from that mode's constraints,
+       through both levels' signed-off netlists and parasitics, and merges in the resets' checks written with
+       ideal clocks (``scripts/view_write.tcl``, ``scripts/view_merge.py``). Every port then agrees with flat timing
+       within 25 ps in 2.0 and 3.0 and within 14 ps in 3.1; ``make view-check-fault`` fails on a view whose arc from
+       ``clk`` to ``map_data[0]`` is 0.2 ns late, on that port alone. ``make handoff-3.1`` ships the four views.
+     - w1, w2 (2.0, 3.0); v1 (2.0, 3.1 and the planted fault).
+   * - P3
+     - Measured and left: the 1,126 scan-only repeaters of the 3.0 top draw 0.009 mW on the workload, and the 1,096
+       of the 3.1 top as much (``scripts/scan_buffer_count.py --power``); the partition's 532 draw 0.043 mW. Cutting
+       them would re-stitch the chains for nothing a power goal could see.
+     - so23, so28; ``runs/power/causes.rst``.
+
+Findings from building release 3.1 (weaknesses, listed; none changes the function):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - finding
+     - answer
+   * - W12
+     - Flat timing credits the clock reconvergence of the block's own tree, which a chip's registers do not share.
+       At the boundary, 3.0's ``ev_data[6]`` holds by -0.019 ns at the fast corner where flat timing reads +0.015 ns
+       (2.0: +0.010 against +0.039); the top's sign-off takes its port references the same way.
+     - 3.1 holds at the boundary: ``ev_data[16]`` +0.009 ns at the fast corner (flat +0.078 ns), since its
+       partitions lead the top's registers (W16). ``make view-check-3.1`` reports both figures (v1).
+   * - W13
+     - The partition's own Liberty views lack its ``scan_in`` setup arcs, and their reset arcs are net of the
+       partition's tree, as the top's views were before the W7 cure.
+     - Not cured: the top is signed off on them with flat timing beside it, which reads the netlists (f13).
+   * - W14
+     - Two ECO routing guards, of the 1.1 top ECO and of the slew stages, read only the last route's report, so
+       only a fault the router cannot mend reaches them; the 2.0 slew stage returns before its guards when nothing
+       is over the limit; the partition's abstract gives ``test_mode``, which nothing inside reads, no antenna
+       area.
+     - Each guard was seen to stop on a planted fault it can see (``make eco-guard-faults``, 14 cases, eg1).
+   * - W15
+     - Sign-off's power takes the history macro's ``A_WEN`` and ``A_REN``, which its wrapper drives as complements,
+       as independent, and puts it about 0.22 mW under what its accesses cost.
+     - Listed; the partition keeps 2.6 mW to its goal.
+   * - W16
+     - The 3.1 top's clock balance leaves the partitions' registers 0.222 ns (slow) and 0.120 ns (fast) before
+       the top's, where 3.0's left them 0.103 and 0.080 ns before: the stage now refuses a cell that makes them
+       late, after the first 3.1 top missed flat hold by 0.057 ns that way.
+     - Within the clock check's port skew allowance; flat timing +0.236 ns setup and +0.070 ns hold, the score
+       paths' hold at the top 0.225 ns (q31 top_b and top_c, f13).
+   * - W17
+     - What 3.1 leaves of the partition's power by cause: writes that change nothing 0.79 mW (0.50 mW of it from
+       bins 6 and 12, which straddle two macros and write both), reads that a ``first`` line ignores 0.72 mW,
+       registers clocked while they hold up to 4.9 mW (1.5 mW of it whole registers), their clock cells 1.8 mW.
+       The 3.1 partition's tree has 564 cells against 3.0's 481 (3.49 against 3.26 mW).
+     - Not cut: both goals are met, and each cut changes RTL or a flow that the release would have to prove
+       again (``runs/power/causes.rst``).
+   * - W18
+     - A fault that writes a count macro more often than needed changes no port, so the held bench and sign-off's
+       mutants cannot see it: a stuck-at-1 slice flag only costs power.
+     - ``make case-counts`` tabulates the writes of every held case against the slots with a changing slice; it
+       is a report, not a check.
+   * - W19
+     - The 3.1 top's slew stage met two 720 um spine nets that sign-off's extraction put at 0.50 and 0.53 ns
+       (limit 0.5) and that ``repair_design``, on its own estimate of routed nets, left alone.
+     - The 3.1 stage puts a repeater half-way on each such net; sign-off's electrical check passes (q31 top_a,
+       top_b).

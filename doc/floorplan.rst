@@ -304,6 +304,46 @@ placement and before the clock tree from its placed DEF, and the routed partitio
 .. image:: ddp_tap_3_0_routed.png
    :alt: Routed 3.0 partition coloured by unit, at R0 as u_tap0 is placed
 
+Release 3.1
+-----------
+
+Release 3.1 lays both levels out again at 6.667 ns in 3.0's floorplans and flows (``flow/ddp_tap_3_1`` and
+``flow/ostia_ddp_3_1`` include 3.0's configurations). The partition's RTL writes fewer count words, which costs no
+path: its sign-off keeps +0.330 ns of setup and +0.107 ns of hold, limited as in 3.0 by the history macro's reads
+(q31 tap_a). The top's own RTL is 3.0's, synthesized against the 3.1 partition's views, and two of 3.0's stages
+needed a rule more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - change
+     - effect (ns)
+     - runs
+   * - Top, slew stage: a repeater half-way along each net that repair leaves over the limit. Sign-off's
+       extraction put two 720 um spine nets, driven by ``sg13g2_buf_16``, at 0.53 and 0.50 ns at their far pins,
+       while ``repair_design`` kept them under the limit on its own estimate of routed nets; the repeaters land
+       in the kernel channel beside the upright macros
+     - two pins over the 0.5 ns limit before, none after; setup +0.210, hold +0.070 in the top's sign-off
+     - q31 top_a, top_b
+   * - Top, clock balance after detailed routing: no delay cell that leaves the partitions' registers later than
+       the top's by more than the 30 ps tolerance. The cell of the smallest lead (``sg13g2_dlygate4sd3_1``) left
+       them 0.071 ns late at the slow corner; the partitions hold most of the block's registers, so they moved the
+       mean arrival from which the top's port budgets count, and flat timing missed hold by 0.057 ns on the event
+       outputs and by 0.018 ns on the top's side of the tap pins, with 0.016 ns of setup left from ``ev_ready``
+     - with ``sg13g2_dlygate4sd2_1`` the partitions lead by 0.222 ns (slow) and 0.120 ns (fast); flat timing
+       +0.236 ns setup and +0.070 ns hold, 104 of 104 budget rows
+     - q31 top_b, top_c; f13
+
+The floorplan check of the 3.1 top reads 109% of the derated vertical tracks at the spine's middle crossing, which
+the 3.0 row of ``signoff/pending`` covers. ``make doc-pictures`` draws the 3.1 layouts as it draws 3.0's.
+
+.. image:: ostia_ddp_3_1_routed.png
+   :alt: Routed 3.1 top coloured by unit, in the floorplan of release 2.0
+
+.. image:: ddp_tap_3_1_routed.png
+   :alt: Routed 3.1 partition coloured by unit, at R0 as u_tap0 is placed
+
 Clocks
 ------
 

@@ -10,7 +10,60 @@ releases 1.0, 1.1 and 1.2 and found every listed file byte-identical to its rele
 and 1.1 below keep their own runs, and so does every figure that a later section marks as that of 1.x: the 1.2
 figures come from the release 1.2 run at commit ``5cfeefb`` (so12, so13, f7), the 1.1 figures from the release
 1.1 run at commit ``580fffa`` (so7, so8, f5), and a figure that neither ECO changed names the 1.0 run that gave it
-(so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). Run names are those of ``runs/runs.rst``.
+(so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). The 150 MHz grade is described in Release 3.1,
+which replaces 3.0 there, with the figures of the release 3.1 run (``make signoff`` in a clean clone of commit
+``831724b``), and in Release 3.0 with its own. Run names are those of ``runs/runs.rst``.
+
+Release 3.1
+-----------
+
+Release 3.1 replaces 3.0 in the 150 MHz grade. It has 3.0's function and cycle behaviour at every port, 3.0's
+outlines, pins, power grid, constraints and partition budgets, and draws less power: on the workload at 6.667 ns,
+37.2 mW a partition (so27) and 171.5 mW for the top with its four partitions (so28), against 46.8 and 210.2 mW in
+3.0. The partition writes a count macro only when its slice of the count word changes (``doc/spec.rst``,
+*Counts*), which leaves out 59.2% of those writes on the workload. How much it saves depends on the web: a count
+changes where a column's new bin differs from the one leaving its window, so a web that changes under the camera
+all the time draws more. The bound is release 3.0's figure, since 3.1 never writes more often than 3.0 did; the held
+case with the most bin changes, ``reset_sweep``, leaves out 23.1% of the writes (``doc/power.rst``). The power grid
+is 3.0's and sized for that bound; the static drops are 0.072% and 0.115% against 1.5% allowed.
+
+``make handoff-3.1`` builds the hand-off into ``build/handoff_3_1/`` with 3.0's set of files, and the top's timing
+views written one a mode and corner, ``ostia_ddp_func_slow.lib``, ``ostia_ddp_func_fast.lib``,
+``ostia_ddp_shift_slow.lib`` and ``ostia_ddp_shift_fast.lib``. These agree with flat timing of both levels within
+50 ps at every port, setup and hold, in each mode at both corners (``make view-check-3.1``: within 14 ps, run v1;
+``make view-check-2.0`` checks the same for release 2.0's layouts). Use them, not the per-corner
+``ostia_ddp_slow.lib`` and ``ostia_ddp_fast.lib`` that the hand-off also carries for continuity with 3.0, which
+mix both modes (design review W7). With them:
+
+- The port budgets count from the clock at the block's registers, not at its ``clk`` pin. The chip clocks the
+  registers that face the block's ports later than the block's clock pin by the insertion below: a virtual clock
+  with that source latency for the ports, or a tree that takes the pin as a sink with that insertion. The figures
+  are the arrival of the flat run's reference register (the register nearest the mean arrival), early and late.
+- The views are written without the block's 5% cell derates, which the chip's timing applies to their arcs, and
+  the chip credits no clock reconvergence below the block's clock pin: the views' slacks are the block's
+  boundary slacks, which flat timing reads up to 0.16 ns better on the outputs (design review W12).
+- ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency`` of one core period, as in
+  the block's constraints. Their checks in the views count from the pin without clock latency and hold only
+  under that bound.
+
+.. list-table:: Clock insertion that the chip supplies with the 3.1 views (ns, the flat run's reference)
+   :header-rows: 1
+
+   * - clock
+     - slow corner, early / late
+     - fast corner, early / late
+   * - ``clk`` (``scan_clk`` in shift mode)
+     - 2.584 / 2.856
+     - 1.114 / 1.231
+   * - ``ring_clk``
+     - 0.956 / 1.057
+     - 0.462 / 0.511
+
+Flat timing of 3.1 at 6.667 ns leaves +0.236 ns of setup (``ev_ready`` into the event FIFO) and +0.070 ns of hold
+at the fast corner (f13), with every partition budget holding in all four copies. The 3.1 top's tree clocks the
+partitions 0.222 ns (slow) and 0.120 ns (fast) before its own registers (3.0: 0.103 and 0.080 ns), inside the
+clock check's port skew allowance: the partitions set most of the mean arrival from which the port budgets count,
+and a later partition cost the top's port paths their margin (``doc/floorplan.rst``, Release 3.1).
 
 Release 3.0
 -----------
@@ -88,10 +141,14 @@ and 210.2 mW for the top with its four partitions (so23), against 38.9 and 174.6
 0.072% and 0.115% against 1.5% allowed at each level. Flat timing at 6.667 ns leaves +0.327 ns of setup and +0.015
 ns of hold at the fast corner.
 
-Note that the top's own Liberty views (``ostia_ddp_*.lib``) are no timing sign-off of the block at either grade.
-Timed alone in a harness (run h5), they show -1.69 ns of setup and -2.36 ns of hold for 3.0, and +0.20 and -1.88 ns for
-2.0, because the timing-model writer (``write_timing_model``) drops the exceptions given with ``-to`` or
-``-through``. Time the block with the partitions' views and the netlists and SPEF of both levels, or flat.
+Note that the top's own Liberty views of the 3.0 and 2.0 hand-offs (``ostia_ddp_slow.lib``, ``ostia_ddp_fast.lib``)
+are no timing sign-off of the block. Timed alone in a harness from the ideal edge (run h5), they showed -1.69 ns
+of setup and -2.36 ns of hold for 3.0, and +0.20 and -1.88 ns for 2.0. Timed from the flat run's reference, as the
+views must be, they still miss flat timing by up to 1.96 ns on 38 port checks and leave the ``scan_in`` ports
+untimed: each mixes both modes with the test controls free, and counts the resets' checks through the tree
+(design review W7). Release 3.1's views, one a mode and corner, cure that; ``make view-check-2.0`` writes and
+checks such views for release 2.0's layouts. Otherwise time the block with the partitions' views and the netlists
+and SPEF of both levels, or flat.
 
 Release 2.0.1
 -------------

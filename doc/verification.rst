@@ -201,6 +201,9 @@ Which bench signs which release:
      - 2.0.1's bench, held, with the cases of ``tests/cases/clk_6.667`` at 6.667 ns
      - ``+cases=tests/cases/clk_6.667 +period_ns=6.667`` in every plusargs entry of ``designs/ddp_tap_3_0.json``
        and ``designs/ostia_ddp_3_0.json``
+   * - 3.1, both levels
+     - as 3.0
+     - the same plusargs in ``designs/ddp_tap_3_1.json`` and ``designs/ostia_ddp_3_1.json``
 
 Why it changed. The two clocks are asynchronous, but the 1.2 cases timed ring frames, commits and resets in
 ``clk`` cycles and had been checked at 8 ns only, so they failed at other periods from their schedules (design
@@ -358,6 +361,35 @@ that ``ev_ready`` high selects. A port shows it only after 32,768 lost events; n
 while the bench is held no case can be added. It is listed as a miss of 3.0's test set, not of the design.
 
 The limits of release 3.0 are listed under Known limits.
+
+Release 3.1
+-----------
+
+Release 3.1 changes one unit, the count memory of a sub-lane (``rtl/release_3.1/tap_hist.sv``, read by the 3.1
+descriptions alone), and with it no port's behaviour: the contents of every count macro after each write-back slot
+are those of 3.0, where a write that would leave a macro's slice as it was is left out. It is signed off with the
+held bench as 3.0 was; ``signoff lock`` compares the bench with its locked copy in every run.
+
+A left-out write keeps the word right only if nothing wrote that word between its read in cycle 0 and its
+write-back in cycle 3. Within a line the three writes in between are of the three words before it; the one
+sequence that breaks this, a sampled line of fewer than 4 words followed at once by the next line start, makes the
+next line a ``first`` line by the specification's restart rule, and a ``first`` line writes every macro. An
+immediate assertion in ``tap_hist`` checks it at every left-out write: the last three write-back slots must not
+have held the same word. It runs wherever the RTL is simulated:
+
+- in sign-off's bench check of both 3.1 levels (the two-state simulator stops on a failed assertion), and in every
+  held run in the four-state simulator (``make sim-runs-3.1``, 12 of 12 runs passed, which CI runs), the
+  ``malformed`` case with its two-word line among them;
+- ``make suppress-assert-fault`` runs a copy whose ``first`` lines leave the unchanged macros unwritten on the
+  ``malformed`` case: both simulators stop on the assertion in ``tap_hist`` (CI runs it).
+
+What else runs on release 3.1: the proofs of both levels' syntheses and final netlists against the 3.1 RTL, with
+``scan_en`` held and free, the chain traces and scan shift (``make layout-test-3.1``); the four-state runs on the 3.1
+RTL and final netlists (``make four-state-3.1``); the sweep of the 3.1 RTL (``make clock-sweep
+CLOCK_SWEEP_LEVEL=ostia_ddp_3_1``, run s6); the count writes of every held case (``make case-counts``) and the
+partition's power on a held case (``make case-power``, ``doc/power.rst``). A fault that only writes a macro more
+often than needed changes no port, so neither the bench nor the mutant draws can see it (design review W18); the
+case counts show it, as a report.
 
 Coverage and mutants
 --------------------
@@ -723,9 +755,32 @@ Each project check below was seen to fail once on a bad input.
      - ``make equiv-unit-3.0``
      - copies of the 3.0 unit whose lost-event count ignores ``ev_ready``, or whose store also waits on the full
        flag
+   * - the suppressed-write assertion of release 3.1
+     - ``make suppress-assert-fault``
+     - a copy whose ``first`` lines leave unchanged macros unwritten, on the ``malformed`` case: both simulators
+       stop on the assertion
+   * - the ECO stages' routing and antenna guards
+     - ``make eco-guard-faults``
+     - 14 planted copies of routed layouts: an antenna spur on a net from an input port, a short, an open, or a
+       supply stripe over a pin, for each guard of the partition and top spare stages, the 1.1 top ECO, the 1.2
+       metal-only ECO and the 2.0 and 3.0 slew stages; each guard passes its clean copy and stops on its fault
+       with its own message. With a guard's test reversed in a scratch copy, the driver reports the planted run
+       as not stopped, and with its message reworded it fails to find the guard
+   * - the top's views against flat timing
+     - ``make view-check-fault``
+     - the 3.1 functional view at the slow corner with the arc from ``clk`` to ``map_data[0]`` 0.2 ns late: the
+       check fails on that port's setup alone
+   * - the power tables and the case power
+     - ``scripts/power_table.py``, ``make case-power``, ``make power-causes``
+     - a missing report or Liberty file, a corrupted table, log or activity line, a top without its partition's
+       run, a changed access count, an extra counts line, under 99% of pins annotated, a truncated value dump:
+       each fails
 
 The ECO stages, the 2.0 slew repair among them, stop on routing violations or antenna violations left after their
-last route; those two guards have not yet been seen to fail. The metal-only stage also stops on any cell of the start, fill included, with
+last route, and each such guard stops on a planted fault (``make eco-guard-faults``, run eg1). Two of them, of
+the 1.1 top ECO and of the slew stages, read only the last route's report, so a fault that the router mends does
+not reach them, and the 2.0 slew stage returns before its guards when nothing is over the limit (design review
+W14). The metal-only stage also stops on any cell of the start, fill included, with
 another place, orientation or master: it failed (``FLW-9233``, naming the cell) on a copy of its patch with one
 more line that moved ``spare_10_xor2_1`` by one site.
 
