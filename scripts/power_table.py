@@ -19,11 +19,12 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 FLAT_GROUPS = (
     ("clock tree cells", re.compile(r"(clkbuf|clkload|read_skew|entry_gate_skew|clock_balance)")),
     ("hold buffers", re.compile(r"hold\d")),
-    ("repair buffers", re.compile(r"(rebuffer|fanout|load_slew|max_length|max_cap|remap|wire|split)\d")),
+    ("repair buffers", re.compile(r"(rebuffer|fanout|load_slew|max_length|max_cap|remap|wire|split|slew_repeater)\d")),
     ("scan port buffers", re.compile(r"scan_(in|out)_\d+_port_buffer|port_buffer_scan_")),
     ("port buffers", re.compile(r"(input|output)\d|pin_buffer_|port_buffer_")),
     ("spare cells", re.compile(r"spare_")),
     ("fill and decap cells", re.compile(r"FILLER_|TAP_|PHY_")),
+    ("antenna diodes", re.compile(r"ANTENNA_")),
 )
 UNNAMED = re.compile(r"_\d+_$")
 UNPLACED = "logic without a unit"
