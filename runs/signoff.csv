@@ -29,6 +29,21 @@ ddp_tap_3_0,setup_slack_ns,0.327612
 ddp_tap_3_0,synth_cells,7485
 ddp_tap_3_0,timed_endpoints,6132
 ddp_tap_3_0,wire_length_um,526496
+ddp_tap_3_1,bench_latency_cycles,336
+ddp_tap_3_1,bench_line_cycles,320
+ddp_tap_3_1,cell_area_um2,180800
+ddp_tap_3_1,core_area_um2,1.05007e+06
+ddp_tap_3_1,die_area_um2,1.06669e+06
+ddp_tap_3_1,excepted_endpoints,47
+ddp_tap_3_1,exceptions,6
+ddp_tap_3_1,hold_slack_ns,0.106895
+ddp_tap_3_1,max_delays_ns,46.667
+ddp_tap_3_1,period_ns,6.667
+ddp_tap_3_1,power_mw,37.1876
+ddp_tap_3_1,setup_slack_ns,0.329845
+ddp_tap_3_1,synth_cells,7528
+ddp_tap_3_1,timed_endpoints,6156
+ddp_tap_3_1,wire_length_um,529298
 ostia_ddp,bench_latency_cycles,336
 ostia_ddp,bench_line_cycles,320
 ostia_ddp,cell_area_um2,260976
@@ -89,3 +104,18 @@ ostia_ddp_3_0,setup_slack_ns,0.430217
 ostia_ddp_3_0,synth_cells,8258
 ostia_ddp_3_0,timed_endpoints,11715
 ostia_ddp_3_0,wire_length_um,997307
+ostia_ddp_3_1,bench_latency_cycles,336
+ostia_ddp_3_1,bench_line_cycles,320
+ostia_ddp_3_1,cell_area_um2,273537
+ostia_ddp_3_1,core_area_um2,5.48217e+06
+ostia_ddp_3_1,die_area_um2,5.59973e+06
+ostia_ddp_3_1,excepted_endpoints,1279
+ostia_ddp_3_1,exceptions,10
+ostia_ddp_3_1,hold_slack_ns,0.069776
+ostia_ddp_3_1,max_delays_ns,46.667
+ostia_ddp_3_1,period_ns,6.667
+ostia_ddp_3_1,power_mw,171.529
+ostia_ddp_3_1,setup_slack_ns,0.210029
+ostia_ddp_3_1,synth_cells,8580
+ostia_ddp_3_1,timed_endpoints,11715
+ostia_ddp_3_1,wire_length_um,1.02759e+06

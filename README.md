@@ -4,11 +4,98 @@ OSTIA-DDP is the adaptive background and defect detection subsystem of a web ins
 16-bin histogram of the last 16 sampled lines for each of the 2,048 columns of a line-scan camera, scores every
 pixel against its column's median and interquartile range, and turns the scores into a 4-bit defect map per pixel
 and merged defect events. It is built in IHP SG13G2 as the top level `ostia_ddp` with four copies of the hardened
-partition `ddp_tap`, 30 SRAM macros in all, in two speed grades: 125 MHz (release 2.0) and 150 MHz (release 3.0).
+partition `ddp_tap`, 30 SRAM macros in all, in two speed grades: 125 MHz (release 2.0) and 150 MHz (release 3.1,
+which draws 18% less power than 3.0 at the same speed).
 
 ![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
 
 *The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+
+## Release 3.1
+
+Release 3.1 is the 150 MHz grade with less power: 3.0's function and cycles at every port, 3.0's outlines, pins,
+power grid, constraints and partition budgets, and 20.6% less power for a partition and 18.4% less for the top with
+its four partitions on the workload. It replaces 3.0 in that grade; 3.0 stays buildable (`make signoff-3.0`), and
+2.0 stays the 125 MHz grade. The bench (`tb/`, `model/`, the 26 case folders and `tests/cases/clk_6.667`) is held
+unchanged, and `signoff lock` passes.
+
+- **Measured first.** `scripts/power_table.py` breaks 3.0's sign-off power down by class, unit and macro and
+  counts each macro port's accesses (`runs/power/so22.rst`, `so23.rst`): the count macros drew 34.0 of the
+  partition's 46.8 mW, and the top's two score-line macros 9.8 of its own 22.9 mW. `make power-causes` sorts the
+  partition's power by cause from the gate-level workload run (`runs/power/causes.rst`): count writes that leave the
+  stored slice as it was cost 10.9 mW, registers clocked while they hold up to 4.9 mW, their clock cells 1.6 mW,
+  reads that a `first` line ignores 0.7 mW, the scan-only repeaters 0.05 mW (0.009 mW for the top's 1,126, design
+  review P3). `doc/power.rst` has the tables.
+- **The fix.** A count word is written back only to the macros whose slice holds a count that changes; a window's
+  `first` line writes all three (`rtl/release_3.1/tap_hist.sv`, `doc/spec.rst`, *Counts*). On the workload 59.2%
+  of the count writes are left out. An assertion in the RTL checks at each left-out write that no write of the same
+  word came between its read and its write-back; the held bench runs it at the top in every case, and `make
+  suppress-assert-fault` shows both simulators stopping on it when `first` lines no longer write every macro.
+  Only the 3.1 descriptions (`designs/*_3_1.json`) read the new unit, so `rtl/` and every earlier build are as
+  released.
+- **Layouts.** Both levels from synthesis at 6.667 ns in 3.0's floorplans (`flow/ddp_tap_3_1`, `flow/ostia_ddp_3_1`).
+  The partition's timing is 3.0's (its history macro's reads bind). The top's slew stage now puts a repeater
+  half-way on a net that repair leaves over the limit (two 720 um spine nets at 0.53 and 0.50 ns), and its clock
+  balance refuses a delay cell that leaves the partitions later than the top's registers: the cell of the smallest
+  lead left them 0.071 ns late, and flat timing then missed hold by 0.057 ns on the event outputs (`doc/floorplan.rst`,
+  Release 3.1).
+- **Views that agree with flat timing** (design review W7). Timed from the flat run's reference, the top's
+  released views still missed flat timing by up to 1.96 ns: each mixed both modes with the test controls free and
+  counted the resets' checks through the tree. The 3.1 hand-off's views are written one a mode and corner, through
+  both levels' netlists and parasitics, with the resets' checks on ideal clocks, and `make view-check-3.1`
+  finds every port's setup and hold within 14 ps of flat timing; `make view-check-2.0` writes and checks such views
+  for 2.0 (within 25 ps), and `make view-check-fault` fails on a view with one arc 0.2 ns late. The integration
+  notes give the clock insertion the chip supplies with them.
+- **ECO guards.** `make eco-guard-faults` plants an antenna spur, a short, an open or a supply overlap in copies of
+  routed layouts and sees each ECO stage's routing and antenna guard stop with its own message (14 cases), which
+  closes that open item.
+
+![Routed top level of release 3.1](doc/ostia_ddp_3_1_routed.png)
+
+*The 3.1 top as routed (run so28, `build/ostia_ddp_3_1/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
+
+| figure | specification | release 3.0 (so22, so23, f11) | release 3.1 (so27, so28, f13) |
+|---|---|---|---|
+| `clk` period signed off | 6.667 ns | 6.667 ns | 6.667 ns (goal `period_ns` at most 6.667 met) |
+| power on the workload, partition | goal at most 39.8 mW for 3.1 | 46.81 mW | **37.19 mW** (-20.6%, goal met) |
+| power on the workload, top with its partitions | goal at most 178.7 mW for 3.1 | 210.2 mW | **171.5 mW** (-18.4%, goal met) |
+| count writes left out on the workload, and on the case with the most bin changes | | none | 59.2%; 23.1% on `reset_sweep` (26.0 mW) |
+| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +0.328 ns (`ddp_tap`), +0.430 ns (top) | +0.330 ns, +0.210 ns |
+| hold slack, fast corner, 50 ps | 0 or more | +0.108 ns, +0.071 ns | +0.107 ns, +0.070 ns |
+| flat timing, both corners and modes | no negative slack | setup +0.327 ns, hold +0.015 ns | setup +0.236 ns, hold +0.070 ns |
+| partition budgets and pin figures, four copies | all hold | 104/104, 120/120 | 104/104, 120/120 |
+| top's views against flat timing, every port | within 50 ps | -1.69/-2.36 ns from the ideal edge | within 14 ps (v1) |
+| line period, pixel to map | 320 cycles, at most 340 | 320, 336 | 320, 336 |
+| static IR drop, 1.5% per level | 1.5% | 0.072%, 0.115% | 0.060%, 0.142% (the grid is 3.0's; the top's worst point, 1.71 mV, is a clock buffer of its tree in the spine, as in 3.0 with 1.27 mV) |
+| die | 5,600,000 um2 | 2.0's outlines and pins | the same (`[frozen]` against 2.0) |
+| coverage, lines and branches | 90% | 100%/100%, 100%/99.0% | 100%/100% (200 and 77), 100%/99.0% (722 lines, 306 of 309 branches) |
+| mutants caught, all and control | 85%, 70% | 27/30, 19/20; 28/30, 18/20 | 27/30, 19/20; 28/30, 18/20 (the same survivors as 3.0; four drawn mutants of the new write flags caught) |
+| bench at other clock ratios | every case | 65/65 on the 3.0 RTL (s4) | 65/65 configurations, 1,690/1,690 case runs on the 3.1 RTL (s6) |
+
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `831724b` (2 h 12 min on 8 threads) rebuilt
+every release, found 1.0, 1.1, 1.2, 2.0 and 3.0 byte-identical to their release builds (58 of 58 files), saw every
+ECO guard stop on its planted fault, gave SIGNOFF PASS for `ddp_tap` 1.1 and the 2.0 top as before (so25, so26),
+then built both 3.1 levels from synthesis with their proofs and gave **SIGNOFF PASS** for `ddp_tap` 3.1 (30 checks,
+so27) and `ostia_ddp` 3.1 (31 checks, so28), each at 6.667 ns with its power goal met, with flat timing at 6.667 ns
+(f13), the four-state runs and gate simulation of the 3.1 netlists and the TopMetal2 check on the 3.1 GDS. It then
+stopped where `scripts/power_table.py` refused the 3.1 top's antenna diode and slew repeaters as cells of no unit;
+commit `15ae3bf` gives them a group, and the same clone at that commit ran the target's remaining steps: the power
+tables (`runs/power/so27.rst`, `so28.rst`), the held-case power and counts (pw2), the top's views against flat
+timing for 2.0 and 3.1 with the planted fault (v1), and the sweep on the 3.1 RTL (s6, `runs/clock_sweep_3_1.rst`).
+`signoff lock` passed in every run. Excerpts with each level's worst paths are `runs/signoff/ddp_tap_3_1.txt`,
+`ostia_ddp_3_1.txt` and `flat_3_1.txt`, the path tables at placement and after routing `runs/paths_3_1/`. `make
+handoff-3.1` in the same clone built and read back the 3.1 views (h7), and `make doc-pictures` drew the 3.1
+pictures (the 2.0 and 3.0 ones byte for byte as committed). A dry run of `.ci/run` on a clean clone of `831724b` with
+an empty environment and HOME passed in 2,203 s beside the release run (ci20). Later commits change only documents,
+run records and the power table's groups. The figures of this section come from those runs unless a row names
+another.
+
+Open in 3.1, beside the items of *Closed and open*: what is left of the partition's power by cause (0.79 mW of
+writes that change nothing, 0.72 mW of reads that a `first` line ignores, up to 4.9 mW of registers clocked while
+they hold, design review W17), which the goals did not need; a fault that only writes a count macro more often than
+needed shows at no port (W18); the partition's own Liberty views lack its `scan_in` setup arcs (W13); the spine's
+middle crossing reads 109% on the 3.1 top (listed in `signoff/pending`); the control mutant of the lost-event count
+bit 15 survives as in 3.0.
 
 ## Release 3.0
 
@@ -294,7 +381,7 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and the 2.0 top, runs so17, so18 and f9 unless named; the release run of 3.0 signed them off again with the same figures (so20, so21, f10). The 150 MHz grade's figures stand beside them in *Release 3.0*.
+The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and the 2.0 top, runs so17, so18 and f9 unless named; the release run of 3.0 signed them off again with the same figures (so20, so21, f10). The 150 MHz grade's figures stand beside them in *Release 3.1* and *Release 3.0*.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -318,6 +405,16 @@ The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and 
 | power on the workload | | 38.9 mW a partition, 174.6 mW at the top | so17, so18 |
 
 ## Closed and open
+
+Closed in release 3.1: the 150 MHz grade at 37.2 mW a partition and 171.5 mW for the top with its partitions on
+the workload, 20.6% and 18.4% under 3.0, with SIGNOFF PASS for `ddp_tap` 3.1 and `ostia_ddp` 3.1 and both power
+goals met (so27, so28), flat timing at 6.667 ns (f13), the four-state runs, gate simulation, the TopMetal2 check and
+the sweep on the 3.1 RTL (s6), the bench held (`signoff lock`), 1.0 to 3.0 rebuilt byte-identical and 2.0 signed off
+again (so25, so26); the power breakdown and causes (`doc/power.rst`); design review W7 (the top's views agree with
+flat timing within 50 ps, run v1), P3 (measured at 0.009 mW and left), R1 to R5; and the ECO stages' routing and
+antenna guards, each seen stopping on a planted fault (eg1), which was an open item. Open in 3.1: the weaknesses
+W12 to W19 of `doc/design_review.rst` (among them what is left of the partition's power by cause, W17, and a fault
+that only writes more often than needed, which no port shows, W18), beside the items below.
 
 Closed in release 3.0: the 150 MHz grade of both levels, signed off at 6.667 ns (SIGNOFF PASS for `ddp_tap` 3.0 and
 `ostia_ddp` 3.0, so22 and so23) in 2.0's outlines and pins, with flat timing (f11), the four-state runs, gate
@@ -364,14 +461,21 @@ Open, each a row of `signoff/pending`, the one list of open items:
   nets are routed at twice the width and spacing, which cut their mean coupling share from 0.33 to 0.23 of their
   capacitance on the 1.0 layout (`make reset-coupling`, run x1) and from 0.43 to 0.30 on the 2.0 layout
   (`make reset-coupling-2.0`, run x2); sign-off has no noise analysis and no limit asks for one.
-- The ECO stages' guards against routing and antenna violations have not yet been seen to fail (the 1.2 stage's
-  guard against a changed cell has).
 - The own floorplan check of the 3.0 top's spine crossing between the upright score-line macros reads 112% of the
   derated vertical tracks (101% to 121% over the development layouts, 97% in 2.0); every such layout routed with
   no violation and passed sign-off's routing check, and the die is at its 5.6 mm2 goal, so the channel cannot
-  widen. The extra-rules row above names the 3.0 GDS too: it has had no run.
+  widen. The 3.1 top, in the same floorplan, reads 109%. The extra-rules row above names the 3.0 and 3.1 GDS too:
+  they have had no run.
 
 ## Hand-off
+
+`make handoff-3.1` builds release 3.1 into `build/handoff_3_1/` from the 3.1 finals, views and flat timing, as
+`make handoff-3.0` builds 3.0, and adds the top's timing views of `make view-check-3.1`, one a mode and corner
+(`ostia_ddp_func_slow.lib`, `_func_fast`, `_shift_slow`, `_shift_fast`), which agree with flat timing at every
+port within 50 ps; the integration notes give the clock insertion that the chip supplies with them. In the clone
+of the release run (run h7): 51 files, every view read back (the netlists' 56,869 and 65,128 instances equal to
+their layouts' components), every timing session and view with `clk` at 6.667 ns, and the 220 pins of the pin
+file matching the 3.1 DEF.
 
 `make handoff-3.0` builds release 3.0 the same way into `build/handoff_3_0/`, from the 3.0 finals, views and flat
 timing, with `set ::CLK_PERIOD_NS 6.667` in each delivered SDC, and fails unless every view and timing session
@@ -399,8 +503,14 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.0 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), then both 3.0 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.0`), the clock sweep's five CI configurations on the 2.0 and the 3.0 description, `equiv-unit-3.0` and the pin file check; 2,614 s in a dry run of `.ci/run` on a clean clone of commit `7934036` with an empty environment and HOME, beside the release run (ci19). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
-| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 2.0 to their release checksums, runs the 1.x function checks with their released benches, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.0 levels at 6.667 ns (`make signoff-3.0` and the 3.0 sweep); 2 h 19 min on 8 threads for runs so20 to s4 in a clean clone of `a2e5c46` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_0.rst`) |
+| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.1 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`) and the pin file check; 2,203 s in a dry run of `.ci/run` on a clean clone of commit `831724b` with an empty environment and HOME, beside the release run (ci20). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, and the 3.1 sweep; 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
+| `make layout-test-3.1`, `make signoff-3.1` | release 3.1 from synthesis at 6.667 ns, as `layout-test-3.0` builds 3.0; its whole sign-off with flat timing, the four-state runs and the TopMetal2 check (`flat-timing-3.1`, `four-state-3.1`, `check-tm2-ostia_ddp_3_1`) |
+| `make view-check-3.1`, `make view-check-2.0`, `make view-check-fault` | the top's views written one a mode and corner and compared port by port with flat timing (within 50 ps), from the sign-off runs and flat timing in the build; the planted fault must fail |
+| `make case-power CASE=name CASE_POWER_BUILD=ddp_tap_3_1`, `make case-counts`, `make power-causes` | the partition's power on a held case from its final netlist, the count writes of every held case, the partition's power by cause (`doc/power.rst`) |
+| `make sim-runs-3.1`, `make suppress-assert-fault` | every held run on the 3.1 RTL in the four-state simulator; the suppressed-write assertion seen stopping both simulators on a planted copy |
+| `make eco-guard-faults` | each ECO stage's routing and antenna guard on a clean and a planted copy of a routed layout |
+| `make handoff-3.1` | the 3.1 hand-off in `build/handoff_3_1`, with the top's views of `view-check-3.1` |
 | `make layout-test-3.0` | release 3.0 from synthesis at 6.667 ns: the partition (synthesis proved, layout, flow gate, floorplan check, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views in the same way, with the slew stage |
 | `make signoff-3.0` | the whole sign-off of both 3.0 levels, then flat timing, the four-state runs and the TopMetal2 check at 6.667 ns (`flat-timing-3.0`, `four-state-3.0`, `check-tm2-ostia_ddp_3_0`) |
 | `make paths-ddp_tap_3_0`, `make paths-ostia_ddp_3_0` | the worst 20 setup paths of a 3.0 level at placement and after routing, each with its cause |
@@ -416,7 +526,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
-| `make release-1.0-check` to `make release-2.0-check` | the 1.0, 1.1, 1.2 and 2.0 builds against `runs/release_1.0.sha256` to `runs/release_2.0.sha256` |
+| `make release-1.0-check` to `make release-3.0-check` | the 1.0, 1.1, 1.2, 2.0 and 3.0 builds against `runs/release_1.0.sha256` to `runs/release_3.0.sha256` |
 | `make release-1.1-sources`, `make release-1.1-cases-check` | release 1.1's bench from `bench/release_1.1` in `build/release_1.1/src`, for the 1.1 description, and its cases held to its model |
 | `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
 | `make clock-sweep` | every case written by the generator and run in the four-state simulator at the 65 configurations of `clk` and `ring_clk` (`CLOCK_SWEEP_SET=full`, `ci` or a list; `CLOCK_SWEEP_RECORD=1` writes `runs/clock_sweep.rst`) |
@@ -435,4 +545,5 @@ committed files.
 The specification is `doc/spec.rst`, with the ports and registers in `doc/interface.rst`, the floorplan, power
 and clocks in `doc/floorplan.rst`, the partition budgets in `doc/budgets.rst`, scan in `doc/scan.rst`, the pin
 order in `doc/pin_order.rst`, the integration notes in `doc/integration.rst`, the review table in
-`doc/design_review.rst` and the verification in `doc/verification.rst`.
+`doc/design_review.rst`, the verification in `doc/verification.rst` and the power by class, unit, macro and cause
+in `doc/power.rst`.
