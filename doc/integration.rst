@@ -24,7 +24,8 @@ outlines, pins, power grid, constraints and partition budgets, and draws less po
 *Counts*), which leaves out 59.2% of those writes on the workload. How much it saves depends on the web: a count
 changes where a column's new bin differs from the one leaving its window, so a web that changes under the camera
 all the time draws more. The bound is release 3.0's figure, since 3.1 never writes more often than 3.0 did; the held
-case with the most bin changes, ``reset_sweep``, leaves out 23.1% of the writes (``doc/power.rst``). The power grid
+case with the most bin changes, ``reset_sweep``, leaves out 23.1% of the writes and draws 26.0 mW a partition
+over its run, whose lines come every 508 cycles (``doc/power.rst``, from ``make case-power`` on the 3.1 netlist). The power grid
 is 3.0's and sized for that bound; the static drops are 0.072% and 0.115% against 1.5% allowed.
 
 ``make handoff-3.1`` builds the hand-off into ``build/handoff_3_1/`` with 3.0's set of files, and the top's timing

@@ -85,6 +85,8 @@ Release 3.1
 -----------
 
 Release 3.1 writes each count macro only when its slice holds a count that changes (``doc/spec.rst``, *Counts*).
+Its release run wrote the same tables for both 3.1 levels (``runs/power/so27.rst``, ``runs/power/so28.rst``) and the
+count writes of every held case (``runs/power/case_counts_3_1.rst``).
 On the workload 59.2% of the count macros' writes are left out (25,663 of 62,976 in ``u_tap0``), against 63.3% that
 leave the stored word unchanged: bins 6 and 12 straddle two macros and count for both, and a ``first`` line writes
 all three. Nothing else changed in the RTL.
