@@ -86,8 +86,8 @@ timing for 2.0 and 3.1 with the planted fault (v1), and the sweep on the 3.1 RTL
 `ostia_ddp_3_1.txt` and `flat_3_1.txt`, the path tables at placement and after routing `runs/paths_3_1/`. `make
 handoff-3.1` in the same clone built and read back the 3.1 views (h7), and `make doc-pictures` drew the 3.1
 pictures (the 2.0 and 3.0 ones byte for byte as committed). A dry run of `.ci/run` on a clean clone of `831724b` with
-an empty environment and HOME passed in 2,203 s beside the release run (ci20). Later commits change only documents,
-run records and the power table's groups. The figures of this section come from those runs unless a row names
+an empty environment and HOME passed in 2,203 s beside the release run (ci20), and one of `bddc0cf` in 3,304 s
+(ci21). Later commits change only documents, run records and the power table's groups. The figures of this section come from those runs unless a row names
 another.
 
 Open in 3.1, beside the items of *Closed and open*: what is left of the partition's power by cause (0.79 mW of
@@ -503,7 +503,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.1 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`) and the pin file check; 2,203 s in a dry run of `.ci/run` on a clean clone of commit `831724b` with an empty environment and HOME, beside the release run (ci20). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.1 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`) and the pin file check; 2,203 s in a dry run of `.ci/run` on a clean clone of commit `831724b` with an empty environment and HOME, beside the release run (ci20). A dry run on a clean clone of `bddc0cf`, the last code change, passed in 3,304 s (ci21). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, and the 3.1 sweep; 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
 | `make layout-test-3.1`, `make signoff-3.1` | release 3.1 from synthesis at 6.667 ns, as `layout-test-3.0` builds 3.0; its whole sign-off with flat timing, the four-state runs and the TopMetal2 check (`flat-timing-3.1`, `four-state-3.1`, `check-tm2-ostia_ddp_3_1`) |
 | `make view-check-3.1`, `make view-check-2.0`, `make view-check-fault` | the top's views written one a mode and corner and compared port by port with flat timing (within 50 ps), from the sign-off runs and flat timing in the build; the planted fault must fail |
