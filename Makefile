@@ -351,10 +351,10 @@ release-1.2-cases-check: release-1.2-sources
 	sed '/^#/d' eco/release_1.2.cases | diff - $(RELEASE_1_2_DIR)/cases_changed.txt || \
 		{ echo "release 1.2: the changed cases differ from eco/release_1.2.cases"; exit 1; }
 
-# Releases 1.0 to 3.0 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256,
-# runs/release_1.2.sha256, runs/release_2.0.sha256 and runs/release_3.0.sha256 as released
-.PHONY: release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check
-release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check: release-%-check:
+# Releases 1.0 to 3.1 rebuilt: every file listed in runs/release_1.0.sha256, runs/release_1.1.sha256,
+# runs/release_1.2.sha256, runs/release_2.0.sha256, runs/release_3.0.sha256 and runs/release_3.1.sha256 as released
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check release-3.1-check
+release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check release-3.1-check: release-%-check:
 	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
 # Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
@@ -485,6 +485,7 @@ signoff:
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
 	$(MAKE) signoff-3.1
+	$(MAKE) release-3.1-check
 	$(MAKE) power-tables-3.1
 	$(MAKE) case-power CASE=workload CASE_POWER_BUILD=ddp_tap_3_1
 	$(MAKE) case-power CASE=reset_sweep CASE_POWER_BUILD=ddp_tap_3_1
