@@ -21,9 +21,10 @@ ROW_MACRO_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Model and cases
 .PHONY: model-test cases cases-check
-# The held model test expects the 26 case folders of the 8 ns bench under tests/cases. Release 3.0's folder of
-# cases at 6.667 ns stands beside them, so the test runs unchanged on a copy that holds the model and every other
-# file of tests/cases; cases-check holds that folder to the generator.
+# The model test expects the 26 case folders of the 8 ns bench under tests/cases, and checks the 29 half-rate
+# folders in tests/cases/half_rate. Release 3.0's folder of cases at 6.667 ns stands beside them, so the test runs
+# on a copy that holds the model and every other file of tests/cases; cases-check holds that folder to the
+# generator.
 MODEL_TEST_DIR := $(BUILD_DIR)/model_test
 model-test:
 	rm -rf $(MODEL_TEST_DIR)
@@ -37,14 +38,21 @@ model-test:
 CASES_3_0 := tests/cases/clk_6.667
 CASES_3_0_ARGS := --period-ns 6.667 --ring-ns 40 --ring-seed 1 --out $(CASES_3_0)
 
+# Release 4.0's half-rate cases: a line's words two cycles apart at 8.0 ns; both 4.0 descriptions name this
+# folder by +cases, with +word_cycles=2.
+CASES_4_0 := tests/cases/half_rate
+CASES_4_0_ARGS := --period-ns 8.0 --word-cycles 2 --out $(CASES_4_0)
+
 cases:
 	$(PYTHON) tests/cases/generate.py
 	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS)
+	$(PYTHON) tests/cases/generate.py $(CASES_4_0_ARGS)
 
 # The committed cases must be what the generator writes from the committed model.
 cases-check:
 	$(PYTHON) tests/cases/generate.py --check
 	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS) --check
+	$(PYTHON) tests/cases/generate.py $(CASES_4_0_ARGS) --check
 
 # Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top and for both 3.1
 # levels at 6.667 ns;

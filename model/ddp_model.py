@@ -352,8 +352,13 @@ class _RingSide:
 
 
 class _Simulation:
-    def __init__(self, stimulus, timing):
+    def __init__(self, stimulus, timing, word_cycles=1):
+        if word_cycles not in (1, 2):
+            raise ValueError(f"word_cycles {word_cycles}")
         self.timing = timing
+        self.word_cycles = word_cycles
+        # The wait for word k+1 grows with the word spacing.
+        self.map_delay = MAP_DELAY + word_cycles - 1
         self.cycles = len(stimulus.pix_valid) + DRAIN
         self.pix = list(stimulus.pix_data) + [0] * DRAIN
         self.rst_n = self.held(stimulus.rst_n)
@@ -548,6 +553,7 @@ class _Simulation:
         self.line_number = 0
         self.open_line = None
         self.previous_line = None
+        self.last_word_edge = None
         self.commit_seen = None
         self.default_seen = None
         self.lines_started = 0
@@ -588,23 +594,64 @@ class _Simulation:
             self.launch_to_ring(edge, "snapshot", request)
 
         line = edge - 1
-        valid = self.valid[line]
-        sol = self.sol[line]
+        if self.word_cycles == 1:
+            self.frame_full_rate(edge, self.valid[line], self.sol[line], self.pix[line])
+        else:
+            self.frame_half_rate(edge, self.valid[line], self.sol[line], self.pix[line])
+
+    def frame_full_rate(self, edge, valid, sol, data):
         current = self.open_line
         if valid and sol:
             if current is not None and not current.closed and len(current.words) < WORDS:
                 self.end_short(current, edge)
             self.start_line(edge)
-            self.open_line.words.append(self.pix[line])
+            self.open_line.words.append(data)
         elif valid:
             if current is not None and not current.closed:
                 if len(current.words) < WORDS:
-                    current.words.append(self.pix[line])
+                    current.words.append(data)
                 elif not current.long:
-                    current.long = True
-                    self.count_malformed(edge)
+                    self.mark_long(current, edge)
         elif current is not None and not current.closed and len(current.words) < WORDS:
             self.end_short(current, edge)
+
+    def frame_half_rate(self, edge, valid, sol, data):
+        current = self.open_line
+        is_open = current is not None and not current.closed
+        open_short = is_open and len(current.words) < WORDS
+        after = None if self.last_word_edge is None else edge - self.last_word_edge
+        if not valid:
+            if open_short and after == 2:
+                self.end_short(current, edge)
+            return
+
+        # A word one cycle after an accepted word is not taken. A line start there is lost and counted; any other
+        # word ends the open line, short or long.
+        if after == 1:
+            if sol:
+                self.count_malformed(edge)
+            elif open_short:
+                self.end_short(current, edge)
+            elif is_open and not current.long:
+                self.mark_long(current, edge)
+            return
+
+        if sol:
+            if open_short:
+                self.end_short(current, edge)
+            self.start_line(edge)
+            self.open_line.words.append(data)
+            self.last_word_edge = edge
+        elif open_short:
+            # a gap would have closed the line, so this word comes two cycles after the last
+            current.words.append(data)
+            self.last_word_edge = edge
+        elif is_open and not current.long:
+            self.mark_long(current, edge)
+
+    def mark_long(self, line, edge):
+        line.long = True
+        self.count_malformed(edge)
 
     def end_short(self, line, edge):
         line.short = True
@@ -823,14 +870,17 @@ class _Simulation:
     def process_lines(self):
         map_words = []
         pushes = []
+        spacing = self.word_cycles
+        delay = self.map_delay
         for epoch in sorted(self.lines_by_epoch):
-            memory = _PartitionMemory()
+            memory = _PartitionMemory(spacing)
             rows = {}
             lines = self.lines_by_epoch[epoch]
             for index, line in enumerate(lines):
                 line.scores = memory.process(line)
                 if line.next_start is not None:
-                    slots = line.next_start - line.start
+                    # a line start cuts the slot that falls in its cycle
+                    slots = -((line.start - line.next_start) // spacing)
                     length = min(WORDS, slots)
                 else:
                     slots = WORDS + 1
@@ -840,9 +890,9 @@ class _Simulation:
                 if index == 0:
                     continue
                 produced = min(WORDS, max(0, slots - 1))
-                end_edge = line.start + produced + MAP_DELAY
+                end_edge = line.start + spacing * (produced - 1) + delay + 1
                 if line.kill is not None:
-                    alive = max(0, line.kill - line.start - MAP_DELAY)
+                    alive = max(0, -((line.start + delay - line.kill) // spacing))
                     if alive < produced or end_edge >= line.kill:
                         produced = min(produced, alive)
                         end_edge = None
@@ -858,10 +908,10 @@ class _Simulation:
                 codes = classify(point, sum3, sum27, binned)
                 map_line = line.number - 1
                 for word in range(produced):
-                    map_words.append((line.start + word + MAP_DELAY, word == 0, pack_map_word(codes, word)))
+                    map_words.append((line.start + spacing * word + delay, word == 0, pack_map_word(codes, word)))
                 for event in merge_events(codes, sum27, 8 * produced):
                     if event.close_column is not None:
-                        close = line.start + event.close_column // 8 + MAP_DELAY
+                        close = line.start + spacing * (event.close_column // 8) + delay
                     elif end_edge is not None:
                         close = end_edge
                     else:
@@ -947,7 +997,8 @@ class _Simulation:
 class _PartitionMemory:
     """Count and history memories of the four partitions, with unknown contents tracked."""
 
-    def __init__(self):
+    def __init__(self, word_cycles=1):
+        self.word_cycles = word_cycles
         self.counts = np.zeros((COLUMNS, BINS), dtype=np.int64)
         self.count_known = np.zeros(COLUMNS, dtype=bool)
         self.count_written = np.full(COLUMNS, -(1 << 40), dtype=np.int64)
@@ -969,7 +1020,7 @@ class _PartitionMemory:
         bins = bin_index(pixels, base, shift)
 
         # Count read
-        read_time = line.start + index // 8 + 2
+        read_time = line.start + self.word_cycles * (index // 8) + 2
         read_known = self.count_known[:columns] & (self.count_written[:columns] < read_time)
         counts_read = self.counts[:columns].copy()
 
@@ -989,7 +1040,7 @@ class _PartitionMemory:
         used = 0 if ctrl["first"] else self.slot
         groups = (words - 1) // 8 + 1
         reach = GROUP_COLUMNS * groups
-        group_read = line.start + 8 * np.arange(groups) + 2
+        group_read = line.start + self.word_cycles * 8 * np.arange(groups) + 2
         group_fresh = self.history_written[used, :groups] < group_read
         old = self.history[used, :reach].copy()
         old_known = self.history_known[used, :reach] & np.repeat(group_fresh, GROUP_COLUMNS)
@@ -1019,11 +1070,12 @@ class _PartitionMemory:
         self.history[used, columns:reach] = old[columns:reach]
         self.history_known[used, columns:reach] = old_known[columns:reach]
         last_word = np.minimum(8 * np.arange(groups) + 7, words - 1)
-        self.history_written[used, :groups] = line.start + last_word + 5
+        self.history_written[used, :groups] = line.start + self.word_cycles * last_word + 5
         self.slot = (used + 1) % WINDOW
         return scores
 
 
-def run(stimulus, timing=None):
-    """Expected map words, events and returned ring frames for one stimulus."""
-    return _Simulation(stimulus, timing or Timing()).run()
+def run(stimulus, timing=None, word_cycles=1):
+    """Expected map words, events and returned ring frames for one stimulus, with a line's words `word_cycles`
+    cycles apart."""
+    return _Simulation(stimulus, timing or Timing(), word_cycles).run()

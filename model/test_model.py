@@ -507,16 +507,193 @@ def test_unmapped_write_while_pending_is_dropped_once():
     assert not any(result.void for result in outcome.frames)
 
 
+# Half rate
+
+# Words two cycles apart. A word one cycle after an accepted word is not taken: a line start there is lost, and
+# any other word there ends the open line. pix_valid low two cycles after the last word ends a line short.
+HALF_RATE_START = 100
+
+
+def half_rate_run(words, cycles=1500, stimulus=None):
+    """The model at half rate on valid words given as (stimulus line, pix_sol)."""
+    stimulus = stimulus or idle_stimulus(cycles)
+    for line in range(30):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for cycle, sol in words:
+        stimulus.pix_valid[cycle] = 1
+        stimulus.pix_sol[cycle] = int(sol)
+    simulation = model._Simulation(stimulus, model.Timing(), 2)
+    return simulation, simulation.run()
+
+
+def half_rate_line(start, words, step=2):
+    return [(start + step * k, k == 0) for k in range(words)]
+
+
+def framed(simulation, outcome):
+    """(start edge, words, short, long) of every line, and the malformed-line count."""
+    lines = [(line.start, len(line.words), line.short, line.long) for line in outcome.lines]
+    return lines, simulation.malformed
+
+
+def test_half_rate_line_of_words_two_cycles_apart():
+    simulation, outcome = half_rate_run(half_rate_line(HALF_RATE_START, model.WORDS))
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, model.WORDS, False, False)], 0)
+
+
+def test_half_rate_start_ends_the_open_line_short():
+    last = HALF_RATE_START + 18
+    for spacing in (2, 3, 4):
+        words = half_rate_line(HALF_RATE_START, 10) + half_rate_line(last + spacing, 5)
+        simulation, outcome = half_rate_run(words)
+        lines, malformed = framed(simulation, outcome)
+        assert lines == [(HALF_RATE_START + 1, 10, True, False), (last + spacing + 1, 5, True, False)], lines
+        assert malformed == 2
+
+
+def test_half_rate_start_one_cycle_after_a_word_is_lost():
+    # The open line goes on and the lost start is counted once.
+    last = HALF_RATE_START + 18
+    words = half_rate_line(HALF_RATE_START, 20) + [(last + 1, True)]
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 20, True, False)], 2)
+
+    # after word 255 the lost line's own words mark the complete line long
+    last = HALF_RATE_START + 2 * (model.WORDS - 1)
+    words = half_rate_line(HALF_RATE_START, model.WORDS) + half_rate_line(last + 1, 4)
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, model.WORDS, False, True)], 2)
+
+
+def test_half_rate_word_one_cycle_after_a_word_ends_the_line():
+    last = HALF_RATE_START + 18
+    words = half_rate_line(HALF_RATE_START, 10) + [(last + 1, False), (last + 2, False), (last + 4, False)]
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 10, True, False)], 1)
+
+    # words one cycle apart leave a line of one word
+    simulation, outcome = half_rate_run(half_rate_line(HALF_RATE_START, model.WORDS, step=1))
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 1, True, False)], 1)
+
+    last = HALF_RATE_START + 2 * (model.WORDS - 1)
+    words = half_rate_line(HALF_RATE_START, model.WORDS) + [(last + 1, False), (last + 3, False)]
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, model.WORDS, False, True)], 1)
+
+
+def test_half_rate_gap_of_two_cycles_ends_the_line():
+    last = HALF_RATE_START + 18
+    words = half_rate_line(HALF_RATE_START, 10) + [(last + 3, False), (last + 5, False)]
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 10, True, False)], 1)
+
+    # words three cycles apart leave a line of one word
+    simulation, outcome = half_rate_run(half_rate_line(HALF_RATE_START, 50, step=3))
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 1, True, False)], 1)
+
+
+def test_half_rate_words_after_word_255_mark_the_line_long_once():
+    last = HALF_RATE_START + 2 * (model.WORDS - 1)
+    words = half_rate_line(HALF_RATE_START, model.WORDS) + [(last + 2, False), (last + 4, False), (last + 9, False)]
+    simulation, outcome = half_rate_run(words)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, model.WORDS, False, True)], 1)
+
+
+def test_half_rate_sol_without_valid_is_ignored():
+    # one cycle after a word it changes nothing; two cycles after it the line ends for want of a word
+    last = HALF_RATE_START + 2 * 29
+    stimulus = idle_stimulus(1500)
+    stimulus.pix_sol[HALF_RATE_START + 21] = 1
+    stimulus.pix_sol[last + 2] = 1
+    words = half_rate_line(HALF_RATE_START, 30) + [(last + 4 + 2 * k, False) for k in range(10)]
+    simulation, outcome = half_rate_run(words, stimulus=stimulus)
+    assert framed(simulation, outcome) == ([(HALF_RATE_START + 1, 30, True, False)], 1)
+
+
+def nominal_lines(spacings, stimulus=None):
+    """Full lines of grey 128, each starting `spacing` cycles after word 255 of the one before."""
+    starts = [HALF_RATE_START]
+    for spacing in spacings:
+        starts.append(starts[-1] + 2 * (model.WORDS - 1) + spacing)
+    words = [word for start in starts for word in half_rate_line(start, model.WORDS)]
+    stimulus = stimulus or idle_stimulus(starts[-1] + 1200)
+    for cycle, sol in words:
+        stimulus.pix_data[cycle] = 0x8080808080808080
+    return starts, half_rate_run(words, stimulus=stimulus)
+
+
+def test_half_rate_map_word_cycle_and_slot_cut():
+    # Map word k of line L is on the ports 18 stimulus lines after pixel word k of line L+1. A start two cycles
+    # after word 255 of line L+1 cuts the slot of the last map word of line L; three cycles keep it.
+    for spacing, produced in ((2, model.WORDS - 1), (3, model.WORDS), (4, model.WORDS)):
+        starts, (simulation, outcome) = nominal_lines([66, spacing])
+        cycles = [cycle for cycle, sol, data in outcome.map_words]
+        expected = [starts[1] + 2 * k + 18 for k in range(produced)]
+        expected += [starts[2] + 2 * k + 18 for k in range(model.WORDS)]
+        assert cycles == expected, spacing
+        assert [sol for cycle, sol, data in outcome.map_words] == [k == 0 for k in range(produced)] + \
+            [k == 0 for k in range(model.WORDS)]
+
+
+def test_half_rate_events_close_after_their_map_words():
+    # A flat window of grey 136 (all in bin 8) and a hole of grey 200 at columns 100 and 2044 of line 16: the
+    # first closes in the map word of column 108, the second in the cycle after the line's last map word.
+    stimulus = idle_stimulus(64 + 520 * 19)
+    starts = [64 + 520 * line for line in range(18)]
+    for line, start in enumerate(starts):
+        flat_line_half_rate(stimulus, start, {100: 200, 2044: 200} if line == 16 else {})
+    simulation, outcome = half_rate_run([], stimulus=stimulus)
+    assert [event >> 37 & 0x7FF for event in outcome.events] == [100, 2044]
+    map_words, pushes = simulation.process_lines()
+    delay = simulation.timing.event_delay
+    following = starts[17] + 1
+    assert [edge for edge, data, kept in pushes] == [following + 2 * (108 // 8) + 17 + delay,
+                                                     following + 2 * 255 + 17 + 1 + delay]
+
+
+def flat_line_half_rate(stimulus, start, marks):
+    pixels = np.full(model.COLUMNS, COMMIT_LEVEL, dtype=np.uint8)
+    for column, value in marks.items():
+        pixels[column] = value
+    data = pixels.view("<u8")
+    for word in range(model.WORDS):
+        stimulus.pix_valid[start + 2 * word] = 1
+        stimulus.pix_data[start + 2 * word] = int(data[word])
+    stimulus.pix_sol[start] = 1
+
+
+def test_half_rate_count_read_meets_write_back_three_cycles_after():
+    # The write-back of word 0 falls in cycle 3 of the word; a line start three cycles after a one-word line
+    # reads that word in the cycle of the write, first, and so gets the old contents.
+    sampled = {"apply": False, "full": False, "first": False, "sample": True, "restart": False}
+    for spacing, fresh in ((2, False), (3, False), (4, True)):
+        memory = model._PartitionMemory(2)
+        memory.process(model.Line(0, 100, 0, dict(sampled, first=True), model.Settings(), words=[0]))
+        memory.process(model.Line(1, 100 + spacing, 0, sampled, model.Settings(), words=[0]))
+        assert bool(memory.count_known[0]) == fresh, spacing
+
+
 # Case files
+
+CASE_WIDTHS = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
+
+
+def case_folders(cases):
+    return [folder for folder in sorted(cases.iterdir()) if (folder / "stim.hex").is_file()]
 
 
 def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
-    widths = {"stim.hex": 18, "map.hex": 16, "events.hex": 16, "ring.hex": 16}
-    folders = [folder for folder in sorted(cases.iterdir()) if folder.is_dir() and folder.name != "__pycache__"]
+    folders = case_folders(cases)
     assert len(folders) == 26
+    half_rate = cases / "half_rate"
+    if half_rate.is_dir():
+        half_folders = case_folders(half_rate)
+        assert len(half_folders) == 29
+        folders += half_folders
     for folder in folders:
-        for name, width in widths.items():
+        for name, width in CASE_WIDTHS.items():
             lines = (folder / name).read_text().split()
             assert all(len(line) == width for line in lines), f"{folder.name}/{name}"
             values = [int(line, 16) for line in lines]

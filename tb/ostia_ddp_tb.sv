@@ -6,8 +6,8 @@ module ostia_ddp_tb;
   localparam int DRAIN_CYCLES = 1000;
   localparam int WATCHDOG_MARGIN = 2000;
   localparam int RELEASE_EDGES = 4;
-  localparam int LATENCY_LIMIT = 340;
-  localparam int LINE_PERIOD_LIMIT = 320;
+  localparam int LINE_IDLE_CYCLES = 64;
+  localparam int LATENCY_MARGIN = 20;
   localparam int MIN_MAP_LINES = 20;
   localparam int WORDS_PER_LINE = 256;
   localparam int PRINT_LIMIT = 20;
@@ -17,6 +17,7 @@ module ostia_ddp_tb;
   longint ring_half_ps = 20000;
   longint ring_phase_ps = 0;
   longint ring_seed = 1;
+  longint word_cycles = 1;
   string  cases_folder = "tests/cases";
   bit     settings_good = 1'b1;
   bit     settings_read = 1'b0;
@@ -89,6 +90,14 @@ module ostia_ddp_tb;
     if (!decimal_integer(text, ring_seed)) begin
       settings_good = 1'b0;
       $display("ERROR +ring_seed=%s is not a decimal integer", text);
+    end
+
+    // Cycles from one word of a line to the next: 2 for the half-rate derivative
+    if (!$value$plusargs("word_cycles=%s", text))
+      text = "1";
+    if (!decimal_integer(text, word_cycles) || !(word_cycles inside {1, 2})) begin
+      settings_good = 1'b0;
+      $display("ERROR +word_cycles=%s is neither 1 nor 2", text);
     end
 
     if (!$value$plusargs("cases=%s", cases_folder))
@@ -399,6 +408,7 @@ module ostia_ddp_tb;
   int line_number = -1;
   int word_number = 0;
   bit line_open = 1'b0;
+  int last_word_edge = -2;
   int map_line = -1;
   int map_word = 0;
   int map_starts = 0;
@@ -407,16 +417,39 @@ module ostia_ddp_tb;
   int latency_max = 0;
   int latency_unmatched = 0;
 
+  // Half rate: a word one cycle after an accepted word is not taken, and a line start there is lost. A word
+  // without pix_sol there, or a second idle cycle, ends the line.
+  task automatic frame_half_rate();
+    int after;
+    after = cycle + 1 - last_word_edge;
+    if (pix_valid && pix_sol && after != 1) begin
+      line_number++;
+      word_number = 0;
+      line_open = 1'b1;
+      last_word_edge = cycle + 1;
+      sample_edge[line_number * WORDS_PER_LINE] = cycle + 1;
+    end else if (pix_valid && !pix_sol && line_open && after == 2) begin
+      word_number++;
+      last_word_edge = cycle + 1;
+      sample_edge[line_number * WORDS_PER_LINE + word_number] = cycle + 1;
+    end else if ((pix_valid && !pix_sol) || after >= 2) begin
+      line_open = 1'b0;
+    end
+  endtask
+
   task automatic measure();
     if (core_in_reset()) begin
       line_number = -1;
       line_open = 1'b0;
+      last_word_edge = -2;
       map_line = -1;
       return;
     end
 
     // Line framing of the word sampled at the next edge
-    if (pix_valid && pix_sol) begin
+    if (word_cycles == 2) begin
+      frame_half_rate();
+    end else if (pix_valid && pix_sol) begin
       line_number++;
       word_number = 0;
       line_open = 1'b1;
@@ -451,8 +484,13 @@ module ostia_ddp_tb;
     end
   endtask
 
+  // The nominal line and the required latency bound of one line period plus 20 cycles
   task automatic report_figures();
     real line_cycles;
+    int  line_period_limit;
+    int  latency_limit;
+    line_period_limit = WORDS_PER_LINE * int'(word_cycles) + LINE_IDLE_CYCLES;
+    latency_limit = line_period_limit + LATENCY_MARGIN;
     if (map_starts < MIN_MAP_LINES) begin
       fail($sformatf("only %0d map lines, the line figure needs %0d", map_starts, MIN_MAP_LINES));
       return;
@@ -465,10 +503,10 @@ module ostia_ddp_tb;
     else
       $display("FIGURE line_cycles %0.2f", line_cycles);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (line_cycles > real'(LINE_PERIOD_LIMIT))
-      fail($sformatf("line period %0.2f cycles is over %0d", line_cycles, LINE_PERIOD_LIMIT));
-    if (latency_max > LATENCY_LIMIT)
-      fail($sformatf("latency %0d cycles is over %0d", latency_max, LATENCY_LIMIT));
+    if (line_cycles > real'(line_period_limit))
+      fail($sformatf("line period %0.2f cycles is over %0d", line_cycles, line_period_limit));
+    if (latency_max > latency_limit)
+      fail($sformatf("latency %0d cycles is over %0d", latency_max, latency_limit));
   endtask
 
   // End of a case
@@ -523,6 +561,7 @@ module ostia_ddp_tb;
     line_number = -1;
     word_number = 0;
     line_open = 1'b0;
+    last_word_edge = -2;
     map_line = -1;
     map_word = 0;
     map_starts = 0;

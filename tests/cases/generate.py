@@ -16,7 +16,7 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 
 import ddp_model as model  # noqa: E402
 
-LINE_CYCLES = 320
+LINE_IDLE = 64
 FIRST_LINE = 64
 RESET_NS = 200.0
 POWER_UP_NS = 240.0
@@ -68,6 +68,40 @@ def set_clocks(clocks):
     CLOCKS = clocks
 
 
+# Cycles from one word of a line to the next: 1 at full rate, 2 at half rate
+WORD_CYCLES = 1
+
+
+def set_word_cycles(cycles):
+    global WORD_CYCLES
+    WORD_CYCLES = cycles
+
+
+def words_cycles(count):
+    """Cycles from a line's first word to the word slot after its `count`-th word."""
+    return WORD_CYCLES * count
+
+
+def line_cycles():
+    """The nominal line: 256 words and 64 idle cycles."""
+    return words_cycles(model.WORDS) + LINE_IDLE
+
+
+def flat_pitch():
+    """A line of 256 words and 4 idle cycles."""
+    return words_cycles(model.WORDS) + 4
+
+
+def map_offset():
+    """Stimulus lines from pixel word k of line L+1 to the cycle of map word k of line L."""
+    return model.MAP_DELAY + WORD_CYCLES
+
+
+def last_map_cycle(start):
+    """Cycle of the last map word that the line starting on stimulus line `start` produces."""
+    return start + words_cycles(model.WORDS - 1) + map_offset()
+
+
 def cycles_of(ns):
     """Whole clk cycles that last at least `ns`."""
     return math.ceil(ns / CLOCKS.period_ns - 1e-9)
@@ -101,9 +135,10 @@ def commit_send(target, count):
     return target - travel_cycles(count)
 
 
-def line_starts(lines, count, pitch=LINE_CYCLES, first=FIRST_LINE):
+def line_starts(lines, count, pitch=None, first=FIRST_LINE):
     """Line starts with the first line made longer where needed, so that `count` frames ending in a commit, sent
     once line 0 has applied the power-up's default commit, apply at line 1."""
+    pitch = pitch or line_cycles()
     arrival = settled(first) + ring_cycles(3 * count + 7) + 3 + ring_cycles(1) + 4
     second = max(first + pitch, arrival + 1)
     return [first] + [second + pitch * index for index in range(lines - 1)]
@@ -214,11 +249,12 @@ class Case:
     def line(self, cycle, pixels, words=model.WORDS, extra=0):
         data = pack_words(pixels)
         for k in range(words):
-            self.word(cycle + k, data[k], sol=k == 0)
+            self.word(cycle + words_cycles(k), data[k], sol=k == 0)
         for k in range(extra):
-            self.word(cycle + words + k, self.random_word())
-        self.grow(cycle + words + extra + 1)
-        return cycle + words + extra
+            self.word(cycle + words_cycles(words + k), self.random_word())
+        end = cycle + words_cycles(words + extra)
+        self.grow(end + 1)
+        return end
 
     def low(self, signal, start, length=None):
         length = reset_cycles() if length is None else length
@@ -352,7 +388,7 @@ def evaluate(case, variants=VARIANTS):
     for index, overrides in enumerate(variants):
         timing = timing_of(overrides, getattr(case, "phase_bound", False))
         try:
-            result = model.run(stimulus, timing)
+            result = model.run(stimulus, timing, WORD_CYCLES)
         except model.ModelError as error:
             raise SystemExit(f"{case.name}: variant {index}: {error}")
         files = expected_files(case, result)
@@ -409,12 +445,12 @@ def case_workload():
     configure(case, settled(start), bases=bases_for(levels), shifts=[1] * 4, starts=starts)
     for index in range(lines):
         case.line(starts[index], web.pixels(index))
-    start = starts[-1] + LINE_CYCLES
+    start = starts[-1] + line_cycles()
     pattern = case.rng.random(case.end) < 0.85
     case.ready(FIRST_LINE, case.end, lambda cycle: int(pattern[cycle]))
     case.ready(start - 20, start, 1)
-    snapshot_between(case, start - 6 * LINE_CYCLES + 150, start - 5 * LINE_CYCLES - 2)
-    status_reads(case, start - 5 * LINE_CYCLES + 100)
+    snapshot_between(case, start - 6 * line_cycles() + 150, start - 5 * line_cycles() - 2)
+    status_reads(case, start - 5 * line_cycles() + 100)
     return case
 
 
@@ -485,7 +521,7 @@ def case_config(levels=(129, 136, 90, 200)):
             case.send(settled(start), chunks[index - 1])
         if index == 9:
             status_reads(case, settled(start) + ring_cycles(3 * len(chunks[index - 1]) + 12))
-        start += LINE_CYCLES
+        start += line_cycles()
 
     # Threshold commits that reach the core at several offsets in a line, each sent once the one before has
     # applied. A line is made longer where the ring cannot bring the set in time at a fast clk.
@@ -498,7 +534,7 @@ def case_config(levels=(129, 136, 90, 200)):
     applied = 0
     for index in range(17, 26):
         case.line(start, web.pixels(index))
-        pitch = LINE_CYCLES
+        pitch = line_cycles()
         if index in (18, 20, 22, 23, 24):
             applied = start
         free = settled(applied) if applied else start
@@ -530,8 +566,8 @@ def case_config(levels=(129, 136, 90, 200)):
 
 def check_one_level():
     """R1: the config web at four grey levels, each with its own BASE, maps like one at a single level."""
-    spread = model.run(case_config().stimulus(), timing_of({}))
-    single = model.run(case_config((136, 136, 136, 136)).stimulus(), timing_of({}))
+    spread = model.run(case_config().stimulus(), timing_of({}), WORD_CYCLES)
+    single = model.run(case_config((136, 136, 136, 136)).stimulus(), timing_of({}), WORD_CYCLES)
     if spread.map_words != single.map_words or spread.events != single.events:
         raise SystemExit("config: the map depends on the grey level")
 
@@ -544,11 +580,12 @@ def case_malformed():
     start = FIRST_LINE
     index = 0
 
-    def put(words=model.WORDS, extra=0, gap=LINE_CYCLES):
+    def put(words=model.WORDS, extra=0, gap=None):
+        """A line and the next start `gap` word slots later, or a nominal line later."""
         nonlocal start, index
         case.line(start, web.pixels(index), words=words, extra=extra)
         index += 1
-        start += gap
+        start += line_cycles() if gap is None else words_cycles(gap)
 
     put(words=100, gap=100)
     put(words=3, gap=3)
@@ -589,7 +626,7 @@ def case_events():
     case.ready(starts[18], starts[22] + 300, 0)
 
     # between the last event of map line 20 and the first word of map line 21
-    served = snapshot_between(case, starts[21] + model.WORDS + 17 + 4, starts[22] + 17 - 2)
+    served = snapshot_between(case, last_map_cycle(starts[21]) + 5, starts[22] + map_offset() - 2)
     status_reads(case, served + ring_cycles(3))
     pattern = case.rng.random(case.end) < 0.5
     case.ready(starts[22] + 300, starts[26] + 100, lambda cycle: int(pattern[cycle]))
@@ -635,7 +672,7 @@ def case_core_reset():
     case.low("rst_n", reset)
     start = reset + reset_cycles()
     case.line(start, web.pixels(21))
-    start += LINE_CYCLES
+    start += line_cycles()
     index = 22
     for line in range(19):
         case.line(start, web.pixels(index))
@@ -645,16 +682,16 @@ def case_core_reset():
             status_request(case, start + 60)
             status_reads(case, start + 60 + ring_cycles(10))
         index += 1
-        start += LINE_CYCLES
+        start += line_cycles()
 
     # reset with a line start on the first accepted edge
-    reset = start - LINE_CYCLES + 280
+    reset = start - line_cycles() + words_cycles(model.WORDS) + 24
     case.send(reset - ring_cycles(4), [read_frame(FRONT, model.PERIOD)])
     case.low("rst_n", reset)
     start = reset + reset_cycles() + 4
     case.line(start, web.pixels(index), words=200)
     for line in range(3):
-        start += LINE_CYCLES
+        start += line_cycles()
         index += 1
         case.line(start, web.pixels(index))
         if line == 0:
@@ -686,7 +723,7 @@ def case_ring_reset():
                                              write_frame(HOP_OF_TAP[0], model.BASE, 0x42),
                                              read_frame(FRONT, model.STATUS)])
     case.send(release + ring_cycles(12), settings_reads())
-    start = starts[20] + LINE_CYCLES
+    start = starts[20] + line_cycles()
     index = 21
     for line in range(20):
         case.line(start, web.pixels(index))
@@ -697,7 +734,7 @@ def case_ring_reset():
             status_request(case, start + 60)
             status_reads(case, start + 60 + ring_cycles(10))
         index += 1
-        start += LINE_CYCLES
+        start += line_cycles()
     return case
 
 
@@ -719,7 +756,7 @@ def case_both_resets():
         if line == 2:
             status_request(case, start + 60)
             status_reads(case, start + 60 + ring_cycles(10))
-        start += LINE_CYCLES
+        start += line_cycles()
     return case
 
 
@@ -752,7 +789,7 @@ def case_sampling():
         words = 120 if index == 5 else model.WORDS
         case.line(start, web.pixels(index), words=words)
         if index == 11:
-            served = snapshot_between(case, start + 60, start + LINE_CYCLES - 20)
+            served = snapshot_between(case, start + 60, start + line_cycles() - 20)
             cycle = status_reads(case, served + ring_cycles(3))
             case.send(cycle, [read_frame(FRONT, model.PERIOD)])
     return case
@@ -819,10 +856,10 @@ def case_scores():
         if 0 <= ending < len(endings):
             words, idle = endings[ending]
             lengths.append(words)
-            start += words + idle
+            start += words_cycles(words) + idle
         else:
             lengths.append(model.WORDS)
-            start += LINE_CYCLES
+            start += line_cycles()
     starts, end = starts[:-1], starts[-1]
     lengths = [model.WORDS] + lengths[:-1]
     applied = [starts[0]]
@@ -891,7 +928,7 @@ DENSE_VARIANTS = [dict(base, phase=phase) for phase in np.arange(0.0, 1.0, 0.125
 
 def sweep_pitch():
     """Line pitch of the sweep: the check reads, then the next trial's frames, within one line."""
-    return max(LINE_CYCLES, 1 + pending_cycles()[1] + ring_cycles(52) + 24)
+    return max(line_cycles(), 1 + pending_cycles()[1] + ring_cycles(52) + 24)
 
 
 def sweep_trial(case, kind, signal, offset, start):
@@ -985,7 +1022,7 @@ THRESHOLD_MARKS = {16: {17: 155}, 17: {84: 155, 166: 159}, 18: {99: 155}}
 
 
 def threshold_commit_starts():
-    starts = line_starts(THRESHOLD_LINE, 4, 260)
+    starts = line_starts(THRESHOLD_LINE, 4, flat_pitch())
     return starts + [starts[-1] + 200, starts[-1] + 264, starts[-1] + 328]
 
 
@@ -1019,7 +1056,7 @@ def check_threshold_commit(outcome):
     # Holes (3, 6, 7) on map line 16, (6, 6, 7) after it. A lone score of 5 or 6 stays below every spot and
     # faint threshold.
     for line, column, code in ((16, 17, 0b0101), (17, 84, 0), (17, 166, 0b0110), (18, 99, 0)):
-        cycle = starts[line + 1] + column // 8 + 17
+        cycle = starts[line + 1] + words_cycles(column // 8) + map_offset()
         if cycle not in words:
             raise SystemExit(f"threshold_commit: no map word of line {line} at cycle {cycle}")
         found = words[cycle] >> 4 * (column % 8) & 0xF
@@ -1035,7 +1072,6 @@ def check_threshold_commit(outcome):
 # move its quartiles, so the runs of different lines keep to different columns where they can.
 FLAT_LEVEL = 136
 HOLE_PIXEL = 200
-FLAT_PITCH = 260
 NO_CLUSTERS = thresholds(spot=(0, 0, 0), faint=(0, 0, 0))
 
 
@@ -1067,8 +1103,9 @@ def event_fields(data):
     return (data >> 48, (data >> 37) & 0x7FF, (data >> 9) & 0xFFF)
 
 
-def flat_prefix(case, runs, lines, front, pitch=FLAT_PITCH):
+def flat_prefix(case, runs, lines, front, pitch=None):
     """Power-up, settings committed on line 0 and the lines of a flat web; returns the line starts."""
+    pitch = pitch or flat_pitch()
     power_up(case)
     settings = {**NO_CLUSTERS, **front}
     starts = line_starts(lines, len(settings) + 1, pitch)
@@ -1133,7 +1170,7 @@ def case_ev_min_off():
 
 def check_ev_min_off(case, files, outcome):
     workload = case_workload()
-    reference = expected_files(workload, model.run(workload.stimulus(), timing_of({})))
+    reference = expected_files(workload, model.run(workload.stimulus(), timing_of({}), WORD_CYCLES))
     for name in ("stim.hex", "map.hex", "events.hex"):
         if files[name] != reference[name]:
             raise SystemExit(f"ev_min_off: {name} is not the workload's; the case is not written")
@@ -1187,7 +1224,7 @@ def case_ev_min_edges():
             ev_min_commit_frames(case, case.place_commit(settled(starts[line - 1]), 3, starts), value)
     case.send(settled(starts[21]), [write_frame(FRONT, model.EV_MIN, 0xF7), read_frame(FRONT, model.EV_MIN),
                                 write_frame(FRONT, model.EV_MIN, 0x0F)])
-    counter_reads(case, starts[23] + 320)
+    counter_reads(case, starts[23] + line_cycles())
     return case
 
 
@@ -1234,7 +1271,7 @@ def case_ev_min_commit():
     case.low("ring_rst_n", reset)
     case.send(reset + reset_cycles() + ring_cycles(3), [read_frame(FRONT, model.EV_MIN),
                                                         read_frame(FRONT, model.STATUS)])
-    counter_reads(case, starts[22] + 320)
+    counter_reads(case, starts[22] + line_cycles())
     return case
 
 
@@ -1275,8 +1312,8 @@ def case_ev_min_full():
     counter_reads(case, starts[18] + 40)
     pattern = case.rng.random(case.end) < 0.5
     case.ready(starts[18] + 200, case.end, lambda cycle: int(pattern[cycle]))
-    case.ready(starts[19] + 200, case.end, 1)
-    counter_reads(case, starts[19] + 320)
+    case.ready(starts[19] + words_cycles(200), case.end, 1)
+    counter_reads(case, starts[19] + line_cycles())
     return case
 
 
@@ -1304,7 +1341,7 @@ def check_ev_min_full(case, files, outcome):
 # longer line, and after a core reset at the end.
 SATURATE_LINES = 292
 SATURATE_SNAPSHOTS = (200, 288)
-SATURATE_PITCH = 257
+SATURATE_IDLE = 1
 
 
 def saturate_runs():
@@ -1322,22 +1359,22 @@ def case_filtered_saturate():
     runs = saturate_runs()
     power_up(case)
     settings = {**NO_CLUSTERS, model.EV_MIN: 2}
-    first = line_starts(2, len(settings) + 1, FLAT_PITCH)
+    first = line_starts(2, len(settings) + 1, flat_pitch())
     configure(case, settled(FIRST_LINE), front=settings, starts=first)
     start = FIRST_LINE
     for line in range(16 + SATURATE_LINES + 1):
         case.line(start, runs.pixels(line))
-        pitch = SATURATE_PITCH + (100 if line - 16 in SATURATE_SNAPSHOTS else 0)
+        pitch = words_cycles(model.WORDS) + SATURATE_IDLE + (100 if line - 16 in SATURATE_SNAPSHOTS else 0)
         if line == 14:
-            configure(case, settled(start), front=thresholds(period=255), starts=[start, start + FLAT_PITCH])
+            configure(case, settled(start), front=thresholds(period=255), starts=[start, start + flat_pitch()])
         if line - 16 in SATURATE_SNAPSHOTS:
-            snapshot_between(case, start + model.WORDS + 17 + 4, start + pitch + 17 - 2)
+            snapshot_between(case, last_map_cycle(start) + 5, start + pitch + map_offset() - 2)
         if line - 17 in SATURATE_SNAPSHOTS:
             case.send(start + 60, [read_frame(FRONT, a) for a in FILTERED + LOST])
         if line == 0:
             start = first[1]
         else:
-            start += FLAT_PITCH if line < 16 else pitch
+            start += flat_pitch() if line < 16 else pitch
     done = counter_reads(case, start + 40)
 
     # core reset; the default commit applies at the next line start, and a new snapshot reads 0
@@ -1387,12 +1424,12 @@ def case_status_pending():
     cycle = case.send(cycle + ring_cycles(8), [read_frame(FRONT, model.STATUS), read_frame(FRONT, model.EV_MIN),
                                                read_frame(HOP_OF_TAP[2], model.BASE)])
     first = max(FIRST_LINE + 700, cycle + ring_cycles(12))
-    starts = [first + LINE_CYCLES * line for line in PENDING_LINES]
+    starts = [first + line_cycles() * line for line in PENDING_LINES]
     for index, start in enumerate(starts):
         case.line(start, web.pixels(index))
 
     # a commit waits over the pause after line 3
-    pause = starts[3] + model.WORDS + 40
+    pause = starts[3] + words_cycles(model.WORDS) + 40
     case.send(starts[1] + 60, [read_frame(FRONT, model.STATUS), write_frame(FRONT, HOLE[0], 3),
                                read_frame(FRONT, HOLE[0])])
     cycle = case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), read_frame(FRONT, model.STATUS),
@@ -1457,7 +1494,7 @@ UNMAPPED_LINES = (0, 1, 2, 3, 6, 7)
 
 
 def unmapped_starts():
-    return [FIRST_LINE + LINE_CYCLES * line for line in UNMAPPED_LINES]
+    return [FIRST_LINE + line_cycles() * line for line in UNMAPPED_LINES]
 
 
 def case_unmapped_writes():
@@ -1487,7 +1524,7 @@ def case_unmapped_writes():
                                read_frame(FRONT, model.STATUS)])
 
     # an unmapped write while a commit waits for the line start after the pause
-    pause = starts[3] + model.WORDS + 40
+    pause = starts[3] + words_cycles(model.WORDS) + 40
     case.send(pause, [write_frame(RETURN, model.COMMIT, 0x01), write_frame(FRONT, 0x1A, 0x01),
                       read_frame(FRONT, model.STATUS), write_frame(FRONT, model.STATUS, 0x04),
                       read_frame(FRONT, model.STATUS)])
@@ -1515,8 +1552,9 @@ def check_unmapped_writes(case, files, outcome):
 # edge after the release, which meets the pending default commit and is dropped. Both are placed by the ring edges
 # of the run, so this case follows the ring's phase: every clk edge and stimulus change that matters is kept at
 # least 1 ns from a ring edge.
-RESET_CUT_FRAME = 800
-RESET_SECOND = 1103
+# cycles after the end of line 1's words
+RESET_CUT_FRAME = 160
+RESET_SECOND = 463
 RESET_LINES = (0, 1, 8, 9)
 EDGE_MARGIN_NS = 1.0
 
@@ -1544,13 +1582,15 @@ def case_unmapped_reset():
     case.phase_bound = True
     web = Web(case.rng, (128, 128, 128, 128), column_spread=1.0, noise=1.0)
     power_up(case)
-    starts = [FIRST_LINE + LINE_CYCLES * line for line in RESET_LINES]
+    starts = [FIRST_LINE + line_cycles() * line for line in RESET_LINES]
     for index, start in enumerate(starts):
         case.line(start, web.pixels(index))
     case.send(starts[1] + 300, [write_frame(FRONT, 0x00, 0x01), read_frame(FRONT, model.STATUS)])
+    pause = starts[1] + words_cycles(model.WORDS)
 
     # Reset A: the frame starts on ring edge s, its header is taken at s+1 and the reset falls before s+2.
-    cycle = clear_of_ring_edges(max(RESET_CUT_FRAME, case.ring_free(RESET_CUT_FRAME) + ring_cycles(8)), 0.0)
+    cut = pause + RESET_CUT_FRAME
+    cycle = clear_of_ring_edges(max(cut, case.ring_free(cut) + ring_cycles(8)), 0.0)
     start = first_ring_edge_after(cycle * CLOCKS.period_ns)
     case.send(cycle, [write_frame(FRONT, 0xFF, 0x01)])
     reset = math.ceil((ring_edge_time(start + 1) + EDGE_MARGIN_NS) / CLOCKS.period_ns - 1e-9)
@@ -1562,7 +1602,7 @@ def case_unmapped_reset():
 
     # Reset B: the release keeps clear of ring edges, so the ring side takes its first byte on the third ring edge
     # after it, and the write starts on the second.
-    reset = max(RESET_SECOND, case.ring_free(release) + ring_cycles(9))
+    reset = max(pause + RESET_SECOND, case.ring_free(release) + ring_cycles(9))
     release = clear_of_ring_edges(reset + reset_cycles(), CLOCKS.period_ns)
     case.low("ring_rst_n", reset, release - reset)
     first = first_ring_edge_after(release * CLOCKS.period_ns)
@@ -1672,6 +1712,10 @@ CHECKS = {
 }
 
 
+# Cases of the half-rate derivative alone
+HALF_RATE_CASES = {}
+
+
 def load_more_cases():
     """Cases of the modules NAME_cases.py beside this file, each with CASES and CHECKS of its own."""
     if str(HERE) not in sys.path:
@@ -1680,6 +1724,12 @@ def load_more_cases():
         module = importlib.import_module(path.stem)
         CASES.update(module.CASES)
         CHECKS.update(getattr(module, "CHECKS", {}))
+        HALF_RATE_CASES.update(getattr(module, "HALF_RATE_CASES", {}))
+        CHECKS.update(getattr(module, "HALF_RATE_CHECKS", {}))
+
+
+def cases_of_run():
+    return {**CASES, **HALF_RATE_CASES} if WORD_CYCLES == 2 else CASES
 
 
 def main():
@@ -1693,22 +1743,26 @@ def main():
     parser.add_argument("--ring-ns", type=float, default=40.0, help="ring_clk period of the run")
     parser.add_argument("--ring-seed", type=int, default=1, help="seed of the ring's phase")
     parser.add_argument("--out", type=Path, default=HERE, help="folder of the case folders")
+    parser.add_argument("--word-cycles", type=int, choices=(1, 2), default=1,
+                        help="cycles from one word of a line to the next (2: the half-rate derivative)")
     arguments = parser.parse_args()
     set_clocks(clocks_of(arguments.period_ns, arguments.ring_ns, arguments.ring_seed))
+    set_word_cycles(arguments.word_cycles)
     print(f"RING period_ns={CLOCKS.period_ns:.3f} ring_ns={CLOCKS.ring_ns:.3f} phase_ns={CLOCKS.phase_ns:.3f} "
           f"seed={CLOCKS.seed}")
     if arguments.search_sweep:
         search_sweep()
         return 0
-    names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    cases = cases_of_run()
+    names = arguments.names or list(cases)
+    unknown = [name for name in names if name not in cases]
     if unknown:
         parser.error(f"no case {', '.join(unknown)}")
     mismatch = False
     refused = []
     for name in names:
         try:
-            case = CASES[name]()
+            case = cases[name]()
             files, outcome = evaluate(case, VARIANTS + DENSE_VARIANTS if arguments.dense else VARIANTS)
             check_applies(case, outcome)
             if name == "threshold_commit":

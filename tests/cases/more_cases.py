@@ -1,5 +1,6 @@
 """Bench cases for logic that the other cases leave unseen at the ports."""
 
+import collections
 import dataclasses
 import importlib
 import math
@@ -36,15 +37,16 @@ def flat_case(name, seed, lines, front):
     case = generate.Case(name, seed)
     generate.power_up(case)
     settings = {**generate.NO_CLUSTERS, **front}
-    starts = generate.line_starts(lines, len(settings) + 1, generate.FLAT_PITCH)
+    starts = generate.line_starts(lines, len(settings) + 1, generate.flat_pitch())
     generate.configure(case, generate.settled(starts[0]), front=settings, starts=starts)
     return case, starts
 
 
 def map_codes(outcome, case, line_start, column):
     """Code of `column` in the map word that leaves while the pixel word of the next line at `line_start` arrives."""
+    generate = generator()
     words = {cycle: data for cycle, sol, data in outcome.map_words}
-    cycle = line_start + column // 8 + model.MAP_DELAY + 1
+    cycle = line_start + generate.words_cycles(column // 8) + generate.map_offset()
     if cycle not in words:
         raise SystemExit(f"{case.name}: no map word at cycle {cycle}")
     return words[cycle] >> 4 * (column % 8) & 0xF
@@ -73,11 +75,10 @@ def case_kernel_forward():
     case, starts = flat_case("kernel_forward", 2101, FORWARD_LINE, generate.thresholds(hole=FORWARD_HOLES))
     for start in starts:
         case.line(start, flat_pixels())
-    short = starts[-1] + generate.FLAT_PITCH
-    case.line(short, flat_pixels(forward_marks()), words=len(FORWARD_WORDS))
-    following = short + len(FORWARD_WORDS)
+    short = starts[-1] + generate.flat_pitch()
+    following = case.line(short, flat_pixels(forward_marks()), words=len(FORWARD_WORDS))
     case.line(following, flat_pixels())
-    case.line(following + generate.FLAT_PITCH, flat_pixels())
+    case.line(following + generate.flat_pitch(), flat_pixels())
     case.forward_starts = (short, following)
     return case
 
@@ -162,7 +163,7 @@ def case_fifo_wrap():
     for line, start in enumerate(starts):
         case.line(start, runs.pixels(line))
     for line, _, _, _ in (WRAP_FIRST, WRAP_SECOND):
-        case.ready(starts[line + 1], starts[line + 1] + model.WORDS + 60, 0)
+        case.ready(starts[line + 1], starts[line + 1] + generate.words_cycles(model.WORDS) + 60, 0)
     case.runs = runs
     return case
 
@@ -184,7 +185,6 @@ def check_fifo_wrap(case, files, outcome):
 # 0 at the addresses it does not have.
 AGAIN_FIRST_LINE = 300
 AGAIN_LINES = 4
-AGAIN_PITCH = 320
 
 
 def again_offset():
@@ -198,7 +198,7 @@ def case_snapshot_again():
     generate = generator()
     case = generate.Case("snapshot_again", 2104)
     generate.power_up(case)
-    starts = [AGAIN_FIRST_LINE + AGAIN_PITCH * line for line in range(AGAIN_LINES)]
+    starts = [AGAIN_FIRST_LINE + generate.line_cycles() * line for line in range(AGAIN_LINES)]
     for start in starts:
         case.line(start, flat_pixels())
     case.send(generate.cycles_of(generate.POWER_UP_NS) + generate.ring_cycles(4),
@@ -229,10 +229,9 @@ def check_snapshot_again(case, files, outcome):
 # the 5th. After the first reset a line starts on the 4th edge and must be ignored; after the second one starts on
 # the 5th and must be taken. A core released an edge early takes the first line as well, and one released an edge
 # late misses the second, so either numbers the lines otherwise and changes the map.
-RELEASE_FIRST_LINES = (300, 620)
-RELEASE_RESET = 1000
-RELEASE_GAP = 1000
-RELEASE_PITCH = 320
+RELEASE_FIRST_LINE = 300
+RELEASE_IDLE = 60
+RELEASE_GAP_IDLE = 104
 CORE_ACCEPT = 5
 RELEASE_IGNORED = CORE_ACCEPT - 2
 RELEASE_TAKEN = CORE_ACCEPT - 1
@@ -242,19 +241,20 @@ def case_core_release():
     generate = generator()
     case = generate.Case("core_release", 3002)
     generate.power_up(case)
-    for start in RELEASE_FIRST_LINES:
-        case.line(start, flat_pixels())
+    pitch = generate.line_cycles()
+    for line in range(2):
+        case.line(RELEASE_FIRST_LINE + pitch * line, flat_pixels())
 
     # rst_n is high from stimulus line `release` on, so line release + n is sampled at the (n + 1)th edge after it
     releases = []
-    reset = RELEASE_RESET
+    reset = RELEASE_FIRST_LINE + 2 * pitch + RELEASE_IDLE
     for offset in (RELEASE_IGNORED, RELEASE_TAKEN):
         case.low("rst_n", reset)
         release = reset + generate.reset_cycles()
         for line in range(3):
-            case.line(release + offset + RELEASE_PITCH * line, flat_pixels())
+            case.line(release + offset + pitch * line, flat_pixels())
         releases.append(release)
-        reset = release + RELEASE_GAP
+        reset = release + 2 * pitch + generate.words_cycles(model.WORDS) + RELEASE_GAP_IDLE
     case.releases = releases
     return case
 
@@ -264,7 +264,7 @@ def edge_shifted(case, files, **timing):
     generate = generator()
     base = generate.timing_of({}, getattr(case, "phase_bound", False))
     try:
-        outcome = model.run(case.stimulus(), dataclasses.replace(base, **timing))
+        outcome = model.run(case.stimulus(), dataclasses.replace(base, **timing), generate.WORD_CYCLES)
     except model.ModelError:
         return True
     moved = generate.expected_files(case, outcome)
@@ -276,8 +276,9 @@ def check_core_release(case, files, outcome):
     epochs = {}
     for line in outcome.lines:
         epochs.setdefault(line.epoch, []).append(line.start)
-    expected = {1: [first + RELEASE_IGNORED + RELEASE_PITCH * line + 1 for line in (1, 2)],
-                2: [second + RELEASE_TAKEN + RELEASE_PITCH * line + 1 for line in (0, 1, 2)]}
+    pitch = generator().line_cycles()
+    expected = {1: [first + RELEASE_IGNORED + pitch * line + 1 for line in (1, 2)],
+                2: [second + RELEASE_TAKEN + pitch * line + 1 for line in (0, 1, 2)]}
     found = {epoch: epochs.get(epoch) for epoch in expected}
     if found != expected:
         raise SystemExit(f"core_release: lines start at edges {found} after the resets, not {expected}")
@@ -293,8 +294,9 @@ def check_core_release(case, files, outcome):
 # release and, for k = 0 and -1, at the first one or two after it. Every one of them must be lost. A ring side
 # released sooner takes the late bytes as a frame of their own. The release and the frame starts keep a margin
 # from every clk edge, so the case is written for the run's ring phase.
-RING_RELEASE_LINES = (300, 620, 940)
-RING_RELEASE_RESET = 1200
+RING_RELEASE_FIRST_LINE = 300
+RING_RELEASE_LINES = 3
+RING_RELEASE_LEAD = 60
 RING_RELEASE_GAP = 400
 RING_RELEASE_OFFSETS = (2, 1, 0, -1)
 RING_ACCEPT = 3
@@ -305,11 +307,12 @@ def case_ring_release():
     case = generate.Case("ring_release", 3003)
     case.phase_bound = True
     generate.power_up(case)
-    for start in RING_RELEASE_LINES:
-        case.line(start, flat_pixels())
+    pitch = generate.line_cycles()
+    for line in range(RING_RELEASE_LINES):
+        case.line(RING_RELEASE_FIRST_LINE + pitch * line, flat_pixels())
 
     trials = []
-    cycle = RING_RELEASE_RESET
+    cycle = RING_RELEASE_FIRST_LINE + RING_RELEASE_LINES * pitch - RING_RELEASE_LEAD
     for offset in RING_RELEASE_OFFSETS:
         release = generate.clear_of_ring_edges(cycle + generate.reset_cycles(), generate.CLOCKS.period_ns)
         case.low("ring_rst_n", cycle, release - cycle)
@@ -338,6 +341,294 @@ def check_ring_release(case, files, outcome):
                              f"same files; the case is not written")
 
 
+
+# Half-rate cadence. The cases run on webs whose columns spread over all 16 bins, with thresholds as low as 1, so
+# that a count one sample off changes the map. Lines of random pixels come first, so that the memories hold earlier
+# contents when the settings restart the window, and no reset clears them before the spacings. Snapshots of the
+# window fill, the malformed-line count and the line count follow the spacings. A word taken twice, or lost
+# without a restart, would leave a count that the removal 16 sampled lines later takes below 0 or above 16, where
+# its 5 bits wrap; the cases run on until every such line's samples have left the window, so that a wrapped count
+# shows in the map as moved quartiles.
+CADENCE_BASES = (20, 60, 0, 96)
+CADENCE_SHIFTS = (3, 2, 4, 1)
+CADENCE_RANDOM_LINES = 6
+CADENCE_SNAPSHOT = (10, 100)
+STRAY_START_WORD = 100
+
+# (last word, cycles to the next line start) of lines ended in mid-line; one cycle loses the next line
+MID_SPACINGS = ((60, 1), (130, 2), (200, 3), (31, 4))
+LAST_SPACINGS = (1, 2, 3, 4)
+
+
+class Cadence:
+    """A half-rate case laid line by line, with the fill, malformed-line and line counts and the kept map words
+    that the framing rules give."""
+
+    def __init__(self, name, seed):
+        generate = generator()
+        self.case = generate.Case(name, seed)
+        self.case.junk = True
+        generate.power_up(self.case)
+        self.web = generate.SpreadWeb(self.case.rng, CADENCE_BASES, CADENCE_SHIFTS)
+        self.start = generate.FIRST_LINE
+        self.epoch = 0
+        self.number = -1
+        self.fill = 0
+        self.full = False
+        self.malformed = 0
+        self.restart = False
+        self.case.snapshots = []
+        self.case.produced = {}
+        self.case.line_counts = {}
+
+    def line(self, words=model.WORDS, pixels=None, spacing=None):
+        """A sampled line from self.start, the next due a nominal line later; returns the cycle of its last word
+        taken. With `spacing`, 256 words come that many cycles apart, and only word 0 is taken."""
+        generate = generator()
+        if self.restart:
+            self.fill = 0
+            self.restart = False
+        self.full = self.fill == model.WINDOW
+        self.fill = min(model.WINDOW, self.fill + 1)
+        self.number += 1
+        self.case.line_counts[self.epoch] = self.number + 1
+        self.line_start = self.start
+        self.start += generate.line_cycles()
+        pixels = self.web.pixels() if pixels is None else pixels
+        if spacing is None:
+            self.words = words
+            return self.case.line(self.line_start, pixels, words=words) - generate.WORD_CYCLES
+        data = generate.pack_words(pixels)
+        for k in range(model.WORDS):
+            self.case.word(self.line_start + spacing * k, data[k], sol=k == 0)
+        self.words = 1
+        self.start = self.line_start + spacing * model.WORDS + generate.LINE_IDLE
+        return self.line_start
+
+    def random_line(self):
+        return self.line(pixels=self.case.rng.integers(0, 256, model.COLUMNS).astype(np.uint8))
+
+    def prefix(self, lines=CADENCE_RANDOM_LINES):
+        """Lines of random pixels; the last brings the spread web's settings and low thresholds, which the next
+        line applies with a window restart."""
+        generate = generator()
+        for _ in range(lines):
+            self.random_line()
+        front = {**generate.SCORE_THRESHOLDS[0], model.PERIOD: 0}
+        generate.configure(self.case, generate.settled(self.line_start), bases=CADENCE_BASES, shifts=CADENCE_SHIFTS,
+                           front=front, starts=[self.line_start, self.start])
+        self.restart = True
+
+    def short(self):
+        """The line just laid ends short: counted, and the window restarts unless it was full and the line had at
+        least 4 words."""
+        self.malformed += 1
+        if not self.full or self.words < 4:
+            self.restart = True
+
+    def lost(self, cycle):
+        """A line started one cycle after an accepted word: all of it is lost, and counted once."""
+        generate = generator()
+        end = self.case.line(cycle, self.web.pixels())
+        self.malformed += 1
+        self.start = end + generate.LINE_IDLE
+
+    def after_mid(self, last, spacing):
+        """The line just laid ends at its word taken at `last`, and the next starts `spacing` cycles later."""
+        self.short()
+        if spacing == 1:
+            self.lost(last + 1)
+        else:
+            self.start = last + spacing
+
+    def after_last(self, last, spacing):
+        """The next line starts `spacing` cycles after word 255 of the line just laid. Two cycles cut the slot
+        that would send the last map word of the line before."""
+        self.case.produced[(self.epoch, self.number)] = model.WORDS - 1 if spacing == 2 else model.WORDS
+        if spacing == 1:
+            # the lost line's own words then mark the complete line long
+            self.lost(last + 1)
+            self.malformed += 1
+        else:
+            self.start = last + spacing
+
+    def stray_start(self, word):
+        """A line start one cycle after word `word` of the line just laid, which goes on: the start is lost."""
+        generate = generator()
+        self.case.word(self.line_start + generate.words_cycles(word) + 1, self.case.random_word(), sol=True)
+        self.malformed += 1
+
+    def snapshot(self):
+        """A snapshot early in the line just laid, before any spacing at its end."""
+        generate = generator()
+        first, last = (self.line_start + offset for offset in CADENCE_SNAPSHOT)
+        send = first - generate.travel_cycles(1, hop=0)
+        if self.case.ring_free(send) > send:
+            raise SystemExit(f"{self.case.name}: the ring is busy at the snapshot of line {self.number}")
+        served = generate.snapshot_between(self.case, first, last)
+        generate.status_reads(self.case, max(served + generate.ring_cycles(3), generate.settled(self.line_start)))
+        self.case.snapshots.append((self.fill, self.malformed, self.number + 1))
+
+    def core_reset(self, cycle):
+        self.case.low("rst_n", cycle)
+        self.epoch += 1
+        self.number = -1
+        self.fill = 0
+        self.malformed = 0
+        self.restart = False
+
+
+def case_cadence_fill():
+    """Every spacing after a mid-line word and after word 255, during the fill."""
+    plan = Cadence("cadence_fill", 4001)
+    plan.prefix()
+    for word, spacing in MID_SPACINGS:
+        plan.line()
+        plan.snapshot()
+        plan.after_mid(plan.line(word + 1), spacing)
+    plan.line()
+    plan.snapshot()
+    plan.line()
+    plan.stray_start(STRAY_START_WORD)
+    for spacing in LAST_SPACINGS:
+        last = plan.line()
+        plan.snapshot()
+        plan.after_last(last, spacing)
+
+    # on until the spacings' lines have left the window
+    while plan.number < 37:
+        plan.line()
+        if plan.number in (30, 37):
+            plan.snapshot()
+    return plan.case
+
+
+def case_cadence_full():
+    """Every spacing after a mid-line word and after word 255 on a full window, with a commit waiting over the
+    line start that is lost."""
+    generate = generator()
+    plan = Cadence("cadence_full", 4002)
+    plan.prefix()
+    while not plan.full:
+        plan.line()
+    plan.snapshot()
+    plan.stray_start(STRAY_START_WORD)
+    for word, spacing in MID_SPACINGS:
+        last = plan.line(word + 1)
+        plan.snapshot()
+        plan.after_mid(last, spacing)
+
+    for spacing in LAST_SPACINGS:
+        last = plan.line()
+        if spacing == 1:
+            lost = last + 1
+            generate.configure(plan.case, plan.line_start + 40, front=generate.SCORE_THRESHOLDS[1],
+                               starts=[plan.line_start, lost])
+            plan.case.send(lost + 40, [generate.read_frame(generate.FRONT, model.STATUS)])
+        plan.after_last(last, spacing)
+
+    # on until the spacings' lines have left the window
+    while plan.number < 48:
+        plan.line()
+        if plan.number in (32, 40, 48):
+            plan.snapshot()
+    return plan.case
+
+
+def case_cadence_words():
+    """Words one and three cycles apart, one-word lines, pix_sol without pix_valid, stray words after word 255,
+    lines of 2 to 4 words, and a core reset and a ring reset in mid-line."""
+    generate = generator()
+    plan = Cadence("cadence_words", 4003)
+    case = plan.case
+
+    # core reset between two words of the first line; its later words find no line open
+    plan.random_line()
+    plan.core_reset(plan.line_start + generate.words_cycles(100) + 1)
+    plan.prefix(2)
+
+    plan.line()
+    plan.snapshot()
+    for spacing in (1, 3):
+        plan.line(spacing=spacing)
+        plan.short()
+        plan.line()
+        plan.snapshot()
+    for spacing in (2, 3, 4, 1):
+        plan.after_mid(plan.line(1), spacing)
+    plan.line()
+    plan.snapshot()
+
+    # pix_sol without pix_valid one cycle after a word is ignored; stray words after word 255 mark a line long once
+    last = plan.line()
+    case.sol[plan.line_start + generate.words_cycles(50) + 1] = 1
+    case.word(last + 1, case.random_word())
+    case.word(last + 3, case.random_word())
+    plan.malformed += 1
+    plan.start = last + 5
+    last = plan.line()
+    case.word(last + 2, case.random_word())
+    plan.malformed += 1
+    plan.start = last + 4
+
+    # pix_sol without pix_valid two cycles after a word ends the line
+    last = plan.line(71)
+    case.sol[last + 2] = 1
+    plan.short()
+
+    plan.line()
+    plan.snapshot()
+    for words, spacing in ((2, 2), (3, 3), (4, 2)):
+        plan.after_mid(plan.line(words), spacing)
+    while not plan.full:
+        plan.line()
+        if plan.fill in (1, 16):
+            plan.snapshot()
+    plan.after_mid(plan.line(1), 3)
+
+    # ring reset in mid-line: the default commit restarts the window at the next line start
+    plan.line()
+    plan.snapshot()
+    case.low("ring_rst_n", plan.line_start + generate.words_cycles(200) + 1)
+    plan.restart = True
+    plan.line()
+    plan.snapshot()
+    case.send(generate.settled(plan.line_start) + 140, generate.settings_reads())
+    plan.line()
+    return case
+
+
+CADENCE_APPLIES = {
+    "cadence_fill": [(0, 0), (0, CADENCE_RANDOM_LINES)],
+    "cadence_full": [(0, 0), (0, CADENCE_RANDOM_LINES), (0, 28)],
+    "cadence_words": [(0, 0), (1, 0), (1, 2), (1, 38)],
+}
+
+
+def check_cadence(case, files, outcome):
+    """The snapshots, the line counts and the kept last map words are those that the framing rules give."""
+    generate = generator()
+    # WINDOW, MALFORMED_LINES low and high, LINES low and high
+    addresses = (generate.WINDOW, 0x13, 0x14, generate.LINES_LOW, 0x16)
+    found = list(zip(*(generate.read_results(case, outcome, address) for address in addresses)))
+    expected = [(fill, malformed & 0xFF, malformed >> 8, lines & 0xFF, lines >> 8)
+                for fill, malformed, lines in case.snapshots]
+    if found != expected:
+        raise SystemExit(f"{case.name}: snapshots (fill, malformed, lines) read {found}, expected {expected}; "
+                         f"the case is not written")
+    counts = collections.Counter(line.epoch for line in outcome.lines)
+    if dict(counts) != case.line_counts:
+        raise SystemExit(f"{case.name}: lines by reset {dict(counts)}, expected {case.line_counts}")
+    produced = {(line.epoch, line.number): line.produced for line in outcome.lines}
+    wrong = {key: produced.get(key) for key, words in case.produced.items() if produced.get(key) != words}
+    if wrong:
+        raise SystemExit(f"{case.name}: map words sent in the slots of lines {wrong}, expected "
+                         f"{case.produced}")
+    applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+    if applied != CADENCE_APPLIES[case.name]:
+        raise SystemExit(f"{case.name}: commits applied at {applied}, expected {CADENCE_APPLIES[case.name]}")
+
+
 CASES = {
     "kernel_forward": case_kernel_forward,
     "history_partial": case_history_partial,
@@ -356,3 +647,11 @@ CHECKS = {
     "core_release": check_core_release,
     "ring_release": check_ring_release,
 }
+
+# Cases of the half-rate derivative alone
+HALF_RATE_CASES = {
+    "cadence_fill": case_cadence_fill,
+    "cadence_full": case_cadence_full,
+    "cadence_words": case_cadence_words,
+}
+HALF_RATE_CHECKS = {name: check_cadence for name in HALF_RATE_CASES}
