@@ -43,6 +43,13 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
+# The half-rate derivative's single-port macros, for its builds alone
+SRAM_MACROS_SP := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS_SLOW_SP := $(foreach macro,$(SRAM_MACROS_SP),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LEFS_SP := $(foreach macro,$(SRAM_MACROS_SP),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+SRAM_MODELS_SP := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(foreach macro,$(SRAM_MACROS_SP),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+
 # Design descriptions
 # Sources, include folders and the bench come from designs/LEVEL.json, the file that sign-off reads too.
 design_field = $(shell python3 -c 'import json, sys, functools; value = functools.reduce(lambda d, k: (d or {}).get(k), sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else (value or ""))' designs/$(1).json $(2) 2>/dev/null)
@@ -70,6 +77,9 @@ BLOCK_LIB_ddp_tap_ostia_ddp_3_0 ?= $(BUILD_DIR)/ddp_tap_3_0/views/ddp_tap_slow.l
 BLOCK_LEF_ddp_tap_ostia_ddp_3_0 ?= $(BUILD_DIR)/ddp_tap_3_0/views/ddp_tap.lef
 BLOCK_LIB_ddp_tap_ostia_ddp_3_1 ?= $(BUILD_DIR)/ddp_tap_3_1/views/ddp_tap_slow.lib
 BLOCK_LEF_ddp_tap_ostia_ddp_3_1 ?= $(BUILD_DIR)/ddp_tap_3_1/views/ddp_tap.lef
+# The derivative's top is built on the derivative's partition.
+BLOCK_LIB_ddp_tap_ostia_ddp_sp ?= $(BUILD_DIR)/ddp_tap_sp/views/ddp_tap_slow.lib
+BLOCK_LEF_ddp_tap_ostia_ddp_sp ?= $(BUILD_DIR)/ddp_tap_sp/views/ddp_tap.lef
 block_view = $(or $($(1)_$(2)_$(3)),$($(1)_$(2)))
 block_libs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LIB,$(block),$(1))))
 block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(1))),$(call block_view,BLOCK_LEF,$(block),$(1))))
@@ -82,16 +92,21 @@ block_lefs = $(wildcard $(foreach block,$(SYNTH_BLACKBOXES_$(call build_level,$(
 # Release 3.0 builds both levels from rtl/ at the 6.667 ns speed grade (designs/ddp_tap_3_0.json and
 # designs/ostia_ddp_3_0.json); its constraints take that period from CLK_PERIOD_NS. Release 3.1 builds both
 # levels at that period from the 3.1 descriptions, which read the units that 3.1 changes from rtl/release_3.1.
-BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0 ddp_tap_3_1 ostia_ddp_3_1
+# Release 4.0, the half-rate derivative on single-port memories, builds both levels at 8.0 ns from
+# designs/ddp_tap_sp.json and designs/ostia_ddp_sp.json with the single-port macros' views.
+BUILDS := ddp_tap ostia_ddp ostia_ddp_eco ostia_ddp_1_2 ostia_ddp_2_0 ddp_tap_3_0 ostia_ddp_3_0 ddp_tap_3_1 ostia_ddp_3_1 \
+	ddp_tap_sp ostia_ddp_sp
 CLK_PERIOD_ddp_tap_3_0 := 6.667
 CLK_PERIOD_ostia_ddp_3_0 := 6.667
 CLK_PERIOD_ddp_tap_3_1 := 6.667
 CLK_PERIOD_ostia_ddp_3_1 := 6.667
+CLK_PERIOD_ddp_tap_sp := 8.0
+CLK_PERIOD_ostia_ddp_sp := 8.0
 build_period = $(if $(CLK_PERIOD_$(1)),CLK_PERIOD_NS=$(CLK_PERIOD_$(1)))
-build_level = $(patsubst %_3_1,%,$(patsubst %_3_0,%,$(patsubst %_2_0,%,$(patsubst %_1_2,%,$(patsubst %_eco,%,$(1))))))
-build_design = $(if $(filter %_1_2 %_2_0 %_3_0 %_3_1,$(1)),$(1),$(call build_level,$(1)))
+build_level = $(patsubst %_sp,%,$(patsubst %_3_1,%,$(patsubst %_3_0,%,$(patsubst %_2_0,%,$(patsubst %_1_2,%,$(patsubst %_eco,%,$(1)))))))
+build_design = $(if $(filter %_1_2 %_2_0 %_3_0 %_3_1 %_sp,$(1)),$(1),$(call build_level,$(1)))
 release_1_0_file = $(or $(wildcard rtl/release_1.0/$(notdir $(1))),$(1))
-BUILD_SOURCES = $(if $(filter %_eco %_1_2 %_2_0 %_3_0 %_3_1,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
+BUILD_SOURCES = $(if $(filter %_eco %_1_2 %_2_0 %_3_0 %_3_1 %_sp,$(1)),$(call RTL_FILES,$(call build_design,$(1))),$(foreach file,$(call RTL_FILES,$(1)),$(call release_1_0_file,$(file))))
 
 synth_dir = $(BUILD_DIR)/$(1)/synth
 synth_netlist = $(BUILD_DIR)/$(1)/synth/$(call build_level,$(1)).synth.v
@@ -129,6 +144,12 @@ $(call synth_netlist,$(1)): designs/$(call build_design,$(1)).json $$(call BUILD
 		{ echo "synthesis: a barred cell is in the netlist"; rm -f $$@; exit 1; }
 endef
 $(foreach build,$(BUILDS),$(eval $(call synth_rules,$(build))))
+
+# The derivative's builds read the single-port macros in place of the main part's, in synthesis and in every
+# proof of their netlists; the main builds' commands stay as they were.
+sp_targets = $(call synth_netlist,$(1)) equiv-$(1) equiv-paired-synth-$(1) equiv-scan-final-$(1) equiv-paired-final-$(1)
+$(foreach build,ddp_tap_sp ostia_ddp_sp,$(eval $(call sp_targets,$(build)): SRAM_LIBS_SLOW = $$(SRAM_LIBS_SLOW_SP)))
+$(foreach build,ddp_tap_sp ostia_ddp_sp,$(eval $(call sp_targets,$(build)): SRAM_LEFS = $$(SRAM_LEFS_SP)))
 
 # Equivalence
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real
@@ -205,12 +226,13 @@ SIM_TIMESCALE := 1ns/1ps
 SIM_SEED ?= 1
 TEST ?= workload
 SIM_PLUSARGS = +test=$(TEST) $(SIM_EXTRA_PLUSARGS)
+sim_sram_models = $(if $(filter %_sp,$(1)),$(SRAM_MODELS_SP),$(SRAM_MODELS))
 
 .PHONY: sim sim-verilator
 $(SIM_FILE_LIST): designs/$(SIM_LEVEL).json tools/tools.mk
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(SIM_INCLUDES)) \
-		$(foreach model,$(CELL_MODELS) $(SRAM_MODELS),"-v $(model)") \
+		$(foreach model,$(CELL_MODELS) $(call sim_sram_models,$(SIM_LEVEL)),"-v $(model)") \
 		$(SIM_DUT_FILES) $(SIM_BENCH_FILES) > $@
 
 # A run passes only on exit 0 with BENCH PASS as the bench's last line.
@@ -239,7 +261,7 @@ SIM_NETLIST_LEVEL ?= ostia_ddp_2_0
 sim-netlist:
 	@for netlist in $(SIM_NETLISTS); do test -f $$netlist || { echo "sim-netlist: no $$netlist"; exit 1; }; done
 	mkdir -p $(SIM_NETLIST_DIR)/$(TEST)
-	printf '%s\n' +define+FUNCTIONAL -nospecify $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),"-v $(model)") \
+	printf '%s\n' +define+FUNCTIONAL -nospecify $(foreach model,$(CELL_MODELS) $(call sim_sram_models,$(SIM_NETLIST_LEVEL)),"-v $(model)") \
 		$(SIM_NETLISTS) $(call design_field,$(SIM_NETLIST_LEVEL),bench files) > $(SIM_NETLIST_DIR)/files.f
 	$(POPPY) sim -f $(SIM_NETLIST_DIR)/files.f --top $(call design_field,$(SIM_NETLIST_LEVEL),bench top) \
 		--timescale $(SIM_TIMESCALE) --seed $(SIM_SEED) --threads $(TOOL_THREADS) $(SIM_PLUSARGS) \
