@@ -630,3 +630,355 @@ Changes after the freeze
        macros' writes were about a third of the partition's power, and on a steady web most leave the word as it
        was.
      - 3.1
+
+Half-rate derivative (release 4.0)
+----------------------------------
+
+The derivative (levels ``ddp_tap_sp`` and ``ostia_ddp_sp``) takes the same lines of 256 words, but one word every
+second cycle, and keeps every count and score-line memory in a single-port macro of the same size. Its function,
+ports, pins and clocks are the main part's. This section restates every rule that counts cycles for the input
+station and the partition. The word spacing is ``WORD_CYCLES = 2`` in ``ddp_cadence_pkg``, which only the
+derivative's copied units read.
+
+Cycles are pin cycles: pin cycle ``i`` is the cycle in which a word is on the ``pix_*`` pins, and the design
+samples it at the following edge. In the rules below, ``a`` is the pin cycle of the last accepted word. The
+cycles of a line's words are set by its own start and nothing else, so every outcome follows from the pins
+alone.
+
+Line framing at half rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input station registers ``pix_*`` at every clock edge and frames lines as follows.
+
+* A valid word with ``pix_sol`` starts a new line, word 0, unless it comes at ``a+1``. A line start ends an open
+  line short if that line is before word 255.
+* A valid word at ``a+1`` is not taken. With ``pix_sol`` its line is lost: the malformed-line counter counts it
+  once, and the open line is not affected. Without ``pix_sol`` it ends the open line short if the line is before
+  word 255 and marks it long if word 255 has been taken. Either way the line is malformed and counted once.
+* While a line is open at word ``k < 255``, a valid word without ``pix_sol`` at ``a+2`` is word ``k+1``.
+* ``pix_valid`` low at ``a+2`` ends an open line short, so a gap of more than one idle cycle ends the line. Valid
+  words without ``pix_sol`` are then ignored until the next line start.
+* After word 255, valid words without ``pix_sol`` are ignored, and the line is marked long (counted once).
+* ``pix_sol`` with ``pix_valid`` low is ignored, like any cycle with ``pix_valid`` low.
+
+A line is well-formed when exactly 256 words arrive, each two cycles after the one before. The nominal line is
+256 words over 512 cycles followed by 64 idle cycles, 576 cycles in all. The partitions receive exactly the
+accepted words, two cycles apart within a line, word 0 with ``tap_sol``, and a new line's word 0 at least two
+cycles after the previous accepted word. The decisions at a line start (`Sampling and the window`_) are the main
+part's, the restart rule included.
+
+A line lost at ``a+1`` is not taken in any part. Its later words carry no ``pix_sol`` and are treated like any
+other such word. After a complete line they mark that line long, so a start one cycle after word 255 followed by
+the rest of its line counts two malformed lines. After a mid-line word the open line ends short at ``a+2``
+unless its own next word comes exactly then, which again makes two.
+
+Line spacing
+~~~~~~~~~~~~
+
+The tables give the outcome of a line start ``d`` cycles after the previous line's last accepted word, for a
+previous line that took word 255 and for one that stopped at word ``k < 255``. The count and history columns
+count in partition cycles, with ``c`` cycle 0 of the previous line's last word; a spacing in pin cycles is the
+same spacing there. Both tables assume the pins idle between the two lines.
+
+.. list-table:: Start after word 255
+   :header-rows: 1
+
+   * - ``d``
+     - framing
+     - count memories
+     - history memory
+     - last map word
+   * - 1
+     - The start is not taken and its line is lost (malformed, +1). If the rest of the lost line follows, its
+       next word marks the previous line long (+1 more).
+     - Nothing reaches the partition.
+     - Nothing reaches the partition.
+     - Kept: no start reaches the kernel.
+   * - 2
+     - New line taken. The previous line is well-formed.
+     - Reads fall in cycles ``c+2, c+4, ...`` and the previous line's write-backs in ``c+1`` and ``c+3``. They
+       never meet.
+     - The first group read (full sampled line) is in ``c+2``, the last group write in ``c+3``. They never meet.
+     - Lost: the start cuts slot 256.
+   * - 3
+     - New line taken.
+     - Word 0's read and word 255's write-back fall in ``c+3``. The read goes first and the write follows in
+       ``c+4``, which is always free. The addresses differ (0 and 255).
+     - The first group read and the last group write fall in ``c+3``. The read goes first and the write
+       follows in ``c+4``. The addresses differ (slots ``s+1`` and ``s``).
+     - Kept.
+   * - 4 or more
+     - New line taken.
+     - Never meet.
+     - Never meet.
+     - Kept.
+
+.. list-table:: Start after word ``k < 255``
+   :header-rows: 1
+
+   * - ``d``
+     - framing
+     - count memories
+     - history memory
+     - map line of the previous line's row
+   * - 1
+     - The start is not taken (malformed, +1). The previous line ends short at ``a+2`` (+1) unless its word
+       ``k+1`` comes exactly then.
+     - Nothing of the lost line reaches the partition.
+     - As for the counts.
+     - No start cuts the previous sequence.
+   * - 2
+     - New line taken. The previous line ends short (+1).
+     - Never meet. After a one-word sampled line (``k = 0``), word 0 is read in ``c+2`` before its write-back
+       in ``c+3`` (see `Restart rule at half rate`_).
+     - Never meet.
+     - Cut at the start, as every start cuts a running sequence.
+   * - 3
+     - The previous line ends short at ``a+2`` (+1). New line taken.
+     - Word 0's read and word ``k``'s write-back fall in ``c+3``. The read goes first and the write follows in
+       ``c+4``. After a one-word sampled line both are word 0, and the read returns the word before the write.
+     - As after word 255.
+     - Cut at the start.
+   * - 4 or more
+     - The previous line ends short at ``a+2`` (+1). New line taken.
+     - Never meet.
+     - Never meet.
+     - Cut unless ``d >= 513 - 2k``: the short line's sequence runs on with zero scores, one slot every two
+       cycles, and slot 256 falls ``2(256 - k)`` cycles after word ``k``.
+
+A short sampled line restarts the window at the next line start when it had ``full`` clear or fewer than 4 words
+(`Sampling and the window`_), whatever ``d`` is.
+
+Partition cadence
+~~~~~~~~~~~~~~~~~
+
+Cycle 0 of a word is the cycle after the word is at the ``tap_*`` ports. Words of a line are two cycles apart, so
+a line's word ``k`` has its cycle 0 in cycle ``2k`` of the line, and the cycles between are free of reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycle of the word
+   * - count word read (sampled line or ``full`` set)
+     - 0
+   * - count word on the macro's read register
+     - 2, and only then
+   * - count word written back (sampled line)
+     - 3, or 4 if a read holds cycle 3
+   * - history group read (sampled line with ``full`` set)
+     - 0 of the group's first word
+   * - history group written (sampled line)
+     - 3 of the last word the line delivers in the group, or 4 if a read holds cycle 3
+   * - scores on ``score_*``
+     - 8 cycles after the word was at ``tap_*``
+
+A single-port macro's output may change after any access, so its read data is used only in cycle 2, two cycles
+after the read. The partition finds the last word of a history group in cycle 2 of each word, where the line's
+next word, two cycles later, has reached the port registers. It writes each group once per line, as the main part
+does.
+
+Conflicts at half rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every single-port macro takes at most one access a cycle. The wrapper of each 256-word single-port macro, for the
+counts and the score lines, asserts that its read and write enables are never high together, in every run of the
+bench in either simulator.
+
+* Count word, read and write-back: a line's reads fall in even cycles from its word 0 and its write-backs in odd
+  ones, so within a line they never meet. Across a line start they meet only when the start comes three cycles
+  after the previous line's last word, in cycle ``c+3``. The read goes first and the write-back follows in
+  ``c+4`` with the word, data and slices it had. That cycle is always free, because the new line's next read is
+  in ``c+5`` and its first write-back in ``c+6``.
+* Count word, read before write of the same word: the new line reads word ``i`` before the previous line has
+  written it only when the previous line was one word long and the start came two or three cycles after it. Word
+  0 is then read in ``c+2`` or ``c+3`` and written in ``c+3`` or ``c+4``.
+* Suppressed count write (from release 3.1): a macro that is not written keeps the word it gave in cycle 0 only
+  if no write of that word lands between that read and the write-back. Write-backs come at least two cycles
+  apart, so only those issued in cycles 0 and 1 of the read can land there, two and three cycles before the
+  write-back. Within a line that is the previous word's, of another address. Across a line start it is the
+  previous line's last word (issued in cycle 1 at a spacing of 2, in cycle 0 and landing in cycle 1 at a spacing
+  of 3), and it is the same word only after a one-word line. If that line was sampled, the restart rule makes the
+  next sampled line a ``first`` line, which writes every macro. ``rtl/release_4.0/tap_hist.sv`` asserts the
+  condition at each suppressed write-back.
+* Count range: ``rtl/release_4.0/tap_hist.sv`` also asserts at each write-back of a sampled line that no count of
+  the word is above 16. A count taken below 0 wraps to 31 and fails the same check.
+* History word: reads fall in even cycles and writes in odd ones within a line. Across a line start a group read
+  meets the previous line's last group write only at a spacing of 3, in ``c+3``: the read goes first and the
+  write follows in ``c+4``, which is always free, because the new line's first group write comes in ``c+6`` at
+  the earliest and its next read 16 cycles after its first. The two are never the same word, since a line with
+  ``full`` set reads the slot after the one the previous sampled line wrote.
+
+Restart rule at half rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restart rule is the main part's: a sampled line that ends short restarts the window at the next line start
+if it had ``full`` clear or fewer than 4 words. At full rate the part for fewer than 4 words covers the count
+read-after-write hazard of lines of one to three words. At half rate only a one-word line leaves the hazard. Its
+word 0 is written back in cycle 3, and a line that starts two cycles after it reads word 0 in that line's cycle 2,
+one cycle before the write. A line that starts three cycles after it reads word 0 in cycle 3, before the write
+that waits for that read and lands in cycle 4. In both cases the data read is stale, and the rule makes the
+next line start a restart. The next line then reads nothing if it is not sampled (``full`` is clear), or is a
+``first`` line that ignores the data read and writes all three macros. Lines of two or three words no longer
+need the rule, but it is kept unchanged, so the window decisions and the model are those of the main part.
+
+Memories at half rate
+~~~~~~~~~~~~~~~~~~~~~
+
+Each count and score-line memory is the kit's single-port macro of the same words and bits, behind a wrapper with
+the two-port wrapper's ports: ``ddp_sram_1p_256x32`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) for
+``u_count_low``, ``u_count_mid`` and the kernel's ``u_row0`` and ``u_row1``, and ``ddp_sram_1p_256x16``
+(``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.8 x 118.78 um) for ``u_count_high``. The history memory is the main
+part's single-port 512x64 macro. The kit gives the single-port macros the two-port macros' energy per access.
+
+Kernel at half rate
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's kernel forms the same sums as the main part's (`Sums`_) from the same three rows, but it takes
+one word every two cycles and keeps its two stored score lines in single-port memories
+(``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind ``ddp_sram_1p_256x32``). Each memory can take one read or one write
+in a cycle. The kernel is ``rtl/release_4.0/ddp_kernel.sv``, and only the derivative's descriptions read it.
+Cycles below are counted from the cycle of slot 0 of line ``n``, called ``T``.
+
+For each line ``n`` the kernel runs a slot sequence ``m = 0, 1, ..., 256`` at one slot every two cycles, starting
+with the line's word 0. Slot ``m`` falls in the cycle in which the scores of word ``m`` stand in the score return
+register, that is, cycle ``T + 2m``, and slot 256 comes two cycles after slot 255. Slot ``m < 256`` carries the
+scores of word ``m`` if the line delivered it, else zero scores, so a short line runs on to slot 256 with zero
+slots two cycles apart. As in the main part, slot ``m`` produces map word ``m-1`` of line ``n-1`` for ``m >= 1``,
+and the first line after a core reset produces no map line.
+
+Both memories are read for slot ``m`` two cycles ahead of it, in cycle ``T + 2m - 2``: word ``m`` of row ``n-2``
+from the memory that line ``n`` overwrites, and word ``m`` of row ``n-1`` from the other. Within a line these are
+the cycles of the slots themselves, slot ``m-1`` reading for slot ``m``. A word at or beyond a row's length is not
+read. Slot ``m < 256`` writes word ``m`` of row ``n`` in the cycle after the slot, ``T + 2m + 1``, from a write
+register of that memory, which the reads leave free. Slot 256 reads and writes nothing.
+
+A line start cuts the running sequence at once. When the new line's slot 0 falls in cycle ``T``, the cut sequence
+runs only its slots before ``T``, so its last slot falls in ``T - 1`` or ``T - 2``, and the map words it had not
+produced are not sent. Its row length is the number of slots it ran, at most 256. A line of ``k`` words whose
+last word is sampled at the pins in cycle ``a``, followed by a line start at ``a + d``, therefore runs
+``s = min(257, k - 1 + ceil(d/2))`` slots, keeps a row of ``min(s, 256)`` words and sends ``s - 1`` map words. For
+example, a line of 5 words followed by a start at ``a + 3`` runs slots 0 to 5, keeps a row of 6 words (the last one
+zero scores) and sends map words 0 to 4 of the line before it. A core reset sets both lengths to 0, and a window
+restart leaves them as they are.
+
+Score-line conflicts at half rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within one line the reads fall in the even cycles ``T - 2, T, T + 2, ...`` and the writes in the odd cycles
+``T + 1, T + 3, ...``, so a memory never sees both in one cycle. A new line starts its reads in ``T - 2``, and the
+cut line's last writes are still pending then. Whether they meet depends on the cycle of the cut line's last slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - last slot of the cut line
+     - its last writes
+     - outcome
+   * - ``T - 2`` (an even number of cycles before ``T``)
+     - ``T - 3`` and ``T - 1``
+     - Never meet the new reads in ``T - 2`` and ``T``.
+   * - ``T - 1`` (an odd number of cycles before ``T``)
+     - ``T - 2`` and ``T``, in the memory that holds row ``n-1``
+     - Each falls in a read cycle of the new line. The read goes first, and the write follows in ``T - 1`` or
+       ``T + 1``, where no line reads. If another line starts with its slot 0 in ``T + 3``, its first read in
+       ``T + 1`` moves the second write once more, to ``T + 2``.
+
+So a write waits at most two cycles. It always lands before the next word for its memory arrives, and before any
+read of its own word. The words written late are the last two of row ``n-1``. For a row of ``R`` words, line ``n``
+reads them in ``T + 2R - 6`` and ``T + 2R - 4``, which is no earlier than ``T`` and ``T + 2`` when ``R`` is 3 or
+more. When the second write waits twice, line ``n`` is cut before it reads that word, and line ``n+1`` reads it no
+earlier than ``T + 5``. A row of one or two words is not read as row ``n-1`` at all (below).
+
+The memory wrapper asserts that a memory never has a read and a write in the same cycle, and the kernel asserts
+that no read addresses a word still waiting in a write register and that no waiting write is overwritten. All
+three are checked in every run of the testbench in either simulator.
+
+A row of one or two words can still be on its way when the next line reads it. A row of one word has its slot in
+``T - 2`` (a one-word line followed by a start two cycles after its word), so it is written in ``T - 1``, after
+its read in ``T - 2``. A row of two words cut one cycle after its slot 1 (slots in ``T - 3`` and ``T - 1``, a
+one-word line followed by a start three cycles after its word) would be written in ``T - 2`` and ``T``, the
+cycles of its reads, and its writes wait until ``T - 1`` and ``T + 1``. The kernel therefore reads no stored row
+of one or two words as row ``n-1``. It takes word 0 from a register that keeps the first word of every sequence,
+and word 1 from the write register of that row's memory, which keeps it until the line after next writes that
+memory. The rule depends on the length alone, so a two-word row cut two cycles after its slot 1, which the memory
+would already hold, is taken from the registers as well. With the station's framing, word 1 of a row cut one cycle
+after its slot 1 is always zero scores, since a word one cycle before a line start is not taken.
+
+Latency at half rate
+~~~~~~~~~~~~~~~~~~~~
+
+Map word ``k`` of line ``L`` leaves exactly 17 cycles after pixel word ``k`` of line ``L+1`` is sampled at the
+pins. The stages are the main part's, and the wait for word ``k+1`` grows to two cycles because the words come two
+cycles apart. The write register is on the memory's write side only, so it adds no cycle. At the nominal line of
+576 cycles (256 words two cycles apart and 64 idle cycles) the pixel-to-map latency is 593 cycles, within the
+bound of one line period plus 20 cycles (596).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - pin register
+     - 1
+   * - distribution register
+     - 1
+   * - partition, ``tap_*`` to ``score_*``
+     - 8
+   * - score return register
+     - 1
+   * - wait for word ``k+1``
+     - 2
+   * - sums and thresholds
+     - 3
+   * - map output register
+     - 1
+   * - total
+     - 17
+
+In the case files, the map word whose pixel word of line ``L+1`` is on stimulus line ``i`` is expected in cycle
+``j = i + 18``.
+
+Map and event ports at half rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``map_valid`` is high in every second cycle while a map line is sent, with ``map_sol`` on word 0, so a complete map
+line takes 512 cycles, words two cycles apart. Between the words of a map line ``map_valid`` is low. The codes,
+thresholds and the line they are taken from are the main part's.
+
+The event unit is the main part's. It merges each map word with the open event as the word arrives, so an event
+closes relative to its map word exactly as at full rate: with the word that completes 8 clean columns after its
+last defect pixel, or at the end of the map line. The end-of-line close comes in the cycle after the line's last
+map word. At most one event closes per map word, and the end-of-line close can follow a close in the last word's
+own cycle, as at full rate. ``ev_data``, the event FIFO, the minimum event size, the ring, status and commit are
+unchanged in function, and a commit's thresholds are copied 15 cycles after the line start edge as in the main
+part, because slot 0 keeps its cycle relative to the pins.
+
+Line spacing and the last map word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Map word 255 of line ``n-1`` comes from slot 256 of line ``n``, two cycles after its slot 255. A start of line
+``n+1`` at pin cycle ``a + d``, after word 255 of line ``n`` in ``a``, decides whether slot 256 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - line ``n+1``
+     - slot 256 of line ``n``
+     - map line ``n-1``
+   * - 1
+     - not taken: the start is lost and counted as a malformed line
+     - runs in its cycle
+     - all 256 words
+   * - 2
+     - starts, its slot 0 in the cycle of slot 256
+     - cut
+     - words 0 to 254; word 255 is lost, and the end-of-line close comes after word 254
+   * - 3 or more
+     - starts, its slot 0 one cycle or more after slot 256
+     - runs
+     - all 256 words
+
+At full rate one idle cycle between lines keeps the last map word. At half rate the well-formed spacing of two
+cycles loses it, and one more cycle keeps it.

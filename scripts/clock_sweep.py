@@ -136,6 +136,17 @@ def case_names():
     return names
 
 
+# Word cadence of the description's bench runs: 1 at full rate, 2 for the half-rate derivative
+def word_cycles():
+    with open(DESIGN) as handle:
+        design = json.load(handle)
+    values = {word.split("=", 1)[1] for plusargs in design["bench"]["plusargs"] for word in plusargs.split()
+              if word.startswith("+word_cycles=")}
+    if len(values) > 1:
+        sys.exit(f"clock_sweep: {DESIGN} names more than one word cadence")
+    return values.pop() if values else "1"
+
+
 # Log of one simulation
 SUMMARY = re.compile(r"^SUMMARY test=(\S+) .*\berrors=(\d+)\s*$")
 RING = re.compile(r"^RING .*$")
@@ -226,6 +237,8 @@ def run_configuration(item, cases, options):
     environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
     command = [sys.executable, GENERATOR, "--period-ns", item.period, "--ring-ns", item.ring, "--ring-seed",
                str(item.seed), "--out", str(cases_folder)]
+    if word_cycles() != "1":
+        command += ["--word-cycles", word_cycles()]
     status, timed_out = run_command(command, folder / "generate.log", options.timeout, environment)
     output = (folder / "generate.log").read_text(errors="replace")
     unwritten = [name for name in cases if not all((cases_folder / name / file).is_file() for file in CASE_FILES)]
@@ -263,6 +276,8 @@ def run_configuration(item, cases, options):
     # All cases in one simulation
     make = shlex.split(options.make)
     plusargs = f"+cases={cases_folder} +period_ns={item.period} +ring_ns={item.ring} +ring_seed={item.seed}"
+    if word_cycles() != "1":
+        plusargs += f" +word_cycles={word_cycles()}"
     sim_folder = folder / "sim"
     # The run is named "cases": a folder named after the list of cases would pass the file system's limit.
     command = make + ["--no-print-directory", "sim", f"SIM_LEVEL={SIM_LEVEL}", "TEST=cases",
