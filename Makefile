@@ -164,6 +164,7 @@ include flow/pictures.mk
 include flow/clock_sweep.mk
 include flow/release_3_0.mk
 include flow/release_3_1.mk
+include flow/ddp_tap_sp/partition.mk
 include flow/release_4_0.mk
 include flow/eco_guards.mk
 include flow/view_check.mk

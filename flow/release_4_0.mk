@@ -33,7 +33,7 @@ single-port-assert-fault:
 	if $(MAKE) sim SIM_LEVEL=ostia_ddp_sp SIM_DIR=$(SINGLE_PORT_FAULT_DIR) TEST=$(SINGLE_PORT_FAULT_CASE) \
 		SIM_EXTRA_PLUSARGS="$(RELEASE_4_0_PLUSARGS)" > $(SINGLE_PORT_FAULT_DIR)/run.log 2>&1; then \
 		echo "single-port-assert-fault: the planted fault passed the bench"; exit 1; fi
-	grep -m 3 -i 'assert' $(SINGLE_PORT_FAULT_DIR)/$(SINGLE_PORT_FAULT_CASE)/poppy.log | grep 'ddp_sram_1p' || \
+	grep -m 3 -i 'assert' $(SINGLE_PORT_FAULT_DIR)/$(SINGLE_PORT_FAULT_CASE)/*.log | grep 'ddp_sram_1p' || \
 		{ echo "single-port-assert-fault: the run failed without the wrapper's assertion"; \
 		tail -n 5 $(SINGLE_PORT_FAULT_DIR)/run.log; exit 1; }
 	if $(MAKE) sim-verilator SIM_LEVEL=ostia_ddp_sp SIM_DIR=$(SINGLE_PORT_FAULT_DIR) TEST=$(SINGLE_PORT_FAULT_CASE) \

@@ -1,0 +1,91 @@
+include = "signoff/ddp_tap_sp.limits.toml"
+design = "designs/ddp_tap_sp.json"
+
+# Release 4.0: the partition of the half-rate derivative on single-port memories, at 8.0 ns, in an outline of its
+# own with the pins of the main part's partition
+[vars]
+layout = "build/ddp_tap_sp/final"
+
+[files]
+synth = "build/ddp_tap_sp/synth/ddp_tap.synth.v"
+def = "$layout/ddp_tap.def"
+gds = "$layout/ddp_tap.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddp_tap.sdc"]
+vars = { CLK_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddp_tap.sdc"]
+vars = { CLK_PERIOD_NS = "8.0" }
+
+# Port budgets at 8.0 ns, one set for all four copies and both modes, as in releases 1.0 to 2.0
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "score_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the chain outputs low"
+
+# Ring and core
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.shadow_base", "u_cfg.shadow_shift"]
+to = ["u_cfg.base", "u_cfg.shift"]
+reason = "BASE and SHIFT are held on ring_clk while a commit is pending, and the core copies them only on the apply flag of tap_ctrl, which the top raises from its synchronised commit request"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries the plan's scan interface, but the top bypasses its reset pins in shift mode, so no logic inside reads test_mode"
