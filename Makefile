@@ -165,6 +165,7 @@ include flow/clock_sweep.mk
 include flow/release_3_0.mk
 include flow/release_3_1.mk
 include flow/ddp_tap_sp/partition.mk
+include flow/ostia_ddp_sp/top.mk
 include flow/release_4_0.mk
 include flow/eco_guards.mk
 include flow/view_check.mk
