@@ -14,7 +14,7 @@
     "rtl/tap_history.sv",
     "rtl/tap_rank.sv",
     "rtl/tap_score.sv",
-    "rtl/ddp_tap.sv"
+    "rtl/release_4.0/ddp_tap.sv"
   ],
   "inc": [],
   "clocks": [

@@ -7,6 +7,7 @@ module tap_hist
   import ddp_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic                         count_read,
   input  logic [WORD_INDEX_BITS-1:0]   read_word,
@@ -47,8 +48,12 @@ module tap_hist
   // Only a line start three cycles after the previous line's last word puts a read on a write-back. The read goes
   // first, and the write follows in the new word's cycle 1 with the word, data and slices it had, since the new
   // word reaches those registers only at the end of its cycle 2.
-  always_ff @(posedge clk) begin
-    write_waiting <= write_back && read_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_waiting <= 1'b0;
+    end else begin
+      write_waiting <= write_back && read_enable;
+    end
   end
 
   // Memories
@@ -124,9 +129,15 @@ module tap_hist
     write_slices <= slice_changed;
   end
 
+  // Checks, out of reset
+  // A simulator starts a register with an asynchronous reset from a random value when the reset is low from the
+  // start, until the first clock edge; the checks wait for the reset's release.
+
   // Waiting write check
   always_ff @(posedge clk) begin
-    assert (!(write_waiting && (write_back || read_enable)));
+    if (rst_n) begin
+      assert (!(write_waiting && (write_back || read_enable)));
+    end
   end
 
   // Suppressed write check
@@ -138,10 +149,17 @@ module tap_hist
   logic [2:0]                        recent_writes;
   logic [2:0][WORD_INDEX_BITS-1:0]   recent_words;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_writes <= '0;
+    end else begin
+      recent_writes <= {recent_writes[1:0], write_back && !scan_en};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    recent_writes <= {recent_writes[1:0], write_back && !scan_en};
     recent_words <= {recent_words[1:0], write_word};
-    if (write_back && !scan_en && write_slices != '1) begin
+    if (rst_n && write_back && !scan_en && write_slices != '1) begin
       for (int i = ddp_cadence_pkg::WORD_CYCLES - 1; i < 3; i++) begin
         assert (!(recent_writes[i] && recent_words[i] == write_word));
       end
@@ -151,7 +169,7 @@ module tap_hist
   // Count range check
   // A count taken below 0 wraps to 31, so the one bound finds both faults.
   always_ff @(posedge clk) begin
-    if (write_back && !scan_en) begin
+    if (rst_n && write_back && !scan_en) begin
       for (int b = 0; b < BINS; b++) begin
         assert (write_counts[b] <= COUNT_BITS'(WINDOW_LINES));
       end
