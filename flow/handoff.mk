@@ -1,8 +1,10 @@
 # Hand-off views for chip integration, included by the Makefile after flow/flat_timing.mk and the 3.0 and 3.1 tops' flows
 
 # Release
-# make handoff hands off release 2.0, make handoff-3.0 release 3.0 and make handoff-3.1 release 3.1, each into a
-# folder of its own. The releases have the same pins and outlines, so the rules below serve all three.
+# make handoff hands off release 2.0, make handoff-3.0 release 3.0, make handoff-3.1 release 3.1 and make
+# handoff-4.0 the half-rate derivative of release 4.0, each into a folder of its own. Releases 2.0 to 3.1 have the
+# same pins and outlines; the derivative has the same ports and pin order in an outline of its own, on the
+# single-port macros, which its branch names. The rules below serve all four.
 HANDOFF_RELEASE := 2.0
 ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -49,9 +51,43 @@ TAP_RELEASE_VIEWS := $(TOP31_TAP_VIEWS)
 TAP_VIEW_BUILD := ddp_tap_3_1
 HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap_3_1.toml
 HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_3_1.toml
+else ifeq ($(HANDOFF_RELEASE),4.0)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_4_0
+HANDOFF_GOAL := handoff-4.0
+HANDOFF_LAYOUT_GOAL := layout-test-ddp_tap_sp layout-test-sp-top
+HANDOFF_FLAT_GOAL := flat-timing-4.0
+HANDOFF_FLAT_DIR := $(BUILD_DIR)/flat_sp
+HANDOFF_PERIOD_NS := $(CLK_PERIOD_ostia_ddp_sp)
+# Both levels' flows are read after this file, so their final folders are named here.
+TAP_FINAL := $(BUILD_DIR)/ddp_tap_sp/final
+TOP_FINAL := $(BUILD_DIR)/ostia_ddp_sp/final
+HANDOFF_FLOORPLAN := $(BUILD_DIR)/ostia_ddp_sp/floorplan
+TAP_RELEASE_VIEWS := $(BUILD_DIR)/ddp_tap_sp/views
+TAP_VIEW_BUILD := ddp_tap_sp
+HANDOFF_CONFIG_ddp_tap := signoff/ddp_tap_sp.toml
+HANDOFF_CONFIG_ostia_ddp := signoff/ostia_ddp_sp.toml
+# Single-port memories and the derivative's own pin places
+HANDOFF_VIEW_LIBS_slow = $(TAPSP_VIEW_LIBS_slow)
+HANDOFF_VIEW_LIBS_typ = $(TAPSP_VIEW_LIBS_typ)
+HANDOFF_VIEW_LIBS_fast = $(TAPSP_VIEW_LIBS_fast)
+HANDOFF_TAP_LEFS = $(TAPSP_LEFS)
+HANDOFF_ROW_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+TAP_SRAM_CELLS := RM_IHPSG13_1P_256x32_c2_bm_bist:4,RM_IHPSG13_1P_256x16_c2_bm_bist:2,RM_IHPSG13_1P_512x64_c2_bm_bist:1
+TOP_BLOCK_CELLS := ddp_tap:4,RM_IHPSG13_1P_256x32_c2_bm_bist:2
+HANDOFF_PIN_TABLE := flow/ostia_ddp_sp/pins.py
 else
-$(error HANDOFF_RELEASE is 2.0, 3.0 or 3.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.0, 3.0, 3.1 or 4.0, not $(HANDOFF_RELEASE))
 endif
+
+# Memories and pin table of releases 2.0 to 3.1
+HANDOFF_VIEW_LIBS_slow ?= $(TAP_VIEW_LIBS_slow)
+HANDOFF_VIEW_LIBS_typ ?= $(TAP_VIEW_LIBS_typ)
+HANDOFF_VIEW_LIBS_fast ?= $(TAP_VIEW_LIBS_fast)
+HANDOFF_TAP_LEFS ?= $(TAP_LEFS)
+HANDOFF_ROW_LEF ?= $(ROW_MACRO_LEF)
+TAP_SRAM_CELLS ?= RM_IHPSG13_2P_256x32_c2_bm_bist:4,RM_IHPSG13_2P_256x16_c2_bm_bist:2,RM_IHPSG13_1P_512x64_c2_bm_bist:1
+TOP_BLOCK_CELLS ?= ddp_tap:4,RM_IHPSG13_2P_256x32_c2_bm_bist:2
+HANDOFF_PIN_TABLE ?= flow/ostia_ddp/pin_order.py --release 2.0
 
 HANDOFF_TAP := $(HANDOFF_DIR)/ddp_tap
 HANDOFF_TOP := $(HANDOFF_DIR)/ostia_ddp
@@ -65,7 +101,7 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_NAME_slow := slow_1p08V_125C
 HANDOFF_SPEF_NAME_typ := typ_1p20V_25C
 HANDOFF_SPEF_NAME_fast := fast_1p32V_m40C
-HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
+HANDOFF_TOP_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(HANDOFF_ROW_LEF) $(TAP_RELEASE_VIEWS)/ddp_tap.lef
 
 # Final layouts
 # make builds them in layout-test or layout-test-3.0; the 2.0 partition's ECO is redone here if its start changed,
@@ -115,8 +151,8 @@ $(eval $(call handoff_extract_rule,ostia_ddp,$(TAP_RELEASE_VIEWS)/ddp_tap.lef))
 handoff_spef = $(HANDOFF_EXTRACT)/$(1)/parasitics/$(HANDOFF_SPEF_NAME_$(2)).spef
 
 # Speed grade
-# Every session of release 3.0 that reads the constraints gets its period, and writes the clocks that it read into a
-# table. The core clock of each functional session, and of the top's views, must have that period.
+# Every session of releases 3.0 to 4.0 that reads the constraints gets its period, and writes the clocks that it
+# read into a table. The core clock of each functional session, and of the top's views, must have that period.
 # $(1) table of clocks, $(2) mode
 handoff_period_check = $(if $(HANDOFF_PERIOD_NS),$(if $(filter func flow,$(2)),\
 	awk -v period=$(HANDOFF_PERIOD_NS) '$$1 == "clk" { found = $$2 == period; print FILENAME ": clk " $$2 " ns" } \
@@ -126,7 +162,7 @@ handoff handoff-pins pin-order-selftest $(call handoff_spef,ddp_tap,slow) $(call
 	export CLK_PERIOD_NS := $(HANDOFF_PERIOD_NS)
 endif
 
-# Per-mode constraints: the project's SDC with the mode, and for release 3.0 the period, set ahead of it
+# Per-mode constraints: the project's SDC with the mode, and from release 3.0 on the period, set ahead of it
 # $(1) level, $(2) mode
 define handoff_sdc
 	{ echo 'set ::SIGNOFF_MODE $(2)'; $(if $(HANDOFF_PERIOD_NS),echo 'set ::CLK_PERIOD_NS $(HANDOFF_PERIOD_NS)';) \
@@ -139,7 +175,7 @@ endef
 # $(1) corner
 define handoff_top_view
 	TIMING_VIEW=1 VIEW_LEFS="$(HANDOFF_TOP_LEFS)" VIEW_DEF=$(TOP_FINAL)/ostia_ddp.def \
-		VIEW_LIBS="$(TAP_VIEW_LIBS_$(1)) $(TAP_RELEASE_VIEWS)/ddp_tap_$(1).lib" VIEW_SDC=constraints/ostia_ddp.sdc \
+		VIEW_LIBS="$(HANDOFF_VIEW_LIBS_$(1)) $(TAP_RELEASE_VIEWS)/ddp_tap_$(1).lib" VIEW_SDC=constraints/ostia_ddp.sdc \
 		VIEW_SPEF=$(call handoff_spef,ostia_ddp,$(1)) VIEW_LIB=$(HANDOFF_TOP)/ostia_ddp_$(1).lib \
 		VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF_TOP)/ostia_ddp.lef) \
 		$(if $(HANDOFF_PERIOD_NS),VIEW_CLOCKS=$(HANDOFF_CHECK)/views_$(1)_clocks.tsv) \
@@ -180,17 +216,17 @@ handoff_tap_spefs = - $(HANDOFF_TAP)/ddp_tap_$(1).spef
 handoff_top_spefs = - $(if $(filter typ,$(1)),$(call handoff_spef,ostia_ddp,typ),$(HANDOFF_TOP)/ostia_ddp_$(1).spef)
 handoff_flat_spefs = $(call handoff_top_spefs,$(1)) \
 	$(foreach instance,$(FLAT_INSTANCES),$(instance) $(HANDOFF_TOP)/$(instance)_$(1).spef)
-handoff_tap_libs = $(TAP_VIEW_LIBS_$(1)) $(HANDOFF_TAP)/ddp_tap_$(1).lib
-handoff_model_libs = $(TAP_VIEW_LIBS_$(1)) $(HANDOFF_TOP)/ostia_ddp_$(1).lib
+handoff_tap_libs = $(HANDOFF_VIEW_LIBS_$(1)) $(HANDOFF_TAP)/ddp_tap_$(1).lib
+handoff_model_libs = $(HANDOFF_VIEW_LIBS_$(1)) $(HANDOFF_TOP)/ostia_ddp_$(1).lib
 
 # Sessions of a corner and mode: the partition alone, the top on the partition's Liberty, both levels flat with
 # the partition's SPEF in every instance, and the top's own Liberty in a harness
 # $(1) corner, $(2) mode
-handoff_check_ddp_tap = $(call handoff_timing_check,ddp_tap_$(2)_$(1),$(TAP_VIEW_LIBS_$(1)),$(HANDOFF_TAP)/ddp_tap.v,\
+handoff_check_ddp_tap = $(call handoff_timing_check,ddp_tap_$(2)_$(1),$(HANDOFF_VIEW_LIBS_$(1)),$(HANDOFF_TAP)/ddp_tap.v,\
 	ddp_tap,$(call handoff_tap_spefs,$(1)),$(HANDOFF_TAP)/ddp_tap_$(2).sdc,,$(2))
 handoff_check_ostia_ddp = $(call handoff_timing_check,ostia_ddp_$(2)_$(1),$(call handoff_tap_libs,$(1)),\
 	$(HANDOFF_TOP)/ostia_ddp.v,ostia_ddp,$(call handoff_top_spefs,$(1)),$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,,$(2))
-handoff_check_flat = $(call handoff_timing_check,flat_$(2)_$(1),$(TAP_VIEW_LIBS_$(1)),\
+handoff_check_flat = $(call handoff_timing_check,flat_$(2)_$(1),$(HANDOFF_VIEW_LIBS_$(1)),\
 	$(HANDOFF_TOP)/ostia_ddp.v $(HANDOFF_TAP)/ddp_tap.v,ostia_ddp,$(call handoff_flat_spefs,$(1)),\
 	$(HANDOFF_TOP)/ostia_ddp_$(2).sdc,,$(2))
 handoff_check_model = $(call handoff_timing_check,model_$(2)_$(1),$(call handoff_model_libs,$(1)),,ostia_ddp,,\
@@ -203,15 +239,14 @@ define handoff_copy
 
 endef
 
-TAP_SRAM_CELLS := RM_IHPSG13_2P_256x32_c2_bm_bist:4,RM_IHPSG13_2P_256x16_c2_bm_bist:2,RM_IHPSG13_1P_512x64_c2_bm_bist:1
-TOP_BLOCK_CELLS := ddp_tap:4,RM_IHPSG13_2P_256x32_c2_bm_bist:2
-HANDOFF_TOP_READ_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(HANDOFF_TAP)/ddp_tap.lef
+HANDOFF_TOP_READ_LEFS = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(HANDOFF_ROW_LEF) $(HANDOFF_TAP)/ddp_tap.lef
 
 # Hub pin table
-# Release 3.0 keeps release 2.0's pins, and with them its table.
+# Releases 3.0 and 3.1 keep release 2.0's pins, and with them its table. The derivative places the same order on
+# its own outline.
 .PHONY: handoff-pins pin-order-selftest
 handoff-pins: $(TOP_FINAL)/ostia_ddp.def $(HANDOFF_FLOORPLAN)/floorplan.mk
-	$(PYTHON) flow/ostia_ddp/pin_order.py --release 2.0 --csv $(HANDOFF_PINS) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.mk
+	$(PYTHON) $(HANDOFF_PIN_TABLE) --csv $(HANDOFF_PINS) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.mk
 	$(PYTHON) scripts/check_pin_order.py --csv $(HANDOFF_PINS) --def $(TOP_FINAL)/ostia_ddp.def
 
 # The check must fail on a table with two neighbouring pins swapped, and only for those two.
@@ -233,15 +268,19 @@ pin-order-selftest: handoff-pins
 HANDOFF_TIMING_FILES := summary.txt budgets.csv \
 	$(foreach session,$(FLAT_SESSIONS),$(addprefix $(session)/,ports.tsv setup.rpt hold.rpt))
 
-.PHONY: handoff handoff-3.0 handoff-3.1
+.PHONY: handoff handoff-3.0 handoff-3.1 handoff-4.0
 handoff-3.0:
 	$(MAKE) handoff HANDOFF_RELEASE=3.0
 
-# Release 3.1 hands off the top's views of make view-check-3.1 as well, one a mode and corner, which agree with
-# flat timing port by port.
+# Releases 3.1 and 4.0 hand off the top's views of make view-check-3.1 or view-check-4.0 as well, one a mode and
+# corner, which agree with flat timing port by port.
 handoff-3.1:
 	$(MAKE) view-check-3.1
 	$(MAKE) handoff HANDOFF_RELEASE=3.1
+
+handoff-4.0:
+	$(MAKE) view-check-4.0
+	$(MAKE) handoff HANDOFF_RELEASE=4.0
 
 handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_ddp.def $(TOP_FINAL)/ostia_ddp.gds \
 		$(addprefix $(TAP_RELEASE_VIEWS)/,ddp_tap.lef ddp_tap.gds ddp_tap_slow.lib ddp_tap_typ.lib ddp_tap_fast.lib) \
@@ -255,7 +294,7 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 	# Partition
 	cp $(TAP_FINAL)/ddp_tap.gds $(TAP_RELEASE_VIEWS)/ddp_tap.lef $(TAP_FINAL)/ddp_tap_spares.tsv $(HANDOFF_TAP)/
 	cp $(addprefix $(TAP_RELEASE_VIEWS)/ddp_tap_,slow.lib typ.lib fast.lib) $(HANDOFF_TAP)/
-	$(call handoff_netlist,ddp_tap,$(TAP_LEFS))
+	$(call handoff_netlist,ddp_tap,$(HANDOFF_TAP_LEFS))
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
 		$(call handoff_copy,$(call handoff_spef,ddp_tap,$(corner)),$(HANDOFF_TAP)/ddp_tap_$(corner).spef))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,ddp_tap,$(mode)))
@@ -269,8 +308,8 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(foreach instance,$(FLAT_INSTANCES),\
 		$(call handoff_copy,$(call handoff_spef,ddp_tap,$(corner)),$(HANDOFF_TOP)/$(instance)_$(corner).spef)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,ostia_ddp,$(mode)))
-	$(if $(filter 3.1,$(HANDOFF_RELEASE)),cp $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
-		$(VIEW_CHECK_DIR_3.1)/views/ostia_ddp_$(mode)_$(corner).lib)) $(HANDOFF_TOP)/)
+	$(if $(filter 3.1 4.0,$(HANDOFF_RELEASE)),cp $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+		$(VIEW_CHECK_DIR_$(HANDOFF_RELEASE))/views/ostia_ddp_$(mode)_$(corner).lib)) $(HANDOFF_TOP)/)
 
 	# Read-back of GDS and abstracts in KLayout
 	$(KLAYOUT_RUN) scripts/handoff_layout_check.py -rd top=ddp_tap -rd def=$(TAP_FINAL)/ddp_tap.def \
@@ -280,7 +319,7 @@ handoff: $(TAP_FINAL)/ddp_tap.def $(TAP_FINAL)/ddp_tap.gds $(TOP_FINAL)/ostia_dd
 		-rd same=ddp_tap:$(HANDOFF_TAP)/ddp_tap.gds
 
 	# Read-back of abstracts and netlists with physical cells in the layout tool
-	READ_LEFS="$(TAP_LEFS)" READ_ABSTRACT=$(HANDOFF_TAP)/ddp_tap.lef READ_NETLIST=$(HANDOFF_TAP)/ddp_tap_physical.v \
+	READ_LEFS="$(HANDOFF_TAP_LEFS)" READ_ABSTRACT=$(HANDOFF_TAP)/ddp_tap.lef READ_NETLIST=$(HANDOFF_TAP)/ddp_tap_physical.v \
 		READ_DEF=$(TAP_FINAL)/ddp_tap.def READ_TOP=ddp_tap $(PNR_RUN) -threads $(HANDOFF_THREADS) \
 		flow/common/handoff_read_layout.tcl > $(HANDOFF_CHECK)/layout_ddp_tap.log 2>&1 || \
 		{ tail -n 5 $(HANDOFF_CHECK)/layout_ddp_tap.log; exit 1; }

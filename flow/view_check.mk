@@ -1,4 +1,4 @@
-# Top's Liberty views against flat timing, port by port; included by the Makefile after flow/release_3_0.mk
+# Top's Liberty views against flat timing, port by port; included by the Makefile after flow/release_4_0.mk
 
 # The views are written one a mode and corner, from both levels' signed-off netlists and parasitics, and each is
 # timed in a harness whose port delays count from the flat run's reference at that corner. Every port's setup and
@@ -41,6 +41,24 @@ VIEW_CHECK_PERIOD_3.1 := $(CLK_PERIOD_ostia_ddp_3_1)
 VIEW_CHECK_DEF_3.1 := $(TOP31_FINAL)/ostia_ddp.def
 VIEW_CHECK_TAP_VIEWS_3.1 := $(TOP31_TAP_VIEWS)
 
+# Release 4.0 reads the single-port macros' views and both levels from flat timing's own sources
+# (flow/release_4_0.mk)
+VIEW_CHECK_DIR_4.0 := $(BUILD_DIR)/view_check_4_0
+VIEW_CHECK_FLAT_4.0 := $(FLAT_DIR_4_0)
+VIEW_CHECK_TOP_4.0 = $(call sp_timing_source,ostia_ddp_sp)
+VIEW_CHECK_TAP_4.0 = $(call sp_timing_source,ddp_tap_sp)
+VIEW_CHECK_PERIOD_4.0 := $(CLK_PERIOD_ostia_ddp_sp)
+VIEW_CHECK_DEF_4.0 := $(TOPSP_FINAL)/ostia_ddp.def
+VIEW_CHECK_TAP_VIEWS_4.0 := $(TOPSP_TAP_VIEWS)
+VIEW_CHECK_LIBS_4.0_slow = $(TAPSP_VIEW_LIBS_slow)
+VIEW_CHECK_LIBS_4.0_fast = $(TAPSP_VIEW_LIBS_fast)
+VIEW_CHECK_ROW_LEF_4.0 := $(TOPSP_ROW_LEF)
+
+# Libraries and the score-line macro's abstract: a release's own, else the main part's
+# $(1) release, $(2) corner
+view_check_libs = $(or $(VIEW_CHECK_LIBS_$(1)_$(2)),$(TAP_VIEW_LIBS_$(2)))
+view_check_row_lef = $(or $(VIEW_CHECK_ROW_LEF_$(1)),$(ROW_MACRO_LEF))
+
 view_check_spef = $(VIEW_CHECK_$(2)_$(1))/parasitics/$(VIEW_CHECK_SPEF_NAME_$(3)).spef
 
 # Inputs that must stand before a check can run
@@ -59,7 +77,7 @@ endef
 # $(1) release, $(2) mode, $(3) corner
 define view_check_write
 	mkdir -p $(VIEW_CHECK_DIR_$(1))/views
-	TIMING_VIEW=1 VIEW_MODE=$(2) VIEW_PERIOD=$(VIEW_CHECK_PERIOD_$(1)) VIEW_LIBS="$(TAP_VIEW_LIBS_$(3))" \
+	TIMING_VIEW=1 VIEW_MODE=$(2) VIEW_PERIOD=$(VIEW_CHECK_PERIOD_$(1)) VIEW_LIBS="$(call view_check_libs,$(1),$(3))" \
 		VIEW_SDC=constraints/ostia_ddp.sdc VIEW_TOP_NETLIST=$(VIEW_CHECK_TOP_$(1))/layout/final.v \
 		VIEW_TAP_NETLIST=$(VIEW_CHECK_TAP_$(1))/layout/final.v VIEW_TOP_SPEF=$(call view_check_spef,$(1),TOP,$(3)) \
 		VIEW_TAP_SPEF=$(call view_check_spef,$(1),TAP,$(3)) VIEW_INSTANCES="$(VIEW_CHECK_INSTANCES)" \
@@ -78,8 +96,8 @@ endef
 define view_check_write_handoff
 	mkdir -p $(VIEW_CHECK_DIR_$(1))/handoff_views
 	TIMING_VIEW=1 $(if $(VIEW_CHECK_PERIOD_$(1)),CLK_PERIOD_NS=$(VIEW_CHECK_PERIOD_$(1))) \
-		VIEW_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ROW_MACRO_LEF) $(VIEW_CHECK_TAP_VIEWS_$(1))/ddp_tap.lef" \
-		VIEW_DEF=$(VIEW_CHECK_DEF_$(1)) VIEW_LIBS="$(TAP_VIEW_LIBS_$(2)) $(VIEW_CHECK_TAP_VIEWS_$(1))/ddp_tap_$(2).lib" \
+		VIEW_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(call view_check_row_lef,$(1)) $(VIEW_CHECK_TAP_VIEWS_$(1))/ddp_tap.lef" \
+		VIEW_DEF=$(VIEW_CHECK_DEF_$(1)) VIEW_LIBS="$(call view_check_libs,$(1),$(2)) $(VIEW_CHECK_TAP_VIEWS_$(1))/ddp_tap_$(2).lib" \
 		VIEW_SDC=constraints/ostia_ddp.sdc VIEW_SPEF=$(call view_check_spef,$(1),TOP,$(2)) \
 		VIEW_LIB=$(VIEW_CHECK_DIR_$(1))/handoff_views/ostia_ddp_$(2).lib \
 		$(PNR_RUN) -threads $(VIEW_CHECK_THREADS) flow/common/handoff_views.tcl \
@@ -90,7 +108,7 @@ endef
 # Flat timing of one mode and corner with every port's slack, and the reference that the harness takes over
 # $(1) release, $(2) mode, $(3) corner, $(4) output folder
 define view_check_flat
-	CHECK_ROLE=flat CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(TAP_VIEW_LIBS_$(3))" \
+	CHECK_ROLE=flat CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(call view_check_libs,$(1),$(3))" \
 		CHECK_SDC=constraints/ostia_ddp.sdc CHECK_PERIOD=$(VIEW_CHECK_PERIOD_$(1)) CHECK_OUT=$(4)/flat_$(2)_$(3) \
 		CHECK_TOP_NETLIST=$(VIEW_CHECK_TOP_$(1))/layout/final.v CHECK_TAP_NETLIST=$(VIEW_CHECK_TAP_$(1))/layout/final.v \
 		CHECK_TOP_SPEF=$(call view_check_spef,$(1),TOP,$(3)) CHECK_TAP_SPEF=$(call view_check_spef,$(1),TAP,$(3)) \
@@ -103,7 +121,7 @@ endef
 # The view in a harness
 # $(1) release, $(2) mode, $(3) corner, $(4) output folder, $(5) view
 define view_check_harness
-	CHECK_ROLE=harness CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(TAP_VIEW_LIBS_$(3))" \
+	CHECK_ROLE=harness CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(call view_check_libs,$(1),$(3))" \
 		CHECK_SDC=constraints/ostia_ddp.sdc CHECK_PERIOD=$(VIEW_CHECK_PERIOD_$(1)) CHECK_OUT=$(4)/harness_$(2)_$(3) \
 		CHECK_MODEL=$(strip $(5)) CHECK_PORTS_NETLIST=$(VIEW_CHECK_TOP_$(1))/layout/final.v \
 		CHECK_REFERENCE=$(4)/flat_$(2)_$(3)/reference.tsv \
@@ -145,7 +163,7 @@ view-check-$(1):
 			$$(call view_check_view,$(1),$$(mode),$$(corner)))))
 	$$(call view_check_compare,$(1),$(VIEW_CHECK_DIR_$(1))/$$(VIEW_CHECK_WRITER),$(1) $$(VIEW_CHECK_WRITER) views)
 endef
-$(foreach release,2.0 3.0 3.1,$(eval $(call view_check_rules,$(release))))
+$(foreach release,2.0 3.0 3.1 4.0,$(eval $(call view_check_rules,$(release))))
 
 # The check's own test
 # A copy of a release's functional view at the slow corner with the late arc from clk to map_data[0] moved by 0.2 ns
