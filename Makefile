@@ -54,8 +54,8 @@ cases-check:
 	$(PYTHON) tests/cases/generate.py $(CASES_3_0_ARGS) --check
 	$(PYTHON) tests/cases/generate.py $(CASES_4_0_ARGS) --check
 
-# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top and for both 3.1
-# levels at 6.667 ns;
+# Bench under sign-off: the checks that need only the sources, for the partition and the 2.0 top, for both 3.1
+# levels at 6.667 ns and for both levels of the 4.0 derivative at half rate;
 # signoff-function-1.x runs them on the 1.1 and 1.2 descriptions with the benches they were released with.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function signoff-function-1.x
@@ -67,6 +67,10 @@ signoff-function:
 		--out $(BUILD_DIR)/signoff/function/ddp_tap_3_1
 	$(SIGNOFF) run signoff/ostia_ddp_3_1.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
 		--out $(BUILD_DIR)/signoff/function/ostia_ddp_3_1
+	$(SIGNOFF) run signoff/ddp_tap_sp.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ddp_tap_sp
+	$(SIGNOFF) run signoff/ostia_ddp_sp.toml --only $(SIGNOFF_FUNCTION_CHECKS) \
+		--out $(BUILD_DIR)/signoff/function/ostia_ddp_sp
 
 signoff-function-1.x:
 	$(MAKE) release-1.1-cases-check
@@ -380,6 +384,11 @@ test: model-test cases-check pin-order-check signoff-function layout-test
 	$(MAKE) sim-runs-3.1
 	$(MAKE) suppress-assert-fault
 	$(MAKE) pin-order-selftest
+	$(MAKE) layout-test-4.0
+	$(MAKE) early-4.0
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci CLOCK_SWEEP_LEVEL=ostia_ddp_sp
+	$(MAKE) sim-runs-4.0
+	$(MAKE) single-port-assert-fault
 
 # Four-state simulation: no control output unknown after reset (the bench asserts it in every run), on the RTL
 # of release 2.0 and on its final netlists
@@ -452,9 +461,11 @@ reset-coupling-2.0:
 # of the top, the 2.0 top, both 3.0 levels) and held to the released files, the sign-off command on each level's
 # current layout (the partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit
 # run at the partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run
-# prints that. Release 3.1, the 150 MHz grade, follows: both levels from synthesis at 6.667 ns, their sign-off, flat
-# timing, four-state runs and clock sweep. make signoff-1.1, signoff-1.2 and signoff-3.0 sign off the earlier
-# releases.
+# prints that. Release 4.0, the half-rate derivative, follows the 3.1 layouts, whose top its frozen ports and pin
+# order are held to: both levels from synthesis at 8.0 ns, their sign-off, flat timing, four-state and bench runs
+# and the planted single-port fault. Release 3.1, the 150 MHz grade: both levels from synthesis at 6.667 ns, their
+# sign-off, flat timing, four-state runs and clock sweep. The derivative's views, power tables and clock sweep come
+# last. make signoff-1.1, signoff-1.2 and signoff-3.0 sign off the earlier releases.
 .PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-ostia_ddp_2_0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
@@ -478,12 +489,17 @@ signoff-1.2: signoff-ostia_ddp_1_2
 signoff:
 	rm -rf $(BUILD_DIR)/ddp_tap $(BUILD_DIR)/ostia_ddp $(BUILD_DIR)/ddp_tap_eco $(BUILD_DIR)/ostia_ddp_eco \
 		$(BUILD_DIR)/ostia_ddp_1_2 $(BUILD_DIR)/ostia_ddp_2_0 $(BUILD_DIR)/release_1.1 $(BUILD_DIR)/release_1.2 \
-		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0 $(BUILD_DIR)/ddp_tap_3_1 $(BUILD_DIR)/ostia_ddp_3_1
+		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0 $(BUILD_DIR)/ddp_tap_3_1 $(BUILD_DIR)/ostia_ddp_3_1 \
+		$(BUILD_DIR)/ddp_tap_sp $(BUILD_DIR)/ostia_ddp_sp $(BUILD_DIR)/flat_sp
 	$(MAKE) layout-test
 	$(MAKE) layout-test-3.0
 	$(MAKE) equiv-unit-3.0
 	$(MAKE) eco-guard-faults
 	$(MAKE) layout-test-3.1
+	$(MAKE) layout-test-4.0
+	$(MAKE) signoff-4.0
+	$(MAKE) sim-runs-4.0
+	$(MAKE) single-port-assert-fault
 	$(MAKE) layout-test-1.x
 	$(MAKE) release-1.0-check
 	$(MAKE) release-1.1-check
@@ -504,4 +520,7 @@ signoff:
 	$(MAKE) power-causes POWER_CAUSES_BUILDS=ddp_tap_3_1
 	$(MAKE) view-check-2.0 view-check-3.1 view-check-fault
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_1 \
+		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
+	$(MAKE) view-check-4.0
+	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_sp \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

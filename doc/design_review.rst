@@ -663,3 +663,101 @@ Findings from building release 3.1 (weaknesses, listed; none changes the functio
        (limit 0.5) and that ``repair_design``, on its own estimate of routed nets, left alone.
      - The 3.1 stage puts a repeater half-way on each such net; sign-off's electrical check passes (q31 top_a,
        top_b).
+
+Release 4.0: the half-rate derivative plan
+------------------------------------------
+
+Release 4.0 builds the half-rate derivative on single-port memories (``ddp_tap_sp``, ``ostia_ddp_sp``). One
+reviewer read its plan against the requirements, the released 3.1 project and the kit's single-port macro views;
+each finding was fixed in the plan before work began. How the release meets each (runs in ``runs/runs.rst``: q40
+are the development layouts and runs, the release run's ids are in the README):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - how release 4.0 meets it
+     - run
+   * - D1
+     - No free-running phase: the derivative's station (``rtl/release_4.0/ddp_in_station.sv``) frames every line
+       from its own start, takes a word only two cycles after the one before, and loses a start one cycle after an
+       accepted word, counting it as a malformed line. The specification's *Line spacing* tables give the outcome
+       of every spacing after a last and a mid-line word. The three cadence cases (``cadence_fill``,
+       ``cadence_full``, ``cadence_words``) start lines 1 to 4 cycles after a last and a mid-line word, during the
+       fill and after it, from the contents of earlier random lines, and check the map, events, malformed count and
+       ``fill``; the count unit asserts that no count leaves 0 to 16. Each single-port wrapper asserts one access a
+       cycle in every bench run of both simulators; ``make single-port-assert-fault`` runs a count unit whose
+       write-back no longer waits for a read, and both simulators stop on the wrapper's assertion.
+     - q40 bench runs; ``make sim-runs-4.0`` (12 of 12); the release run's sign-off of both levels.
+   * - D2
+     - The phase follows the pins: a start at least three cycles after word 255 keeps the last map word, two
+       cycles loses it, one cycle is not taken (specification, *Line spacing and the last map word*). The model
+       predicts each case from the same rules, and the kernel's cut rule matches it in every case folder.
+     - The cadence cases; model tests of each framing rule (``make model-test``).
+   * - D3
+     - ``runs/release_3.1.sha256`` was recorded from the 3.1 release build before any change, and
+       ``make release-3.1-check`` compares a rebuild with it. The derivative reads copies in ``rtl/release_4.0``
+       and its own descriptions, flows and sign-off configurations; every earlier build reads what it read.
+     - The release run: ``release-1.0-check`` to ``release-3.1-check``, 2.0 and 3.1 signed off again.
+   * - D4
+     - The partition's outline is set by the macros: two count rows, the history row and two 80 um pin channels,
+       1,141.44 x 597.24 um (0.682 mm2), 59.5% placed against 62%. A trial with 76 um channels reached 61.4% but
+       filled the global route's tightest spot to 104%; the miss is listed in ``signoff/pending``.
+     - q40 tap_a; ``make check-floorplan-ddp_tap_sp``.
+   * - D5
+     - The bench gains ``+word_cycles=2``; at 1 it behaves as before. Every main-part case folder is byte-identical
+       (``make cases-check``), and the function checks of 2.0 and 3.1 (bench, coverage, mutants) pass with the
+       changed bench.
+     - q40 function runs; the release run's 2.0 and 3.1 sign-off.
+   * - D6
+     - The kernel writes each new word in the cycle after its slot from a write register per memory; a write that
+       meets a read waits, at most two cycles, and the kernel asserts that a waiting write is never overwritten and
+       never read. Rows of one or two words are taken from registers, never from the memory (specification,
+       *Score-line conflicts at half rate*).
+     - The wrapper's and the kernel's assertions in every bench run.
+   * - D7
+     - The top's TopMetal1 straps are at 35.70 um, so a 3 um strap lies whole on every 38.83 um ``VDD!`` stub of an
+       upright single-port macro; ``scripts/check_floorplan_top_sp.py`` counts every supply bar of both macros
+       under a strap of its net and failed at the released 37.8 um pitch (4 of 36 ``VDD!`` bars). In the partition
+       Metal5 straps at 20 um cover every bar (``scripts/check_floorplan_tap_sp.py``, 728 bars).
+     - q40 top_b; ``make check-floorplan-ostia_ddp_sp``.
+
+Findings from building release 4.0 (weaknesses, listed; none changes the function):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - finding
+     - answer
+   * - W20
+     - The released ``tap_ingress`` decides a history group's end from the next cycle, which at half rate is the
+       idle cycle between words, so it would write the history memory on every word (256 writes a sampled line in
+       place of 32; final contents right).
+     - The derivative's copy decides it in cycle 2, where the next word arrives; 3.1's control mutant of that test
+       (``last_1`` stuck at 1) is killed in the derivative.
+   * - W21
+     - In simulation a register with an asynchronous reset that is low from the start keeps its random starting
+       value until the first clock edge. Sign-off's gate simulation of the top (seed 3) stopped there on the count
+       unit's waiting-write check.
+     - The derivative's count unit resets the waiting write and its checks act only out of reset
+       (``rtl/release_4.0/ddp_tap.sv`` passes ``rst_n`` to it).
+   * - W22
+     - Surviving mutants of the derivative: in the partition, ``next_word`` bit 4 inverted (the word-to-address map
+       is permuted alike for every line) and ``valid_pipe[7]`` stuck at 1 in the rank enable (the stage takes the
+       value it holds in the idle cycles), as in 3.1; the control mutant ``u_history.write_request`` inverted,
+       which writes the group under assembly in idle cycles and the finished group a cycle late: the kit's model
+       holds a single-port macro's output through a write, so no port shows it. In the top, as in 3.1, the
+       station's ``tap_valid`` without reset, the ring acknowledge synchroniser without reset and the lost-event
+       count bit 15.
+     - Listed; sign-off's mutant check passes at both levels. A macro model that disturbs the output on a write
+       would see the third.
+   * - W23
+     - The single-port wrappers' assertion fails in four-state simulation while the enables are unknown, before a
+       reset has acted; every case lowers ``rst_n`` before the first edge.
+     - Listed.
+   * - W24
+     - Flat hold at the fast corner is +0.050 ns, on the kernel's new write register into a score-line macro.
+     - Met; sign-off's own figure is the same.

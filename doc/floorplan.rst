@@ -528,3 +528,341 @@ touched nets (the six new ones, eight existing nets that gain a load or, for the
 it, and four tie nets that lose loads) are routed on Metal2 and Metal3 with every other net held; Metal4 to
 TopMetal2 and their vias are unchanged. The spare mix served: no kind ran short. ``ostia_ddp_spares.tsv`` in the
 hand-off marks the six with the release, the function and the net each drives.
+
+Release 4.0: the half-rate derivative
+-------------------------------------
+
+Release 4.0 builds the half-rate derivative on single-port memories, ``ddp_tap_sp`` and ``ostia_ddp_sp``, in
+floorplans designed anew from its macros. The figures below are those of the development layouts that decided the
+floorplans; the release run's are in ``runs/runs.rst`` and the README.
+
+Partition of the half-rate derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ddp_tap_sp`` is the derivative's partition, built once and placed four times in ``ostia_ddp_sp``. It has the
+main part's ports and pins, so the four copies sit in the top as the main part's do, flipped so that every copy's
+pins face the spine. Inside, each sub-lane's three single-port count macros make one row along a long edge, and the
+512x64 history macro lies between the two rows near the outer end. ``flow/ddp_tap_sp/outline.py`` computes the
+outline and the macro places from the synthesized netlist, and the flow takes the main part's pin, track, row and
+clock tree scripts unchanged.
+
+.. code-block:: text
+
+   north (R0)
+   +------------------------------------------------------------------------+
+   | u_hist0.u_count_low      u_hist0.u_count_mid      u_hist0.u_count_high |  pins
+   |      pins down                pins down                pins down    band|  here
+   |   80 um channel (sub-lane 0 registers and logic)                       |
+   | c | u_history.u_sram (512x64)                  |  logic: ingress, rank, |
+   | r |                                            |  score, configuration  |
+   | o |            pins down                       |                        |
+   |   80 um channel (sub-lane 1 and history registers and logic)          |
+   |      pins up                  pins up                  pins up         |
+   | u_hist1.u_count_low      u_hist1.u_count_mid      u_hist1.u_count_high |
+   +------------------------------------------------------------------------+
+   outer end (west)                                            inner end (east)
+
+A count word is read from all three macros of a row at one address and written back to them two cycles later, so
+the three sit side by side with their pins toward one channel, and the registers and hold cells of the 80-bit word
+line that channel. The history macro's pins face the sub-lane 1 channel, which therefore also holds the 64 read
+registers of the history word. The history's back faces the sub-lane 0 channel. East of the history the middle
+band joins both channels and holds the logic that both sub-lanes share, beside the pins at the inner end.
+
+Outline
+^^^^^^^
+
+The macros set the outline, not the cells. The height is two count rows (118.78 um), the history (191.34 um) and
+two pin channels of 80 um, the main part's channel for a macro edge with its registers and hold cells, which
+comes to 589.68 um of core (156 rows). The width is one count row (416.64, 416.64 and 236.80 um with two 7.68 um
+gaps, 1,085.44 um) and a 48 um band at the inner end, through which the ports at the north end of the edge reach
+the sub-lane 0 channel, as in the main part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 1,141.44 x 597.24 um (0.682 mm2, goal at most 0.85 mm2)
+   * - core
+     - 1,133.76 x 589.68 um
+   * - macros
+     - 4 x 1P 256x32, 2 x 1P 256x16, 1 x 1P 512x64, 0.404 mm2
+   * - cells at synthesis
+     - 7,539 cells, 126,213 um2 (release 3.1: 7,528 cells, 125,994 um2)
+   * - width at 62% of the cells at synthesis
+     - 1,031.04 um, less than the 1,133.76 um that the count rows need
+   * - utilisation (cells over core less macros)
+     - 47.8% at synthesis, 59.5% placed, 65.9% routed with the clock tree, hold cells and spares
+
+At 62% the placed cells would need about 253,600 um2 of free core, which is 18 um less width than the count rows
+and the inner band take. So utilisation misses its target by 2.5 points, as in the main part, and the miss is
+listed in ``signoff/pending``. Pin channels of 76 um would reach 61.4% placed and also routed without a violation,
+but the global route then filled its tightest spot to 104% of what detailed routing can take (94% with 80 um), so
+the partition keeps the main part's channel.
+
+Channels
+^^^^^^^^
+
+Only Metal5 crosses a macro, and over the macros it carries the supply straps. Wires between the two channels
+therefore pass either east of the history, through the middle band, or west of it. In the first layout the history
+stood flush with the core edge, and the clock tree's branches and a few signals to the outer ends of both channels
+took the 3.84 um die margin instead: the global route put 8 wires on its 7 tracks along the whole height of the
+history, 30 gcell edges over capacity. The history now stands 39.84 um in from the core edge, and that crossing
+channel is kept free of cells by a placement blockage. The global route then ends with no overflow, and the
+tightest spot, in the middle band just east of the history's south-west corner, is at 94%. The crossing channel
+is the partition's only plain channel and stays under 40 um.
+
+Pins
+^^^^
+
+All 62 signal pins sit on the inner short edge (east at R0) exactly as in the main part: on Metal3, 2.1 um apart
+(five tracks), from 5.04 um below the north edge down over a 128 um band, in the main part's order. The top's
+routing and pin order therefore see the same pins at the same distance from the row channel.
+
+Power
+^^^^^
+
+Metal1 rails run under TopMetal1 straps 2.2 um wide at a 37.8 um pitch, the partition's supply pins, at the main
+part's width, pitch and offset, so that the top's TopMetal2 straps reach them as before. The macros' supply pins
+are upright Metal4 bars, and Metal5 straps 2 um wide cross them and rise to TopMetal1. On a single-port macro the
+``VDD!`` bars reach only 38.83 um in from the pin edge (47.05 um on the two-port macros), and ``VDDARRAY!`` takes
+the rest of each bar. A VDD strap must therefore lie wholly within every stretch of 38.83 um, which any pitch up
+to 38.83 - 2 = 36.8 um for each net guarantees wherever the macro stands. The partition keeps the main part's 20 um pitch, so
+each ``VDD!`` bar carries one or two VDD straps, and the mirrored south row needs no other offset.
+``scripts/check_floorplan_tap_sp.py`` checks on the layout that every supply bar of every macro lies under a whole
+Metal5 strap of its net (all 728 bars of the seven macros).
+
+Results
+^^^^^^^
+
+The layout is built by ``make layout-ddp_tap_sp TAPSP_STAGE=finish`` and the spares by ``make spares-ddp_tap_sp``.
+The figures are those of sign-off's slack check on the final layout with spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - hold (ns)
+   * - slow, func
+     - +1.385
+     - +0.421
+   * - typical, func
+     - +1.928
+     - +0.264
+   * - fast, func
+     - +2.210
+     - +0.152
+   * - slow, shift
+     - +13.356
+     - +0.466
+   * - fast, shift
+     - +14.785
+     - +0.152
+
+As in the main part the worst setup paths are the history macro's reads into its 64 read registers (6.77 ns after
+its clock at the slow corner with derate). At 8.0 ns they keep about 1.4 ns, so the 3.0 partition's delay cells
+in front of those registers are not needed here. Global routing ends with no overflow and detailed routing with no
+violation, and the single-port macros' 256x32 and 256x16 reads are no longer near the worst paths.
+
+Top of the half-rate derivative (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top, ``ostia_ddp_sp``, places four ``ddp_tap_sp`` partitions and the kernel's two single-port
+score-line macros (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) in the arrangement of release 2.0:
+two columns of flipped partitions either side of a spine, the macros upright at the spine's foot with their pins
+facing each other across the kernel channel, and a strip along the south edge over the hub's pins.
+``flow/ostia_ddp_sp/floorplan.py`` derives the die and every slot from the partition's abstract and the macro's LEF
+and stops above the goal of 4,500,000 um2. ``flow/ostia_ddp_sp/pins.py`` places the pins in the hub's order of
+``flow/ostia_ddp/pin_order.py``. The flow is release 2.0's with the hooks of 3.0 and 3.1 that still apply
+(``flow/ostia_ddp_sp/config.mk``), at 8.0 ns.
+
+.. code-block:: text
+
+   north (no pins)
+   +-------------------+-----------------------+-------------------+
+   | u_tap2 (MX)       |  upper spine:         | u_tap3 (R180)     |
+   |              pins |  station, u_cfg,      | pins              |
+   +-------------------+  u_classify, returns  +-------------------+  39.90 um row channel
+   | u_tap0 (R0)  pins |  +---+ kernel  +---+  | pins  u_tap1 (MY) |
+   |                   |  |r0 | channel |r1 |  |                   |
+   |                   |  |R90| 162 um  |270|  |                   |
+   +-------------------+  +---+         +---+  +-------------------+
+   | clock root, resets, ring | staging rows under the macros | events |  strip, 99.96 um
+   +---------------------------------------------------------------+
+   south: pixel, map and event pins, centred          west: clock, resets, ring, scan
+
+How the die is derived
+^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's abstract is 1,141.44 x 597.24 um with its 62 pins in a 128 um band at the north end of its inner
+short edge (east at R0), as in the main part. ``u_tap0`` is placed at R0, ``u_tap1`` at MY, ``u_tap2`` at MX and
+``u_tap3`` at R180, so every copy's pins face the spine and sit beside the row channel. Two partitions side by side
+are 2,282.88 um wide and two above each other with the 39.90 um row channel 1,234.38 um high. With the edge margins
+(10.08 um east and west, 11.34 um north and south, whole sites and rows) a 2:1 die then needs a spine 211.08 um wider
+than twice the strip. A partition is a little less than 2:1 itself, so the spine gets the larger share of any
+growth. Two needs set the least spine and the least strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - holds
+     - least size
+   * - spine
+     - the two upright macros (118.78 um each) with their 6 um halos, and between their pin edges the kernel channel.
+       Every wire between the strip and the partitions' pins crosses the channel's middle: release 3.0's global
+       routes put up to 519 wires there (101% to 115% of the derated vertical tracks of a 100 um channel). At 85%
+       of the derated Metal2, Metal4 and TopMetal1 tracks, 520 wires need 612 tracks. Metal2 and Metal4 count only
+       between the macros (2.81 tracks a micron after derating), TopMetal1 over the whole spine (0.37 a micron)
+     - (612 + 2 x 118.78 x 2.81) / (2.81 + 0.37) = 401.81 um
+   * - strip
+     - the staging rows under the macros (54 um, see below) for the map and event pins' registers; every west
+       pin below the partitions. The 58 west slots of the pin order (54 pins and an empty slot either side of
+       each clock) at 1.68 um, four Metal3 tracks, reach 108.36 um above the die's edge, and 2 um more keeps them
+       clear of the partitions. The macros end 87 um below the lower partitions' pin band, so they do not set
+       the strip
+     - 12.60 + 57 x 1.68 + 2.0 - 11.34 = 99.02 um
+   * - plain channels
+     - the row channel and the gaps at the die's edges
+     - at most 40 um
+
+The strip binds: at 99.02 um the 2:1 rule already asks for a spine of 409.1 um, more than the crossing needs.
+Stepping the die up on the site and row grids until both fit gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,714.88 x 1,357.44 um, 2:1, 3,685,287 um2 (goal at most 4,500,000)
+   * - spine
+     - 411.84 um
+   * - kernel channel (between the macros' pin edges)
+     - 162.02 um
+   * - south strip
+     - 99.96 um
+   * - row channel, edge channels
+     - 39.90 um; 10.08 um east and west, 11.76 um north
+   * - score-line macros
+     - ``u_kernel.u_row0`` R90 (pins east), ``u_kernel.u_row1`` R270 (pins west), 71.34 um above the die's edge
+       (54 um of staging rows and the 6 um halo above the core's edge), tops at 487.98 um against the pin band
+       at 575.30 um
+   * - top's own area (die less partitions and macros)
+     - 859,455 um2 (release 2.0: 1,140,427)
+
+Two other arrangements were worked through the same script (``flow/ostia_ddp/floorplan.py``'s plan with their
+least spine and strip); both hold the same logic in a larger die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - what sets it
+     - die
+   * - chosen: macros upright at the spine's foot, west pins at 1.68 um
+     - spine 401.81 um (kernel channel), strip 99.02 um (west pins)
+     - 2,714.88 x 1,357.44 um, 3.69 mm2
+   * - the same with release 2.0's west pitch of 2.52 um
+     - strip 146.9 um
+     - 2,812.80 x 1,406.40 um, 3.96 mm2
+   * - macros in the strip at R0, pins south, with a 20 um pin channel under the partitions (release 1.x)
+     - strip 34 + 6 + 118.78 + 20 = 178.78 um; the spine (192 um for the same crossing) then follows from 2:1
+     - 2,874.24 x 1,437.12 um, 4.13 mm2
+
+A west pitch of three tracks (1.26 um) would let the spine bind instead and save 0.7% of the die, which is not
+worth pins that close. The release 2.0 die is 5.60 mm2, so the derivative's is 34% smaller; the four partitions'
+outlines (2.727 mm2) take 74% of it.
+
+Staging rows. Release 2.0 kept 34 um of rows under the upright macros. In the first derivative layout (run q40 top_a)
+about 160 wires along the south edge, from the west pins and the pixel pins under ``u_tap0`` and from the event
+unit's western half, passed under the west macro on Metal3 and Metal5: 125% of the derated tracks of those 40 um
+(rows and halo). The global route put 1,039 tracks of overflow there (772 on Metal3), with the tightest spot at
+(1,209.6, 115.2) um at 132%. Raising the macros to 54 um of staging rows gives the same wires about 85%; the die
+does not change, since the west pins set the strip, and the macros still end 87 um below the pin band. The
+second layout (run q40 top_b) has 254 tracks of overflow, 116% at its tightest spot and no part of the die above 100%.
+
+Pins
+^^^^
+
+The south edge is the main part's: the 166 pins in the hub's order on Metal2 at 4.80 um, centred on the die's
+centre line, so ``map_*`` lies between the score-line macros and the pixel and event groups to either side. The
+west edge keeps the order of ``doc/pin_order.rst`` at 1.68 um instead of 2.52 um, from 12.60 to 108.36 um above the
+die's south edge, so that all 54 pins lie in the strip. ``pins.py`` writes the placement script and the hub's pin
+table of this outline (``build/ostia_ddp_sp/floorplan/pins.csv``), which ``make pin-order-ostia_ddp_sp`` holds to the
+final layout. Sign-off's ``frozen`` check keeps the ports and the pin order of each edge as released (3.1); the
+places of the pins are new, since the die is.
+
+Power
+^^^^^
+
+TopMetal2 carries the supply across the die as in the main part: straps 10 um wide running east to west at a
+90 um pitch, a VDD and a VSS strap 6 um apart, so no two wide lines come closer than TM2.bR's 5 um. They join the
+partitions' TopMetal1 straps by vias alone, and their offset keeps them clear of the partitions' north and south
+edges. ``scripts/check_tm2_spacing.py`` measures TM2.bR on the placed layout and on the final GDS.
+
+The strip and spine have Metal1 rails and TopMetal1 straps (3 um wide, 3 um apart). Upright, the score-line
+macros' Metal4 supply bars run east to west and TopMetal1 crosses them. The single-port macro's shortest bars are
+its 32 ``VDD!`` stubs, 38.825 um long from the pin edge (the two-port macro's are 47.05 um). A strap lies whole on
+every stub wherever the pattern falls if the pitch plus the strap's width is at most the stub's length, so the
+pitch is the largest multiple of 0.42 um within 38.825 - 3 = 35.825 um: 35.70 um. Release 2.0's 37.8 um pitch
+misses that bound by 1.975 um. ``scripts/check_floorplan_top_sp.py`` counts, for each macro and supply pin, the
+bars under a whole TopMetal1 strap of their own net: 36 of 36 ``VDD!``, 32 of 32 ``VDDARRAY!`` and 36 of 36 ``VSS!``
+on both macros. With the 37.8 um pitch and an offset 3.4 um to the west, ``u_row0`` got 4 of 36 ``VDD!`` bars
+(only the four full-height bars in its decoder column) and the check failed, as it must.
+
+The 3% static drop is shared as 1.5% for the top and 1.5% for each partition. Sign-off's ``ir`` check on run q40 top_b,
+at the half-rate workload's power (69.68 mW with the four partitions at 14.48 mW each; the top's own cells 11.75 mW
+and its two macros 2.57 mW), finds 0.07% on VDD and 0.05% on VSS. That figure feeds the grid over every one of the
+45 TopMetal2 pin shapes of each net as an ideal source, so it shows the top's own grid only; the drop from the
+chip's bumps or pads to these straps is not in it, since the chip's feed points are not known yet.
+
+Layout
+^^^^^^
+
+Figures of run q40 top_b, the layout that sign-off read (``make layout-ostia_ddp_sp TOPSP_STAGE=finish``, then the
+spares and slew stages). Timing is sign-off's, on its own extraction, with the partitions by their Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at synthesis (top's own)
+     - 8,451 (2,582 registers, 32 clock gates), 183,974 um2; release 3.1: 8,580 (2,532 registers, 30 clock
+       gates), 181,772 um2
+   * - cells placed, without fill
+     - 12,786 (264,712 um2): 148 hold buffers, 232 partition pin buffers, 144 spares and 52 ties among them
+   * - global route
+     - 254 tracks of overflow (Metal3 178, Metal5 48), tightest 116%
+   * - detailed route, antennas
+     - 0 violations, 0 antenna violations
+   * - spine crossings of the global route (floorplan check)
+     - foot 284 wires (44%), kernel channel's middle 456 (71%), row channel 405 (31%) of the derated tracks
+   * - setup slack, func (slow / typical / fast)
+     - +1.002 / +2.040 / +2.611 ns
+   * - hold slack, func (slow / typical / fast)
+     - +0.218 / +0.115 / +0.050 ns
+   * - setup and hold slack, shift (slow / typical / fast)
+     - +16.614 / +18.670 / +19.796 ns; +0.329 / +0.184 / +0.092 ns
+   * - clock (sign-off, slow corner)
+     - latency 2.050 ns, skew 0.135 ns, port skew 0.054 ns, clock slew 61 ps (typical)
+   * - clock balance after routing
+     - a ``sg13g2_buf_2`` in front of each partition clock pin: partition lead +0.024 ns (slow), -0.033 ns (fast)
+   * - slew stage
+     - sign-off's extraction put ``ev_data[20]`` at 0.519 ns (limit 0.5): the event FIFO's output register and its
+       ``buf_1`` port buffer stand 340 um west of the pin; the buffer was sized up, and nothing else changed
+   * - sign-off ``slack`` and ``electrical``
+     - both pass (45 and 19 items)
+   * - TM2.bR (``scripts/check_tm2_spacing.py``), placed DEF and final GDS
+     - 30 TopMetal2 polygons, all wider than 5 um, none closer than 5 um to a neighbour over 50 um
+   * - pins against the hub's table of this outline (``make pin-order-ostia_ddp_sp``)
+     - all 220 match; sign-off's ``frozen`` keeps the released ports and pin order
+
+The worst paths at the slow corner run from ``ev_ready`` to the event FIFO's lost-event counter and entry gates,
+with about 1 ns to spare. The placed top shows the event unit spread along the whole strip, the west half of it
+under ``u_tap0`` while its pins lie east of the centre line; the input station sits in the upper spine by the
+partitions' pins, far from the pixel pins. Neither costs timing at 8.0 ns, but both lengthen wires, and the
+event unit's western half adds to the wires under the west macro.

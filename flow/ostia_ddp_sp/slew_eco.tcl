@@ -42,9 +42,32 @@ proc violator_net {name} {
   return [[sta::sta_to_db_pin [get_pins $name]] getNet]
 }
 
+# Input ports that drive logic with no buffer between. The tree stage gives every input port a buffer again, but
+# on the second derivative top ring_rst_n reached the routed layout without one, and sign-off's electrical check
+# wants a buffer or pad at each port that switches.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_dlygate*} $master]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 set violators [slew_violators]
-eco_log "before: [llength $violators] pins over the slew limit: [join $violators {, }]; [eco_slacks_text]"
-if {[llength $violators] == 0} {
+set unbuffered [unbuffered_ports]
+eco_log "before: [llength $violators] pins over the slew limit: [join $violators {, }]; [llength $unbuffered] input\
+  ports without a buffer: [join $unbuffered {, }]; [eco_slacks_text]"
+if {[llength $violators] == 0 && [llength $unbuffered] == 0} {
   eco_log "nothing to repair"
   write_db $::env(ECO_RESULTS)/6_1_fill.odb
   exit
@@ -104,6 +127,17 @@ foreach name [dict keys $free_nets] {
   incr inserted
 }
 eco_log "repeaters: $inserted put half-way on nets that repair left over the limit"
+
+# Port buffers beside their pins
+foreach name $unbuffered {
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set plain [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+    -buffer_name port_buffer_eco_$plain -net_name port_eco_$plain
+}
+eco_log "port buffers: [llength $unbuffered] put beside their pins"
 
 # Repeaters off the macros
 set halo [expr {round(6.0 * $dbu)}]
