@@ -420,3 +420,24 @@ Where requests meet
      - the frame is lost at every node, and the ring side resets as for ``ring_rst_n``
    * - ``ring_rst_n`` during a line
      - the line goes on with the active settings; the default commit applies at the next line start
+
+Half-rate derivative (release 4.0)
+----------------------------------
+
+``ostia_ddp_sp`` and ``ddp_tap_sp`` have the ports, widths, edges, pin order, registers and ring frames above.
+What the ports show differs only in the timing of the pixel and map streams (``doc/spec.rst``, *Half-rate
+derivative*):
+
+* ``pix_*``: a line is 256 words, each exactly two cycles after the one before, word 0 with ``pix_sol``. A valid
+  word one cycle after an accepted word is not taken; a gap of more than one idle cycle ends the line short. The
+  nominal line is 576 cycles: 512 of words and 64 idle.
+* A line that starts at least three cycles after the previous line's word 255 keeps that line's last map word; a
+  start two cycles after it loses the word, and a start one cycle after it is lost itself and counted as a
+  malformed line.
+* ``map_*``: a map word every second cycle, with ``map_valid`` low between the words of a map line. Map word
+  ``k`` of line ``L`` leaves exactly 17 cycles after pixel word ``k`` of line ``L+1`` is sampled (593 cycles at
+  the nominal line, against the bound of 596).
+* ``ev_*``, ``ring_*``, ``scan_*``, the resets and the registers behave as in the main part.
+
+Inside the partition the ``tap_*`` ports carry a word every second cycle and ``score_*`` follows each word by
+exactly 8 cycles, as in the main part.

@@ -58,3 +58,26 @@ doc-pictures:
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TAP_ROUTED_3_1) -rd routed=1 \
 		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_3_1_routed.png \
 		-rd 'title=ddp_tap release 3.1 (6.667 ns), routed, at R0 as u_tap0 is placed'
+
+# Release 4.0, the half-rate derivative: both routed levels and the placed top
+PICTURE_LEFS_4_0 = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(SRAM_LEFS_SP) $(BUILD_DIR)/ddp_tap_sp/views/ddp_tap.lef
+PICTURE_TOP_ROUTED_4_0 = $(BUILD_DIR)/ostia_ddp_sp/final/ostia_ddp.def
+PICTURE_TOP_PLACED_4_0 = $(TOPSP_LAYOUT)/3_place.def
+PICTURE_TAP_ROUTED_4_0 = $(BUILD_DIR)/ddp_tap_sp/final/ddp_tap.def
+FLOORPLAN_PICTURE_4_0 = QT_QPA_PLATFORM=offscreen $(KLAYOUT_EXE) -z -nc -rx -r scripts/floorplan_picture.py \
+	-rd threads=$(PICTURE_THREADS) -rd 'lefs=$(PICTURE_LEFS_4_0)'
+
+.PHONY: doc-pictures-4.0
+doc-pictures-4.0:
+	@test -n "$(KLAYOUT_EXE)" || { echo "doc-pictures-4.0: KLayout is not installed"; exit 1; }
+	@for file in $(PICTURE_TOP_ROUTED_4_0) $(PICTURE_TOP_PLACED_4_0) $(PICTURE_TAP_ROUTED_4_0) $(PICTURE_LEFS_4_0); do \
+		test -f $$file || { echo "doc-pictures-4.0: no $$file"; exit 1; }; done
+	$(FLOORPLAN_PICTURE_4_0) -rd def=$(PICTURE_TOP_ROUTED_4_0) -rd tap_def=$(PICTURE_TAP_ROUTED_4_0) -rd routed=1 \
+		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_sp_routed.png \
+		-rd 'title=ostia_ddp_sp release 4.0 (half rate, single-port memories), routed top level (final layout)'
+	$(FLOORPLAN_PICTURE_4_0) -rd def=$(PICTURE_TOP_PLACED_4_0) -rd tap_def=$(PICTURE_TAP_ROUTED_4_0) -rd routed=0 \
+		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_sp_placed.png \
+		-rd 'title=ostia_ddp_sp release 4.0, top level after placement, before the clock tree'
+	$(FLOORPLAN_PICTURE_4_0) -rd def=$(PICTURE_TAP_ROUTED_4_0) -rd routed=1 \
+		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_sp_routed.png \
+		-rd 'title=ddp_tap_sp release 4.0, routed, at R0 as u_tap0 is placed'
