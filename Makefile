@@ -171,6 +171,7 @@ include flow/release_3_1.mk
 include flow/ddp_tap_sp/partition.mk
 include flow/ostia_ddp_sp/top.mk
 include flow/release_4_0.mk
+include flow/power_4_0.mk
 include flow/eco_guards.mk
 include flow/view_check.mk
 include flow/case_power.mk
@@ -522,5 +523,6 @@ signoff:
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_3_1 \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)
 	$(MAKE) view-check-4.0
+	$(MAKE) power-tables-4.0
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_LEVEL=ostia_ddp_sp \
 		CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

@@ -49,6 +49,21 @@ def read_figures(folder):
     return {name: float(figures[name]) for name in FIGURES}
 
 
+def read_line_cycles(folder):
+    """The workload's measured line period, which sign-off's bench check reads from the run."""
+    figures = json.loads(read_text(folder / "report.json")).get("figures", {})
+    if "bench_line_cycles" not in figures:
+        raise ParseError(f"{folder / 'report.json'}: no figure bench_line_cycles (give --line-cycles)")
+    return round(float(figures["bench_line_cycles"]))
+
+
+def clock_mhz(clocks, folder):
+    if "clk" not in clocks:
+        raise ParseError(f"{folder / 'power' / 'clocks.log'}: no clock clk (give --clock-mhz)")
+    # The period is kept to the picosecond (6.667 ns for 150 MHz), so the frequency is rounded to 0.1 MHz.
+    return round(1e-6 / clocks["clk"], 1)
+
+
 def read_instances(folder):
     path = folder / "power" / "instances.tsv"
     lines = read_text(path).splitlines()
@@ -379,16 +394,43 @@ def port_accesses(activity, path, port, line_cycles):
         return activity[key][1]
     men, wen, ren = duty("MEN"), duty("WEN"), duty("REN")
     if wen == 0 and ren == 1:
-        reads, writes = men, 0.0
+        reads, writes, idle_state = men, 0.0, (0, 0, 1)
     elif wen == 1 and ren == 0:
-        reads, writes = 0.0, men
+        reads, writes, idle_state = 0.0, men, (0, 1, 0)
     elif abs(wen + ren - 1) < 1e-4 and wen <= men + 1e-6:
         # One port with REN = !WEN: every write cycle is an enabled cycle.
-        reads, writes = men - wen, wen
+        reads, writes, idle_state = men - wen, wen, (0, 0, 1)
+    elif abs(wen + ren - men) < 1e-4:
+        # One port with MEN = REN | WEN, never both: an idle cycle holds all three low.
+        reads, writes, idle_state = ren, wen, (0, 0, 0)
     else:
         raise ParseError(f"{path}.{port}: cannot split reads and writes (MEN {men}, WEN {wen}, REN {ren})")
-    idle_state = (0, int(wen > 0.5), int(ren > 0.5)) if wen in (0, 1) else (0, 0, 1)
     return reads * line_cycles, writes * line_cycles, (1 - men) * line_cycles, idle_state
+
+
+def macro_ports(activity, name, cell, library, line_cycles):
+    """Each port's reads, writes and idle cycles per line, with the energies of its read, its write and its idle
+    state."""
+    ports = {}
+    for port in ("A", "B"):
+        if f"{name}.{port}_MEN" not in activity:
+            continue
+        reads, writes, idle, idle_state = port_accesses(activity, name, port, line_cycles)
+        energies = clock_energies(library, cell, port)
+        ports[port] = (reads, writes, idle, energies[(1, 0, 1)], energies[(1, 1, 0)], energies[idle_state],
+                       energies, idle_state)
+    if not ports:
+        raise ParseError(f"no activity for the ports of {name}")
+    return ports
+
+
+def access_power(ports, frequency, line_cycles):
+    """Power (mW) of a macro's accesses and of its idle cycles at the Liberty's energies."""
+    access_mw = sum((reads * read + writes * write) for reads, writes, _, read, write, *_ in ports.values()) \
+        * 1e-12 * frequency / line_cycles * 1e3
+    idle_mw = sum(idle * energy for _, _, idle, _, _, energy, *_ in ports.values()) * 1e-12 * frequency / line_cycles \
+        * 1e3
+    return access_mw, idle_mw
 
 
 def main():
@@ -400,14 +442,16 @@ def main():
     parser.add_argument("--sram-lib", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib")
     parser.add_argument("--corner", default="typ_1p20V_25C")
-    parser.add_argument("--clock-mhz", type=float, default=150.0)
-    parser.add_argument("--line-cycles", type=int, default=320)
+    parser.add_argument("--clock-mhz", type=float, help="default: the run's clk")
+    parser.add_argument("--line-cycles", type=int, help="default: the run's measured line period")
     arguments = parser.parse_args()
 
     try:
         figures = read_figures(arguments.signoff)
         instances = read_instances(arguments.signoff)
-        groups, _ = read_groups(arguments.signoff)
+        groups, clocks = read_groups(arguments.signoff)
+        arguments.clock_mhz = arguments.clock_mhz or clock_mhz(clocks, arguments.signoff)
+        arguments.line_cycles = arguments.line_cycles or read_line_cycles(arguments.signoff)
         activity = read_activity(arguments.signoff)
         netlist = read_netlist(arguments.signoff / "layout" / "final.v")
         levels = set()
@@ -486,6 +530,7 @@ def render(arguments, figures, instances, activity, partitions, partition_power)
     frequency = arguments.clock_mhz * 1e6
     cycles = arguments.line_cycles
     energy_rows = {}
+    idle_low = False
     macro_rows = []
     balance_rows = []
     macros = sorted((name for name, row in instances.items() if row["class"] == "macro"))
@@ -493,24 +538,17 @@ def render(arguments, figures, instances, activity, partitions, partition_power)
         row = instances[name]
         cell = row["cell"]
         library = arguments.sram_lib / f"{cell}_{arguments.corner}.lib"
-        ports = {}
-        for port in ("A", "B"):
-            if f"{name}.{port}_MEN" not in activity:
-                continue
-            reads, writes, idle, idle_state = port_accesses(activity, name, port, cycles)
-            energies = clock_energies(library, cell, port)
-            ports[port] = (reads, writes, idle, energies[(1, 0, 1)], energies[(1, 1, 0)], energies[idle_state])
+        ports = macro_ports(activity, name, cell, library, cycles)
+        for port, (*_, energies, idle_state) in ports.items():
             energy_rows.setdefault((macro_kind(cell), port), (library.name, energies[(1, 0, 1)], energies[(1, 1, 0)],
-                                                               energies[(0, 0, 1)], energies[(0, 1, 0)]))
-        if not ports:
-            raise ParseError(f"no activity for the ports of {name}")
+                                                               energies[(0, 0, 1)], energies[(0, 1, 0)],
+                                                               energies[(0, 0, 0)]))
+            idle_low = idle_low or idle_state == (0, 0, 0)
         wrapper = name.rsplit(".u_macro", 1)[0]
         accesses = [f"{ports[p][0]:.1f} / {ports[p][1]:.1f}" if p in ports else "" for p in ("A", "B")]
         macro_rows.append([f"``{wrapper}``", macro_kind(cell)] + accesses
                           + [mw(row["internal"]), mw(row["switching"]), mw(row["leakage"]), mw(row["total"])])
-        access_mw = sum((reads * read + writes * write) for reads, writes, _, read, write, _ in ports.values()) \
-            * 1e-12 * frequency / cycles * 1e3
-        idle_mw = sum(idle * energy for _, _, idle, _, _, energy in ports.values()) * 1e-12 * frequency / cycles * 1e3
+        access_mw, idle_mw = access_power(ports, frequency, cycles)
         reads = sum(port[0] for port in ports.values())
         writes = sum(port[1] for port in ports.values())
         balance_rows.append([f"``{wrapper}``", f"{reads:.1f}", f"{writes:.1f}", mw(access_mw), mw(idle_mw),
@@ -524,10 +562,14 @@ def render(arguments, figures, instances, activity, partitions, partition_power)
                        f"workload run) and power (mW)",
                        ["macro", "kind", "port A", "port B", "internal", "switching", "leakage", "total"], macro_rows))
 
-    rows = [[kind, f"``{port}``", f"{read:.2f}", f"{write:.2f}", f"{idle_read:.2f}", f"{idle_write:.2f}", library]
-            for (kind, port), (library, read, write, idle_read, idle_write) in sorted(energy_rows.items())]
-    parts.append(table("Energy of one clock cycle at a macro port (pJ, typical Liberty)",
-                       ["kind", "port", "read", "write", "idle, REN high", "idle, WEN high", "Liberty"], rows))
+    header = ["kind", "port", "read", "write", "idle, REN high", "idle, WEN high"]
+    header += ["idle, enables low"] if idle_low else []
+    rows = []
+    for (kind, port), (library, read, write, idle_read, idle_write, idle_none) in sorted(energy_rows.items()):
+        idle = [f"{idle_none:.2f}"] if idle_low else []
+        rows.append([kind, f"``{port}``", f"{read:.2f}", f"{write:.2f}", f"{idle_read:.2f}", f"{idle_write:.2f}"]
+                    + idle + [library])
+    parts.append(table("Energy of one clock cycle at a macro port (pJ, typical Liberty)", header + ["Liberty"], rows))
 
     access_total = sum(float(row[3]) for row in balance_rows)
     idle_total = sum(float(row[4]) for row in balance_rows)
