@@ -784,6 +784,47 @@ W14). The metal-only stage also stops on any cell of the start, fill included, w
 another place, orientation or master: it failed (``FLW-9233``, naming the cell) on a copy of its patch with one
 more line that moved ``spare_10_xor2_1`` by one site.
 
+Release 4.0: the half-rate derivative
+-------------------------------------
+
+The bench takes ``+word_cycles=2`` for the derivative and behaves as before without it; the function checks of
+2.0 and 3.1 pass with it (bench, coverage and mutants, q40), and ``make cases-check`` holds every main-part folder
+byte-identical. The generator and model write ``tests/cases/half_rate``: the 26 scenarios at half rate and three
+cadence cases. ``cadence_fill`` and ``cadence_full`` start lines 1, 2, 3 and 4 cycles after a line's word 255 and
+after a mid-line word, during the window's fill and after it, on a web spread over all 16 bins after earlier random
+lines; ``cadence_words`` sends words one and three cycles apart and one-word lines. Each reads the malformed-line
+count, the line count and ``fill`` back through the ring, and the generator refuses to write a case whose model
+snapshots differ from what the case states by hand. A count that wraps shows at the ports only as wrong codes from
+the line that removes its sample 16 sampled lines later; the count unit's range assertion shows it at once. Model
+mutations that drop word 255 at a one-cycle start or take that start as a line both fail the cadence cases, and two
+hand-made station mutants (the one-cycle start taken, a gap not ending the line) fail them on the RTL.
+
+Assertions in the derivative's RTL, each run in every bench run of both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - where
+     - seen failing on
+   * - one access a cycle
+     - ``rtl/ddp_sram_1p_256x32.sv``, ``ddp_sram_1p_256x16.sv``
+     - ``make single-port-assert-fault``: a count unit whose write-back no longer waits for a read, on
+       ``cadence_full``, in both simulators (CI); a kernel whose write keeps the released slot timing (q40 unit
+       bench)
+   * - a waiting count write-back has its cycle free; suppressed write-back; no count above 16
+     - ``rtl/release_4.0/tap_hist.sv``
+     - development unit benches (q40): a write in a read cycle, a one-word line followed two or three cycles later
+       by a line that is not ``first``, a planted count of 16 with an add and a 0 with a removal
+   * - a waiting score-line write is never overwritten and never read
+     - ``rtl/release_4.0/ddp_kernel.sv``
+     - the q40 kernel bench: a kernel without forwarding stops on the read check
+
+The unit benches of the development runs are not in the repository; ``make single-port-assert-fault`` is the
+committed check of the first row. The derivative's own floorplan checks were seen failing: the partition's with
+Metal5 straps taken off a macro, the top's at the released 37.8 um strap pitch (4 of 36 ``VDD!`` bars covered).
+Sign-off's mutants at both derivative levels leave the survivors of design review W22.
+
 Known limits
 ------------
 
