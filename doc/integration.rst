@@ -12,7 +12,48 @@ figures come from the release 1.2 run at commit ``5cfeefb`` (so12, so13, f7), th
 1.1 run at commit ``580fffa`` (so7, so8, f5), and a figure that neither ECO changed names the 1.0 run that gave it
 (so5, so6 and f4 at commit ``e719932``, or the layouts p5 and t4). The 150 MHz grade is described in Release 3.1,
 which replaces 3.0 there, with the figures of the release 3.1 run (``make signoff`` in a clean clone of commit
-``831724b``), and in Release 3.0 with its own. Run names are those of ``runs/runs.rst``.
+``831724b``), and in Release 3.0 with its own. The half-rate derivative on single-port memories is
+described in Release 4.0. Run names are those of ``runs/runs.rst``.
+
+Release 4.0, the half-rate derivative
+-------------------------------------
+
+Release 4.0 is a derivative for slower machines: ``ostia_ddp_sp`` with four ``ddp_tap_sp`` partitions, on
+single-port count and score-line memories, at the main part's 125 MHz. It has the main part's ports, pin order on
+each edge, clocks, resets, ring, registers and scan chains, in a smaller die: 2,714.88 x 1,357.44 um (3.69 mm2,
+against 5.60 mm2 for release 2.0), with the 166 hub pins on the south edge in the hub's order, centred on the
+die's centre line at 4.80 um, and the 54 west pins at 1.68 um (2.52 um in the main part). ``make handoff-4.0``
+writes the pin file of this outline (``ostia_ddp_pins.csv``), held to the routed DEF.
+
+At the pins (``doc/interface.rst``, *Half-rate derivative*): the hub sends a line's 256 words two cycles apart,
+word 0 with ``pix_sol``, one line every 576 cycles at the nominal rate (217 kHz). A word one cycle after an
+accepted word is not taken, and a gap of more than one idle cycle ends the line short. Between lines the hub
+leaves at least two cycles after word 255, and three to keep the line's last map word. The map stream carries a
+word every second cycle; map word ``k`` of line ``L`` leaves 17 cycles after pixel word ``k`` of line ``L+1``
+(593 cycles at the nominal line). Events, ring and scan are as in the main part.
+
+``make handoff-4.0`` builds the hand-off into ``build/handoff_4_0/`` with 3.1's set of files and the top's views
+one a mode and corner, which agree with flat timing at every port (``make view-check-4.0``). The notes on the
+views under Release 3.1 apply. The clock insertion that the chip supplies with the 4.0 views:
+
+.. list-table:: Clock insertion that the chip supplies with the 4.0 views (ns, the flat run's reference)
+   :header-rows: 1
+
+   * - clock
+     - slow corner, early / late
+     - fast corner, early / late
+   * - ``clk`` (``scan_clk`` in shift mode)
+     - 1.999 / 2.209
+     - 0.877 / 0.969
+   * - ``ring_clk``
+     - 0.808 / 0.893
+     - 0.372 / 0.412
+
+The figures are those of the development views (q40); the release run's are in ``runs/runs.rst``. The 4.0 top's
+tree clocks its partitions 0.08 ns (slow) and 0.011 ns (fast) after its own registers. Sign-off's power figure for
+the derivative leaves out about a third of the single-port macros' accesses (``doc/power.rst``): size the chip's
+supply for the accesses' figure, about 19 mW a partition and 90 mW for the top with its partitions on the
+half-rate workload.
 
 Release 3.1
 -----------
