@@ -722,8 +722,20 @@ def case_ring_reset():
     case.send(release + ring_cycles(2) + 1, [read_frame(HOP_OF_TAP[0], model.BASE),
                                              write_frame(HOP_OF_TAP[0], model.BASE, 0x42),
                                              read_frame(FRONT, model.STATUS)])
-    case.send(release + ring_cycles(12), settings_reads())
+
+    # The next line start applies the default commit that the reset left pending. Where the STATUS and COMMIT
+    # reads at the end of the defaults would come back while COMMIT_PENDING may be clearing, they go first and
+    # find it still set.
+    reads = settings_reads()
+    cycle = release + ring_cycles(12)
     start = starts[20] + line_cycles()
+    earliest_clear = start + 1 + pending_cycles()[0]
+    back = case.ring_free(cycle) + ring_cycles(3 * len(reads) + 6)
+    if back >= earliest_clear and cycle + travel_cycles(len(reads) - 1, hop=FRONT) <= settled(start):
+        reads = reads[-2:] + reads[:-2]
+        if case.ring_free(cycle) + ring_cycles(12) >= earliest_clear:
+            raise SystemExit("ring_reset: the STATUS and COMMIT reads after the release meet the default commit")
+    case.send(cycle, reads)
     index = 21
     for line in range(20):
         case.line(start, web.pixels(index))
