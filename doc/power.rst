@@ -139,3 +139,97 @@ macros; over its run it draws less than the workload because its 83 lines come e
 cycles), against 320. The bound for a web whose
 every count write changes the word is release 3.0's figure, 46.8 mW a partition and 210.2 mW at the top: the
 partition writes no more often than 3.0 did, and the power grid is 3.0's, sized for that.
+
+Release 4.0, the half-rate derivative
+-------------------------------------
+
+The derivative runs at the main part's 8.0 ns, but a line takes 576 cycles instead of 320, so it stands beside
+release 2.0, which has the same clock and two-port count and score-line memories. ``make power-tables-4.0`` writes
+the tables of ``scripts/power_table.py`` for both 4.0 levels and for 2.0, and ``scripts/power_compare.py`` sets them
+side by side (``runs/power/so29.rst``, ``so30.rst``, ``so25.rst``, ``so26.rst`` and ``compare_4_0_2_0.rst``: 4.0 from
+its release run so29 and so30, 2.0 from so25 and so26 of the 3.1 release run). Both scripts take the clock and
+the line length from the run, so 2.0's accesses count per 320-cycle line and 4.0's per 576-cycle line. The two
+workload cases carry the same 41 lines of the same pixel words, so the fair figure is the energy of a workload
+line; power in mW also falls with the line rate alone (390.6 kHz against 217.0 kHz).
+
+.. list-table:: Partition and top, 4.0 beside 2.0 (typical corner, workload, 125 MHz)
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (mW)
+     - 4.0 (mW)
+     - 2.0 (nJ a line)
+     - 4.0 (nJ a line)
+     - change a line
+   * - partition, as sign-off reports it
+     - 38.874
+     - 14.572
+     - 107.60
+     - 70.17
+     - -34.8%
+   * - partition's macros, accesses x Liberty energy
+     - 29.619
+     - 12.123
+     - 81.99
+     - 58.38
+     - -28.8%
+   * - partition's clock tree and clock gates
+     - 2.596
+     - 2.180
+     - 7.19
+     - 10.50
+     - +46.1%
+   * - partition's registers
+     - 5.368
+     - 3.885
+     - 14.86
+     - 18.71
+     - +25.9%
+   * - partition, every macro at accesses x Liberty energy
+     - 38.820
+     - 19.138
+     - 107.46
+     - 92.17
+     - -14.2%
+   * - top with its partitions, as sign-off reports it
+     - 174.623
+     - 70.031
+     - 483.36
+     - 337.26
+     - -30.2%
+   * - top with its partitions, every macro at accesses x Liberty energy
+     - 174.236
+     - 90.178
+     - 482.29
+     - 434.28
+     - -10.0%
+
+Sign-off's figure for the single-port macros is too low (listed in ``signoff/pending`` as a tool item). Its power
+step weighs each state of a macro's clock pin by the duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if the three
+were independent. The two-port wrappers tie ``A_WEN`` and ``A_REN`` of each port to constants, so there the
+weighting is exact (99.8% of so25's macro power is explained by accesses). The single-port wrappers drive
+``A_MEN`` as ``rd_en`` or ``wr_en``, never both, and the independent weighting then counts about half of the
+accesses: a ``u_count_high`` read on 42.5% of the cycles gets 0.377 mW where its reads and writes at the Liberty's
+energies give 0.819 mW. The history macro has shown the same since release 3.0 (design review W15). The second
+figure of each level is the one to size a supply by: about 19.1 mW a partition and 90.2 mW for the top with its
+partitions at 125 MHz. The static drops (0.040% and 0.084%) were read at the lower power and stay far inside 1.5%.
+
+Where the energy of a line goes:
+
+- Macro accesses. A single-port macro costs what one port of the two-port macro costs: the kit's typical Liberty
+  gives both 26.0 pJ a read and 33.4 pJ a write at 256x32, and 14.2 and 18.5 pJ at 256x16. Every count macro is
+  still read 256 times a line; 3.1's write suppression, which the derivative keeps, leaves 148.2 writes a line for
+  a 256x32 and 16.5 for a 256x16, against 256 in 2.0. That is almost all of the 28.8% less macro energy a line.
+- Idle cycles. A two-port macro clocks both ports on every cycle; a single-port macro with its enables low costs
+  nothing, so the count macros' idle energy goes from 0.43 nJ a line to zero. The history macro idles with
+  ``A_REN`` high and has 576 cycles a line to idle in (0.19 nJ a line against 0.10).
+- Leakage. 99 nW for a 1P 256x32 against 159 nW for the 2P one at the typical corner, a few microwatts a
+  partition even at the slow corner: the single-port macros save area (0.404 against 0.650 mm2), not leakage.
+- Clock tree, registers and logic. Most are clocked on every cycle, whether a word arrives or not, and a line now
+  has 576 cycles, so per line they take 26% to 46% more than in 2.0. Registers that hold in the cycle between
+  words are where a next saving would be looked for.
+
+Against release 3.1 (so27, the same writes a line at 150 MHz and 320 cycles; ``scripts/power_compare.py`` with
+3.1's run as the base, by hand), the derivative's partition takes about 8% more energy a line (92.2 against 85.6
+nJ with every macro at its accesses), all of it in the clock tree, registers and logic; per second it draws about
+half, since its lines come at 217 kHz instead of 469 kHz.
