@@ -5,11 +5,93 @@ OSTIA-DDP is the adaptive background and defect detection subsystem of a web ins
 pixel against its column's median and interquartile range, and turns the scores into a 4-bit defect map per pixel
 and merged defect events. It is built in IHP SG13G2 as the top level `ostia_ddp` with four copies of the hardened
 partition `ddp_tap`, 30 SRAM macros in all, in two speed grades: 125 MHz (release 2.0) and 150 MHz (release 3.1,
-which draws 18% less power than 3.0 at the same speed).
+which draws 18% less power than 3.0 at the same speed). Release 4.0 is a derivative for slower machines:
+`ostia_ddp_sp` with four `ddp_tap_sp`, a word every second cycle on single-port memories, in a 3.69 mm2 die.
 
 ![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
 
 *The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+
+## Release 4.0
+
+Release 4.0 is a derivative for slower machines on single-port memories: `ostia_ddp_sp` with four `ddp_tap_sp`
+partitions at the main part's 125 MHz, taking a line's 256 words one every second cycle (a line every 576 cycles,
+217 kHz). At that rate every two-port access of the main part fits one port, so each count and score-line memory is
+the kit's single-port macro of the same words and bits, and the die falls from 5.60 to 3.69 mm2. Function, ports,
+pin order on each edge, clocks, resets, ring and scan are the main part's; the main part (releases 1.0 to 3.1)
+stays as released and byte-identical.
+
+- **Cadence** (design review D1, D2). No phase runs freely: a line's own start sets its cycles. Words come two
+  cycles apart; a single-port memory is read in the words' cycles and written between them. A word one cycle
+  after an accepted word is not taken (a start there loses its line and counts as malformed); a gap of more than
+  one idle cycle ends the line short; a start two cycles after word 255 loses the last map word, three or more
+  keep it. `doc/spec.rst` (*Half-rate derivative*) gives every rule that counts cycles, every single-port
+  conflict and the outcome of every spacing from one cycle up.
+- **RTL.** The cadence is one constant (`rtl/release_4.0/ddp_cadence_pkg.sv`) that only the derivative's
+  descriptions (`designs/*_sp.json`) read, with copies in `rtl/release_4.0` of the units whose logic differs: the
+  station's framing, the count unit on single-port wrappers (a write-back that meets a read follows one cycle
+  later), the ingress's history group end, the partition top (the count unit's reset) and the kernel (one slot
+  every two cycles, the score-line write a cycle after its slot through one more register, D6). Wrappers
+  `rtl/ddp_sram_1p_256x32.sv` and `ddp_sram_1p_256x16.sv` assert one access a cycle in every bench run of both
+  simulators; `make single-port-assert-fault` sees both stop on a planted copy. 3.1's count-write suppression and
+  its assertion are kept, with a range check that no count leaves 0 to 16.
+- **Bench** (D5). `+word_cycles=2` selects the half-rate mode; the main part's 26 folders and `clk_6.667` are
+  byte-identical (`make cases-check`), and 2.0 and 3.1 sign off again with the changed bench. The generator and
+  model write `tests/cases/half_rate` (the 26 scenarios and three cadence cases: starts 1 to 4 cycles after a
+  last and a mid-line word, during the fill and after it, from earlier random contents, words one and three
+  cycles apart, one-word lines).
+- **Floorplans** (D4, D7, `doc/floorplan.rst`). The partition is set by its macros: two count rows of
+  1,070 x 119 um, the history row and two 80 um pin channels, 1,141.44 x 597.24 um, 59.5% placed against 62%
+  (listed). The die is the 2:1 rectangle around four flipped partitions with a 411.84 um spine and a 99.96 um
+  south strip, the two score-line macros upright at the spine's foot. The top's TopMetal1 straps are at 35.70 um,
+  so that every 38.83 um supply stub of a single-port macro lies under a whole strap; the floorplan check counts
+  every bar and fails at the released 37.8 um pitch.
+
+![Routed top level of release 4.0: four partitions either side of the spine, the single-port score-line macros upright at its foot, the south strip](doc/ostia_ddp_sp_routed.png)
+
+*The 4.0 top as routed (run so30, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
+partition alone is `doc/ddp_tap_sp_routed.png`.*
+
+| figure | specification | release 2.0 (125 MHz, so25, so26, f12) | release 4.0 (so29, so30, f14) |
+|---|---|---|---|
+| `clk` period signed off | 8.0 ns | 8.0 ns | 8.0 ns (goal `period_ns` at most 8.0 met) |
+| line period, pixel to map (cycles) | at most 576 and 596 for 4.0 (320 and 340 for 2.0) | 320, 336 | **576, 593** |
+| die | at most 4,500,000 um2 at 2:1 for 4.0 | 3,346.56 x 1,673.28 um, 5.60 mm2 | **2,714.88 x 1,357.44 um, 3.69 mm2** |
+| partition outline | at most 850,000 um2 | 1,469.76 x 725.76 um | 1,141.44 x 597.24 um (681,710 um2) |
+| partition utilisation | 62% | 41% placed (listed) | 59.5% placed (listed: the macros set the outline) |
+| plain channels | at most 40 um | 39.9 um | 39.9 um (row channel), 10.1 and 11.8 um at the edges |
+| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.41 ns, +1.140 ns | +1.303 ns (`ddp_tap_sp`), +1.311 ns (top) |
+| hold slack, fast corner, 50 ps | 0 or more | +0.137 ns, +0.049 ns | +0.151 ns, +0.059 ns |
+| flat timing, both corners and modes, four copies | no negative slack | setup +1.096 ns, hold +0.039 ns | setup +1.260 ns, hold +0.059 ns |
+| partition budgets and pin figures, four copies | all hold | 104/104, 120/120 | 104/104, 120/120 (the 8.0 ns budgets stand) |
+| static IR drop, 1.5% per level | 1.5% | 0.064%, 0.078% | 0.043%, 0.084% |
+| cells at synthesis | ceilings 44,000 and 50,000 | 7,500 a partition, 8,249 top | 7,545 a partition, 8,481 top (3.1: 7,528 and 8,580) |
+| power on the workload, sign-off's figure | | 38.9 mW a partition, 174.6 mW top with partitions | 14.6 mW, 70.0 mW (listed: sign-off counts about half the single-port macros' accesses) |
+| the same with every macro at its accesses | | 38.8 mW, 174.2 mW (107.5 and 482.3 nJ a line) | 19.1 mW, 90.2 mW (92.2 and 434.3 nJ a line, -14% and -10%) |
+| coverage, lines and branches | 90% | 100%/100%, 100%/99.0% | 100%/100% (221 and 89), 100%/99.1% (756 lines, 330 of 333 branches) |
+| mutants caught, all and control | 85%, 70% | 27/30, 19/20; 28/30, 19/20 | 28/30, 18/20; 28/30, 19/20 |
+| single-port accesses | at most one a cycle | | asserted in every bench run of both simulators; planted fault stops both |
+| bench at other clock ratios | every case | 65/65 | 65/65 configurations on the 4.0 RTL at commit 0c1379a (s7, see below) |
+
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `b7ab5b3` on 8 threads rebuilt the partition
+and the 2.0 top, both 3.0 levels, the ECO guard faults and both 3.1 levels, then built both 4.0 levels from
+synthesis with their proofs (synthesis and final netlists with `scan_en` held and free, chains traced, scan
+shift, path tables, spares, views, the slew stage, the TopMetal2 check and the pin file) and gave **SIGNOFF PASS**
+for `ddp_tap_sp` (29 checks, so29) and `ostia_ddp_sp` (31 checks, so30, goals 4 of 4), with flat timing at 8.0 ns
+(f14), the four-state runs of the 4.0 RTL and netlists, all twelve half-rate runs in the four-state simulator and
+the planted single-port fault stopping both simulators. The run went on with the earlier releases' checks; what
+it reached before the session ended is in *Closed and open* and `runs/runs.rst`. The full sweep on the derivative
+ran in the development tree at commit `0c1379a` (s7), after the first one found the generator refusing the
+half-rate `ring_reset` case at 6.667 and 7.143 ns; its committed folders did not change. Excerpts with each level's
+worst paths are `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt`, the path tables
+`runs/paths_sp/`, the power tables `runs/power/so29.rst`, `so30.rst` and `compare_4_0_2_0.rst`. The figures of this
+section come from those runs unless a row names another.
+
+Open in 4.0, beside the items of *Closed and open*: sign-off's power counts about half the single-port macros'
+accesses (a `tool:` row of `signoff/pending`; `doc/power.rst` gives the accesses' figure), the partition's
+utilisation (59.5% against 62%) and the top's extra DRC rules (rows of `signoff/pending`), and the weaknesses W20
+to W24 of `doc/design_review.rst` (among them the surviving mutants, W22, and the single-port assertion's
+four-state start, W23).
 
 ## Release 3.1
 
@@ -505,6 +587,10 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.1 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`) and the pin file check; 2,203 s in a dry run of `.ci/run` on a clean clone of commit `831724b` with an empty environment and HOME, beside the release run (ci20). A dry run on a clean clone of `bddc0cf`, the last code change, passed in 3,304 s (ci21). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, and the 3.1 sweep; 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
+| `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
+| `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
+| `make view-check-4.0`, `make handoff-4.0`, `make power-tables-4.0`, `make doc-pictures-4.0` | the derivative top's views against flat timing; its hand-off in `build/handoff_4_0`; its power tables beside release 2.0's; its pictures in `doc/` |
+| `make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_sp` | the sweep on the derivative's RTL with half-rate cases at every configuration (`runs/clock_sweep_sp.rst` with `CLOCK_SWEEP_RECORD=1`) |
 | `make layout-test-3.1`, `make signoff-3.1` | release 3.1 from synthesis at 6.667 ns, as `layout-test-3.0` builds 3.0; its whole sign-off with flat timing, the four-state runs and the TopMetal2 check (`flat-timing-3.1`, `four-state-3.1`, `check-tm2-ostia_ddp_3_1`) |
 | `make view-check-3.1`, `make view-check-2.0`, `make view-check-fault` | the top's views written one a mode and corner and compared port by port with flat timing (within 50 ps), from the sign-off runs and flat timing in the build; the planted fault must fail |
 | `make case-power CASE=name CASE_POWER_BUILD=ddp_tap_3_1`, `make case-counts`, `make power-causes` | the partition's power on a held case from its final netlist, the count writes of every held case, the partition's power by cause (`doc/power.rst`) |
@@ -517,7 +603,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make equiv-unit-3.0` | the 3.0 event FIFO proved equal to release 2.0's (`rtl/release_2.0`) from reset |
 | `make handoff-3.0` | the 3.0 hand-off in `build/handoff_3_0`, read back as `make handoff` reads 2.0's |
 | `make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_3_0` | the sweep on the 3.0 RTL (`runs/clock_sweep_3_0.rst` with `CLOCK_SWEEP_RECORD=1`) |
-| `make cases` | the case files of the 8 ns bench and of `tests/cases/clk_6.667` from the held generator and model (`make cases-check` compares both) |
+| `make cases` | the case files of the 8 ns bench, of `tests/cases/clk_6.667` and of the half-rate `tests/cases/half_rate` from the generator and model (`make cases-check` compares all three) |
 | `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
 | `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
@@ -526,7 +612,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
 | `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
 | `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
-| `make release-1.0-check` to `make release-3.0-check` | the 1.0, 1.1, 1.2, 2.0 and 3.0 builds against `runs/release_1.0.sha256` to `runs/release_3.0.sha256` |
+| `make release-1.0-check` to `make release-3.1-check` | the 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 builds against `runs/release_1.0.sha256` to `runs/release_3.1.sha256` |
 | `make release-1.1-sources`, `make release-1.1-cases-check` | release 1.1's bench from `bench/release_1.1` in `build/release_1.1/src`, for the 1.1 description, and its cases held to its model |
 | `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
 | `make clock-sweep` | every case written by the generator and run in the four-state simulator at the 65 configurations of `clk` and `ring_clk` (`CLOCK_SWEEP_SET=full`, `ci` or a list; `CLOCK_SWEEP_RECORD=1` writes `runs/clock_sweep.rst`) |
