@@ -44,6 +44,21 @@ ddp_tap_3_1,setup_slack_ns,0.329845
 ddp_tap_3_1,synth_cells,7528
 ddp_tap_3_1,timed_endpoints,6156
 ddp_tap_3_1,wire_length_um,529298
+ddp_tap_sp,bench_latency_cycles,593
+ddp_tap_sp,bench_line_cycles,576
+ddp_tap_sp,cell_area_um2,173725
+ddp_tap_sp,core_area_um2,668556
+ddp_tap_sp,die_area_um2,681714
+ddp_tap_sp,excepted_endpoints,47
+ddp_tap_sp,exceptions,6
+ddp_tap_sp,hold_slack_ns,0.150664
+ddp_tap_sp,max_delays_ns,48
+ddp_tap_sp,period_ns,8
+ddp_tap_sp,power_mw,14.5716
+ddp_tap_sp,setup_slack_ns,1.30284
+ddp_tap_sp,synth_cells,7545
+ddp_tap_sp,timed_endpoints,6120
+ddp_tap_sp,wire_length_um,461481
 ostia_ddp,bench_latency_cycles,336
 ostia_ddp,bench_line_cycles,320
 ostia_ddp,cell_area_um2,260976
@@ -119,3 +134,18 @@ ostia_ddp_3_1,setup_slack_ns,0.210029
 ostia_ddp_3_1,synth_cells,8580
 ostia_ddp_3_1,timed_endpoints,11715
 ostia_ddp_3_1,wire_length_um,1.02759e+06
+ostia_ddp_sp,bench_latency_cycles,593
+ostia_ddp_sp,bench_line_cycles,576
+ostia_ddp_sp,cell_area_um2,267836
+ostia_ddp_sp,core_area_um2,3.59567e+06
+ostia_ddp_sp,die_area_um2,3.68529e+06
+ostia_ddp_sp,excepted_endpoints,1287
+ostia_ddp_sp,exceptions,10
+ostia_ddp_sp,hold_slack_ns,0.059078
+ostia_ddp_sp,max_delays_ns,48
+ostia_ddp_sp,period_ns,8
+ostia_ddp_sp,power_mw,70.0311
+ostia_ddp_sp,setup_slack_ns,1.31098
+ostia_ddp_sp,synth_cells,8481
+ostia_ddp_sp,timed_endpoints,11813
+ostia_ddp_sp,wire_length_um,941007
