@@ -488,6 +488,14 @@ The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and 
 
 ## Closed and open
 
+Closed in release 4.0: the half-rate derivative on single-port memories, with SIGNOFF PASS for `ddp_tap_sp` and
+`ostia_ddp_sp` and every goal met (so29, so30), flat timing at 8.0 ns in all four copies (f14), the four-state runs,
+gate simulation, scan shift, the TopMetal2 and floorplan checks, the twelve half-rate runs and the planted
+single-port fault, the sweep on the 4.0 RTL (s7), the power beside 2.0's; 3.1's hashes recorded before any change
+(`make release-3.1-check`); the review items D1 to D7 (`doc/design_review.rst`). Open in 4.0: what the release run
+did not reach before the session ended (listed in `runs/runs.rst`), sign-off's power of the single-port macros
+(a `tool:` row), the partition's utilisation, the top's extra DRC rules, and the weaknesses W20 to W24.
+
 Closed in release 3.1: the 150 MHz grade at 37.2 mW a partition and 171.5 mW for the top with its partitions on
 the workload, 20.6% and 18.4% under 3.0, with SIGNOFF PASS for `ddp_tap` 3.1 and `ostia_ddp` 3.1 and both power
 goals met (so27, so28), flat timing at 6.667 ns (f13), the four-state runs, gate simulation, the TopMetal2 check and
@@ -585,8 +593,8 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (the held test on a copy of its 26 case folders), case files of both grades, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top and on both 3.1 levels at 6.667 ns, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`) and the pin file check; 2,203 s in a dry run of `.ci/run` on a clean clone of commit `831724b` with an empty environment and HOME, beside the release run (ci20). A dry run on a clean clone of `bddc0cf`, the last code change, passed in 3,304 s (ci21). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
-| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, and the 3.1 sweep; 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,864 s in a dry run of `.ci/run` on a clean clone of commit `5fcc1bc` with an empty environment and HOME, beside the release run (ci23). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep; for 3.1, 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
 | `make view-check-4.0`, `make handoff-4.0`, `make power-tables-4.0`, `make doc-pictures-4.0` | the derivative top's views against flat timing; its hand-off in `build/handoff_4_0`; its power tables beside release 2.0's; its pictures in `doc/` |
