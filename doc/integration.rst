@@ -43,14 +43,14 @@ views under Release 3.1 apply. The clock insertion that the chip supplies with t
      - slow corner, early / late
      - fast corner, early / late
    * - ``clk`` (``scan_clk`` in shift mode)
-     - 1.999 / 2.209
-     - 0.877 / 0.969
+     - 2.180 / 2.409
+     - 0.956 / 1.056
    * - ``ring_clk``
-     - 0.808 / 0.893
-     - 0.372 / 0.412
+     - 0.963 / 1.064
+     - 0.458 / 0.506
 
-The figures are those of the development views (q40); the release run's are in ``runs/runs.rst``. The 4.0 top's
-tree clocks its partitions 0.08 ns (slow) and 0.011 ns (fast) after its own registers. Sign-off's power figure for
+The figures are those of the release build's views (run v2, within 14 ps of flat timing at every port, setup and
+hold, both modes and corners); the hand-off of that build is run h8. Sign-off's power figure for
 the derivative leaves out about a third of the single-port macros' accesses (``doc/power.rst``): size the chip's
 supply for the accesses' figure, about 19 mW a partition and 90 mW for the top with its partitions on the
 half-rate workload.
