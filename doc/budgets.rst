@@ -460,34 +460,34 @@ The derivative's partition is closed against the main part's 8.0 ns budgets (``c
 ``CLK_PERIOD_NS`` 8.0: 5.0 ns of the period for the top's side of ``tap_*`` and ``score_*``, 3.5 ns for
 ``rst_n``), one set for all four copies. Derived again from the derivative's flat timing (``make
 flat-timing-4.0``), every side keeps at least 1.5 ns of setup at the slow corner, so the set stands. The worst of
-the four copies in the development run (q40 f, func mode, slow corner):
+the four copies in the release run (f14, func mode, slow corner):
 
 .. list-table::
    :header-rows: 1
 
    * - port group
      - top's budget (ns)
-     - top's use (ns)
+     - top's slack (ns)
      - partition's share (ns)
-     - partition's use (ns)
+     - partition's slack (ns)
    * - ``tap_*``
      - 5.0
-     - 0.966
+     - 4.066
      - 3.0
-     - 1.444
+     - 1.562
    * - ``score_*``
      - 5.0
-     - 0.864
+     - 4.096
      - 3.0
-     - 1.171
+     - 1.842
    * - ``rst_n``
      - 3.5
-     - 1.047
+     - 2.343
      - 4.5
-     - 2.932
+     - 1.552
 
-The top's side has about 2.5 times the partition's spare, so the budgets could move towards the partition; the
+The top's side keeps more than twice the partition's spare, so the budgets could move towards the partition; the
 partition meets them as they stand, and the main part's set keeps one constraint file for every 8.0 ns build. Hold
-at the fast corner is at least 0.104 ns on the top's side of the tap pins and 0.088 ns on the partition's side of
-the score pins. The derivative's top clocks its partitions 0.08 ns (slow) and 0.011 ns (fast) after its own
-registers. The release run's flat rows, every budget in all four copies, are in ``runs/signoff/flat_sp.txt``.
+at the fast corner is at least 0.097 ns on the top's side of the tap pins and 0.104 ns on the partition's side of
+the score pins (f14). The release run's flat rows, every budget in all four copies, are in
+``runs/signoff/flat_sp.txt``.
