@@ -600,7 +600,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,864 s in a dry run of `.ci/run` on a clean clone of commit `5fcc1bc` with an empty environment and HOME, beside the release run (ci23). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 5,045 s in a dry run of `.ci/run` on a clean clone of commit `47b6a4b`, the last code change, with an empty environment and HOME, beside the release run (ci24; ci23 at `5fcc1bc` passed in 4,864 s). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep; for 3.1, 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
