@@ -79,8 +79,16 @@ synthesis with their proofs (synthesis and final netlists with `scan_en` held an
 shift, path tables, spares, views, the slew stage, the TopMetal2 check and the pin file) and gave **SIGNOFF PASS**
 for `ddp_tap_sp` (29 checks, so29) and `ostia_ddp_sp` (31 checks, so30, goals 4 of 4), with flat timing at 8.0 ns
 (f14), the four-state runs of the 4.0 RTL and netlists, all twelve half-rate runs in the four-state simulator and
-the planted single-port fault stopping both simulators. The run went on with the earlier releases' checks; what
-it reached before the session ended is in *Closed and open* and `runs/runs.rst`. The full sweep on the derivative
+the planted single-port fault stopping both simulators. It went on to rebuild 1.0 to 3.0 byte-identical to their
+release builds (58 of 58 files; the 3.1 builds, from the same run, 17 of 17 against `runs/release_3.1.sha256`),
+and, with the changed bench, gave SIGNOFF PASS again for `ddp_tap` 1.1 and the 2.0 top (so31, so32), flat timing
+as before (f15), the 2.0 sweep 65 of 65 (s8), SIGNOFF PASS for `ddp_tap` 3.1 (30 checks, so33) and `ostia_ddp`
+3.1 (31 checks, so34), 3.1's flat timing as before (f16), its four-state runs, the TopMetal2 check and the 3.1
+power tables. It was stopped in the held-case power step to land the session: the held-case power and counts,
+the causes, the views of 2.0 and 3.1 against flat timing, the 3.1 sweep, and the 4.0 views, power tables and
+sweep of that target did not run in it (`runs/runs.rst`); the 4.0 ones ran outside it (v2, h8, power tables at
+ac369cc, s7). `make handoff-4.0` in the same clone gave the 4.0 views and hand-off (v2,
+h8). The full sweep on the derivative
 ran in the development tree at commit `0c1379a` (s7), after the first one found the generator refusing the
 half-rate `ring_reset` case at 6.667 and 7.143 ns; its committed folders did not change. Excerpts with each level's
 worst paths are `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt`, the path tables
@@ -492,9 +500,13 @@ Closed in release 4.0: the half-rate derivative on single-port memories, with SI
 `ostia_ddp_sp` and every goal met (so29, so30), flat timing at 8.0 ns in all four copies (f14), the four-state runs,
 gate simulation, scan shift, the TopMetal2 and floorplan checks, the twelve half-rate runs and the planted
 single-port fault, the sweep on the 4.0 RTL (s7), the power beside 2.0's; 3.1's hashes recorded before any change
-(`make release-3.1-check`); the review items D1 to D7 (`doc/design_review.rst`). Open in 4.0: what the release run
-did not reach before the session ended (listed in `runs/runs.rst`), sign-off's power of the single-port macros
-(a `tool:` row), the partition's utilisation, the top's extra DRC rules, and the weaknesses W20 to W24.
+(`make release-3.1-check`, 17 of 17 in the release run) and 1.0 to 3.0 byte-identical; 2.0 and 3.1 signed off
+again with the changed bench (so31 to so34); the review items D1 to D7 (`doc/design_review.rst`). Open in 4.0:
+the last steps of `make signoff` that its release run did not reach before it was stopped to land (the 3.1
+held-case power, counts and causes, the views of 2.0 and 3.1 against flat timing, and the 3.1 and 4.0 sweeps,
+4.0 views and power tables inside the target; `runs/runs.rst`), so one whole `make signoff` has not yet ended;
+sign-off's power of the single-port macros (a `tool:` row), the partition's utilisation, the top's extra DRC
+rules, and the weaknesses W20 to W24.
 
 Closed in release 3.1: the 150 MHz grade at 37.2 mW a partition and 171.5 mW for the top with its partitions on
 the workload, 20.6% and 18.4% under 3.0, with SIGNOFF PASS for `ddp_tap` 3.1 and `ostia_ddp` 3.1 and both power
