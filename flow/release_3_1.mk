@@ -100,7 +100,8 @@ suppress-assert-fault:
 		SIM_EXTRA_PLUSARGS="$(RELEASE_3_1_PLUSARGS)" > $(SUPPRESS_FAULT_DIR)/run_two_state.log 2>&1; then \
 		echo "suppress-assert-fault: the planted fault passed the bench in the two-state simulator"; exit 1; fi
 	grep -m 1 'Assertion failed in .*u_hist' $(SUPPRESS_FAULT_DIR)/malformed/verilator.log || \
-		{ echo "suppress-assert-fault: the two-state run failed without the assertion"; exit 1; }
+		{ echo "suppress-assert-fault: the two-state run failed without the assertion"; \
+		tail -n 30 $(SUPPRESS_FAULT_DIR)/run_two_state.log; exit 1; }
 	echo "suppress-assert-fault: the planted fault stopped on the assertion in both simulators"
 
 # Every run of the held bench on the 3.1 RTL in the four-state simulator, which stops on a failed assertion: the

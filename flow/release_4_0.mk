@@ -40,7 +40,8 @@ single-port-assert-fault:
 		SIM_EXTRA_PLUSARGS="$(RELEASE_4_0_PLUSARGS)" > $(SINGLE_PORT_FAULT_DIR)/run_two_state.log 2>&1; then \
 		echo "single-port-assert-fault: the planted fault passed the bench in the two-state simulator"; exit 1; fi
 	grep -m 1 'Assertion failed in .*u_count' $(SINGLE_PORT_FAULT_DIR)/$(SINGLE_PORT_FAULT_CASE)/verilator.log || \
-		{ echo "single-port-assert-fault: the two-state run failed without the wrapper's assertion"; exit 1; }
+		{ echo "single-port-assert-fault: the two-state run failed without the wrapper's assertion"; \
+		tail -n 30 $(SINGLE_PORT_FAULT_DIR)/run_two_state.log; exit 1; }
 	echo "single-port-assert-fault: the planted fault stopped on the wrapper's assertion in both simulators"
 
 # Timing sources of both levels
