@@ -243,16 +243,17 @@ sim: $(SIM_FILE_LIST)
 		status=$$?; tail -n 5 $(SIM_DIR)/$(TEST)/poppy.log; test $$status -eq 0
 	tail -n 1 $(SIM_DIR)/$(TEST)/poppy.log | grep -qx 'BENCH PASS'
 
-# The two-state build: a failed build prints its log's end and is tried once more from an empty folder (one
-# CI run lost the build's output without a log to read); a second failure fails the run.
-VERILATOR_BUILD = $(VERILATOR) --binary --timing -j $(TOOL_THREADS) -Wno-fatal --timescale $(SIM_TIMESCALE) \
+# The two-state build: a failed build prints its log's end and is tried once more from an empty folder on one job,
+# which needs the least memory (one CI run lost the build's output without a log to read); a second failure fails
+# the run.
+verilator_build = $(VERILATOR) --binary --timing -j $(1) -Wno-fatal --timescale $(SIM_TIMESCALE) \
 	--top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -f $(SIM_FILE_LIST)
 sim-verilator: $(SIM_FILE_LIST)
 	mkdir -p $(SIM_DIR)/verilator $(SIM_DIR)/$(TEST)
-	$(VERILATOR_BUILD) > $(SIM_DIR)/verilator/build.log 2>&1 || { \
+	$(call verilator_build,$(TOOL_THREADS)) > $(SIM_DIR)/verilator/build.log 2>&1 || { \
 		echo "sim-verilator: the simulator build failed (exit $$?), its log ends:"; tail -n 20 $(SIM_DIR)/verilator/build.log; \
-		echo "sim-verilator: building once more from an empty folder"; rm -rf $(SIM_DIR)/verilator; mkdir -p $(SIM_DIR)/verilator; \
-		$(VERILATOR_BUILD) > $(SIM_DIR)/verilator/build.log 2>&1 || { \
+		echo "sim-verilator: building once more from an empty folder on one job"; rm -rf $(SIM_DIR)/verilator; mkdir -p $(SIM_DIR)/verilator; \
+		$(call verilator_build,1) > $(SIM_DIR)/verilator/build.log 2>&1 || { \
 		echo "sim-verilator: the simulator build failed again, its log ends:"; tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1; }; }
 	$(SIM_DIR)/verilator/V$(SIM_TOP) $(SIM_PLUSARGS) > $(SIM_DIR)/$(TEST)/verilator.log; \
 		status=$$?; tail -n 5 $(SIM_DIR)/$(TEST)/verilator.log; test $$status -eq 0
