@@ -749,7 +749,8 @@ Findings from building release 4.0 (weaknesses, listed; none changes the functio
        is permuted alike for every line) and ``valid_pipe[7]`` stuck at 1 in the rank enable (the stage takes the
        value it holds in the idle cycles), as in 3.1; the control mutant ``u_history.write_request`` inverted,
        which writes the group under assembly in idle cycles and the finished group a cycle late: the kit's model
-       holds a single-port macro's output through a write, so no port shows it. In the top, as in 3.1, the
+       holds a single-port macro's output through a write, so no port shows it; and, as in the main part's
+       partitions, the control mutant ``u_history.write_waiting`` without reset. In the top, as in 3.1, the
        station's ``tap_valid`` without reset, the ring acknowledge synchroniser without reset and the lost-event
        count bit 15.
      - Listed; sign-off's mutant check passes at both levels. A macro model that disturbs the output on a write
