@@ -52,7 +52,7 @@ stays as released and byte-identical.
 *The 4.0 top as routed (run so30, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
 partition alone is `doc/ddp_tap_sp_routed.png`.*
 
-| figure | specification | release 2.0 (125 MHz, so25, so26, f12) | release 4.0 (so29, so30, f14) |
+| figure | specification | release 2.0 (125 MHz, so25, so26, f12) | release 4.0 (so35, so36, f17) |
 |---|---|---|---|
 | `clk` period signed off | 8.0 ns | 8.0 ns | 8.0 ns (goal `period_ns` at most 8.0 met) |
 | line period, pixel to map (cycles) | at most 576 and 596 for 4.0 (320 and 340 for 2.0) | 320, 336 | **576, 593** |
@@ -71,29 +71,28 @@ partition alone is `doc/ddp_tap_sp_routed.png`.*
 | coverage, lines and branches | 90% | 100%/100%, 100%/99.0% | 100%/100% (221 and 89), 100%/99.1% (756 lines, 330 of 333 branches) |
 | mutants caught, all and control | 85%, 70% | 27/30, 19/20; 28/30, 19/20 | 28/30, 18/20; 28/30, 19/20 |
 | single-port accesses | at most one a cycle | | asserted in every bench run of both simulators; planted fault stops both |
-| bench at other clock ratios | every case | 65/65 | 65/65 configurations on the 4.0 RTL at commit 0c1379a (s7, see below) |
+| bench at other clock ratios | every case | 65/65 | 65/65 configurations, 1,885/1,885 case runs on the 4.0 RTL (s11) |
 
-One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `b7ab5b3` on 8 threads rebuilt the partition
-and the 2.0 top, both 3.0 levels, the ECO guard faults and both 3.1 levels, then built both 4.0 levels from
-synthesis with their proofs (synthesis and final netlists with `scan_en` held and free, chains traced, scan
-shift, path tables, spares, views, the slew stage, the TopMetal2 check and the pin file) and gave **SIGNOFF PASS**
-for `ddp_tap_sp` (29 checks, so29) and `ostia_ddp_sp` (31 checks, so30, goals 4 of 4), with flat timing at 8.0 ns
-(f14), the four-state runs of the 4.0 RTL and netlists, all twelve half-rate runs in the four-state simulator and
-the planted single-port fault stopping both simulators. It went on to rebuild 1.0 to 3.0 byte-identical to their
-release builds (58 of 58 files; the 3.1 builds, from the same run, 17 of 17 against `runs/release_3.1.sha256`),
-and, with the changed bench, gave SIGNOFF PASS again for `ddp_tap` 1.1 and the 2.0 top (so31, so32), flat timing
-as before (f15), the 2.0 sweep 65 of 65 (s8), SIGNOFF PASS for `ddp_tap` 3.1 (30 checks, so33) and `ostia_ddp`
-3.1 (31 checks, so34), 3.1's flat timing as before (f16), its four-state runs, the TopMetal2 check and the 3.1
-power tables. It was stopped in the held-case power step to land the session: the held-case power and counts,
-the causes, the views of 2.0 and 3.1 against flat timing, the 3.1 sweep, and the 4.0 views, power tables and
-sweep of that target did not run in it (`runs/runs.rst`); the 4.0 ones ran outside it (v2, h8, power tables at
-ac369cc, s7). `make handoff-4.0` in the same clone gave the 4.0 views and hand-off (v2,
-h8). The full sweep on the derivative
-ran in the development tree at commit `0c1379a` (s7), after the first one found the generator refusing the
-half-rate `ring_reset` case at 6.667 and 7.143 ns; its committed folders did not change. Excerpts with each level's
-worst paths are `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt`, the path tables
-`runs/paths_sp/`, the power tables `runs/power/so29.rst`, `so30.rst` and `compare_4_0_2_0.rst`. The figures of this
-section come from those runs unless a row names another.
+One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `fdb1a91` on 8 threads ran to its end in
+4 h 34 min (exit 0). It rebuilt the partition and the 2.0 top, both 3.0 levels, the ECO guard faults and both 3.1
+levels, then built both 4.0 levels from synthesis with their proofs (synthesis and final netlists with `scan_en`
+held and free, chains traced, scan shift, path tables, spares, views, the slew stage, the TopMetal2 check and the
+pin file) and gave **SIGNOFF PASS** for `ddp_tap_sp` (29 checks, so35) and `ostia_ddp_sp` (31 checks, so36, goals
+4 of 4), with flat timing at 8.0 ns (f17), the four-state runs of the 4.0 RTL and netlists, all twelve half-rate
+runs in the four-state simulator and the planted single-port fault stopping both simulators. It went on to rebuild
+1.0 to 3.0 byte-identical to their release builds (58 of 58 files), and, with the changed bench, gave SIGNOFF PASS
+again for `ddp_tap` 1.1 and the 2.0 top (so37, so38), 2.0's flat timing as before (f18), the 2.0 sweep 65 of 65
+(s9), SIGNOFF PASS for `ddp_tap` 3.1 (30 checks, so39) and `ostia_ddp` 3.1 (31 checks, so40), 3.1's flat timing as
+before (f19), 3.1 byte-identical (17 of 17), 3.1's power tables, held-case power, counts and causes as recorded
+(pw3), the views of 2.0, 3.1 and 4.0 within 50 ps of flat timing with the planted view failing (v3), the 3.1 sweep
+(s10), the 4.0 power tables and the 4.0 sweep, 65 of 65 configurations and 1,885 of 1,885 case runs (s11). Every
+figure of `runs/signoff.csv` equals that of the earlier release run at `b7ab5b3` (so29 to f16), which had been
+stopped before its last steps; fdb1a91 adds to b7ab5b3's code the generator's half-rate `ring_reset` fix, the
+4.0 power tables and pictures, and the two-state build's messages. `make handoff-4.0` in the same clone gave the 4.0 hand-off (h9). Excerpts
+with each level's worst paths are `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt`, the path
+tables `runs/paths_sp/`, the power tables `runs/power/so29.rst`, `so30.rst` and `compare_4_0_2_0.rst` (written from
+so29 and so30; so35 and so36 give the same figures). The figures of this section come from those runs unless a row
+names another.
 
 Open in 4.0, beside the items of *Closed and open*: sign-off's power counts about half the single-port macros'
 accesses (a `tool:` row of `signoff/pending`; `doc/power.rst` gives the accesses' figure), the partition's
@@ -497,16 +496,14 @@ The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and 
 ## Closed and open
 
 Closed in release 4.0: the half-rate derivative on single-port memories, with SIGNOFF PASS for `ddp_tap_sp` and
-`ostia_ddp_sp` and every goal met (so29, so30), flat timing at 8.0 ns in all four copies (f14), the four-state runs,
+`ostia_ddp_sp` and every goal met (so35, so36), flat timing at 8.0 ns in all four copies (f17), the four-state runs,
 gate simulation, scan shift, the TopMetal2 and floorplan checks, the twelve half-rate runs and the planted
-single-port fault, the sweep on the 4.0 RTL (s7), the power beside 2.0's; 3.1's hashes recorded before any change
-(`make release-3.1-check`, 17 of 17 in the release run) and 1.0 to 3.0 byte-identical; 2.0 and 3.1 signed off
-again with the changed bench (so31 to so34); the review items D1 to D7 (`doc/design_review.rst`). Open in 4.0:
-the last steps of `make signoff` that its release run did not reach before it was stopped to land (the 3.1
-held-case power, counts and causes, the views of 2.0 and 3.1 against flat timing, and the 3.1 and 4.0 sweeps,
-4.0 views and power tables inside the target; `runs/runs.rst`), so one whole `make signoff` has not yet ended;
-sign-off's power of the single-port macros (a `tool:` row), the partition's utilisation, the top's extra DRC
-rules, and the weaknesses W20 to W24.
+single-port fault, the sweep on the 4.0 RTL (s11), the views within 50 ps of flat timing (v3), the power beside
+2.0's; 3.1's hashes recorded before any change and 1.0 to 3.1 byte-identical (75 of 75 files); 2.0 and 3.1 signed
+off again with the changed bench (so37 to so40, f18, f19, s9, s10); all of it in one `make signoff` from a clean
+clone that ran to its end (commit fdb1a91); the review items D1 to D7 (`doc/design_review.rst`). Open in 4.0:
+sign-off's power of the single-port macros (a `tool:` row, tried again in so35 and so36 with the same command and
+the same result), the partition's utilisation, the top's extra DRC rules, and the weaknesses W20 to W24.
 
 Closed in release 3.1: the 150 MHz grade at 37.2 mW a partition and 171.5 mW for the top with its partitions on
 the workload, 20.6% and 18.4% under 3.0, with SIGNOFF PASS for `ddp_tap` 3.1 and `ostia_ddp` 3.1 and both power
@@ -612,7 +609,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 5,045 s in a dry run of `.ci/run` on a clean clone of commit `47b6a4b`, the last code change, with an empty environment and HOME, beside the release run (ci24; ci23 at `5fcc1bc` passed in 4,864 s). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 5,102 s in a dry run of `.ci/run` on a clean clone of commit `568d60d`, the last code change, with an empty environment and HOME, beside the release run (ci26; ci24 at `47b6a4b` passed in 5,045 s; ci25, the CI of `11dfb54`, failed in the two-state build of the planted-fault check without a log, and the build now prints its log and tries once more on one job). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
 | `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep; for 3.1, 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
