@@ -569,10 +569,10 @@ Open, each a row of `signoff/pending`, the one list of open items:
 ## Hand-off
 
 `make handoff-4.0` builds release 4.0 into `build/handoff_4_0/` as `make handoff-3.1` builds 3.1, with the top's
-views one a mode and corner from `make view-check-4.0` (within 14 ps of flat timing at every port, run v2) and the
-hub's pin file of the 4.0 outline. In the clone of the release run (run h8): 51 files, every view read back (the
-netlists' 26,372 and 48,121 instances equal to their layouts' components, the LEFs' 64 and 222 pins), and the 220
-pins of the pin file matching the 4.0 DEF. The integration notes give the cadence at the pins and the clock
+views one a mode and corner from `make view-check-4.0` (within 14 ps of flat timing at every port, runs v2 and v3)
+and the hub's pin file of the 4.0 outline. In the clone of the release run at fdb1a91 (run h9): 51 files, every
+view read back (the netlists' 26,372 and 48,121 instances equal to their layouts' components, the LEFs' 64 and 222
+pins), and the 220 pins of the pin file matching the 4.0 DEF. The integration notes give the cadence at the pins and the clock
 insertion that the chip supplies.
 
 `make handoff-3.1` builds release 3.1 into `build/handoff_3_1/` from the 3.1 finals, views and flat timing, as
