@@ -900,8 +900,8 @@ its synchronisers within one core period and needs no timing relation between th
      - synchronised: the ring side leaves reset at the 2nd rising edge of ``ring_clk`` after both resets are
        high; the first ring byte taken is the one sampled at the 3rd
    * - least length
-     - 200 ns (5 ``ring_clk`` periods), both clocks running
-     - 200 ns (5 ``ring_clk`` periods), both clocks running
+     - at least 200 ns and at least 5 periods of the slower clock, with both clocks running
+     - at least 200 ns and at least 5 periods of the slower clock, with both clocks running
    * - effect on traffic
      - pipelines, event FIFO and counters emptied; ``map_valid``, ``ev_valid`` and ``ring_out_valid`` low
      - map and events go on with the active settings; the default settings apply, with a window restart, at
@@ -946,7 +946,7 @@ Inside the block a frame passes six nodes, one register each: the top's front no
 decremented by 6 modulo 8, so a frame that enters with ``HOP`` 6 or 7 is for a node past the block and leaves
 with ``HOP`` 0 or 1, untouched otherwise. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
-While a commit is pending, the front node voids every write frame that enters with ``HOP`` other than 0, frames
+While a commit is pending, the front node voids every write frame that enters with ``V`` clear and ``HOP`` other than 0, frames
 for nodes past the block included, and sets ``WRITE_DROPPED``. A commit is pending after every reset until the
 default commit is applied at the first line start, so settings can be written only once the hub has started a
 line. The registers, the commit and the status snapshot are in ``doc/interface.rst``.

@@ -197,7 +197,8 @@ Ring frames
 
 A frame is three bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high: header, address, data.
 Frames may follow each other without a gap. A cycle with ``ring_in_valid`` low ends any partial frame, which is
-passed on but acted on by no node.
+passed on but acted on by no node. It sets no flag. While a commit is pending, a partial write frame with ``HOP``
+other than 0 still leaves with ``V`` set.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,10 @@ snapshot and clears ``SNAP_READY`` until the snapshot is loaded. A write with bi
 while ``SNAP_READY`` is clear. After a reset ``COMMIT_PENDING`` is set until the default commit has been applied
 and its handshake has ended, within the bound that the specification gives (*Configuration*).
 
+With no snapshot handshake in progress, ``SNAP_READY`` is set no later than 4 ``clk`` periods and 4 ``ring_clk``
+periods after the ``ring_clk`` edge that samples the request's data byte on ``ring_in_data``. A request made
+during a handshake is served within three times that.
+
 Partition node (hops 1 to 4):
 
 .. list-table::
@@ -344,7 +349,7 @@ Partition node (hops 1 to 4):
      - ``SHIFT``
      - rw, bits 2:0
      - 4
-     - bin width ``2^SHIFT``; a write above 4 stores 4
+     - bin width ``2^SHIFT``; a data byte above 4 stores 4
 
 Return node (hop 5):
 
@@ -372,7 +377,8 @@ Where requests meet
    * - a write frame enters while a commit is pending
      - voided by the front node (``V`` set), ``WRITE_DROPPED`` set; no node acts on it. A write to the front node
        itself (``HOP`` 0) is dropped with ``WRITE_DROPPED`` set but leaves with ``V`` clear, because its header
-       has left before its address is known. ``STATUS`` writes are exempt.
+       has left before its address is known. ``STATUS`` writes are exempt. A frame that enters with ``V`` set
+       passes with only its ``HOP`` changed and sets nothing.
    * - a write frame just ahead of the commit frame
      - lands in its node before the commit reaches the return node, so it is part of the committed set
    * - a commit frame while a commit is pending
@@ -384,8 +390,9 @@ Where requests meet
        first frame accepted after the release meets the pending default commit, so its write is dropped and
        flagged like any write during a commit
    * - a commit and a line start
-     - the commit applies at the first line start accepted after the core has seen the request (two or three
-       ``clk`` cycles after the commit reaches the return node); the order within those cycles is free
+     - the commit reaches the return node on the ``ring_clk`` edge five edges after the one that samples its data
+       byte on ``ring_in_data``. A line whose word 0 is sampled on the first ``clk`` edge after that edge does not
+       apply it, one sampled on the third edge or later does, and the second edge is free
    * - the apply line and the thresholds
      - the partitions bin the apply line ``n`` with the new settings; the classifier copies the new thresholds at
        that line's slot 0 and uses them from map line ``n`` on, so map line ``n-1``, formed while line ``n``
@@ -410,8 +417,8 @@ Where requests meet
      - reads of ``EV_MIN`` return 0 from the release on; the core filters with the old value up to the map line
        formed while the next line starts, and with 0 from that line's own map line on
    * - a count read while its write-back is pending
-     - only after a sampled line of fewer than 4 words followed at once by a line start; the window restarts
-       and the data is not used
+     - only after a sampled line of ``k`` < 4 words followed by a line start at most ``4 - k`` cycles after its
+       last word; the window restarts and the data is not used
    * - history read and write in one cycle
      - only at a line start two idle cycles after a sampled line: the read goes first, the write one cycle later
    * - score-line read and write of one address

@@ -258,7 +258,9 @@ The event unit merges the defect pixels of each map line into events. Scanning a
 pixel with a non-zero code opens an event or joins the open one. An open event closes when 8 columns in a row
 after its last defect pixel have code 0, or at the end of the map line (its last word, or the point where it is
 cut). Gaps of up to 7 clean columns are merged, so at most one event closes per map word, and the end-of-line
-close comes in the cycle after the last word.
+close comes in the cycle after the last word. An event closes in the cycle after the map word that completes it is
+on ``map_data``, an end-of-line close one cycle later. It enters the FIFO at the end of that cycle and, if the FIFO
+was empty, is on ``ev_valid`` in the next.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +307,7 @@ Settings arrive on the byte-wide register ring on ``ring_clk``. A frame passes t
 Every node writes shadow registers. A commit, written to the return node, makes the whole set take effect
 together. Because the return node is the last on the ring, every frame sent before the commit has reached its node
 when the commit arrives. From the moment the commit passes the front node until the set has been applied, the
-commit is pending: the front node voids every write frame that enters, except writes to its own ``STATUS``
+commit is pending: the front node voids every write frame that enters with ``V`` clear, except writes to its own ``STATUS``
 register, and sets the ``WRITE_DROPPED`` flag. This keeps the shadows stable while the core copies them.
 
 From release 1.2 on, the front node also flags writes that it cannot store. A write frame that it acts on
@@ -420,9 +422,9 @@ a two-stage synchroniser.
 A word at the pins is accepted only on an edge where the core is out of reset; a line whose start was not
 accepted is ignored. No ring byte is accepted while the ring side is in reset.
 
-Each reset must be held low for at least 200 ns (5 ``ring_clk`` periods at 40 ns) with both clocks running. That covers
-the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of ``ring_rst_n`` (3 ``clk`` periods), so
-that both sides of every crossing handshake are in their reset state before either is released.
+Each reset must be held low for at least 200 ns and at least 5 periods of the slower clock, with both clocks
+running. That covers the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of ``ring_rst_n`` (3
+``clk`` periods), so that both sides of every crossing handshake are in their reset state before either is released.
 
 In scan shift (``test_mode`` high) every reset synchroniser and each partition's reset pin passes the raw reset,
 so shifting never pulses a reset.
@@ -490,13 +492,13 @@ Conflicts
 ---------
 
 * Count word: a column is read in cycle 0 of its word (the cycle after the word is at the ``tap_*`` ports) and
-  written back in cycle 3. A read can meet a pending write of the same address only when a sampled line of fewer
-  than 4 words is followed at once by the next line start. That restarts the window, so the data read is not used
-  until rewritten.
+  written back in cycle 3. A read can meet a pending write of the same address only when a sampled line of ``k`` < 4
+  words is followed by a line start at most ``4 - k`` cycles after its last word. That restarts the window, so the
+  data read is not used until rewritten.
 * Suppressed count write (release 3.1): a macro that is not written keeps the word it gave in cycle 0 only if no
   write of that word falls in cycles 0 to 2. Within a line the words written in those cycles are the three
-  before it; the one exception, a sampled line of fewer than 4 words followed at once by the next line start,
-  makes the next line a ``first`` line, which writes every macro. ``rtl/release_3.1/tap_hist.sv`` asserts the
+  before it; the one exception, a sampled line of ``k`` < 4 words followed by a line start at most ``4 - k`` cycles
+  after its last word, makes the next line a ``first`` line, which writes every macro. ``rtl/release_3.1/tap_hist.sv`` asserts the
   condition at each suppressed write, in every run of the held bench in either simulator, and ``make
   suppress-assert-fault`` shows it stopping both on a copy whose ``first`` lines no longer write every macro.
 * History word: a group is read in cycle 0 of its first word and written in cycle 3 of the last word the line

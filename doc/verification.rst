@@ -372,8 +372,8 @@ held bench as 3.0 was; ``signoff lock`` compares the bench with its locked copy 
 
 A left-out write keeps the word right only if nothing wrote that word between its read in cycle 0 and its
 write-back in cycle 3. Within a line the three writes in between are of the three words before it; the one
-sequence that breaks this, a sampled line of fewer than 4 words followed at once by the next line start, makes the
-next line a ``first`` line by the specification's restart rule, and a ``first`` line writes every macro. An
+sequence that breaks this, a sampled line of ``k`` < 4 words followed by a line start at most ``4 - k`` cycles after
+its last word, makes the next line a ``first`` line by the specification's restart rule, and a ``first`` line writes every macro. An
 immediate assertion in ``tap_hist`` checks it at every left-out write: the last three write-back slots must not
 have held the same word. It runs wherever the RTL is simulated:
 
