@@ -246,14 +246,12 @@ layout-test:
 	$(MAKE) eco-ddp_tap-test
 	$(MAKE) layout-test-2.0
 
-# Release 2.0's top: its synthesis proved against the 2.0 RTL and the 1.2 RTL, the layout, the spares, the slew
-# repair against sign-off's extraction, and the final netlist proved again
+# Release 2.0's top: its synthesis proved against the RTL, the layout, the spares, the slew repair against
+# sign-off's extraction, and the final netlist proved again
 .PHONY: layout-test-2.0
 layout-test-2.0:
-	$(MAKE) release-1.2-sources
-	$(MAKE) synth-ostia_ddp_2_0 synth-ostia_ddp_1_2
+	$(MAKE) synth-ostia_ddp_2_0
 	$(MAKE) equiv-ostia_ddp_2_0 EQUIV_SCAN_ostia_ddp_2_0=1
-	$(MAKE) equiv-ostia_ddp_1_2 EQUIV_NETLIST_ostia_ddp_1_2=$(call synth_netlist,ostia_ddp_2_0) EQUIV_SCAN_ostia_ddp_1_2=1
 	$(MAKE) layout-ostia_ddp_2_0 TOP20_STAGE=finish
 	$(MAKE) def-ostia_ddp_2_0
 	$(MAKE) gate-ostia_ddp_2_0
@@ -373,12 +371,27 @@ release-1.2-cases-check: release-1.2-sources
 release-1.0-check release-1.1-check release-1.2-check release-2.0-check release-3.0-check release-3.1-check: release-%-check:
 	grep -v '^#' runs/release_$*.sha256 | sed 's|  |  $(BUILD_DIR)/|' | sha256sum --check --strict
 
-# Everything CI runs: releases 1.0 to 1.2 of the top are rebuilt by make signoff, not here
+# The ports and pin order of releases 1.0 to 1.2 (1.1 and 1.2 keep 1.0's), which the 2.0 top's [frozen] table
+# holds it to: the 1.0 top placed in a tree of commit 48e6c8d, the last whose RTL builds the 1.x layouts. That
+# tree builds in its own build folder, since its sign-off configurations name build/.
+RELEASE_1_X_COMMIT := 48e6c8d
+RELEASE_1_X_TREE := $(BUILD_DIR)/release_1.x/tree
+.PHONY: release-1.x-ports
+release-1.x-ports:
+	rm -rf $(RELEASE_1_X_TREE)
+	mkdir -p $(RELEASE_1_X_TREE)
+	git archive $(RELEASE_1_X_COMMIT) | tar -x -C $(RELEASE_1_X_TREE)
+	for target in synth-ddp_tap "layout-ddp_tap TAP_STAGE=finish" final-ddp_tap views-ddp_tap synth-ostia_ddp \
+		"layout-ostia_ddp TOP_STAGE=place" def-ostia_ddp; do \
+		$(MAKE) -C $(RELEASE_1_X_TREE) BUILD_DIR=build $$target || { echo "release-1.x-ports: $$target failed"; exit 1; }; \
+	done
+	test -s $(RELEASE_1_X_TREE)/build/ostia_ddp/layout/3_place.def
+
+# Everything CI runs
 .PHONY: test
 test: model-test cases-check pin-order-check signoff-function layout-test
-	$(MAKE) layout-test-3.0
-	$(MAKE) eco-guard-faults
 	$(MAKE) layout-test-3.1
+	$(MAKE) eco-guard-faults
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=ci CLOCK_SWEEP_LEVEL=ostia_ddp_3_1
 	$(MAKE) equiv-unit-3.0
@@ -458,15 +471,14 @@ reset-coupling-2.0:
 	$(PYTHON) scripts/reset_coupling.py --nets $(COUPLING_DIR_2_0)/nets.txt --spef $(COUPLING_DIR_2_0)/with_rule.spef \
 		--compare $(COUPLING_DIR_2_0)/without_rule.spef | tee $(COUPLING_DIR_2_0)/report.txt
 
-# Whole sign-off: every release rebuilt in turn (1.0 to GDS at both levels, the 1.1 ECOs, the 1.2 metal-only ECO
-# of the top, the 2.0 top, both 3.0 levels) and held to the released files, the sign-off command on each level's
-# current layout (the partition at 1.1, the top at 2.0), and the project's own scripts. DRC's extra rules of the kit
-# run at the partition; the top's configuration leaves them out, as a release does above 10,000 cells, and the run
-# prints that. Release 4.0, the half-rate derivative, follows the 3.1 layouts, whose top its frozen ports and pin
-# order are held to: both levels from synthesis at 8.0 ns, their sign-off, flat timing, four-state and bench runs
-# and the planted single-port fault. Release 3.1, the 150 MHz grade: both levels from synthesis at 6.667 ns, their
-# sign-off, flat timing, four-state runs and clock sweep. The derivative's views, power tables and clock sweep come
-# last. make signoff-1.1, signoff-1.2 and signoff-3.0 sign off the earlier releases.
+# Whole sign-off of the three current grades, each level from synthesis, with the sign-off command and the
+# project's own scripts: release 2.0 (the partition's layout with its spare cells, the 125 MHz top), release 3.1
+# (both levels at 6.667 ns) and release 4.0, the half-rate derivative, whose top's frozen ports and pin order are
+# held to the 3.1 top. The 2.0 and 3.1 builds are held to runs/release_2.0.sha256 and release_3.1.sha256. DRC's
+# extra rules of the kit run at the partition; the top's configuration leaves them out, as a release does above
+# 10,000 cells, and the run prints that. The superseded releases 1.0 to 1.2 and 3.0 are rebuilt by make signoff at
+# commit 48e6c8d, the last with their RTL; here only the 1.0 top's placement is built from that commit, for the
+# ports and pin order that the 2.0 top keeps.
 .PHONY: signoff signoff-ddp_tap signoff-ostia_ddp signoff-ostia_ddp_1_2 signoff-ostia_ddp_2_0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run whose figures are to stand.
 SIGNOFF_ARGS ?=
@@ -493,22 +505,16 @@ signoff:
 		$(BUILD_DIR)/scan $(BUILD_DIR)/ddp_tap_3_0 $(BUILD_DIR)/ostia_ddp_3_0 $(BUILD_DIR)/ddp_tap_3_1 $(BUILD_DIR)/ostia_ddp_3_1 \
 		$(BUILD_DIR)/ddp_tap_sp $(BUILD_DIR)/ostia_ddp_sp $(BUILD_DIR)/flat_sp
 	$(MAKE) layout-test
-	$(MAKE) layout-test-3.0
 	$(MAKE) equiv-unit-3.0
-	$(MAKE) eco-guard-faults
 	$(MAKE) layout-test-3.1
+	$(MAKE) eco-guard-faults
 	$(MAKE) layout-test-4.0
 	$(MAKE) signoff-4.0
 	$(MAKE) sim-runs-4.0
 	$(MAKE) single-port-assert-fault
-	$(MAKE) layout-test-1.x
-	$(MAKE) release-1.0-check
-	$(MAKE) release-1.1-check
-	$(MAKE) release-1.2-check
 	$(MAKE) release-2.0-check
-	$(MAKE) release-3.0-check
-	$(MAKE) signoff-function-1.x
 	$(MAKE) signoff-ddp_tap
+	$(MAKE) release-1.x-ports
 	$(MAKE) signoff-ostia_ddp_2_0
 	$(MAKE) flat-timing four-state check-tm2-ostia_ddp
 	$(MAKE) clock-sweep CLOCK_SWEEP_SET=full CLOCK_SWEEP_RECORD=$(if $(filter --record,$(SIGNOFF_ARGS)),1)

@@ -1,8 +1,8 @@
 # Routing and antenna guards of the ECO stages, each shown to stop on a planted fault in a copy of a routed layout
-# Included by the Makefile after flow/release_3_0.mk. The layouts are the 3.0 partition and top and the 2.0 top.
+# Included by the Makefile after the 3.1 flows. The layouts are the 3.1 partition and top and the 2.0 top.
 ECO_GUARD_DIR ?= $(BUILD_DIR)/eco_guards
-ECO_GUARD_TAP_ODB ?= $(TAP30_FINAL)/ddp_tap.odb
-ECO_GUARD_TOP_ODB ?= $(TOP30_FINAL)/ostia_ddp.odb
+ECO_GUARD_TAP_ODB ?= $(TAP31_FINAL)/ddp_tap.odb
+ECO_GUARD_TOP_ODB ?= $(TOP31_FINAL)/ostia_ddp.odb
 ECO_GUARD_TOP20_ODB ?= $(TOP20_FINAL)/ostia_ddp.odb
 ECO_GUARD_THREADS ?= 4
 

@@ -31,15 +31,10 @@ tap_spares_short       flow/ddp_tap/eco.tcl              spares_routing tap   sh
 tap_spares_open        flow/ddp_tap/eco.tcl              spares_routing tap   open          9212
 top_spares_antenna     flow/ostia_ddp_2_0/spares.tcl     spares_antenna top   antenna       9211
 top_spares_short       flow/ostia_ddp_2_0/spares.tcl     spares_routing top   short         9212
-eco_1_1_antenna        flow/ostia_ddp/eco.tcl            eco_antenna    top   antenna       9221
-eco_1_1_routing        flow/ostia_ddp/eco.tcl            eco_routing    top   supply_on_pin 9222
-metal_1_2_antenna      flow/ostia_ddp/metal_eco.tcl      metal_antenna  top   far_spare     9231
-metal_1_2_short        flow/ostia_ddp/metal_eco.tcl      metal_routing  top   short         9232
-metal_1_2_open         flow/ostia_ddp/metal_eco.tcl      metal_routing  top   open          9232
 slew_2_0_antenna       flow/ostia_ddp_2_0/slew_eco.tcl   eco_antenna    top20 antenna       9241
 slew_2_0_routing       flow/ostia_ddp_2_0/slew_eco.tcl   eco_routing    top20 supply_on_pin 9242
-slew_3_0_antenna       flow/ostia_ddp_3_0/slew_eco.tcl   eco_antenna    top   antenna       9241
-slew_3_0_routing       flow/ostia_ddp_3_0/slew_eco.tcl   eco_routing    top   supply_on_pin 9242
+slew_3_1_antenna       flow/ostia_ddp_3_1/slew_eco.tcl   eco_antenna    top   antenna       9241
+slew_3_1_routing       flow/ostia_ddp_3_1/slew_eco.tcl   eco_routing    top   supply_on_pin 9242
 "
 
 run_case() {

@@ -125,8 +125,9 @@ extra_rules = false
 figure = "die_area_um2"
 max = 5600000
 
-# The hub sees the same ports in the same order on each edge as in 1.2; outline, placement and wires are new
+# The hub sees the same ports in the same order on each edge as in 1.0 to 1.2 (make release-1.x-ports); outline,
+# placement and wires are new
 [frozen]
-start = "build/ostia_ddp_1_2/final/ostia_ddp.def"
+start = "build/release_1.x/tree/build/ostia_ddp/layout/3_place.def"
 keep = ["ports", "pin_order"]
 reason = "release 2.0 keeps 1.2's ports and the hub's pin order on each edge in a new outline"
