@@ -155,10 +155,10 @@ What did not change at the boundary:
 The grade is chosen in the constraints. ``constraints/ostia_ddp.sdc`` and ``constraints/ddp_tap.sdc`` take the
 period from ``CLK_PERIOD_NS``, a Tcl variable ``::CLK_PERIOD_NS`` set before the file is read or else the
 environment, and use 8.0 when neither is set. Any other value than 8.0 or 6.667 stops the file with an error. The
-per-mode SDCs of the 3.0 hand-off set ``::SIGNOFF_MODE`` and then ``set ::CLK_PERIOD_NS 6.667`` ahead of the
-project's file, and 2.0's set no period, so they read 8.0. A chip flow that reads ``constraints/ostia_ddp.sdc``
-itself must set the variable for 3.0. At 6.667 ns the top's bounds on its crossings, among them the reset pins'
-``set_max_delay`` of one core period, tighten to 6.667 ns. No exception is new, and no limit is eased.
+per-mode SDCs of the 3.0 hand-off are written resolved at 6.667 ns, and 2.0's at 8.0 ns (see Clocks). A chip flow
+that reads ``constraints/ostia_ddp.sdc`` itself must set the variable for 3.0. At 6.667 ns the top's bounds on its
+crossings, among them the reset pins' ``set_max_delay`` of one core period, tighten to 6.667 ns. No exception is
+new, and no limit is eased.
 
 One RTL unit changed. The event FIFO (``rtl/ddp_event_fifo.sv``) forms every enable and next value for both
 levels of ``ev_ready``, which then selects between them late in the cycle. ``make equiv-unit-3.0`` proves it
@@ -790,9 +790,14 @@ Clocks
      - 40 ns
      - register ring, both modes; asynchronous to ``clk``
 
-Every port budget counts from the mean clock arrival at the top's registers (``at_mean_arrival`` in
-``constraints/ostia_ddp.sdc``). The top's tree is balanced so that the partitions' registers and the top's are
-clocked together (``doc/budgets.rst``, Clock balance). In 2.0 the tree runs from the west pin along the strip and
+Every port budget counts from the mean clock arrival at the top's registers. ``constraints/ostia_ddp.sdc`` takes
+that reference from sign-off's ``at_mean_arrival``, which names the register whose clock arrival lies nearest the
+mean as the ``-reference_pin`` of each port delay. The hand-off's SDCs are resolved, one a level and mode, so a
+chip's timer reads them without sign-off's files. A timing session on the delivered netlist and its extraction at
+the slow, typical and fast corners writes each with every clock, delay, load, driver, exception and case setting
+as a number, and with the register nearest the mean at all three corners as reference. The top's tree is
+balanced so that the partitions' registers and the top's are clocked together (``doc/budgets.rst``, Clock
+balance). In 2.0 the tree runs from the west pin along the strip and
 up the spine to the four partition clock pins at the spine's crossing with the row channel. As routed, it clocked
 the copies' registers 0.143 ns (slow corner) and 0.085 ns (fast corner) before the top's, the reverse of 1.x, so
 the balance stage put one ``sg13g2_buf_1`` in front of each partition's clock pin, which left the copies 0.007 and
