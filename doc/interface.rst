@@ -420,9 +420,14 @@ Where requests meet
      - only after a sampled line of ``k`` < 4 words followed by a line start at most ``4 - k`` cycles after its
        last word; the window restarts and the data is not used
    * - history read and write in one cycle
-     - only at a line start two idle cycles after a sampled line: the read goes first, the write one cycle later
+     - only at the first read of a line that starts one to three cycles after a sampled line's last word, with
+       one of that line's last two group writes. The read goes first. A write that meets it, or meets a write
+       already waiting, lands one cycle later with its own word and address, so every write lands within two
+       cycles of the read
    * - score-line read and write of one address
-     - never meet: the read address leads
+     - never meet. The read address leads within a line, and a word that a new line would read in or before the
+       cycle of its write is taken from the write data instead. That happens to a row whose line lasted one or
+       two cycles and to the only word of the first of three lines that start on consecutive cycles
    * - ``rst_n`` during a ring frame
      - the frame is lost at every node, and the ring side resets as for ``ring_rst_n``
    * - ``ring_rst_n`` during a line

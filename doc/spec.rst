@@ -502,13 +502,20 @@ Conflicts
   condition at each suppressed write, in every run of the held bench in either simulator, and ``make
   suppress-assert-fault`` shows it stopping both on a copy whose ``first`` lines no longer write every macro.
 * History word: a group is read in cycle 0 of its first word and written in cycle 3 of the last word the line
-  delivers in it. Within a line the two never fall in the same cycle. When a sampled line is followed by a line
-  start after exactly two idle cycles, the new line's first read falls in the cycle of the old line's last write:
-  the read goes first and the write follows in the next cycle, which is always free.
-* Score lines: word ``m`` of a row is read before slot ``m`` and written at slot ``m``, so the read address leads
-  the write address, and a read and a write of one address never meet. The one exception is a line that starts
-  one or two cycles after the previous one: its first words would be read before the previous row has written
-  them, so the kernel does not read those words and takes them from the write data instead.
+  delivers in it. Within a line the two never fall in the same cycle. A line start one to three cycles after a
+  sampled line's last word can put the new line's first read in the cycle of one of that line's last two group
+  writes. The read goes first. A write that meets the read, or meets a write already waiting, waits one cycle with
+  its own word and address, so at most two writes wait in turn, and each lands in cycle 1 or 2 of the new line's
+  word 0, before its first write and its next read. A waiting write is never of the word read, since a line with
+  ``full`` set reads the slot after the one the previous sampled line wrote. ``rtl/tap_history.sv`` asserts that
+  no read meets a waiting write.
+* Score lines: word ``m`` of a row is read two cycles before slot ``m`` and written at slot ``m``, so within a
+  line the read address leads the write address. Across line starts a word's read can fall in or before the
+  cycle of its write in two cases, and the kernel then does not read the word but takes it from the write data.
+  In the first, a line starts one or two cycles after the previous one, whose row of one or two words is still
+  being written. In the second, three lines start on consecutive cycles, and the first line's only word is
+  written in the cycle in which the third line reads it. Every other word is written at least one cycle before
+  it is read, so a read and a write of one address never meet, as ``rtl/ddp_kernel.sv`` asserts.
 * Ring and commit: see the interface description.
 
 Floorplan and port budgets

@@ -50,6 +50,9 @@ module ddp_kernel
   logic [8:0]       read_length [2];
   logic [8:0]       previous_length;
   logic             read_forward;
+  logic             read_forward_older;
+  logic [1:0]       read_forwarded;
+  logic [1:0]       read_from_late;
   logic [1:0]       read_mask;
   logic [1:0]       read_enable;
   logic [1:0]       write_enable;
@@ -63,8 +66,8 @@ module ddp_kernel
   logic             next_target;
   logic [8:0]       next_number;
   logic [1:0]       next_mask;
-  logic             next_forward;
-  logic             next_forward_late;
+  logic [1:0]       next_forwarded;
+  logic [1:0]       next_from_late;
   logic             slot_valid;
   logic             slot_start;
   logic             slot_apply;
@@ -72,8 +75,8 @@ module ddp_kernel
   logic             slot_target;
   logic [8:0]       slot_number;
   logic [1:0]       slot_mask;
-  logic             slot_forward;
-  logic             slot_forward_late;
+  logic [1:0]       slot_forwarded;
+  logic [1:0]       slot_from_late;
 
   logic [TAPS*8-1:0] return_data;
   logic              return_valid;
@@ -81,7 +84,7 @@ module ddp_kernel
   logic [31:0]       row_data [2];
   logic [31:0]       forward_early;
   logic [31:0]       forward_late;
-  logic [31:0]       forward_data;
+  logic [31:0]       forward_word [2];
   logic [31:0]       stored [2];
   logic              forward_clk;
 
@@ -149,13 +152,22 @@ module ddp_kernel
   for (genvar i = 0; i < 2; i++) begin : g_length
     assign read_length[i] = early_start && early_target == 1'(i) ? early_slot : row_length[i];
     assign read_mask[i] = reading && read_slot < read_length[i];
-    assign read_enable[i] = reading && !(read_forward && read_target != 1'(i));
+    assign read_forwarded[i] = read_target == 1'(i) ? read_forward_older : read_forward;
+    assign read_enable[i] = reading && !read_forwarded[i];
   end
 
   // A row of one or two words is still being written when the next line reads it, so its words are forwarded.
   assign previous_length = read_target ? read_length[0] : read_length[1];
   assign read_forward = reading && read_slot < previous_length && previous_length <= 9'd2;
   assign read_address = read_slot[7:0];
+
+  // After two lines of one slot each, the older row's only word is written in the cycle of its read, so it is
+  // forwarded too. It reaches the slot in the late forwarding register.
+  assign read_forward_older = early_start && next_start && slot_start;
+
+  for (genvar i = 0; i < 2; i++) begin : g_from_late
+    assign read_from_late[i] = read_target == 1'(i) || previous_length == 9'd2;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +210,8 @@ module ddp_kernel
       slot_valid <= next_valid;
       slot_start <= next_start;
       slot_apply <= next_apply;
-      // The read address leads the write address, so a read and a write of one word never meet.
+      // The read address leads the write address, and a word written in its read cycle is forwarded instead, so
+      // a read and a write of one word never meet.
       assert (!(read_enable[0] && write_enable[0] && read_address == write_address));
       assert (!(read_enable[1] && write_enable[1] && read_address == write_address));
     end
@@ -209,14 +222,14 @@ module ddp_kernel
     next_target <= read_target;
     next_number <= read_slot;
     next_mask <= read_mask;
-    next_forward <= read_forward;
-    next_forward_late <= previous_length == 9'd2;
+    next_forwarded <= read_forwarded;
+    next_from_late <= read_from_late;
     slot_maps <= next_maps;
     slot_target <= next_target;
     slot_number <= next_number;
     slot_mask <= next_mask;
-    slot_forward <= next_forward;
-    slot_forward_late <= next_forward_late;
+    slot_forwarded <= next_forwarded;
+    slot_from_late <= next_from_late;
   end
 
   // Score return
@@ -276,10 +289,10 @@ module ddp_kernel
     forward_late <= forward_early;
   end
 
-  assign forward_data = slot_forward_late ? forward_late : forward_early;
-
+  // Stored rows, read or forwarded
   for (genvar i = 0; i < 2; i++) begin : g_stored
-    assign stored[i] = slot_forward && slot_target != 1'(i) ? forward_data : row_data[i] & {32{slot_mask[i]}};
+    assign forward_word[i] = slot_from_late[i] ? forward_late : forward_early;
+    assign stored[i] = slot_forwarded[i] ? forward_word[i] : row_data[i] & {32{slot_mask[i]}};
   end
 
   // Slot controls

@@ -29,24 +29,49 @@ module tap_history
   logic [8:0]               write_address;
   logic                     write_request;
   logic                     write_waiting;
+  logic                     write_deferred;
+  logic                     waiting_clk;
+  logic [BYTES-1:0][7:0]    waiting_indices;
+  logic [8:0]               waiting_address;
+  logic [BYTES-1:0][7:0]    write_data;
+  logic [8:0]               write_target;
   logic                     memory_enable;
   logic                     memory_write;
   logic [8:0]               memory_address;
 
   // Memory access, held off in scan shift
   assign write_request = group_end || write_waiting;
+  assign write_data = write_waiting ? waiting_indices : group_indices;
+  assign write_target = write_waiting ? waiting_address : write_address;
   assign memory_enable = (history_read || write_request) && !scan_en;
   assign memory_write = write_request && !history_read;
-  assign memory_address = history_read ? {read_slot, read_group} : write_address;
+  assign memory_address = history_read ? {read_slot, read_group} : write_target;
 
-  // A write that meets the read of the next line's first group waits one cycle. Only full sampled lines read, and a
-  // sampled line of fewer than four words restarts the window, so the cycle after such a read is always free.
+  // Waiting write
+  // A group end that meets the next line's first read, or a write already waiting, waits one cycle in registers of
+  // its own, since the group registers may take the next word at the end of that cycle. Only a line start one to
+  // three cycles after the previous line's last word puts a read on a group end, and at most two group ends wait in
+  // turn. Each lands in cycle 1 or 2 of the new line's word 0, before its first write and its next read.
+  assign write_deferred = group_end && (history_read || write_waiting);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_waiting <= 1'b0;
     end else begin
-      write_waiting <= write_request && history_read;
+      write_waiting <= write_deferred;
     end
+  end
+
+  ddp_clock_gate u_gate_waiting (
+    .clk         (clk),
+    .enable      (write_deferred),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_indices <= group_indices;
+    waiting_address <= write_address;
   end
 
   ddp_sram_1p_512x64 u_sram (
@@ -54,7 +79,7 @@ module tap_history
     .en      (memory_enable),
     .wr_en   (memory_write),
     .addr    (memory_address),
-    .wr_data (group_indices),
+    .wr_data (write_data),
     .rd_data (read_bytes)
   );
 
@@ -95,5 +120,16 @@ module tap_history
 
   // Leaving indices
   assign old_bins = word_in_group == 3'd0 ? read_bytes[0] : group_indices[word_in_group];
+
+  // Checks, out of reset
+  // A simulator starts a register with an asynchronous reset from a random value when the reset is low from the
+  // start, until the first clock edge; the check waits for the reset's release.
+
+  // Waiting write check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_waiting && history_read));
+    end
+  end
 
 endmodule
