@@ -90,6 +90,13 @@ and runs them at other clocks (section Release 2.0.1).
    * - ``core_release``, ``ring_release``
      - release 2.0.1: a line start on the 4th and on the 5th ``clk`` edge after ``rst_n`` rises, and ring frames
        whose bytes straddle the ring side's release, so that a side leaving reset an edge early fails
+   * - ``history_short_group``, ``kernel_row_forward``
+     - a short line's last whole history group written in the cycle of the next line's first read, and a one-word
+       row read by the line two starts later in the cycle of its write; they join the run of ``restart``
+   * - ``ring_reset_commit``, ``ring_reset_edge``
+     - ``ring_rst_n`` 0 to 12 cycles after a commit's apply line starts, and 1 to 2 cycles before a line start:
+       the apply line keeps its set and the default commit applies once; they join the run of ``ring_reset``, also
+       at half rate
 
 The first eighteen cases were those of release 1.1; the text below this table up to Release 2.0.1 describes
 releases 1.1 to 2.0. All twelve runs (eighteen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator

@@ -342,6 +342,287 @@ def check_ring_release(case, files, outcome):
 
 
 
+# Last complete history group of a short line. A full sampled line of 8g+1 words followed by one idle cycle, or
+# of 8g+2 words cut by the next line start, completes group g-1 in the cycle in which the next line reads its
+# first group, and reaches one or two words into group g. The line of the same slot 16 sampled lines earlier is
+# dark (bin 0) in group g-1 and the short line is flat there, so the short line's write of group g-1 must
+# replace the dark indices. A lost write would leave them for the line that reuses the slot 16 sampled lines
+# later, which would then take a second sample from bin 0 and wrap its count, and the quartiles of those 64
+# columns would stay wrong until the window restarts. A probe line after that shows it: grey 137, 141 and 145
+# score 0, 1 and 2 on the right window.
+SHORT_GROUPS = ((12, 1, 1), (25, 1, 1), (6, 2, 0), (31, 2, 0))  # (g, words after word 8g-1, idle cycles)
+SHORT_FIRST_LINE = 17
+SHORT_DARK = 0
+SHORT_PROBES = (137, 141, 145, 136, 145, 141, 137, 141)
+SHORT_HOLES = (1, 2, 3)
+
+
+def short_lines():
+    """Line index of each short line and the words it delivers."""
+    return {SHORT_FIRST_LINE + 2 * index: 8 * group + extra for index, (group, extra, _) in enumerate(SHORT_GROUPS)}
+
+
+def short_probe_line():
+    return SHORT_FIRST_LINE + 2 * (len(SHORT_GROUPS) - 1) + model.WINDOW + 1
+
+
+def group_columns(group):
+    """Image columns of local column group `group - 1` in every partition."""
+    return range(64 * (group - 1), 64 * group)
+
+
+def case_history_short_group():
+    generate = generator()
+    lines = short_probe_line() + 2
+    case, starts = flat_case("history_short_group", 2105, lines, generate.thresholds(hole=SHORT_HOLES))
+    shorts = short_lines()
+    dark = {line - model.WINDOW: group for line, (group, _, _) in zip(shorts, SHORT_GROUPS)}
+    probes = {column: SHORT_PROBES[column % len(SHORT_PROBES)]
+              for group, _, _ in SHORT_GROUPS for column in group_columns(group)}
+    start = starts[0]
+    for line in range(lines):
+        if line in dark:
+            pixels = flat_pixels({column: SHORT_DARK for column in group_columns(dark[line])})
+        elif line == short_probe_line():
+            pixels = flat_pixels(probes)
+        else:
+            pixels = flat_pixels()
+        if line in shorts:
+            idle = SHORT_GROUPS[(line - SHORT_FIRST_LINE) // 2][2]
+            start = case.line(start, pixels, words=shorts[line]) + idle
+        else:
+            case.line(start, pixels)
+            start = starts[1] if line == 0 else start + generate.flat_pitch()
+    case.probe_start = case_line_start(case, short_probe_line() + 1)
+    return case
+
+
+def case_line_start(case, line):
+    """Stimulus line of the word 0 of line `line` of the first core reset."""
+    return [cycle for cycle in range(case.end) if case.valid[cycle] and case.sol[cycle]][line]
+
+
+def check_history_short_group(case, files, outcome):
+    shorts = short_lines()
+    found = {line.number: (len(line.words), line.ctrl["full"], line.ctrl["restart"]) for line in outcome.lines
+             if line.number in shorts}
+    expected = {line: (words, True, False) for line, words in shorts.items()}
+    if found != expected:
+        raise SystemExit(f"history_short_group: short lines (words, full, restart) {found}, expected {expected}")
+    generate = generator()
+    gaps = [after.start - line.start for line, after in zip(outcome.lines, outcome.lines[1:]) if line.number in shorts]
+    spacing = [generate.words_cycles(8 * group + extra) + idle for group, extra, idle in SHORT_GROUPS]
+    if gaps != spacing:
+        raise SystemExit(f"history_short_group: the lines after the short lines start {gaps} cycles after them, "
+                         f"not {spacing}")
+    if any(line.ctrl["apply"] for line in outcome.lines[2:]):
+        raise SystemExit("history_short_group: a commit applies after line 1")
+    for group, _, _ in SHORT_GROUPS:
+        columns = list(group_columns(group))
+        codes = [map_codes(outcome, case, case.probe_start, column) for column in columns]
+        right = [flat_code(SHORT_PROBES[column % len(SHORT_PROBES)], SHORT_HOLES) for column in columns]
+        if codes != right or len(set(right)) < 3:
+            raise SystemExit(f"history_short_group: probe codes of group {group - 1} are {codes}, not {right}")
+
+
+# Kernel row forwarding from two lines back. A full window of grey 136; line A is one word whose pixels are grey
+# 0 (point score -7), line B one word a word slot later and line C a whole line a slot after B. Line C's slot 0
+# reads word 0 of row A, which line A wrote two slots earlier, so the kernel must take it as written. Rows B and
+# C score 0 (the one-word lines restart the window), so map line B word 0 has -S3 = 21 in columns 1 to 6: spots
+# of severity 1 at the default thresholds, 0x09999990.
+ROW_FORWARD_LINE = 17
+ROW_FORWARD_DARK = 0
+ROW_FORWARD_WORD = 0x09999990
+
+
+def case_kernel_row_forward():
+    generate = generator()
+    case = generate.Case("kernel_row_forward", 2106)
+    generate.power_up(case)
+    line_a = generate.FIRST_LINE
+    for _ in range(ROW_FORWARD_LINE):
+        case.line(line_a, flat_pixels())
+        line_a += generate.flat_pitch()
+    line_b = case.line(line_a, flat_pixels({column: ROW_FORWARD_DARK for column in range(8)}), words=1)
+    line_c = case.line(line_b, flat_pixels(), words=1)
+    for line in range(3):
+        case.line(line_c + generate.flat_pitch() * line, flat_pixels())
+    case.row_starts = (line_a, line_b, line_c)
+    return case
+
+
+def check_kernel_row_forward(case, files, outcome):
+    generate = generator()
+    line_a, line_b, line_c = case.row_starts
+    if [line.start - 1 for line in outcome.lines[ROW_FORWARD_LINE:ROW_FORWARD_LINE + 3]] != [line_a, line_b, line_c]:
+        raise SystemExit("kernel_row_forward: lines A, B and C are not lines 17 to 19")
+    if not outcome.lines[ROW_FORWARD_LINE].ctrl["full"]:
+        raise SystemExit("kernel_row_forward: line A is not scored on a full window")
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    cycle = line_c + generate.map_offset()
+    if words.get(cycle) != ROW_FORWARD_WORD:
+        raise SystemExit(f"kernel_row_forward: map line B word 0 is {words.get(cycle)}, not {ROW_FORWARD_WORD:08x}")
+
+
+# Ring reset while the core copies a commit. Each trial commits low thresholds and EV_MIN 3 on a web whose taps
+# have their own BASE, brought back after the trial before by a commit with a window restart. The threshold commit
+# applies at line n on a full window, and ring_rst_n falls j clk periods after the line start edge, for j from 0
+# to 12 (the stimulus delay puts the fall an eighth to seven eighths of a period later). Line n must be binned,
+# classified and filtered with the committed set, and the default commit applies at line n+1. The generator
+# refuses the case unless map line n differs in 64 columns or more from the map that the default thresholds would
+# give on the same scores.
+COMMIT_RESET_OFFSETS = tuple(range(13))
+COMMIT_RESET_LEVELS = (118, 124, 131, 113)
+COMMIT_RESET_BELOW = 40
+COMMIT_RESET_FIRST = 17
+COMMIT_RESET_PITCH = 18
+
+
+def commit_reset_set():
+    generate = generator()
+    return {**generate.thresholds(hole=(1, 2, 3), spot=(2, 30, 40), faint=(6, 90, 120)), model.EV_MIN: 3}
+
+
+def commit_reset_bases():
+    return generator().bases_for(COMMIT_RESET_LEVELS, COMMIT_RESET_BELOW)
+
+
+def commit_reset_lines():
+    """Apply line of each trial's threshold commit."""
+    return [COMMIT_RESET_FIRST + COMMIT_RESET_PITCH * trial for trial in range(len(COMMIT_RESET_OFFSETS))]
+
+
+def case_ring_reset_commit():
+    generate = generator()
+    case = generate.Case("ring_reset_commit", 2107)
+    applies = commit_reset_lines()
+    lines = applies[-1] + 3
+    web = generate.defect_web(case, COMMIT_RESET_LEVELS, 0, lines)
+    generate.power_up(case)
+    starts = generate.line_starts(lines, model.TAPS + 1, generate.flat_pitch())
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
+    generate.configure(case, generate.settled(starts[0]), bases=commit_reset_bases(), starts=starts)
+    settings = commit_reset_set()
+    for line, offset in zip(applies, COMMIT_RESET_OFFSETS):
+        generate.configure(case, case.place_commit(starts[line - 1] + 1, len(settings) + 1, starts), front=settings)
+        case.low("ring_rst_n", starts[line] + 1 + offset)
+        if line != applies[-1]:
+            generate.configure(case, generate.settled(starts[line + 1]), bases=commit_reset_bases(), starts=starts)
+    case.starts = starts
+    return case
+
+
+def check_ring_reset_commit(case, files, outcome):
+    applies = commit_reset_lines()
+    expected = [0, 1] + [line + step for line in applies for step in (0, 1, 2)][:-1]
+    found = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if found != expected or any(line.epoch for line in outcome.lines):
+        raise SystemExit(f"ring_reset_commit: commits applied at lines {found}, expected {expected}")
+    settings = commit_reset_set()
+    rows = {line.number: line for line in outcome.lines}
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    generate = generator()
+    for line in applies:
+        applied = rows[line].settings
+        if not rows[line].ctrl["full"] or applied.ev_min != settings[model.EV_MIN] or \
+                applied.hole != (1, 2, 3) or applied.base != tuple(commit_reset_bases()):
+            raise SystemExit(f"ring_reset_commit: line {line} is not a full line with the committed set")
+        point, sum3, sum27 = model.kernel_sums(rows[line - 1].scores, rows[line].scores, rows[line + 1].scores)
+        committed = model.classify(point, sum3, sum27, applied)
+        default = model.classify(point, sum3, sum27, model.Settings())
+        sent = [words.get(case.starts[line + 1] + generate.words_cycles(word) + generate.map_offset())
+                for word in range(model.WORDS)]
+        if sent != [model.pack_map_word(committed, word) for word in range(model.WORDS)]:
+            raise SystemExit(f"ring_reset_commit: map line {line} is not classified with the committed set")
+        if np.count_nonzero(committed != default) < 64:
+            raise SystemExit(f"ring_reset_commit: map line {line} hardly differs under the default thresholds")
+
+
+# Ring reset just before a line start. On a full window with the defaults, ring_rst_n falls in the stimulus line
+# before the one that carries word 0 of line n, an eighth to seven eighths of a clk period more than one period
+# before the line start edge, so that edge is the second clk edge after the fall. The core sees the reset in the
+# cycles of line n, which goes on with the active settings and is scored on the full window, and the default
+# commit applies once, at line n+1, with a window restart. Lines are a cycle longer than the flat pitch, so each
+# trial meets the ring clock at another phase. STATUS read after the ring side's release shows the default commit
+# still pending. A write whose header reaches the front node after the latest end of COMMIT_PENDING, counted from
+# the line start edge of line n+1, lands, and STATUS then reads 0. Holes and spots on line n and on the first line
+# scored on the refilled window show in the map.
+EDGE_TRIALS = 4
+EDGE_FIRST = 16
+EDGE_PITCH = model.WINDOW + 1
+EDGE_VALUE = 4
+
+
+def edge_lines():
+    return [EDGE_FIRST + EDGE_PITCH * trial for trial in range(EDGE_TRIALS)]
+
+
+def case_ring_reset_edge():
+    generate = generator()
+    case = generate.Case("ring_reset_edge", 2108)
+    web = generate.Web(case.rng, (136,) * model.TAPS, column_spread=0.5, noise=1.0)
+    lines = edge_lines()[-1] + EDGE_PITCH + 2
+    for line in edge_lines():
+        for marked in (line, line + EDGE_PITCH):
+            columns = case.rng.choice(model.COLUMNS - 8, 12, replace=False)
+            web.add([marked], [int(column) for column in columns], 60)
+            first = int(case.rng.integers(20, model.COLUMNS - 20))
+            web.add([marked - 1, marked, marked + 1], list(range(first, first + 3)), -14)
+    generate.power_up(case)
+    pitch = generate.flat_pitch() + 1
+    starts = [generate.FIRST_LINE + pitch * line for line in range(lines)]
+    for index, start in enumerate(starts):
+        case.line(start, web.pixels(index))
+    for line in edge_lines():
+        reset = starts[line] - 1
+        case.low("ring_rst_n", reset)
+        release = reset + generate.reset_cycles()
+        case.send(release + generate.ring_cycles(3) + 1, [generate.read_frame(generate.FRONT, model.STATUS)])
+        case.send(generate.settled(starts[line + 1]),
+                  [generate.write_frame(generate.FRONT, generate.HOLE[0], EDGE_VALUE),
+                   generate.read_frame(generate.FRONT, generate.HOLE[0]),
+                   generate.read_frame(generate.FRONT, model.STATUS)])
+    case.starts = starts
+    return case
+
+
+def check_ring_reset_edge(case, files, outcome):
+    generate = generator()
+    expected = [0] + [line + 1 for line in edge_lines()]
+    found = [line.number for line in outcome.lines if line.ctrl["apply"]]
+    if found != expected or any(line.epoch for line in outcome.lines):
+        raise SystemExit(f"ring_reset_edge: commits applied at lines {found}, expected {expected}")
+    rows = {line.number: line for line in outcome.lines}
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    for line in edge_lines():
+        for scored in (line, line + EDGE_PITCH):
+            if not rows[scored].ctrl["full"] or (scored > line and rows[scored - 1].ctrl["full"]):
+                raise SystemExit(f"ring_reset_edge: line {scored} is not the line scored as intended")
+            sent = [words.get(case.starts[scored + 1] + generate.words_cycles(word) + generate.map_offset())
+                    for word in range(model.WORDS)]
+            if None in sent or not any(sent):
+                raise SystemExit(f"ring_reset_edge: map line {scored} carries no codes")
+    statuses = generate.read_results(case, outcome, model.STATUS)
+    if statuses != [0x02, 0x00] * EDGE_TRIALS or \
+            generate.read_results(case, outcome, generate.HOLE[0]) != [EDGE_VALUE] * EDGE_TRIALS:
+        raise SystemExit(f"ring_reset_edge: STATUS reads {statuses}; the write at the bound did not land")
+
+    # the write's header after the latest end, the flag cleared within the bound
+    low, high = model.pending_bounds(generate.CLOCKS.period_ns, generate.CLOCKS.ring_ns)
+    writes = [result for frame, result in zip(case.frames, outcome.frames)
+              if frame.header == 0x80 and frame.address == generate.HOLE[0]]
+    clears = dict(outcome.pending_clears)
+    for line, result in zip(edge_lines(), writes):
+        edge = case.starts[line + 1] + 1
+        header = generate.ring_edge_time(result.start_edge + 1) - edge * generate.CLOCKS.period_ns
+        line_time = edge * model.picoseconds(generate.CLOCKS.period_ns)
+        if header <= high or line_time not in clears or \
+                not low * 1000 - 1 <= clears[line_time] - line_time <= high * 1000 + 1:
+            raise SystemExit(f"ring_reset_edge: line {line + 1}: header {header:.1f} ns after the line start, "
+                             f"COMMIT_PENDING bound {low:.1f} to {high:.1f} ns")
+
+
 # Half-rate cadence. The cases run on webs whose columns spread over all 16 bins, with thresholds as low as 1, so
 # that a count one sample off changes the map. Lines of random pixels come first, so that the memories hold earlier
 # contents when the settings restart the window, and no reset clears them before the spacings. Snapshots of the
@@ -636,6 +917,10 @@ CASES = {
     "snapshot_again": case_snapshot_again,
     "core_release": case_core_release,
     "ring_release": case_ring_release,
+    "history_short_group": case_history_short_group,
+    "kernel_row_forward": case_kernel_row_forward,
+    "ring_reset_commit": case_ring_reset_commit,
+    "ring_reset_edge": case_ring_reset_edge,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -646,6 +931,10 @@ CHECKS = {
     "snapshot_again": check_snapshot_again,
     "core_release": check_core_release,
     "ring_release": check_ring_release,
+    "history_short_group": check_history_short_group,
+    "kernel_row_forward": check_kernel_row_forward,
+    "ring_reset_commit": check_ring_reset_commit,
+    "ring_reset_edge": check_ring_reset_edge,
 }
 
 # Cases of the half-rate derivative alone
