@@ -200,7 +200,20 @@ foreach cell $balance_cells {
   }
 }
 if {$best_cell eq ""} {
-  balance_log "No delay cell improves the balance: no change."
+  # A trial's insert_buffer takes the detailed wires off the net it splits, and taking the cell out again does not
+  # bring them back, so those nets are routed again on their kept guides.
+  set block [ord::get_db_block]
+  set unwired {}
+  foreach branch $branches {
+    set net [$block findNet [get_full_name [lindex $branch 0]]]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  balance_log "No delay cell improves the balance: no change; nets routed again: [llength [lsort -unique $unwired]]"
+  if {[llength $unwired]} {
+    detailed_route {*}$::all_args
+  }
   close $balance_channel
   return
 }

@@ -37,7 +37,7 @@ eco_log "before: [llength $violators] pins over the slew limit: [join $violators
 if {[llength $violators] == 0} {
   eco_log "nothing to repair"
   write_db $::env(ECO_RESULTS)/6_1_fill.odb
-  return
+  exit
 }
 
 # Repair, with every cell held but the drivers and loads of the nets over the limit
