@@ -136,8 +136,8 @@ if {$signoff_mode eq "flow"} {
 
 # Crossing from ring_clk
 # clk and ring_clk are asynchronous. The only paths between them carry the shadow BASE and SHIFT, which are held
-# on ring_clk while a commit is pending and copied into the core only on the apply flag of tap_ctrl, which the
-# top raises from its synchronised commit request. Bounding them to one core period keeps the copy settled
+# on ring_clk while a commit is pending and through a ring reset, and copied into the core only on the apply flag
+# of tap_ctrl, which the top raises from its synchronised commit request. Bounding them to one core period keeps the copy settled
 # within the cycle it is taken.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks $core_clock]
 # No hold requirement between asynchronous clocks

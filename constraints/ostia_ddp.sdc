@@ -127,8 +127,7 @@ if {$signoff_mode eq "flow"} {
 }
 
 # Asynchronous resets
-# In func mode each reset reaches only synchroniser chains (the ddp_reset_sync of each domain, and for ring_rst_n
-# also the core's ddp_sync of it). In shift mode it reaches every register through the test_mode bypass, while
+# In func mode each reset reaches only the synchroniser chain of its domain (ddp_reset_sync). In shift mode it reaches every register through the test_mode bypass, while
 # the tester holds it high. Its release is taken on the clock by the synchronisers, so the pin is bounded to one
 # core period instead of being timed against a clock.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]

@@ -370,8 +370,8 @@ that margin. Flat timing reports it for every copy (``hold_inside_u_tapN`` in ea
 Crossings
 ---------
 
-Inside the partition, ``BASE`` and ``SHIFT`` are held on ``ring_clk`` while a commit is pending and copied into
-the core on the apply flag of ``tap_ctrl``. They are the only paths between the two clocks in the partition, and
+Inside the partition, ``BASE`` and ``SHIFT`` are held on ``ring_clk`` while a commit is pending and through a
+ring reset, and copied into the core on the apply flag of ``tap_ctrl``. They are the only paths between the two clocks in the partition, and
 they are bounded to one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and have no hold check.
 ``rst_n`` and ``ring_rst_n`` are not asynchronous at the partition, because both come from the top's reset stages.
 The top bounds its own ``rst_n`` and ``ring_rst_n`` pins, which are asynchronous, to one core period.

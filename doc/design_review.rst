@@ -141,9 +141,11 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - A ring reset that falls in the cycle a partition copies its shadows can leave one line binned with mixed
        settings.
      - minor
-     - None in the logic: the default commit that the reset makes pending restarts the window at the next line,
-       so at most one line of scores is affected.
-     - Not covered by a test; the clock phase cannot be placed exactly in the bench.
+     - The shadows have no reset. A ring reset withdraws the commit request at once, and the shadows take their
+       defaults only after the ring side's release, on the edge that requests the default commit. The core copies
+       the whole set on the edge that takes a commit, the thresholds and ``EV_MIN`` into registers of its own, and
+       each partition two cycles later, so every copy meets held data and the apply line keeps the committed set.
+     - tests ``ring_reset_commit`` and ``ring_reset_edge``
    * - F4
      - A write to the front node's own registers while a commit is pending cannot be voided in its header, which
        has left before the address is known.
@@ -155,9 +157,10 @@ bench run (``+test=NAME``, cases in ``tests/cases/NAME``) or the flow step that 
      - After a ring reset, the core's synchronisers for the reset and for the commit request can resolve in
        different cycles; a line start between them applies the default commit twice.
      - minor
-     - None: the second apply loads the same defaults and restarts the window once more, which costs one line of
-       the fill.
-     - Not covered by a test: the bench cannot place the crossing's resolution on a chosen cycle.
+     - The core sees a ring reset only through the commit request's synchroniser: the reset withdraws the request,
+       and the ring side raises it once for the default commit after its release. The core acknowledges no
+       request that it no longer sees, so the default commit applies once.
+     - tests ``ring_reset_commit`` and ``ring_reset_edge``
    * - F6
      - Flat timing shows the partitions' ``score_*`` pins loaded with 24 to 128 fF of top wiring, against the
        15 fF that the partition's own budget assumes, so its output stage is slower at the top than in its own

@@ -894,7 +894,8 @@ its synchronisers within one core period and needs no timing relation between th
      - ``ring_rst_n``
    * - resets
      - the core (every ``clk`` register of the top and the partitions) and the ring side of every node
-     - the ring side of every node; the core sees it through a two-stage synchroniser on ``clk``
+     - the ring side of every node; the core sees it only through the commit request, which the reset
+       withdraws at once and the ring side raises again for the default commit after the release
    * - assertion
      - asynchronous, through the core and ring synchronisers and the stages towards the partitions
      - asynchronous on the ring side
@@ -910,13 +911,13 @@ its synchronisers within one core period and needs no timing relation between th
    * - effect on traffic
      - pipelines, event FIFO and counters emptied; ``map_valid``, ``ev_valid`` and ``ring_out_valid`` low
      - map and events go on with the active settings; the default settings apply, with a window restart, at
-       the next line start
+       the first line start after the ring side has left the reset and requested them
 
 The block needs no order between the two releases. ``rst_n`` alone also resets the ring side, so a chip without
 a separate ring reset can hold ``ring_rst_n`` high. A line whose start is sampled while the core is in reset is
-ignored whole. After either reset a commit of the defaults is pending until the next line start (see Register
-ring). In scan shift (``test_mode`` high) both resets pass their synchronisers unchanged, and the tester holds
-them high. The resets are specified in ``doc/spec.rst`` (Resets) and built in ``rtl/ddp_reset_ctrl.sv`` and
+ignored whole. After either reset a commit of the defaults is pending until a line start has applied it (see
+Register ring). In scan shift (``test_mode`` high) both resets pass their synchronisers unchanged, and the tester
+holds them high. The resets are specified in ``doc/spec.rst`` (Resets) and built in ``rtl/ddp_reset_ctrl.sv`` and
 ``rtl/ddp_reset_sync.sv``. Inside the block, the reset nets longer than 100 um are routed at twice the width and
 spacing against coupled glitches (``doc/floorplan.rst``, Partition pins and reset nets). In the 2.0 layout the rule
 is on 48 of its 434 reset nets (45 at global routing); in 1.x it was on 38 of 419 (layout t4, kept by both ECOs).
@@ -952,9 +953,9 @@ decremented by 6 modulo 8, so a frame that enters with ``HOP`` 6 or 7 is for a n
 with ``HOP`` 0 or 1, untouched otherwise. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
 While a commit is pending, the front node voids every write frame that enters with ``V`` clear and ``HOP`` other than 0, frames
-for nodes past the block included, and sets ``WRITE_DROPPED``. A commit is pending after every reset until the
-default commit is applied at the first line start, so settings can be written only once the hub has started a
-line. The registers, the commit and the status snapshot are in ``doc/interface.rst``.
+for nodes past the block included, and sets ``WRITE_DROPPED``. A commit is pending after every reset until a
+line start has applied the default commit, so settings can be written only once the hub has started a line. The
+registers, the commit and the status snapshot are in ``doc/interface.rst``.
 
 Scan
 ----

@@ -415,7 +415,7 @@ Where requests meet
        events close after the commit has reached the core
    * - a ring reset alone and ``EV_MIN``
      - reads of ``EV_MIN`` return 0 from the release on; the core filters with the old value up to the map line
-       formed while the next line starts, and with 0 from that line's own map line on
+       formed while the line that applies the default commit arrives, and with 0 from that line's own map line on
    * - a count read while its write-back is pending
      - only after a sampled line of ``k`` < 4 words followed by a line start at most ``4 - k`` cycles after its
        last word; the window restarts and the data is not used
@@ -431,7 +431,9 @@ Where requests meet
    * - ``rst_n`` during a ring frame
      - the frame is lost at every node, and the ring side resets as for ``ring_rst_n``
    * - ``ring_rst_n`` during a line
-     - the line goes on with the active settings; the default commit applies at the next line start
+     - the line goes on with the settings in force at its start, also where the reset falls while the core copies
+       the commit that the line applies; the default commit applies at the first line start after the core has
+       seen its request, which the ring side raises after its release (specification, *Resets*)
 
 Half-rate derivative (release 4.0)
 ----------------------------------

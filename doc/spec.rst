@@ -319,13 +319,17 @@ trace. The partition and return nodes still ignore writes to addresses they do n
 pending, such a write is dropped and sets ``WRITE_DROPPED`` like any other front-node write except a ``STATUS``
 write, so the outcome is the same in every release. A ring reset clears ``WRITE_DROPPED``. A frame that a ring
 reset cuts before its data byte is not acted on and sets nothing. The first frame that the ring side accepts after
-a ring reset meets the default commit, which stays pending until the next line start has applied it, so a write
-in that frame is dropped and flagged like any write during a commit.
+a ring reset meets the default commit, which stays pending until a line start has applied it, so a write in
+that frame is dropped and flagged like any write during a commit.
 
 The core applies a pending commit at the next line start, line ``n``: that line is binned with the new ``BASE``
 and ``SHIFT`` in every partition, and its sampling uses the new ``PERIOD``. The commit restarts the window if it
 asks for it, or if any ``BASE`` or ``SHIFT`` was written since the previous commit. With no line starts, a commit
-stays pending.
+stays pending. The core takes the whole set on one ``clk`` edge, the one after the line start edge. On that edge
+the station copies ``PERIOD`` and the restart flag, and the top copies the thresholds and ``EV_MIN`` into
+registers of its own, which the classifier takes over 14 cycles later. Each partition copies its ``BASE`` and
+``SHIFT`` two cycles after that edge. No shadow changes until the last of these copies, because a pending commit
+voids writes and a reset reloads the shadows only after its release (see `Resets`_).
 
 The pending flag clears when the commit handshake has come to rest. The classifier acknowledges the commit once it
 has copied the thresholds, and the acknowledge, the withdrawn request and the withdrawn acknowledge then cross
@@ -360,9 +364,14 @@ and no later than 19 ``clk`` periods and 8 ``ring_clk`` periods, after the line 
 40 ns, that is, 7.4 to 11.8 ``ring_clk`` cycles. The front node looks at the flag on the edge at which it samples
 a frame's header. A write whose header it samples after the line start edge and no later than the earliest end is
 dropped and sets ``WRITE_DROPPED``. A write whose header it samples after the latest end lands. Between the two
-ends the outcome is not specified. A ring reset during the handshake abandons it, and the default commit that the
-reset makes pending follows the same steps from the line start that applies it. If the ring side leaves its reset
-only after the classifier has acknowledged, the last three steps count from the ring side's release instead.
+ends the outcome is not specified. A ring reset withdraws the request at once and abandons the handshake. The core
+withdraws its acknowledge as after any withdrawn request, and acknowledges no request that it no longer sees. A
+commit that the core has taken, also in the cycles before it sees the request withdrawn, still applies wholly. The
+ring side requests the default commit that the reset makes pending when it loads the defaults after its release
+(see `Resets`_), and the default commit follows the same steps from the line start that applies it. After a core
+reset the first line start applies the defaults without waiting for that request. Where the request comes only
+after the classifier has switched, the core acknowledges it as soon as it sees it, and the bound counts from the
+request instead of the line start edge.
 
 A map line is judged wholly by the settings that were in force when its pixels were binned, because its scores
 were made with them. The map line formed while line ``n`` arrives (map line ``n-1``) therefore keeps the old
@@ -378,11 +387,11 @@ that close after the commit has reached the core, but before line ``n`` starts, 
 too.
 
 After a core reset, line 0 applies the default commit and produces no map line, so map line 0, the first one sent,
-is classified with the defaults. A ring reset alone applies the defaults at the next line start like any other
-commit, and the map line formed while that line arrives keeps the thresholds and ``EV_MIN`` it was binned with. A
-window restart does not change the thresholds: with a commit that restarts the window at line ``n``, map line
-``n-1`` keeps both the scores of its own row and the old thresholds, and the new thresholds apply from map line
-``n``.
+is classified with the defaults. A ring reset alone applies the defaults like any other commit, at the first line
+start after the core has seen their request, and the map line formed while that line arrives keeps the thresholds
+and ``EV_MIN`` it was binned with. A window restart does not change the thresholds: with a commit that restarts
+the window at line ``n``, map line ``n-1`` keeps both the scores of its own row and the old thresholds, and the new
+thresholds apply from map line ``n``.
 
 Status reaches the ring by request and acknowledge. A write of 1 to ``STATUS`` bit 0 asks the core for a snapshot
 of its counters (lines, malformed lines, lost and filtered events) and window state. The core loads the snapshot
@@ -394,8 +403,8 @@ Resets
 
 Each clock domain has one reset synchroniser in the top, with asynchronous assertion and synchronous release.
 The ring side of every node is reset when either ``rst_n`` or ``ring_rst_n`` is low. The core side (every
-``clk`` register of the top and the partitions) is reset by ``rst_n`` alone, and sees ``ring_rst_n`` only through
-a two-stage synchroniser.
+``clk`` register of the top and the partitions) is reset by ``rst_n`` alone, and sees a ring reset only through
+the commit request, which the reset withdraws at once and the ring side raises again for the default commit.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +416,15 @@ a two-stage synchroniser.
        ``phase``, the slot, the line number and both stored-row lengths go to 0; the active settings return to their
        defaults; ``map_valid`` and ``ev_valid`` are low. The ring side is reset as below.
    * - ``ring_rst_n`` low, or ``rst_n`` low
-     - Every node's ring side drops the frames in flight and accepts none; shadows return to their defaults;
-       ``ring_out_valid`` is low; a commit of the defaults, with a window restart, is made pending.
+     - Every node's ring side drops the frames in flight and accepts none; ``ring_out_valid`` is low; the commit
+       request is withdrawn, and a commit of the defaults, with a window restart, is made pending. The shadows keep
+       their values through the reset and take their defaults on the 4th rising edge of ``ring_clk`` after both
+       resets are high, before any frame can read or write them. On that edge the ring side requests the default
+       commit.
    * - ``ring_rst_n`` low alone
-     - The core goes on with its active settings until the next line start, where the default commit applies.
+     - The core goes on with its active settings until the first line start after it has seen the default
+       commit's request, where the default commit applies. Every line is binned, classified and filtered with the
+       set in force at its start, also where the reset falls while the core copies a commit that the line applies.
        Map and events go on.
    * - release
      - The core's reset is released by the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser
@@ -423,8 +437,9 @@ A word at the pins is accepted only on an edge where the core is out of reset; a
 accepted is ignored. No ring byte is accepted while the ring side is in reset.
 
 Each reset must be held low for at least 200 ns and at least 5 periods of the slower clock, with both clocks
-running. That covers the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of ``ring_rst_n`` (3
-``clk`` periods), so that both sides of every crossing handshake are in their reset state before either is released.
+running. That covers the ring-side synchroniser (2 ``ring_clk`` periods) and the core's view of a withdrawn request
+(3 ``clk`` periods, and one more for its acknowledge), so that both sides of every crossing handshake are at rest
+before the ring side is released.
 
 In scan shift (``test_mode`` high) every reset synchroniser and each partition's reset pin passes the raw reset,
 so shifting never pulses a reset.
@@ -453,9 +468,10 @@ Clocks
      - func, shift
 
 ``clk`` and ``ring_clk`` are asynchronous. The crossings are two-flop synchronisers (``ddp_sync``) on the commit
-request and acknowledge, the status request and acknowledge and the ring reset, and held data qualified by them:
-the shadow registers, copied by the core only while a commit is pending, and the status snapshot, read by the
-ring only while ``SNAP_READY`` is set. Clock gates (``ddp_clock_gate``) are forced on by ``scan_en``.
+request and acknowledge and the status request and acknowledge, and held data qualified by them: the shadow
+registers and the restart flag, copied by the core on the edge that takes a commit and by the partitions two cycles
+later, and the status snapshot, read by the ring only while ``SNAP_READY`` is set. Clock gates
+(``ddp_clock_gate``) are forced on by ``scan_en``.
 
 Memories
 --------

@@ -1,7 +1,8 @@
 // Top ring nodes and the crossings into the core. The front node (hop 0) holds the global settings and the
 // status, and from the moment a commit passes it until the core has applied the set it voids entering write
 // frames. The return node (hop 5) takes the commit and requests it from the core by a four-phase handshake, and
-// the status snapshot is requested the same way.
+// the status snapshot is requested the same way. The core copies a commit on the one clk edge that takes it and
+// keeps the thresholds and EV_MIN in registers of its own until the classifier copies them.
 module ddp_cfg
   import ddp_pkg::*;
 (
@@ -9,7 +10,6 @@ module ddp_cfg
   input  logic        core_rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        ring_rst_n_pin,
   input  logic        scan_en,
 
   input  logic [7:0]  ring_in_data,
@@ -38,7 +38,7 @@ module ddp_cfg
   input  logic [15:0] filtered_events
 );
 
-  localparam int SHADOWS = 10;
+  localparam int SHADOWS = 11;
   localparam int SNAPSHOT_BYTES = 9;
   localparam logic [7:0] PERIOD_ADDRESS = 8'h01;
   localparam logic [7:0] MINIMUM_ADDRESS = 8'h0B;
@@ -48,11 +48,15 @@ module ddp_cfg
   localparam logic [2:0] FIRST_TAP_HOP = 3'd1;
   localparam logic [2:0] LAST_TAP_HOP = 3'd4;
 
-  // Shadow order: PERIOD, HOLE_TH1..3, SPOT_TH1..3, FAINT_TH1..3
+  // Shadow order: PERIOD, HOLE_TH1..3, SPOT_TH1..3, FAINT_TH1..3, EV_MIN
   localparam logic [7:0] SHADOW_MASK [SHADOWS] = '{8'hFF, 8'h07, 8'h07, 8'h07, 8'h3F, 8'h3F, 8'h3F,
-                                                   8'hFF, 8'hFF, 8'hFF};
+                                                   8'hFF, 8'hFF, 8'hFF, 8'h0F};
   localparam logic [7:0] SHADOW_DEFAULT [SHADOWS] = '{8'd0, 8'd5, 8'd6, 8'd7, 8'd20, 8'd30, 8'd40,
-                                                      8'd60, 8'd90, 8'd120};
+                                                      8'd60, 8'd90, 8'd120, 8'd0};
+  localparam logic [54:0] SET_DEFAULT = {SHADOW_DEFAULT[10][3:0], SHADOW_DEFAULT[9], SHADOW_DEFAULT[8],
+                                         SHADOW_DEFAULT[7], SHADOW_DEFAULT[6][5:0], SHADOW_DEFAULT[5][5:0],
+                                         SHADOW_DEFAULT[4][5:0], SHADOW_DEFAULT[3][2:0], SHADOW_DEFAULT[2][2:0],
+                                         SHADOW_DEFAULT[1][2:0]};
 
   logic [1:0]  byte_index;
   logic        header_in;
@@ -73,7 +77,10 @@ module ddp_cfg
   logic        commit_passes;
   logic        bin_write_passes;
 
+  logic        ring_started;
+  logic        defaults_load;
   logic [7:0]  shadow [SHADOWS];
+  logic [54:0] shadow_set;
   logic        commit_lock;
   logic        bins_written;
   logic        write_dropped;
@@ -97,11 +104,13 @@ module ddp_cfg
 
   logic [1:0]  ack_seen;
   logic [1:0]  request_seen;
-  logic        ring_reset_seen_n;
-  logic        ring_reset_earlier_n;
-  logic        ring_reset_start;
+  logic        reset_commit;
+  logic        ack_owed;
+  logic        commit_ready;
   logic        commit_taken_core;
   logic        commit_ack;
+  logic        taken_clk;
+  logic [54:0] taken_set;
   logic        snapshot_ack;
   logic        snapshot_load;
   logic        snapshot_clk;
@@ -170,10 +179,23 @@ module ddp_cfg
   assign unmapped_write = front_write && front_address != STATUS_ADDRESS
                           && (front_address < PERIOD_ADDRESS || front_address > MINIMUM_ADDRESS);
 
-  // Shadow registers
+  // Ring side leaving reset. defaults_load is high only in the second cycle after the release.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_started <= 1'b0;
+      defaults_load <= 1'b0;
+    end else begin
+      ring_started <= 1'b1;
+      defaults_load <= !ring_started;
+    end
+  end
+
+  // Shadow registers. They have no reset, since a ring reset can fall while the core copies them. A reset
+  // withdraws the commit request at once, and the shadows take their defaults only after the release, long after
+  // the core has stopped copying.
   for (genvar i = 0; i < SHADOWS; i++) begin : g_shadow
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-      if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk) begin
+      if (defaults_load) begin
         shadow[i] <= SHADOW_DEFAULT[i];
       end else if (own_write && front_address == PERIOD_ADDRESS + 8'(i)) begin
         shadow[i] <= front_write_data & SHADOW_MASK[i];
@@ -181,19 +203,8 @@ module ddp_cfg
     end
   end
 
-  assign period = shadow[0];
-  assign hole_threshold = {shadow[3][2:0], shadow[2][2:0], shadow[1][2:0]};
-  assign spot_threshold = {shadow[6][5:0], shadow[5][5:0], shadow[4][5:0]};
-  assign faint_threshold = {shadow[9], shadow[8], shadow[7]};
-
-  // Minimum event size shadow
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      event_minimum <= 4'd0;
-    end else if (own_write && front_address == MINIMUM_ADDRESS) begin
-      event_minimum <= front_write_data[3:0];
-    end
-  end
+  assign shadow_set = {shadow[10][3:0], shadow[9], shadow[8], shadow[7], shadow[6][5:0], shadow[5][5:0],
+                       shadow[4][5:0], shadow[3][2:0], shadow[2][2:0], shadow[1][2:0]};
 
   // Dropped and unmapped writes, and BASE or SHIFT written since the last commit
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -224,9 +235,6 @@ module ddp_cfg
         front_read_data = shadow[i];
       end
     end
-    if (front_address == MINIMUM_ADDRESS) begin
-      front_read_data = {4'd0, event_minimum};
-    end
     if (front_address == STATUS_ADDRESS) begin
       front_read_data = {5'd0, write_dropped, commit_lock, snapshot_ready};
     end
@@ -255,22 +263,21 @@ module ddp_cfg
   assign return_read_data = return_address == COMMIT_ADDRESS ? {7'd0, commit_lock} : 8'h00;
   assign commit_arrives = return_write && return_address == COMMIT_ADDRESS && return_write_data[0];
 
-  // Commit handshake, ring side. Reset makes the defaults pending with a window restart.
+  // Commit handshake, ring side. A reset withdraws the request and leaves the commit pending. The default commit,
+  // with a window restart, is requested on the edge that loads the defaults.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       commit_lock <= 1'b1;
-      commit_request <= 1'b1;
+      commit_request <= 1'b0;
       commit_release <= 1'b0;
-      restart_request <= 1'b1;
     end else begin
       if (commit_passes) begin
         commit_lock <= 1'b1;
       end else if (commit_release && !ack_seen[0]) begin
         commit_lock <= 1'b0;
       end
-      if (commit_arrives) begin
+      if (defaults_load || commit_arrives) begin
         commit_request <= 1'b1;
-        restart_request <= return_write_data[1] || bins_written;
       end else if (commit_request && ack_seen[0]) begin
         commit_request <= 1'b0;
       end
@@ -282,7 +289,14 @@ module ddp_cfg
     end
   end
 
-  assign commit_restart = restart_request;
+  // Restart flag, held like the shadows
+  always_ff @(posedge ring_clk) begin
+    if (defaults_load) begin
+      restart_request <= 1'b1;
+    end else if (commit_arrives) begin
+      restart_request <= return_write_data[1] || bins_written;
+    end
+  end
 
   // Snapshot handshake, ring side. A request during a handshake is served by a further one.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -321,11 +335,11 @@ module ddp_cfg
     .q     (ack_seen)
   );
 
-  // Core side. A core reset also resets the ring side, whose default commit is then requested, so the core
-  // starts with the request seen and applies the defaults at the first line start.
+  // Core side. The core sees a ring reset only as the withdrawn request and, after the release, the request of
+  // the default commit, both through this synchroniser.
   ddp_sync #(
     .WIDTH       (2),
-    .RESET_VALUE (2'b01)
+    .RESET_VALUE (2'b00)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -333,43 +347,34 @@ module ddp_cfg
     .q     (request_seen)
   );
 
-  ddp_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_ring_reset_sync (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (ring_rst_n_pin),
-    .q     (ring_reset_seen_n)
-  );
+  // The set is taken at a line start and acknowledged once the classifier has copied its thresholds, and only
+  // while the request is still seen. After a core reset the first line start takes the defaults, which the core
+  // holds already, and the ring side's first request, the default commit of its own reset, is acknowledged once
+  // they are in force.
+  assign commit_waiting = reset_commit || (request_seen[0] && !commit_taken_core && !commit_ack && !ack_owed);
+  assign commit_ready = commit_taken_core ? commit_switched : ack_owed;
 
-  // The first cycle of a ring reset seen here abandons the commit in progress, and the default commit that the
-  // reset makes pending is taken at the next line start.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ring_reset_earlier_n <= 1'b0;
-    end else begin
-      ring_reset_earlier_n <= ring_reset_seen_n;
-    end
-  end
-
-  assign ring_reset_start = !ring_reset_seen_n && ring_reset_earlier_n;
-
-  // The set is taken at a line start and acknowledged once the classifier has copied its thresholds.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      commit_taken_core <= 1'b0;
-      commit_ack <= 1'b0;
-    end else if (ring_reset_start) begin
+      reset_commit <= 1'b1;
+      ack_owed <= 1'b0;
       commit_taken_core <= 1'b0;
       commit_ack <= 1'b0;
     end else begin
+      if (commit_taken) begin
+        reset_commit <= 1'b0;
+      end
+      if (commit_taken && reset_commit) begin
+        ack_owed <= 1'b1;
+      end else if (commit_ack) begin
+        ack_owed <= 1'b0;
+      end
       if (commit_taken) begin
         commit_taken_core <= 1'b1;
       end else if (commit_switched) begin
         commit_taken_core <= 1'b0;
       end
-      if (commit_switched && commit_taken_core) begin
+      if (commit_ready && request_seen[0]) begin
         commit_ack <= 1'b1;
       end else if (!request_seen[0]) begin
         commit_ack <= 1'b0;
@@ -377,7 +382,26 @@ module ddp_cfg
     end
   end
 
-  assign commit_waiting = request_seen[0] && !commit_taken_core && !commit_ack;
+  // Committed set. PERIOD and the restart flag go to the station, which copies them on the edge that takes the
+  // commit, and the thresholds and EV_MIN are copied here on the same edge.
+  assign period = reset_commit ? SHADOW_DEFAULT[0] : shadow[0];
+  assign commit_restart = reset_commit || restart_request;
+
+  ddp_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (commit_taken),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_set <= reset_commit ? SET_DEFAULT : shadow_set;
+  end
+
+  assign hole_threshold = taken_set[8:0];
+  assign spot_threshold = taken_set[26:9];
+  assign faint_threshold = taken_set[50:27];
+  assign event_minimum = taken_set[54:51];
 
   // Status snapshot, loaded only on a request. The acknowledge follows the request, which either reset clears.
   assign snapshot_load = request_seen[1] && !snapshot_ack;

@@ -282,7 +282,6 @@ module ostia_ddp
     .core_rst_n      (core_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_side_rst_n),
-    .ring_rst_n_pin  (ring_rst_n),
     .scan_en         (scan_en),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),

@@ -1,6 +1,7 @@
 // Partition settings. The ring node writes the shadow BASE and SHIFT on ring_clk. At the start of a line that
-// carries apply, the core copies the shadows into the active settings; the shadows are held data at that moment,
-// because the front node voids every write while a commit is pending.
+// carries apply, the core copies the shadows into the active settings. The shadows are held data at that moment:
+// the front node voids every write while a commit is pending, and after a reset they take their defaults on the
+// ring_clk edge on which the top requests the default commit.
 module tap_cfg
   import ddp_pkg::*;
 (
@@ -26,6 +27,9 @@ module tap_cfg
   logic [7:0] shadow_base;
   logic [2:0] shadow_shift;
   logic [2:0] written_shift;
+  logic       ring_started;
+  logic       defaults_load;
+  logic       defaults_applied;
 
   ddp_ring_node u_node (
     .ring_clk       (ring_clk),
@@ -46,18 +50,29 @@ module tap_cfg
   assign shift_write = reg_write && reg_address == SHIFT_ADDRESS;
   assign written_shift = reg_write_data > 8'(SHIFT_MAX) ? SHIFT_MAX : reg_write_data[2:0];
 
-  // These registers load through enables, not clock gates: a gate held closed during reset gives a simulator no
-  // edge at which to apply a reset that is low from time zero.
+  // Ring side leaving reset. defaults_load is high only in the second cycle after the release.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      ring_started <= 1'b0;
+      defaults_load <= 1'b0;
+    end else begin
+      ring_started <= 1'b1;
+      defaults_load <= !ring_started;
+    end
+  end
+
+  // The shadows have no reset, since a ring reset can fall while the core copies them. They take their defaults
+  // only after the release, long after the reset has withdrawn the top's commit request.
+  always_ff @(posedge ring_clk) begin
+    if (defaults_load) begin
       shadow_base <= BASE_DEFAULT;
     end else if (base_write) begin
       shadow_base <= reg_write_data;
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk) begin
+    if (defaults_load) begin
       shadow_shift <= SHIFT_DEFAULT;
     end else if (shift_write) begin
       shadow_shift <= written_shift;
@@ -72,12 +87,21 @@ module tap_cfg
     endcase
   end
 
-  // Active settings
+  // Active settings. The first apply after a core reset is the default commit, which keeps the reset values, since
+  // the shadows may not hold their defaults yet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      defaults_applied <= 1'b0;
+    end else if (apply) begin
+      defaults_applied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= BASE_DEFAULT;
       shift <= SHIFT_DEFAULT;
-    end else if (apply) begin
+    end else if (apply && defaults_applied) begin
       base <= shadow_base;
       shift <= shadow_shift;
     end

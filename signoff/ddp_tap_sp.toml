@@ -82,7 +82,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "other"
 from = ["u_cfg.shadow_base", "u_cfg.shadow_shift"]
 to = ["u_cfg.base", "u_cfg.shift"]
-reason = "BASE and SHIFT are held on ring_clk while a commit is pending, and the core copies them only on the apply flag of tap_ctrl, which the top raises from its synchronised commit request"
+reason = "BASE and SHIFT change only on ring_clk: by a write, which the top's front node voids while a commit is pending, and by the defaults, which the node loads on the second ring_clk edge after its release from a reset, more than three ring_clk periods after the reset has withdrawn the top's commit request; the core copies them only on the apply flag of tap_ctrl, two clk cycles after the top has taken a commit on its synchronised request and no later than five clk periods after a withdrawal, and not on the first apply after a core reset, which keeps the reset values"
 
 # Structure
 [[allow]]

@@ -106,7 +106,7 @@ reason = "four-phase commit and snapshot handshakes, each request and acknowledg
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.shadow", "u_cfg.event_minimum", "u_cfg.restart_request"]
-reason = "shadow words, the minimum event size and the restart flag are held while a commit is pending, and the core copies them only at a line start while the synchronised commit request is seen"
+reason = "shadow words, the minimum event size and the restart flag change by a write, which the front node voids while a commit is pending, and by a reset of the ring side, which sets them to their defaults at once; the core copies them on the clk edge that takes a commit at a line start while the synchronised commit request is seen, and the classifier 14 clk periods later, so a ring reset inside that span can meet a copy"
 
 [[crossing]]
 scheme = "qualified"

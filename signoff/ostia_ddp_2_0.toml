@@ -96,7 +96,7 @@ reason = "in scan shift test_mode bypasses every reset synchroniser and partitio
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through the ddp_reset_sync of each domain; ring_rst_n also reaches the core through a ddp_sync"
+reason = "outside pins, asserted asynchronously and released through the ddp_reset_sync of each domain; the core sees a ring reset only through the commit request's ddp_sync"
 
 # Ring and core
 [[crossing]]
@@ -106,8 +106,8 @@ reason = "four-phase commit and snapshot handshakes, each request and acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.shadow", "u_cfg.event_minimum", "u_cfg.restart_request"]
-reason = "shadow words, the minimum event size and the restart flag are held while a commit is pending, and the core copies them only at a line start while the synchronised commit request is seen"
+from = ["u_cfg.shadow", "u_cfg.restart_request"]
+reason = "the shadow words, EV_MIN among them, and the restart flag change only on ring_clk: by a write, which the front node voids while a commit is pending, and by the defaults, which the ring side loads on the edge that raises the default commit's request, more than three ring_clk periods after a reset has withdrawn the request; the core copies them only on the clk edge that takes a commit at a line start while it sees the synchronised request, no later than three clk periods after a withdrawal, and keeps the thresholds and EV_MIN in its own registers"
 
 [[crossing]]
 scheme = "qualified"
