@@ -15,8 +15,10 @@ A run names one case of ``tests/cases`` in ``+test``, or several separated by co
 another in one simulation, each from its own resets and its own ring phase. Sign-off takes twelve runs at most, so
 the cases of the changes after the freeze share the last run
 (``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset``),
-and the six cases of release 2.0.1 join ``restart``
-(``+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release``). The
+the six cases of release 2.0.1, ``history_short_group`` and ``kernel_row_forward`` join ``restart``
+(``+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group,kernel_row_forward``,
+without ``kernel_row_forward`` at half rate), ``ring_reset_edge`` and ``ring_reset_commit`` join ``ring_reset``,
+and ``core_reset_bins`` joins ``core_reset``. The
 committed files are the cases at ``clk`` 8 ns and ``ring_clk`` 40 ns with ring seed 1; ``make clock-sweep`` writes
 and runs them at other clocks (section Release 2.0.1).
 
@@ -97,6 +99,10 @@ and runs them at other clocks (section Release 2.0.1).
      - ``ring_rst_n`` 0 to 12 cycles after a commit's apply line starts, and 1 to 2 cycles before a line start:
        the apply line keeps its set and the default commit applies once; they join the run of ``ring_reset``, also
        at half rate
+   * - ``core_reset_bins``
+     - a line start on the first ``clk`` edge that the core takes after ``rst_n`` rises, while every tap's shadows
+       still hold a ``BASE`` and ``SHIFT`` committed before the reset: that line and the ones after it are binned
+       with the reset values; it joins the run of ``core_reset``, also at half rate
 
 The first eighteen cases were those of release 1.1; the text below this table up to Release 2.0.1 describes
 releases 1.1 to 2.0. All twelve runs (eighteen cases) pass in Verilator, as sign-off runs them, and in the four-state simulator
@@ -225,7 +231,9 @@ the clocks in time, and each run's expected files come from the model at that ru
 - **Generator.** ``tests/cases/generate.py --period-ns P --ring-ns R --ring-seed N --out DIR`` writes every case
   for those clocks, and refuses a case whose own check fails there. The defaults write the committed files. Its
   variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, event
-  and snapshot delays, the stimulus delay, the default commit taken at reset or at release, ``COMMIT_PENDING``
+  and snapshot delays, the stimulus delay, a ring reset's default commit applied at the first line start after the
+  core sees the ring side's request, as specified, and also at the first after the core sees the reset, which keeps
+  every case clear of line starts between the two, ``COMMIT_PENDING``
   cleared at either end of its bound, and seven further ring phases. The release edges (the 5th ``clk`` edge and
   the 3rd ``ring_clk`` edge) are not among them, since the specification fixes them, nor is the ring edge on
   which the testbench starts a frame. Release 1.2's variants let the release edges move by one, which made the
@@ -542,11 +550,6 @@ show them:
        nothing, and line 0 after the reset is a first line that reloads every count.
    * - top
      - 4
-     - ``ddp_sync`` (``u_cfg.u_ring_reset_sync``)
-     - 17: ``q`` never reset
-     - No port can show it. It reloads from the first stage, held at 0, one edge into any core reset.
-   * - top
-     - 4
      - ``ddp_cfg``
      - 101: ``u_cfg.snapshot_ack`` never reset
      - No port can show it. It reloads from ``request_seen[1]``, reset to 0, and the ring side that reads it is
@@ -796,7 +799,7 @@ Release 4.0: the half-rate derivative
 
 The bench takes ``+word_cycles=2`` for the derivative and behaves as before without it; the function checks of
 2.0 and 3.1 pass with it (bench, coverage and mutants, q40), and ``make cases-check`` holds every main-part folder
-byte-identical. The generator and model write ``tests/cases/half_rate``: the 26 scenarios at half rate and three
+byte-identical. The generator and model write ``tests/cases/half_rate``: the 31 scenarios at half rate and three
 cadence cases. ``cadence_fill`` and ``cadence_full`` start lines 1, 2, 3 and 4 cycles after a line's word 255 and
 after a mid-line word, during the window's fill and after it, on a web spread over all 16 bins after earlier random
 lines; ``cadence_words`` sends words one and three cycles apart and one-word lines. Each reads the malformed-line

@@ -349,6 +349,7 @@ class _RingSide:
         self.base_shift_written = 0
         self.request_id = None
         self.snapshot = None
+        self.first_ack = None
 
 
 class _Simulation:
@@ -556,6 +557,7 @@ class _Simulation:
         self.last_word_edge = None
         self.commit_seen = None
         self.default_seen = None
+        self.request_absorbed = False
         self.lines_started = 0
         self.malformed = 0
         self.pending_snapshots = collections.defaultdict(list)
@@ -569,8 +571,10 @@ class _Simulation:
         self.fill_timeline.set(edge, 0)
 
     def core_leave_reset(self, edge):
-        if self.timing.default_commit == "reset" or self.ring_was_active:
-            self.default_seen = edge - 1
+        # The first line start after a core reset applies the defaults without waiting for the ring side's
+        # request of them, which the core then acknowledges without a second application.
+        self.default_seen = edge - 1
+        self.request_absorbed = not self.ring_was_active
 
     def core_step(self, edge):
         if self.core_sees_ring_reset(edge):
@@ -585,6 +589,8 @@ class _Simulation:
                 self.commit_seen = (edge, payload)
             elif kind == "status":
                 self.pending_snapshots[edge + 1 + self.timing.snapshot_delay].append(payload)
+            elif kind == "release" and self.request_absorbed:
+                self.request_absorbed = False
             elif kind == "release" and self.timing.default_commit == "release":
                 if self.default_seen is None:
                     self.default_seen = edge
@@ -746,10 +752,15 @@ class _Simulation:
                     self.ring_deferred_acks.append(payload)
             return
         if not self.ring_was_active:
+            # The default commit is requested on the edge after the first that takes a byte, and the core
+            # acknowledges a commit no earlier than one edge after it sees that request.
             self.ring_was_active = True
-            self.launch_to_core(edge, "release", None)
+            request = edge + 1
+            self.launch_to_core(request, "release", None)
+            seen = self.first_clk_edge_after(self.ring_time(request)) + self.timing.core_sync - 1
+            ring.first_ack = self.first_ring_edge_after(self.clk_time(seen + 1)) + self.timing.ring_sync - 1
             for payload in self.ring_deferred_acks:
-                self.to_ring[edge + self.timing.ring_sync - 1].append(("ack", payload))
+                self.to_ring[ring.first_ack].append(("ack", payload))
             self.ring_deferred_acks = []
 
         for index in self.void_checks.pop(edge, []):
@@ -770,7 +781,9 @@ class _Simulation:
             self.node_act(edge, node, index)
 
         for kind, payload in self.to_ring.pop(edge, []):
-            if kind == "ack":
+            if kind in ("ack", "clear") and payload > ring.last_reset_time and edge < ring.first_ack:
+                self.to_ring[ring.first_ack].append(("ack", payload))
+            elif kind == "ack":
                 # The request drops on the next edge, the core's acknowledge follows it, and the lock clears on
                 # the edge after the ring side has seen the acknowledge drop.
                 if payload > ring.last_reset_time:

@@ -475,6 +475,57 @@ def test_write_before_the_bound_is_dropped_and_after_it_lands():
                 assert results[0].header == 0x82 and not results[0].void
 
 
+# Default commit after a reset
+
+# The ring side requests the default commit on the 4th ring_clk edge after both resets are high, and after a ring
+# reset alone the core applies it at the first line start after it has seen that request. After a core reset the
+# first line start applies the defaults at once, and the request that follows adds no second application.
+RESET_MODES = [dict(default_commit="release"), dict(default_commit="release", core_sync=3),
+               dict(default_commit="release", ring_sync=3)]
+RESET_RELEASE = 330
+
+
+def reset_run(timing, signal, starts):
+    """Power-up, line 0 at 100, `signal` low from 300 to RESET_RELEASE and one-word lines at `starts`."""
+    stimulus = idle_stimulus(1200)
+    for line in range(40):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for line in range(300, RESET_RELEASE):
+        getattr(stimulus, signal)[line] = 0
+    for start in [100] + list(starts):
+        stimulus.pix_valid[start] = 1
+        stimulus.pix_sol[start] = 1
+    return model.run(stimulus, timing)
+
+
+def test_default_commit_applies_after_its_request_is_seen():
+    starts = range(RESET_RELEASE, 420, 2)
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 40.0, 2.5):
+            timing = model.Timing(ring_phase_ns=phase, **mode)
+            outcome = reset_run(timing, "ring_rst_n", starts)
+            clk_ps, ring_ps, phase_ps, delay_ps = (model.picoseconds(value) for value in (
+                timing.clk_ns, timing.ring_ns, timing.ring_phase_ns, timing.stim_delay_ns))
+            rise = RESET_RELEASE * clk_ps + delay_ps
+            fourth = (rise - phase_ps) // ring_ps + 4
+            seen = (phase_ps + fourth * ring_ps) // clk_ps + timing.core_sync
+            applying = min(start + 1 for start in starts if start + 1 > seen)
+            assert [line.start for line in outcome.lines if line.ctrl["apply"]] == [101, applying], \
+                f"phase {phase}, {mode}"
+
+
+def test_core_reset_applies_the_defaults_once():
+    for mode in RESET_MODES + [dict()]:
+        for phase in np.arange(0.0, 40.0, 5.0):
+            timing = model.Timing(ring_phase_ns=phase, **mode)
+            for first in (RESET_RELEASE + 4, RESET_RELEASE + 60):
+                outcome = reset_run(timing, "rst_n", range(first, 800, 40))
+                applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+                assert applied == [(0, 0), (1, 0)], f"phase {phase}, {mode}, first line at {first}"
+                assert [line.start for line in outcome.lines if line.epoch == 1][0] == first + 1
+
+
 # Writes that the front node cannot store
 
 UNMAPPED = (0x00, 0x0C, 0x0D, 0x0E, 0x0F, 0x11, 0x17, 0x19, 0x1A, 0x80, 0xFF)
@@ -686,11 +737,11 @@ def case_folders(cases):
 def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     folders = case_folders(cases)
-    assert len(folders) == 30
+    assert len(folders) == 31
     half_rate = cases / "half_rate"
     if half_rate.is_dir():
         half_folders = case_folders(half_rate)
-        assert len(half_folders) == 33
+        assert len(half_folders) == 34
         folders += half_folders
     for folder in folders:
         for name, width in CASE_WIDTHS.items():

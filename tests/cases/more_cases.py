@@ -623,6 +623,111 @@ def check_ring_reset_edge(case, files, outcome):
                              f"COMMIT_PENDING bound {low:.1f} to {high:.1f} ns")
 
 
+# First line after a core reset. The shadows keep their values through the reset and take their defaults on the
+# 4th ring_clk edge after both resets are high, so a line that starts on the first clk edge that the core accepts
+# is applied in each partition while its shadows still hold the BASE and SHIFT committed before the reset. That
+# line must be binned with the reset values, BASE 0 and SHIFT 4, and so must every later line, since no commit
+# follows. Each tap has a committed pair of its own: one changes BASE alone and one SHIFT alone. After the reset
+# the web is flat at grey 136, and line 16, the first scored on a full window, carries grey 153, 157 and 161,
+# which score 4, 5 and 6 there, so map line 16 has holes of severity 1 and 2. The generator refuses the case
+# unless that map line, formed by partitions that bin and rank every line after the reset with their committed
+# pair, would differ in every tap.
+RESET_BINS_BASES = (200, 0, 112, 130)
+RESET_BINS_SHIFTS = (4, 2, 2, 1)
+RESET_BINS_BEFORE = 3
+RESET_BINS_LINES = model.WINDOW + 2
+RESET_BINS_PROBES = (153, 157, 161)
+
+
+def case_core_reset_bins():
+    generate = generator()
+    case = generate.Case("core_reset_bins", 2109)
+    generate.power_up(case)
+    frames = 2 * model.TAPS + 1
+    before = generate.line_starts(RESET_BINS_BEFORE, frames, generate.flat_pitch())
+    generate.configure(case, generate.settled(before[0]), bases=RESET_BINS_BASES, shifts=RESET_BINS_SHIFTS,
+                       starts=before)
+    for start in before:
+        case.line(start, flat_pixels())
+
+    reset = before[-1] + generate.words_cycles(model.WORDS) + 24
+    case.low("rst_n", reset)
+    release = reset + generate.reset_cycles()
+    probes = {column: RESET_BINS_PROBES[column % len(RESET_BINS_PROBES)] for column in range(model.COLUMNS)}
+    after = [release + CORE_ACCEPT - 1 + generate.flat_pitch() * line for line in range(RESET_BINS_LINES)]
+    for line, start in enumerate(after):
+        case.line(start, flat_pixels(probes if line == model.WINDOW else None))
+    case.reset = reset
+    case.release = release
+    case.after_starts = after
+    return case
+
+
+def line_pixels(line):
+    return np.array(line.words, dtype="<u8").view(np.uint8).astype(np.int64)
+
+
+def reset_bins_map(lines, bases, shifts):
+    """Scores of rows 16 and 17 after the reset and the codes of map line 16, with every line binned and ranked
+    with the given BASE and SHIFT of each tap."""
+    columns = np.arange(model.COLUMNS)
+    taps = model.column_tap(columns)
+    base = np.array(bases)[taps]
+    shift = np.array(shifts)[taps]
+
+    def row(index):
+        counts = np.zeros((model.COLUMNS, model.BINS), dtype=np.int64)
+        for line in lines[index - model.WINDOW:index]:
+            counts[columns, model.bin_index(line_pixels(line), base, shift)] += 1
+        return model.score(line_pixels(lines[index]), *model.quartiles(counts, base, shift))
+
+    centre = row(model.WINDOW)
+    below = row(model.WINDOW + 1)
+    point, sum3, sum27 = model.kernel_sums(lines[model.WINDOW - 1].scores, centre, below)
+    return (centre, below), model.classify(point, sum3, sum27, lines[model.WINDOW].settings)
+
+
+def check_core_reset_bins(case, files, outcome):
+    generate = generator()
+    applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [(0, 0), (0, 1), (1, 0)]:
+        raise SystemExit(f"core_reset_bins: commits applied at {applied}, expected [(0, 0), (0, 1), (1, 0)]")
+    if any(frame.cycle >= case.reset for frame in case.frames):
+        raise SystemExit("core_reset_bins: a frame is sent after the core reset")
+    before = [line for line in outcome.lines if line.epoch == 0]
+    after = [line for line in outcome.lines if line.epoch == 1]
+    committed = before[-1].settings
+    defaults = model.Settings()
+    if committed.base != RESET_BINS_BASES or committed.shift != RESET_BINS_SHIFTS:
+        raise SystemExit(f"core_reset_bins: the last line before the reset is binned with {committed}")
+    first = after[0]
+    if first.start != case.release + CORE_ACCEPT or any(line.settings != defaults for line in after):
+        raise SystemExit(f"core_reset_bins: line 0 starts at edge {first.start}, not at "
+                         f"{case.release + CORE_ACCEPT}, or a line after the reset is not binned with the defaults")
+
+    # The partitions copy two edges after the edge that takes the commit, before the earliest 4th ring_clk edge
+    copy_ns = (first.start + 3) * generate.CLOCKS.period_ns
+    if copy_ns >= case.release * generate.CLOCKS.period_ns + 3 * generate.CLOCKS.ring_ns:
+        raise SystemExit("core_reset_bins: the shadows may hold their defaults when line 0 is applied")
+
+    probe = after[model.WINDOW]
+    if len(after) != RESET_BINS_LINES or not probe.ctrl["full"] or after[model.WINDOW - 1].ctrl["full"]:
+        raise SystemExit("core_reset_bins: line 16 after the reset is not the first on a full window")
+    right_rows, right = reset_bins_map(after, defaults.base, defaults.shift)
+    _, wrong = reset_bins_map(after, committed.base, committed.shift)
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    sent = [words.get(case.after_starts[model.WINDOW + 1] + generate.words_cycles(word) + generate.map_offset())
+            for word in range(model.WORDS)]
+    if any(not np.array_equal(mine, line.scores) for mine, line in zip(right_rows, after[model.WINDOW:])) or \
+            sent != [model.pack_map_word(right, word) for word in range(model.WORDS)] or \
+            len(set(right.tolist())) < 3:
+        raise SystemExit("core_reset_bins: map line 16 is not the one of the reset values with holes")
+    taps = model.column_tap(np.arange(model.COLUMNS))
+    changed = [int(np.count_nonzero((right != wrong)[taps == tap])) for tap in range(model.TAPS)]
+    if min(changed) < model.COLUMNS // model.TAPS // 2:
+        raise SystemExit(f"core_reset_bins: the committed pairs change only {changed} codes of map line 16 by tap")
+
+
 # Half-rate cadence. The cases run on webs whose columns spread over all 16 bins, with thresholds as low as 1, so
 # that a count one sample off changes the map. Lines of random pixels come first, so that the memories hold earlier
 # contents when the settings restart the window, and no reset clears them before the spacings. Snapshots of the
@@ -921,6 +1026,7 @@ CASES = {
     "kernel_row_forward": case_kernel_row_forward,
     "ring_reset_commit": case_ring_reset_commit,
     "ring_reset_edge": case_ring_reset_edge,
+    "core_reset_bins": case_core_reset_bins,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -935,6 +1041,7 @@ CHECKS = {
     "kernel_row_forward": check_kernel_row_forward,
     "ring_reset_commit": check_ring_reset_commit,
     "ring_reset_edge": check_ring_reset_edge,
+    "core_reset_bins": check_core_reset_bins,
 }
 
 # Cases of the half-rate derivative alone
