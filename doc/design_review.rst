@@ -765,3 +765,23 @@ Findings from building release 4.0 (weaknesses, listed; none changes the functio
    * - W24
      - Flat hold at the fast corner is +0.050 ns, on the kernel's new write register into a score-line macro.
      - Met; sign-off's own figure is the same.
+
+Findings from the function mends of 2.0, 3.1 and 4.0 (weaknesses, listed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - finding
+     - answer
+   * - W25
+     - After a core reset the first line start applies the defaults, and the core then acknowledges the ring
+       side's first request without a second application. A ring reset alone that falls after that line start
+       and before the core has acknowledged the request (within about 0.2 us of the core's release, or until
+       line 0's classifier switch) is taken as part of the core reset: its default commit is acknowledged without
+       being applied, so the window does not restart. The settings are the defaults either way, so counts and
+       codes stay right; only the restart that the specification's *Resets* row gives is missing. Found by
+       reading ``rtl/ddp_cfg.sv``, not simulated.
+     - Listed. The core sees the ring reset only through the request, and a request raised after such a ring
+       reset cannot be told from the first one.
