@@ -1,4 +1,5 @@
 # Floorplan pictures for the documents, drawn from the layouts under build/
+# Release 3.0's pictures in doc/ were drawn by this target at commit 48e6c8d, which builds that release.
 
 PICTURE_THREADS ?= 2
 PICTURE_WIDTH_TOP ?= 2800
@@ -7,14 +8,10 @@ PICTURE_LEFS = $(TOP20_LEFS) $(filter-out $(TOP20_LEFS),$(SRAM_LEFS))
 PICTURE_TOP_ROUTED = $(TOP20_FINAL)/ostia_ddp.def
 PICTURE_TOP_PLACED = $(TOP20_LAYOUT)/3_place.def
 PICTURE_TAP_ROUTED = $(TAP_ECO_FINAL)/ddp_tap.def
-PICTURE_TOP_ROUTED_3_0 = $(TOP30_FINAL)/ostia_ddp.def
-PICTURE_TOP_PLACED_3_0 = $(TOP30_LAYOUT)/3_place.def
-PICTURE_TAP_ROUTED_3_0 = $(TAP30_FINAL)/ddp_tap.def
 PICTURE_TOP_ROUTED_3_1 = $(TOP31_FINAL)/ostia_ddp.def
 PICTURE_TOP_PLACED_3_1 = $(TOP31_LAYOUT)/3_place.def
 PICTURE_TAP_ROUTED_3_1 = $(TAP31_FINAL)/ddp_tap.def
 PICTURE_INPUTS = $(PICTURE_TOP_ROUTED) $(PICTURE_TOP_PLACED) $(PICTURE_TAP_ROUTED) $(PICTURE_LEFS) \
-	$(PICTURE_TOP_ROUTED_3_0) $(PICTURE_TOP_PLACED_3_0) $(PICTURE_TAP_ROUTED_3_0) \
 	$(PICTURE_TOP_ROUTED_3_1) $(PICTURE_TOP_PLACED_3_1) $(PICTURE_TAP_ROUTED_3_1)
 
 # Qt draws the names and the legend, which needs the hidden views of -z: under -zz, text crashes KLayout.
@@ -27,8 +24,6 @@ doc-pictures:
 	@for file in $(PICTURE_INPUTS); do test -f $$file || { echo "doc-pictures: no $$file"; exit 1; }; done
 	@test ! $(TOP20_RESULTS)/3_place.odb -nt $(PICTURE_TOP_PLACED) || \
 		{ echo "doc-pictures: $(PICTURE_TOP_PLACED) is older than the placed database (make def-ostia_ddp_2_0)"; exit 1; }
-	@test ! $(TOP30_RESULTS)/3_place.odb -nt $(PICTURE_TOP_PLACED_3_0) || \
-		{ echo "doc-pictures: $(PICTURE_TOP_PLACED_3_0) is older than the placed database (make def-ostia_ddp_3_0)"; exit 1; }
 	@test ! $(TOP31_RESULTS)/3_place.odb -nt $(PICTURE_TOP_PLACED_3_1) || \
 		{ echo "doc-pictures: $(PICTURE_TOP_PLACED_3_1) is older than the placed database (make def-ostia_ddp_3_1)"; exit 1; }
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_ROUTED) -rd tap_def=$(PICTURE_TAP_ROUTED) -rd routed=1 \
@@ -39,16 +34,7 @@ doc-pictures:
 		-rd 'title=ostia_ddp release 2.0, top level after placement, before the clock tree'
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TAP_ROUTED) -rd routed=1 \
 		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_routed.png \
-		-rd 'title=ddp_tap release 1.1, the partition of release 2.0, routed, at R0 as u_tap0 is placed'
-	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_ROUTED_3_0) -rd tap_def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=1 \
-		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_3_0_routed.png \
-		-rd 'title=ostia_ddp release 3.0 (6.667 ns), routed top level (final layout)'
-	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_PLACED_3_0) -rd tap_def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=0 \
-		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_3_0_placed.png \
-		-rd 'title=ostia_ddp release 3.0 (6.667 ns), top level after placement, before the clock tree'
-	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TAP_ROUTED_3_0) -rd routed=1 \
-		-rd width=$(PICTURE_WIDTH_TAP) -rd png=doc/ddp_tap_3_0_routed.png \
-		-rd 'title=ddp_tap release 3.0 (6.667 ns), routed, at R0 as u_tap0 is placed'
+		-rd 'title=ddp_tap, the partition of release 2.0 with its spare cells, routed, at R0 as u_tap0 is placed'
 	$(FLOORPLAN_PICTURE) -rd def=$(PICTURE_TOP_ROUTED_3_1) -rd tap_def=$(PICTURE_TAP_ROUTED_3_1) -rd routed=1 \
 		-rd width=$(PICTURE_WIDTH_TOP) -rd png=doc/ostia_ddp_3_1_routed.png \
 		-rd 'title=ostia_ddp release 3.1 (6.667 ns), routed top level (final layout)'
