@@ -504,8 +504,12 @@ def case_ring_reset_commit():
         case.line(start, web.pixels(index))
     generate.configure(case, generate.settled(starts[0]), bases=commit_reset_bases(), starts=starts)
     settings = commit_reset_set()
+    count = len(settings) + 1
     for line, offset in zip(applies, COMMIT_RESET_OFFSETS):
-        generate.configure(case, case.place_commit(starts[line - 1] + 1, len(settings) + 1, starts), front=settings)
+        # The commit is sent so that it reaches the core just after line n-1 starts: sent after that start, its
+        # eleven frames outlast a line at clk periods under 6.5 ns and run into the reset.
+        send = starts[line - 1] + 2 + generate.ring_cycles(1) + 4 - generate.travel_cycles(count)
+        generate.configure(case, case.place_commit(send, count, starts), front=settings)
         case.low("ring_rst_n", starts[line] + 1 + offset)
         if line != applies[-1]:
             generate.configure(case, generate.settled(starts[line + 1]), bases=commit_reset_bases(), starts=starts)
