@@ -167,8 +167,10 @@ endif
 # a timing session on the delivered netlist with the extraction at every corner, which reads the project's SDC
 # in that mode and, from release 3.0 on, period. The budgets' reference register is chosen there as in sign-off.
 # A fresh session then reads the file back with no file of the sign-off installation in reach and compares its
-# port delays with the first session's.
-HANDOFF_STA = $(PNR_EXE)
+# port delays with the first session's. Both run in OpenROAD's own timer, which stands for a chip team's: the
+# read-back fails on any warning of read_sdc, and the layout tool warns on the partition models' tied scan pins
+# (tools/README.rst).
+HANDOFF_STA = openroad
 HANDOFF_SDC_CORNERS := slow typ fast
 handoff_sdc_libs_ddp_tap = $(HANDOFF_VIEW_LIBS_$(1))
 handoff_sdc_libs_ostia_ddp = $(call handoff_tap_libs,$(1))
