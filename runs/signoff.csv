@@ -1,19 +1,19 @@
 name,figure,value
 ddp_tap,bench_latency_cycles,336
 ddp_tap,bench_line_cycles,320
-ddp_tap,cell_area_um2,179667
+ddp_tap,cell_area_um2,186145
 ddp_tap,core_area_um2,1.05007e+06
 ddp_tap,die_area_um2,1.06669e+06
 ddp_tap,excepted_endpoints,47
 ddp_tap,exceptions,6
-ddp_tap,hold_slack_ns,0.137291
+ddp_tap,hold_slack_ns,0.135653
 ddp_tap,max_delays_ns,48
 ddp_tap,period_ns,8
-ddp_tap,power_mw,38.8741
-ddp_tap,setup_slack_ns,1.4077
-ddp_tap,synth_cells,7500
-ddp_tap,timed_endpoints,6132
-ddp_tap,wire_length_um,515714
+ddp_tap,power_mw,39.053
+ddp_tap,setup_slack_ns,1.25559
+ddp_tap,synth_cells,7739
+ddp_tap,timed_endpoints,6420
+ddp_tap,wire_length_um,535690
 ddp_tap_3_0,bench_latency_cycles,336
 ddp_tap_3_0,bench_line_cycles,320
 ddp_tap_3_0,cell_area_um2,179793
@@ -31,34 +31,34 @@ ddp_tap_3_0,timed_endpoints,6132
 ddp_tap_3_0,wire_length_um,526496
 ddp_tap_3_1,bench_latency_cycles,336
 ddp_tap_3_1,bench_line_cycles,320
-ddp_tap_3_1,cell_area_um2,180800
+ddp_tap_3_1,cell_area_um2,188494
 ddp_tap_3_1,core_area_um2,1.05007e+06
 ddp_tap_3_1,die_area_um2,1.06669e+06
 ddp_tap_3_1,excepted_endpoints,47
 ddp_tap_3_1,exceptions,6
-ddp_tap_3_1,hold_slack_ns,0.106895
+ddp_tap_3_1,hold_slack_ns,0.12023
 ddp_tap_3_1,max_delays_ns,46.667
 ddp_tap_3_1,period_ns,6.667
-ddp_tap_3_1,power_mw,37.1876
-ddp_tap_3_1,setup_slack_ns,0.329845
-ddp_tap_3_1,synth_cells,7528
-ddp_tap_3_1,timed_endpoints,6156
-ddp_tap_3_1,wire_length_um,529298
+ddp_tap_3_1,power_mw,37.2666
+ddp_tap_3_1,setup_slack_ns,0.209321
+ddp_tap_3_1,synth_cells,7754
+ddp_tap_3_1,timed_endpoints,6444
+ddp_tap_3_1,wire_length_um,545769
 ddp_tap_sp,bench_latency_cycles,593
 ddp_tap_sp,bench_line_cycles,576
-ddp_tap_sp,cell_area_um2,173725
+ddp_tap_sp,cell_area_um2,181164
 ddp_tap_sp,core_area_um2,668556
 ddp_tap_sp,die_area_um2,681714
 ddp_tap_sp,excepted_endpoints,47
 ddp_tap_sp,exceptions,6
-ddp_tap_sp,hold_slack_ns,0.150664
+ddp_tap_sp,hold_slack_ns,0.152308
 ddp_tap_sp,max_delays_ns,48
 ddp_tap_sp,period_ns,8
-ddp_tap_sp,power_mw,14.5716
-ddp_tap_sp,setup_slack_ns,1.30284
-ddp_tap_sp,synth_cells,7545
-ddp_tap_sp,timed_endpoints,6120
-ddp_tap_sp,wire_length_um,461481
+ddp_tap_sp,power_mw,14.5986
+ddp_tap_sp,setup_slack_ns,1.29395
+ddp_tap_sp,synth_cells,7804
+ddp_tap_sp,timed_endpoints,6408
+ddp_tap_sp,wire_length_um,459484
 ostia_ddp,bench_latency_cycles,336
 ostia_ddp,bench_line_cycles,320
 ostia_ddp,cell_area_um2,260976
@@ -91,19 +91,19 @@ ostia_ddp_1_2,timed_endpoints,11715
 ostia_ddp_1_2,wire_length_um,987113
 ostia_ddp_2_0,bench_latency_cycles,336
 ostia_ddp_2_0,bench_line_cycles,320
-ostia_ddp_2_0,cell_area_um2,266604
+ostia_ddp_2_0,cell_area_um2,271779
 ostia_ddp_2_0,core_area_um2,5.48217e+06
 ostia_ddp_2_0,die_area_um2,5.59973e+06
-ostia_ddp_2_0,excepted_endpoints,1279
+ostia_ddp_2_0,excepted_endpoints,1107
 ostia_ddp_2_0,exceptions,10
-ostia_ddp_2_0,hold_slack_ns,0.048644
+ostia_ddp_2_0,hold_slack_ns,0.065266
 ostia_ddp_2_0,max_delays_ns,48
 ostia_ddp_2_0,period_ns,8
-ostia_ddp_2_0,power_mw,174.623
-ostia_ddp_2_0,setup_slack_ns,1.14044
-ostia_ddp_2_0,synth_cells,8249
-ostia_ddp_2_0,timed_endpoints,11715
-ostia_ddp_2_0,wire_length_um,1.01611e+06
+ostia_ddp_2_0,power_mw,175.068
+ostia_ddp_2_0,setup_slack_ns,1.33983
+ostia_ddp_2_0,synth_cells,8447
+ostia_ddp_2_0,timed_endpoints,11803
+ostia_ddp_2_0,wire_length_um,1.02393e+06
 ostia_ddp_3_0,bench_latency_cycles,336
 ostia_ddp_3_0,bench_line_cycles,320
 ostia_ddp_3_0,cell_area_um2,272427
@@ -121,31 +121,31 @@ ostia_ddp_3_0,timed_endpoints,11715
 ostia_ddp_3_0,wire_length_um,997307
 ostia_ddp_3_1,bench_latency_cycles,336
 ostia_ddp_3_1,bench_line_cycles,320
-ostia_ddp_3_1,cell_area_um2,273537
+ostia_ddp_3_1,cell_area_um2,278028
 ostia_ddp_3_1,core_area_um2,5.48217e+06
 ostia_ddp_3_1,die_area_um2,5.59973e+06
-ostia_ddp_3_1,excepted_endpoints,1279
+ostia_ddp_3_1,excepted_endpoints,1107
 ostia_ddp_3_1,exceptions,10
-ostia_ddp_3_1,hold_slack_ns,0.069776
+ostia_ddp_3_1,hold_slack_ns,0.079498
 ostia_ddp_3_1,max_delays_ns,46.667
 ostia_ddp_3_1,period_ns,6.667
-ostia_ddp_3_1,power_mw,171.529
-ostia_ddp_3_1,setup_slack_ns,0.210029
-ostia_ddp_3_1,synth_cells,8580
-ostia_ddp_3_1,timed_endpoints,11715
-ostia_ddp_3_1,wire_length_um,1.02759e+06
+ostia_ddp_3_1,power_mw,171.665
+ostia_ddp_3_1,setup_slack_ns,0.432706
+ostia_ddp_3_1,synth_cells,8450
+ostia_ddp_3_1,timed_endpoints,11803
+ostia_ddp_3_1,wire_length_um,1.03424e+06
 ostia_ddp_sp,bench_latency_cycles,593
 ostia_ddp_sp,bench_line_cycles,576
-ostia_ddp_sp,cell_area_um2,267836
+ostia_ddp_sp,cell_area_um2,271545
 ostia_ddp_sp,core_area_um2,3.59567e+06
 ostia_ddp_sp,die_area_um2,3.68529e+06
-ostia_ddp_sp,excepted_endpoints,1287
+ostia_ddp_sp,excepted_endpoints,1115
 ostia_ddp_sp,exceptions,10
-ostia_ddp_sp,hold_slack_ns,0.059078
+ostia_ddp_sp,hold_slack_ns,0.052159
 ostia_ddp_sp,max_delays_ns,48
 ostia_ddp_sp,period_ns,8
-ostia_ddp_sp,power_mw,70.0311
-ostia_ddp_sp,setup_slack_ns,1.31098
-ostia_ddp_sp,synth_cells,8481
-ostia_ddp_sp,timed_endpoints,11813
-ostia_ddp_sp,wire_length_um,941007
+ostia_ddp_sp,power_mw,70.0703
+ostia_ddp_sp,setup_slack_ns,1.29529
+ostia_ddp_sp,synth_cells,8601
+ostia_ddp_sp,timed_endpoints,11885
+ostia_ddp_sp,wire_length_um,948377
