@@ -705,8 +705,9 @@ are the development layouts and runs, the release run's ids are in the README):
      - The release run: ``release-1.0-check`` to ``release-3.1-check``, 2.0 and 3.1 signed off again.
    * - D4
      - The partition's outline is set by the macros: two count rows, the history row and two 80 um pin channels,
-       1,141.44 x 597.24 um (0.682 mm2), 59.5% placed against 62%. A trial with 76 um channels reached 61.4% but
-       filled the global route's tightest spot to 104%; the miss is listed in ``signoff/pending``.
+       1,141.44 x 597.24 um (0.682 mm2). The partition of the mended RTL is placed at 61.9%, within the 62% target
+       (59.5% before the mends, when a trial with 76 um channels reached 61.4% but filled the global route's
+       tightest spot to 104%).
      - q40 tap_a; ``make check-floorplan-ddp_tap_sp``.
    * - D5
      - The bench gains ``+word_cycles=2``; at 1 it behaves as before. Every main-part case folder is byte-identical

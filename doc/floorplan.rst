@@ -589,17 +589,15 @@ the sub-lane 0 channel, as in the main part.
    * - macros
      - 4 x 1P 256x32, 2 x 1P 256x16, 1 x 1P 512x64, 0.404 mm2
    * - cells at synthesis
-     - 7,539 cells, 126,213 um2 (release 3.1: 7,528 cells, 125,994 um2)
+     - 7,804 cells, 131,589 um2 (release 2.0: 7,739 cells)
    * - width at 62% of the cells at synthesis
      - 1,031.04 um, less than the 1,133.76 um that the count rows need
    * - utilisation (cells over core less macros)
-     - 47.8% at synthesis, 59.5% placed, 65.9% routed with the clock tree, hold cells and spares
+     - 49.8% at synthesis, 61.9% placed (run rel50), within the 62% target
 
-At 62% the placed cells would need about 253,600 um2 of free core, which is 18 um less width than the count rows
-and the inner band take. So utilisation misses its target by 2.5 points, as in the main part, and the miss is
-listed in ``signoff/pending``. Pin channels of 76 um would reach 61.4% placed and also routed without a violation,
-but the global route then filled its tightest spot to 104% of what detailed routing can take (94% with 80 um), so
-the partition keeps the main part's channel.
+The count rows set the width. Pin channels of 76 um would give the placed cells more room, but on the earlier
+RTL, whose cells reached 59.5% placed, such a trial filled the global route's tightest spot to 104% of what
+detailed routing can take (94% with 80 um), so the partition keeps the main part's channel.
 
 Channels
 ^^^^^^^^
