@@ -10,7 +10,69 @@ which draws 18% less power than 3.0 at the same speed). Release 4.0 is a derivat
 
 ![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
 
-*The released 2.0 top as routed (run so15, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+*The 2.0 top as routed on the mended RTL (run so42, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+
+## Function mends in 2.0, 3.1 and 4.0
+
+The three grades that the hand-off carries (2.0 at 125 MHz, 3.1 at 150 MHz and the 4.0 half-rate derivative)
+carry four mends of function and resolved hand-off constraints. Each mend is at its cause, in every grade that has
+it, with a bench case that failed on the old RTL and passes now.
+
+| defect | mend | grades | case |
+|---|---|---|---|
+| A short line that runs into a further group (8g+1 or 8g+2 words, then a line start one to three cycles later) lost a history write, and the counts of 64 columns drifted for good | `rtl/tap_history.sv`: a write that meets a read, or a waiting write, waits with its own word and address (at most two wait) | 2.0, 3.1; 4.0 reads the unit | `history_short_group` |
+| Three line starts on consecutive cycles made the kernel read row `n-2`'s word in the cycle of its write | `rtl/ddp_kernel.sv`: that word is forwarded from the write data, and the memory is not read | 2.0, 3.1 | `kernel_row_forward` |
+| A ring reset while the core copied a commit gave the apply line a mixed set | `rtl/ddp_cfg.sv`, `rtl/tap_cfg.sv`: the shadows no longer reset asynchronously and take their defaults after the release; the core copies the set on one edge into registers of its own | 2.0, 3.1, 4.0 | `ring_reset_commit` |
+| A ring reset just before a line start applied the default commit twice | the core sees a ring reset only through the commit request's synchroniser | 2.0, 3.1, 4.0 | `ring_reset_edge` |
+| The delivered SDCs sourced a file of the sign-off installation | each level's SDC of a mode is written resolved by a timing session and read back on its own (`scripts/handoff_sdc.tcl`) | 2.0, 3.1, 4.0 | the hand-off's SDC read-back |
+
+`core_reset_bins` was added for a mutant of the partition's first apply after a core reset that survived the
+mend. The specification, the interface description and the crossing reasons of `signoff/` state what holds now.
+After a ring reset alone the default commit applies at the first line start after the core has seen the ring
+side's request, which the ring side raises after its release (specification, *Resets*). One narrow case is
+listed as design review W25.
+
+All six levels were laid out again from synthesis and signed off in a clean clone of commit `b43d8ae`, the last
+change of RTL, constraints or layout scripts:
+
+| figure | specification | 2.0 (so41, so42, f20) | 3.1 (so43, so44, f21) | 4.0 (so45, so46, f22) |
+|---|---|---|---|---|
+| `clk` period signed off | 8.0 ns; 6.667 ns for 3.1 | 8.0 ns | 6.667 ns | 8.0 ns |
+| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.256 ns (`ddp_tap`), +1.340 ns (top) | +0.209 ns, +0.433 ns | +1.294 ns, +1.295 ns |
+| hold slack, fast corner, 50 ps | 0 or more | +0.136 ns, +0.065 ns | +0.120 ns, +0.079 ns | +0.152 ns, +0.052 ns |
+| flat timing, both corners and modes, four copies | no negative slack | setup +1.256 ns, hold +0.065 ns | setup +0.209 ns, hold +0.017 ns | setup +1.268 ns, hold +0.052 ns |
+| partition budgets and pin figures, four copies | all hold | 104/104, 120/120 | 104/104, 120/120 | 104/104, 120/120 |
+| line period, pixel to map (cycles) | 320, at most 340; 576, at most 596 for 4.0 | 320, 336 | 320, 336 | 576, 593 |
+| power on the workload, sign-off's figure | for 3.1 at most 39.8 mW and 178.7 mW | 39.05 mW a partition, 175.07 mW the top with its partitions | 37.27 mW, 171.67 mW (goals met) | 14.60 mW, 70.07 mW (listed: sign-off counts about half the single-port macros' accesses; 19.17 and 90.22 mW with every macro at its accesses) |
+| static IR drop, worst rail | 1.5% per level | 0.046%, 0.089% | 0.073%, 0.096% | 0.073%, 0.077% |
+| cells at synthesis | ceilings 44,000 and 50,000 | 7,739 a partition, 8,447 top | 7,754, 8,450 | 7,804, 8,601 |
+| partition utilisation, placed | 62% | 42.5% (listed) | 42.9% (listed) | 61.9% |
+| coverage, lines and branches | 90% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% |
+| mutants caught, all and control (whole sign-off; CI at the final bench) | 85%, 70% | 28/30, 18/20; 29/30, 20/20 (CI: 28/30, 19/20 for the partition) | 28/30, 19/20; 29/30, 19/20 | 28/30, 18/20; 29/30, 19/20 |
+| top's views against flat timing, every port | within 50 ps | within 18 ps (v4) | within 16 ps (v4) | within 16 ps (v4) |
+| bench at other clock ratios | every case | 65/65 configurations, 2,015/2,015 case runs (s13) | 65/65, 2,015/2,015 (s14) | 65/65, 2,145/2,145 (s15) |
+
+The three layout chains ran side by side on 4 threads (`make layout-test`, `layout-test-3.1`, `layout-test-4.0`,
+byte-identical to CI's 8-thread build), then each level's whole sign-off with `SIGNOFF_ARGS=--record`, the steps
+of `make signoff` run one by one rather than as one command: **SIGNOFF PASS** for `ddp_tap` (30 checks, so41), the
+2.0 top (31, so42, its ports and pin order held to the 1.0 top placed from commit `48e6c8d`), `ddp_tap` 3.1 (30,
+so43) and the 3.1 top (31, so44) with both power goals met, `ddp_tap_sp` (29, so45) and the 4.0 top (31, so46,
+goals 4 of 4). Flat timing (f20 to f22), the four-state runs and gate simulation of each grade, the TopMetal2
+checks, every run of 3.1 and 4.0 in the four-state simulator, both planted-assertion faults, the ECO guards (9
+cases), the views against flat timing with the planted fault (v4), the power tables and held-case power (pw4) and
+the hand-offs (h10 to h12) passed, and 2.0 and 3.1 are held to renewed checksums (`runs/release_2.0.sha256`,
+`release_3.1.sha256`, 33 of 33 files). Later commits add `core_reset_bins`, reschedule `ring_reset_commit`'s
+frames for clocks under 6.5 ns, run the hand-off's SDC sessions in OpenROAD's timer and change documents and
+records; the sweeps (s13 to s15) and CI (ci28) ran on the final bench. The excerpts are `runs/signoff/ddp_tap.txt`,
+`ostia_ddp_2_0.txt`, `flat.txt`, `ddp_tap_3_1.txt`, `ostia_ddp_3_1.txt`, `flat_3_1.txt`, `ddp_tap_sp.txt`,
+`ostia_ddp_sp.txt` and `flat_sp.txt`, the power tables `runs/power/so41.rst` to `so46.rst` and
+`compare_4_0_2_0_mended.rst`, and the records `runs/runs.rst` (t40 to t43, so41 to h12, ci27, s12 to s15, ci28).
+
+Releases 1.0 to 1.2 and 3.0 are superseded. Their RTL shares units with 2.0 and 3.1, so this tree cannot rebuild
+them as released; their scripts, ECOs, patches and configurations stay in the tree, outside `make signoff` and
+CI, and `make signoff` at commit `48e6c8d` rebuilds them byte-identical. The sections below from *Release 4.0* on
+describe each release as built before the mends, with the figures of those runs; the table above and
+*Targets and results* give the current builds' figures.
 
 ## Release 4.0
 
@@ -49,7 +111,7 @@ stays as released and byte-identical.
 
 ![Routed top level of release 4.0: four partitions either side of the spine, the single-port score-line macros upright at its foot, the south strip](doc/ostia_ddp_sp_routed.png)
 
-*The 4.0 top as routed (run so30, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
+*The 4.0 top as routed (the mended build, run so46, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
 partition alone is `doc/ddp_tap_sp_routed.png`.*
 
 | figure | specification | release 2.0 (125 MHz, so25, so26, f12) | release 4.0 (so35, so36, f17) |
@@ -141,7 +203,7 @@ unchanged, and `signoff lock` passes.
 
 ![Routed top level of release 3.1](doc/ostia_ddp_3_1_routed.png)
 
-*The 3.1 top as routed (run so28, `build/ostia_ddp_3_1/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
+*The 3.1 top as routed (the mended build, run so44, `build/ostia_ddp_3_1/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
 
 | figure | specification | release 3.0 (so22, so23, f11) | release 3.1 (so27, so28, f13) |
 |---|---|---|---|
@@ -232,7 +294,7 @@ held unchanged. Release 2.0 stays buildable and signed off as before.
 
 ![Routed top level of release 3.0](doc/ostia_ddp_3_0_routed.png)
 
-*The 3.0 top as routed (run so23, `build/ostia_ddp_3_0/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
+*The 3.0 top as routed (run so23, `build/ostia_ddp_3_0/final/ostia_ddp.def`), drawn by `make doc-pictures` at commit `48e6c8d`.*
 
 | figure | specification | release 2.0 (so20, so21, f10) | release 3.0 (so22, so23, f11) |
 |---|---|---|---|
@@ -470,30 +532,46 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-The 125 MHz grade (release 2.0 with 2.0.1's bench): the partition as in 1.1 and the 2.0 top, runs so17, so18 and f9 unless named; the release run of 3.0 signed them off again with the same figures (so20, so21, f10). The 150 MHz grade's figures stand beside them in *Release 3.1* and *Release 3.0*.
+The 125 MHz grade, release 2.0 on the mended RTL: the partition with its spare cells and the 2.0 top, runs so41,
+so42 and f20 in a clean clone of commit `b43d8ae`, unless named. The 150 MHz grade and the derivative stand beside
+it in *Function mends in 2.0, 3.1 and 4.0*.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.41 ns (`ddp_tap`), +1.140 ns (`ostia_ddp`) | so17, so18 |
-| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.137 ns (`ddp_tap`), +0.049 ns (`ostia_ddp`) | so17, so18 |
-| flat timing across both levels, both corners and modes | no negative slack | setup +1.096 ns, hold +0.039 ns | f9 (`runs/signoff/flat.txt`) |
-| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f9 |
-| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f9 |
-| clock balance between the top's and the partitions' registers | within the port skew allowance (0.5 ns for `clk`) | in flat timing the copies' registers come 0.065 to 0.072 ns (slow) and 0.035 to 0.038 ns (fast) after the top's (1.2: 0.020 to 0.037 and 0.009 to 0.016 ns before), after the balance stage's `sg13g2_buf_1` before each partition clock pin; the top's `clk` port registers lie within 0.084 ns of their mean, and every budget holds (`doc/budgets.rst`) | so15, f8 |
-| sustained line period | 320 cycles | 320 | bench `+test=workload`, so17 and so18 |
-| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so17 and so18 |
-| bench at other ratios of `clk` to `ring_clk` | every case passes at `clk` 6.0 to 10.0 ns with `ring_clk` 39.6 to 40.4 ns | 65 of 65 configurations, 1,690 of 1,690 case runs | s2 (`runs/clock_sweep.rst`) |
-| static IR drop, 1.5% per level | 1.5% | 0.064% (`ddp_tap`), 0.078% (`ostia_ddp`) | so17, so18 |
-| partition utilisation | 62% | 31% at synthesis, 41% placed (listed miss) | floorplan check in the same run |
-| plain channels between partitions | at most 40 um | 39.9 um | floorplan check in the same run |
-| die | 2:1; outline goals 1,067,000 um2 (`ddp_tap`), 6,180,000 um2 (`ostia_ddp`, locked) and 5,600,000 um2 (release 2.0) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,346.56 x 1,673.28 um (5,599,732 um2) | so14, so15 (`goals`) |
-| cells | about 113,000 | 38,249 standard cells at synthesis (4 x 7,500 + 8,249), and 612 spare cells in the layouts (4 x 117 + 144) | so15 |
-| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has no verdict: see *Open* | so17, so18 |
-| coverage (lines and branches) | 90% | 100% (`ddp_tap`), 100% and 99.0% (`ostia_ddp`) | so17, so18 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27/30 and 19/20 (`ddp_tap`), 28/30 and 19/20 (`ostia_ddp`) | so17, so18 |
-| power on the workload | | 38.9 mW a partition, 174.6 mW at the top | so17, so18 |
+| core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.256 ns (`ddp_tap`), +1.340 ns (`ostia_ddp`) | so41, so42 |
+| hold at the fast corner, 50 ps uncertainty | 0 or more | +0.136 ns (`ddp_tap`), +0.065 ns (`ostia_ddp`) | so41, so42 |
+| flat timing across both levels, both corners and modes | no negative slack | setup +1.256 ns, hold +0.065 ns | f20 (`runs/signoff/flat.txt`) |
+| partition port budgets in all four copies | every budget holds | 104 of 104 rows | f20 |
+| partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f20 |
+| clock balance between the top's and the partitions' registers | within the port skew allowance (0.5 ns for `clk`) | the balance stage put one `sg13g2_buf_2` before each partition clock pin, which leaves the copies' registers 0.031 ns after the top's (slow) and 0.037 ns before (fast) as routed; every budget holds | layout of so42, f20 |
+| sustained line period | 320 cycles | 320 | bench `+test=workload`, so41 and so42 |
+| pixel to map entry | at most 340 cycles | 336 | bench `+test=workload`, so41 and so42 |
+| bench at other ratios of `clk` to `ring_clk` | every case passes at `clk` 6.0 to 10.0 ns with `ring_clk` 39.6 to 40.4 ns | 65 of 65 configurations, 2,015 of 2,015 case runs | s13 (`runs/clock_sweep.rst`) |
+| static IR drop, 1.5% per level | 1.5% | 0.046% (`ddp_tap`), 0.089% (`ostia_ddp`) | so41, so42 |
+| partition utilisation | 62% | 32.7% at synthesis, 42.5% placed (listed miss) | floorplan check of the same layout |
+| plain channels between partitions | at most 40 um | 39.9 um | floorplan check of the same layout |
+| die | 2:1; outline goals 1,067,000 um2 (`ddp_tap`), 6,180,000 um2 (`ostia_ddp`, locked) and 5,600,000 um2 (release 2.0) | 1,469.76 x 725.76 um (1,066,693 um2) and 3,346.56 x 1,673.28 um (5,599,732 um2) | so41, so42 (`goals`) |
+| cells | about 113,000 | 39,403 standard cells at synthesis (4 x 7,739 + 8,447), with the spare cells of `ddp_tap_spares.tsv` and `ostia_ddp_spares.tsv` in the layouts | so41, so42 |
+| DRC and LVS | clean | clean at both levels; the top without the kit's extra rules, whose deck 0 has no verdict: see *Closed and open* | so41, so42 |
+| coverage (lines and branches) | 90% | 100% and 100% (`ddp_tap`), 100% and 99.1% (`ostia_ddp`) | so41, so42 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28/30 and 19/20 (`ddp_tap`, at the final bench; 18/20 in so41), 29/30 and 20/20 (`ostia_ddp`) | ci27, so42 |
+| power on the workload | | 39.05 mW a partition, 175.07 mW at the top | so41, so42 |
 
 ## Closed and open
+
+Closed by the function mends of 2.0, 3.1 and 4.0: the lost history write of a short line that runs into a
+further group, the kernel's read of row `n-2` in the cycle of its write, the mixed set of an apply line under a
+ring reset and the double default commit of a ring reset before a line start, each mended at its cause in every
+grade that has it, with a bench case that failed before and passes now; the hand-off's SDCs, written resolved and
+read back on their own; all six levels laid out again and signed off (SIGNOFF PASS, so41 to so46) with flat timing
+and every partition budget and pin figure in all four copies at each grade's period (f20 to f22), 2.0 and 3.1 held
+to renewed checksums; and the 4.0 partition's utilisation, now 61.9% placed within the 62% target. The release
+sections below say what closed before. Open: sign-off's power of the single-port macros (a `tool:` row, tried
+again in so45 and so46 with the same result), the main partition's utilisation (42.5% and 42.9% placed), the
+tops' extra DRC rules, the reset-net glitch, the spine's middle crossing (106% on the 2.0 top and 116% on the 3.1
+top of the mended build), each a row of `signoff/pending`, and the weaknesses W20 to W25 of
+`doc/design_review.rst` (W25: a ring reset within about a microsecond of a core reset's release gives no second
+window restart).
 
 Closed in release 4.0: the half-rate derivative on single-port memories, with SIGNOFF PASS for `ddp_tap_sp` and
 `ostia_ddp_sp` and every goal met (so35, so36), flat timing at 8.0 ns in all four copies (f17), the four-state runs,
@@ -553,7 +631,7 @@ Open, each a row of `signoff/pending`, the one list of open items:
   after exactly 3 h without a report, which matches the command's time-out (`DRC_EXTRA_PATIENCE` now raises it),
   and the well and front-end tables mark nothing (d5: 41 front-end rules, 0 items). d5 was stopped in the
   back-end tables after 5 h 06 min to land the session, without a verdict.
-- Partition utilisation is 41% placed against 62%. The RTL has a third of the cells that the 62% target was
+- Partition utilisation is 42.5% placed against 62% (42.9% in 3.1; 41% before the mends). The RTL has a third of the cells that the 62% target was
   derived from, and the seven macros with their pin channels set the outline; three arrangements were tried
   (runs p1, p2 and the three-row trial, `doc/floorplan.rst`). The design is not padded to reach it.
 - No check simulates the glitch that a neighbour can couple onto the top's long reset nets after routing. Those
@@ -563,10 +641,19 @@ Open, each a row of `signoff/pending`, the one list of open items:
 - The own floorplan check of the 3.0 top's spine crossing between the upright score-line macros reads 112% of the
   derated vertical tracks (101% to 121% over the development layouts, 97% in 2.0); every such layout routed with
   no violation and passed sign-off's routing check, and the die is at its 5.6 mm2 goal, so the channel cannot
-  widen. The 3.1 top, in the same floorplan, reads 109%. The extra-rules row above names the 3.0 and 3.1 GDS too:
-  they have had no run.
+  widen. The 3.1 top, in the same floorplan, read 109%; on the mended RTL the 2.0 top reads 106% and the 3.1 top
+  116%, both routed with no violation and signed off (so42, so44). The extra-rules row above names the 3.0 and 3.1
+  GDS too: they have had no run.
 
 ## Hand-off
+
+Every delivered SDC, one a level and mode in each grade's hand-off, is written resolved by a timing session on the
+delivered netlist and its extraction at three corners, which reads the project's SDC: every clock, port delay,
+load, driver, exception and case setting is a number, and the budgets' reference register is named. A second
+session reads each file with no file of the sign-off installation in reach and fails on any error or warning, on
+fewer ports with a delay than the project's SDC gives, or on any port delay that differs (`scripts/handoff_sdc.tcl`;
+seen failing on the copied SDC of the earlier hand-offs). The hand-offs of the mended build: 2.0 (h10, 47 files),
+3.1 (h11) and 4.0 (h12), each with its four SDCs read back on their own and the pin file matching its DEF.
 
 `make handoff-4.0` builds release 4.0 into `build/handoff_4_0/` as `make handoff-3.1` builds 3.1, with the top's
 views one a mode and corner from `make view-check-4.0` (within 14 ps of flat timing at every port, runs v2 and v3)
@@ -609,8 +696,8 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 26 case folders and the half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's 1.0 layout and 1.1 ECO and the 2.0 top as in 2.0.1 (`make layout-test`), both 3.0 levels from synthesis with their proofs (`make layout-test-3.0`), the ECO guards on planted faults (`make eco-guard-faults`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every held run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 5,102 s in a dry run of `.ci/run` on a clean clone of commit `568d60d`, the last code change, with an empty environment and HOME, beside the release run (ci26; ci24 at `47b6a4b` passed in 5,045 s; ci25, the CI of `11dfb54`, failed in the two-state build of the planted-fault check without a log, and the build now prints its log and tries once more on one job). The 1.0 to 1.2 tops are rebuilt by `make signoff` |
-| `make signoff` | rebuilds everything from a clean checkout: the partition and the 2.0 top, both 3.0 levels, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the 1.0 top, the 1.1 ECO and the 1.2 metal-only ECO, holds 1.0 to 3.0 to their release checksums, runs the 1.x function checks with their released benches, the ECO guard faults, the whole sign-off of the partition (1.1) and the top (2.0) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`), the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep; for 3.1, 2 h 12 min on 8 threads for runs so25 to f13 in a clean clone of `831724b`, the steps after the sign-off of 3.1 in about 20 minutes more (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `runs/clock_sweep.rst` and `runs/clock_sweep_3_1.rst`) |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 31 case folders and the 34 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,402 s in a dry run of `.ci/run` on a clean clone of commit `88035db`, the last change of what it runs, with an empty environment and HOME (ci28; ci27 at `5f98b7d` stopped in the CI sweep, where the generator refused `ring_reset_commit` at 6.0 ns, mended in `88035db`) |
+| `make signoff` | rebuilds the three current grades from a clean checkout: the partition with its spare cells and the 2.0 top, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the ECO guard faults, 2.0 held to its checksums, the whole sign-off of the partition and the 2.0 top (its ports and pin order held to 1.0 to 1.2 through `make release-1.x-ports`, which places the 1.0 top from commit `48e6c8d`) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`) held to 3.1's checksums, the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and the sweep tables). At commit `48e6c8d` it also rebuilds releases 1.0 to 1.2 and 3.0 and holds them to their checksums |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
 | `make view-check-4.0`, `make handoff-4.0`, `make power-tables-4.0`, `make doc-pictures-4.0` | the derivative top's views against flat timing; its hand-off in `build/handoff_4_0`; its power tables beside release 2.0's; its pictures in `doc/` |
@@ -621,26 +708,26 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 | `make sim-runs-3.1`, `make suppress-assert-fault` | every held run on the 3.1 RTL in the four-state simulator; the suppressed-write assertion seen stopping both simulators on a planted copy |
 | `make eco-guard-faults` | each ECO stage's routing and antenna guard on a clean and a planted copy of a routed layout |
 | `make handoff-3.1` | the 3.1 hand-off in `build/handoff_3_1`, with the top's views of `view-check-3.1` |
-| `make layout-test-3.0` | release 3.0 from synthesis at 6.667 ns: the partition (synthesis proved, layout, flow gate, floorplan check, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views in the same way, with the slew stage |
-| `make signoff-3.0` | the whole sign-off of both 3.0 levels, then flat timing, the four-state runs and the TopMetal2 check at 6.667 ns (`flat-timing-3.0`, `four-state-3.0`, `check-tm2-ostia_ddp_3_0`) |
-| `make paths-ddp_tap_3_0`, `make paths-ostia_ddp_3_0` | the worst 20 setup paths of a 3.0 level at placement and after routing, each with its cause |
+| `make layout-test-3.0` | release 3.0 from synthesis at 6.667 ns: the partition (synthesis proved, layout, flow gate, floorplan check, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views in the same way, with the slew stage (superseded release: run at commit `48e6c8d`) |
+| `make signoff-3.0` | the whole sign-off of both 3.0 levels, then flat timing, the four-state runs and the TopMetal2 check at 6.667 ns (`flat-timing-3.0`, `four-state-3.0`, `check-tm2-ostia_ddp_3_0`) (superseded release: run at commit `48e6c8d`) |
+| `make paths-ddp_tap_3_0`, `make paths-ostia_ddp_3_0` | the worst 20 setup paths of a 3.0 level at placement and after routing, each with its cause (superseded release: run at commit `48e6c8d`) |
 | `make equiv-unit-3.0` | the 3.0 event FIFO proved equal to release 2.0's (`rtl/release_2.0`) from reset |
-| `make handoff-3.0` | the 3.0 hand-off in `build/handoff_3_0`, read back as `make handoff` reads 2.0's |
-| `make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_3_0` | the sweep on the 3.0 RTL (`runs/clock_sweep_3_0.rst` with `CLOCK_SWEEP_RECORD=1`) |
+| `make handoff-3.0` | the 3.0 hand-off in `build/handoff_3_0`, read back as `make handoff` reads 2.0's (superseded release: run at commit `48e6c8d`) |
+| `make clock-sweep CLOCK_SWEEP_LEVEL=ostia_ddp_3_0` | the sweep on the 3.0 RTL (`runs/clock_sweep_3_0.rst` with `CLOCK_SWEEP_RECORD=1`) (superseded release: run at commit `48e6c8d`) |
 | `make cases` | the case files of the 8 ns bench, of `tests/cases/clk_6.667` and of the half-rate `tests/cases/half_rate` from the generator and model (`make cases-check` compares all three) |
-| `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves |
+| `make signoff-1.2`, `make signoff-1.1` | the whole sign-off of the 1.2 or the 1.1 top, on the build that `make signoff` leaves (superseded release: run at commit `48e6c8d`) |
 | `make layout-test-2.0`, `make layout-ostia_ddp_2_0` | the 2.0 top's synthesis, proofs and layout (`TOP20_STAGE=place`, `grt` or `finish` stops the flow there) |
 | `make spares-ostia_ddp_2_0`, `make slew-eco-ostia_ddp_2_0` | the 2.0 top's spare cells on the routed layout, then the slew repair on sign-off's extraction, into `build/ostia_ddp_2_0/final/` |
 | `make check-floorplan-ostia_ddp_2_0` | the floorplan checks of the 2.0 outline |
-| `make doc-pictures` | the floorplan pictures in `doc/` (routed and placed top and routed partition of 2.0 and of 3.0), without the power grid, cells coloured by unit |
-| `make eco-ddp_tap`, `make eco-ostia_ddp` | the 1.1 ECO of a level on its routed 1.0 layout, into the flow variant `eco` and `build/LEVEL_eco/final/` |
-| `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` |
-| `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` |
-| `make release-1.0-check` to `make release-3.1-check` | the 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 builds against `runs/release_1.0.sha256` to `runs/release_3.1.sha256` |
-| `make release-1.1-sources`, `make release-1.1-cases-check` | release 1.1's bench from `bench/release_1.1` in `build/release_1.1/src`, for the 1.1 description, and its cases held to its model |
-| `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
+| `make doc-pictures` | the floorplan pictures in `doc/` (routed and placed top and routed partition of 2.0 and of 3.1), without the power grid, cells coloured by unit; the 3.0 pictures were drawn at commit `48e6c8d` |
+| `make eco-ddp_tap`, `make eco-ostia_ddp` | the partition's spare cells and ties on its routed layout, into the flow variant `eco` and `build/ddp_tap_eco/final/` (the 2.0 partition); the top's 1.1 ECO on its routed 1.0 layout (superseded release: run at commit `48e6c8d`) |
+| `make release-1.2-sources`, `make release-1.2-cases-check` | the 1.1 sources with `eco/release_1.2.patch` applied, in `build/release_1.2/src`, and the cases it changes held to `eco/release_1.2.cases` (superseded release: run at commit `48e6c8d`) |
+| `make metal-eco-ostia_ddp` | the metal-only ECO of 1.2 on the routed 1.1 top, into the flow variant `eco12` and `build/ostia_ddp_1_2/final/` (superseded release: run at commit `48e6c8d`) |
+| `make release-2.0-check`, `make release-3.1-check` | the 2.0 and 3.1 builds against `runs/release_2.0.sha256` and `runs/release_3.1.sha256`, renewed from the mended build; `release-1.0-check` to `release-1.2-check` and `release-3.0-check` hold the superseded releases at commit `48e6c8d` |
+| `make release-1.1-sources`, `make release-1.1-cases-check` | release 1.1's bench from `bench/release_1.1` in `build/release_1.1/src`, for the 1.1 description, and its cases held to its model (superseded release: run at commit `48e6c8d`) |
+| `make reset-coupling`, `make reset-coupling-2.0` | the coupling share of the top's ruled reset nets, on the 1.0 layout (superseded release: run at commit `48e6c8d`) or the 2.0 layout, against a copy routed without the rule (a report, not a check) |
 | `make clock-sweep` | every case written by the generator and run in the four-state simulator at the 65 configurations of `clk` and `ring_clk` (`CLOCK_SWEEP_SET=full`, `ci` or a list; `CLOCK_SWEEP_RECORD=1` writes `runs/clock_sweep.rst`) |
-| `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records the known limit of the 1.2 cases |
+| `make clock-ratio` | sign-off's design and bench checks on the 1.2 description at other `clk` periods (`CLOCK_RATIO_PERIODS`), a probe that records the known limit of the 1.2 cases (superseded release: run at commit `48e6c8d`) |
 | `make equiv-scan-ostia_ddp_2_0`, `equiv-scan-ddp_tap_eco`, `equiv-scan-ostia_ddp_1_2` | the proofs with `scan_en` free and registers paired, and the trace of every chain |
 | `make offgrid-ostia_ddp` | the kit's off-grid rules on the top's GDS with the kit's SRAM macros emptied, and off-grid Metal1 pins counted by cell |
 | `make flat-timing` | flat timing across both levels, the budget table and the partition pin figures, from the sign-off runs' netlists and parasitics |
