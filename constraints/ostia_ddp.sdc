@@ -136,7 +136,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between the core clock and ring_clk
 # clk and ring_clk are asynchronous. Every path between them ends at a ddp_sync first stage (commit and snapshot
-# requests and acknowledges), or at a register that takes held data (shadow words, restart flag, status
+# requests and acknowledges, the ring side's started flag), or at a register that takes held data (shadow words, restart flag, status
 # snapshot) only once a synchronised handshake allows it. Bounding each path to one core period keeps the held
 # data settled before its qualifier leaves the synchroniser.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks $core_clock] -to [get_clocks ring_clk]

@@ -767,7 +767,7 @@ Findings from building release 4.0 (weaknesses, listed; none changes the functio
      - Flat hold at the fast corner is +0.050 ns, on the kernel's new write register into a score-line macro.
      - Met; sign-off's own figure is the same.
 
-Findings from the function mends of 2.0, 3.1 and 4.0 (weaknesses, listed):
+Findings from the function mends of 2.0, 3.1 and 4.0:
 
 .. list-table::
    :header-rows: 1
@@ -777,12 +777,12 @@ Findings from the function mends of 2.0, 3.1 and 4.0 (weaknesses, listed):
      - finding
      - answer
    * - W25
-     - After a core reset the first line start applies the defaults, and the core then acknowledges the ring
-       side's first request without a second application. A ring reset alone that falls after that line start
-       and before the core has acknowledged the request (within about 0.2 us of the core's release, or until
-       line 0's classifier switch) is taken as part of the core reset: its default commit is acknowledged without
-       being applied, so the window does not restart. The settings are the defaults either way, so counts and
-       codes stay right; only the restart that the specification's *Resets* row gives is missing. Found by
-       reading ``rtl/ddp_cfg.sv``, not simulated.
-     - Listed. The core sees the ring reset only through the request, and a request raised after such a ring
-       reset cannot be told from the first one.
+     - After a core reset the first line start applies the defaults and stands for the ring side's first request,
+       which the core acknowledges without a second application. A ring reset alone that falls after the ring
+       side has left reset, before that acknowledge, makes a default commit of its own, and by the request alone
+       the core cannot tell its request from the first one. Taken as the first one, it would be acknowledged
+       without being applied, and the window would not restart.
+     - The request's synchroniser also carries the ring side's started flag. Once the core sees the ring side
+       fall back into reset, line 0 no longer stands for a request, and the later request is taken at a line
+       start with its restart. A request counts only while the flag is seen, so the two bits of one reset
+       resolving on different edges give no extra apply. Tests ``ring_reset_line0`` and ``ring_reset_early``.

@@ -894,8 +894,8 @@ its synchronisers within one core period and needs no timing relation between th
      - ``ring_rst_n``
    * - resets
      - the core (every ``clk`` register of the top and the partitions) and the ring side of every node
-     - the ring side of every node; the core sees it only through the commit request, which the reset
-       withdraws at once and the ring side raises again for the default commit after the release
+     - the ring side of every node; the core sees it only through the synchroniser of the commit request, which
+       the reset withdraws at once and the ring side raises again for the default commit after the release
    * - assertion
      - asynchronous, through the core and ring synchronisers and the stages towards the partitions
      - asynchronous on the ring side

@@ -433,7 +433,8 @@ Where requests meet
    * - ``ring_rst_n`` during a line
      - the line goes on with the settings in force at its start, also where the reset falls while the core copies
        the commit that the line applies; the default commit applies at the first line start after the core has
-       seen its request, which the ring side raises after its release (specification, *Resets*)
+       seen its request, which the ring side raises after its release, also where line 0 after a core reset has
+       applied the defaults already (specification, *Resets*)
 
 Half-rate derivative (release 4.0)
 ----------------------------------

@@ -369,9 +369,11 @@ withdraws its acknowledge as after any withdrawn request, and acknowledges no re
 commit that the core has taken, also in the cycles before it sees the request withdrawn, still applies wholly. The
 ring side requests the default commit that the reset makes pending when it loads the defaults after its release
 (see `Resets`_), and the default commit follows the same steps from the line start that applies it. After a core
-reset the first line start applies the defaults without waiting for that request. Where the request comes only
-after the classifier has switched, the core acknowledges it as soon as it sees it, and the bound counts from the
-request instead of the line start edge.
+reset the first line start applies the defaults without waiting for that request, and stands for the default
+commit of the ring side's own reset, which every core reset includes. Where that request comes only after the
+classifier has switched, the core acknowledges it as soon as it sees it, and the bound counts from the request
+instead of the line start edge. A ring reset that falls after the ring side has left that reset makes a default
+commit of its own, which applies like any other, also where line 0 has applied the defaults already.
 
 A map line is judged wholly by the settings that were in force when its pixels were binned, because its scores
 were made with them. The map line formed while line ``n`` arrives (map line ``n-1``) therefore keeps the old
@@ -404,7 +406,8 @@ Resets
 Each clock domain has one reset synchroniser in the top, with asynchronous assertion and synchronous release.
 The ring side of every node is reset when either ``rst_n`` or ``ring_rst_n`` is low. The core side (every
 ``clk`` register of the top and the partitions) is reset by ``rst_n`` alone, and sees a ring reset only through
-the commit request, which the reset withdraws at once and the ring side raises again for the default commit.
+the synchroniser of the commit request, which also carries whether the ring side is out of reset. The reset
+withdraws the request at once, and the ring side raises it again for the default commit.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +426,14 @@ the commit request, which the reset withdraws at once and the ring side raises a
        commit.
    * - ``ring_rst_n`` low alone
      - The core goes on with its active settings until the first line start after it has seen the default
-       commit's request, where the default commit applies. Every line is binned, classified and filtered with the
-       set in force at its start, also where the reset falls while the core copies a commit that the line applies.
-       Map and events go on.
+       commit's request, where the default commit applies with its window restart. That holds for every ring reset
+       that falls after the ring side has left the reset before it, also soon after a core reset and before or
+       after its line 0. The ring side leaves reset on the 3rd rising edge of ``ring_clk`` after both resets are
+       high, and a ring reset that falls less than two ``clk`` periods after that edge may go unseen by the core
+       and then counts as part of the reset before it. A request that the core sees within the 15 cycles in which
+       it switches to a set it has taken applies at the first line start after that switch. Every line is binned,
+       classified and filtered with the set in force at its start, also where the reset falls while the core
+       copies a commit that the line applies. Map and events go on.
    * - release
      - The core's reset is released by the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser
        stages and two stages towards the partitions, so all four partitions and the top leave reset on the same
@@ -468,10 +476,10 @@ Clocks
      - func, shift
 
 ``clk`` and ``ring_clk`` are asynchronous. The crossings are two-flop synchronisers (``ddp_sync``) on the commit
-request and acknowledge and the status request and acknowledge, and held data qualified by them: the shadow
-registers and the restart flag, copied by the core on the edge that takes a commit and by the partitions two cycles
-later, and the status snapshot, read by the ring only while ``SNAP_READY`` is set. Clock gates
-(``ddp_clock_gate``) are forced on by ``scan_en``.
+request and acknowledge, the status request and acknowledge and the ring side's started flag, and held data
+qualified by them: the shadow registers and the restart flag, copied by the core on the edge that takes a commit
+and by the partitions two cycles later, and the status snapshot, read by the ring only while ``SNAP_READY`` is
+set. Clock gates (``ddp_clock_gate``) are forced on by ``scan_en``.
 
 Memories
 --------

@@ -103,9 +103,13 @@ module ddp_cfg
   logic        snapshot_ready;
 
   logic [1:0]  ack_seen;
-  logic [1:0]  request_seen;
+  logic [2:0]  request_seen;
+  logic        ring_seen;
+  logic        ring_seen_before;
+  logic        commit_seen;
   logic        reset_commit;
-  logic        ack_owed;
+  logic        reset_covers;
+  logic        take_served;
   logic        commit_ready;
   logic        commit_taken_core;
   logic        commit_ack;
@@ -335,46 +339,58 @@ module ddp_cfg
     .q     (ack_seen)
   );
 
-  // Core side. The core sees a ring reset only as the withdrawn request and, after the release, the request of
-  // the default commit, both through this synchroniser.
+  // Core side. The core sees a ring reset only through this synchroniser, as the withdrawn request and as the
+  // ring side falling back into reset, and after the release the request of the default commit.
   ddp_sync #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
+    .WIDTH       (3),
+    .RESET_VALUE (3'b000)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     ({snapshot_request, commit_request}),
+    .d     ({ring_started, snapshot_request, commit_request}),
     .q     (request_seen)
   );
 
+  // A request counts only while the ring side is seen out of reset. The two bits of a ring reset can resolve
+  // on different edges, and a request seen for one edge after the ring side has gone must not be taken.
+  assign ring_seen = request_seen[2];
+  assign commit_seen = request_seen[0] && ring_seen;
+
   // The set is taken at a line start and acknowledged once the classifier has copied its thresholds, and only
   // while the request is still seen. After a core reset the first line start takes the defaults, which the core
-  // holds already, and the ring side's first request, the default commit of its own reset, is acknowledged once
-  // they are in force.
-  assign commit_waiting = reset_commit || (request_seen[0] && !commit_taken_core && !commit_ack && !ack_owed);
-  assign commit_ready = commit_taken_core ? commit_switched : ack_owed;
+  // holds already. They stand for the ring side's first request, the default commit of its own reset, which is
+  // acknowledged once they are in force, until the core sees the ring side fall back into reset. The request of
+  // that later reset is taken at a line start like any other.
+  assign commit_waiting = reset_commit || (commit_seen && !commit_taken_core && !commit_ack && !reset_covers);
+  assign commit_ready = commit_taken_core ? commit_switched && take_served : reset_covers && !reset_commit;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reset_commit <= 1'b1;
-      ack_owed <= 1'b0;
+      reset_covers <= 1'b1;
+      ring_seen_before <= 1'b0;
+      take_served <= 1'b0;
       commit_taken_core <= 1'b0;
       commit_ack <= 1'b0;
     end else begin
+      ring_seen_before <= ring_seen;
       if (commit_taken) begin
         reset_commit <= 1'b0;
       end
-      if (commit_taken && reset_commit) begin
-        ack_owed <= 1'b1;
-      end else if (commit_ack) begin
-        ack_owed <= 1'b0;
+      if ((ring_seen_before && !ring_seen) || commit_ack) begin
+        reset_covers <= 1'b0;
+      end
+      if (commit_taken) begin
+        take_served <= commit_seen;
+      end else if (!commit_seen) begin
+        take_served <= 1'b0;
       end
       if (commit_taken) begin
         commit_taken_core <= 1'b1;
       end else if (commit_switched) begin
         commit_taken_core <= 1'b0;
       end
-      if (commit_ready && request_seen[0]) begin
+      if (commit_ready && commit_seen) begin
         commit_ack <= 1'b1;
       end else if (!request_seen[0]) begin
         commit_ack <= 1'b0;

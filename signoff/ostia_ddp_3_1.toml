@@ -101,13 +101,13 @@ reason = "in scan shift test_mode bypasses every reset synchroniser and partitio
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through the ddp_reset_sync of each domain; the core sees a ring reset only through the commit request's ddp_sync"
+reason = "outside pins, asserted asynchronously and released through the ddp_reset_sync of each domain; the core sees a ring reset only through the commit request's ddp_sync, as the withdrawn request and the cleared started flag"
 
 # Ring and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.commit_request", "u_cfg.snapshot_request", "u_cfg.commit_ack", "u_cfg.snapshot_ack"]
-reason = "four-phase commit and snapshot handshakes, each request and acknowledge through a two-flop ddp_sync"
+from = ["u_cfg.commit_request", "u_cfg.snapshot_request", "u_cfg.commit_ack", "u_cfg.snapshot_ack", "u_cfg.ring_started"]
+reason = "four-phase commit and snapshot handshakes, each request and acknowledge through a two-flop ddp_sync; the ring side's started flag crosses beside the commit request in the same ddp_sync, and the core counts the request only while it sees the flag"
 
 [[crossing]]
 scheme = "qualified"
