@@ -17,7 +17,8 @@ the cases of the changes after the freeze share the last run
 (``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset``),
 the six cases of release 2.0.1, ``history_short_group`` and ``kernel_row_forward`` join ``restart``
 (``+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group,kernel_row_forward``,
-without ``kernel_row_forward`` at half rate), ``ring_reset_edge`` and ``ring_reset_commit`` join ``ring_reset``,
+without ``kernel_row_forward`` at half rate), ``ring_reset_edge``, ``ring_reset_commit``, ``ring_reset_line0`` and
+``ring_reset_early`` join ``ring_reset``,
 and ``core_reset_bins`` joins ``core_reset``. The
 committed files are the cases at ``clk`` 8 ns and ``ring_clk`` 40 ns with ring seed 1; ``make clock-sweep`` writes
 and runs them at other clocks (section Release 2.0.1).
@@ -99,6 +100,11 @@ and runs them at other clocks (section Release 2.0.1).
      - ``ring_rst_n`` 0 to 12 cycles after a commit's apply line starts, and 1 to 2 cycles before a line start:
        the apply line keeps its set and the default commit applies once; they join the run of ``ring_reset``, also
        at half rate
+   * - ``ring_reset_line0``, ``ring_reset_early``
+     - a ring reset alone after the ring side has left the power-up's reset, with line 0 starting while it is low,
+       and with line 0 on the first edge that the core takes and the ring reset before the ring side's first
+       request: line 1 applies the ring reset's default commit with a restart, so map line 16 carries no codes,
+       and ``STATUS`` shows it pending until then; they join the run of ``ring_reset``, also at half rate
    * - ``core_reset_bins``
      - a line start on the first ``clk`` edge that the core takes after ``rst_n`` rises, while every tap's shadows
        still hold a ``BASE`` and ``SHIFT`` committed before the reset: that line and the ones after it are binned
@@ -231,13 +237,12 @@ the clocks in time, and each run's expected files come from the model at that ru
 - **Generator.** ``tests/cases/generate.py --period-ns P --ring-ns R --ring-seed N --out DIR`` writes every case
   for those clocks, and refuses a case whose own check fails there. The defaults write the committed files. Its
   variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, event
-  and snapshot delays, the stimulus delay, a ring reset's default commit applied at the first line start after the
-  core sees the ring side's request, as specified, and also at the first after the core sees the reset, which keeps
-  every case clear of line starts between the two, ``COMMIT_PENDING``
-  cleared at either end of its bound, and seven further ring phases. The release edges (the 5th ``clk`` edge and
-  the 3rd ``ring_clk`` edge) are not among them, since the specification fixes them, nor is the ring edge on
-  which the testbench starts a frame. Release 1.2's variants let the release edges move by one, which made the
-  checks blind to a core or ring side leaving reset an edge early.
+  and snapshot delays, the stimulus delay, a ring reset that falls less than two ``clk`` periods after the ring
+  side has left reset seen as a reset of its own or as part of the one before (the specification allows both),
+  ``COMMIT_PENDING`` cleared at either end of its bound, and seven further ring phases. The release edges (the
+  5th ``clk`` edge and the 3rd ``ring_clk`` edge) are not among them, since the specification fixes them, nor is
+  the ring edge on which the testbench starts a frame. Release 1.2's variants let the release edges move by one,
+  which made the checks blind to a core or ring side leaving reset an edge early.
 - **Schedules.** Frames are placed by ring edges and queueing, commits at least a ring period and 4 cycles away
   from every line start, and writes after an applying line start only after the latest end of ``COMMIT_PENDING``.
   Every reset lasts 200 ns or 5 ``ring_clk`` periods, whichever is longer, plus one ``clk`` cycle (26 cycles at
@@ -799,7 +804,7 @@ Release 4.0: the half-rate derivative
 
 The bench takes ``+word_cycles=2`` for the derivative and behaves as before without it; the function checks of
 2.0 and 3.1 pass with it (bench, coverage and mutants, q40), and ``make cases-check`` holds every main-part folder
-byte-identical. The generator and model write ``tests/cases/half_rate``: the 31 scenarios at half rate and three
+byte-identical. The generator and model write ``tests/cases/half_rate``: the 33 scenarios at half rate and three
 cadence cases. ``cadence_fill`` and ``cadence_full`` start lines 1, 2, 3 and 4 cycles after a line's word 255 and
 after a mid-line word, during the window's fill and after it, on a web spread over all 16 bins after earlier random
 lines; ``cadence_words`` sends words one and three cycles apart and one-word lines. Each reads the malformed-line

@@ -271,6 +271,8 @@ class Timing:
     event_delay: int = 1
     core_accept: int = 5
     ring_accept: int = 3
+    # A ring reset less than two clk periods after the ring side has left the reset before it: "reset" gives it a
+    # default commit of its own, "release" counts it as part of the reset before.
     default_commit: str = "reset"
     commit_clear: str = "handshake"  # or "early", "late": the ends of the specified bound
 
@@ -338,7 +340,6 @@ class _Timeline:
 class _RingSide:
     def __init__(self):
         self.reset()
-        self.last_reset_time = -math.inf
 
     def reset(self):
         self.front = {address: default for address, (mask, default) in FRONT_SETTINGS.items()}
@@ -426,6 +427,8 @@ class _Simulation:
         self.ring_falls = [-math.inf] + [self.clk_time(line) + self.stim_delay_ps
                                          for line in range(1, len(self.combined))
                                          if self.combined[line - 1] and not self.combined[line]]
+        if self.timing.default_commit not in ("reset", "release"):
+            raise ValueError(f"default_commit {self.timing.default_commit}")
         run = 0
         for n in range(count):
             low_from = self.line_at(self.ring_time(n - 1)) if n else -1
@@ -482,6 +485,9 @@ class _Simulation:
 
         self.ring = _RingSide()
         self.ring_was_active = False
+        self.ring_started = -math.inf
+        # ring-side resets as the core counts them
+        self.generation = 0
         self.ring_deferred_acks = []
         self.pending_clears = []
         self.to_core = collections.defaultdict(list)
@@ -557,7 +563,9 @@ class _Simulation:
         self.last_word_edge = None
         self.commit_seen = None
         self.default_seen = None
-        self.request_absorbed = False
+        self.reset_default = False
+        self.covered = None
+        self.switch_end = -1
         self.lines_started = 0
         self.malformed = 0
         self.pending_snapshots = collections.defaultdict(list)
@@ -571,17 +579,18 @@ class _Simulation:
         self.fill_timeline.set(edge, 0)
 
     def core_leave_reset(self, edge):
-        # The first line start after a core reset applies the defaults without waiting for the ring side's
-        # request of them, which the core then acknowledges without a second application.
-        self.default_seen = edge - 1
-        self.request_absorbed = not self.ring_was_active
+        # The first line start after a core reset applies the defaults without waiting for a request. It stands
+        # for the default commit of the ring side's own reset, which is still in reset here, so the request of
+        # that reset adds no second application.
+        self.reset_default = True
+        self.covered = self.generation
 
     def core_step(self, edge):
+        # A ring reset withdraws the request that the core sees, a default commit's included.
         if self.core_sees_ring_reset(edge):
             self.commit_seen = None
+            self.default_seen = None
             self.pending_snapshots.clear()
-            if self.timing.default_commit == "reset" and self.default_seen is None:
-                self.default_seen = edge
         for kind, payload in self.to_core.pop(edge, []):
             if self.core_sees_ring_reset(edge):
                 continue
@@ -589,11 +598,8 @@ class _Simulation:
                 self.commit_seen = (edge, payload)
             elif kind == "status":
                 self.pending_snapshots[edge + 1 + self.timing.snapshot_delay].append(payload)
-            elif kind == "release" and self.request_absorbed:
-                self.request_absorbed = False
-            elif kind == "release" and self.timing.default_commit == "release":
-                if self.default_seen is None:
-                    self.default_seen = edge
+            elif kind == "release" and payload != self.covered:
+                self.default_seen = (edge, payload)
 
         for request in self.pending_snapshots.pop(edge, []):
             self.snapshots[request] = Snapshot(edge)
@@ -669,15 +675,27 @@ class _Simulation:
         self.malformed_timeline.set(edge, self.malformed)
 
     def start_line(self, edge):
+        # A request seen while the core switches to the set it has taken waits for the first line start after
+        # the switch. Line 0 after a core reset serves a default commit whose request it has seen, or else the one
+        # it stands for.
         apply = None
-        if self.default_seen is not None and self.default_seen < edge:
-            apply = ("default", Settings(), True)
-            self.default_seen = None
-            self.commit_seen = None
+        default = self.default_seen is not None and self.default_seen[0] < edge
+        if self.reset_default:
+            served = self.default_seen[1] if default else self.covered
+            apply = ("default", Settings(), True, served)
+            self.reset_default = False
+        elif edge <= self.switch_end:
+            pass
+        elif default:
+            apply = ("default", Settings(), True, self.default_seen[1])
         elif self.commit_seen is not None and self.commit_seen[0] < edge:
-            settings, restart = self.commit_seen[1]
-            apply = ("commit", settings, restart)
+            settings, restart, served = self.commit_seen[1]
+            apply = ("commit", settings, restart, served)
+        if apply:
             self.commit_seen = None
+            if default:
+                self.default_seen = None
+            self.switch_end = edge + COMMIT_ACK_CYCLES
 
         restart = bool(apply and apply[2])
         previous = self.previous_line
@@ -710,14 +728,15 @@ class _Simulation:
         self.lines_timeline.set(edge, self.lines_started)
         self.fill_timeline.set(edge, self.fill)
         if apply:
-            self.launch_acknowledge(edge)
+            self.launch_acknowledge(edge, apply[3])
 
-    def launch_acknowledge(self, edge):
-        """Commit handshake from the line start edge that applies a commit until COMMIT_PENDING clears."""
+    def launch_acknowledge(self, edge, served):
+        """Commit handshake from the line start edge that applies a commit until COMMIT_PENDING clears. The ring
+        side takes it only if no ring reset has fallen since the request it serves (`served`, a generation)."""
         line_time = self.clk_time(edge)
         mode = self.timing.commit_clear
         if mode == "handshake":
-            self.launch_to_ring(edge + COMMIT_ACK_CYCLES, "ack", line_time)
+            self.launch_to_ring(edge + COMMIT_ACK_CYCLES, "ack", (line_time, served))
             return
         low, high = (picoseconds(bound) for bound in pending_bounds(self.clk_ps / 1000, self.ring_ps / 1000))
         if mode == "early":
@@ -726,7 +745,7 @@ class _Simulation:
             clear = self.last_ring_edge_at(line_time + high)
         else:
             raise ValueError(f"commit_clear {mode}")
-        self.to_ring[clear].append(("clear", line_time))
+        self.to_ring[clear].append(("clear", (line_time, served)))
 
     def launch_to_ring(self, edge, kind, payload):
         first = self.first_ring_edge_after(self.clk_time(edge))
@@ -744,8 +763,12 @@ class _Simulation:
         if not active:
             if self.ring_was_active or edge == 0:
                 ring.reset()
-                time = self.ring_time(edge)
-                ring.last_reset_time = max(fall for fall in self.ring_falls if fall <= time)
+                # A reset that falls soon after the ring side has left the reset before it may go unseen by the
+                # core, and it then counts as part of that reset.
+                fall = max(fall for fall in self.ring_falls if fall <= self.ring_time(edge))
+                soon = self.ring_started <= fall < self.ring_started + 2 * self.clk_ps
+                if not (soon and self.timing.default_commit == "release"):
+                    self.generation += 1
             self.ring_was_active = False
             for kind, payload in self.to_ring.pop(edge, []):
                 if kind in ("ack", "clear"):
@@ -755,8 +778,9 @@ class _Simulation:
             # The default commit is requested on the edge after the first that takes a byte, and the core
             # acknowledges a commit no earlier than one edge after it sees that request.
             self.ring_was_active = True
+            self.ring_started = self.ring_time(edge)
             request = edge + 1
-            self.launch_to_core(request, "release", None)
+            self.launch_to_core(request, "release", self.generation)
             seen = self.first_clk_edge_after(self.ring_time(request)) + self.timing.core_sync - 1
             ring.first_ack = self.first_ring_edge_after(self.clk_time(seen + 1)) + self.timing.ring_sync - 1
             for payload in self.ring_deferred_acks:
@@ -781,20 +805,21 @@ class _Simulation:
             self.node_act(edge, node, index)
 
         for kind, payload in self.to_ring.pop(edge, []):
-            if kind in ("ack", "clear") and payload > ring.last_reset_time and edge < ring.first_ack:
+            # An acknowledge of a request made before the latest ring reset finds the handshake abandoned.
+            if kind in ("ack", "clear") and payload[1] != self.generation:
+                continue
+            if kind in ("ack", "clear") and edge < ring.first_ack:
                 self.to_ring[ring.first_ack].append(("ack", payload))
             elif kind == "ack":
                 # The request drops on the next edge, the core's acknowledge follows it, and the lock clears on
                 # the edge after the ring side has seen the acknowledge drop.
-                if payload > ring.last_reset_time:
-                    request_seen = self.first_clk_edge_after(self.ring_time(edge + 1)) + self.timing.core_sync - 1
-                    ack_seen = (self.first_ring_edge_after(self.clk_time(request_seen + 1))
-                                + self.timing.ring_sync - 1)
-                    self.to_ring[ack_seen + 1].append(("clear", payload))
+                request_seen = self.first_clk_edge_after(self.ring_time(edge + 1)) + self.timing.core_sync - 1
+                ack_seen = (self.first_ring_edge_after(self.clk_time(request_seen + 1))
+                            + self.timing.ring_sync - 1)
+                self.to_ring[ack_seen + 1].append(("clear", payload))
             elif kind == "clear":
-                if payload > ring.last_reset_time:
-                    ring.pending = 0
-                    self.pending_clears.append((payload, self.ring_time(edge)))
+                ring.pending = 0
+                self.pending_clears.append((payload[0], self.ring_time(edge)))
             elif kind == "snapshot":
                 if payload == ring.request_id:
                     ring.snap_ready = 1
@@ -838,7 +863,7 @@ class _Simulation:
                     restart = bool(data & 2) or bool(ring.base_shift_written)
                     ring.base_shift_written = 0
                     settings = Settings.from_shadows(ring.front, ring.taps)
-                    self.launch_to_core(edge, "commit", (settings, restart))
+                    self.launch_to_core(edge, "commit", (settings, restart, self.generation))
             else:
                 result.data = ring.pending if address == COMMIT else 0
         else:

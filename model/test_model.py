@@ -480,9 +480,26 @@ def test_write_before_the_bound_is_dropped_and_after_it_lands():
 # The ring side requests the default commit on the 4th ring_clk edge after both resets are high, and after a ring
 # reset alone the core applies it at the first line start after it has seen that request. After a core reset the
 # first line start applies the defaults at once, and the request that follows adds no second application.
-RESET_MODES = [dict(default_commit="release"), dict(default_commit="release", core_sync=3),
-               dict(default_commit="release", ring_sync=3)]
+RESET_MODES = [dict(), dict(core_sync=3), dict(ring_sync=3, default_commit="release")]
 RESET_RELEASE = 330
+
+
+def edge_times(timing):
+    return (model.picoseconds(value) for value in (timing.clk_ns, timing.ring_ns, timing.ring_phase_ns,
+                                                   timing.stim_delay_ns))
+
+
+def ring_edges_after(timing, release):
+    """Times of the 3rd and 4th ring_clk edges after both resets rise with stimulus line `release`, in ps."""
+    clk_ps, ring_ps, phase_ps, delay_ps = edge_times(timing)
+    first = (release * clk_ps + delay_ps - phase_ps) // ring_ps + 1
+    return phase_ps + (first + 2) * ring_ps, phase_ps + (first + 3) * ring_ps
+
+
+def request_seen(timing, release):
+    """Edge on which the core sees the default commit's request after a release with stimulus line `release`."""
+    clk_ps = model.picoseconds(timing.clk_ns)
+    return ring_edges_after(timing, release)[1] // clk_ps + timing.core_sync
 
 
 def reset_run(timing, signal, starts):
@@ -505,18 +522,14 @@ def test_default_commit_applies_after_its_request_is_seen():
         for phase in np.arange(0.0, 40.0, 2.5):
             timing = model.Timing(ring_phase_ns=phase, **mode)
             outcome = reset_run(timing, "ring_rst_n", starts)
-            clk_ps, ring_ps, phase_ps, delay_ps = (model.picoseconds(value) for value in (
-                timing.clk_ns, timing.ring_ns, timing.ring_phase_ns, timing.stim_delay_ns))
-            rise = RESET_RELEASE * clk_ps + delay_ps
-            fourth = (rise - phase_ps) // ring_ps + 4
-            seen = (phase_ps + fourth * ring_ps) // clk_ps + timing.core_sync
+            seen = request_seen(timing, RESET_RELEASE)
             applying = min(start + 1 for start in starts if start + 1 > seen)
             assert [line.start for line in outcome.lines if line.ctrl["apply"]] == [101, applying], \
                 f"phase {phase}, {mode}"
 
 
 def test_core_reset_applies_the_defaults_once():
-    for mode in RESET_MODES + [dict()]:
+    for mode in RESET_MODES:
         for phase in np.arange(0.0, 40.0, 5.0):
             timing = model.Timing(ring_phase_ns=phase, **mode)
             for first in (RESET_RELEASE + 4, RESET_RELEASE + 60):
@@ -524,6 +537,75 @@ def test_core_reset_applies_the_defaults_once():
                 applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
                 assert applied == [(0, 0), (1, 0)], f"phase {phase}, {mode}, first line at {first}"
                 assert [line.start for line in outcome.lines if line.epoch == 1][0] == first + 1
+
+
+# Line 0 after a core reset stands for the default commit of the ring side's own reset. A ring reset that falls
+# once the ring side has left that reset makes a default commit of its own, which applies with a restart at the
+# first line start after the core has seen its request, and after the switch of the set that the core has taken.
+def second_reset_run(timing, reset, starts, frames=(), length=30):
+    """Power-up to line 40, ring_rst_n low for `length` lines from `reset`, one-word lines at `starts` (line 0
+    first) and ring frames."""
+    stimulus = idle_stimulus(1200)
+    for line in range(40):
+        stimulus.rst_n[line] = 0
+        stimulus.ring_rst_n[line] = 0
+    for line in range(reset, reset + length):
+        stimulus.ring_rst_n[line] = 0
+    for start in starts:
+        stimulus.pix_valid[start] = 1
+        stimulus.pix_sol[start] = 1
+    stimulus.frames = [model.Frame(cycle, header, address, data) for cycle, header, address, data in frames]
+    return model.run(stimulus, timing)
+
+
+def applied_starts(outcome):
+    return [line.start for line in outcome.lines if line.ctrl["apply"]]
+
+
+def test_ring_reset_around_line_0_makes_a_default_commit_of_its_own():
+    # Line 0 before the ring reset, while it is low, after its release and where the request comes while line 0
+    # switches.
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 40.0, 2.5):
+            timing = model.Timing(ring_phase_ns=phase, **mode)
+            seen = request_seen(timing, RESET_RELEASE)
+            for first in (250, 310, RESET_RELEASE + 2, seen - 6):
+                starts = [first] + list(range(first + 2, 500, 2))
+                outcome = second_reset_run(timing, 300, starts)
+                after = max(seen, first + 1 + model.COMMIT_ACK_CYCLES)
+                applying = min(start + 1 for start in starts if start + 1 > after)
+                assert applied_starts(outcome) == [first + 1, applying], f"phase {phase}, {mode}, line 0 at {first}"
+                assert [line.ctrl["restart"] for line in outcome.lines if line.ctrl["apply"]] == [True, True]
+
+
+def test_pending_holds_until_the_ring_resets_default_commit_has_applied():
+    # Line 0 while ring_rst_n is low, line 1 at 600: STATUS reads 0x02 before line 1 and 0x00 after it.
+    frames = [(420, 0x00, model.STATUS, 0), (740, 0x00, model.STATUS, 0)]
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 40.0, 5.0):
+            outcome = second_reset_run(model.Timing(ring_phase_ns=phase, **mode), 300, [310, 600], frames)
+            assert applied_starts(outcome) == [311, 601]
+            assert [result.data for result in outcome.frames] == [0x02, 0x00], f"phase {phase}, {mode}"
+
+
+def test_ring_reset_soon_after_the_ring_release():
+    # Line 0 on the first edge that the core takes. A ring reset two clk periods or more after the 3rd ring_clk
+    # edge makes a default commit of its own; one within two periods of it is left open, and the core may count it
+    # as part of the reset before.
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 40.0, 2.5):
+            timing = model.Timing(ring_phase_ns=phase, **mode)
+            clk_ps, ring_ps, phase_ps, delay_ps = edge_times(timing)
+            third, fourth = ring_edges_after(timing, 40)
+            starts = [44] + list(range(100, 800, 20))
+            for gap, own in ((2 * clk_ps + 1000, True), (clk_ps // 2, mode.get("default_commit") != "release")):
+                reset = -(-(third + gap - delay_ps) // clk_ps)
+                outcome = second_reset_run(timing, reset, starts)
+                expected = [45]
+                if own:
+                    seen = request_seen(timing, reset + 30)
+                    expected.append(min(start + 1 for start in starts if start + 1 > seen))
+                assert applied_starts(outcome) == expected, f"phase {phase}, {mode}, {gap} ps after the 3rd edge"
 
 
 # Writes that the front node cannot store
@@ -737,11 +819,11 @@ def case_folders(cases):
 def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     folders = case_folders(cases)
-    assert len(folders) == 31
+    assert len(folders) == 33
     half_rate = cases / "half_rate"
     if half_rate.is_dir():
         half_folders = case_folders(half_rate)
-        assert len(half_folders) == 34
+        assert len(half_folders) == 36
         folders += half_folders
     for folder in folders:
         for name, width in CASE_WIDTHS.items():

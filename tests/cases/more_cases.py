@@ -732,6 +732,167 @@ def check_core_reset_bins(case, files, outcome):
         raise SystemExit(f"core_reset_bins: the committed pairs change only {changed} codes of map line 16 by tap")
 
 
+# Ring reset soon after a core reset. Line 0 after a core reset applies the defaults and stands for the default
+# commit of the ring side's own reset. A ring reset that falls once the ring side has left that reset makes a
+# default commit of its own, which the first line start after the core has seen its request applies with a window
+# restart, also where line 0 falls in between. In ring_reset_line0 line 0 starts while such a ring reset is low,
+# long after the power-up, and the request comes after line 0 has switched. In ring_reset_early line 0 starts on
+# the first edge that the core takes, and the ring reset falls between the ring side's release and its first
+# request, kept two clk periods and 1 ns from the 3rd ring_clk edge after the release. In both, line 1 restarts
+# the window, so line 17 is the first scored on a full window, and COMMIT_PENDING stays set until line 1's
+# handshake has ended. Line 16 has a hole at column 40 that scores 7 on a full window, so a core that skips the
+# restart sends 0x00000007 as word 5 of map line 16. Every line has 29 holes elsewhere.
+SECOND_LINES = 20
+SECOND_HOLES = 29
+SECOND_PROBE_LINE = 16
+SECOND_PROBE_COLUMN = 40
+SECOND_CLEAR_COLUMNS = range(24, 64)
+SECOND_HOLE_DELTA = 60
+SECOND_SCORED = model.WINDOW + 1
+LINE0_CORE_RESET_NS = 362.3
+LINE0_RING_RESET_NS = 374.6
+LINE0_RING_FALL_NS = 2081.8
+LINE0_BEFORE_RELEASE = 7
+LINE0_STATUS_NS = 1300.0
+SECOND_STATUS_RING = 14
+
+
+def second_default_web(case):
+    """A flat web with noise, 29 holes a line away from words 3 to 7, and the probe hole of line 16."""
+    generate = generator()
+    web = generate.Web(case.rng, (generate.FLAT_LEVEL,) * model.TAPS, column_spread=0.5, noise=1.0)
+    free = np.array([column for column in range(model.COLUMNS) if column not in SECOND_CLEAR_COLUMNS])
+    for line in range(SECOND_LINES):
+        columns = case.rng.choice(free, SECOND_HOLES, replace=False)
+        web.add([line], [int(column) for column in columns], SECOND_HOLE_DELTA)
+    web.add([SECOND_PROBE_LINE], [SECOND_PROBE_COLUMN], SECOND_HOLE_DELTA)
+    return web
+
+
+def second_default_status(case, starts, send):
+    """A STATUS read from `send` that returns before line 1, once a core that acknowledges the ring reset's request
+    without taking it would have cleared COMMIT_PENDING, and one once line 1's commit has surely cleared it."""
+    generate = generator()
+    back = case.ring_free(case.send(send, [generate.read_frame(generate.FRONT, model.STATUS)]))
+    if back + generate.ring_cycles(9) >= starts[1]:
+        raise SystemExit(f"{case.name}: the STATUS read before line 1 does not return before line 1 starts")
+    case.send(generate.settled(starts[1]), [generate.read_frame(generate.FRONT, model.STATUS)])
+
+
+def case_ring_reset_line0():
+    generate = generator()
+    case = generate.Case("ring_reset_line0", 2110)
+    web = second_default_web(case)
+    case.low("rst_n", 0, generate.cycles_of(LINE0_CORE_RESET_NS))
+    case.low("ring_rst_n", 0, generate.cycles_of(LINE0_RING_RESET_NS))
+    reset = generate.cycles_of(LINE0_RING_FALL_NS)
+    case.low("ring_rst_n", reset)
+    release = reset + generate.reset_cycles()
+    starts = [release - LINE0_BEFORE_RELEASE + generate.line_cycles() * line for line in range(SECOND_LINES)]
+    for line, start in enumerate(starts):
+        case.line(start, web.pixels(line))
+    send = max(starts[1] - generate.cycles_of(LINE0_STATUS_NS), release + generate.ring_cycles(SECOND_STATUS_RING))
+    second_default_status(case, starts, send)
+    case.starts = starts
+    case.ring_reset = (reset, release)
+    return case
+
+
+def case_ring_reset_early():
+    generate = generator()
+    case = generate.Case("ring_reset_early", 2111)
+    case.phase_bound = True
+    web = second_default_web(case)
+    period = generate.CLOCKS.period_ns
+    rise = generate.clear_of_ring_edges(generate.cycles_of(generate.POWER_UP_NS), period)
+    case.low("rst_n", 0, rise)
+    case.low("ring_rst_n", 0, rise)
+
+    # The ring side leaves reset on the 3rd ring_clk edge after the rise and requests on the 4th.
+    first = generate.first_ring_edge_after(rise * period)
+    left = generate.ring_edge_time(first + RING_ACCEPT - 1)
+    request = generate.ring_edge_time(first + RING_ACCEPT)
+    reset = math.ceil((left + 2 * period + generate.EDGE_MARGIN_NS) / period - 1e-9)
+    if reset * period + generate.EDGE_MARGIN_NS > request:
+        raise SystemExit("ring_reset_early: the ring reset cannot fall before the ring side's first request")
+    case.low("ring_rst_n", reset)
+    release = reset + generate.reset_cycles()
+
+    starts = [rise + CORE_ACCEPT - 1 + generate.line_cycles() * line for line in range(SECOND_LINES)]
+    for line, start in enumerate(starts):
+        case.line(start, web.pixels(line))
+    second_default_status(case, starts, release + generate.ring_cycles(SECOND_STATUS_RING))
+    case.starts = starts
+    case.ring_reset = (reset, release)
+    case.early = (rise, left, request)
+    return case
+
+
+def second_default_probe(outcome):
+    """Score of the probe on a window of lines 0 to 15, as a core that skips line 1's restart would give it."""
+    column = SECOND_PROBE_COLUMN
+    window = [line_pixels(line)[column] for line in outcome.lines[:model.WINDOW]]
+    base, shift = model.TAP_DEFAULTS[model.BASE], model.TAP_DEFAULTS[model.SHIFT]
+    counts = np.zeros((1, model.BINS), dtype=np.int64)
+    for pixel in window:
+        counts[0, model.bin_index(pixel, base, shift)] += 1
+    probe = line_pixels(outcome.lines[SECOND_PROBE_LINE])[column]
+    return int(model.score(probe, *model.quartiles(counts, base, shift))[0])
+
+
+def check_second_default(case, files, outcome):
+    generate = generator()
+    applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+    if applied != [(0, 0), (0, 1)] or not outcome.lines[1].ctrl["restart"]:
+        raise SystemExit(f"{case.name}: commits applied at {applied}, expected line 0 and line 1 with a restart")
+    if [line.start - 1 for line in outcome.lines] != case.starts:
+        raise SystemExit(f"{case.name}: the lines do not start where they were sent")
+    rows = {line.number: line for line in outcome.lines}
+    if rows[SECOND_SCORED - 1].ctrl["full"] or not rows[SECOND_SCORED].ctrl["full"]:
+        raise SystemExit(f"{case.name}: line {SECOND_SCORED} is not the first scored on a full window")
+
+    # map line 16 without codes, map line 17 with them, and a probe that would show a skipped restart
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    sent = {line: [words.get(case.starts[line + 1] + generate.words_cycles(word) + generate.map_offset())
+                   for word in range(model.WORDS)]
+            for line in (SECOND_PROBE_LINE, SECOND_SCORED)}
+    if None in sent[SECOND_PROBE_LINE] or any(sent[SECOND_PROBE_LINE]):
+        raise SystemExit(f"{case.name}: map line {SECOND_PROBE_LINE} carries codes")
+    if None in sent[SECOND_SCORED] or not any(sent[SECOND_SCORED]):
+        raise SystemExit(f"{case.name}: map line {SECOND_SCORED} carries no codes")
+    if second_default_probe(outcome) != 7:
+        raise SystemExit(f"{case.name}: the probe of line {SECOND_PROBE_LINE} does not score 7 on a full window")
+    statuses = generate.read_results(case, outcome, model.STATUS)
+    if statuses != [0x02, 0x00]:
+        raise SystemExit(f"{case.name}: STATUS reads {statuses}, not [0x02, 0x00]")
+
+    # The ring reset's request is seen after line 0 has switched, from the earliest 4th ring_clk edge on.
+    period = generate.CLOCKS.period_ns
+    seen = case.ring_reset[1] * period + 3 * generate.CLOCKS.ring_ns + 2 * period
+    if seen <= (case.starts[0] + 1 + model.COMMIT_ACK_CYCLES + 1) * period:
+        raise SystemExit(f"{case.name}: the ring reset's request may be seen while line 0 switches")
+
+
+def check_ring_reset_line0(case, files, outcome):
+    check_second_default(case, files, outcome)
+    reset, release = case.ring_reset
+    if not reset < case.starts[0] < release:
+        raise SystemExit("ring_reset_line0: line 0 does not start while ring_rst_n is low")
+
+
+def check_ring_reset_early(case, files, outcome):
+    generate = generator()
+    check_second_default(case, files, outcome)
+    rise, left, request = case.early
+    period = generate.CLOCKS.period_ns
+    reset = case.ring_reset[0]
+    if case.starts[0] != rise + CORE_ACCEPT - 1:
+        raise SystemExit("ring_reset_early: line 0 does not start on the first edge that the core takes")
+    if not left + 2 * period < reset * period < request:
+        raise SystemExit(f"ring_reset_early: the ring reset falls at {reset * period:.3f} ns, outside "
+                         f"{left + 2 * period:.3f} to {request:.3f} ns")
+
+
 # Half-rate cadence. The cases run on webs whose columns spread over all 16 bins, with thresholds as low as 1, so
 # that a count one sample off changes the map. Lines of random pixels come first, so that the memories hold earlier
 # contents when the settings restart the window, and no reset clears them before the spacings. Snapshots of the
@@ -1031,6 +1192,8 @@ CASES = {
     "ring_reset_commit": case_ring_reset_commit,
     "ring_reset_edge": case_ring_reset_edge,
     "core_reset_bins": case_core_reset_bins,
+    "ring_reset_line0": case_ring_reset_line0,
+    "ring_reset_early": case_ring_reset_early,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -1046,6 +1209,8 @@ CHECKS = {
     "ring_reset_commit": check_ring_reset_commit,
     "ring_reset_edge": check_ring_reset_edge,
     "core_reset_bins": check_core_reset_bins,
+    "ring_reset_line0": check_ring_reset_line0,
+    "ring_reset_early": check_ring_reset_early,
 }
 
 # Cases of the half-rate derivative alone

@@ -99,7 +99,7 @@ stays as released and byte-identical.
   its assertion are kept, with a range check that no count leaves 0 to 16.
 - **Bench** (D5). `+word_cycles=2` selects the half-rate mode; the main part's 26 folders and `clk_6.667` are
   byte-identical (`make cases-check`), and 2.0 and 3.1 sign off again with the changed bench. The generator and
-  model write `tests/cases/half_rate` (the 31 scenarios and three cadence cases: starts 1 to 4 cycles after a
+  model write `tests/cases/half_rate` (the 33 scenarios and three cadence cases: starts 1 to 4 cycles after a
   last and a mid-line word, during the fill and after it, from earlier random contents, words one and three
   cycles apart, one-word lines).
 - **Floorplans** (D4, D7, `doc/floorplan.rst`). The partition is set by its macros: two count rows of
