@@ -91,19 +91,19 @@ ostia_ddp_1_2,timed_endpoints,11715
 ostia_ddp_1_2,wire_length_um,987113
 ostia_ddp_2_0,bench_latency_cycles,336
 ostia_ddp_2_0,bench_line_cycles,320
-ostia_ddp_2_0,cell_area_um2,271779
+ostia_ddp_2_0,cell_area_um2,272712
 ostia_ddp_2_0,core_area_um2,5.48217e+06
 ostia_ddp_2_0,die_area_um2,5.59973e+06
-ostia_ddp_2_0,excepted_endpoints,1107
+ostia_ddp_2_0,excepted_endpoints,1119
 ostia_ddp_2_0,exceptions,10
-ostia_ddp_2_0,hold_slack_ns,0.065266
+ostia_ddp_2_0,hold_slack_ns,0.063007
 ostia_ddp_2_0,max_delays_ns,48
 ostia_ddp_2_0,period_ns,8
-ostia_ddp_2_0,power_mw,175.068
-ostia_ddp_2_0,setup_slack_ns,1.33983
-ostia_ddp_2_0,synth_cells,8447
-ostia_ddp_2_0,timed_endpoints,11803
-ostia_ddp_2_0,wire_length_um,1.02393e+06
+ostia_ddp_2_0,power_mw,175.522
+ostia_ddp_2_0,setup_slack_ns,0.973959
+ostia_ddp_2_0,synth_cells,8451
+ostia_ddp_2_0,timed_endpoints,11827
+ostia_ddp_2_0,wire_length_um,1.01111e+06
 ostia_ddp_3_0,bench_latency_cycles,336
 ostia_ddp_3_0,bench_line_cycles,320
 ostia_ddp_3_0,cell_area_um2,272427
@@ -121,31 +121,31 @@ ostia_ddp_3_0,timed_endpoints,11715
 ostia_ddp_3_0,wire_length_um,997307
 ostia_ddp_3_1,bench_latency_cycles,336
 ostia_ddp_3_1,bench_line_cycles,320
-ostia_ddp_3_1,cell_area_um2,278028
+ostia_ddp_3_1,cell_area_um2,277948
 ostia_ddp_3_1,core_area_um2,5.48217e+06
 ostia_ddp_3_1,die_area_um2,5.59973e+06
-ostia_ddp_3_1,excepted_endpoints,1107
+ostia_ddp_3_1,excepted_endpoints,1119
 ostia_ddp_3_1,exceptions,10
-ostia_ddp_3_1,hold_slack_ns,0.079498
+ostia_ddp_3_1,hold_slack_ns,0.062245
 ostia_ddp_3_1,max_delays_ns,46.667
 ostia_ddp_3_1,period_ns,6.667
-ostia_ddp_3_1,power_mw,171.665
-ostia_ddp_3_1,setup_slack_ns,0.432706
-ostia_ddp_3_1,synth_cells,8450
-ostia_ddp_3_1,timed_endpoints,11803
-ostia_ddp_3_1,wire_length_um,1.03424e+06
+ostia_ddp_3_1,power_mw,171.911
+ostia_ddp_3_1,setup_slack_ns,0.330709
+ostia_ddp_3_1,synth_cells,8492
+ostia_ddp_3_1,timed_endpoints,11827
+ostia_ddp_3_1,wire_length_um,1.0278e+06
 ostia_ddp_sp,bench_latency_cycles,593
 ostia_ddp_sp,bench_line_cycles,576
-ostia_ddp_sp,cell_area_um2,271545
+ostia_ddp_sp,cell_area_um2,269560
 ostia_ddp_sp,core_area_um2,3.59567e+06
 ostia_ddp_sp,die_area_um2,3.68529e+06
-ostia_ddp_sp,excepted_endpoints,1115
+ostia_ddp_sp,excepted_endpoints,1127
 ostia_ddp_sp,exceptions,10
-ostia_ddp_sp,hold_slack_ns,0.052159
+ostia_ddp_sp,hold_slack_ns,0.060738
 ostia_ddp_sp,max_delays_ns,48
 ostia_ddp_sp,period_ns,8
-ostia_ddp_sp,power_mw,70.0703
-ostia_ddp_sp,setup_slack_ns,1.29529
-ostia_ddp_sp,synth_cells,8601
-ostia_ddp_sp,timed_endpoints,11885
-ostia_ddp_sp,wire_length_um,948377
+ostia_ddp_sp,power_mw,70.2053
+ostia_ddp_sp,setup_slack_ns,1.48064
+ostia_ddp_sp,synth_cells,8618
+ostia_ddp_sp,timed_endpoints,11909
+ostia_ddp_sp,wire_length_um,935633
