@@ -8,9 +8,9 @@ own run. Releases 3.0 and 3.1 run at 6.667 ns (150 MHz).
 
 The tables below break down the runs that each names, all before the function mends of 2.0, 3.1 and 4.0. The
 mended builds add the history unit's waiting write and the top's held set of thresholds, and draw on the workload
-39.05 mW a partition and 175.07 mW for the top with its partitions in 2.0 (runs so41, so42), 37.27 and 171.67 mW
-in 3.1 (so43, so44, both goals met), and 14.60 and 70.07 mW in 4.0 (so45, so46), which are 19.17 and 90.22 mW with
-every macro costed at its accesses (``make power-tables-4.0``, run pw4).
+39.05 mW a partition and 175.52 mW for the top with its partitions in 2.0 (runs so47, so48), 37.27 and 171.91 mW
+in 3.1 (so49, so50, both goals met), and 14.60 and 70.21 mW in 4.0 (so51, so52), which are 19.17 and 90.36 mW with
+every macro costed at its accesses (``make power-tables-4.0``, run pw5).
 
 Where the power goes in release 3.0
 -----------------------------------

@@ -10,12 +10,12 @@ which draws 18% less power than 3.0 at the same speed). Release 4.0 is a derivat
 
 ![Routed top level of release 2.0: four partitions either side of the spine, the score-line macros upright in its lower half, the south strip, the top's cells coloured by unit](doc/ostia_ddp_routed.png)
 
-*The 2.0 top as routed on the mended RTL (run so42, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
+*The 2.0 top as routed (run so48, commit `cc96b65`, `build/ostia_ddp_2_0/final/ostia_ddp.def`), drawn by `make doc-pictures` without the power grid: the top's standard cells coloured by unit, the partitions and macros outlined and named.*
 
 ## Function mends in 2.0, 3.1 and 4.0
 
 The three grades that the hand-off carries (2.0 at 125 MHz, 3.1 at 150 MHz and the 4.0 half-rate derivative)
-carry four mends of function and resolved hand-off constraints. Each mend is at its cause, in every grade that has
+carry five mends of function and resolved hand-off constraints. Each mend is at its cause, in every grade that has
 it, with a bench case that failed on the old RTL and passes now.
 
 | defect | mend | grades | case |
@@ -24,49 +24,49 @@ it, with a bench case that failed on the old RTL and passes now.
 | Three line starts on consecutive cycles made the kernel read row `n-2`'s word in the cycle of its write | `rtl/ddp_kernel.sv`: that word is forwarded from the write data, and the memory is not read | 2.0, 3.1 | `kernel_row_forward` |
 | A ring reset while the core copied a commit gave the apply line a mixed set | `rtl/ddp_cfg.sv`, `rtl/tap_cfg.sv`: the shadows no longer reset asynchronously and take their defaults after the release; the core copies the set on one edge into registers of its own | 2.0, 3.1, 4.0 | `ring_reset_commit` |
 | A ring reset just before a line start applied the default commit twice | the core sees a ring reset only through the commit request's synchroniser | 2.0, 3.1, 4.0 | `ring_reset_edge` |
+| A ring reset soon after a core reset, whose request the core saw after line 0, had its default commit acknowledged without being applied: no window restart, and `COMMIT_PENDING` cleared early | `rtl/ddp_cfg.sv`: the ring side's started flag crosses beside the commit request, and line 0 stands for the ring side's first request only until the core sees the ring side fall back into reset | 2.0, 3.1, 4.0 | `ring_reset_line0`, `ring_reset_early` |
 | The delivered SDCs sourced a file of the sign-off installation | each level's SDC of a mode is written resolved by a timing session and read back on its own (`scripts/handoff_sdc.tcl`) | 2.0, 3.1, 4.0 | the hand-off's SDC read-back |
 
 `core_reset_bins` was added for a mutant of the partition's first apply after a core reset that survived the
 mend. The specification, the interface description and the crossing reasons of `signoff/` state what holds now.
-After a ring reset alone the default commit applies at the first line start after the core has seen the ring
-side's request, which the ring side raises after its release (specification, *Resets*). One narrow case is
-listed as design review W25.
+After a ring reset alone the default commit applies with its window restart at the first line start after the
+core has seen the ring side's request, which the ring side raises after its release, also where line 0 after a
+core reset has applied the defaults already (specification, *Resets*; design review W25).
 
-All six levels were laid out again from synthesis and signed off in a clean clone of commit `b43d8ae`, the last
-change of RTL, constraints or layout scripts:
+The three tops were laid out again from synthesis on the RTL of commit `af63e75`, the last change of RTL,
+constraints or layout scripts (the partitions came out byte-identical to those of `b43d8ae`), and all six levels
+were signed off in a clean clone of commit `cc96b65`, which adds the bench cases `ring_reset_line0` and
+`ring_reset_early` (run rel51 in `runs/runs.rst`):
 
-| figure | specification | 2.0 (so41, so42, f20) | 3.1 (so43, so44, f21) | 4.0 (so45, so46, f22) |
+| figure | specification | 2.0 (so47, so48, f23) | 3.1 (so49, so50, f24) | 4.0 (so51, so52, f25) |
 |---|---|---|---|---|
 | `clk` period signed off | 8.0 ns; 6.667 ns for 3.1 | 8.0 ns | 6.667 ns | 8.0 ns |
-| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.256 ns (`ddp_tap`), +1.340 ns (top) | +0.209 ns, +0.433 ns | +1.294 ns, +1.295 ns |
-| hold slack, fast corner, 50 ps | 0 or more | +0.136 ns, +0.065 ns | +0.120 ns, +0.079 ns | +0.152 ns, +0.052 ns |
-| flat timing, both corners and modes, four copies | no negative slack | setup +1.256 ns, hold +0.065 ns | setup +0.209 ns, hold +0.017 ns | setup +1.268 ns, hold +0.052 ns |
+| setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.256 ns (`ddp_tap`), +0.974 ns (top) | +0.209 ns, +0.331 ns | +1.294 ns, +1.481 ns |
+| hold slack, fast corner, 50 ps | 0 or more | +0.136 ns, +0.063 ns | +0.120 ns, +0.062 ns | +0.152 ns, +0.061 ns |
+| flat timing, both corners and modes, four copies | no negative slack | setup +0.963 ns, hold +0.036 ns | setup +0.209 ns, hold +0.015 ns | setup +1.303 ns, hold +0.031 ns |
 | partition budgets and pin figures, four copies | all hold | 104/104, 120/120 | 104/104, 120/120 | 104/104, 120/120 |
 | line period, pixel to map (cycles) | 320, at most 340; 576, at most 596 for 4.0 | 320, 336 | 320, 336 | 576, 593 |
-| power on the workload, sign-off's figure | for 3.1 at most 39.8 mW and 178.7 mW | 39.05 mW a partition, 175.07 mW the top with its partitions | 37.27 mW, 171.67 mW (goals met) | 14.60 mW, 70.07 mW (listed: sign-off counts about half the single-port macros' accesses; 19.17 and 90.22 mW with every macro at its accesses) |
-| static IR drop, worst rail | 1.5% per level | 0.046%, 0.089% | 0.073%, 0.096% | 0.073%, 0.077% |
-| cells at synthesis | ceilings 44,000 and 50,000 | 7,739 a partition, 8,447 top | 7,754, 8,450 | 7,804, 8,601 |
+| power on the workload, sign-off's figure | for 3.1 at most 39.8 mW and 178.7 mW | 39.05 mW a partition, 175.52 mW the top with its partitions | 37.27 mW, 171.91 mW (goals met) | 14.60 mW, 70.21 mW (listed: sign-off counts about half the single-port macros' accesses; 19.17 and 90.36 mW with every macro at its accesses) |
+| static IR drop, worst rail | 1.5% per level | 0.046%, 0.098% | 0.073%, 0.110% | 0.073%, 0.083% |
+| cells at synthesis | ceilings 44,000 and 50,000 | 7,739 a partition, 8,451 top | 7,754, 8,492 | 7,804, 8,618 |
 | partition utilisation, placed | 62% | 42.5% (listed) | 42.9% (listed) | 61.9% |
-| coverage, lines and branches | 90% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% |
-| mutants caught, all and control (whole sign-off; CI at the final bench) | 85%, 70% | 28/30, 18/20; 29/30, 20/20 (CI: 28/30, 19/20 for the partition) | 28/30, 19/20; 29/30, 19/20 | 28/30, 18/20; 29/30, 19/20 |
-| top's views against flat timing, every port | within 50 ps | within 18 ps (v4) | within 16 ps (v4) | within 16 ps (v4) |
-| bench at other clock ratios | every case | 65/65 configurations, 2,015/2,015 case runs (s13) | 65/65, 2,015/2,015 (s14) | 65/65, 2,145/2,145 (s15) |
+| coverage, lines and branches | 90% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.2% |
+| mutants caught, all and control | 85%, 70% | 28/30, 19/20; 28/30, 18/20 | 28/30, 19/20; 29/30, 17/20 | 28/30, 18/20; 29/30, 17/20 |
+| top's views against flat timing, every port | within 50 ps | within 15 ps (v5) | within 15 ps (v5) | within 14 ps (v5) |
+| bench at other clock ratios | every case | 65/65 configurations, 2,145/2,145 case runs (s16) | 65/65, 2,145/2,145 (s17) | 65/65, 2,275/2,275 (s18) |
 
 The three layout chains ran side by side on 4 threads (`make layout-test`, `layout-test-3.1`, `layout-test-4.0`,
-byte-identical to CI's 8-thread build), then each level's whole sign-off with `SIGNOFF_ARGS=--record`, the steps
-of `make signoff` run one by one rather than as one command: **SIGNOFF PASS** for `ddp_tap` (30 checks, so41), the
-2.0 top (31, so42, its ports and pin order held to the 1.0 top placed from commit `48e6c8d`), `ddp_tap` 3.1 (30,
-so43) and the 3.1 top (31, so44) with both power goals met, `ddp_tap_sp` (29, so45) and the 4.0 top (31, so46,
-goals 4 of 4). Flat timing (f20 to f22), the four-state runs and gate simulation of each grade, the TopMetal2
-checks, every run of 3.1 and 4.0 in the four-state simulator, both planted-assertion faults, the ECO guards (9
-cases), the views against flat timing with the planted fault (v4), the power tables and held-case power (pw4) and
-the hand-offs (h10 to h12) passed, and 2.0 and 3.1 are held to renewed checksums (`runs/release_2.0.sha256`,
-`release_3.1.sha256`, 33 of 33 files). Later commits add `core_reset_bins`, reschedule `ring_reset_commit`'s
-frames for clocks under 6.5 ns, run the hand-off's SDC sessions in OpenROAD's timer and change documents and
-records; the sweeps (s13 to s15) and CI (ci28) ran on the final bench. The excerpts are `runs/signoff/ddp_tap.txt`,
-`ostia_ddp_2_0.txt`, `flat.txt`, `ddp_tap_3_1.txt`, `ostia_ddp_3_1.txt`, `flat_3_1.txt`, `ddp_tap_sp.txt`,
-`ostia_ddp_sp.txt` and `flat_sp.txt`, the power tables `runs/power/so41.rst` to `so46.rst` and
-`compare_4_0_2_0_mended.rst`, and the records `runs/runs.rst` (t40 to t43, so41 to h12, ci27, s12 to s15, ci28).
+byte-identical to CI's 8-thread build, ci30), then each level's whole sign-off with `SIGNOFF_ARGS=--record`, one
+at a time, the steps of `make signoff` run one by one rather than as one command: **SIGNOFF PASS** for `ddp_tap`
+(30 checks, so47), the 2.0 top (31, so48, its ports and pin order held to the 1.0 top placed from commit
+`48e6c8d`), `ddp_tap` 3.1 (30, so49) and the 3.1 top (31, so50) with both power goals met, `ddp_tap_sp` (29, so51)
+and the 4.0 top (31, so52, goals 4 of 4). Flat timing (f23 to f25), the four-state runs and gate simulation of each
+grade, the TopMetal2 checks, every run of 3.1 and 4.0 in the four-state simulator, both planted-assertion faults,
+the ECO guards, the views against flat timing with the planted fault (v5), the power tables and held-case power
+(pw5) and the hand-offs (h13 to h15: 47, 51 and 51 files) passed, and 2.0 and 3.1 are held to renewed checksums
+(`runs/release_2.0.sha256`, `release_3.1.sha256`). The mutant runs of the three tops leave two mutants of the
+mended commit logic alive (listed in *Closed and open*). The excerpts of the sign-offs of `b43d8ae` stay in
+`runs/signoff/`; the records are in `runs/runs.rst` (rel51, ci30).
 
 Releases 1.0 to 1.2 and 3.0 are superseded. Their RTL shares units with 2.0 and 3.1, so this tree cannot rebuild
 them as released; their scripts, ECOs, patches and configurations stay in the tree, outside `make signoff` and
@@ -111,7 +111,7 @@ stays as released and byte-identical.
 
 ![Routed top level of release 4.0: four partitions either side of the spine, the single-port score-line macros upright at its foot, the south strip](doc/ostia_ddp_sp_routed.png)
 
-*The 4.0 top as routed (the mended build, run so46, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
+*The 4.0 top as routed (run so52, `build/ostia_ddp_sp/final/ostia_ddp.def`), drawn by `make doc-pictures-4.0`; the
 partition alone is `doc/ddp_tap_sp_routed.png`.*
 
 | figure | specification | release 2.0 (125 MHz, so25, so26, f12) | release 4.0 (so35, so36, f17) |
@@ -203,7 +203,7 @@ unchanged, and `signoff lock` passes.
 
 ![Routed top level of release 3.1](doc/ostia_ddp_3_1_routed.png)
 
-*The 3.1 top as routed (the mended build, run so44, `build/ostia_ddp_3_1/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
+*The 3.1 top as routed (run so50, `build/ostia_ddp_3_1/final/ostia_ddp.def`), drawn by `make doc-pictures`.*
 
 | figure | specification | release 3.0 (so22, so23, f11) | release 3.1 (so27, so28, f13) |
 |---|---|---|---|
@@ -532,9 +532,10 @@ takes (see *Hand-off*).
 
 ## Targets and results
 
-The 125 MHz grade, release 2.0 on the mended RTL: the partition with its spare cells and the 2.0 top, runs so41,
-so42 and f20 in a clean clone of commit `b43d8ae`, unless named. The 150 MHz grade and the derivative stand beside
-it in *Function mends in 2.0, 3.1 and 4.0*.
+The 125 MHz grade, release 2.0: the partition with its spare cells and the 2.0 top, runs so41, so42 and f20 in a
+clean clone of commit `b43d8ae`, unless named. The partition of `cc96b65` is byte-identical to that build; the
+top was laid out again for the last mend, and its figures (so48, f23) stand with those of the 150 MHz grade and the
+derivative in *Function mends in 2.0, 3.1 and 4.0*.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -561,17 +562,21 @@ it in *Function mends in 2.0, 3.1 and 4.0*.
 
 Closed by the function mends of 2.0, 3.1 and 4.0: the lost history write of a short line that runs into a
 further group, the kernel's read of row `n-2` in the cycle of its write, the mixed set of an apply line under a
-ring reset and the double default commit of a ring reset before a line start, each mended at its cause in every
-grade that has it, with a bench case that failed before and passes now; the hand-off's SDCs, written resolved and
-read back on their own; all six levels laid out again and signed off (SIGNOFF PASS, so41 to so46) with flat timing
-and every partition budget and pin figure in all four copies at each grade's period (f20 to f22), 2.0 and 3.1 held
-to renewed checksums; and the 4.0 partition's utilisation, now 61.9% placed within the 62% target. The release
+ring reset, the double default commit of a ring reset before a line start and the lost default commit of a ring
+reset soon after a core reset (design review W25), each mended at its cause in every grade that has it, with a
+bench case that failed before and passes now; the hand-off's SDCs, written resolved and read back on their own;
+all six levels signed off again (SIGNOFF PASS, so47 to so52, the tops laid out again) with flat timing and every
+partition budget and pin figure in all four copies at each grade's period (f23 to f25), 2.0 and 3.1 held to
+renewed checksums; and the 4.0 partition's utilisation, 61.9% placed within the 62% target. The release
 sections below say what closed before. Open: sign-off's power of the single-port macros (a `tool:` row, tried
-again in so45 and so46 with the same result), the main partition's utilisation (42.5% and 42.9% placed), the
-tops' extra DRC rules, the reset-net glitch, the spine's middle crossing (106% on the 2.0 top and 116% on the 3.1
-top of the mended build), each a row of `signoff/pending`, and the weaknesses W20 to W25 of
-`doc/design_review.rst` (W25: a ring reset within about a microsecond of a core reset's release gives no second
-window restart).
+again in so51 and so52 with the same result), the main partition's utilisation (42.5% and 42.9% placed), the
+tops' extra DRC rules, the reset-net glitch, the spine's middle crossing (110% on the 2.0 top and 115% on the 3.1
+top of `cc96b65`), each a row of `signoff/pending`, and the weaknesses W20 to W24 of `doc/design_review.rst`.
+Two mutants of the mended commit logic survive the bench in the control draw of all three tops (sign-off's
+numbers 91 and 108 on 2.0): the acknowledge at the classifier's switch inverted, and the register that marks a
+take as serving the seen request inverted. No case yet has a ring reset's request seen inside line 0's 15-cycle
+switch, where both would acknowledge without applying; that case is not written, so both are listed here as
+open. The figures in this README come from the runs of `cc96b65` named above unless a run says otherwise.
 
 Closed in release 4.0: the half-rate derivative on single-port memories, with SIGNOFF PASS for `ddp_tap_sp` and
 `ostia_ddp_sp` and every goal met (so35, so36), flat timing at 8.0 ns in all four copies (f17), the four-state runs,
@@ -696,7 +701,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 31 case folders and the 34 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 2,848 s in a dry run of `.ci/run` on a clean clone of commit `09a4bbb` with an empty environment and HOME (ci29; ci28 at `88035db`, the last change of what it runs, passed in 4,402 s beside the sign-offs; ci27 at `5f98b7d` stopped in the CI sweep, where the generator refused `ring_reset_commit` at 6.0 ns, mended in `88035db`) |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 33 case folders and the 36 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,088 s in a dry run of `.ci/run` on a clean clone of commit `cc96b65`, the last change of what it runs, with an empty environment and HOME, beside the sign-offs (ci30) |
 | `make signoff` | rebuilds the three current grades from a clean checkout: the partition with its spare cells and the 2.0 top, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the ECO guard faults, 2.0 held to its checksums, the whole sign-off of the partition and the 2.0 top (its ports and pin order held to 1.0 to 1.2 through `make release-1.x-ports`, which places the 1.0 top from commit `48e6c8d`) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`) held to 3.1's checksums, the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and the sweep tables). At commit `48e6c8d` it also rebuilds releases 1.0 to 1.2 and 3.0 and holds them to their checksums |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
