@@ -785,4 +785,6 @@ Findings from the function mends of 2.0, 3.1 and 4.0:
      - The request's synchroniser also carries the ring side's started flag. Once the core sees the ring side
        fall back into reset, line 0 no longer stands for a request, and the later request is taken at a line
        start with its restart. A request counts only while the flag is seen, so the two bits of one reset
-       resolving on different edges give no extra apply. Tests ``ring_reset_line0`` and ``ring_reset_early``.
+       resolving on different edges give no extra apply. The specification's *Resets* row for ``ring_rst_n``
+       low alone gives the limits around a release and a switch. Tests ``ring_reset_line0`` and
+       ``ring_reset_early``.

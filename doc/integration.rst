@@ -910,8 +910,9 @@ its synchronisers within one core period and needs no timing relation between th
      - at least 200 ns and at least 5 periods of the slower clock, with both clocks running
    * - effect on traffic
      - pipelines, event FIFO and counters emptied; ``map_valid``, ``ev_valid`` and ``ring_out_valid`` low
-     - map and events go on with the active settings; the default settings apply, with a window restart, at
-       the first line start after the ring side has left the reset and requested them
+     - map and events go on with the active settings; the default settings apply, with a window restart, at a
+       line start after the ring side has left the reset and requested them, the one that the specification
+       gives (*Resets*, row ``ring_rst_n`` low alone)
 
 The block needs no order between the two releases. ``rst_n`` alone also resets the ring side, so a chip without
 a separate ring reset can hold ``ring_rst_n`` high. A line whose start is sampled while the core is in reset is

@@ -432,9 +432,9 @@ Where requests meet
      - the frame is lost at every node, and the ring side resets as for ``ring_rst_n``
    * - ``ring_rst_n`` during a line
      - the line goes on with the settings in force at its start, also where the reset falls while the core copies
-       the commit that the line applies; the default commit applies at the first line start after the core has
-       seen its request, which the ring side raises after its release, also where line 0 after a core reset has
-       applied the defaults already (specification, *Resets*)
+       the commit that the line applies; the ring side requests the default commit after its release, also where
+       line 0 after a core reset has applied the defaults already, and the line start that applies it is the one
+       given in the specification, *Resets*, row ``ring_rst_n`` low alone
 
 Half-rate derivative (release 4.0)
 ----------------------------------

@@ -429,11 +429,13 @@ withdraws the request at once, and the ring side raises it again for the default
        commit's request, where the default commit applies with its window restart. That holds for every ring reset
        that falls after the ring side has left the reset before it, also soon after a core reset and before or
        after its line 0. The ring side leaves reset on the 3rd rising edge of ``ring_clk`` after both resets are
-       high, and a ring reset that falls less than two ``clk`` periods after that edge may go unseen by the core
-       and then counts as part of the reset before it. A request that the core sees within the 15 cycles in which
-       it switches to a set it has taken applies at the first line start after that switch. Every line is binned,
-       classified and filtered with the set in force at its start, also where the reset falls while the core
-       copies a commit that the line applies. Map and events go on.
+       high, and a ring reset that falls after that edge and less than two ``clk`` periods after it, or after the
+       core leaves reset where that is later, may go unseen by the core and then counts as part of the reset
+       before it. A request that the core sees within the 15 cycles in which it switches to a set it has taken
+       applies at the first line start whose line start edge is the switching edge (the 15th ``clk`` edge after
+       the line start edge of the set taken) or a later one. Every line is binned, classified and filtered with
+       the set in force at its start, also where the reset falls while the core copies a commit that the line
+       applies. Map and events go on.
    * - release
      - The core's reset is released by the 4th rising edge of ``clk`` after ``rst_n`` rises (two synchroniser
        stages and two stages towards the partitions, so all four partitions and the top leave reset on the same

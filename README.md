@@ -29,9 +29,10 @@ it, with a bench case that failed on the old RTL and passes now.
 
 `core_reset_bins` was added for a mutant of the partition's first apply after a core reset that survived the
 mend. The specification, the interface description and the crossing reasons of `signoff/` state what holds now.
-After a ring reset alone the default commit applies with its window restart at the first line start after the
-core has seen the ring side's request, which the ring side raises after its release, also where line 0 after a
-core reset has applied the defaults already (specification, *Resets*; design review W25).
+After a ring reset alone the default commit applies with its window restart at a line start after the core has
+seen the ring side's request, which the ring side raises after its release, also where line 0 after a core reset
+has applied the defaults already; the specification's *Resets* row for `ring_rst_n` low alone says which line
+start, and which ring resets soon after a release count as part of the reset before (design review W25).
 
 The three tops were laid out again from synthesis on the RTL of commit `af63e75`, the last change of RTL,
 constraints or layout scripts (the partitions came out byte-identical to those of `b43d8ae`), and all six levels
