@@ -21,7 +21,7 @@ ROW_MACRO_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Model and cases
 .PHONY: model-test cases cases-check
-# The model test expects the 33 case folders of the 8 ns bench under tests/cases, and checks the 36 half-rate
+# The model test expects the 34 case folders of the 8 ns bench under tests/cases, and checks the 37 half-rate
 # folders in tests/cases/half_rate. Release 3.0's folder of cases at 6.667 ns stands beside them, so the test runs
 # on a copy that holds the model and every other file of tests/cases; cases-check holds that folder to the
 # generator.

@@ -69,7 +69,7 @@
       "+test=malformed +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
       "+test=events,both_resets +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
       "+test=core_reset,core_reset_bins +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
-      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
+      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early,ring_reset_switch +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
       "+test=cadence_fill,cadence_full,cadence_words +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
       "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",
       "+test=sampling +cases=tests/cases/half_rate +period_ns=8.0 +word_cycles=2",

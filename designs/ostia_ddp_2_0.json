@@ -67,7 +67,7 @@
       "+test=malformed",
       "+test=events",
       "+test=core_reset,core_reset_bins",
-      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early",
+      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early,ring_reset_switch",
       "+test=both_resets",
       "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group,kernel_row_forward",
       "+test=sampling",

@@ -67,7 +67,7 @@
       "+test=malformed +cases=tests/cases/clk_6.667 +period_ns=6.667",
       "+test=events +cases=tests/cases/clk_6.667 +period_ns=6.667",
       "+test=core_reset,core_reset_bins +cases=tests/cases/clk_6.667 +period_ns=6.667",
-      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early +cases=tests/cases/clk_6.667 +period_ns=6.667",
+      "+test=ring_reset,ring_reset_edge,ring_reset_commit,ring_reset_line0,ring_reset_early,ring_reset_switch +cases=tests/cases/clk_6.667 +period_ns=6.667",
       "+test=both_resets +cases=tests/cases/clk_6.667 +period_ns=6.667",
       "+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group,kernel_row_forward +cases=tests/cases/clk_6.667 +period_ns=6.667",
       "+test=sampling +cases=tests/cases/clk_6.667 +period_ns=6.667",

@@ -786,5 +786,5 @@ Findings from the function mends of 2.0, 3.1 and 4.0:
        fall back into reset, line 0 no longer stands for a request, and the later request is taken at a line
        start with its restart. A request counts only while the flag is seen, so the two bits of one reset
        resolving on different edges give no extra apply. The specification's *Resets* row for ``ring_rst_n``
-       low alone gives the limits around a release and a switch. Tests ``ring_reset_line0`` and
-       ``ring_reset_early``.
+       low alone gives the limits around a release and a switch. Tests ``ring_reset_line0``,
+       ``ring_reset_early`` and ``ring_reset_switch``.

@@ -17,8 +17,8 @@ the cases of the changes after the freeze share the last run
 (``+test=threshold_commit,ev_min_off,ev_min_edges,ev_min_commit,ev_min_full,filtered_saturate,status_pending,unmapped_writes,unmapped_reset``),
 the six cases of release 2.0.1, ``history_short_group`` and ``kernel_row_forward`` join ``restart``
 (``+test=restart,kernel_forward,history_partial,fifo_wrap,snapshot_again,core_release,ring_release,history_short_group,kernel_row_forward``,
-without ``kernel_row_forward`` at half rate), ``ring_reset_edge``, ``ring_reset_commit``, ``ring_reset_line0`` and
-``ring_reset_early`` join ``ring_reset``,
+without ``kernel_row_forward`` at half rate), ``ring_reset_edge``, ``ring_reset_commit``, ``ring_reset_line0``,
+``ring_reset_early`` and ``ring_reset_switch`` join ``ring_reset``,
 and ``core_reset_bins`` joins ``core_reset``. The
 committed files are the cases at ``clk`` 8 ns and ``ring_clk`` 40 ns with ring seed 1; ``make clock-sweep`` writes
 and runs them at other clocks (section Release 2.0.1).
@@ -105,6 +105,11 @@ and runs them at other clocks (section Release 2.0.1).
        and with line 0 on the first edge that the core takes and the ring reset before the ring side's first
        request: line 1 applies the ring reset's default commit with a restart, so map line 16 carries no codes,
        and ``STATUS`` shows it pending until then; they join the run of ``ring_reset``, also at half rate
+   * - ``ring_reset_switch``
+     - the same checks, twice, once after the power-up and once after a core reset alone, with line 0 starting
+       after the ring reset's release and the core seeing its default commit's request 7 and then 8 cycles after
+       line 0's line start edge, inside the switch to the defaults that line 0 has taken without a request: that
+       switch must not acknowledge it; it joins the run of ``ring_reset``, also at half rate
    * - ``core_reset_bins``
      - a line start on the first ``clk`` edge that the core takes after ``rst_n`` rises, while every tap's shadows
        still hold a ``BASE`` and ``SHIFT`` committed before the reset: that line and the ones after it are binned
@@ -804,7 +809,7 @@ Release 4.0: the half-rate derivative
 
 The bench takes ``+word_cycles=2`` for the derivative and behaves as before without it; the function checks of
 2.0 and 3.1 pass with it (bench, coverage and mutants, q40), and ``make cases-check`` holds every main-part folder
-byte-identical. The generator and model write ``tests/cases/half_rate``: the 33 scenarios at half rate and three
+byte-identical. The generator and model write ``tests/cases/half_rate``: the 34 scenarios at half rate and three
 cadence cases. ``cadence_fill`` and ``cadence_full`` start lines 1, 2, 3 and 4 cycles after a line's word 255 and
 after a mid-line word, during the window's fill and after it, on a web spread over all 16 bins after earlier random
 lines; ``cadence_words`` sends words one and three cycles apart and one-word lines. Each reads the malformed-line

@@ -819,11 +819,11 @@ def case_folders(cases):
 def test_case_files_format():
     cases = Path(__file__).resolve().parents[1] / "tests" / "cases"
     folders = case_folders(cases)
-    assert len(folders) == 33
+    assert len(folders) == 34
     half_rate = cases / "half_rate"
     if half_rate.is_dir():
         half_folders = case_folders(half_rate)
-        assert len(half_folders) == 36
+        assert len(half_folders) == 37
         folders += half_folders
     for folder in folders:
         for name, width in CASE_WIDTHS.items():

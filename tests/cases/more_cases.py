@@ -828,15 +828,16 @@ def case_ring_reset_early():
     return case
 
 
-def second_default_probe(outcome):
+def second_default_probe(outcome, lines=None):
     """Score of the probe on a window of lines 0 to 15, as a core that skips line 1's restart would give it."""
+    lines = outcome.lines if lines is None else lines
     column = SECOND_PROBE_COLUMN
-    window = [line_pixels(line)[column] for line in outcome.lines[:model.WINDOW]]
+    window = [line_pixels(line)[column] for line in lines[:model.WINDOW]]
     base, shift = model.TAP_DEFAULTS[model.BASE], model.TAP_DEFAULTS[model.SHIFT]
     counts = np.zeros((1, model.BINS), dtype=np.int64)
     for pixel in window:
         counts[0, model.bin_index(pixel, base, shift)] += 1
-    probe = line_pixels(outcome.lines[SECOND_PROBE_LINE])[column]
+    probe = line_pixels(lines[SECOND_PROBE_LINE])[column]
     return int(model.score(probe, *model.quartiles(counts, base, shift))[0])
 
 
@@ -891,6 +892,106 @@ def check_ring_reset_early(case, files, outcome):
     if not left + 2 * period < reset * period < request:
         raise SystemExit(f"ring_reset_early: the ring reset falls at {reset * period:.3f} ns, outside "
                          f"{left + 2 * period:.3f} to {request:.3f} ns")
+
+
+# Ring reset's request seen while line 0 switches. Each round starts with a reset that includes the ring side (both
+# resets at power-up, rst_n alone in the second round), and once the core has seen the ring side's first request,
+# ring_rst_n falls alone. Line 0 starts after its release, so that the core sees the request of its default
+# commit 7 cycles after line 0's line start edge in the first round and 8 in the second, inside the 15 cycles in
+# which the core switches to the defaults that line 0 has taken without a request. That switch must not
+# acknowledge the request; line 1 applies it with a restart, with the map and STATUS of ring_reset_line0. The
+# two rounds see the request an odd and an even number of cycles before the switch, so that a core whose record
+# of the served request flips while held is caught in one of them. The release keeps 1 ns from every ring_clk edge
+# over a clk period, and the case follows the run's ring phase.
+SWITCH_SEEN = (7, 8)
+SWITCH_MARGIN = 5
+SWITCH_RING_FALL_NS = 1700.0
+SWITCH_IDLE = 64
+
+
+def switch_seen_edge(release):
+    """clk edge on which two synchroniser stages show the default commit's request, requested on the 4th ring_clk
+    edge after ring_rst_n rises in stimulus line `release`."""
+    generate = generator()
+    period_ps = model.picoseconds(generate.CLOCKS.period_ns)
+    first = generate.first_ring_edge_after(release * generate.CLOCKS.period_ns)
+    request_ps = model.picoseconds(generate.ring_edge_time(first + RING_ACCEPT))
+    return request_ps // period_ps + 2
+
+
+def switch_round(case, web, core_release, seen_after):
+    """One round from the release of a reset that includes the ring side; returns the line starts and the ring
+    reset's fall, release and seen edge."""
+    generate = generator()
+    period = generate.CLOCKS.period_ns
+    reset = core_release + generate.cycles_of(SWITCH_RING_FALL_NS)
+    release = generate.clear_of_ring_edges(reset + generate.reset_cycles(), period)
+    case.low("ring_rst_n", reset, release - reset)
+    seen = switch_seen_edge(release)
+    first = seen - seen_after - 1
+    starts = [first + generate.line_cycles() * line for line in range(SECOND_LINES)]
+    for line, start in enumerate(starts):
+        case.line(start, web.pixels(line))
+    send = max(starts[1] - generate.cycles_of(LINE0_STATUS_NS), release + generate.ring_cycles(SECOND_STATUS_RING))
+    second_default_status(case, starts, send)
+    return starts, (reset, release, seen)
+
+
+def case_ring_reset_switch():
+    generate = generator()
+    case = generate.Case("ring_reset_switch", 2112)
+    case.phase_bound = True
+    web = second_default_web(case)
+    generate.power_up(case)
+    case.rounds = []
+    core_release = generate.cycles_of(generate.POWER_UP_NS)
+    for index, seen_after in enumerate(SWITCH_SEEN):
+        if index:
+            fall = case.ring_free(case.end + SWITCH_IDLE)
+            case.low("rst_n", fall)
+            core_release = fall + generate.reset_cycles()
+        case.rounds.append((core_release,) + switch_round(case, web, core_release, seen_after))
+    return case
+
+
+def check_ring_reset_switch(case, files, outcome):
+    generate = generator()
+    applied = [(line.epoch, line.number) for line in outcome.lines if line.ctrl["apply"]]
+    expected = [(epoch, number) for epoch in range(len(SWITCH_SEEN)) for number in (0, 1)]
+    if applied != expected:
+        raise SystemExit(f"{case.name}: commits applied at {applied}, expected {expected}")
+    words = {cycle: data for cycle, sol, data in outcome.map_words}
+    period = generate.CLOCKS.period_ns
+    for epoch, (core_release, starts, (reset, release, seen)) in enumerate(case.rounds):
+        lines = [line for line in outcome.lines if line.epoch == epoch]
+        if [line.start - 1 for line in lines] != starts or not lines[1].ctrl["restart"]:
+            raise SystemExit(f"{case.name}: round {epoch} does not start its lines where sent, or line 1 keeps the "
+                             "window")
+        if lines[SECOND_SCORED - 1].ctrl["full"] or not lines[SECOND_SCORED].ctrl["full"]:
+            raise SystemExit(f"{case.name}: line {SECOND_SCORED} of round {epoch} is not the first on a full window")
+        sent = {line: [words.get(starts[line + 1] + generate.words_cycles(word) + generate.map_offset())
+                       for word in range(model.WORDS)]
+                for line in (SECOND_PROBE_LINE, SECOND_SCORED)}
+        if None in sent[SECOND_PROBE_LINE] or any(sent[SECOND_PROBE_LINE]):
+            raise SystemExit(f"{case.name}: map line {SECOND_PROBE_LINE} of round {epoch} carries codes")
+        if None in sent[SECOND_SCORED] or not any(sent[SECOND_SCORED]):
+            raise SystemExit(f"{case.name}: map line {SECOND_SCORED} of round {epoch} carries no codes")
+        if second_default_probe(outcome, lines) != 7:
+            raise SystemExit(f"{case.name}: the probe of round {epoch} does not score 7 on a full window")
+
+        # The ring reset falls after the ring side's first request of the round, and its request is seen on the
+        # 2nd or 3rd clk edge after the 4th ring_clk edge, well inside line 0's switch.
+        if reset <= switch_seen_edge(core_release) + 2:
+            raise SystemExit(f"{case.name}: the ring reset of round {epoch} falls before the first request is seen")
+        edge = starts[0] + 1
+        if seen < edge + SWITCH_MARGIN or seen + 1 > edge + model.COMMIT_ACK_CYCLES - SWITCH_MARGIN:
+            raise SystemExit(f"{case.name}: round {epoch} sees the request {seen - edge} cycles after line 0's "
+                             f"line start edge, less than {SWITCH_MARGIN} cycles inside the switch")
+        if generate.clear_of_ring_edges(release, period) != release:
+            raise SystemExit(f"{case.name}: the release of round {epoch} is near a ring_clk edge")
+    statuses = generate.read_results(case, outcome, model.STATUS)
+    if statuses != [0x02, 0x00] * len(SWITCH_SEEN):
+        raise SystemExit(f"{case.name}: STATUS reads {statuses}, not 0x02 before line 1 and 0x00 after it")
 
 
 # Half-rate cadence. The cases run on webs whose columns spread over all 16 bins, with thresholds as low as 1, so
@@ -1194,6 +1295,7 @@ CASES = {
     "core_reset_bins": case_core_reset_bins,
     "ring_reset_line0": case_ring_reset_line0,
     "ring_reset_early": case_ring_reset_early,
+    "ring_reset_switch": case_ring_reset_switch,
 }
 
 # Checks that refuse to write a case unless the model's outcome shows what the case is for
@@ -1211,6 +1313,7 @@ CHECKS = {
     "core_reset_bins": check_core_reset_bins,
     "ring_reset_line0": check_ring_reset_line0,
     "ring_reset_early": check_ring_reset_early,
+    "ring_reset_switch": check_ring_reset_switch,
 }
 
 # Cases of the half-rate derivative alone

@@ -24,7 +24,7 @@ it, with a bench case that failed on the old RTL and passes now.
 | Three line starts on consecutive cycles made the kernel read row `n-2`'s word in the cycle of its write | `rtl/ddp_kernel.sv`: that word is forwarded from the write data, and the memory is not read | 2.0, 3.1 | `kernel_row_forward` |
 | A ring reset while the core copied a commit gave the apply line a mixed set | `rtl/ddp_cfg.sv`, `rtl/tap_cfg.sv`: the shadows no longer reset asynchronously and take their defaults after the release; the core copies the set on one edge into registers of its own | 2.0, 3.1, 4.0 | `ring_reset_commit` |
 | A ring reset just before a line start applied the default commit twice | the core sees a ring reset only through the commit request's synchroniser | 2.0, 3.1, 4.0 | `ring_reset_edge` |
-| A ring reset soon after a core reset, whose request the core saw after line 0, had its default commit acknowledged without being applied: no window restart, and `COMMIT_PENDING` cleared early | `rtl/ddp_cfg.sv`: the ring side's started flag crosses beside the commit request, and line 0 stands for the ring side's first request only until the core sees the ring side fall back into reset | 2.0, 3.1, 4.0 | `ring_reset_line0`, `ring_reset_early` |
+| A ring reset soon after a core reset, whose request the core saw after line 0, had its default commit acknowledged without being applied: no window restart, and `COMMIT_PENDING` cleared early | `rtl/ddp_cfg.sv`: the ring side's started flag crosses beside the commit request, and line 0 stands for the ring side's first request only until the core sees the ring side fall back into reset | 2.0, 3.1, 4.0 | `ring_reset_line0`, `ring_reset_early`, `ring_reset_switch` |
 | The delivered SDCs sourced a file of the sign-off installation | each level's SDC of a mode is written resolved by a timing session and read back on its own (`scripts/handoff_sdc.tcl`) | 2.0, 3.1, 4.0 | the hand-off's SDC read-back |
 
 `core_reset_bins` was added for a mutant of the partition's first apply after a core reset that survived the
@@ -100,7 +100,7 @@ stays as released and byte-identical.
   its assertion are kept, with a range check that no count leaves 0 to 16.
 - **Bench** (D5). `+word_cycles=2` selects the half-rate mode; the main part's 26 folders and `clk_6.667` are
   byte-identical (`make cases-check`), and 2.0 and 3.1 sign off again with the changed bench. The generator and
-  model write `tests/cases/half_rate` (the 33 scenarios and three cadence cases: starts 1 to 4 cycles after a
+  model write `tests/cases/half_rate` (the 34 scenarios and three cadence cases: starts 1 to 4 cycles after a
   last and a mid-line word, during the fill and after it, from earlier random contents, words one and three
   cycles apart, one-word lines).
 - **Floorplans** (D4, D7, `doc/floorplan.rst`). The partition is set by its macros: two count rows of
@@ -702,7 +702,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 33 case folders and the 36 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,088 s in a dry run of `.ci/run` on a clean clone of commit `cc96b65`, the last change of what it runs, with an empty environment and HOME, beside the sign-offs (ci30) |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 34 case folders and the 37 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,088 s in a dry run of `.ci/run` on a clean clone of commit `cc96b65`, the last change of what it runs, with an empty environment and HOME, beside the sign-offs (ci30) |
 | `make signoff` | rebuilds the three current grades from a clean checkout: the partition with its spare cells and the 2.0 top, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the ECO guard faults, 2.0 held to its checksums, the whole sign-off of the partition and the 2.0 top (its ports and pin order held to 1.0 to 1.2 through `make release-1.x-ports`, which places the 1.0 top from commit `48e6c8d`) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`) held to 3.1's checksums, the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and the sweep tables). At commit `48e6c8d` it also rebuilds releases 1.0 to 1.2 and 3.0 and holds them to their checksums |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
