@@ -242,8 +242,9 @@ the clocks in time, and each run's expected files come from the model at that ru
 - **Generator.** ``tests/cases/generate.py --period-ns P --ring-ns R --ring-seed N --out DIR`` writes every case
   for those clocks, and refuses a case whose own check fails there. The defaults write the committed files. Its
   variants of the timing that the specification leaves free run at the run's clocks: synchroniser depths, event
-  and snapshot delays, the stimulus delay, a ring reset that falls less than two ``clk`` periods after the ring
-  side has left reset seen as a reset of its own or as part of the one before (the specification allows both),
+  and snapshot delays, the stimulus delay, a ring reset that falls after the ring side has left reset and less
+  than two ``clk`` periods after it, or after the core has where that is later, seen as a reset of its own or as
+  part of the one before (the specification allows both),
   ``COMMIT_PENDING`` cleared at either end of its bound, and seven further ring phases. The release edges (the
   5th ``clk`` edge and the 3rd ``ring_clk`` edge) are not among them, since the specification fixes them, nor is
   the ring edge on which the testbench starts a frame. Release 1.2's variants let the release edges move by one,

@@ -271,8 +271,9 @@ class Timing:
     event_delay: int = 1
     core_accept: int = 5
     ring_accept: int = 3
-    # A ring reset less than two clk periods after the ring side has left the reset before it: "reset" gives it a
-    # default commit of its own, "release" counts it as part of the reset before.
+    # A ring reset less than two clk periods after the ring side has left the reset before it, or after the core
+    # has left that reset where the core leaves later: "reset" gives it a default commit of its own, "release"
+    # counts it as part of the reset before.
     default_commit: str = "reset"
     commit_clear: str = "handshake"  # or "early", "late": the ends of the specified bound
 
@@ -413,9 +414,18 @@ class _Simulation:
         for edge in range(1, self.cycles + 2):
             run = run + 1 if self.signal(self.rst_n, edge - 1) else 0
             self.active[edge] = run >= self.timing.core_accept
+        # The core leaves reset on the edge before the first one on which it takes a word.
+        self.core_releases = [self.clk_time(edge - 1) for edge in range(2, self.cycles + 2)
+                              if self.active[edge] and not self.active[edge - 1]]
 
     def core_active(self, edge):
         return self.active[edge]
+
+    def core_release_after(self, time):
+        """Time of the core's release in the five clk periods after `time`, that of the reset which the ring side
+        left at `time`, or `time` where the core left that reset earlier."""
+        later = [release for release in self.core_releases if time < release <= time + 5 * self.clk_ps]
+        return later[0] if later else time
 
     def core_sees_ring_reset(self, edge):
         return not self.signal(self.ring_rst_n, edge - self.timing.core_sync)
@@ -488,6 +498,7 @@ class _Simulation:
         self.ring_started = -math.inf
         # ring-side resets as the core counts them
         self.generation = 0
+        self.started_generation = 0
         self.ring_deferred_acks = []
         self.pending_clears = []
         self.to_core = collections.defaultdict(list)
@@ -584,6 +595,11 @@ class _Simulation:
         # that reset adds no second application.
         self.reset_default = True
         self.covered = self.generation
+        release = self.clk_time(edge - 1)
+        if release - 5 * self.clk_ps <= self.ring_started <= release:
+            # The ring side left this reset before the core did, and a ring reset since then is one that the core
+            # may see (or not, by the default_commit variant).
+            self.covered = self.started_generation
 
     def core_step(self, edge):
         # A ring reset withdraws the request that the core sees, a default commit's included.
@@ -675,16 +691,16 @@ class _Simulation:
         self.malformed_timeline.set(edge, self.malformed)
 
     def start_line(self, edge):
-        # A request seen while the core switches to the set it has taken waits for the first line start after
-        # the switch. Line 0 after a core reset serves a default commit whose request it has seen, or else the one
-        # it stands for.
+        # A request seen while the core switches to the set it has taken waits for the first line start on the
+        # switching edge, the COMMIT_ACK_CYCLES-th edge after the line start edge of that set, or after it. Line 0
+        # after a core reset serves a default commit whose request it has seen, or else the one it stands for.
         apply = None
         default = self.default_seen is not None and self.default_seen[0] < edge
         if self.reset_default:
             served = self.default_seen[1] if default else self.covered
             apply = ("default", Settings(), True, served)
             self.reset_default = False
-        elif edge <= self.switch_end:
+        elif edge < self.switch_end:
             pass
         elif default:
             apply = ("default", Settings(), True, self.default_seen[1])
@@ -763,10 +779,12 @@ class _Simulation:
         if not active:
             if self.ring_was_active or edge == 0:
                 ring.reset()
-                # A reset that falls soon after the ring side has left the reset before it may go unseen by the
-                # core, and it then counts as part of that reset.
+                # A reset that falls soon after the ring side has left the reset before it, or after the core has
+                # left that reset where the core leaves later, may go unseen by the core, and it then counts as
+                # part of that reset.
                 fall = max(fall for fall in self.ring_falls if fall <= self.ring_time(edge))
-                soon = self.ring_started <= fall < self.ring_started + 2 * self.clk_ps
+                left = self.core_release_after(self.ring_started)
+                soon = self.ring_started <= fall < left + 2 * self.clk_ps
                 if not (soon and self.timing.default_commit == "release"):
                     self.generation += 1
             self.ring_was_active = False
@@ -779,6 +797,7 @@ class _Simulation:
             # acknowledges a commit no earlier than one edge after it sees that request.
             self.ring_was_active = True
             self.ring_started = self.ring_time(edge)
+            self.started_generation = self.generation
             request = edge + 1
             self.launch_to_core(request, "release", self.generation)
             seen = self.first_clk_edge_after(self.ring_time(request)) + self.timing.core_sync - 1

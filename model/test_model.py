@@ -572,10 +572,26 @@ def test_ring_reset_around_line_0_makes_a_default_commit_of_its_own():
             for first in (250, 310, RESET_RELEASE + 2, seen - 6):
                 starts = [first] + list(range(first + 2, 500, 2))
                 outcome = second_reset_run(timing, 300, starts)
-                after = max(seen, first + 1 + model.COMMIT_ACK_CYCLES)
-                applying = min(start + 1 for start in starts if start + 1 > after)
+                switching = first + 1 + model.COMMIT_ACK_CYCLES
+                applying = min(start + 1 for start in starts if start + 1 > seen and start + 1 >= switching)
                 assert applied_starts(outcome) == [first + 1, applying], f"phase {phase}, {mode}, line 0 at {first}"
                 assert [line.ctrl["restart"] for line in outcome.lines if line.ctrl["apply"]] == [True, True]
+
+
+def test_request_seen_in_the_switch_applies_from_the_switching_edge():
+    # Line 0 takes the defaults without a request, and the ring reset's request is seen 5 edges after its line
+    # start edge. Line 1's line start edge is the 12th to the 16th after line 0's: from the 15th, the switching
+    # edge, line 1 applies the default commit; before it, line 2 does.
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 40.0, 5.0):
+            timing = model.Timing(ring_phase_ns=phase, **mode)
+            seen = request_seen(timing, RESET_RELEASE)
+            first = seen - 6
+            for offset in range(12, 17):
+                starts = [first, first + offset, first + offset + 40]
+                outcome = second_reset_run(timing, 300, starts)
+                applying = starts[1] if offset >= model.COMMIT_ACK_CYCLES else starts[2]
+                assert applied_starts(outcome) == [first + 1, applying + 1], f"phase {phase}, {mode}, {offset}"
 
 
 def test_pending_holds_until_the_ring_resets_default_commit_has_applied():
@@ -606,6 +622,27 @@ def test_ring_reset_soon_after_the_ring_release():
                     seen = request_seen(timing, reset + 30)
                     expected.append(min(start + 1 for start in starts if start + 1 > seen))
                 assert applied_starts(outcome) == expected, f"phase {phase}, {mode}, {gap} ps after the 3rd edge"
+
+
+def test_ring_reset_soon_after_a_later_core_release():
+    # ring_clk faster than clk: the ring side leaves the power-up reset before the core does, on the 4th clk edge
+    # after rst_n rises (line 44). A ring reset less than two clk periods after the core's release is left open,
+    # and the core may count it as part of the reset before; one two periods or more after it makes a default
+    # commit of its own.
+    for mode in RESET_MODES:
+        for phase in np.arange(0.0, 4.888, 0.5):
+            timing = model.Timing(ring_ns=4.888, ring_phase_ns=phase, **mode)
+            clk_ps, ring_ps, phase_ps, delay_ps = edge_times(timing)
+            third, fourth = ring_edges_after(timing, 40)
+            assert third < 44 * clk_ps
+            starts = [44] + list(range(100, 800, 20))
+            for reset, own in ((44, mode.get("default_commit") != "release"), (47, True)):
+                outcome = second_reset_run(timing, reset, starts)
+                expected = [45]
+                if own:
+                    seen = request_seen(timing, reset + 30)
+                    expected.append(min(start + 1 for start in starts if start + 1 > seen))
+                assert applied_starts(outcome) == expected, f"phase {phase}, {mode}, ring reset at {reset}"
 
 
 # Writes that the front node cannot store
