@@ -451,7 +451,8 @@ Release 3.1 keeps 3.0's budgets, constraints and stations. Its top's clock balan
 0.222 ns (slow) and 0.120 ns (fast) before the top's own, where the balance of the earlier releases aimed at equal
 means (*Clock balance* above): a partition later than the top's registers moves the reference of the top's ports
 late and takes hold from the top's side of the tap pins (``doc/floorplan.rst``, Release 3.1). The flat rows of the
-3.1 release run, every budget in all four copies, are in ``runs/signoff/flat_3_1.txt`` (run f13).
+3.1 release run, every budget in all four copies, were in ``runs/signoff/flat_3_1.txt`` (run f13); the file now
+holds the latest run, f27, and git history keeps f13's.
 
 Release 4.0
 -----------
@@ -489,5 +490,5 @@ the four copies in the release run (f14, func mode, slow corner):
 The top's side keeps more than twice the partition's spare, so the budgets could move towards the partition; the
 partition meets them as they stand, and the main part's set keeps one constraint file for every 8.0 ns build. Hold
 at the fast corner is at least 0.097 ns on the top's side of the tap pins and 0.104 ns on the partition's side of
-the score pins (f14). The release run's flat rows, every budget in all four copies, are in
-``runs/signoff/flat_sp.txt``.
+the score pins (f14). The latest flat rows of 4.0, every budget in all four copies, are in
+``runs/signoff/flat_sp.txt`` (run f28).

@@ -787,4 +787,6 @@ Findings from the function mends of 2.0, 3.1 and 4.0:
        start with its restart. A request counts only while the flag is seen, so the two bits of one reset
        resolving on different edges give no extra apply. The specification's *Resets* row for ``ring_rst_n``
        low alone gives the limits around a release and a switch. Tests ``ring_reset_line0``,
-       ``ring_reset_early`` and ``ring_reset_switch``.
+       ``ring_reset_early`` and ``ring_reset_switch``. No bench case has a ring reset within two ``clk``
+       periods of a core release later than the ring side's, or a line start on the switching edge with a
+       request seen inside the switch; the reference model's tests cover both.

@@ -37,9 +37,10 @@ start, and which ring resets soon after a release count as part of the reset bef
 The three tops were laid out again from synthesis on the RTL of commit `af63e75`, the last change of RTL,
 constraints or layout scripts (the partitions came out byte-identical to those of `b43d8ae`), and all six levels
 were signed off in a clean clone of commit `cc96b65`, which adds the bench cases `ring_reset_line0` and
-`ring_reset_early` (run rel51 in `runs/runs.rst`):
+`ring_reset_early` (run rel51 in `runs/runs.rst`), then again on the same layouts in a clean clone of commit
+`3ba7138`, which adds `ring_reset_switch` and the model's mend to the specification's *Resets* row (run rel53):
 
-| figure | specification | 2.0 (so47, so48, f23) | 3.1 (so49, so50, f24) | 4.0 (so51, so52, f25) |
+| figure | specification | 2.0 (so53, so54, f26) | 3.1 (so55, so56, f27) | 4.0 (so57, so58, f28) |
 |---|---|---|---|---|
 | `clk` period signed off | 8.0 ns; 6.667 ns for 3.1 | 8.0 ns | 6.667 ns | 8.0 ns |
 | setup slack, slow corner, 5% OCV, 240 ps | 0 or more | +1.256 ns (`ddp_tap`), +0.974 ns (top) | +0.209 ns, +0.331 ns | +1.294 ns, +1.481 ns |
@@ -52,9 +53,9 @@ were signed off in a clean clone of commit `cc96b65`, which adds the bench cases
 | cells at synthesis | ceilings 44,000 and 50,000 | 7,739 a partition, 8,451 top | 7,754, 8,492 | 7,804, 8,618 |
 | partition utilisation, placed | 62% | 42.5% (listed) | 42.9% (listed) | 61.9% |
 | coverage, lines and branches | 90% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.1% | 100%/100%, 100%/99.2% |
-| mutants caught, all and control | 85%, 70% | 28/30, 19/20; 28/30, 18/20 | 28/30, 19/20; 29/30, 17/20 | 28/30, 18/20; 29/30, 17/20 |
+| mutants caught, all and control | 85%, 70% | 28/30, 19/20; 28/30, 20/20 | 28/30, 19/20; 29/30, 19/20 | 28/30, 18/20; 29/30, 19/20 |
 | top's views against flat timing, every port | within 50 ps | within 15 ps (v5) | within 15 ps (v5) | within 14 ps (v5) |
-| bench at other clock ratios | every case | 65/65 configurations, 2,145/2,145 case runs (s16) | 65/65, 2,145/2,145 (s17) | 65/65, 2,275/2,275 (s18) |
+| bench at other clock ratios | every case | 65/65 configurations, 2,210/2,210 case runs (s19) | 65/65, 2,210/2,210 (s20) | 65/65, 2,340/2,340 (s21) |
 
 The three layout chains ran side by side on 4 threads (`make layout-test`, `layout-test-3.1`, `layout-test-4.0`,
 byte-identical to CI's 8-thread build, ci30), then each level's whole sign-off with `SIGNOFF_ARGS=--record`, one
@@ -65,9 +66,12 @@ and the 4.0 top (31, so52, goals 4 of 4). Flat timing (f23 to f25), the four-sta
 grade, the TopMetal2 checks, every run of 3.1 and 4.0 in the four-state simulator, both planted-assertion faults,
 the ECO guards, the views against flat timing with the planted fault (v5), the power tables and held-case power
 (pw5) and the hand-offs (h13 to h15: 47, 51 and 51 files) passed, and 2.0 and 3.1 are held to renewed checksums
-(`runs/release_2.0.sha256`, `release_3.1.sha256`). The mutant runs of the three tops leave two mutants of the
-mended commit logic alive (listed in *Closed and open*). The excerpts of the sign-offs of `b43d8ae` stay in
-`runs/signoff/`; the records are in `runs/runs.rst` (rel51, ci30).
+(`runs/release_2.0.sha256`, `release_3.1.sha256`). On the bench of `3ba7138`, with `ring_reset_switch`, the same
+layouts passed again (rel53): **SIGNOFF PASS** for all six levels (so53 to so58) with every figure as in rel51
+save the mutant counts, flat timing f26 to f28, the four-state runs, planted faults, ECO guards and both
+checksums, the full sweeps s19 to s21 and the hand-offs h16 to h18. The views (v5), the power tables (pw5) and
+the pictures were not run again, as their inputs did not change. The excerpts in `runs/signoff/` are rel53's,
+written by `scripts/signoff_excerpt.py`; the records are in `runs/runs.rst` (rel51, ci30, q43, rel53, ci31).
 
 Releases 1.0 to 1.2 and 3.0 are superseded. Their RTL shares units with 2.0 and 3.1, so this tree cannot rebuild
 them as released; their scripts, ECOs, patches and configurations stay in the tree, outside `make signoff` and
@@ -152,7 +156,7 @@ before (f19), 3.1 byte-identical (17 of 17), 3.1's power tables, held-case power
 figure of `runs/signoff.csv` equals that of the earlier release run at `b7ab5b3` (so29 to f16), which had been
 stopped before its last steps; fdb1a91 adds to b7ab5b3's code the generator's half-rate `ring_reset` fix, the
 4.0 power tables and pictures, and the two-state build's messages. `make handoff-4.0` in the same clone gave the 4.0 hand-off (h9). Excerpts
-with each level's worst paths are `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt`, the path
+with each level's worst paths were `runs/signoff/ddp_tap_sp.txt`, `ostia_ddp_sp.txt` and `flat_sp.txt` (the files now hold the latest run, rel53; git history keeps this run's), the path
 tables `runs/paths_sp/`, the power tables `runs/power/so29.rst`, `so30.rst` and `compare_4_0_2_0.rst` (written from
 so29 and so30; so35 and so36 give the same figures). The figures of this section come from those runs unless a row
 names another.
@@ -234,8 +238,8 @@ stopped where `scripts/power_table.py` refused the 3.1 top's antenna diode and s
 commit `15ae3bf` gives them a group, and the same clone at that commit ran the target's remaining steps: the power
 tables (`runs/power/so27.rst`, `so28.rst`), the held-case power and counts (pw2), the top's views against flat
 timing for 2.0 and 3.1 with the planted fault (v1), and the sweep on the 3.1 RTL (s6, `runs/clock_sweep_3_1.rst`).
-`signoff lock` passed in every run. Excerpts with each level's worst paths are `runs/signoff/ddp_tap_3_1.txt`,
-`ostia_ddp_3_1.txt` and `flat_3_1.txt`, the path tables at placement and after routing `runs/paths_3_1/`. `make
+`signoff lock` passed in every run. Excerpts with each level's worst paths were `runs/signoff/ddp_tap_3_1.txt`,
+`ostia_ddp_3_1.txt` and `flat_3_1.txt` (the files now hold the latest run, rel53; git history keeps this run's), the path tables at placement and after routing `runs/paths_3_1/`. `make
 handoff-3.1` in the same clone built and read back the 3.1 views (h7), and `make doc-pictures` drew the 3.1
 pictures (the 2.0 and 3.0 ones byte for byte as committed). A dry run of `.ci/run` on a clean clone of `831724b` with
 an empty environment and HOME passed in 2,203 s beside the release run (ci20), and one of `bddc0cf` in 3,304 s
@@ -447,7 +451,7 @@ One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `7c9d2ec` (6
 the partition and its 1.1 ECO, the 2.0 top, and the 1.0, 1.1 and 1.2 tops, found 1.0, 1.1 and 1.2 byte-identical
 to their release builds (`make release-1.0-check`, `release-1.1-check`, `release-1.2-check`), and gave
 **SIGNOFF PASS** for `ddp_tap` at 1.1 (30 checks, run so14) and for the 2.0 `ostia_ddp` (31 checks with the die goal
-and `[frozen]` ports and pin order against 1.2, run so15, excerpt in `runs/signoff/ostia_ddp_2_0.txt`). Flat timing
+and `[frozen]` ports and pin order against 1.2, run so15, whose excerpt `runs/signoff/ostia_ddp_2_0.txt` held; it now holds rel53's so54). Flat timing
 across both levels passed in both modes at both corners with all 104 budget rows and 120 pin rows holding in all
 four copies (f8), the four-state runs passed on the 2.0 RTL and on both levels' final netlists, and the TopMetal2
 check passed on the 2.0 GDS. The figures in this README come from those runs unless a row names another; later
@@ -542,7 +546,7 @@ derivative in *Function mends in 2.0, 3.1 and 4.0*.
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 240 ps setup uncertainty | 8.0 ns | setup slack +1.256 ns (`ddp_tap`), +1.340 ns (`ostia_ddp`) | so41, so42 |
 | hold at the fast corner, 50 ps uncertainty | 0 or more | +0.136 ns (`ddp_tap`), +0.065 ns (`ostia_ddp`) | so41, so42 |
-| flat timing across both levels, both corners and modes | no negative slack | setup +1.256 ns, hold +0.065 ns | f20 (`runs/signoff/flat.txt`) |
+| flat timing across both levels, both corners and modes | no negative slack | setup +1.256 ns, hold +0.065 ns | f20 (`runs/signoff/flat.txt` now holds f26 of the relaid top) |
 | partition port budgets in all four copies | every budget holds | 104 of 104 rows | f20 |
 | partition pin slew and load in all four copies | within the partition's own figures | 120 of 120 rows | f20 |
 | clock balance between the top's and the partitions' registers | within the port skew allowance (0.5 ns for `clk`) | the balance stage put one `sg13g2_buf_2` before each partition clock pin, which leaves the copies' registers 0.031 ns after the top's (slow) and 0.037 ns before (fast) as routed; every budget holds | layout of so42, f20 |
@@ -566,18 +570,23 @@ further group, the kernel's read of row `n-2` in the cycle of its write, the mix
 ring reset, the double default commit of a ring reset before a line start and the lost default commit of a ring
 reset soon after a core reset (design review W25), each mended at its cause in every grade that has it, with a
 bench case that failed before and passes now; the hand-off's SDCs, written resolved and read back on their own;
-all six levels signed off again (SIGNOFF PASS, so47 to so52, the tops laid out again) with flat timing and every
-partition budget and pin figure in all four copies at each grade's period (f23 to f25), 2.0 and 3.1 held to
+the specification's *Resets* row saying where a ring reset soon after a release may go unseen (counted from the
+later of the two releases) and which line start applies a request seen inside a switch (one on the switching
+edge or later), with the reference model following it; the case `ring_reset_switch`, which catches the two
+mutants of the mended commit logic that had survived the tops' control draws (q43);
+all six levels signed off again (SIGNOFF PASS, so47 to so52 with the tops laid out again, and so53 to so58 on the
+bench of `3ba7138`) with flat timing and every partition budget and pin figure in all four copies at each grade's
+period (f23 to f28), 2.0 and 3.1 held to
 renewed checksums; and the 4.0 partition's utilisation, 61.9% placed within the 62% target. The release
 sections below say what closed before. Open: sign-off's power of the single-port macros (a `tool:` row, tried
-again in so51 and so52 with the same result), the main partition's utilisation (42.5% and 42.9% placed), the
-tops' extra DRC rules, the reset-net glitch, the spine's middle crossing (110% on the 2.0 top and 115% on the 3.1
+again in so51, so52, pw6, so57 and so58 with sign-off 1.6d and the same result), the main partition's
+utilisation (42.5% and 42.9% placed), the tops' extra DRC rules, the reset-net glitch, the spine's middle crossing (110% on the 2.0 top and 115% on the 3.1
 top of `cc96b65`), each a row of `signoff/pending`, and the weaknesses W20 to W24 of `doc/design_review.rst`.
-Two mutants of the mended commit logic survive the bench in the control draw of all three tops (sign-off's
-numbers 91 and 108 on 2.0): the acknowledge at the classifier's switch inverted, and the register that marks a
-take as serving the seen request inverted. No case yet has a ring reset's request seen inside line 0's 15-cycle
-switch, where both would acknowledge without applying; that case is not written, so both are listed here as
-open. The figures in this README come from the runs of `cc96b65` named above unless a run says otherwise.
+The tops' remaining survivors are the station's `tap_valid` without reset (all three), the ring acknowledge
+synchroniser without reset (2.0) and the lost-event count's bit 15 (3.1, 4.0), as W22 lists them. No bench case places a ring reset within two `clk` periods of a core release that comes after the ring
+side's, or a line start on a switching edge with a request seen inside the switch: the model and its tests cover
+both, the bench does not. The figures in this README come from the runs of `3ba7138` (rel53) and, for layouts,
+views and power, of `cc96b65` (rel51) named above, unless a run says otherwise.
 
 Closed in release 4.0: the half-rate derivative on single-port memories, with SIGNOFF PASS for `ddp_tap_sp` and
 `ostia_ddp_sp` and every goal met (so35, so36), flat timing at 8.0 ns in all four copies (f17), the four-state runs,
@@ -702,7 +711,7 @@ which is the project's sign-off. Only SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 34 case folders and the 37 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 4,088 s in a dry run of `.ci/run` on a clean clone of commit `cc96b65`, the last change of what it runs, with an empty environment and HOME, beside the sign-offs (ci30) |
+| `make test` | what CI runs (`.ci/run`): model checks (on a copy of the 34 case folders and the 37 half-rate ones), case files of both grades and of the half-rate derivative, pin order, sign-off's lock, design, bench, coverage and mutants on the partition and the 2.0 top, on both 3.1 levels at 6.667 ns and on both 4.0 levels, the partition's layout with its spare cells and the 2.0 top (`make layout-test`), both 3.1 levels from synthesis with their proofs, path tables, scan shift and slew stage (`make layout-test-3.1`), the ECO guards on planted faults in the 3.1 and 2.0 layouts (`make eco-guard-faults`), the clock sweep's five CI configurations on the 2.0 and the 3.1 description, `equiv-unit-3.0`, every run on the 3.1 RTL in the four-state simulator (`make sim-runs-3.1`), the suppressed-write assertion's fault (`make suppress-assert-fault`), the pin file check, then both 4.0 levels to GDS with their proofs (`make layout-test-4.0`) and sign-off's early checks on each (`make early-4.0`), the CI sweep on the 4.0 description, the twelve half-rate runs in the four-state simulator and the single-port fault; 3,649 s in a dry run of `.ci/run` on a clean clone of commit `3ba7138`, the last change of what it runs, with an empty environment and HOME, beside the sign-offs (ci31) |
 | `make signoff` | rebuilds the three current grades from a clean checkout: the partition with its spare cells and the 2.0 top, both 3.1 levels, both 4.0 levels with their whole sign-off, flat timing, four-state and bench runs and the single-port fault (`make signoff-4.0`), the ECO guard faults, 2.0 held to its checksums, the whole sign-off of the partition and the 2.0 top (its ports and pin order held to 1.0 to 1.2 through `make release-1.x-ports`, which places the 1.0 top from commit `48e6c8d`) with flat timing, the four-state runs, the TopMetal2 check and the full sweep, then the same for both 3.1 levels at 6.667 ns (`make signoff-3.1`) held to 3.1's checksums, the 3.1 power tables, the held-case power and counts and the causes, the top's views against flat timing for 2.0 and 3.1 with the planted fault, the 3.1 sweep, and the 4.0 views, power tables and sweep (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and the sweep tables). At commit `48e6c8d` it also rebuilds releases 1.0 to 1.2 and 3.0 and holds them to their checksums |
 | `make layout-test-4.0`, `make signoff-4.0` | release 4.0, the half-rate derivative, from synthesis at 8.0 ns: the partition (`make layout-test-ddp_tap_sp`: synthesis proved, layout, flow gate, floorplan check with every single-port macro's supply bars, path tables, spares, views, final netlist proved with `scan_en` held and free, chains traced, scan shift), then the top on its views (`make layout-test-sp-top`, with the slew stage, the TopMetal2 check and the pin file); the whole sign-off of both levels with flat timing and the four-state runs (`flat-timing-4.0`, `four-state-4.0`) |
 | `make early-4.0`, `make sim-runs-4.0`, `make single-port-assert-fault` | sign-off's early checks on both placed derivative levels; every half-rate bench run in the four-state simulator; the one-access assertion seen stopping both simulators on a planted count unit |
